@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The project's test command: every check that CI runs, in order, with a closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/test
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@" > "build/test/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass: $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL: $name (last lines of build/test/$name.log follow)"
+        tail -n 30 "build/test/$name.log"
+    fi
+}
+
+step model python3 -m pytest -q model/tests
+step docs python3 scripts/check_docs.py
+step docs_check_rejects_bad_input bash -c "! python3 scripts/check_docs.py tests/cases/bad_document.rst"
+step signoff_function signoff run signoff/reims_tts.toml --only lock,design,bench,mutants --out build/signoff_function
+step place make place
+step floorplan_check make check_floorplan
+step eqcheck make eqcheck
+step signoff_early signoff run signoff/reims_tts.toml --early build/place/reims_tts.def --out build/signoff_early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
