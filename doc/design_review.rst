@@ -1,0 +1,217 @@
+=====================
+Reims-TTS plan review
+=====================
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+corners and modes, the clock and power plans, and the hazards of the design
+itself. Every finding below has the case that fails, and the plan now in the
+Reims-TTS specification carries its fix. A second reading of the plan and
+the requirements added DR-12 to DR-17.
+
+Bench runs are named by their ``+test=`` plusarg. The last column is filled
+in from the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5, 7, 30, 28, 20, 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - high
+     - After reset, or on a port that no slot names, data frames fill every
+       descriptor while the schedule is stopped. The configuration frame that
+       would start the schedule then finds no room, so the port can never be
+       configured.
+     - A descriptor and 128 ring words that only configuration frames can
+       use. Data frames are dropped while the schedule is stopped, and a
+       frame left unclaimed for a whole schedule cycle is dropped.
+     - Bench ``config_full``, after power-up and after a core reset in
+       mid-traffic
+     - not yet run
+   * - DR-2
+     - high
+     - A core reset alone clears the receive FIFO's read pointer but not its
+       write pointer, so stale words and a tail are committed as a good
+       frame. A reference reset alone lets the transmit MAC send stale words.
+       A pointer that is reset jumps several Gray bits under the other
+       domain's synchronizer.
+     - Each reset is synchronized into both domains. Both sides of every
+       dual-clock FIFO are held until both resets have been released, the
+       writer seeing the FIFO full and the reader empty. Readers wait for a
+       start-of-frame word, the receive MAC waits for CRS_DV low, and the
+       minimum reset length covers the other domain.
+     - Bench ``resets`` and ``reset_random``
+     - not yet run
+   * - DR-3
+     - high
+     - In shift mode the kit's scan flops and clock gates check D and the
+       enable with no condition on the scan enable. Functional paths between
+       groups two or three steps apart then need 9 to 13.5 ns of hold at the
+       slow corner, more than the core clock period.
+     - Those functional checks are disabled in the shift constraints only,
+       because a high scan enable selects the scan input and opens every
+       clock gate. The shift simulation asserts that every scan enable pin is
+       high. The scan path and the pads stay timed, and the capture and
+       functional modes time the same pins at the core clock period.
+     - Shift and capture timing at the slow and fast corners, and the
+       scan-enable assertion in the shift simulation
+     - not yet run
+   * - DR-4
+     - high
+     - A 64-byte window meets a 1518-byte frame, or a frame committed late.
+       The transmitter is cut, the frame is never retired, and its tail is
+       sent in the next window spliced onto the next frame.
+     - A frame is started only if it fits what is left of its window. A
+       frame too long for the whole window is dropped and counted. A cut
+       transfer is retired and closed by an abort word, and the transmit MAC
+       discards up to it and restarts only on a start-of-frame word.
+     - Bench ``window``: long frame in a short window, late commit, guardian
+       cut, next window clean
+     - not yet run
+   * - DR-5
+     - high
+     - Two overlapping slots of one source both stream the head frame. It is
+       sent twice, every later frame of that source goes one slot late, and
+       the writer can overwrite words that are still being read.
+     - At window open a transfer claims the oldest unclaimed frame, keeps
+       its start and length, and frees it when it ends. A slot that finds no
+       unclaimed frame sends nothing.
+     - Bench ``overlap``
+     - not yet run
+   * - DR-6
+     - high
+     - Local time wraps every 37.35 s. A window that opens at 2^32 - 256 with
+       length 700 never opens under a magnitude compare, and due-entry checks
+       fire early.
+     - Every time compare is made modulo 2^32, and local time can be loaded
+       by configuration.
+     - Bench ``wrap``
+     - not yet run
+   * - DR-7
+     - high
+     - With the stagger measured at the taps and 0.7 ns of skew in each
+       group, flops of neighbouring groups clock only 1.3 ns apart at the
+       fast corner. Widening the step pushes the scan-out of group 3 past the
+       23.74 ns that the 16 ns output delay leaves.
+     - The step is measured at the flops (2 ns plus both groups' skew at the
+       fast corner). Chains of groups 1 to 3 end on a group-0 flop beside the
+       scan-out pad, and scan-in to the late groups gets hold delay.
+     - Stagger and group-skew script at both corners, chain lengths,
+       shift-mode port timing
+     - not yet run
+   * - DR-8
+     - medium
+     - An entry whose copies disagree is read at cycle t, a configuration
+       write to it lands at t + 1, and the rewrite at t + 3 restores the old
+       value. The write is lost without any sign.
+     - One arbiter serves the three copies. A configuration write cancels a
+       pending rewrite of its entry, so the write always wins.
+     - Bench ``vote``
+     - not yet run
+   * - DR-9
+     - medium
+     - The transmit FCS abort cannot be reached from the pins, because a
+       frame with a bad FCS is dropped on receive. Its branch and mutants
+       stay uncovered.
+     - A test bit per port, set by configuration, keeps data frames whose
+       only error is the FCS.
+     - Bench ``fcs``
+     - not yet run
+   * - DR-10
+     - medium
+     - Slot-table copies A and B face one 40 um channel. About 280 nets and
+       the tie-offs escape only sideways, beyond the channel's capacity, and
+       a soft blockage keeps the 128 capture flops away from the pins that
+       the 6.4 ns read needs.
+     - Every pin edge has its own channel sized from its escape count, the
+       capture flops are placed in a region at the pins, and no blockage is
+       placed where pins face.
+     - Placement and global route: overflow and the SRAM read paths
+     - not yet run
+   * - DR-11
+     - medium
+     - The plan had the TopMetal directions swapped and Metal5 straps over
+       every SRAM strip. On the turned banks Metal5 runs parallel to the
+       Metal4 supply pins and joins none of them, so the grid and drop checks
+       fail.
+     - The kit's directions (TopMetal1 vertical, TopMetal2 horizontal).
+       Metal5 carries power only in the macro grids, with stacked vias from
+       the turned banks' pins to TopMetal1.
+     - Sign-off grid, macro and IR drop checks
+     - not yet run
+   * - DR-12
+     - high
+     - A frame that arrives after its slot has opened is claimed by the next
+       slot of its source, which was meant for the following frame. From
+       then on every frame of that source leaves one slot late, towards the
+       wrong destinations.
+     - Each frame carries a frame identifier in the low four bits of its
+       destination address, and each slot-table entry names one. A slot
+       claims only a frame with its identifier.
+     - Bench ``overlap``, with a late frame and frame identifiers
+     - not yet run
+   * - DR-13
+     - high
+     - A guardian whose port no later entry names keeps its old bounds. When
+       local time comes round 2^32 cycles later, the modular compare opens
+       the window again and the transmitter is enabled outside any slot. A
+       time load that moves local time back does the same at once.
+     - Each guardian has a valid bit, set when it is loaded and cleared when
+       its window closes, at a schedule stop and at a time load.
+     - Bench ``wrap``: a time load brings local time back into an old window
+     - not yet run
+   * - DR-14
+     - medium
+     - A data frame holds ring words 0 to 299 and a configuration frame
+       takes 300 to 427. Once applied, its words are free but lie behind the
+       data frame. A limit that counts only stored words then admits an
+       84-word data frame at 428 to 511, and the next configuration frame
+       finds the ring full until the first data frame leaves.
+     - The data limit counts every word from the oldest stored frame to the
+       write position, holes included. Between frames, the write position
+       moves back over a configuration frame that has been applied.
+     - Bench ``config_full``, with a configuration frame stranded mid-ring
+     - not yet run
+   * - DR-15
+     - medium
+     - A time load applied at once while the schedule runs moves local time
+       away from the cycle start. Loading it 1.3 x 10^9 cycles back leaves
+       the next cycle start that far ahead, so the schedule goes quiet for
+       about 11 s.
+     - The time load carries the next cycle start. While the schedule runs
+       it is held until the next cycle start and applied in its place,
+       closing every guardian.
+     - Bench ``wrap``: a time load while the schedule runs
+     - not yet run
+   * - DR-16
+     - high
+     - One destination has windows at 0 to 760 and 760 to 1480, each with a
+       64-byte frame. The first frame leaves at about 41 and ends at 707. The
+       second passes a fit check that ignores the interframe gap, but the
+       transmitter waits out the gap until 818 and is still sending when the
+       window closes, so the guardian cuts it.
+     - The fit check keeps a next-free time for every destination: the end
+       of its last frame plus the interframe gap. The second frame then
+       waits for its next slot instead of being cut.
+     - Bench ``window``: adjacent windows and the interframe gap
+     - not yet run
+   * - DR-17
+     - high
+     - A reset of one domain alone in mid-transfer clears that side's FIFO
+       pointers at once, while the other side runs on for the cycles its
+       synchronizer needs to see the reset. In those cycles it samples a
+       pointer that jumps several Gray bits and takes stale words as data.
+     - FIFO pointers and their synchronizers have no reset from the pads.
+       Both sides are blocked from the first cycle of the hold, and the
+       pointers are cleared synchronously once the hold has lasted a few
+       cycles of each side's clock, so both sides are blocked before any
+       pointer changes.
+     - Bench ``resets``: one reset alone in mid-transfer, with the FIFO's
+       reset sequence
+     - not yet run

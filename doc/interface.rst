@@ -1,0 +1,754 @@
+===================
+Reims-TTS interface
+===================
+
+Reims-TTS is an eight-port time-triggered Ethernet switch with a bus guardian
+on every port. Each port is RMII at 100 Mb/s. A frame received on a port is
+checked and kept in that port's own ring buffer, and it leaves only inside the
+transmit windows that the slot table gives to its destination ports. The slot
+table is held in three copies that are voted on every read. Configuration
+arrives in-band, as frames to a reserved address on any port, and status
+leaves the same way, in reply frames.
+
+This document covers what can be seen at the pads, in the configuration
+records and in the reply frames. The internal structure is in the Reims-TTS
+specification.
+
+Pads
+====
+
+The pad ring has 21 slots a side. Slots count from 1, from south to north on
+the west and east sides and from west to east on the north and south sides.
+The table below is the pinout.
+
+.. csv-table:: Pinout
+   :file: pads.csv
+   :header-rows: 1
+   :widths: 8, 6, 16, 24, 22, 10
+
+Every signal pad is a plain input (sg13g2_IOPadIn) or a 16 mA output
+(sg13g2_IOPadOut16mA). In the table of functions, p is the port number 0 to
+7.
+
+.. list-table:: Pad functions
+   :header-rows: 1
+   :widths: 22, 10, 36, 32
+
+   * - Signal
+     - Direction
+     - Function
+     - Test mode (``test_mode`` high)
+   * - ``core_clk``
+     - in
+     - Core clock, 115 MHz (8.70 ns)
+     - Capture clock of every flop
+   * - ``ref_clk``
+     - in
+     - RMII reference clock, 50 MHz (20 ns), asynchronous to ``core_clk``
+     - Not used
+   * - ``scan_clk``
+     - in
+     - Not used
+     - Shift clock, 25 MHz (40 ns)
+   * - ``scan_en``
+     - in
+     - Not used
+     - High for shift, low for capture
+   * - ``test_mode``
+     - in
+     - Held low
+     - High
+   * - ``core_rst_n``
+     - in
+     - Core-domain reset, active low
+     - Acts on its flops without synchronizer
+   * - ``ref_rst_n``
+     - in
+     - RMII-domain reset, active low
+     - Acts on its flops without synchronizer
+   * - ``alarm``
+     - out
+     - High while an enabled ALARM bit is set
+     - As in functional mode
+   * - ``rmii<p>_rxd[1:0]``
+     - in
+     - Receive dibit
+     - ``rxd[0]`` is the scan-in of chain p
+   * - ``rmii<p>_crs_dv``
+     - in
+     - Carrier sense and data valid
+     - Not used
+   * - ``rmii<p>_rx_er``
+     - in
+     - Receive error
+     - Not used
+   * - ``rmii<p>_txd[1:0]``
+     - out
+     - Transmit dibit
+     - ``txd[0]`` is the scan-out of chain p
+   * - ``rmii<p>_tx_en``
+     - out
+     - Transmit enable
+     - As in functional mode
+
+Pad timing
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30, 20, 50
+
+   * - Pads
+     - Reference
+     - Timing
+   * - RMII inputs
+     - ``ref_clk`` rising, at its pad
+     - Change no earlier than 2 ns and no later than 10 ns after the edge
+   * - RMII outputs
+     - ``ref_clk`` rising, at its pad
+     - Valid at most 12 ns after the edge, into 10 pF
+   * - Scan-in and scan-out
+     - ``scan_clk`` rising, at its pad
+     - 16 ns input delay and 16 ns output delay
+
+Clocks and modes
+================
+
+The two functional clocks are asynchronous to each other. The mode is set by
+``test_mode`` and ``scan_en`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12, 12, 12, 64
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+   * - func
+     - 0
+     - any
+     - Core logic and SRAMs on ``core_clk``, RMII logic on ``ref_clk``
+   * - shift
+     - 1
+     - 1
+     - Every flop on ``scan_clk``, in four groups whose edges are at least
+       2 ns apart at the flops. The SRAMs are not clocked.
+   * - capture
+     - 1
+     - 0
+     - Every flop and SRAM on ``core_clk``
+
+Scan
+----
+
+There are eight scan chains, with lengths within 5% of each other. Chain c
+shifts in from ``rmii<c>_rxd[0]`` and out to ``rmii<c>_txd[0]``. While
+``test_mode`` is high, ``rmii<c>_txd[0]`` shows the chain's last flop and every
+other output keeps its functional source. The last flop of every chain is
+clocked by the earliest shift group, so a scan-out pad changes only after the
+first group's edge, and a late group never drives a pad directly. The scan
+insertion report gives the order and length of each chain.
+
+Resets
+======
+
+``core_rst_n`` resets the core domain (schedule, slot-table access, banks,
+mover, configuration, registers and counters) and ``ref_rst_n`` resets the RMII
+domain (receive and transmit MACs). Both are active low and act at once when
+asserted. Each is released inside its domain through a two-flop synchronizer,
+so its logic leaves reset on the second or third edge of that domain's clock
+after the pad rises.
+
+A reset pulse must be at least 32 ``ref_clk`` cycles (640 ns) long with both
+clocks running. That holds for either reset alone and for both together. At
+power-up both resets must be asserted together.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 24, 38, 38
+
+   * - Item
+     - ``core_rst_n`` alone
+     - ``ref_rst_n`` alone
+   * - Stored frames
+     - Lost. Every descriptor is freed and every ring is empty.
+     - Kept, and sent in later slots
+   * - Schedule
+     - Stopped (RUN = 0), every guardian closed
+     - Keeps running
+   * - Slot table
+     - Kept, never cleared
+     - Kept
+   * - Registers, counters, ALARM
+     - Reset values
+     - Kept
+   * - Local time
+     - 0, counting from the release
+     - Keeps counting
+   * - Frame being received
+     - Stored whole or lost whole (see below)
+     - Lost. The receive MAC then waits for CRS_DV low.
+   * - Frame being sent
+     - TX_EN falls within a few ``ref_clk`` cycles, the rest is lost
+     - TX_EN falls at once, the rest is lost
+
+Every crossing between the two domains is closed while either reset is
+asserted, and for a few cycles after it rises, while the release passes
+through the synchronizers. While a crossing is closed it accepts nothing, so
+no port takes a transfer while the logic behind it is in reset. A frame that
+was inside a crossing when it closed is lost whole. It is never delivered in
+part and never joined to another frame. A frame lost this way counts once
+in RX_ERRORS of its port or not at all.
+
+A frame on the line during a core reset alone is stored whole if its first
+data word reaches the core after the crossing has opened again, and lost whole
+otherwise. Because the preamble and the first word take 48 ``ref_clk`` cycles,
+a frame whose CRS_DV rises in the first ``ref_clk`` cycle after
+``core_rst_n`` rises is always received. It is subject to the usual storage
+rules, so a configuration frame is kept and a data frame is dropped, because
+the schedule is stopped after a core reset.
+
+After a reset of the RMII domain, the receive MAC ignores the line until it
+has seen CRS_DV low for one cycle. A frame whose CRS_DV is already high when
+the MAC leaves reset is therefore ignored whole. A frame whose CRS_DV rises in
+the first cycle after ``ref_rst_n`` rises is either received or ignored, but
+never taken in part. One whose CRS_DV rises at least four ``ref_clk`` cycles
+after ``ref_rst_n`` rises is received.
+
+Events inside a domain that is being reset are not counted. After
+``core_rst_n`` rises, every counter and ALARM bit reads 0 until a new event
+occurs, with one exception: a transmission cut by either reset may or may not
+count in TX_ABORTS and set its ALARM bit.
+
+Receive
+=======
+
+The receive MAC samples CRS_DV, RXD and RX_ER on the rising edge of
+``ref_clk``. Each byte arrives as four dibits, least significant first
+(``rxd[1:0]`` carries bits 1:0 of the byte, then 3:2, 5:4 and 7:6). A frame
+starts with CRS_DV high and preamble dibits 01, and its data begins with the
+dibit after the first 11, which ends the start-of-frame delimiter (0xD5). The
+frame ends at the first cycle with CRS_DV low. Toggling CRS_DV inside a frame
+is not supported.
+
+A frame is its L bytes from the destination address (DA) to the frame check
+sequence (FCS). The FCS is the IEEE 802.3 CRC-32 over DA to the end of the
+payload, in the usual Ethernet byte order. A frame is in error when any of the
+following holds:
+
+* RX_ER is high in any cycle of the frame.
+* The frame does not end on a byte boundary.
+* L is less than 64, or more than 1518 for a data frame or 512 for a
+  configuration frame.
+* The core could not take the frame's words as fast as they arrived.
+* The FCS is wrong.
+
+A frame whose DA is 03-52-54-54-53-00 (in wire order) is a configuration
+frame. Every other frame is a data frame. The switch never looks up a
+destination address. A data frame goes wherever the slot table sends its
+source port's frames with its frame identifier, which is the low four bits of
+DA byte 5 (the sixth byte on the wire).
+
+Storage
+-------
+
+Each port keeps its frames in a ring of 512 words of 32 bits. A frame takes
+ceil(L / 4) words. Byte i of the frame is stored in word i / 4 at bits
+8 * (i mod 4) + 7 down to 8 * (i mod 4), and the unused bytes of the last word
+are zero. The span of a port is the number of words from the start of its
+oldest stored frame to its write position. It includes the words of frames
+that were freed out of order and have not yet been passed by the oldest one.
+
+Each port has ``DESC_PER_PORT`` descriptors for data frames (a design
+parameter, 2 by default, legal from 1 to 4) and one descriptor for a
+configuration frame. A data frame is kept only if all of the following hold,
+and is dropped at once otherwise:
+
+* The schedule runs when its first word is stored and when it ends.
+* A data descriptor is free when its first word is stored and when it ends.
+* The span, counting its words as they are written, never exceeds 384 words.
+* It has no error. A port's test bit (PORT_TEST) lets a data frame whose only
+  error is a wrong FCS be kept as if it were good.
+
+A configuration frame is kept only if it has no error (the test bit does not
+apply) and the port's configuration descriptor is free when its first word is
+stored. It may use the 128 words that data frames leave free, so a port can
+be configured even when its data descriptors and its share of the ring are
+full. While the schedule is stopped, only configuration frames are kept.
+
+After a configuration frame has been applied, its descriptor is freed. If no
+frame is being written and the freed frame lies just before the write
+position, the write position moves back to its start, so its words are
+reused. For example, with a 300-word data frame at words 0 to 299 and a
+configuration frame at 300 to 427, the write position returns to 300 once the
+configuration frame has been applied. The span is then 300, so a data frame of
+more than 84 words is refused, while a further configuration frame still fits.
+
+A stored data frame that no slot claims is dropped by ageing. At every
+schedule-cycle start, a stored unclaimed data frame that was already marked
+is dropped, and every other stored unclaimed data frame is marked. Claiming a
+frame clears its mark. A frame stored during cycle k and never claimed is
+therefore dropped at the start of cycle k + 2.
+
+.. list-table:: Counting of received frames
+   :header-rows: 1
+   :widths: 60, 40
+
+   * - Outcome
+     - Counters of the receiving port
+   * - Stored (data or configuration)
+     - RX_FRAMES
+   * - Stored by the test bit despite a wrong FCS
+     - RX_FRAMES and RX_ERRORS
+   * - In error, not stored
+     - RX_ERRORS
+   * - Refused by the storage rules
+     - RX_DROPS
+   * - Dropped by ageing or at a schedule stop
+     - RX_DROPS
+
+A frame that is refused by the storage rules and then also ends in error
+counts once, in either RX_DROPS or RX_ERRORS.
+
+Slot table and schedule
+=======================
+
+The slot table has 512 entries of 64 bits. Local time is a 32-bit count of
+``core_clk`` cycles. It is 0 in core reset, counts up by one every cycle and
+wraps, and it can be loaded by TIME_LOAD. Every time comparison is made
+modulo 2^32. A time x is due when (local time - x) mod 2^32 < 2^31, and a
+window with open time o and length n is open while (local time - o) mod 2^32
+< n.
+
+.. list-table:: Slot-table entry
+   :header-rows: 1
+   :widths: 16, 24, 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - offset
+     - Window open time in core cycles from the schedule-cycle start
+   * - 47:32
+     - length
+     - Window length in core cycles
+   * - 50:48
+     - source
+     - Port whose frames the slot sends
+   * - 58:51
+     - destinations
+     - Mask of ports that transmit in the window
+   * - 59
+     - last
+     - Last entry of the schedule cycle
+   * - 63:60
+     - frame identifier
+     - Only frames with this identifier are taken
+
+Schedule cycle
+--------------
+
+The schedule is stopped after reset, because the slot table holds nothing
+valid until it has been written. Writing RUN = 1 starts it, and writing it
+again while the schedule runs has no effect. The first schedule cycle starts
+at CYCLE_START, as soon as that time is due. CYCLE_START is 0 after reset
+and is set by TIME_LOAD.
+
+In a cycle with start S, entry i (counting from 0) is loaded in the first
+core cycle in which S + offset(i) is due. The engine then goes on to entry
+i + 1. At most one entry is loaded per core cycle. After an entry with the
+last flag, or after entry 511, the engine waits until S + CYCLE_LENGTH is
+due. That is the next cycle start. S grows by CYCLE_LENGTH, the ageing step
+runs and the engine goes back to entry 0. CYCLE_LENGTH is read when the
+engine waits for the cycle end, so a write while running can lengthen or
+shorten the cycle in progress. Software must write entries with offsets in
+rising order and with offset + length no more than CYCLE_LENGTH.
+
+Loading an entry sets the window of every destination in its mask to
+open = S + offset and the entry's length, and marks that guardian valid. A
+transfer still in flight to any of those destinations is cut first. An entry
+with an empty mask loads nothing.
+
+A guardian is valid from its load until its window closes, that is, until
+(local time - open) mod 2^32 >= length. A schedule stop and an applied
+time load also clear it. A window is open only while its guardian is valid,
+so a window never opens again when local time comes round after 2^32 cycles,
+or when a time load brings local time back into it.
+
+The transmitter of a port may start or continue a frame only while its
+guardian is valid and (local time - open) mod 2^32 < length - TX_CLOSE_MARGIN.
+This enable passes through a two-flop synchronizer into the RMII domain, and
+TX_CLOSE_MARGIN covers that delay, so TX_EN is never high after the window
+has closed. A window no longer than TX_CLOSE_MARGIN never enables its
+transmitter.
+
+Stop and time load
+------------------
+
+Writing RUN = 0 stops the schedule, with these effects:
+
+* No further entry is loaded.
+* Every guardian closes, which cuts every transfer and every transmission in
+  progress. Claimed frames are freed as their cut transfers retire.
+* Every unclaimed data frame is dropped, and data frames are dropped on
+  arrival.
+
+TIME_LOAD carries a local time in its low word and a next cycle start in its
+high word. While the schedule is stopped, both are applied at once: local
+time takes the low word and CYCLE_START the high word. While it runs, the
+load is held until the next cycle start and applied there instead of that
+cycle start. Local time then takes the low word, every guardian closes, and
+the next cycle starts when the high word is due. The ageing step runs at that
+cycle start. A second TIME_LOAD written while one is held replaces it.
+
+For example, to start a schedule with its first cycle at local time 1000,
+software sends one configuration frame with these records, in order: the
+entries, TIME_LOAD with low word 0 and high word 1000, and CONTROL with
+RUN = 1.
+
+Forwarding
+==========
+
+When a window opens, the slot claims the oldest stored, unclaimed data frame
+of its source whose frame identifier equals the entry's. Age follows the ring
+order, so the oldest frame is the one stored first. If there is none, the slot
+sends nothing, and a frame stored after its window has opened waits for a
+later slot. Two slots of one source that overlap in time therefore send two
+different frames, and a frame that arrives too late for its slot does not
+move later frames into the wrong slots.
+
+The claimed frame is sent only if its wire time fits what is left of the
+window on every destination. The estimate uses the following values, all in
+core cycles.
+
+.. list-table:: Forwarding constants
+   :header-rows: 1
+   :widths: 22, 18, 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - WIRE(L)
+     - ceil((L + 8) * 37 / 4)
+     - Preamble, delimiter and frame at 9.25 cycles a byte
+   * - IFG
+     - 111
+     - Interframe gap
+   * - START_LATENCY
+     - 40
+     - From the fit check to the first dibit on the wire
+   * - TX_CLOSE_MARGIN
+     - 8
+     - Transmitter closes this much before the window
+
+Each destination d has a next-free time, which is valid until it is due. The
+estimated start is the latest of local time + START_LATENCY and the valid
+next-free times of the destinations in the mask. With a frame of L bytes and
+a window (open, length):
+
+* If (start - open) mod 2^32 + WIRE(L) <= length - TX_CLOSE_MARGIN, the frame
+  is sent. The next-free time of every destination becomes
+  start + WIRE(L) + IFG.
+* Otherwise, if START_LATENCY + WIRE(L) > length - TX_CLOSE_MARGIN, the frame
+  can never fit this window. It is dropped and counted in RX_DROPS of the
+  source.
+* Otherwise the claim is released and the frame waits for the next slot of
+  its source with its identifier.
+
+For example, a 64-byte frame has WIRE = 666. On an idle destination it fits a
+window of 720 cycles, because without contention the fit check is made within
+six cycles of the open time. A window of 700 cycles can never take it, so the
+frame is dropped there.
+
+A frame is sent to every destination of the mask at once. The transfer is
+done when its last word has reached every destination's transmitter. The
+frame is then freed and TX_FRAMES of every destination counts it. A transfer
+is cut when its window closes, the schedule stops, a time load is applied, or
+a later entry reloads one of its destinations before its last word has been
+read. A cut frame is freed and counted in RX_DROPS of the source, and every
+destination's transmitter is told to drop what it has of the frame.
+
+Transmit
+========
+
+A transmitter starts a frame only while its guardian allows it, and at least
+48 ``ref_clk`` cycles after TX_EN last fell. It sends the preamble and
+delimiter (seven 0x55 bytes and one 0xD5) and then the frame bytes, as dibits
+least significant first, with TX_EN high. The transmitter computes the CRC-32
+of the frame again and compares it with the frame's own FCS before the first
+FCS dibit leaves. The FCS is never generated inside the chip.
+
+A transmission ends early, with TX_EN falling at once, in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60, 40
+
+   * - Cause
+     - Counted
+   * - Recomputed CRC differs from the frame's FCS (no FCS dibit leaves)
+     - TX_ABORTS
+   * - Guardian closes while TX_EN is high
+     - TX_ABORTS and ALARM bit p
+   * - Frame data runs out (underrun), or the transfer was cut
+     - TX_ABORTS
+
+After an early end the transmitter discards the rest of the frame and starts
+again only with the first word of a new frame, so no tail of one window leaks
+into the next. Each early end counts once.
+
+Configuration
+=============
+
+A configuration frame is applied only if it was stored, so only with a good
+FCS. Its records are applied in order after the whole frame has been stored.
+Configuration frames are served one at a time. When several ports hold one,
+they are taken round robin, and the order between ports is otherwise free. A
+port holds at most one configuration frame at a time.
+
+.. list-table:: Configuration frame
+   :header-rows: 1
+   :widths: 20, 80
+
+   * - Bytes
+     - Content
+   * - 0 to 5
+     - DA 03-52-54-54-53-00
+   * - 6 to 11
+     - Source address (SA) of the sender
+   * - 12 to 13
+     - EtherType 0x88B5 (not checked)
+   * - 14
+     - Record count N
+   * - 15
+     - Flags. Bit 0 requests a reply frame.
+   * - 16 to L - 5
+     - Records, 12 bytes each
+   * - L - 4 to L - 1
+     - FCS
+
+The number of records applied is the smaller of N and
+floor((L - 20) / 12). A record is three 32-bit words w0, w1 and w2, each
+little-endian, so byte 16 is bit 7:0 of the first record's w0.
+
+.. list-table:: Record
+   :header-rows: 1
+   :widths: 20, 80
+
+   * - Field
+     - Meaning
+   * - w0[31:28]
+     - Kind: 1 writes a slot-table entry, 2 writes a register, other kinds are
+       ignored
+   * - w0[26:24]
+     - Copy mask for an entry: bit 0 copy A, bit 1 copy B, bit 2 copy C. 000
+       writes all three copies.
+   * - w0[15:0]
+     - Entry index (an index above 511 is ignored) or register address
+   * - w1
+     - Data bits 31:0
+   * - w2
+     - Data bits 63:32
+
+A copy mask that names fewer than three copies lets test software make the
+copies disagree. For example, writing copy A alone makes A differ from B and
+C. At the next read of that entry the vote takes the value of B and C, A is
+rewritten with it, VOTE_REPAIRS counts one and ALARM bit 8 is set.
+
+Registers
+---------
+
+Addresses that are not listed are ignored, and so are unlisted bits. There
+is no register read. The reply frame reports RUN, CYCLE_LENGTH and PORT_TEST
+with the status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10, 18, 14, 16, 42
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x0000
+     - CONTROL
+     - 0
+     - 0
+     - RUN. Starts (1) or stops (0) the schedule.
+   * - 0x0001
+     - CYCLE_LENGTH
+     - 31:0
+     - 115000 (1 ms)
+     - Schedule-cycle length in core cycles
+   * - 0x0002
+     - TIME_LOAD
+     - 63:0
+     - Action
+     - Local time (31:0) and next cycle start (63:32)
+   * - 0x0003
+     - PORT_TEST
+     - 7:0
+     - 0
+     - Bit p keeps data frames of port p whose only error is the FCS
+   * - 0x0004
+     - ALARM_ENABLE
+     - 8:0
+     - 0x1FF
+     - Enables each ALARM bit onto the ``alarm`` pad
+   * - 0x0005
+     - ALARM_CLEAR
+     - 8:0
+     - Action
+     - Writing 1 clears that ALARM bit
+   * - 0x0006
+     - COUNTER_CLEAR
+     - 0
+     - Action
+     - Writing 1 clears every counter
+
+Alarm
+-----
+
+ALARM bits are sticky and reset to 0. The ``alarm`` pad is the OR of the ALARM
+bits that ALARM_ENABLE enables, through a register in the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16, 84
+
+   * - Bit
+     - Set when
+   * - 7:0
+     - Transmitter p was cut by its guardian
+   * - 8
+     - A slot-table copy disagreed with the vote and was rewritten
+
+Counters
+--------
+
+Every counter is 16 bits, saturates at 0xFFFF and resets to 0. Several
+increments of one counter in the same cycle all count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20, 10, 70
+
+   * - Counter
+     - Per
+     - Counts
+   * - RX_FRAMES
+     - port
+     - Frames stored, data and configuration (replies are not counted)
+   * - RX_ERRORS
+     - port
+     - Received frames in error, including those kept by the test bit
+   * - RX_DROPS
+     - port
+     - Frames refused by the storage rules, dropped by ageing or a stop,
+       dropped as too long for their window, or cut. Replies that could not
+       be stored.
+   * - TX_FRAMES
+     - port
+     - Frames whose last word was written into this port's transmit FIFO,
+       including those that the transmitter then aborts
+   * - TX_ABORTS
+     - port
+     - Transmissions ended early
+   * - VOTE_REPAIRS
+     - chip
+     - Entries found with a disagreeing copy
+
+Reply frame
+-----------
+
+When a configuration frame requests a reply, the reply is built after its
+records have been applied and is stored on the same port as a data frame,
+under the storage rules for data frames. It leaves in that port's slots like
+any other data frame. Its DA is the request's SA, so its frame identifier is
+the low four bits of byte 11 of the request. Note that a reply built while
+the schedule is stopped is refused and counted in RX_DROPS. Each value is
+sampled as its word is built. The reply is 132 bytes long. Words are
+little-endian and word k holds bytes 4k to 4k + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20, 80
+
+   * - Word (bytes)
+     - Content
+   * - 0 to 2 (0 to 11)
+     - DA (the request's SA), SA 02-52-54-54-53-00
+   * - 3 (12 to 15)
+     - EtherType 0x88B5, byte 14 = 0x00, byte 15 = 0x80
+   * - 4
+     - Bit 0 RUN, bits 16:8 ALARM
+   * - 5
+     - Local time
+   * - 6
+     - CYCLE_LENGTH
+   * - 7
+     - Bits 15:0 VOTE_REPAIRS, bits 23:16 PORT_TEST
+   * - 8 + 3p
+     - Port p: bits 15:0 RX_FRAMES, bits 31:16 RX_ERRORS
+   * - 9 + 3p
+     - Port p: bits 15:0 RX_DROPS, bits 31:16 TX_FRAMES
+   * - 10 + 3p
+     - Port p: bits 15:0 TX_ABORTS
+   * - 32 (128 to 131)
+     - FCS over bytes 0 to 127
+
+Unused bits are zero.
+
+Concurrent requests
+===================
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30, 70
+
+   * - Meeting
+     - Outcome
+   * - A port's bank: frame writer, mover read, configuration read
+     - Served in that order, one a cycle. A loser waits and is never lost.
+   * - Bank writer: received frame and reply frame
+     - A received frame in progress goes first, the reply waits for the
+       gap.
+   * - Slot-table copies: configuration write, rewrite, schedule read
+     - Served in that order, one access to each copy a cycle
+   * - Configuration write and rewrite of the same entry
+     - The write wins. It cancels a pending rewrite of that entry and any
+       rewrite computed from a read made before it. Afterwards every copy
+       that the write names holds the written value.
+   * - Configuration write to an entry that the schedule has already read
+       for its next load
+     - That load may use the old or the new value. Every later read gets the
+       new one.
+   * - Storing a frame and a claim, in the same cycle
+     - The claim sees only frames stored before that cycle, so the new frame
+       waits for a later slot.
+   * - A claim and the ageing step, in the same cycle
+     - The claim wins, and the frame is not dropped
+   * - Two slots of one source open together
+     - Claims are taken one a cycle, in entry order, each on a different
+       frame
+   * - An entry naming a destination whose transfer is still in flight
+     - The transfer is cut, then the new window is loaded
+   * - Configuration frames on several ports
+     - One at a time, round robin, order free
+   * - A second configuration frame on a port whose first is not yet applied
+     - The second is refused (RX_DROPS)
+   * - Increments of one counter in the same cycle
+     - All count
+   * - COUNTER_CLEAR and an increment in the same cycle
+     - Order free. The increment may be kept or lost.
+   * - ALARM_CLEAR and the setting of that bit in the same cycle
+     - Order free. The bit may stay set or be cleared.
+   * - TIME_LOAD while the schedule runs
+     - Held until the next cycle start, a later TIME_LOAD replaces it
+   * - Either reset and a transfer between the clock domains
+     - The transfer is completed whole or lost whole

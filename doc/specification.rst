@@ -1,0 +1,584 @@
+=======================
+Reims-TTS specification
+=======================
+
+Reims-TTS is an eight-port time-triggered Ethernet switch for launcher and
+avionics networks, with a bus guardian on every port. It is one flat chip in
+IHP SG13G2: about 30,000 standard cells and eleven SRAM macros inside an
+84-pad ring, running at 115 MHz, with full scan and a staggered shift clock.
+It replaces an earlier switch in the same package, so the pinout carries
+over, the core clock pad in the south-west corner included.
+
+Every port is RMII at 100 Mb/s. A frame is checked on arrival, stored in its
+port's own SRAM bank and sent only inside the windows that a slot table gives
+its destination ports. The slot table is kept in three SRAM copies and voted
+bit by bit on every read. What the chip does at its pads, in its registers
+and in its configuration and reply frames is given in the Reims-TTS
+interface. This document covers how it is built.
+
+The sign-off level is ``reims_tts`` (pads and core), with the core in
+``tts_core``. Figures marked as estimates hold until the first synthesis
+replaces them.
+
+Data flow
+=========
+
+A received frame passes the RMII pads, the receive MAC in the RMII domain, a
+small dual-clock FIFO, the bank writer and the port's SRAM bank. At its slot
+the mover reads it from the bank into a capture register, sends it through
+the crossbar and writes it into every destination's dual-clock transmit
+FIFO. The transmit MAC then sends it on the pads.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24, 12, 52, 12
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells (est.)
+   * - ``rx_mac`` x8
+     - ref
+     - Preamble and delimiter, dibit to word assembly, CRC-32 check,
+       length, RX_ER, reserved-address match
+     - 3,600
+   * - ``rx_cdc`` and ``bank_writer`` x8
+     - ref to core
+     - Gray-pointer FIFO of words and end status, ring write pointer,
+       descriptor commit on a good frame, roll-back otherwise
+     - 4,800
+   * - ``bank_port`` x8
+     - core
+     - Per-cycle arbitration of the single-port bank, capture register at
+       the macro pins, window gate on the mover's read enable
+     - 2,000
+   * - ``guardian`` x8
+     - core, ref
+     - Window bounds from the voted entry, read-enable gate, transmitter
+       enable, cut and alarm
+     - 2,000
+   * - ``crossbar``
+     - core
+     - 8x8 of 32 bits and flags, source held for the whole slot, registered
+       output
+     - 2,100
+   * - ``mover``
+     - core
+     - Up to eight transfers in flight, one bank read a cycle in total,
+       round robin among transfers whose window is open and whose
+       destinations have room
+     - 1,500
+   * - ``tx_fifo`` and ``tx_mac`` x8
+     - core to ref
+     - Dual-clock FIFO of 8 words with start, last and abort flags,
+       preamble, gap, CRC-32 check against the frame's own FCS, abort
+     - 7,200
+   * - ``sched_engine`` and ``voter``
+     - core
+     - Local time, slot pointer, prefetch of the next entry, 2-of-3 vote,
+       rewrite of a disagreeing copy
+     - 1,800
+   * - ``cfg_engine`` and registers
+     - core
+     - Reads configuration frames from a bank, applies records, builds
+       reply frames, counters
+     - 1,500
+   * - Clock, reset and test
+     - all
+     - Clock muxes, clock gates, stagger line, reset synchronizers, scan-out
+       stages
+     - 300
+
+The units add up to about 26,800 cells, and scan and the clock tree bring
+the total to about 30,000. The parameter that moves the size most is
+``DESC_PER_PORT``. Each data descriptor holds 27 flops (valid, claimed,
+aged, a 9-bit start, an 11-bit length and a 4-bit frame identifier), and the
+claim search compares all of a port's descriptors in one cycle. Going from 2
+to 4 adds 432 flops and their search logic.
+
+Forwarding pipeline
+-------------------
+
+The mover reads one word per core cycle in total. That is 3.68 Gb/s, 4.6
+times the 800 Mb/s of the eight transmitters, so it serves all eight windows
+at once and is idle most of the time. From the due time of an entry to the
+first word in a transmit FIFO we plan seven cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10, 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - Entry already voted and registered, entry becomes due
+   * - 2
+     - Guardian and mover loaded, claim
+   * - 3
+     - Fit check
+   * - 4
+     - Window gate and bank read
+   * - 5
+     - Capture register at the bank pins
+   * - 6
+     - Crossbar register
+   * - 7
+     - Transmit FIFO write
+
+The limit is ten cycles without contention. An assertion in the RTL checks
+it, and another checks that the mover issues at most one bank read a cycle.
+
+The window gate is the one tight path of the core. The guardian subtracts
+its registered open time from local time, compares the difference with the
+window length and gates the bank's read enable, in the same cycle in which
+the bank arbiter hands the bank from the writer to the mover. It is a
+single-cycle path with no exception, so local time is copied beside every
+bank port and the bounds are registered there.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36, 8, 28, 28
+
+   * - Macro (size)
+     - Count
+     - Use
+     - Wrapper
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um)
+     - 8
+     - One receive bank a port, a ring of 512 words
+     - ``sram_512x32``
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
+     - 3
+     - Slot-table copies A, B and C
+     - ``sram_512x64``
+
+The BIST inputs are tied off with ``A_BIST_EN`` low, ``A_DLY`` is tied high as
+the datasheet asks, and the bit mask is all ones on writes. Read data arrives
+6.4 ns after the clock at the slow corner, so every macro output is
+registered by flops placed at its pins and nothing else is done in that
+cycle. The vote runs in the next cycle on the three registered 64-bit words.
+The three copies share one arbiter. A configuration write goes first, then a
+rewrite, then the schedule's read, and a configuration write cancels any
+rewrite of its entry.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clock of each flop by mode
+   :header-rows: 1
+   :widths: 16, 30, 30, 24
+
+   * - Mode
+     - Core-domain flops
+     - RMII-domain flops
+     - SRAMs
+   * - func
+     - ``core_clk``
+     - ``ref_clk``
+     - ``core_clk``
+   * - shift
+     - ``scan_clk`` through the stagger tap of the flop's group
+     - The same
+     - Clock gated off
+   * - capture
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+
+The mode logic sits in ``clock_ctrl``. Shift is ``test_mode`` and
+``scan_en`` both high. Each of the four shift groups has a core mux that
+selects its stagger tap in shift and ``core_clk`` otherwise, and an RMII mux
+that selects the group's core mux output in test mode and ``ref_clk``
+otherwise. The muxes are ``clock_mux`` wrappers around the kit's
+sg13g2_mux2_2. The SRAM clocks pass a ``clock_gate`` wrapper around
+sg13g2_slgcp_1 that is closed in shift. Clock gates inferred by synthesis
+use the same cell, with the scan enable on their test pin.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the pad next to the south-west corner, but most of its
+loads are in the centre and on the far side. It runs on a trunk in Metal4 and
+Metal5 to a root at the core centre, and from there on an H-tree to the four
+group muxes and through the clock gates. The insertion delay from the pad
+must stay within 3.5 ns at the slow corner.
+
+.. list-table:: Core clock insertion budget, slow corner
+   :header-rows: 1
+   :widths: 60, 40
+
+   * - Stage
+     - Delay (ns)
+   * - Input pad
+     - 0.3
+   * - Trunk to the core centre
+     - 1.0
+   * - Group mux
+     - 0.3
+   * - Tree, four or five levels at fanout 8 or less
+     - 1.2
+   * - Clock gate
+     - 0.3
+   * - Total
+     - 3.1
+
+That leaves 0.4 ns against the limit. The skew limit is 0.7 ns in each domain
+and within each shift group. In capture mode the RMII-domain flops take
+``core_clk`` from the same trunk through their group muxes, so they fall under
+the same insertion and skew limits.
+
+``ref_clk`` enters mid-north and is balanced to the port registers on all
+four sides within 0.4 ns (2% of its period) of the mean, because sign-off
+holds the port registers to that.
+
+Resets
+------
+
+Each reset pad is synchronized into its own domain with asynchronous
+assertion and a two-flop synchronous release, and into the other domain with
+a two-flop synchronizer for both edges. The second copy never resets running
+logic. It only holds the dual-clock FIFOs.
+
+Each side of a dual-clock FIFO is held while its own reset or the other
+domain's reset (as seen through its synchronizer) is active. From the first
+cycle of the hold the writer sees the FIFO full and the reader sees it empty.
+The pointers and their synchronizers have no reset from the pads. A small
+counter clears them synchronously once the hold has lasted ``CLEAR_WAIT``
+cycles of the side's own clock (8 in the core domain, 4 in the RMII domain),
+and keeps them clear while the hold lasts. Both sides are therefore blocked
+before any pointer of either side changes, and no Gray pointer jumps under a
+running synchronizer. Readers drop words until a start-of-frame word
+arrives, and a receive MAC that leaves reset waits for CRS_DV low.
+
+The minimum reset pulse must cover the slower clock's synchronizer in the
+other domain and the clearing. For a core reset alone, the RMII side starts
+its hold within three ``ref_clk`` cycles and has cleared its pointers four
+cycles later, 140 ns after the pad fell. The specified minimum of 640 ns
+covers that with margin. In test mode the synchronizers are bypassed and
+the resets act straight from the pads.
+
+Crossings
+---------
+
+The two functional clocks are asynchronous. The crossings are the receive
+and transmit FIFOs (Gray pointers, two-flop synchronizers), the guardian's
+transmit enable, quasi-static configuration into the RMII domain, event
+toggles from the transmit MACs and the resets. Every synchronizer sits behind
+a wrapper. The guardian's enable falls ``TX_CLOSE_MARGIN`` core cycles
+(69.6 ns) before the window closes. That covers the three ``ref_clk`` edges
+(60 ns at most) of the synchronizer and the output register, so TX_EN never
+stays high past the window.
+
+Test
+====
+
+Every flop is a scan flop. There are eight chains, two in each of four shift
+groups. A group is one side region of the die (west, north, east, south),
+split along the diagonals and adjusted so that each group holds 25% of the
+scan flops. Chain c has its pads on port c, which lies on its own group's
+side. Chain lengths stay within 5% of each other and no group holds more than
+30% of the scan flops.
+
+.. list-table:: Groups
+   :header-rows: 1
+   :widths: 12, 14, 74
+
+   * - Group
+     - Side
+     - Units by default
+   * - 0
+     - west
+     - Ports 0 and 1, crossbar
+   * - 1
+     - north
+     - Ports 2 and 3, schedule engine and voter
+   * - 2
+     - east
+     - Ports 4 and 5, configuration engine and counters
+   * - 3
+     - south
+     - Ports 6 and 7, mover
+
+The flow moves flops between groups by location to balance them, and clocks
+each flop from its group's mux.
+
+Stagger
+-------
+
+To hold down the shift current, ``scan_clk`` reaches the four groups through
+``stagger_line``, a delay line with one tap per group. Every step is a chain
+of ``STAGGER_CELLS`` sg13g2_dlygate4sd3_1 cells, and each group's clock is a
+generated clock in the shift constraints (``scan_clk_g0`` to
+``scan_clk_g3``).
+
+The 2 ns between group edges is measured at the flops, as the earliest flop
+of a group against the latest flop of the group before it, at both corners.
+The step therefore has to be 2 ns plus both groups' skew at the fast corner.
+In the kit's Liberty the delay cell takes about 0.30 ns at the fast corner
+and about 0.65 ns at the slow corner at a light load, so the same step is
+about 2.2 times longer at the slow corner.
+
+.. list-table:: Stagger step
+   :header-rows: 1
+   :widths: 28, 18, 18, 18, 18
+
+   * - Group skew at fast, each
+     - Step at fast (ns)
+     - Cells per step
+     - Step at slow (ns)
+     - Group 3 at slow (ns)
+   * - 0.15 ns
+     - 2.3
+     - 8
+     - 5.1
+     - 15.2
+   * - 0.5 ns
+     - 3.0
+     - 10
+     - 6.6
+     - 19.8
+   * - 0.7 ns (limit)
+     - 3.4
+     - 12
+     - 7.5
+     - 22.4
+
+The flow sets ``STAGGER_CELLS`` from the measured skew of the tree. Group 3
+clocks 15 to 20 ns after group 0 at the slow corner for the skews that we
+expect.
+
+Scan pads
+---------
+
+Scan-in and scan-out have 16 ns input and output delay against the 40 ns
+shift period. Scan I/O is taken off the stagger to keep those budgets. Each
+chain of groups 1 to 3 ends on one extra flop (``scan_out_stage``) clocked by
+group 0 and placed by its scan-out pad, so a scan-out pad always launches at
+the group-0 edge. That leaves 23.74 ns (40 ns less the output delay and
+0.26 ns of uncertainty) for the group-0 insertion, clock-to-output and the
+output pad. The step into the extra flop goes from a late group to an early
+one and is safe for hold.
+
+Scan-in to a late group needs hold delay. The tester changes scan-in 16 ns
+after its edge, and a flop of group g clocks at the stagger of group g plus
+its insertion. Where that passes 16 ns, as it does for group 3 at the slow
+corner, the scan-in path is padded by the difference plus the 50 ps hold
+uncertainty.
+
+Timing checks in shift
+----------------------
+
+In the kit's Liberty the D setup and hold checks of the scan flops and the
+enable check of the clock gates have no condition on the scan enable.
+Functional paths between groups two or three steps apart would then need 9
+to 13.5 ns of hold at the slow corner. In the shift constraints only, those
+functional checks are disabled, because a high scan enable selects the scan
+input and forces every clock gate open. The shift simulation asserts that
+every scan enable pin is high throughout shift. The scan path, scan-in,
+scan-out and the pads stay timed. Capture and functional modes time the
+same pins at the core clock period.
+
+Pads
+====
+
+The pinout, with each pad's function, is in the Reims-TTS interface, section
+Pads. Each side has 21 slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13, 47, 20, 20
+
+   * - Side
+     - Signal pads
+     - Core supply
+     - I/O supply
+   * - west
+     - Ports 0 and 1 (14), ``scan_clk``, ``scan_en``, ``test_mode``
+     - 1 VDD, 1 VSS
+     - 1 IOVDD, 1 IOVSS
+   * - north
+     - Ports 2 and 3 (14), ``ref_clk`` in the middle
+     - 2 VDD, 2 VSS
+     - 1 IOVDD, 1 IOVSS
+   * - east
+     - Ports 4 and 5 (14), ``core_rst_n``, ``ref_rst_n``, ``alarm``
+     - 1 VDD, 1 VSS
+     - 1 IOVDD, 1 IOVSS
+   * - south
+     - Ports 6 and 7 (14), ``core_clk`` in the slot next to the south-west
+       corner
+     - 2 VDD, 2 VSS
+     - 1 IOVDD, 1 IOVSS
+
+That is 64 signal pads, six VDD, six VSS, four IOVDD and four IOVSS. The core
+pads are sg13g2_IOPadVdd and sg13g2_IOPadVss, the ring pads
+sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. Inputs use sg13g2_IOPadIn and
+outputs sg13g2_IOPadOut16mA, chosen to meet 12 ns into 10 pF at the slow
+corner with about 4.5 ns in the pad.
+
+Floorplan
+=========
+
+Size
+----
+
+The core is square and sized so that cells and macros fill 52% of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60, 40
+
+   * - Item
+     - Value
+   * - Eight 512x32 banks, 416.64 x 191.34 um each
+     - 0.638 mm2
+   * - Three 512x64 copies, 784.48 x 191.34 um each
+     - 0.450 mm2
+   * - Standard cells after scan and the clock tree (est.)
+     - 0.75 mm2
+   * - Core area at 52%
+     - 3.53 mm2
+   * - Core side
+     - 1.88 mm
+   * - Die side (core plus 180 um pads, 70 um bond pads and 70 um to the
+       seal ring on each side)
+     - 2.52 mm
+
+The cell area is a planning estimate, and the first synthesis replaces it.
+Between the 180 um corner cells each side of the pad ring is as long as the
+core side, 1.88 mm. Twenty-one 80 um pads take 1.68 mm of it, so the chip is
+core-limited and the rest of each side is I/O filler.
+
+Macros and channels
+-------------------
+
+The receive banks lie flush with the core edge nearest their ports' pads,
+two a side. Their pin edge (the bottom edge in the LEF, every pin on Metal2)
+faces the centre, and the west and east banks are turned 90 degrees. Each
+port's MACs, FIFOs and bank port sit in a slice between its bank and the
+centre. The slot-table stack takes the north-east corner, so the north banks
+move west and the east banks move south. The centre holds the crossbar, the
+mover and the clock root.
+
+Every copy in the stack has its pins down, so that each pin edge has a
+channel of its own: copy A against the north edge, then B, then C, whose pins
+face the schedule engine and voter below the stack. The channels under A and
+B are closed by the core edge on the east, so their nets escape only
+westwards, on the horizontal layers Metal3 and Metal5 (0.42 um pitch).
+
+.. list-table:: Escape count of one slot-table copy
+   :header-rows: 1
+   :widths: 60, 40
+
+   * - Pins
+     - Nets
+   * - Data in
+     - 64
+   * - Data out
+     - 64
+   * - Address
+     - 9
+   * - Clock, memory enable, write enable, read enable
+     - 4
+   * - Total
+     - 141
+
+Spread over two layers that is 71 tracks, or 30 um at full use. Planning for
+half of the tracks, because of pin access, the capture flops' own wiring and
+the tie-offs of the BIST and mask pins, gives 59 um. The 64 capture flops of a
+copy (16.8 um each) fill two rows along its 784 um edge. A channel that a pin
+edge faces is therefore 60 to 80 um wide, holds the capture flops in a
+placement region at the pins and carries no blockage. Channels that no pin
+edge faces are at least 40 um wide and carry soft blockages. Macros block
+Metal1 to Metal4, so only Metal5 crosses them.
+
+The banks' pin edges face the open core, so their 77 signal nets (32 in, 32
+out, 9 address and 4 controls) need no channel. Their 32 capture flops also
+take two rows along the 416.64 um edge.
+
+Power
+=====
+
+A core ring and a mesh on TopMetal1 (vertical) and TopMetal2 (horizontal),
+the kit's directions, are fed only from the twelve core supply pads. Metal5
+carries power only at the SRAM strips, in a macro grid that joins each
+macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to TopMetal1.
+On the unturned macros, horizontal Metal5 straps cross their upright pins.
+On the turned banks the pins run east to west, parallel to Metal5, so
+stacked vias join them to the vertical TopMetal1 straps instead. Elsewhere
+Metal5 is left to signals.
+
+TopMetal2 lines that run side by side for more than 50 um, where either is
+wider than 5 um, stay at least 5 um apart (the kit's rule TM2.bR). That holds
+for the straps and the rings alike.
+
+Static IR drop may reach 2% of each rail at 1.25 times the power of the
+sustained workload. Drop scales with current, so sign-off holds 1.6% at the
+measured power. In shift mode the limit is 2%, with the activity of the chain
+shift simulation under an alternating pattern.
+
+Timing budgets
+==============
+
+The core clock period is 8.70 ns, with 0.26 ns of setup uncertainty, 50 ps of
+hold uncertainty and 5% on-chip variation. Hold is also checked at the fast
+corner.
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+   :widths: 35, 65
+
+   * - Path
+     - Budget
+   * - SRAM clock to capture flop
+     - 6.4 ns of read leaves about 1.5 ns for wire, derate and setup, so the
+       capture flop sits at the pins
+   * - Local time and window bound to bank read enable
+     - 32-bit subtract and compare plus the arbiter, about 3 ns
+   * - Bank capture to crossbar register to transmit FIFO
+     - One cycle each, with up to 1.5 mm of wire
+   * - Three registered copies to voted entry register
+     - One cycle
+   * - RMII input
+     - 10 ns input delay of the 20 ns period. The 2 ns input hold needs
+       delay where the RMII tree's insertion exceeds it.
+   * - RMII output
+     - 12 ns from the pad clock for insertion, clock-to-output and 4.5 ns in
+       the pad
+   * - Scan-in and scan-out
+     - 16 ns each, with the stagger as above
+
+Modes are timed as follows: ``func`` with ``core_clk`` and ``ref_clk`` as
+asynchronous clocks, ``capture`` with every flop on ``core_clk`` (so the
+paths between the two domains become single-clock paths and are timed), and
+``shift`` with ``scan_clk`` and its four generated group clocks at 40 ns.
+
+Risks
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40, 60
+
+   * - Risk
+     - Answer
+   * - The 6.4 ns SRAM read leaves about 1.5 ns at the capture flop
+     - Capture flops in placement regions at the pins, channels with no
+       blockage
+   * - The core clock runs from the south-west corner to loads in the centre
+       and on the far side under a 3.5 ns cap
+     - Designed trunk in Metal4 and Metal5 to a central root, budget above
+   * - The window gate is a single-cycle path into eight SRAM read enables
+       around the core
+     - Local time and registered bounds beside every bank port
+   * - The stagger squeezes scan-in hold and scan-out setup at the slow
+       corner
+     - Group-0 scan-out flops and hold delay on scan-in to late groups
+   * - The crossbar spans the die, with 256 source bits reaching four sides
+     - Registered at the banks and at its output, one cycle each, with the
+       crossbar in the centre
+   * - The voter gathers 192 bits from three macros
+     - All three copies in one corner stack, vote one cycle after capture

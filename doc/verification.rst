@@ -1,0 +1,204 @@
+===========================
+Reims-TTS verification plan
+===========================
+
+Reims-TTS is verified against its specification at three levels. A Python
+reference model gives the expected outcome of a scenario. A self-checking
+testbench drives the chip's pads and checks every frame that leaves it. Own
+scripts of the flow check the targets of scan, floorplan, clocks and power
+that the sign-off run does not measure. The Reims-TTS interface is the
+reference for all three, and neither the model nor the testbench is written
+from the RTL.
+
+Reference model
+===============
+
+The model in ``model/`` follows the Reims-TTS interface at the level of
+frames, with cycle-level time where the rules need it. It keeps each port's
+ring (span with holes, the data and configuration shares, the write position
+moving back over an applied configuration frame), the descriptors with
+claims by frame identifier and ageing, the schedule (the due rule modulo
+2^32, cycle length, a time load held to the cycle start, guardian windows with
+their valid bits), the mover's fit check with the next-free times, cuts,
+configuration records, registers, counters and reply frames. It does not
+model the crossbar pipeline or the dual-clock FIFOs cycle by cycle, and gives
+transmit start times as its own estimate.
+
+Its tests in ``model/tests/`` run under pytest in well under a minute. Each
+review finding that concerns behaviour has at least one test written as the
+concrete case of the Reims-TTS plan review, with its expected outcome. A
+scenario file under ``tests/cases/`` can also be run from the command line,
+which prints the frames that leave each port with their estimated start
+times, to compare with a testbench log by hand.
+
+Testbench
+=========
+
+The testbench ``reims_tts_tb`` holds the chip once, as ``dut``, and drives
+only its pads. It never looks inside the design, overrides no parameter and
+writes no files. ``core_clk`` takes its period from the ``+period_ns``
+plusarg (8.70 ns) and ``ref_clk`` runs at 20 ns with a phase offset, so the two
+clocks drift against each other as they would in a system. A watchdog ends
+every run. The last line of a passing run is ``BENCH PASS``.
+
+Every run checks each frame that leaves a transmitter for content, FCS and
+destination, and checks that TX_EN was high only inside a configured window
+of that port. Every frame that the testbench expects either arrives or is
+accounted for by a counter. The testbench reads counters by sending a
+configuration frame with the reply flag set and capturing the reply when it
+leaves in a slot of that port with its frame identifier.
+
+.. list-table:: Runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 14, 40, 34, 12
+
+   * - Run
+     - Drives
+     - Checks
+     - Findings
+   * - workload
+     - Back-to-back 64-byte frames into all eight ports, with all 512
+       entries active (64 rounds of 8 entries, one per source port, slots
+       780 cycles apart)
+     - Every frame sent or counted, throughput figure, activity for power
+     - none
+   * - config_full
+     - Ports full of data frames, then configuration, after power-up and
+       after a core reset in mid-traffic. A configuration frame applied
+       behind a large data frame.
+     - Configuration is applied, the schedule starts, the next
+       configuration frame fits
+     - DR-1, DR-14
+   * - fcs
+     - Frames with a bad FCS, with and without the port's test bit
+     - Dropped and counted without the bit. With it, stored, forwarded and
+       aborted before any FCS dibit leaves.
+     - DR-9
+   * - window
+     - A frame too long for its window, a late commit, a guardian cut, and
+       adjacent windows of one destination with 64-byte frames where the
+       interframe gap decides
+     - Dropped and counted, next window clean, the second frame waits
+       instead of being cut
+     - DR-4, DR-16
+   * - overlap
+     - Two overlapping slots of one source, and a late frame among frames
+       with different identifiers
+     - Two different frames sent, each frame only in a slot with its
+       identifier
+     - DR-5, DR-12
+   * - wrap
+     - A window across the local-time wrap, reached by a time load. A time
+       load that brings local time back into an old window. A time load
+       while the schedule runs.
+     - The window opens across the wrap, the old window stays shut, the
+       load takes effect at the cycle start with the given next start
+     - DR-6, DR-13, DR-15
+   * - vote
+     - A single-copy write by copy mask, then a write of all copies meeting
+       the rewrite of the same entry
+     - Vote, rewrite, VOTE_REPAIRS and ALARM bit 8. The configuration write
+       wins.
+     - DR-8
+   * - overflow
+     - More frames than descriptors, and frames that exceed the data share
+       of the ring
+     - Refused frames counted, stored frames intact
+     - none
+   * - resets
+     - Each reset alone in mid-traffic, both together at the minimum length,
+       a frame start and a configuration frame in the first cycle after each
+       reset ends
+     - No false, partial or joined frame leaves. The effects of each reset
+       are as specified.
+     - DR-2, DR-17
+   * - reset_random
+     - Resets of the minimum length from random start points, with the
+       assertion swept over a ``ref_clk`` period in core-clock steps
+     - As for resets
+     - DR-2
+   * - status
+     - Reply frames, counter clear, alarm enable and clear
+     - Every counter, the reply layout and FCS, the ``alarm`` pad
+     - none
+
+Throughput
+----------
+
+The workload run prints ``FIGURE tx_mbps N``, where N is the number of frame
+bits (destination address to FCS) that leave the eight transmitters in its
+measurement window, divided by the window's length in microseconds. It must
+be at least 600. Back-to-back 64-byte frames carry 64 of every 84 bytes on
+the wire (8 bytes of preamble and 12 of gap), so the ceiling is 609.5 on
+eight ports at 100 Mb/s.
+
+Under the fit check a 64-byte frame holds its transmitter for WIRE(64) + IFG
+= 777 core cycles, so slots of one destination must be at least that far
+apart. At 780 cycles the run sends 603.6 Mb/s. The receivers run slightly
+faster than that, so some frames are refused at the descriptors, and the run
+checks that each of them is counted.
+
+RTL assertions
+==============
+
+The RTL carries assertions where a rule is easier to check inside than at the
+pads:
+
+* From the due time of an entry to the first word in a transmit FIFO takes
+  at most ten core cycles without contention.
+* The mover issues at most one bank read a cycle.
+
+Sign-off
+========
+
+The sign-off run judges the testbench on the RTL and on the netlists, line
+and branch coverage, mutants, equivalence, clock-domain crossings, timing of
+every mode at the slow and fast corners with extracted parasitics, the
+layout, DRC, LVS and static IR drop. The workload run's activity gives the
+functional power for the IR check.
+
+Own checks
+==========
+
+These scripts cover what the sign-off run does not measure. Each must be seen
+to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30, 70
+
+   * - Check
+     - Target
+   * - Scan shift simulation
+     - Shifts an alternating pattern through all eight chains and compares
+       it at every scan-out. Asserts that every scan enable pin is high
+       throughout shift. Gives the shift activity for the IR map.
+   * - Four-state simulation
+     - No control output is unknown after reset
+   * - Stagger and group skew, at both corners
+     - At least 2 ns between the earliest flop of a group and the latest
+       flop of the group before it, at most 0.7 ns of skew in a group
+   * - Clock tree
+     - Core clock insertion at most 3.5 ns from its pad, skew at most 0.7 ns
+       in each domain
+   * - Floorplan and scan (``scripts/check_floorplan.py``)
+     - Square core at 52% utilization, channels and keep-outs, pad sides,
+       macro orientation and sides, eight chains within 5% of each other,
+       no group over 30% of the scan flops, Metal1 to Metal5 for signals and
+       the top metals for power only
+   * - TopMetal2 spacing
+     - Measured on the final layout for the rule TM2.bR, in straps and rings
+   * - IR maps
+     - Static drop maps for functional and shift activity
+   * - Documents (``scripts/check_docs.py``)
+     - Every document renders without a warning
+
+The flat design has one level, so there is no flat timing across a hierarchy
+to check.
+
+Status
+======
+
+No run of the testbench, the model's tests or the own checks has been
+recorded yet. Results go into the run table under ``runs/`` and the last
+column of the Reims-TTS plan review.
