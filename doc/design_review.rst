@@ -7,7 +7,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 corners and modes, the clock and power plans, and the hazards of the design
 itself. Every finding below has the case that fails, and the plan now in the
 Reims-TTS specification carries its fix. A second reading of the plan and
-the requirements added DR-12 to DR-17.
+the requirements added DR-12 to DR-17, and the review of the later changes to
+the storage rules and the transmit path added DR-18.
 
 Bench runs are named by their ``+test=`` plusarg. The last column is filled
 in from the sign-off runs.
@@ -214,4 +215,19 @@ in from the sign-off runs.
        pointer changes.
      - Bench ``resets``: one reset alone in mid-transfer, with the FIFO's
        reset sequence
+     - not yet run
+   * - DR-18
+     - high
+     - A stop, a time load or a reload of the guardian cuts a transfer
+       whose first words are already in the transmit FIFO but whose frame
+       has not started. The frame waits at the FIFO head, and the abort word
+       may not fit behind it. In the port's next window the transmitter
+       starts it and aborts it part-way, so the head of a stale frame leaks
+       into another slot.
+     - Each guardian has a window identifier bit that toggles at every load
+       and sends a 2-bit Gray window state to the transmitter. Every transmit
+       FIFO word carries the identifier of its transfer's window. The
+       transmitter discards words of a closed window and starts a frame only
+       while its window is open and the tag matches.
+     - Bench ``window`` (cut before start) and ``resets``
      - not yet run

@@ -218,8 +218,9 @@ after ``ref_rst_n`` rises is received.
 
 Events inside a domain that is being reset are not counted. After
 ``core_rst_n`` rises, every counter and ALARM bit reads 0 until a new event
-occurs, with one exception: a transmission cut by either reset may or may not
-count in TX_ABORTS and set its ALARM bit.
+occurs. A transmission ended by either reset is not counted in TX_ABORTS and
+sets no ALARM bit. An early end in the last few ``ref_clk`` cycles before a
+reset is asserted may also go uncounted.
 
 Receive
 =======
@@ -238,11 +239,16 @@ payload, in the usual Ethernet byte order. A frame is in error when any of the
 following holds:
 
 * RX_ER is high in any cycle of the frame.
-* The frame does not end on a byte boundary.
+* The frame ends with an incomplete byte (alignment error).
 * L is less than 64, or more than 1518 for a data frame or 512 for a
-  configuration frame.
+  configuration frame. No word past that limit is stored.
 * The core could not take the frame's words as fast as they arrived.
 * The FCS is wrong.
+
+A frame that ends before its first whole byte is ignored and counted
+nowhere. So is a frame whose first word finds the receive crossing unable to
+take it, because the crossing is full, closed by a reset, or still holding
+the end status of the frame before.
 
 A frame whose DA is 03-52-54-54-53-00 (in wire order) is a configuration
 frame. Every other frame is a data frame. The switch never looks up a
@@ -262,20 +268,33 @@ that were freed out of order and have not yet been passed by the oldest one.
 
 Each port has ``DESC_PER_PORT`` descriptors for data frames (a design
 parameter, 2 by default, legal from 1 to 4) and one descriptor for a
-configuration frame. A data frame is kept only if all of the following hold,
-and is dropped at once otherwise:
+configuration frame. Words are stored as they arrive. The frame's kind is
+known once its destination address is complete, with its second word. A word
+is stored only while the span, counting that word, stays within the 512
+words of the ring, so no stored word is ever overwritten. A frame that would
+pass that point is dropped.
 
-* The schedule runs when its first word is stored and when it ends.
-* A data descriptor is free when its first word is stored and when it ends.
-* The span, counting its words as they are written, never exceeds 384 words.
+A data frame is dropped as soon as the span, counting the words stored so
+far, exceeds 384 words. When it ends, it is kept only if all of the following
+hold, and dropped otherwise:
+
+* The schedule runs.
+* A data descriptor is free.
 * It has no error. A port's test bit (PORT_TEST) lets a data frame whose only
   error is a wrong FCS be kept as if it were good.
 
-A configuration frame is kept only if it has no error (the test bit does not
-apply) and the port's configuration descriptor is free when its first word is
-stored. It may use the 128 words that data frames leave free, so a port can
-be configured even when its data descriptors and its share of the ring are
-full. While the schedule is stopped, only configuration frames are kept.
+The descriptor and the schedule are looked at only when the frame ends. A
+frame that begins while both descriptors of a port are in use is therefore
+kept if a transfer frees one before the frame ends. Likewise, a data frame
+that begins before RUN is written is kept if the schedule runs at its end,
+and one that ends after a stop is dropped.
+
+A configuration frame is dropped if the port's configuration descriptor is
+still in use when the frame's kind becomes known. It never takes more than
+128 words, because no word past its 512th byte is stored. It is kept at its
+end only if it has no error (the test bit does not apply). It may use the 128 words that data frames leave free, so a port
+can be configured even when its data descriptors and its share of the ring
+are full. While the schedule is stopped, only configuration frames are kept.
 
 After a configuration frame has been applied, its descriptor is freed. If no
 frame is being written and the freed frame lies just before the write
@@ -355,6 +374,13 @@ valid until it has been written. Writing RUN = 1 starts it, and writing it
 again while the schedule runs has no effect. The first schedule cycle starts
 at CYCLE_START, as soon as that time is due. CYCLE_START is 0 after reset
 and is set by TIME_LOAD.
+
+Software must load local time with TIME_LOAD before it writes RUN = 1, in an
+earlier record of the same frame or in an earlier frame. Otherwise the first
+cycle starts at CYCLE_START = 0 against a local time that is not synchronized
+to the network. If local time has already run 2^31 or more cycles past 0
+(about 18.7 s after a core reset), that start is not due until local time
+wraps, and a TIME_LOAD written after RUN is held until that start.
 
 In a cycle with start S, entry i (counting from 0) is loaded in the first
 core cycle in which S + offset(i) is due. The engine then goes on to entry
@@ -440,7 +466,7 @@ core cycles.
      - 40
      - From the fit check to the first dibit on the wire
    * - TX_CLOSE_MARGIN
-     - 8
+     - 10
      - Transmitter closes this much before the window
 
 Each destination d has a next-free time, which is valid until it is due. The
@@ -458,9 +484,9 @@ a window (open, length):
   its source with its identifier.
 
 For example, a 64-byte frame has WIRE = 666. On an idle destination it fits a
-window of 720 cycles, because without contention the fit check is made within
-six cycles of the open time. A window of 700 cycles can never take it, so the
-frame is dropped there.
+window of 720 cycles if the fit check is made within four cycles of the open
+time, as it is without contention. A window of 700 cycles can never take it,
+so the frame is dropped there.
 
 A frame is sent to every destination of the mask at once. The transfer is
 done when its last word has reached every destination's transmitter. The
@@ -473,12 +499,21 @@ destination's transmitter is told to drop what it has of the frame.
 Transmit
 ========
 
-A transmitter starts a frame only while its guardian allows it, and at least
-48 ``ref_clk`` cycles after TX_EN last fell. It sends the preamble and
-delimiter (seven 0x55 bytes and one 0xD5) and then the frame bytes, as dibits
-least significant first, with TX_EN high. The transmitter computes the CRC-32
-of the frame again and compares it with the frame's own FCS before the first
-FCS dibit leaves. The FCS is never generated inside the chip.
+A transmitter starts a frame only while its guardian allows it, only if the
+frame's transfer was loaded for the window that is open on the port, and at
+least 48 ``ref_clk`` cycles after TX_EN last fell or after ``ref_rst_n``
+rose. It sends the preamble and delimiter (seven 0x55 bytes and one 0xD5) and
+then the frame bytes, as dibits least significant first, with TX_EN high. The
+transmitter computes the CRC-32 of the frame again and compares it with the
+frame's own FCS before the first FCS dibit leaves. The FCS is never generated
+inside the chip.
+
+A frame that has not started when its window closes never leaves, whether
+the window closes at its end, at a stop, at a time load or because a later
+entry reloads the guardian. This holds even when the frame is already
+waiting in the transmit FIFO. The transmitter discards it without raising
+TX_EN and counts nothing. If the frame's transfer was cut, the source counts
+it in RX_DROPS as usual.
 
 A transmission ends early, with TX_EN falling at once, in these cases:
 
@@ -492,12 +527,17 @@ A transmission ends early, with TX_EN falling at once, in these cases:
      - TX_ABORTS
    * - Guardian closes while TX_EN is high
      - TX_ABORTS and ALARM bit p
-   * - Frame data runs out (underrun), or the transfer was cut
+   * - The word that holds byte i + 4 of the frame has not reached the
+       transmitter when byte i starts (underrun)
+     - TX_ABORTS
+   * - The transfer was cut, or the first word of another frame arrives
      - TX_ABORTS
 
 After an early end the transmitter discards the rest of the frame and starts
 again only with the first word of a new frame, so no tail of one window leaks
-into the next. Each early end counts once.
+into the next. When the early end was caused by the first word of another
+frame, that frame is started under the usual rules. Each early end counts
+once.
 
 Configuration
 =============
@@ -653,7 +693,7 @@ increments of one counter in the same cycle all count.
    * - TX_FRAMES
      - port
      - Frames whose last word was written into this port's transmit FIFO,
-       including those that the transmitter then aborts
+       including those that the transmitter then aborts or discards
    * - TX_ABORTS
      - port
      - Transmissions ended early
@@ -737,7 +777,12 @@ Where two requests meet on one resource, the outcome is as follows.
      - Claims are taken one a cycle, in entry order, each on a different
        frame
    * - An entry naming a destination whose transfer is still in flight
-     - The transfer is cut, then the new window is loaded
+     - The transfer is cut, then the new window is loaded. A transmission
+       in progress on that port ends early and counts in TX_ABORTS. Order
+       free: ALARM bit p may or may not be set.
+   * - A stop, a time load or a reload, and a frame waiting in a transmit
+       FIFO that has not started
+     - The frame never leaves
    * - Configuration frames on several ports
      - One at a time, round robin, order free
    * - A second configuration frame on a port whose first is not yet applied

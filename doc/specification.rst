@@ -44,8 +44,9 @@ FIFO. The transmit MAC then sends it on the pads.
      - 3,600
    * - ``rx_cdc`` and ``bank_writer`` x8
      - ref to core
-     - Gray-pointer FIFO of words and end status, ring write pointer,
-       descriptor commit on a good frame, roll-back otherwise
+     - Gray-pointer FIFO of 4 entries (words and end status), ring write
+       pointer and span, admission, descriptor commit on a good frame,
+       roll-back otherwise
      - 4,800
    * - ``bank_port`` x8
      - core
@@ -54,8 +55,8 @@ FIFO. The transmit MAC then sends it on the pads.
      - 2,000
    * - ``guardian`` x8
      - core, ref
-     - Window bounds from the voted entry, read-enable gate, transmitter
-       enable, cut and alarm
+     - Window bounds and window identifier from the voted entry,
+       read-enable gate, window state to the transmitter, cut and alarm
      - 2,000
    * - ``crossbar``
      - core
@@ -70,8 +71,9 @@ FIFO. The transmit MAC then sends it on the pads.
      - 1,500
    * - ``tx_fifo`` and ``tx_mac`` x8
      - core to ref
-     - Dual-clock FIFO of 8 words with start, last and abort flags,
-       preamble, gap, CRC-32 check against the frame's own FCS, abort
+     - Dual-clock FIFO of 8 words with start, last and abort flags and a
+       window tag, preamble, gap, CRC-32 check against the frame's own FCS,
+       abort
      - 7,200
    * - ``sched_engine`` and ``voter``
      - core
@@ -134,6 +136,53 @@ window length and gates the bank's read enable, in the same cycle in which
 the bank arbiter hands the bank from the writer to the mover. It is a
 single-cycle path with no exception, so local time is copied beside every
 bank port and the bounds are registered there.
+
+Ring and admission
+------------------
+
+The bank writer keeps the span as a count from 0 to 512 words, not as the
+difference of its two pointers. A ring that holds 384 data words and a
+128-word configuration frame has its write position back at the oldest
+frame's start, and the pointers alone could not tell it from an empty ring.
+The writer learns a frame's kind from the second word, when the destination
+address is complete, and checks the configuration descriptor there. It
+checks the data descriptor and the schedule only at a frame's end. It also
+drops a configuration frame that passes 128 words, although the receive
+MAC's length limit already stops one before that.
+
+That choice is what lets two descriptors carry the sustained workload. In
+steady state one descriptor of a port holds the frame that waits for the
+next slot and the other holds the frame that is being sent. Its transfer
+frees it about 370 core cycles after the claim, when the last word enters
+the transmit FIFO, while the next 64-byte frame is already arriving. Checked
+at the first words, that frame would be refused and the slot after it would
+go empty.
+
+FIFO depths
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20, 12, 68
+
+   * - FIFO
+     - Entries
+     - Reason
+   * - Receive
+     - 4
+     - Words arrive at most once every 16 ``ref_clk`` cycles (36.8 core
+       cycles), and the bank writer, which has the bank's highest priority,
+       takes each word as soon as the write pointer has crossed. Four
+       entries let the last word and the end status of a frame wait behind
+       a word that the writer has not yet taken.
+   * - Transmit
+     - 8
+     - The transmitter takes a word every 36.8 core cycles and needs the
+       word that holds byte i + 4 when byte i starts. With eight transfers
+       streaming, each is served at least once in eight cycles, and the room
+       count returns through the read-pointer synchronizer within a few
+       more, so a FIFO that the mover keeps full never runs dry. The spare
+       entries hold the first words of a frame until its start.
 
 Memories
 ========
@@ -245,13 +294,21 @@ logic. It only holds the dual-clock FIFOs.
 Each side of a dual-clock FIFO is held while its own reset or the other
 domain's reset (as seen through its synchronizer) is active. From the first
 cycle of the hold the writer sees the FIFO full and the reader sees it empty.
-The pointers and their synchronizers have no reset from the pads. A small
-counter clears them synchronously once the hold has lasted ``CLEAR_WAIT``
-cycles of the side's own clock (8 in the core domain, 4 in the RMII domain),
-and keeps them clear while the hold lasts. Both sides are therefore blocked
-before any pointer of either side changes, and no Gray pointer jumps under a
-running synchronizer. Readers drop words until a start-of-frame word
-arrives, and a receive MAC that leaves reset waits for CRS_DV low.
+The pointers have no reset from the pads. Each side clears its own pointers
+synchronously once the hold has lasted ``CLEAR_WAIT`` cycles of its own
+clock (8 in the core domain, 4 in the RMII domain), and keeps them clear
+while the hold lasts. That count is made once per domain and shared by all
+of its FIFOs. The pointer synchronizers are never cleared. They simply
+follow the other side's pointer, which that side clears while it is held,
+so both sides are blocked before any pointer changes and no release ever
+makes a Gray pointer jump under a running synchronizer. Readers drop words
+until a start-of-frame word arrives, and a receive MAC that leaves reset
+waits for CRS_DV low.
+
+The transmit MAC's event toggles (abort and cut) are cleared during the
+RMII side's hold, not by the reset itself, and the core masks their
+synchronized edges while its own side is held. The clearing of a toggle is
+therefore never counted as an abort or a cut.
 
 The minimum reset pulse must cover the slower clock's synchronizer in the
 other domain and the clearing. For a core reset alone, the RMII side starts
@@ -265,12 +322,53 @@ Crossings
 
 The two functional clocks are asynchronous. The crossings are the receive
 and transmit FIFOs (Gray pointers, two-flop synchronizers), the guardian's
-transmit enable, quasi-static configuration into the RMII domain, event
+2-bit window state, quasi-static configuration into the RMII domain, event
 toggles from the transmit MACs and the resets. Every synchronizer sits behind
-a wrapper. The guardian's enable falls ``TX_CLOSE_MARGIN`` core cycles
-(69.6 ns) before the window closes. That covers the three ``ref_clk`` edges
-(60 ns at most) of the synchronizer and the output register, so TX_EN never
+a wrapper.
+
+The guardian's window state turns to closed ``TX_CLOSE_MARGIN`` core cycles
+before the window ends. From that change to TX_EN low takes up to three
+``ref_clk`` cycles (two synchronizer stages and the output register), and
+four when the first stage goes metastable, so 60 to 80 ns. 80 ns is 9.2 core
+cycles, which the margin rounds up to whole cycles (87 ns), so TX_EN never
 stays high past the window.
+
+Window tags
+-----------
+
+A cut transfer may leave its frame in the transmit FIFO before the
+transmitter has started it, and the abort word may not fit behind it. Without
+more information the transmitter would start that frame in the port's next
+window and abort it part-way, so part of a stale frame would leave in
+another slot. Every window therefore has an identity that the transmitter
+can compare.
+
+Each guardian keeps a window identifier bit that toggles at every load. The
+mover writes the identifier of its transfer's window, taken per destination
+at the load, into every transmit FIFO word as its tag. The guardian sends
+the transmitter a 2-bit window state instead of a plain flag. The state
+steps through closed 0 (00), open 1 (01), closed 1 (11) and open 0 (10), one
+bit at a time, so it crosses safely on a two-flop synchronizer. A reload of
+an open window passes through the closed state on its way.
+
+.. list-table:: Transmitter action on the word at the FIFO head
+   :header-rows: 1
+   :widths: 28, 36, 36
+
+   * - Window state
+     - Tag equal to the identifier
+     - Tag different from the identifier
+   * - Open
+     - Current frame, may start
+     - Stale, discarded
+   * - Closed
+     - Stale, discarded
+     - Frame of a later window, waits
+
+A frame starts only while the window is open and its tag matches. A word
+discarded this way is never put on the wire and is not counted. Every other
+rule of the transmitter is unchanged, so a transfer cut after its frame has
+started still ends in an abort word.
 
 Test
 ====

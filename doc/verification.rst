@@ -17,9 +17,11 @@ The model in ``model/`` follows the Reims-TTS interface at the level of
 frames, with cycle-level time where the rules need it. It keeps each port's
 ring (span with holes, the data and configuration shares, the write position
 moving back over an applied configuration frame), the descriptors with
-claims by frame identifier and ageing, the schedule (the due rule modulo
-2^32, cycle length, a time load held to the cycle start, guardian windows with
-their valid bits), the mover's fit check with the next-free times, cuts,
+claims by frame identifier and ageing, the storage rules word by word (the
+kind at the second word, the descriptor and the schedule at the end), the
+schedule (the due rule modulo 2^32, cycle length, a time load held to the
+cycle start, guardian windows with their valid bits), the mover's fit check
+with the next-free times, cuts, the transmitter's window rule,
 configuration records, registers, counters and reply frames. It does not
 model the crossbar pipeline or the dual-clock FIFOs cycle by cycle, and gives
 transmit start times as its own estimate.
@@ -77,10 +79,12 @@ leaves in a slot of that port with its frame identifier.
    * - window
      - A frame too long for its window, a late commit, a guardian cut, and
        adjacent windows of one destination with 64-byte frames where the
-       interframe gap decides
+       interframe gap decides. A stop and a guardian reload that cut a
+       transfer after its first words reached the transmit FIFO but before
+       its frame started.
      - Dropped and counted, next window clean, the second frame waits
-       instead of being cut
-     - DR-4, DR-16
+       instead of being cut, the frame cut before its start never leaves
+     - DR-4, DR-16, DR-18
    * - overlap
      - Two overlapping slots of one source, and a late frame among frames
        with different identifiers
@@ -101,17 +105,21 @@ leaves in a slot of that port with its frame identifier.
        wins.
      - DR-8
    * - overflow
-     - More frames than descriptors, and frames that exceed the data share
-       of the ring
-     - Refused frames counted, stored frames intact
+     - More frames than descriptors, a frame that begins while every
+       descriptor is in use and ends after one is freed, a second
+       configuration frame behind an unapplied one, and frames that exceed
+       the data share of the ring
+     - Refused frames counted, stored frames intact, the frame whose
+       descriptor freed before its end kept
      - none
    * - resets
      - Each reset alone in mid-traffic, both together at the minimum length,
-       a frame start and a configuration frame in the first cycle after each
-       reset ends
-     - No false, partial or joined frame leaves. The effects of each reset
-       are as specified.
-     - DR-2, DR-17
+       a reset while a frame waits unstarted in a transmit FIFO, a frame
+       start and a configuration frame in the first cycle after each reset
+       ends
+     - No false, partial, joined or stale frame leaves, and no reset counts
+       as an abort or a cut. The effects of each reset are as specified.
+     - DR-2, DR-17, DR-18
    * - reset_random
      - Resets of the minimum length from random start points, with the
        assertion swept over a ``ref_clk`` period in core-clock steps
@@ -134,9 +142,14 @@ eight ports at 100 Mb/s.
 
 Under the fit check a 64-byte frame holds its transmitter for WIRE(64) + IFG
 = 777 core cycles, so slots of one destination must be at least that far
-apart. At 780 cycles the run sends 603.6 Mb/s. The receivers run slightly
+apart. At 780 cycles the run sends 603.9 Mb/s. The receivers run slightly
 faster than that, so some frames are refused at the descriptors, and the run
 checks that each of them is counted.
+
+The model's workload test gives 602.9 Mb/s in the measurement window with
+``DESC_PER_PORT`` from 2 to 4. With one descriptor a port holds a single
+frame between its slots, and the model gives 479.3 Mb/s, so the workload
+misses 600 Mb/s at ``DESC_PER_PORT`` = 1.
 
 RTL assertions
 ==============
@@ -199,6 +212,6 @@ to check.
 Status
 ======
 
-No run of the testbench, the model's tests or the own checks has been
+The model's tests pass. No run of the testbench or the own checks has been
 recorded yet. Results go into the run table under ``runs/`` and the last
 column of the Reims-TTS plan review.

@@ -14,6 +14,7 @@ HALF_RANGE = 1 << 31
 # Ring and descriptors
 RING_WORDS = 512
 DATA_SPAN_LIMIT = 384
+CONFIG_WORD_LIMIT = RING_WORDS - DATA_SPAN_LIMIT
 DESC_PER_PORT = 2
 PORTS = 8
 
@@ -25,7 +26,7 @@ MAX_CONFIG_FRAME = 512
 # Mover fit check, in core cycles
 IFG = 111
 START_LATENCY = 40
-TX_CLOSE_MARGIN = 8
+TX_CLOSE_MARGIN = 10
 TX_FIFO_WORDS = 8
 FIFO_WRITE_LATENCY = 6
 
@@ -91,6 +92,12 @@ def byte_cycles(count):
 def wire_cycles(length):
     """WIRE(L): preamble, SFD and frame at 9.25 core cycles a byte, rounded up."""
     return -(-(length + 8) * 37 // 4)
+
+
+def delivered_words(length, config):
+    """Words that the receive MAC delivers: none past the frame's length limit."""
+    limit = MAX_CONFIG_FRAME if config else MAX_DATA_FRAME
+    return min(words_of(length), words_of(limit))
 
 
 def words_of(length):

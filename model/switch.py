@@ -89,13 +89,15 @@ class Transfer:
         self.descriptor = None
         self.last_write = None
         self.records = []
+        self.windows = {}
 
 
 class TransmitRecord:
     """One frame on a transmitter, with the model's estimate of its start."""
 
-    def __init__(self, port, start, local_start, frame, source, frame_id, entry):
+    def __init__(self, port, start, local_start, frame, source, frame_id, entry, window):
         self.port = port
+        self.window = window
         self.start = start
         self.local_start = local_start
         self.frame = frame
@@ -111,7 +113,7 @@ class TransmitRecord:
 
     @property
     def started(self):
-        return self.outcome not in ("pending", "withdrawn")
+        return self.outcome not in ("pending", "withdrawn", "discarded")
 
     def __repr__(self):
         return "TransmitRecord(port=%d, start=%d, length=%d, source=%d, id=%d, %s)" % (
@@ -259,6 +261,11 @@ class Switch:
         received = ReceiveFrame(port, frame, at, rx_error, odd_dibits)
         self.rx_busy_until[port] = received.end_on_wire
         self.received.append(received)
+        if not frame:
+            # A frame without a whole byte delivers nothing and counts nowhere
+            received.state = "ignored"
+            received.outcome = "no whole byte"
+            return received
         self.push(received.word_time(0), PRIORITY_RECEIVE, "word", (received, 0), core=False)
         return received
 
@@ -300,41 +307,49 @@ class Switch:
         received, index = payload
         if received.lost or received.state == "dropped":
             return
-        port = received.port
-        ring = self.rings[port]
         if index == 0:
-            self.admit(at, received)
+            self.begin_receive(at, received)
         if received.lost:
             return
+        if index == 1:
+            self.admit(at, received)
         if received.state == "writing":
             received.written = index + 1
-            if not received.config and ring.span() + received.written > c.DATA_SPAN_LIMIT:
-                self.drop_receive(at, received, "span")
-        if index + 1 < received.words:
-            self.push(received.word_time(index + 1), PRIORITY_RECEIVE, "word", (received, index + 1), core=False)
+            self.check_room(at, received)
+        following = index + 1
+        if following < c.delivered_words(len(received.frame), received.config):
+            self.push(received.word_time(following), PRIORITY_RECEIVE, "word", (received, following), core=False)
         else:
             self.push(received.end_time(), PRIORITY_RECEIVE, "end", received, core=False)
 
-    def admit(self, at, received):
-        port = received.port
-        ring = self.rings[port]
+    def begin_receive(self, at, received):
         if self.lost_in_reset(received, at):
             received.lost = True
             received.outcome = "lost in reset"
             return
-        if received.config:
-            if ring.config.valid:
-                self.drop_receive(at, received, "config descriptor busy")
-                return
-        else:
-            if not self.running:
-                self.drop_receive(at, received, "schedule stopped")
-                return
-            if ring.free_data_descriptor(at) is None:
-                self.drop_receive(at, received, "no descriptor")
-                return
         received.state = "writing"
-        self.writing[port] = received
+        self.writing[received.port] = received
+
+    def admit(self, at, received):
+        # The destination address is complete with the second word, so the
+        # frame's kind is known here. A data frame's descriptor and the
+        # schedule are checked only at its end.
+        ring = self.rings[received.port]
+        if received.config and ring.config.valid:
+            self.drop_receive(at, received, "config descriptor busy")
+
+    def check_room(self, at, received):
+        # A word is written only while the ring has room for it, so no live
+        # word is ever overwritten. The kind's own limit applies from the
+        # second word on.
+        span = self.rings[received.port].span() + received.written
+        kind_known = received.written >= 2
+        if span > c.RING_WORDS:
+            self.drop_receive(at, received, "ring full")
+        elif kind_known and received.config and received.written > c.CONFIG_WORD_LIMIT:
+            self.drop_receive(at, received, "configuration frame too long")
+        elif kind_known and not received.config and span > c.DATA_SPAN_LIMIT:
+            self.drop_receive(at, received, "span")
 
     def drop_receive(self, at, received, reason):
         received.state = "dropped"
@@ -663,6 +678,7 @@ class Switch:
             if not self.tx_allowed(port, at):
                 self.cut_wire(at, port, "guardian")
         transfer = Transfer(ports_of(mask)[0], index, fields, open_time)
+        transfer.windows = {port: self.guardians[port] for port in ports_of(mask)}
         self.transfers[transfer.index] = transfer
         self.push(at + 1, PRIORITY_CLAIM, "claim", transfer)
 
@@ -697,7 +713,7 @@ class Switch:
             for port in ports_of(transfer.mask):
                 self.next_free[port] = (busy_until, at + ((busy_until - local_now) & c.TIME_MASK))
                 record = TransmitRecord(port, start, estimate, descriptor.frame, transfer.source,
-                                        transfer.frame_id, transfer.entry)
+                                        transfer.frame_id, transfer.entry, transfer.windows[port])
                 transfer.records.append(record)
                 self.records.append(record)
                 self.push(start, PRIORITY_TRANSMIT, "tx_start", record)
@@ -741,10 +757,10 @@ class Switch:
         self.log(at, "transfer of entry %d cut (%s)" % (transfer.entry, reason))
         self.counters.bump(transfer.source, "rx_drops")
         self.free_descriptor(at, transfer.source, transfer.descriptor)
+        # A frame that has not started stays in the transmit FIFO, where the
+        # transmitter discards it by its window tag.
         for record in transfer.records:
-            if record.outcome == "pending":
-                record.outcome = "withdrawn"
-            elif record.outcome == "sending":
+            if record.outcome == "sending":
                 self.end_record(at, record, "cut")
                 guardian_cut = reason != "reload"
                 if reason == "reload" and new_mask >> record.port & 1:
@@ -769,8 +785,15 @@ class Switch:
             self.counters.bump(record.port, "tx_aborts")
 
     def on_tx_start(self, at, record):
-        if record.outcome == "pending":
+        if record.outcome != "pending":
+            return
+        # Window tag: a frame starts only in the window that its transfer was
+        # loaded in, and only while that window allows the transmitter.
+        if self.guardians[record.port] is record.window and self.tx_allowed(record.port, at):
             record.outcome = "sending"
+        else:
+            record.outcome = "discarded"
+            self.log(at, "port %d discards a frame of a closed window" % record.port)
 
     def on_tx_end(self, at, record):
         if record.outcome != "sending":
@@ -832,7 +855,7 @@ class Switch:
 
     def lose_receives(self, at):
         for received in self.received:
-            if received.lost or received.state in ("stored", "rejected", "dropped"):
+            if received.lost or received.state in ("stored", "rejected", "dropped", "ignored"):
                 continue
             if received.state == "writing" or self.lost_in_reset(received, received.word_time(0)):
                 received.lost = True

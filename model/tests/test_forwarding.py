@@ -2,9 +2,9 @@
 
 from model import Switch
 from model import constants as c
-from model.frames import register_record
+from model.frames import config_frame, register_record
 
-from .helpers import configure, frame_end, send, sent, start_schedule
+from .helpers import config_done_time, configure, frame_end, send, sent, start_schedule
 
 
 def counts(switch, port):
@@ -94,7 +94,7 @@ def test_reload_of_destination_cuts_transfer_in_flight():
     assert second.frame == frame and second.outcome == "sent"
     assert counts(switch, 1)["rx_drops"] == 1
     assert counts(switch, 2)["tx_aborts"] == 1
-    # The new window keeps the transmitter enabled, so no guardian cut
+    # The new window still allows the transmitter, so the model raises no alarm
     assert switch.alarm == 0
 
 
@@ -213,3 +213,55 @@ def test_frame_claimed_in_the_window_after_a_late_commit():
     switch.run(19000)
     assert [record.frame for record in sent(switch, 2)] == [frame]
     assert sent(switch, 2)[0].start > 13000
+
+
+def test_reload_before_start_never_lets_the_frame_leave():
+    # The transfer of entry 0 has its first words in the transmit FIFO of
+    # port 2 when entry 1 reloads that guardian, 20 cycles after the open and
+    # 21 cycles before the frame would start. The frame carries the closed
+    # window's tag, so it never starts in the new window.
+    switch = Switch()
+    entries = [(20000, 3000, 1, [2], 1), (20020, 3000, 3, [2], 1)]
+    start_schedule(switch, entries, 40000)
+    send(switch, 1, switch.now + 10, length=64, frame_id=1)
+    switch.run(30000)
+    (stale,) = [record for record in switch.records if record.port == 2]
+    load_at = switch.loads[0][0]
+    assert load_at + c.FIFO_WRITE_LATENCY < switch.loads[1][0] < stale.start
+    assert stale.outcome == "discarded"
+    assert switch.transmitted(2) == []
+    assert counts(switch, 1)["rx_drops"] == 1
+    assert counts(switch, 2)["tx_frames"] == 0
+    assert counts(switch, 2)["tx_aborts"] == 0
+    assert switch.alarm == 0
+
+    # Next cycle: only the new frame leaves port 2
+    frame = send(switch, 3, switch.now + 10, length=64, frame_id=1)
+    switch.run(70000)
+    assert [(record.frame, record.outcome) for record in switch.transmitted(2)] == [(frame, "sent")]
+    assert counts(switch, 2)["tx_aborts"] == 0
+
+
+def test_stop_before_start_never_lets_the_frame_leave():
+    switch = Switch()
+    start_schedule(switch, [(20000, 3000, 1, [2], 1)], 40000)
+    send(switch, 1, switch.now + 10, length=64, frame_id=1)
+    stop_at = switch.cycle_of_local(20000) + 20
+    stop = config_frame([register_record(c.CONTROL, 0)])
+    switch.receive(3, stop, stop_at - (config_done_time(stop, 0, 1) - 1))
+    switch.run(stop_at)
+    assert not switch.running
+    (stale,) = [record for record in switch.records if record.port == 2]
+    assert switch.loads[0][0] + c.FIFO_WRITE_LATENCY < stop_at < stale.start
+    switch.run(30000)
+    assert stale.outcome == "discarded"
+    assert switch.transmitted(2) == []
+    assert counts(switch, 1)["rx_drops"] == 1
+    assert counts(switch, 2)["tx_aborts"] == 0
+    assert switch.alarm == 0
+
+    # Restart: the frame of the next window leaves whole and alone
+    start_schedule(switch, [(2000, 3000, 1, [2], 1)], 40000, port=3)
+    frame = send(switch, 1, switch.now + 10, length=64, frame_id=1)
+    switch.run(switch.now + 10000)
+    assert [(record.frame, record.outcome) for record in switch.transmitted(2)] == [(frame, "sent")]

@@ -79,3 +79,12 @@ def test_test_bit_case():
     assert summary["counters"][2]["tx_aborts"] == 1
     assert summary["counters"][1]["rx_errors"] == 1 and summary["counters"][1]["rx_frames"] == 1
     assert summary["counters"][3]["rx_errors"] == 1 and summary["counters"][3]["rx_frames"] == 0
+
+
+def test_cut_before_start_case():
+    summary = frames_of("scenario_cut_before_start.json")
+    assert [(frame["port"], frame["source"], frame["outcome"]) for frame in summary["frames"]] == [
+        (2, 3, "sent")]
+    assert summary["counters"][1]["rx_drops"] == 1
+    assert summary["counters"][2]["tx_aborts"] == 0
+    assert summary["alarm"] == 0

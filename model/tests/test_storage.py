@@ -267,3 +267,72 @@ def test_commit_does_not_take_a_descriptor_freed_in_the_same_cycle():
     ring.free(ring.data[0], 200)
     assert ring.free_data_descriptor(200) is None
     assert ring.free_data_descriptor(201) is ring.data[0]
+
+
+def test_descriptor_is_checked_at_the_end_of_a_data_frame():
+    # One descriptor. B's first words arrive while A's transfer still holds
+    # it, and A's descriptor is freed before B ends, so B is kept.
+    switch = Switch(desc_per_port=1)
+    start_schedule(switch, [(20000, 3000, 1, [2], 1)], 40000)
+    first = send(switch, 1, switch.now + 10, length=64, frame_id=1, seed=1)
+    load_at = switch.cycle_of_local(20000)
+    second = send(switch, 1, load_at + 60, length=256, frame_id=1, seed=2)
+    switch.run(switch.received[-1].word_time(1))
+    assert switch.received[-1].state == "writing"
+    assert len(switch.descriptors(1)) == 1 and switch.descriptors(1)[0].claimed
+    switch.run(70000)
+    assert [record.frame for record in sent(switch, 2)] == [first, second]
+    assert counts(switch, 1)["rx_drops"] == 0
+
+
+def test_data_frame_without_descriptor_at_its_end_is_dropped():
+    switch = Switch(desc_per_port=1)
+    start_schedule(switch, [(20000, 3000, 2, [3], 1)], 40000)
+    at = switch.now + 10
+    send(switch, 1, at, length=64, frame_id=1, seed=1)
+    at = frame_end(at, 64)
+    send(switch, 1, at, length=64, frame_id=1, seed=2)
+    switch.run(frame_end(at, 64))
+    assert counts(switch, 1)["rx_frames"] == 1
+    assert counts(switch, 1)["rx_drops"] == 1
+    assert switch.rings[1].span() == 16
+
+
+def test_configuration_frame_meeting_a_busy_descriptor_at_its_kind_is_dropped():
+    # Eight ports deliver 512-byte configuration frames together, so port 7
+    # waits for seven others. Its second frame learns its kind while the
+    # first still holds the configuration descriptor.
+    switch = Switch()
+    at = 100
+    for port in range(c.PORTS):
+        frame = config_frame([register_record(c.ALARM_ENABLE, 0x100 + port)], length=512)
+        switch.receive(port, frame, at)
+    second = config_frame([register_record(c.ALARM_ENABLE, 0x0AA)], length=512)
+    switch.receive(7, second, frame_end(at, 512) + 120)
+    switch.run(frame_end(at, 512) + 20000)
+    assert counts(switch, 7)["rx_frames"] == 1
+    assert counts(switch, 7)["rx_drops"] == 1
+    assert [port for _, port in switch.applied] == list(range(c.PORTS))
+    assert switch.alarm_enable == 0x107
+
+
+def test_oversized_configuration_frame_is_an_error_not_a_drop():
+    # The receive MAC delivers no word past byte 512 of a configuration
+    # frame, so the 128-word limit is never reached from the line.
+    switch = Switch()
+    frame = config_frame([register_record(c.PORT_TEST, 0x01)], length=600)
+    switch.receive(2, frame, 100)
+    switch.run(frame_end(100, 600) + 500)
+    assert counts(switch, 2)["rx_errors"] == 1
+    assert counts(switch, 2)["rx_drops"] == 0
+    assert switch.port_test == 0
+    assert switch.rings[2].span() == 0
+
+
+def test_frame_without_a_whole_byte_counts_nowhere():
+    switch = Switch()
+    start_schedule(switch, [(20000, 3000, 2, [3], 1)], 40000)
+    switch.receive(1, b"", switch.now + 10)
+    switch.run(switch.now + 1000)
+    assert counts(switch, 1) == {"rx_frames": 0, "rx_errors": 0, "rx_drops": 0,
+                                 "tx_frames": 0, "tx_aborts": 0}

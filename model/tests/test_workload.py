@@ -46,16 +46,20 @@ def workload_mbps(desc_per_port, frames_per_port=200):
     return bits / microseconds, switch
 
 
-@pytest.mark.parametrize("desc_per_port", [3, 4])
+@pytest.mark.parametrize("desc_per_port", [2, 3, 4])
 def test_workload_reaches_600_mbps(desc_per_port):
     mbps, switch = workload_mbps(desc_per_port)
     assert 600 <= mbps <= 609.5
     assert all(switch.counters.ports[port]["tx_aborts"] == 0 for port in range(c.PORTS))
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "with two descriptors a frame is refused at its first word while the previous frame's "
-    "transfer still holds its descriptor, and the slot after it goes empty (about 570 Mb/s)"))
-def test_workload_reaches_600_mbps_with_two_descriptors():
-    mbps, _ = workload_mbps(2)
-    assert mbps >= 600
+def test_every_workload_frame_is_sent_or_counted():
+    # A data frame of port p is refused (RX_DROPS), sent to p + 1 (TX_FRAMES)
+    # or still stored when the run ends.
+    _, switch = workload_mbps(2)
+    for port in range(c.PORTS):
+        received = [frame for frame in switch.received if frame.port == port and not frame.config]
+        sent = switch.counters.ports[(port + 1) % c.PORTS]["tx_frames"]
+        dropped = switch.counters.ports[port]["rx_drops"]
+        stored = len(switch.descriptors(port))
+        assert len(received) == dropped + sent + stored
