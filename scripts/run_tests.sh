@@ -27,8 +27,8 @@ step docs python3 scripts/check_docs.py
 step docs_check_rejects_bad_input bash -c "! python3 scripts/check_docs.py tests/cases/bad_document.rst"
 step signoff_function signoff run signoff/reims_tts.toml --only lock,design,bench,mutants --out build/signoff_function
 step place make place
-step floorplan_check make check_floorplan
-step eqcheck make eqcheck
+step floorplan_check make check-floorplan
+step equivalence make equivalence
 step signoff_early signoff run signoff/reims_tts.toml --early build/place/reims_tts.def --out build/signoff_early
 
 for name in "${failures[@]}"; do

@@ -1,0 +1,86 @@
+# Layout settings for reims_tts, by stage
+
+set design reims_tts
+set root [file normalize [file dirname [info script]]/..]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build [env_or LAYOUT_BUILD $root/build]
+set netlist [env_or NETLIST $build/synth/reims_tts.v]
+set func_sdc [env_or FUNC_SDC $root/constraints/func.sdc]
+
+# Views
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set lef_files [list \
+  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_io/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Floorplan
+set target_utilization 0.52
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Pad ring: bond pads and seal ring lie outside the pads, and the core keeps
+# clear of the pads' inner edge by the core ring and its spacing.
+set pad_csv $root/doc/pads.csv
+set pad_width 80.0
+set pad_length 180.0
+set bondpad_size 70.0
+set sealring_space 70.0
+set ring_offset [expr {$bondpad_size + $sealring_space}]
+set pad_to_core 60.0
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Macros: channels in microns. A slot-table copy escapes about 140 nets
+# (64 read bits, 64 write bits, address and controls) sideways on Metal3
+# and Metal5 only, 2.4 tracks per micron each. At 60% of the tracks that
+# needs 49 um, and three rows of capture registers take another 12 um.
+set table_channel 70.0
+set free_channel 40.0
+set bank_channel 50.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set strap_width 6.0
+set strap_spacing 5.0
+set strap_pitch 60.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Scan
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_strip 40.0
+
+# Placement and routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set place_density 0.62
+set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+
+# Timing
+set derate_early 0.95
+set derate_late 1.05

@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+"""Holds the placed design and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import csv
+import os
+import re
+import sys
+from collections import defaultdict
+
+# The placed design carries the placement repairs on top of the netlist
+# that sized the core, so utilization may sit a little above the target.
+UTILIZATION_BELOW = 1.0
+UTILIZATION_ABOVE = 4.0
+SQUARE_TOLERANCE_UM = 4.0
+CHAIN_SPREAD = 0.05
+GROUP_SHARE = 0.30
+TM2_WIDE_UM = 5.0
+TM2_SPACING_UM = 5.0
+TM2_RUN_UM = 50.0
+STRAP_MIN_UM = 20.0
+# the macro grids reach past their halo by a strap end
+SRAM_GRID_MARGIN_UM = 10.0
+
+BANK_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+TABLE_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+BANK_ORIENT = {"west": "W", "north": "N", "east": "E", "south": "FS"}
+PIN_SIDE = {"N": "south", "FN": "south", "FS": "north", "S": "north", "W": "east", "FE": "east", "E": "west", "FW": "west"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def settings(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def lef_files(path):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    files = []
+    with open(path) as handle:
+        for match in re.finditer(r"\$(kit|platform)(/\S+\.lef)", handle.read()):
+            files.append((kit if match.group(1) == "kit" else platform) + match.group(2))
+    return files
+
+
+def lef_sizes(files):
+    sizes = {}
+    classes = {}
+    for name in files:
+        macro = None
+        with open(name) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[:1] == ["CLASS"]:
+                    classes[macro] = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes, classes
+
+
+def read_def(path):
+    design = {"components": {}, "nets": defaultdict(list), "rows": [], "blockages": [], "regions": {},
+              "special": []}
+    section = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
+                design["die"] = numbers[:4] if len(numbers) == 4 else [numbers[0], numbers[1], numbers[4], numbers[5]]
+            elif words[0] == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), int(words[11])))
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS"):
+                section = words[0]
+                statement = ""
+            elif words[0] == "END":
+                section = None
+            elif section:
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    parse_statement(design, section, statement.strip())
+                    statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    if section == "COMPONENTS":
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if match:
+            name, master, x, y, orient = match.groups()
+            design["components"][name] = (master, float(x), float(y), orient)
+        else:
+            name, master = text.split()[1:3]
+            design["components"][name] = (master, None, None, None)
+    elif section == "NETS":
+        name = text.split()[1]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0]):
+            design["nets"][name].append((inst, pin))
+    elif section == "BLOCKAGES":
+        numbers = [float(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", text) for n in n]
+        if "PLACEMENT" in text and "SOFT" in text:
+            design["blockages"].append(numbers[:4])
+    elif section == "REGIONS":
+        name = text.split()[1]
+        numbers = [float(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", text) for n in n]
+        design["regions"][name] = numbers[:4]
+    elif section == "SPECIALNETS":
+        net = text.split()[1]
+        for part in re.split(r"\+ ROUTED|NEW", text)[1:]:
+            match = re.match(r"\s*(\S+) (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", part)
+            if match:
+                layer, width, x1, y1, x2, y2 = match.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                design["special"].append((net, layer, float(width), float(x1), float(y1), float(x2), float(y2)))
+
+
+def box_of(design, sizes, name):
+    master, x, y, orient = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    dbu = design["dbu"]
+    return [x / dbu, y / dbu, x / dbu + width, y / dbu + height]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--pads", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", help="chain order written by the flow, compared with the traced chains")
+    args = parser.parse_args()
+
+    values = settings(args.settings)
+    sizes, classes = lef_sizes(lef_files(args.settings))
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    components = design["components"]
+
+    # Core: the outline of the placement rows
+    xs = [x / dbu for x, y, count, step in design["rows"]] + [(x + count * step) / dbu for x, y, count, step in design["rows"]]
+    ys = [y / dbu for x, y, count, step in design["rows"]]
+    row_height = float(values["row_height"])
+    core = [min(xs), min(ys), max(xs), max(ys) + row_height]
+    core_w, core_h = core[2] - core[0], core[3] - core[1]
+    print("core %.2f x %.2f um, die %.0f x %.0f um" % (core_w, core_h, (design["die"][2] - design["die"][0]) / dbu,
+                                                      (design["die"][3] - design["die"][1]) / dbu))
+    if abs(core_w - core_h) > SQUARE_TOLERANCE_UM:
+        fail("core is %.2f x %.2f um, not square within %.1f um" % (core_w, core_h, SQUARE_TOLERANCE_UM))
+
+    # Utilization of cells and macros over the core
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, x, y, orient) in components.items():
+        if master not in sizes:
+            fail("%s: master %s has no LEF" % (name, master))
+            continue
+        size = sizes[master][0] * sizes[master][1]
+        if classes.get(master) == "BLOCK":
+            macro_area += size
+        elif classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += size
+        if x is None:
+            fail("%s is not placed" % name)
+    utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
+    target = 100.0 * float(values["target_utilization"])
+    print("utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%" % (utilization, cell_area, macro_area, target))
+    if not target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE:
+        fail("utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
+
+    # Pads: side and order from the pad table
+    die = [v / dbu for v in design["die"]]
+    band = float(values["bondpad_size"]) + float(values["sealring_space"]) + float(values["pad_length"])
+    by_side = defaultdict(list)
+    with open(args.pads) as handle:
+        for row in csv.DictReader(handle):
+            name = row["instance"]
+            if name not in components or components[name][1] is None:
+                fail("pad %s is missing or unplaced" % name)
+                continue
+            master, x, y, orient = components[name]
+            width, height = sizes[master]
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            centre_x = x / dbu + width / 2.0
+            centre_y = y / dbu + height / 2.0
+            side = ("west" if centre_x < die[0] + band else "east" if centre_x > die[2] - band
+                    else "south" if centre_y < die[1] + band else "north" if centre_y > die[3] - band else "core")
+            if side != row["side"]:
+                fail("pad %s is on the %s side, the pad table says %s" % (name, side, row["side"]))
+            by_side[row["side"]].append((int(row["slot"]), centre_y if side in ("west", "east") else centre_x, name))
+    for side, pads in by_side.items():
+        along = [place for slot, place, name in sorted(pads)]
+        if along != sorted(along):
+            fail("pads on the %s side are not in slot order" % side)
+
+    # Macros: banks by port, on their port's side, turned as the plan says
+    banks = sorted((n for n, c in components.items() if c[0] == BANK_MASTER), key=natural)
+    tables = sorted((n for n, c in components.items() if c[0] == TABLE_MASTER), key=natural)
+    if len(banks) != 8 or len(tables) != 3:
+        fail("%d banks and %d slot-table copies, 8 and 3 expected" % (len(banks), len(tables)))
+        return finish()
+    port_side = {}
+    with open(args.pads) as handle:
+        for row in csv.DictReader(handle):
+            match = re.match(r"rmii(\d)_", row["signal"])
+            if match:
+                port_side[int(match.group(1))] = row["side"]
+    boxes = {name: box_of(design, sizes, name) for name in banks + tables}
+    for port, name in enumerate(banks):
+        side = port_side[port]
+        box = boxes[name]
+        orient = components[name][3]
+        gap = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}[side]
+        if abs(gap) > 0.01:
+            fail("bank of port %d is %.2f um off the %s core edge" % (port, gap, side))
+        if orient != BANK_ORIENT[side]:
+            fail("bank of port %d is %s, the %s side wants %s" % (port, orient, side, BANK_ORIENT[side]))
+    for name in tables:
+        if components[name][3] != "N":
+            fail("slot-table copy %s is %s, pins down (N) expected" % (name, components[name][3]))
+        box = boxes[name]
+        if core[2] - box[2] > 0.01 or box[3] < core[1] + core_h / 2 or box[0] < core[0] + core_w / 2 - 400:
+            fail("slot-table copy %s is not in the north-east corner" % name)
+    if abs(core[3] - boxes[tables[0]][3]) > 0.01:
+        fail("copy A is not against the north edge")
+
+    # Channels between macro neighbours: a pin edge faces its own channel
+    # free of blockage, every other gap is wide enough and softly blocked
+    free_channel = float(values["free_channel"])
+    table_channel = float(values["table_channel"])
+    names = banks + tables
+    soft = [[v / dbu for v in b] for b in design["blockages"]]
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                fail("%s overlaps %s" % (first, second))
+                continue
+            for axis in (0, 1):
+                other = 1 - axis
+                if not (a[other] < b[other + 2] and b[other] < a[other + 2]):
+                    continue
+                low, high = (a, b) if a[axis] < b[axis] else (b, a)
+                gap = high[axis] - low[axis + 2]
+                if gap > 300.0:
+                    continue
+                low_name, high_name = (first, second) if low is a else (second, first)
+                faces = ((PIN_SIDE[components[low_name][3]] == ("east" if axis == 0 else "north"))
+                         or (PIN_SIDE[components[high_name][3]] == ("west" if axis == 0 else "south")))
+                span = [max(a[other], b[other]), min(a[other + 2], b[other + 2])]
+                region = [0.0] * 4
+                region[axis], region[axis + 2] = low[axis + 2], high[axis]
+                region[other], region[other + 2] = span
+                blocked = any(overlap(region, box) > 0.5 * max(area(region), 1e-9) for box in soft)
+                need = table_channel if faces and TABLE_MASTER in (components[low_name][0], components[high_name][0]) else free_channel
+                if gap < need - 0.01:
+                    fail("gap of %.1f um between %s and %s, %.0f needed" % (gap, low_name, high_name, need))
+                if faces and any(overlap(region, box) > 0 for box in soft):
+                    fail("a blockage lies in the pin channel between %s and %s" % (low_name, high_name))
+                if not faces and not blocked:
+                    fail("the gap between %s and %s faces no pins and has no soft blockage" % (low_name, high_name))
+
+    # Capture regions sit at the pin edges
+    regions = [[v / dbu for v in r] for r in design["regions"].values()]
+    for name in names:
+        box = boxes[name]
+        side = PIN_SIDE[components[name][3]]
+        edge = {"south": [box[0], box[1] - 1, box[2], box[1]], "north": [box[0], box[3], box[2], box[3] + 1],
+                "west": [box[0] - 1, box[1], box[0], box[3]], "east": [box[2], box[1], box[2] + 1, box[3]]}[side]
+        if not any(overlap(edge, region) > 0 for region in regions):
+            fail("no capture region in front of the pins of %s" % name)
+
+    # Supply wires: Metal5 only over the SRAMs, TopMetal2 spacing (TM2.bR)
+    tm2 = []
+    for net, layer, width, x1, y1, x2, y2 in design["special"]:
+        if width == 0:
+            continue
+        half = width / 2.0 / dbu
+        x1, y1, x2, y2 = x1 / dbu, y1 / dbu, x2 / dbu, y2 / dbu
+        if y1 == y2:
+            rect = [min(x1, x2), y1 - half, max(x1, x2), y1 + half]
+        else:
+            rect = [x1 - half, min(y1, y2), x1 + half, max(y1, y2)]
+        # via stacks leave short landing shapes on the middle layers
+        if max(rect[2] - rect[0], rect[3] - rect[1]) < STRAP_MIN_UM:
+            continue
+        if layer == "Metal5" and not any(overlap(rect, grow(boxes[n], SRAM_GRID_MARGIN_UM)) >= area(rect) - 1e-6 for n in names):
+            fail("supply wire of %s on Metal5 outside the SRAMs at (%.1f, %.1f)" % (net, rect[0], rect[1]))
+        if layer in ("Metal2", "Metal3", "Metal4"):
+            fail("supply wire of %s on %s at (%.1f, %.1f)" % (net, layer, rect[0], rect[1]))
+        if layer == "TopMetal2":
+            tm2.append((net, rect))
+    for i, (net_a, a) in enumerate(tm2):
+        for net_b, b in tm2[i + 1:]:
+            wide = min(a[3] - a[1], a[2] - a[0]) > TM2_WIDE_UM or min(b[3] - b[1], b[2] - b[0]) > TM2_WIDE_UM
+            if not wide:
+                continue
+            for axis in (0, 1):
+                other = 1 - axis
+                run = min(a[axis + 2], b[axis + 2]) - max(a[axis], b[axis])
+                spacing = max(a[other], b[other]) - min(a[other + 2], b[other + 2])
+                if run > TM2_RUN_UM and 0 < spacing < TM2_SPACING_UM - 1e-6:
+                    fail("TopMetal2 lines of %s and %s run %.0f um side by side %.2f um apart" % (net_a, net_b, run, spacing))
+
+    # Routing layers of the flow
+    if values.get("max_signal_layer") != "Metal5" or values.get("min_signal_layer") not in ("Metal1", "Metal2"):
+        fail("signal layers are %s to %s, Metal1 to Metal5 allowed" % (values.get("min_signal_layer"), values.get("max_signal_layer")))
+
+    check_chains(design, args.chains)
+    return finish()
+
+
+def check_chains(design, chain_file):
+    components = design["components"]
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    scan_cells = {n for n, c in components.items() if c[0].startswith("sg13g2_sdf")}
+    seen = set()
+    lengths = []
+    for chain in range(8):
+        net = pin_net.get(("u_pad_rmii%d_rxd_0" % chain, "p2c"))
+        length = 0
+        while net is not None:
+            following, stages = scan_sinks(design, pin_net, net, scan_cells)
+            if length and len(following) > 1:
+                fail("chain %d forks after %d registers" % (chain, length))
+            if not following:
+                if length and not stages:
+                    fail("chain %d ends after %d registers on no scan-out stage" % (chain, length))
+                break
+            inst = following[0]
+            if inst in seen:
+                fail("chain %d meets %s twice" % (chain, inst))
+                break
+            seen.add(inst)
+            length += 1
+            net = pin_net.get((inst, "Q"))
+        lengths.append(length)
+    print("chain lengths %s, %d scan registers" % (lengths, len(scan_cells)))
+    missing = scan_cells - seen
+    if missing:
+        fail("%d scan registers are in no chain, first %s" % (len(missing), sorted(missing)[0]))
+    if min(lengths) == 0 or max(lengths) > (1 + CHAIN_SPREAD) * min(lengths):
+        fail("chain lengths %d to %d differ by more than 5%%" % (min(lengths), max(lengths)))
+    groups = [lengths[2 * g] + lengths[2 * g + 1] for g in range(4)]
+    total = max(sum(groups), 1)
+    if max(groups) > GROUP_SHARE * total:
+        fail("a shift group holds %.1f%% of the scan registers" % (100.0 * max(groups) / total))
+    if chain_file:
+        with open(chain_file) as handle:
+            written = defaultdict(int)
+            for line in handle:
+                written[int(line.split()[0])] += 1
+        if [written[c] for c in range(8)] != lengths:
+            fail("the flow's chain list %s differs from the traced chains" % [written[c] for c in range(8)])
+
+
+def scan_sinks(design, pin_net, net, scan_cells):
+    """Scan inputs and plain register inputs that a net reaches, through buffers."""
+    components = design["components"]
+    following = []
+    stages = []
+    todo = [net]
+    while todo:
+        current = todo.pop()
+        for inst, pin in design["nets"][current]:
+            master = components[inst][0]
+            if pin == "SCD":
+                following.append(inst)
+            elif pin == "D" and inst not in scan_cells and master.startswith("sg13g2_df"):
+                stages.append(inst)
+            elif pin == "A" and master.startswith("sg13g2_buf_") and (inst, "X") in pin_net:
+                todo.append(pin_net[(inst, "X")])
+    return following, stages
+
+
+def natural(name):
+    return [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", name)]
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(a, b):
+    return area([max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])])
+
+
+def grow(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def finish():
+    if failures:
+        print("check_floorplan: %d failures" % len(failures))
+        return 1
+    print("check_floorplan: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
