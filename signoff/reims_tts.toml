@@ -37,3 +37,28 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Pads that the locked limits do not budget in the test modes. In capture
+# mode the RMII pads are timed against core_clk at half its period, and in
+# shift mode the pads other than scan-in and scan-out get the scan budget.
+[[timing.port]]
+name = ["rmii*_rxd*", "rmii*_crs_dv", "rmii*_rx_er"]
+input_ns = [4.35, 4.35]
+modes = ["capture"]
+
+[[timing.port]]
+name = ["rmii*_txd*", "rmii*_tx_en"]
+output_ns = [0.0, 0.0]
+load_ff = 10000
+modes = ["capture"]
+
+[[timing.port]]
+name = ["rmii*_rxd[1]", "rmii*_crs_dv", "rmii*_rx_er"]
+input_ns = [16.0, 16.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["rmii*_txd[1]", "rmii*_tx_en", "alarm"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+modes = ["shift"]
