@@ -40,6 +40,10 @@ set_output_delay -clock ref_clk -min 0.0 $rmii_outputs
 set reset_inputs [get_ports {core_rst_n ref_rst_n}]
 set_max_delay 8.70 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# Each pad also gets its own clock as reference, so the first stage of its
+# synchronizer has a clocked arrival; the bound above still decides the check.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ref_clk 0.0 [get_ports ref_rst_n]
 
 # alarm
 # The alarm pad is a sticky level that the board reads with its own clock.

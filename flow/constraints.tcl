@@ -25,4 +25,3 @@ set_timing_derate -early $derate_early -net_delay
 set_timing_derate -late $derate_late -net_delay
 
 source $platform/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer

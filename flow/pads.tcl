@@ -12,9 +12,12 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
-# Pad rows
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $ring_offset
+# Pad rows. The platform's pad LEF has no corner site, so the rows use
+# sites of our own with the pads' depth.
+make_fake_io_site -name pad_site -width 1 -height $pad_length
+make_fake_io_site -name pad_corner_site -width $pad_length -height $pad_length
+make_io_sites -horizontal_site pad_site -vertical_site pad_site \
+  -corner_site pad_corner_site -offset $ring_offset
 
 # Slots are spread evenly between the corner cells. Slots count from 1,
 # west and east sides from south to north, north and south from west to east.

@@ -13,6 +13,7 @@ foreach lib $slow_libs {
 }
 read_def $build/floorplan/$design.def
 source $root/flow/constraints.tcl
+source $root/flow/routing_layers.tcl
 
 # The stagger line, the group muxes and the clock gates keep their cells:
 # placement repair may neither size nor remove them

@@ -16,14 +16,16 @@ set build [env_or LAYOUT_BUILD $root/build]
 set netlist [env_or NETLIST $build/synth/reims_tts.v]
 set func_sdc [env_or FUNC_SDC $root/constraints/func.sdc]
 
-# Views
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Views. The layout is read with the flow platform's LEFs, which sign-off
+# reads too, so that vias and cells are checked against the rules they were
+# made with. The platform has no 512x32 SRAM, so that one comes from the kit.
+set tech_lef $platform/lef/sg13g2_tech.lef
 set lef_files [list \
-  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $kit/sg13g2_io/lef/sg13g2_io.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
   $platform/lef/bondpad_70x70.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+  $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -75,9 +77,12 @@ set scan_twin {
 }
 set scan_strip 40.0
 
-# Placement and routing layers
+# Placement and routing layers. The SRAMs block Metal1 in their LEF and
+# only part of Metal2 to Metal4, so every stage that routes takes the
+# capacity of the other signal layers away over each macro.
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set macro_signal_layers {Metal5}
 set place_density 0.62
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 

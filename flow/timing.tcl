@@ -15,9 +15,8 @@ source $root/flow/constraints.tcl
 
 set summary [open $out_dir/timing_summary.txt w]
 
-# Endpoints within 1 ns of failing, grouped by unit: the endpoint's
-# hierarchy with generate indices folded, so the eight port slices count
-# as one unit
+# The 5000 worst endpoints grouped by unit: the endpoint's hierarchy with
+# generate indices folded, so the eight port slices count as one unit
 proc unit_of {pin_name} {
   set path [split [regsub -all {\\?\[[0-9]+\\?\]} $pin_name {[*]}] ./]
   return [join [lrange $path 0 end-2] .]
@@ -26,15 +25,19 @@ proc unit_of {pin_name} {
 proc report_by_unit {title channel} {
   set worst {}
   set count {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 1.0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
     set unit [unit_of $endpoint]
+    if {$unit eq ""} {
+      set unit ports
+    }
     dict incr count $unit
-    if {![dict exists $worst $unit]} {
-      dict set worst $unit [list [get_property $path slack] [get_full_name [get_property $path startpoint]] $endpoint]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
     }
   }
-  puts $channel "$title: endpoints under 1 ns of slack by unit"
+  puts $channel "$title: worst endpoint of each unit among the 5000 worst"
   puts $channel [format "%-60s %6s %9s  %s" unit count "wns (ns)" "worst path"]
   foreach unit [lsort -command [list apply {{worst a b} {
     expr {[lindex [dict get $worst $a] 0] < [lindex [dict get $worst $b] 0] ? -1 : 1}
@@ -72,21 +75,8 @@ report_by_unit placement $summary
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 1
 
-# Trial global route. Over the macros only Metal5 may carry signals.
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer $layer -adjustment 1.0
-  }
-}
+# Trial global route
+source $root/flow/routing_layers.tcl
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -1,112 +1,145 @@
-Floorplan and placement of the first netlist
-============================================
+Floorplan and placement
+=======================
 
-This run took the first synthesized netlist of the whole chip
-(``build/synth/reims_tts.v``, 61,522 cells with 11,979 registers)
-through the floorplan, scan insertion and global placement to a trial global
-route, with ``make floorplan place timing image``. It is the first layout of
-the real design; the flow scripts had been brought up before on a throwaway
-netlist of the same pad ring and macros, which is not kept.
+This record covers the synthesized chip taken through the floorplan, scan
+insertion and global placement to a trial global route, with
+``make place timing image``. The second round changed the views that the
+layout is made with, moved the rule that keeps signals off the SRAMs into
+the flow's settings, and took the newest netlist (62,162 cells with 11,979
+registers, after the reset synchronizers changed in the RTL).
 
-Sizes
+Views
 -----
 
-The core is sized from the netlist, with every register counted at the area
-of its scan twin, so that cells and macros fill 52% of a square core.
+The first layout was made with the kit's technology LEF, while the early
+sign-off run reads the flow platform's. The two differ in their via rules
+for the top metals (``viaTop1Array`` and ``viaTop2Array`` in the kit,
+``viagen56`` and ``viagen67`` in the platform), so the power grid's
+generated vias named rules that sign-off could not find, and it stopped on
+reading the DEF::
 
-============================  =====================
-Figure                        Value
-============================  =====================
-standard cells after scan     1,209,938 um2
-eleven SRAMs                  1,088,066 um2
-core                          2101.92 x 2101.68 um
-die                           2862 x 2862 um
-utilization at the floorplan  52.0%
-utilization after placement   53.4%
-scan registers                11,971 in 8 chains
-chain lengths                 1496 to 1497
-registers moved to the group  5,513
-of their place
-============================  =====================
+  [WARNING ODB-0167] error: cannot file VIA GENERATE rule in technology (viaTop1Array).
+  [ERROR ODB-0421] DEF parser returns an error!
 
-The die is core-limited: 21 pads a side need only 2323 um. The core is
-larger than the plan's 1.9 mm because the netlist holds 1.21 mm2 of cells
-against the 0.75 mm2 that the plan assumed.
+Every stage now reads the same LEFs as sign-off: the platform's technology,
+cell, pad, bond pad and 512x64 SRAM views, and the kit's 512x32 SRAM, which
+the platform does not carry. The grid is rebuilt from the platform's rules,
+and the placed DEF holds only ``via1Array`` to ``via4Array``, ``viagen56``
+and ``viagen67``. The platform's pad LEF has no corner site, so the pad rows
+are built on sites of our own with the pads' 180 um depth. The pad places
+did not change.
+
+Only Metal5 crosses the SRAMs
+-----------------------------
+
+The SRAM LEFs block Metal1 over the whole macro but Metal2 to Metal4 only in
+part. The flow settings now name the layers that may cross a macro
+(``macro_signal_layers``, Metal5 alone), and ``flow/routing_layers.tcl``
+removes the capacity of every other signal layer over each of the eleven
+SRAMs. Placement and the trial global route both source it, as the router
+stages will. ``scripts/check_floorplan.py`` reads the setting and fails on
+any other value.
 
 Results
 -------
 
-===============  ===================  =========  ========  =========  ========  =========  ========
-Run              Stage reached        WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC        Cell area
-===============  ===================  =========  ========  =========  ========  =========  ========
-committed SDC    placement, stopped   --         --        --         --        not run    --
-resets timed     trial global route   -3.275     -14.783   -0.493     5         not run    1.27 mm2
-scan pins cut    trial global route   +1.126     0.000     -0.493     5         not run    1.27 mm2
-===============  ===================  =========  ========  =========  ========  =========  ========
+Timing is at the slow corner with ideal clocks, 5% derates early and late
+and 0.26 ns of setup uncertainty. Overflow counts gcell edges over capacity
+after the trial global route. Cell area is the placed standard cells, scan
+and placement buffers included. No detailed routing belongs to this stage,
+so no DRC count exists, and ``check_placement`` is clean in every run. The
+middle rows take the first netlist (61,522 cells) with the new views, so
+they separate the change of views from the change of netlist.
 
-WNS, TNS and hold are at placement (slow corner, ideal clocks, 5% derates
-early and late, 0.26 ns setup uncertainty). At the trial global route the
-last run read +1.151 ns. The worst SRAM read into its capture register had
-1.257 ns of slack at placement and 1.259 ns at the trial route. Overflow
-counts gcell edges over capacity after the trial global route. Cell area is
-the placed standard cells, scan and placement buffers included.
+=================  ==========  ===========  ========  ========  =========  ========  =======  =========
+Views              Netlist     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area
+=================  ==========  ===========  ========  ========  =========  ========  =======  =========
+kit's tech LEF     61,522      placement    +1.126    0.000     -0.493     --        not run  1.27 mm2
+kit's tech LEF     61,522      trial route  +1.151    0.000     -0.507     5         not run  1.27 mm2
+platform's LEFs    61,522      placement    +1.114    0.000     -0.498     --        not run  1.27 mm2
+platform's LEFs    61,522      trial route  +1.062    0.000     -0.505     9         not run  1.27 mm2
+platform's LEFs    62,162      placement    +0.757    0.000     -0.492     --        not run  1.28 mm2
+platform's LEFs    62,162      trial route  +0.879    0.000     -0.502     12        not run  1.28 mm2
+=================  ==========  ===========  ========  ========  =========  ========  =======  =========
 
-With the committed functional constraints the placement stage stops, as it
-must, on two endpoints that nothing times::
+Sizes of the current run:
 
-  u_core.u_reset.u_core_seen.stage1$_DFF_P_/D
-  u_core.u_reset.u_ref_seen.stage1$_DFF_P_/D
+============================  =====================
+Figure                        Value
+============================  =====================
+standard cells after scan     1,215,971 um2
+standard cells placed         1,275,875 um2
+eleven SRAMs                  1,088,066 um2
+core                          2105.28 x 2105.46 um
+die                           2866 x 2866 um
+utilization at the floorplan  52.0%
+utilization after placement   53.3%
+scan registers                11,971 in 8 chains
+chain lengths                 1496 to 1497
+============================  =====================
 
-These are the first stages that carry each reset pad's level into the other
-clock domain. The reset ports have a ``set_max_delay`` but no input delay,
-so the two D pins have no clocked arrival. For the two later runs a copy of
-the SDC under ``build/`` gave the reset ports an input delay of zero against
-their own clocks. That copy is not committed, and the fix belongs in the
-functional constraints.
+The worst endpoint of the main units at placement, from
+``build/place/timing_summary.txt``::
 
-Once the resets were timed, five endpoints failed, and each is the first
-register of a scan chain that starts in the core clock domain::
+  placement: wns 0.757 ns, tns 0.000 ns, hold -0.492 ns
+  u_core.u_mover                  0.757  u_mover.transfer_mask[6][5]        -> u_mover.read_dest[0]
+  u_core.u_cfg                    1.002  u_mover.read_index[1]              -> u_cfg.state[1]
+  u_core.u_slot_table             1.353  g_copy[1].u_sram.u_macro/A_DOUT[18] -> copy_q[1][18]
+  u_core.u_sched                  1.355  u_sched.current_start[1]           -> u_sched.next_start[31]
+  u_core.g_port[*].u_port.u_bank  1.373  g_port[6] u_sram.u_macro/A_DOUT[31] -> read_data[31]
+  u_core.g_port[*].u_port.u_guardian  1.545  u_sched.load_open[1]           -> u_guardian.window_open
 
-  placement: wns -3.275 ns, tns -14.783 ns, hold -0.493 ns
-  u_core.u_mover                    1  -3.275  rmii3_rxd[0] -> u_core.u_mover.claim_stage_mask[0]$_DFFE_PP_/SCD
-  u_core.g_port[*].u_port.u_writer  1  -3.129  rmii5_rxd[0] -> u_core.g_port[2].u_port.u_writer.region_start[6]$_DFFE_PP_/SCD
-  u_core.u_slot_table               1  -2.919  rmii4_rxd[0] -> u_core.u_slot_table.copy_q[0][29]$_DFF_P_/SCD
-  u_core.g_port[*].u_port.u_bank    2  -2.768  rmii0_rxd[0] -> u_core.g_port[7].u_port.u_bank.read_data[0]$_DFF_P_/SCD
+The mover's own transfer state into its read port is the worst path, and
+the SRAM reads into their capture registers keep about 1.35 ns. The twelve
+overflowing edges are single tracks on Metal2 and Metal4, all in one patch
+north-west of the centre, from (1008, 1649) to (1087, 1742), where the
+global router reads 105% of what detailed routing can fill.
 
-The scan-in pad has the RMII input delay of 10 ns against ``ref_clk``, and
-the kit's scan register checks SCD whatever SCE holds, so in functional mode
-the path from the pad to the first SCD is timed as a crossing with 8.70 ns.
-With SCD taken out of the functional timing (again only in the copy under
-``build/``) no endpoint is within 1 ns of failing, and the placement goal of
--0.44 ns is met with room to spare::
+The hold figure is write data into a receive bank, whose SRAM asks 0.79 ns
+of hold on A_DIN against an ideal clock. Hold is repaired after the clock
+tree, so it is not judged here.
 
-  placement: wns 1.126 ns, tns 0.000 ns, hold -0.493 ns
-  placement: SRAM read worst slack 1.257 ns, u_core.g_port[1].u_port.u_bank.read_data[31]$_DFF_P_/D
+Early sign-off
+--------------
 
-The functional SDC needs a written treatment of the SCD pins before these
-figures stand for the committed constraints.
+The early sign-off run now reads the placed DEF and passes every item that
+it judges (``--early build/place/reims_tts.def``). Its placement item has
+nothing to judge, since the kit needs no taps::
 
-The hold figure comes from write data into a receive bank, whose SRAM asks
-0.79 ns of hold on A_DIN, timed against an ideal clock. Hold is repaired
-after the clock tree, so it is not judged here.
+  PASS  lock         2 of 2 items passed
+  N/A   placement    an early run judges only taps, and this kit needs none
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          31 of 31 items passed
+  PASS  constrained  26 of 26 items passed
+          note: timed by set_max_delay alone, with no port budget: core_rst_n, ref_rst_n
+
+Run time
+--------
+
+``make place`` from an empty build folder, synthesis included, took
+1 min 43 s with four synthesis and six layout threads: about 86 s of
+synthesis, 2 s of floorplan, 13 s of placement and 2 s of the floorplan
+check. ``make timing image`` adds about 10 s, and the early sign-off run
+about 2 min.
 
 Not run or not checked
 ----------------------
 
-* The early sign-off run on the placed DEF could not start, because the
-  repository has no ``design.json`` yet.
-* The equivalence of the placed netlist (``build/place/reims_tts.v``) with
-  the RTL was run and reported a difference at the scan-out pads and in
-  thousands of registers. The likely cause is that the job holds
-  ``scan_en`` and ``test_mode`` low at the chip's ports while the input
-  pads are compared as boxes, so the constants never reach the scan enables
-  behind them. The synthesized netlist, which has no scan, passes the same
-  job. The check stays open until the job holds the pad outputs too.
-* No detailed routing, clock tree or hold repair belongs to this stage, so
-  no DRC count exists.
-* The synthesized netlist has no inferred clock gates, so the step that puts
-  their test enables on ``scan_en`` found none. The four SRAM clock gates
-  keep their own test enable tied low, as they must.
+* With the committed functional constraints, placement still stops on the
+  two first stages that carry each reset pad into the other domain
+  (``u_core.u_reset.u_core_seen.stage1`` and ``u_ref_seen.stage1``). Their
+  D pins have no clocked arrival, because the reset ports have a
+  ``set_max_delay`` and no input delay. A separate timing session on the
+  placed DEF finds the same two endpoints, while sign-off's own check
+  accepts the bound. The placements, figures and run times above come from
+  a copy of the constraints under ``build/`` that gives both reset ports an
+  input delay of zero against their own clocks. That copy is not committed,
+  and the fix belongs in the functional constraints.
+* The SCD pins are now taken out of functional timing in the committed
+  constraints, so the scan-in paths no longer show as crossings.
+* No detailed routing, clock tree or hold repair belongs to this stage.
+* The equivalence of the placed netlist with the RTL is not part of this
+  record.
 
 .. image:: placement.png
    :width: 480

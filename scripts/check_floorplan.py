@@ -30,18 +30,18 @@ PIN_SIDE = {"N": "south", "FN": "south", "FS": "north", "S": "north", "W": "east
 failures = []
 
 
-def fail(message):
-    failures.append(message)
-    print("FAIL " + message)
+def fail(rule, message):
+    failures.append((rule, message))
+    print("FAIL %s: %s" % (rule, message))
 
 
 def settings(path):
     values = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
             if match:
-                values[match.group(1)] = match.group(2)
+                values[match.group(1)] = match.group(2).strip("{}")
     return values
 
 
@@ -149,11 +149,98 @@ def main():
     parser.add_argument("--pads", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="chain order written by the flow, compared with the traced chains")
+    parser.add_argument("--inject", metavar="FAULTS",
+                        help="check a copy of the design with these faults put in; exit 1 only if each one is reported")
     args = parser.parse_args()
+    if args.inject:
+        return check_faults(args)
+    check(args, [])
+    return finish()
 
+
+# With injected faults the exit code is turned around for CI, which expects
+# this run to fail: a run that cannot read its inputs, or lets a fault
+# through, exits 0 so that the inverted test fails.
+def check_faults(args):
+    try:
+        faults = read_faults(args.inject)
+        check(args, faults)
+    except Exception as error:
+        print("inject: the check did not run: %s: %s" % (type(error).__name__, error))
+        return 0
+    reported = {rule for rule, message in failures}
+    missed = [fault for fault in faults if fault[0] not in reported]
+    for fault in missed:
+        print("inject: fault '%s' was not reported" % " ".join(fault[1]))
+    if not faults or missed:
+        return 0
+    print("check_floorplan: %d failures, every one of the %d injected faults reported" % (len(failures), len(faults)))
+    return 1
+
+
+FAULT_RULES = {"pad": "pads", "orient": "macros", "chain": "chains", "setting": "layers"}
+
+
+def read_faults(path):
+    faults = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] not in FAULT_RULES:
+                raise ValueError("unknown fault '%s' in %s" % (line.strip(), path))
+            faults.append((FAULT_RULES[words[0]], words))
+    return faults
+
+
+def inject(design, values, sizes, faults):
+    """Puts each fault into the parsed design or settings; returns the registers removed."""
+    components = design["components"]
+    dbu = design["dbu"]
+    removed = set()
+    for rule, words in faults:
+        if words[0] == "pad":
+            # the pad goes to the mirror place across the die centre
+            master, x, y, orient = components[words[1]]
+            width, height = sizes[master]
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            die = design["die"]
+            components[words[1]] = (master, die[2] + die[0] - x - width * dbu, die[3] + die[1] - y - height * dbu, orient)
+        elif words[0] == "orient":
+            banks = sorted((n for n, c in components.items() if c[0] == BANK_MASTER), key=natural)
+            name = banks[int(words[2])]
+            master, x, y, orient = components[name]
+            components[name] = (master, x, y, words[3])
+        elif words[0] == "chain":
+            removed |= cut_chain(design, int(words[1]), int(words[2]))
+        elif words[0] == "setting":
+            values[words[1]] = " ".join(words[2:])
+    return removed
+
+
+def cut_chain(design, chain, count):
+    """Removes the last registers of a chain and moves its scan-out stage up to the new end."""
+    registers, stage = trace_chains(design)[0][chain]
+    if stage is None or len(registers) <= count:
+        raise ValueError("chain %d cannot lose %d registers" % (chain, count))
+    cut = set(registers[-count:])
+    new_end = registers[-count - 1]
+    for net, pins in design["nets"].items():
+        pins[:] = [(inst, pin) for inst, pin in pins if inst not in cut and (inst, pin) != (stage, "D")]
+        if (new_end, "Q") in pins:
+            pins.append((stage, "D"))
+    for name in cut:
+        del design["components"][name]
+    return cut
+
+
+def check(args, faults):
     values = settings(args.settings)
     sizes, classes = lef_sizes(lef_files(args.settings))
     design = read_def(args.def_file)
+    removed = inject(design, values, sizes, faults)
     dbu = design["dbu"]
     components = design["components"]
 
@@ -166,14 +253,14 @@ def main():
     print("core %.2f x %.2f um, die %.0f x %.0f um" % (core_w, core_h, (design["die"][2] - design["die"][0]) / dbu,
                                                       (design["die"][3] - design["die"][1]) / dbu))
     if abs(core_w - core_h) > SQUARE_TOLERANCE_UM:
-        fail("core is %.2f x %.2f um, not square within %.1f um" % (core_w, core_h, SQUARE_TOLERANCE_UM))
+        fail("core", "core is %.2f x %.2f um, not square within %.1f um" % (core_w, core_h, SQUARE_TOLERANCE_UM))
 
     # Utilization of cells and macros over the core
     cell_area = 0.0
     macro_area = 0.0
     for name, (master, x, y, orient) in components.items():
         if master not in sizes:
-            fail("%s: master %s has no LEF" % (name, master))
+            fail("cells", "%s: master %s has no LEF" % (name, master))
             continue
         size = sizes[master][0] * sizes[master][1]
         if classes.get(master) == "BLOCK":
@@ -181,12 +268,12 @@ def main():
         elif classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += size
         if x is None:
-            fail("%s is not placed" % name)
+            fail("cells", "%s is not placed" % name)
     utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
     target = 100.0 * float(values["target_utilization"])
     print("utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%" % (utilization, cell_area, macro_area, target))
     if not target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE:
-        fail("utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
+        fail("cells", "utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
 
     # Pads: side and order from the pad table
     die = [v / dbu for v in design["die"]]
@@ -196,7 +283,7 @@ def main():
         for row in csv.DictReader(handle):
             name = row["instance"]
             if name not in components or components[name][1] is None:
-                fail("pad %s is missing or unplaced" % name)
+                fail("pads", "pad %s is missing or unplaced" % name)
                 continue
             master, x, y, orient = components[name]
             width, height = sizes[master]
@@ -207,19 +294,19 @@ def main():
             side = ("west" if centre_x < die[0] + band else "east" if centre_x > die[2] - band
                     else "south" if centre_y < die[1] + band else "north" if centre_y > die[3] - band else "core")
             if side != row["side"]:
-                fail("pad %s is on the %s side, the pad table says %s" % (name, side, row["side"]))
+                fail("pads", "pad %s is on the %s side, the pad table says %s" % (name, side, row["side"]))
             by_side[row["side"]].append((int(row["slot"]), centre_y if side in ("west", "east") else centre_x, name))
     for side, pads in by_side.items():
         along = [place for slot, place, name in sorted(pads)]
         if along != sorted(along):
-            fail("pads on the %s side are not in slot order" % side)
+            fail("pads", "pads on the %s side are not in slot order" % side)
 
     # Macros: banks by port, on their port's side, turned as the plan says
     banks = sorted((n for n, c in components.items() if c[0] == BANK_MASTER), key=natural)
     tables = sorted((n for n, c in components.items() if c[0] == TABLE_MASTER), key=natural)
     if len(banks) != 8 or len(tables) != 3:
-        fail("%d banks and %d slot-table copies, 8 and 3 expected" % (len(banks), len(tables)))
-        return finish()
+        fail("macros", "%d banks and %d slot-table copies, 8 and 3 expected" % (len(banks), len(tables)))
+        return
     port_side = {}
     with open(args.pads) as handle:
         for row in csv.DictReader(handle):
@@ -233,17 +320,17 @@ def main():
         orient = components[name][3]
         gap = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1], "north": core[3] - box[3]}[side]
         if abs(gap) > 0.01:
-            fail("bank of port %d is %.2f um off the %s core edge" % (port, gap, side))
+            fail("macros", "bank of port %d is %.2f um off the %s core edge" % (port, gap, side))
         if orient != BANK_ORIENT[side]:
-            fail("bank of port %d is %s, the %s side wants %s" % (port, orient, side, BANK_ORIENT[side]))
+            fail("macros", "bank of port %d is %s, the %s side wants %s" % (port, orient, side, BANK_ORIENT[side]))
     for name in tables:
         if components[name][3] != "N":
-            fail("slot-table copy %s is %s, pins down (N) expected" % (name, components[name][3]))
+            fail("macros", "slot-table copy %s is %s, pins down (N) expected" % (name, components[name][3]))
         box = boxes[name]
         if core[2] - box[2] > 0.01 or box[3] < core[1] + core_h / 2 or box[0] < core[0] + core_w / 2 - 400:
-            fail("slot-table copy %s is not in the north-east corner" % name)
+            fail("macros", "slot-table copy %s is not in the north-east corner" % name)
     if abs(core[3] - boxes[tables[0]][3]) > 0.01:
-        fail("copy A is not against the north edge")
+        fail("macros", "copy A is not against the north edge")
 
     # Channels between macro neighbours: a pin edge faces its own channel
     # free of blockage, every other gap is wide enough and softly blocked
@@ -255,7 +342,7 @@ def main():
         for second in names[i + 1:]:
             a, b = boxes[first], boxes[second]
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
-                fail("%s overlaps %s" % (first, second))
+                fail("channels", "%s overlaps %s" % (first, second))
                 continue
             for axis in (0, 1):
                 other = 1 - axis
@@ -275,11 +362,11 @@ def main():
                 blocked = any(overlap(region, box) > 0.5 * max(area(region), 1e-9) for box in soft)
                 need = table_channel if faces and TABLE_MASTER in (components[low_name][0], components[high_name][0]) else free_channel
                 if gap < need - 0.01:
-                    fail("gap of %.1f um between %s and %s, %.0f needed" % (gap, low_name, high_name, need))
+                    fail("channels", "gap of %.1f um between %s and %s, %.0f needed" % (gap, low_name, high_name, need))
                 if faces and any(overlap(region, box) > 0 for box in soft):
-                    fail("a blockage lies in the pin channel between %s and %s" % (low_name, high_name))
+                    fail("channels", "a blockage lies in the pin channel between %s and %s" % (low_name, high_name))
                 if not faces and not blocked:
-                    fail("the gap between %s and %s faces no pins and has no soft blockage" % (low_name, high_name))
+                    fail("channels", "the gap between %s and %s faces no pins and has no soft blockage" % (low_name, high_name))
 
     # Capture regions sit at the pin edges
     regions = [[v / dbu for v in r] for r in design["regions"].values()]
@@ -289,7 +376,7 @@ def main():
         edge = {"south": [box[0], box[1] - 1, box[2], box[1]], "north": [box[0], box[3], box[2], box[3] + 1],
                 "west": [box[0] - 1, box[1], box[0], box[3]], "east": [box[2], box[1], box[2] + 1, box[3]]}[side]
         if not any(overlap(edge, region) > 0 for region in regions):
-            fail("no capture region in front of the pins of %s" % name)
+            fail("regions", "no capture region in front of the pins of %s" % name)
 
     # Supply wires: Metal5 only over the SRAMs, TopMetal2 spacing (TM2.bR)
     tm2 = []
@@ -306,9 +393,9 @@ def main():
         if max(rect[2] - rect[0], rect[3] - rect[1]) < STRAP_MIN_UM:
             continue
         if layer == "Metal5" and not any(overlap(rect, grow(boxes[n], SRAM_GRID_MARGIN_UM)) >= area(rect) - 1e-6 for n in names):
-            fail("supply wire of %s on Metal5 outside the SRAMs at (%.1f, %.1f)" % (net, rect[0], rect[1]))
+            fail("supplies", "supply wire of %s on Metal5 outside the SRAMs at (%.1f, %.1f)" % (net, rect[0], rect[1]))
         if layer in ("Metal2", "Metal3", "Metal4"):
-            fail("supply wire of %s on %s at (%.1f, %.1f)" % (net, layer, rect[0], rect[1]))
+            fail("supplies", "supply wire of %s on %s at (%.1f, %.1f)" % (net, layer, rect[0], rect[1]))
         if layer == "TopMetal2":
             tm2.append((net, rect))
     for i, (net_a, a) in enumerate(tm2):
@@ -321,17 +408,24 @@ def main():
                 run = min(a[axis + 2], b[axis + 2]) - max(a[axis], b[axis])
                 spacing = max(a[other], b[other]) - min(a[other + 2], b[other + 2])
                 if run > TM2_RUN_UM and 0 < spacing < TM2_SPACING_UM - 1e-6:
-                    fail("TopMetal2 lines of %s and %s run %.0f um side by side %.2f um apart" % (net_a, net_b, run, spacing))
+                    fail("supplies", "TopMetal2 lines of %s and %s run %.0f um side by side %.2f um apart" % (net_a, net_b, run, spacing))
 
-    # Routing layers of the flow
-    if values.get("max_signal_layer") != "Metal5" or values.get("min_signal_layer") not in ("Metal1", "Metal2"):
-        fail("signal layers are %s to %s, Metal1 to Metal5 allowed" % (values.get("min_signal_layer"), values.get("max_signal_layer")))
+    # Signal layers, and only Metal5 across the SRAMs
+    low = values.get("min_signal_layer")
+    high = values.get("max_signal_layer")
+    if high != "Metal5" or low not in ("Metal1", "Metal2"):
+        fail("layers", "signal layers are %s to %s, Metal1 to Metal5 allowed" % (low, high))
+    over_macros = values.get("macro_signal_layers")
+    if over_macros is None:
+        fail("layers", "the settings do not say which layers may cross the SRAMs (macro_signal_layers)")
+    elif over_macros.split() != ["Metal5"]:
+        fail("layers", "signals may cross the SRAMs on %s, only Metal5 allowed" % over_macros)
 
-    check_chains(design, args.chains)
-    return finish()
+    check_chains(design, args.chains, removed)
 
 
-def check_chains(design, chain_file):
+def trace_chains(design):
+    """Follows each chain from its scan-in pad: registers in order, the scan-out stage, and faults met."""
     components = design["components"]
     pin_net = {}
     for net, pins in design["nets"].items():
@@ -339,43 +433,56 @@ def check_chains(design, chain_file):
             pin_net[(inst, pin)] = net
     scan_cells = {n for n, c in components.items() if c[0].startswith("sg13g2_sdf")}
     seen = set()
-    lengths = []
+    chains = []
+    problems = []
     for chain in range(8):
         net = pin_net.get(("u_pad_rmii%d_rxd_0" % chain, "p2c"))
-        length = 0
+        registers = []
+        stage = None
         while net is not None:
             following, stages = scan_sinks(design, pin_net, net, scan_cells)
-            if length and len(following) > 1:
-                fail("chain %d forks after %d registers" % (chain, length))
+            if registers and len(following) > 1:
+                problems.append("chain %d forks after %d registers" % (chain, len(registers)))
             if not following:
-                if length and not stages:
-                    fail("chain %d ends after %d registers on no scan-out stage" % (chain, length))
+                if registers and not stages:
+                    problems.append("chain %d ends after %d registers on no scan-out stage" % (chain, len(registers)))
+                stage = stages[0] if stages else None
                 break
             inst = following[0]
             if inst in seen:
-                fail("chain %d meets %s twice" % (chain, inst))
+                problems.append("chain %d meets %s twice" % (chain, inst))
                 break
             seen.add(inst)
-            length += 1
+            registers.append(inst)
             net = pin_net.get((inst, "Q"))
-        lengths.append(length)
-    print("chain lengths %s, %d scan registers" % (lengths, len(scan_cells)))
+        chains.append((registers, stage))
     missing = scan_cells - seen
     if missing:
-        fail("%d scan registers are in no chain, first %s" % (len(missing), sorted(missing)[0]))
+        problems.append("%d scan registers are in no chain, first %s" % (len(missing), sorted(missing)[0]))
+    return chains, problems, len(scan_cells)
+
+
+def check_chains(design, chain_file, removed):
+    chains, problems, scan_count = trace_chains(design)
+    for problem in problems:
+        fail("chains", problem)
+    lengths = [len(registers) for registers, stage in chains]
+    print("chain lengths %s, %d scan registers" % (lengths, scan_count))
     if min(lengths) == 0 or max(lengths) > (1 + CHAIN_SPREAD) * min(lengths):
-        fail("chain lengths %d to %d differ by more than 5%%" % (min(lengths), max(lengths)))
+        fail("chains", "chain lengths %d to %d differ by more than 5%%" % (min(lengths), max(lengths)))
     groups = [lengths[2 * g] + lengths[2 * g + 1] for g in range(4)]
     total = max(sum(groups), 1)
     if max(groups) > GROUP_SHARE * total:
-        fail("a shift group holds %.1f%% of the scan registers" % (100.0 * max(groups) / total))
+        fail("chains", "a shift group holds %.1f%% of the scan registers" % (100.0 * max(groups) / total))
     if chain_file:
         with open(chain_file) as handle:
             written = defaultdict(int)
             for line in handle:
-                written[int(line.split()[0])] += 1
+                words = line.split()
+                if words[3] not in removed:
+                    written[int(words[0])] += 1
         if [written[c] for c in range(8)] != lengths:
-            fail("the flow's chain list %s differs from the traced chains" % [written[c] for c in range(8)])
+            fail("chains", "the flow's chain list %s differs from the traced chains" % [written[c] for c in range(8)])
 
 
 def scan_sinks(design, pin_net, net, scan_cells):

@@ -28,6 +28,7 @@ step docs_check_rejects_bad_input bash -c "! python3 scripts/check_docs.py tests
 step signoff_function signoff run signoff/reims_tts.toml --only lock,design,bench,mutants --out build/signoff_function
 step place make place
 step floorplan_check make check-floorplan
+step floorplan_check_rejects_faults bash -c "! make check-floorplan-faults"
 step equivalence make equivalence
 step signoff_early signoff run signoff/reims_tts.toml --early build/place/reims_tts.def --out build/signoff_early
 
