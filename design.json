@@ -19,6 +19,7 @@
     "rtl/port_slice.sv",
     "rtl/reims_tts.sv",
     "rtl/reset_ctrl.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_fifo.sv",
     "rtl/rx_mac.sv",

@@ -121,18 +121,165 @@ placed netlist of the same RTL, run through the layout flow in a private
 build folder, then passed in 13 s. One gate changed from NAND to NOR in a
 copy of that netlist fails the proof, as it should.
 
+Clock gating and the reset bypass
+=================================
+
+A second round of synthesis tried to turn the shared register enables into
+clock gates and put the test-mode bypass of each reset synchronizer behind
+a kit cell. Both builds below read the same RTL and ``constraints/func.sdc``.
+
+Why no clock gate is inferred
+-----------------------------
+
+Synthesis is asked for gates of ``sg13g2_slgcp_1`` wherever four bits or
+more share an enable, and it reports every such set as late or untimed::
+
+  Note: [SEQ-011] module reims_tts: 0 clock gates for 0 bits, of which 0 keep a multiplexer; no gate for 0 bits in small sets and 4088 with a late or untimed enable
+
+The count stayed at 4,088 bits whatever we changed in the constraints: the
+reset pads bounded or given an input delay, the clock crossings without
+exceptions, only clocks and case analysis left, and a clock of 20 ns met
+with 3 ns to spare. So timing is not the cause. Small test designs built
+around the same structures showed three rules of the synthesis tool:
+
+* An enable that reads a register is gated only if that register is known
+  once the reset is over. A reset that enters through a pad cell is not
+  seen as a reset, because the pad is an instance of the source that the
+  tool reads as a macro. Every register of the chip is reset through one of
+  the two reset pads, so all of them count as unknown.
+* The test-mode bypass of the synchronizer has the same effect, as a
+  multiplexer of gates or as a kit cell: with ``test_mode`` free the clear
+  pins depend on an input that is not a reset.
+* An enable from a register behind another group's clock mux is never
+  gated. Signals between the four scan groups (the reset control and the
+  crossbar in group 0, the schedule in group 1, configuration in group 2,
+  the mover in group 3) count as untimed for the gate.
+
+Synthesized alone, with its resets as ports and both kinds of bypass taken
+out, the core gets 610 gates for 3,327 bits and about 4,600 fewer cells.
+That build changes what test mode does, so it only measures what is at
+stake. Cells are the tool's own count of the core, and every row misses
+the estimate by 0.73 ns on an unconstrained scan-out path of the core's
+ports, which the chip's constraints do not have.
+
+=========================================  =====  ======  ==========
+Core alone, trial only                     Gates  Bits    Std cells
+=========================================  =====  ======  ==========
+bypasses as in the RTL                     0      0       61,198
+no bypass in the synchronizers             446    2,425   59,116
+no bypass at all                           610    3,327   56,633
+=========================================  =====  ======  ==========
+
+The middle row keeps the bypass of the reset that each domain sees from the
+other one, which reaches the FIFO holds. The 3,065 bits that the last row
+still leaves are the enables between scan groups.
+
+The netlist therefore holds only the four SRAM clock gates that the RTL
+places, and their enables are constant in functional mode, so
+``clock_gating.txt`` reports no path. Inferred gates would be listed there
+against the 8.70 ns clock, and their test enables would be tied to
+``scan_en`` by the scan step of the layout flow. Gates for the FIFO entries,
+descriptors and registers can only come from the RTL now, as ``clock_gate``
+wrappers, which synthesis keeps.
+
+Reset bypass as a kit cell
+--------------------------
+
+Each reset synchronizer now ends on ``reset_mux``, a wrapper around
+``sg13g2_mux2_2`` with the synchronizer on A0, the pad on A1 and
+``test_mode`` on S, as ``clock_mux`` does for the clocks. Before, synthesis
+merged the bypass into the AND-OR logic behind it, so case analysis could
+not cut either input. Static timing of the shift constraints on both
+netlists, from the last synchronizer stage of the core reset:
+
+============================  =========================================
+Netlist                       Paths from ``u_core_reset.stages[1]``
+============================  =========================================
+gate-level bypass (before)    every clear pin and many D pins, for example
+                              ``u_bank.cfg_macro_valid`` RESET_B
+kit mux (after)               none
+============================  =========================================
+
+The function is unchanged: the netlist of the previous RTL is proved equal
+to the new RTL with every input free. The cell keeps the pad's path through
+the bypass, which the reset bound of 8.70 ns covers in capture mode, and
+synthesis can no longer fold that path into the logic behind it. It now
+sets the latest path of the estimate and costs about 650 cells, mostly in
+the mover::
+
+  Path from u_pad_core_rst_n/p2c to u_core.u_mover.read_dest[0]$_DFF_PN0_/D: starts at 3.823, arrives at 8.174, is needed at 8.216, slack 0.042
+
+=====================  ===============  =============
+Same RTL               Gate-level       Kit mux
+=====================  ===============  =============
+Std cells              61,427           62,076
+Logic cells            58,995           59,527
+Estimated slack (ns)   +0.005           +0.04
+=====================  ===============  =============
+
+Descriptor count with the new netlist
+-------------------------------------
+
+=============  =========  ===========  ======  ===========  ==========  ==================
+DESC_PER_PORT  Std cells  Logic cells  Flops   Clock gates  Area (um2)  Slack (ns)
+=============  =========  ===========  ======  ===========  ==========  ==================
+1 before       60,368     57,934       11,739  4            1,016,888   +0.01
+1              61,101     58,442       11,739  4            1,023,219   +0.06
+2 before       61,901     59,541       11,979  4            1,040,221   +0.03
+2              62,076     59,527       11,979  4            1,041,522   +0.04
+3 before       63,697     61,195       12,235  4            1,067,228   +0.04
+3              63,189     60,848       12,235  4            1,060,104   +0.04
+4 before       65,635     63,211       12,507  4            1,086,434   +0.13
+4              65,057     62,595       12,507  4            1,089,750   +0.06
+=============  =========  ===========  ======  ===========  ==========  ==================
+
+"Before" is the first synthesis on the first complete core. The RTL has
+changed since (window tags, admission at the frame's end), so the rows
+differ by more than the bypass. The four clock gates are the SRAM gates.
+
+The count stays at 2, which is the RTL's default. It is the smallest count
+that keeps the specification's sustained throughput of 600 Mb/s: with one
+descriptor a port holds a single frame between its slots, and the reference
+model gives 479 Mb/s on the sustained workload. At 2 the chip is 62,076
+standard cells, 59,527 of them logic, so the design stays about twice the
+specification's 30,000 cells. The descriptor count cannot close that gap,
+and clock gating will not either while it is inferred from nothing.
+
+Run time
+--------
+
+``make synth`` from an empty build folder took 1 min 40 s on four threads
+(peak memory 0.9 GB), and the proof ``make eqcheck-synth`` 19 s on one.
+
+Equivalence
+-----------
+
+========================================================  ==================
+Proof                                                     Result
+========================================================  ==================
+new netlist against the RTL, every input free             equivalent, 19 s
+placed netlist (previous RTL) against the RTL, test pins  equivalent, 21 s
+held low
+previous netlist against the new RTL, every input free    equivalent
+new netlist with one NAND2 turned into NOR2               not equivalent
+========================================================  ==================
+
+The broken copy fails on the schedule engine's next cycle start
+(``u_core.u_sched.next_start[3]``), with exit code 1.
+
 Open points
 -----------
 
+* No clock gate is inferred, for the reasons above. Gating the FIFO
+  entries, descriptors and configuration registers needs ``clock_gate``
+  instances in the RTL, or a reset and bypass structure that synthesis can
+  follow.
 * The cell count is twice the plan at every descriptor count. The RTL is
   the place to act: FIFO storage, the bank writer, the mover and the
   configuration engine.
-* No clock gates were inferred, so nothing was tied to ``scan_en`` for them.
-* Synthesis merges the test-mode bypass of each reset synchronizer into an
-  AND-OR with the synchronizer's output. The function is right (the proof
-  with ``test_mode`` free passes), but static timing then sees a path from
-  the synchronizer's last flop to every clear pin in shift mode. A kit mux
-  behind a wrapper, as for the clocks, would keep the bypass visible to case
-  analysis.
+* The reset bypass of the other domain's reset (``ref_rst_seen_core`` and
+  ``core_rst_seen_ref`` in the reset control) is still a multiplexer of
+  gates. It feeds the FIFO holds, not clear pins, but the same wrapper would
+  let case analysis cut it too.
 * The shift constraints were checked only on a scan netlist of the layout
-  flow, not at sign-off.
+  flow and on the synthesized netlist above, not at sign-off.
