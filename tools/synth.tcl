@@ -69,6 +69,9 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 
 # clock gates from register enables, with the kit's scan-ready gate
+# An enable is gated only where the registers it reads are known after reset
+# and share its clock mux. The reset pads and the synchronizers' test-mode
+# bypass hide the reset, so none is gated today (see the SEQ-011 note).
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 read_sdc constraints/func.sdc
@@ -93,3 +96,10 @@ report_tns -max -digits 3 > $out_dir/tns.txt
 report_checks -path_count 20 -group_path_count 5 -digits 3 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/design_rules.txt
+
+# clock-gating setup checks, at the enable of every gate in the netlist
+set gate_enables [get_pins -quiet -hierarchical */GATE]
+if {![llength $gate_enables]} {
+  error "no clock gate enable pin in the netlist"
+}
+report_checks -to $gate_enables -path_count 100 -digits 3 > $out_dir/clock_gating.txt

@@ -25,7 +25,7 @@ $(SYNTH_DIR)/sources.f: FORCE
 $(SYNTH_DIR)/reims_tts.v: tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(SYNTH_DIR)/sources.f
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) rtl $(SYNTH_THREADS) $(SYNTH_DIR)/sources.f \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@grep -h "FLOW-040\|SEQ-011" $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/reims_tts.v scripts/count_cells.py
 	$(COUNT_CELLS) -- $(SYNTH_DIR)/reims_tts.v > $@
@@ -41,7 +41,7 @@ synth-sweep: $(SYNTH_DIR)/sources.f
 	  echo "DESC_PER_PORT=$$count"; \
 	  gatesyn tools/synth.tcl $$out $$count $(SYNTH_THREADS) $(SYNTH_DIR)/sources.f > $$out.log 2>&1 \
 	    || { tail -20 $$out.log; exit 1; }; \
-	  grep -h "FLOW-040" $$out.log; \
+	  grep -h "FLOW-040\|SEQ-011" $$out.log; \
 	  $(COUNT_CELLS) -- $$out/reims_tts.v > $$out/cells.txt || exit 1; \
 	  grep -E "^(total|logic_cells)" $$out/cells.txt; \
 	done
