@@ -240,7 +240,13 @@ differ by more than the bypass. The four clock gates are the SRAM gates.
 The count stays at 2, which is the RTL's default. It is the smallest count
 that keeps the specification's sustained throughput of 600 Mb/s: with one
 descriptor a port holds a single frame between its slots, and the reference
-model gives 479 Mb/s on the sustained workload. At 2 the chip is 62,076
+model gives 479 Mb/s on the sustained workload. The testbench's own
+sustained run, built once with the default set to 1 in a scratch copy,
+still printed 603 Mb/s, because its senders and slots stay in one phase
+for the short measurement window; seven of its other ten runs then failed,
+since their expected counts assume two descriptors. We keep 2 because the
+model's case, back-to-back arrivals drifting against the slots, is the one
+a real network gives. At 2 the chip is 62,076
 standard cells, 59,527 of them logic, so the design stays about twice the
 specification's 30,000 cells. The descriptor count cannot close that gap,
 and clock gating will not either while it is inferred from nothing.
