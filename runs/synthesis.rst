@@ -243,7 +243,8 @@ descriptor a port holds a single frame between its slots, and the reference
 model gives 479 Mb/s on the sustained workload. The testbench's own
 sustained run, built once with the default set to 1 in a scratch copy,
 still printed 603 Mb/s, because its senders and slots stay in one phase
-for the short measurement window; seven of its other ten runs then failed,
+for the short measurement window; four of its other runs (config_full,
+fcs, overlap and overflow) failed only at that value,
 since their expected counts assume two descriptors. We keep 2 because the
 model's case, back-to-back arrivals drifting against the slots, is the one
 a real network gives. At 2 the chip is 62,076
