@@ -242,12 +242,12 @@ that keeps the specification's sustained throughput of 600 Mb/s: with one
 descriptor a port holds a single frame between its slots, and the reference
 model gives 479 Mb/s on the sustained workload. The testbench's own
 sustained run, built once with the default set to 1 in a scratch copy,
-still printed 603 Mb/s, because its senders and slots stay in one phase
-for the short measurement window; four of its other runs (config_full,
+still printed 603 Mb/s; why its arrivals lose no slot where the model's
+do was not analysed, and stays open. Four of its other runs (config_full,
 fcs, overlap and overflow) failed only at that value,
 since their expected counts assume two descriptors. We keep 2 because the
-model's case, back-to-back arrivals drifting against the slots, is the one
-a real network gives. At 2 the chip is 62,076
+model's case, back-to-back arrivals drifting against the slots, is one
+that a real network gives. At 2 the chip is 62,076
 standard cells, 59,527 of them logic, so the design stays about twice the
 specification's 30,000 cells. The descriptor count cannot close that gap,
 and clock gating will not either while it is inferred from nothing.
