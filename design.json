@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -88,7 +88,8 @@
       "+test=overflow",
       "+test=resets",
       "+test=reset_random",
-      "+test=status"
+      "+test=status",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/interface.rst",
