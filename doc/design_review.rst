@@ -8,7 +8,9 @@ corners and modes, the clock and power plans, and the hazards of the design
 itself. Every finding below has the case that fails, and the plan now in the
 Reims-TTS specification carries its fix. A second reading of the plan and
 the requirements added DR-12 to DR-17, and the review of the later changes to
-the storage rules and the transmit path added DR-18.
+the storage rules and the transmit path added DR-18. DR-19 was found by a
+bench run of the first RTL, and DR-20 is the limit of the single identifier
+bit that DR-18 introduced.
 
 Bench runs are named by their ``+test=`` plusarg. The last column is filled
 in from the sign-off runs.
@@ -230,4 +232,32 @@ in from the sign-off runs.
        transmitter discards words of a closed window and starts a frame only
        while its window is open and the tag matches.
      - Bench ``window`` (cut before start) and ``resets``
+     - not yet run
+   * - DR-19
+     - high
+     - Two entries fall due in consecutive cycles. The engine read, captured
+       and voted one entry before it started the next read, so the second
+       entry loaded six cycles after the first. Its fit check came too late
+       for a 64-byte frame in a 720-cycle window, which the interface's rule
+       lets through, and the frame missed its slot.
+     - Slot-table reads stream one a cycle into a five-entry prefetch queue
+       that runs on across the end of the schedule cycle, so entries due in
+       consecutive cycles load in consecutive cycles. A configuration write
+       to a queued or in-flight entry flushes the queue, and up to three
+       rewrites wait in a queue, each cancelled by a write of its entry.
+     - Bench ``status`` and ``vote``
+     - not yet run
+   * - DR-20
+     - medium
+     - One destination is loaded three times, 8 core cycles apart. Window
+       x + 2 has the same identifier bit as window x, and words of window x
+       are still in the transmit FIFO when it opens, so a stale frame starts
+       in window x + 2.
+     - Two loads of one destination must be at least 32 core cycles apart,
+       a rule of the interface that every schedule whose windows of one
+       destination do not overlap meets. The transmitter drains at most
+       eight stale words in 160 ns, within the 278 ns.
+     - Model test of a reload 35 cycles after the open. No bench run
+       covers a schedule that breaks the rule, because the outcome there is
+       not specified.
      - not yet run

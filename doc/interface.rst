@@ -52,7 +52,7 @@ Every signal pad is a plain input (sg13g2_IOPadIn) or a 16 mA output
      - Shift clock, 25 MHz (40 ns)
    * - ``scan_en``
      - in
-     - Not used
+     - Held low
      - High for shift, low for capture
    * - ``test_mode``
      - in
@@ -115,7 +115,10 @@ Clocks and modes
 ================
 
 The two functional clocks are asynchronous to each other. The mode is set by
-``test_mode`` and ``scan_en`` alone.
+``test_mode`` and ``scan_en`` alone. Note that ``scan_en`` must be low in
+functional mode as well. It is the test enable of the clock gates in front of
+the FIFO and descriptor storage, so a high ``scan_en`` would load every entry
+on every clock edge and corrupt the stored frames.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +130,7 @@ The two functional clocks are asynchronous to each other. The mode is set by
      - Clocking
    * - func
      - 0
-     - any
+     - 0
      - Core logic and SRAMs on ``core_clk``, RMII logic on ``ref_clk``
    * - shift
      - 1
@@ -310,6 +313,14 @@ is dropped, and every other stored unclaimed data frame is marked. Claiming a
 frame clears its mark. A frame stored during cycle k and never claimed is
 therefore dropped at the start of cycle k + 2.
 
+A port can hold several frames of one identifier, but only as many of them
+leave in a schedule cycle as that identifier has slots of the port. A frame
+stored beyond that is dropped by ageing before its turn comes. For example,
+with one slot a cycle for identifier 3 of port 1 and two such frames stored
+in cycle k after that slot, the first leaves in cycle k + 1 and the second is dropped at
+the start of cycle k + 2, because it was marked at the start of cycle k + 1
+and no slot claimed it in that cycle.
+
 .. list-table:: Counting of received frames
    :header-rows: 1
    :widths: 60, 40
@@ -382,9 +393,11 @@ to the network. If local time has already run 2^31 or more cycles past 0
 (about 18.7 s after a core reset), that start is not due until local time
 wraps, and a TIME_LOAD written after RUN is held until that start.
 
-In a cycle with start S, entry i (counting from 0) is loaded in the first
-core cycle in which S + offset(i) is due. The engine then goes on to entry
-i + 1. At most one entry is loaded per core cycle. After an entry with the
+In a cycle with start S, entry i (counting from 0) is loaded one core cycle
+after S + offset(i) falls due, and entry 0 two cycles after, when its open
+time is the cycle start itself. The engine then goes on to entry i + 1. At
+most one entry is loaded per core cycle, and entries that fall due in
+consecutive core cycles are loaded in consecutive core cycles. After an entry with the
 last flag, or after entry 511, the engine waits until S + CYCLE_LENGTH is
 due. That is the next cycle start. S grows by CYCLE_LENGTH, the ageing step
 runs and the engine goes back to entry 0. CYCLE_LENGTH is read when the
@@ -396,6 +409,20 @@ Loading an entry sets the window of every destination in its mask to
 open = S + offset and the entry's length, and marks that guardian valid. A
 transfer still in flight to any of those destinations is cut first. An entry
 with an empty mask loads nothing.
+
+A port sends at most one frame in a window, and a frame never runs on into
+the next window. Loading a guardian whose window is still open therefore
+ends that window at once, and a transmission in progress on the port ends
+early, counts in TX_ABORTS and sets ALARM bit p. Between any two windows the
+guardian shows the transmitter a closed window for at least 4 core cycles.
+
+Two loads of one destination must be at least 32 core cycles apart. The
+transmitter tells the frames of its open window from stale ones by a single
+identifier bit that alternates from window to window, so the stale words of
+one window must have left the transmit FIFO before the window after next
+opens. A schedule in which the windows of one destination do not overlap
+meets this rule, because a window that can carry even a 64-byte frame is
+at least START_LATENCY + WIRE(64) + TX_CLOSE_MARGIN = 716 cycles long.
 
 A guardian is valid from its load until its window closes, that is, until
 (local time - open) mod 2^32 >= length. A schedule stop and an applied
@@ -420,6 +447,8 @@ Writing RUN = 0 stops the schedule, with these effects:
   progress. Claimed frames are freed as their cut transfers retire.
 * Every unclaimed data frame is dropped, and data frames are dropped on
   arrival.
+* A time load that is still held for the next cycle start is applied at the
+  stop.
 
 TIME_LOAD carries a local time in its low word and a next cycle start in its
 high word. While the schedule is stopped, both are applied at once: local
@@ -433,6 +462,15 @@ For example, to start a schedule with its first cycle at local time 1000,
 software sends one configuration frame with these records, in order: the
 entries, TIME_LOAD with low word 0 and high word 1000, and CONTROL with
 RUN = 1.
+
+A stop leaves CYCLE_START where the last time load put it, so software
+restarts the schedule the same way, with a TIME_LOAD before RUN = 1.
+Without one, the first cycle starts at the old CYCLE_START, which is long
+due, and the engine runs through every cycle start since then back to back.
+It loads every entry of each of those cycles one a core cycle, opens no
+window because each one has already closed, and runs the ageing step at
+each cycle start, so frames stored meanwhile are dropped, until it has
+caught up with local time.
 
 Forwarding
 ==========
@@ -483,18 +521,24 @@ a window (open, length):
 * Otherwise the claim is released and the frame waits for the next slot of
   its source with its identifier.
 
+The fit check is made three core cycles after the window opens, or four for
+entry 0 when it opens at the cycle start. Each earlier entry that fell due in
+the same core cycle delays it by one more cycle, because entries load one a
+cycle.
+
 For example, a 64-byte frame has WIRE = 666. On an idle destination it fits a
 window of 720 cycles if the fit check is made within four cycles of the open
-time, as it is without contention. A window of 700 cycles can never take it,
-so the frame is dropped there.
+time. A window of 700 cycles can never take it, so the frame is dropped
+there.
 
 A frame is sent to every destination of the mask at once. The transfer is
-done when its last word has reached every destination's transmitter. The
-frame is then freed and TX_FRAMES of every destination counts it. A transfer
-is cut when its window closes, the schedule stops, a time load is applied, or
-a later entry reloads one of its destinations before its last word has been
-read. A cut frame is freed and counted in RX_DROPS of the source, and every
-destination's transmitter is told to drop what it has of the frame.
+done when its last word has been read from the source's ring. The frame is
+then freed and TX_FRAMES of every destination counts it. A transfer is cut
+when its window closes, the schedule stops, a time load is applied, or a
+later entry reloads one of its destinations before its last word has been
+read. A cut frame is freed and counted in RX_DROPS of the source. If the
+cut transfer had already sent words of the frame, every destination's
+transmitter is then told to drop what it has of the frame.
 
 Transmit
 ========
@@ -525,7 +569,7 @@ A transmission ends early, with TX_EN falling at once, in these cases:
      - Counted
    * - Recomputed CRC differs from the frame's FCS (no FCS dibit leaves)
      - TX_ABORTS
-   * - Guardian closes while TX_EN is high
+   * - Guardian closes, or is reloaded, while TX_EN is high
      - TX_ABORTS and ALARM bit p
    * - The word that holds byte i + 4 of the frame has not reached the
        transmitter when byte i starts (underrun)
@@ -692,8 +736,9 @@ increments of one counter in the same cycle all count.
        be stored.
    * - TX_FRAMES
      - port
-     - Frames whose last word was written into this port's transmit FIFO,
-       including those that the transmitter then aborts or discards
+     - Frames sent towards this port whose last word was read from the
+       source's ring, including those that the transmitter then aborts or
+       discards
    * - TX_ABORTS
      - port
      - Transmissions ended early
@@ -708,10 +753,17 @@ When a configuration frame requests a reply, the reply is built after its
 records have been applied and is stored on the same port as a data frame,
 under the storage rules for data frames. It leaves in that port's slots like
 any other data frame. Its DA is the request's SA, so its frame identifier is
-the low four bits of byte 11 of the request. Note that a reply built while
-the schedule is stopped is refused and counted in RX_DROPS. Each value is
-sampled as its word is built. The reply is 132 bytes long. Words are
-little-endian and word k holds bytes 4k to 4k + 3.
+the low four bits of byte 11 of the request. A reply is always stored as a
+data frame, even when the request's SA is the reserved configuration
+address, because its kind comes from where it was made and not from its DA.
+Each value is sampled as its word is built. The reply is 132 bytes long.
+Words are little-endian and word k holds bytes 4k to 4k + 3.
+
+A reply is dropped and counted in RX_DROPS wherever a data frame would be.
+Note two cases in particular. A reply built while the schedule is stopped is
+refused. A reply can leave only in a window of its identifier that is at
+least START_LATENCY + WIRE(132) + TX_CLOSE_MARGIN = 40 + 1295 + 10 = 1345
+cycles long, and one claimed by a shorter window never fits and is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -756,8 +808,9 @@ Where two requests meet on one resource, the outcome is as follows.
    * - A port's bank: frame writer, mover read, configuration read
      - Served in that order, one a cycle. A loser waits and is never lost.
    * - Bank writer: received frame and reply frame
-     - A received frame in progress goes first, the reply waits for the
-       gap.
+     - A received frame in progress goes first, and the reply waits for its
+       end. When both wait at an idle writer, the reply goes first and the
+       received frame waits in the receive crossing without loss.
    * - Slot-table copies: configuration write, rewrite, schedule read
      - Served in that order, one access to each copy a cycle
    * - Configuration write and rewrite of the same entry
@@ -766,8 +819,9 @@ Where two requests meet on one resource, the outcome is as follows.
        that the write names holds the written value.
    * - Configuration write to an entry that the schedule has already read
        for its next load
-     - That load may use the old or the new value. Every later read gets the
-       new one.
+     - The schedule drops what it has read ahead and reads the entry again,
+       so the load uses the new value unless it was already made. Every later
+       read gets the new one.
    * - Storing a frame and a claim, in the same cycle
      - The claim sees only frames stored before that cycle, so the new frame
        waits for a later slot.
@@ -778,8 +832,9 @@ Where two requests meet on one resource, the outcome is as follows.
        frame
    * - An entry naming a destination whose transfer is still in flight
      - The transfer is cut, then the new window is loaded. A transmission
-       in progress on that port ends early and counts in TX_ABORTS. Order
-       free: ALARM bit p may or may not be set.
+       in progress on that port ends early, counts in TX_ABORTS and sets
+       ALARM bit p. The same holds when the transfer of that transmission
+       is already done.
    * - A stop, a time load or a reload, and a frame waiting in a transmit
        FIFO that has not started
      - The frame never leaves

@@ -55,8 +55,9 @@ FIFO. The transmit MAC then sends it on the pads.
      - 2,000
    * - ``guardian`` x8
      - core, ref
-     - Window bounds and window identifier from the voted entry,
-       read-enable gate, window state to the transmitter, cut and alarm
+     - Countdown of the window left and window identifier from the load,
+       registered window flag for the read-enable gate, window state to the
+       transmitter
      - 2,000
    * - ``crossbar``
      - core
@@ -77,8 +78,8 @@ FIFO. The transmit MAC then sends it on the pads.
      - 7,200
    * - ``sched_engine`` and ``voter``
      - core
-     - Local time, slot pointer, prefetch of the next entry, 2-of-3 vote,
-       rewrite of a disagreeing copy
+     - Local time, slot pointer, entry prefetch queue, 2-of-3 vote, rewrite
+       queue for disagreeing copies
      - 1,800
    * - ``cfg_engine`` and registers
      - core
@@ -87,8 +88,8 @@ FIFO. The transmit MAC then sends it on the pads.
      - 1,500
    * - Clock, reset and test
      - all
-     - Clock muxes, clock gates, stagger line, reset synchronizers, scan-out
-       stages
+     - Clock muxes, clock gates, stagger line, reset synchronizers and
+       their bypass muxes, scan-out stages
      - 300
 
 The units add up to about 26,800 cells, and scan and the clock tree bring
@@ -103,8 +104,9 @@ Forwarding pipeline
 
 The mover reads one word per core cycle in total. That is 3.68 Gb/s, 4.6
 times the 800 Mb/s of the eight transmitters, so it serves all eight windows
-at once and is idle most of the time. From the due time of an entry to the
-first word in a transmit FIFO we plan seven cycles.
+at once and is idle most of the time. The table follows one entry from the
+cycle in which its open time falls due to the first word of its frame in
+the transmit FIFO, with no other transfer contending.
 
 .. list-table::
    :header-rows: 1
@@ -112,30 +114,97 @@ first word in a transmit FIFO we plan seven cycles.
 
    * - Cycle
      - Step
+   * - 0
+     - Entry at the head of the prefetch queue falls due, load register set
    * - 1
-     - Entry already voted and registered, entry becomes due
+     - Load: the mover works out the window length left, the guardians of
+       the destinations take it, the claim stage is set
    * - 2
-     - Guardian and mover loaded, claim
+     - Claim of the oldest matching descriptor
    * - 3
-     - Fit check
+     - Fit check, first stage: start delay from the busy counters, wire time
    * - 4
-     - Window gate and bank read
+     - Fit check, second stage: the transfer starts streaming, waits or is
+       dropped
    * - 5
-     - Capture register at the bank pins
+     - Round-robin issue among the streaming transfers
    * - 6
-     - Crossbar register
+     - Window gate and bank read
    * - 7
-     - Transmit FIFO write
+     - Read data leaves the macro and is captured at its pins
+   * - 8
+     - Capture register through the crossbar into the crossbar register
+   * - 9
+     - Crossbar register into the transmit FIFO, written at the end of the
+       cycle
 
-The limit is ten cycles without contention. An assertion in the RTL checks
-it, and another checks that the mover issues at most one bank read a cycle.
+Entry 0 takes one cycle more when it opens at the cycle start itself,
+because the engine first enters the new schedule cycle. The RTL carries two
+assertions: the first word reaches the FIFO at most ten cycles after the
+load when nothing contends, and the mover issues at most one bank read a
+cycle.
 
-The window gate is the one tight path of the core. The guardian subtracts
-its registered open time from local time, compares the difference with the
-window length and gates the bank's read enable, in the same cycle in which
-the bank arbiter hands the bank from the writer to the mover. It is a
-single-cycle path with no exception, so local time is copied beside every
-bank port and the bounds are registered there.
+The fit check uses busy counters rather than next-free times. At the start
+of a transfer each destination's counter is set to the cycles until its
+transmitter is free again, which is the start delay plus WIRE(L) plus IFG,
+and it counts down to zero. The start delay is then the largest counter of
+the mask, or START_LATENCY if that is larger. This is the interface's
+next-free rule, counted from now instead of against local time, so it needs
+no modular compare.
+
+A transfer is done when the mover reads its last word from the bank. The
+descriptor is freed and TX_FRAMES counts in that cycle, while the last words
+are still in the capture and crossbar registers. A cut transfer writes an
+abort word to its destinations only if it had already issued a word, since
+a transmitter that has seen nothing of the frame has nothing to drop.
+
+Schedule engine and slot table
+------------------------------
+
+Slot-table reads stream one a cycle, and the schedule engine keeps a queue
+of five prefetched entries. A read passes the macro, the capture register
+and the vote before its entry joins the queue, and five entries cover those
+reads in flight, so entries that fall due in consecutive cycles load in
+consecutive cycles. Each entry loads one cycle
+after it falls due, and entry 0 two cycles after when it opens at a cycle
+start, so a transfer's fit check comes at most four cycles after its window
+opens. Fetching does not stop at the last entry. It goes on from entry 0 of
+the next schedule cycle, so that entry is ready when the cycle starts.
+
+The three copies have one arbiter. A configuration write goes first, then
+the oldest queued rewrite, then the engine's read, and reads wait while a
+rewrite is queued. Up to three rewrites can be queued, because up to two
+more reads are in flight behind the one that found a disagreement. A
+configuration write cancels every rewrite of its entry, whether it is queued
+or still to be computed from a read issued before the write, so the written
+value always stands.
+
+A configuration write to an entry that is in the prefetch queue, or whose
+read is in flight, flushes the queue from the oldest entry not yet loaded.
+Reads still in flight are discarded when they return, and fetching starts
+again at that entry, now behind the write. An entry that has already been
+loaded keeps the old value for that load.
+
+Guardian and bank port
+----------------------
+
+No copy of local time sits beside the bank ports. At each load the mover
+works out once how many cycles of the window are left, from the modular
+difference of local time and the open time, and every destination's
+guardian takes that count and counts it down. The window flag and the
+transmit flag are registered beside the count, and the transmit flag falls
+``TX_CLOSE_MARGIN`` cycles before the window flag. The gate in the bank port
+is therefore one registered flag ANDed into the mover's read enable. A
+window loaded with nothing left, because it has already closed, never opens.
+This behaves exactly like the modular compare of the interface, including
+the valid bit, because the count cannot come round again.
+
+The bank port serves the writer, the mover and the configuration engine in
+that order. The writer announces each write a cycle before it reaches the
+macro, so the mover never asks for a cycle that the writer takes. Read data
+leaves the macro in the cycle after the read and is registered at its pins
+in the next, so a configuration read's data arrives two cycles after its
+grant.
 
 Ring and admission
 ------------------
@@ -153,10 +222,22 @@ MAC's length limit already stops one before that.
 That choice is what lets two descriptors carry the sustained workload. In
 steady state one descriptor of a port holds the frame that waits for the
 next slot and the other holds the frame that is being sent. Its transfer
-frees it about 370 core cycles after the claim, when the last word enters
-the transmit FIFO, while the next 64-byte frame is already arriving. Checked
+frees it about 370 core cycles after the claim, when the last word is read
+from the bank, while the next 64-byte frame is already arriving. Checked
 at the first words, that frame would be refused and the slot after it would
 go empty.
+
+The writer takes its words either from the receive FIFO or from the
+configuration engine's reply. A reply that waits at an idle writer goes
+first, and a received frame that starts meanwhile waits in the receive FIFO.
+Once a frame has begun, its source keeps the writer until the frame ends. A
+reply is always stored as a data frame, because the writer decides the kind
+from the source of the words and never looks at a reply's DA.
+
+A start-of-frame word in the middle of a received frame means that the
+frame lost its tail, for instance to a reset of the RMII domain alone. The
+writer rolls that frame back, counts one RX_ERRORS and starts the new frame
+with the start word.
 
 FIFO depths
 -----------
@@ -209,9 +290,6 @@ the datasheet asks, and the bit mask is all ones on writes. Read data arrives
 6.4 ns after the clock at the slow corner, so every macro output is
 registered by flops placed at its pins and nothing else is done in that
 cycle. The vote runs in the next cycle on the three registered 64-bit words.
-The three copies share one arbiter. A configuration write goes first, then a
-rewrite, then the schedule's read, and a configuration write cancels any
-rewrite of its entry.
 
 Clocks, resets and modes
 ========================
@@ -242,9 +320,58 @@ The mode logic sits in ``clock_ctrl``. Shift is ``test_mode`` and
 selects its stagger tap in shift and ``core_clk`` otherwise, and an RMII mux
 that selects the group's core mux output in test mode and ``ref_clk``
 otherwise. The muxes are ``clock_mux`` wrappers around the kit's
-sg13g2_mux2_2. The SRAM clocks pass a ``clock_gate`` wrapper around
-sg13g2_slgcp_1 that is closed in shift. Clock gates inferred by synthesis
-use the same cell, with the scan enable on their test pin.
+sg13g2_mux2_2.
+
+Clock gating
+------------
+
+Synthesis infers no clock gates in this chip, so the RTL places every gate
+itself, as a ``clock_gate`` wrapper around the kit's sg13g2_slgcp_1. The
+kit's library has no flop with an enable, and a gate in front of a group of
+storage bits costs far less than a hold mux on each of them. Every FIFO
+entry and every descriptor field therefore loads through its own gate, and
+none of those bits carries a hold mux.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 44, 16, 20, 20
+
+   * - Gate
+     - Clock
+     - Test enable
+     - Count
+   * - Receive FIFO entry (4 a port)
+     - ``ref_clk`` group clock
+     - ``scan_en``
+     - 32
+   * - Transmit FIFO entry (8 a port)
+     - ``core_clk`` group clock
+     - ``scan_en``
+     - 64
+   * - Data descriptor fields (one a descriptor)
+     - ``core_clk`` group clock
+     - ``scan_en``
+     - 16
+   * - Age order of a port's descriptors
+     - ``core_clk`` group clock
+     - ``scan_en``
+     - 8
+   * - SRAM clock (one a shift group)
+     - ``core_clk`` group clock
+     - tied low
+     - 4
+   * - Total
+     -
+     -
+     - 124
+
+The counts are for ``DESC_PER_PORT`` = 2, and each further descriptor adds
+one gate a port. A gate on a FIFO entry is clocked by that FIFO's write
+clock. A high ``scan_en`` opens every gate except the SRAM gates, which
+lets the chains shift through the storage bits. That is also why
+``scan_en`` must stay low in functional mode. The SRAM gates close in
+shift, with the enable low and the test enable tied low, so the SRAMs are
+not clocked while the chains shift.
 
 Clock distribution
 ------------------
@@ -315,7 +442,11 @@ other domain and the clearing. For a core reset alone, the RMII side starts
 its hold within three ``ref_clk`` cycles and has cleared its pointers four
 cycles later, 140 ns after the pad fell. The specified minimum of 640 ns
 covers that with margin. In test mode the synchronizers are bypassed and
-the resets act straight from the pads.
+the resets act straight from the pads. Each bypass, in front of the
+synchronized reset of a domain and in front of the other domain's reset that
+holds the FIFOs, is a ``reset_mux`` wrapper around the kit's sg13g2_mux2_2
+with ``test_mode`` on its select. Case analysis on ``test_mode`` then cuts
+the pad path in functional mode and the synchronizer path in test mode.
 
 Crossings
 ---------
@@ -349,7 +480,13 @@ at the load, into every transmit FIFO word as its tag. The guardian sends
 the transmitter a 2-bit window state instead of a plain flag. The state
 steps through closed 0 (00), open 1 (01), closed 1 (11) and open 0 (10), one
 bit at a time, so it crosses safely on a two-flop synchronizer. A reload of
-an open window passes through the closed state on its way.
+an open window passes through the closed state on its way. Every closed
+state is held for at least 4 core cycles (``CLOSED_HOLD``), which is longer
+than one ``ref_clk`` period, so the transmitter always samples it.
+
+A reload therefore ends whatever the transmitter is sending. The frame's tag
+no longer matches the window, the transmitter cuts it as it would at the
+window's end, and it counts in TX_ABORTS and sets the port's ALARM bit.
 
 .. list-table:: Transmitter action on the word at the FIFO head
    :header-rows: 1
@@ -369,6 +506,16 @@ A frame starts only while the window is open and its tag matches. A word
 discarded this way is never put on the wire and is not counted. Every other
 rule of the transmitter is unchanged, so a transfer cut after its frame has
 started still ends in an abort word.
+
+One bit tells a window only from its neighbours. Window x + 2 has the same
+identifier as window x, so the stale words of window x must have left the
+FIFO before window x + 2 opens. The mover's credit keeps at most eight words
+in the FIFO and the registers in front of it, and the transmitter discards
+one stale word per ``ref_clk`` cycle, so they are gone 160 ns after the
+transmitter sees window x close. Both window changes take the same path
+through the synchronizer. Two loads 32 core cycles (278 ns) apart, the
+interface's minimum for one destination, therefore leave about 118 ns of
+margin, and the closed hold between two windows only adds to it.
 
 Test
 ====
@@ -634,8 +781,12 @@ corner.
    * - SRAM clock to capture flop
      - 6.4 ns of read leaves about 1.5 ns for wire, derate and setup, so the
        capture flop sits at the pins
-   * - Local time and window bound to bank read enable
-     - 32-bit subtract and compare plus the arbiter, about 3 ns
+   * - Window flag to bank read enable
+     - One registered flag ANDed into the read enable, plus the arbiter. The
+       guardian counts the window down from its load, which replaces the
+       32-bit subtract and compare against a copy of local time beside every
+       bank port (about 3 ns). The subtract now sits in the load cycle, from
+       local time and the load register to the guardians' counts.
    * - Bank capture to crossbar register to transmit FIFO
      - One cycle each, with up to 1.5 mm of wire
    * - Three registered copies to voted entry register
@@ -671,7 +822,8 @@ Risks
      - Designed trunk in Metal4 and Metal5 to a central root, budget above
    * - The window gate is a single-cycle path into eight SRAM read enables
        around the core
-     - Local time and registered bounds beside every bank port
+     - A registered window flag counted down in each guardian, one AND in
+       front of the macro
    * - The stagger squeezes scan-in hold and scan-out setup at the slow
        corner
      - Group-0 scan-out flops and hold delay on scan-in to late groups

@@ -21,8 +21,9 @@ claims by frame identifier and ageing, the storage rules word by word (the
 kind at the second word, the descriptor and the schedule at the end), the
 schedule (the due rule modulo 2^32, cycle length, a time load held to the
 cycle start, guardian windows with their valid bits), the mover's fit check
-with the next-free times, cuts, the transmitter's window rule,
-configuration records, registers, counters and reply frames. It does not
+with the next-free times, cuts, reloads that end a transmission in
+progress, the transmitter's window rule, configuration records, registers,
+counters and reply frames. It does not
 model the crossbar pipeline or the dual-clock FIFOs cycle by cycle, and gives
 transmit start times as its own estimate.
 
@@ -40,8 +41,11 @@ The testbench ``reims_tts_tb`` holds the chip once, as ``dut``, and drives
 only its pads. It never looks inside the design, overrides no parameter and
 writes no files. ``core_clk`` takes its period from the ``+period_ns``
 plusarg (8.70 ns) and ``ref_clk`` runs at 20 ns with a phase offset, so the two
-clocks drift against each other as they would in a system. A watchdog ends
-every run. The last line of a passing run is ``BENCH PASS``.
+clocks drift against each other as they would in a system. ``scan_en``
+stays low in every functional run, because it opens the clock gates of the
+FIFO and descriptor storage, and every schedule that the testbench writes
+must keep two loads of one destination at least 32 core cycles apart. A
+watchdog ends every run. The last line of a passing run is ``BENCH PASS``.
 
 Every run checks each frame that leaves a transmitter for content, FCS and
 destination, and checks that TX_EN was high only inside a configured window

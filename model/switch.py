@@ -671,12 +671,14 @@ class Switch:
             return
         for transfer in list(self.transfers.values()):
             if transfer.mask & mask:
-                self.cut_transfer(at, transfer, "reload", new_mask=mask, new_open=open_time, new_length=fields["length"])
+                self.cut_transfer(at, transfer, "reload")
         local_now = self.local_time(at)
         for port in ports_of(mask):
+            # A reload ends whatever the transmitter is sending, even a frame
+            # whose transfer is done, because a frame never runs on into the
+            # next window.
             self.guardians[port] = Guardian(open_time, fields["length"], at, local_now)
-            if not self.tx_allowed(port, at):
-                self.cut_wire(at, port, "guardian")
+            self.cut_wire(at, port, "reload")
         transfer = Transfer(ports_of(mask)[0], index, fields, open_time)
         transfer.windows = {port: self.guardians[port] for port in ports_of(mask)}
         self.transfers[transfer.index] = transfer
@@ -750,7 +752,7 @@ class Switch:
             self.counters.bump(port, "tx_frames")
         self.free_descriptor(at, transfer.source, transfer.descriptor)
 
-    def cut_transfer(self, at, transfer, reason, new_mask=0, new_open=0, new_length=0):
+    def cut_transfer(self, at, transfer, reason):
         del self.transfers[transfer.index]
         if transfer.state != "streaming":
             return
@@ -762,12 +764,7 @@ class Switch:
         for record in transfer.records:
             if record.outcome == "sending":
                 self.end_record(at, record, "cut")
-                guardian_cut = reason != "reload"
-                if reason == "reload" and new_mask >> record.port & 1:
-                    elapsed = (self.local_time(at) - new_open) & c.TIME_MASK
-                    guardian_cut = elapsed >= new_length - c.TX_CLOSE_MARGIN
-                if guardian_cut:
-                    self.alarm |= 1 << record.port
+                self.alarm |= 1 << record.port
 
     def cut_wire(self, at, port, reason):
         """The guardian drops the transmitter enable under a frame."""

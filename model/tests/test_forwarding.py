@@ -94,8 +94,27 @@ def test_reload_of_destination_cuts_transfer_in_flight():
     assert second.frame == frame and second.outcome == "sent"
     assert counts(switch, 1)["rx_drops"] == 1
     assert counts(switch, 2)["tx_aborts"] == 1
-    # The new window still allows the transmitter, so the model raises no alarm
-    assert switch.alarm == 0
+    # A reload ends the transmission as the window's end would
+    assert switch.alarm == 1 << 2
+
+
+def test_reload_ends_a_transmission_whose_transfer_is_done():
+    # The transfer of the long frame is done once its last word is read, well
+    # before the frame's end on the wire. A reload of port 2 after that still
+    # ends the transmission, because a frame never runs on into another window.
+    switch = Switch()
+    entries = [(20000, 16000, 1, [2], 1), (33900, 2000, 3, [2], 1)]
+    start_schedule(switch, entries, 60000)
+    send(switch, 1, switch.now + 10, length=1518, frame_id=1)
+    switch.run(60000)
+    (first,) = switch.transmitted(2)
+    reload_at = switch.loads[1][0]
+    assert first.outcome == "cut"
+    assert first.end == reload_at
+    assert counts(switch, 2)["tx_frames"] == 1
+    assert counts(switch, 2)["tx_aborts"] == 1
+    assert counts(switch, 1)["rx_drops"] == 0
+    assert switch.alarm == 1 << 2
 
 
 def test_two_overlapping_slots_of_one_source_take_different_frames():
@@ -217,11 +236,12 @@ def test_frame_claimed_in_the_window_after_a_late_commit():
 
 def test_reload_before_start_never_lets_the_frame_leave():
     # The transfer of entry 0 has its first words in the transmit FIFO of
-    # port 2 when entry 1 reloads that guardian, 20 cycles after the open and
-    # 21 cycles before the frame would start. The frame carries the closed
-    # window's tag, so it never starts in the new window.
+    # port 2 when entry 1 reloads that guardian, 35 cycles after the open
+    # (two loads of one port stay 32 cycles apart) and 6 cycles before the
+    # frame would start. The frame carries the closed window's tag, so it
+    # never starts in the new window.
     switch = Switch()
-    entries = [(20000, 3000, 1, [2], 1), (20020, 3000, 3, [2], 1)]
+    entries = [(20000, 3000, 1, [2], 1), (20035, 3000, 3, [2], 1)]
     start_schedule(switch, entries, 40000)
     send(switch, 1, switch.now + 10, length=64, frame_id=1)
     switch.run(30000)
