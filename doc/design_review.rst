@@ -12,8 +12,8 @@ the storage rules and the transmit path added DR-18. DR-19 was found by a
 bench run of the first RTL, and DR-20 is the limit of the single identifier
 bit that DR-18 introduced.
 
-Bench runs are named by their ``+test=`` plusarg. The last column is filled
-in from the sign-off runs.
+Bench runs are named by their ``+test=`` plusarg. The last column gives the
+result of the covering run at the commit it names.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ in from the sign-off runs.
        frame left unclaimed for a whole schedule cycle is dropped.
      - Bench ``config_full``, after power-up and after a core reset in
        mid-traffic
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-2
      - high
      - A core reset alone clears the receive FIFO's read pointer but not its
@@ -50,7 +50,7 @@ in from the sign-off runs.
        start-of-frame word, the receive MAC waits for CRS_DV low, and the
        minimum reset length covers the other domain.
      - Bench ``resets`` and ``reset_random``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-3
      - high
      - In shift mode the kit's scan flops and clock gates check D and the
@@ -64,7 +64,7 @@ in from the sign-off runs.
        functional modes time the same pins at the core clock period.
      - Shift and capture timing at the slow and fast corners, and the
        scan-enable assertion in the shift simulation
-     - not yet run
+     - open: the early sign-off run passes the sdc, constrained and exceptions checks in all three modes at 1a18cab; timing with clock trees and the shift simulation are not run yet
    * - DR-4
      - high
      - A 64-byte window meets a 1518-byte frame, or a frame committed late.
@@ -76,7 +76,7 @@ in from the sign-off runs.
        discards up to it and restarts only on a start-of-frame word.
      - Bench ``window``: long frame in a short window, late commit, guardian
        cut, next window clean
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-5
      - high
      - Two overlapping slots of one source both stream the head frame. It is
@@ -86,7 +86,7 @@ in from the sign-off runs.
        its start and length, and frees it when it ends. A slot that finds no
        unclaimed frame sends nothing.
      - Bench ``overlap``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-6
      - high
      - Local time wraps every 37.35 s. A window that opens at 2^32 - 256 with
@@ -95,7 +95,7 @@ in from the sign-off runs.
      - Every time compare is made modulo 2^32, and local time can be loaded
        by configuration.
      - Bench ``wrap``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-7
      - high
      - With the stagger measured at the taps and 0.7 ns of skew in each
@@ -107,7 +107,7 @@ in from the sign-off runs.
        scan-out pad, and scan-in to the late groups gets hold delay.
      - Stagger and group-skew script at both corners, chain lengths,
        shift-mode port timing
-     - not yet run
+     - not run yet: it needs the shift clock trees
    * - DR-8
      - medium
      - An entry whose copies disagree is read at cycle t, a configuration
@@ -116,7 +116,7 @@ in from the sign-off runs.
      - One arbiter serves the three copies. A configuration write cancels a
        pending rewrite of its entry, so the write always wins.
      - Bench ``vote``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-9
      - medium
      - The transmit FCS abort cannot be reached from the pins, because a
@@ -125,7 +125,7 @@ in from the sign-off runs.
      - A test bit per port, set by configuration, keeps data frames whose
        only error is the FCS.
      - Bench ``fcs``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-10
      - medium
      - Slot-table copies A and B face one 40 um channel. About 280 nets and
@@ -136,7 +136,7 @@ in from the sign-off runs.
        capture flops are placed in a region at the pins, and no blockage is
        placed where pins face.
      - Placement and global route: overflow and the SRAM read paths
-     - not yet run
+     - placement at 1a18cab: SRAM read slack +1.30 ns, trial global route 6 gcell edges over capacity; open until the routed run
    * - DR-11
      - medium
      - The plan had the TopMetal directions swapped and Metal5 straps over
@@ -147,7 +147,7 @@ in from the sign-off runs.
        Metal5 carries power only in the macro grids, with stacked vias from
        the turned banks' pins to TopMetal1.
      - Sign-off grid, macro and IR drop checks
-     - not yet run
+     - not run yet: it needs the routed design
    * - DR-12
      - high
      - A frame that arrives after its slot has opened is claimed by the next
@@ -158,7 +158,7 @@ in from the sign-off runs.
        destination address, and each slot-table entry names one. A slot
        claims only a frame with its identifier.
      - Bench ``overlap``, with a late frame and frame identifiers
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-13
      - high
      - A guardian whose port no later entry names keeps its old bounds. When
@@ -168,7 +168,7 @@ in from the sign-off runs.
      - Each guardian has a valid bit, set when it is loaded and cleared when
        its window closes, at a schedule stop and at a time load.
      - Bench ``wrap``: a time load brings local time back into an old window
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-14
      - medium
      - A data frame holds ring words 0 to 299 and a configuration frame
@@ -180,7 +180,7 @@ in from the sign-off runs.
        write position, holes included. Between frames, the write position
        moves back over a configuration frame that has been applied.
      - Bench ``config_full``, with a configuration frame stranded mid-ring
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-15
      - medium
      - A time load applied at once while the schedule runs moves local time
@@ -191,7 +191,7 @@ in from the sign-off runs.
        it is held until the next cycle start and applied in its place,
        closing every guardian.
      - Bench ``wrap``: a time load while the schedule runs
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-16
      - high
      - One destination has windows at 0 to 760 and 760 to 1480, each with a
@@ -203,7 +203,7 @@ in from the sign-off runs.
        of its last frame plus the interframe gap. The second frame then
        waits for its next slot instead of being cut.
      - Bench ``window``: adjacent windows and the interframe gap
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-17
      - high
      - A reset of one domain alone in mid-transfer clears that side's FIFO
@@ -217,7 +217,7 @@ in from the sign-off runs.
        pointer changes.
      - Bench ``resets``: one reset alone in mid-transfer, with the FIFO's
        reset sequence
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-18
      - high
      - A stop, a time load or a reload of the guardian cuts a transfer
@@ -232,7 +232,7 @@ in from the sign-off runs.
        transmitter discards words of a closed window and starts a frame only
        while its window is open and the tag matches.
      - Bench ``window`` (cut before start) and ``resets``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-19
      - high
      - Two entries fall due in consecutive cycles. The engine read, captured
@@ -246,7 +246,7 @@ in from the sign-off runs.
        to a queued or in-flight entry flushes the queue, and up to three
        rewrites wait in a queue, each cancelled by a write of its entry.
      - Bench ``status`` and ``vote``
-     - not yet run
+     - pass, commit 1a18cab
    * - DR-20
      - medium
      - One destination is loaded three times, 8 core cycles apart. Window
@@ -260,4 +260,4 @@ in from the sign-off runs.
      - Model test of a reload 35 cycles after the open. No bench run
        covers a schedule that breaks the rule, because the outcome there is
        not specified.
-     - not yet run
+     - model test passes at 1a18cab; no bench run

@@ -16,7 +16,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -spacing $st
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# The rail vias to TopMetal1 are kept to a few cuts across. Stacks as wide
+# as the 6 um strap left three vertical tracks per gcell under every strap
+# and overflowed the global route there. Each junction carries about 10 uA,
+# so the narrower stack adds well under a millivolt.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAMs. Upright ones (north and south banks, slot-table copies) have their

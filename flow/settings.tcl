@@ -31,6 +31,16 @@ set slow_libs [list \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 # Floorplan
 set target_utilization 0.52
@@ -67,6 +77,7 @@ set strap_spacing 5.0
 set strap_pitch 60.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
+set rail_via_columns 4
 
 # Scan
 set scan_twin {
@@ -89,3 +100,38 @@ set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.2}
 # Timing
 set derate_early 0.95
 set derate_late 1.05
+
+# Cells that no repair or tree may use. Decap cells break Metal1 spacing
+# once routed, and the latch clock gates belong to the RTL's wrappers.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_decap_* sg13g2_antennanp sg13g2_fill_* sg13g2_dfrbp_2}
+
+# Clock tree. The clock hub (group muxes, SRAM clock gates and the stagger
+# line) sits at the core centre, and each clock pad reaches it over a trunk
+# of buffers a fixed distance apart on Metal4 and Metal5.
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 750.0
+set trunk_layers Metal4-Metal5
+set clock_max_skew 0.25
+set clock_max_slew 0.15
+set clock_cluster_size 8
+set balance_cell sg13g2_buf_8
+set balance_step 0.08
+set balance_rounds 12
+set hold_margin 0.05
+set sram_hold_margin 0.10
+
+# Routing
+set route_setup_margin 0.1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The routing stages give Metal2 to Metal5 a smaller reserve than placement
+# does. At 0.5 on Metal2 the global route overflowed by 300 tracks in the
+# strip between the east core edge and the pads, where the slot-table nets
+# leave the stack sideways and no cell pin needs the reserve. The detailed
+# router cleared the same layout in five passes, so the reserve was wider
+# than pin access needs.
+set route_layer_adjustment {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}

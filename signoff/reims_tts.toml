@@ -5,7 +5,7 @@ design = "design.json"
 [files]
 synth = "build/synth/reims_tts.v"
 def = "build/route/reims_tts.def"
-gds = "build/route/reims_tts.gds"
+gds = "build/gds/reims_tts.gds"
 
 # pad cells' timing views at each locked corner
 [[corner]]

@@ -1,0 +1,339 @@
+# Clock hub, trunks, clock trees and timing repair of reims_tts
+
+source [file dirname [info script]]/settings.tcl
+set out_dir $build/cts
+file mkdir $out_dir
+
+# Slow and fast views
+define_corners slow fast
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_def $build/place/$design.def
+source $root/flow/constraints.tcl
+
+source $root/flow/estimates.tcl
+source $root/flow/routing_layers.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+proc pad_net {pad} {
+  return [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+}
+
+proc loads_of {net master_pattern pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc group_of {inst} {
+  if {![regexp {g_group\\?\[([0-3])\\?\]} [$inst getName] -> group]} {
+    error "cts: [$inst getName] belongs to no scan group"
+  }
+  return $group
+}
+
+# Clock hub cells, found from the pads
+set core_muxes [loads_of [pad_net u_pad_core_clk] sg13g2_mux2_* A0]
+set ref_muxes [loads_of [pad_net u_pad_ref_clk] sg13g2_mux2_* A0]
+set sram_gates {}
+foreach mux $core_muxes {
+  lappend sram_gates {*}[loads_of [[$mux findITerm X] getNet] sg13g2_slgcp_* CLK]
+}
+set stagger_cells {}
+set stagger_net [pad_net u_pad_scan_clk]
+while {[llength [set next [loads_of $stagger_net sg13g2_dlygate* A]]] == 1} {
+  lappend stagger_cells [lindex $next 0]
+  set stagger_net [[[lindex $next 0] findITerm X] getNet]
+}
+if {[llength $core_muxes] != 4 || [llength $ref_muxes] != 4 || [llength $sram_gates] != 4} {
+  error "cts: hub has [llength $core_muxes] core muxes, [llength $ref_muxes] RMII muxes\
+    and [llength $sram_gates] SRAM gates, 4 of each expected"
+}
+if {[llength $stagger_cells] == 0 || [llength $stagger_cells] % 3 != 0} {
+  error "cts: stagger line of [llength $stagger_cells] cells is not three equal steps"
+}
+
+# Hub placement. The group muxes sit in one row at the centre with the
+# RMII muxes above and the SRAM gates below, so every group tree starts
+# from the same point. Legalization moves them by a few sites at most.
+set hub_pitch 8.0
+foreach {cells row} [list $core_muxes 0 $ref_muxes 2 $sram_gates -2] {
+  foreach inst $cells {
+    set x [expr {$center_x + ([group_of $inst] - 2) * $hub_pitch}]
+    set y [expr {$center_y + $row * $row_height}]
+    place_inst -name [$inst getName] -location [list $x $y]
+  }
+}
+set steps [expr {[llength $stagger_cells] / 3}]
+set index 0
+foreach inst $stagger_cells {
+  set x [expr {$center_x + ($index % $steps - $steps / 2) * $hub_pitch}]
+  set y [expr {$center_y - (4 + $index / $steps) * $row_height}]
+  place_inst -name [$inst getName] -location [list $x $y]
+  incr index
+}
+
+# Trunks. Each clock pad drives a chain of buffers laid along the straight
+# line from its pin to the hub. A buffer that would land on a macro slides
+# along the line to the first free place.
+proc on_macro {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin 15.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] / double($dbu) - $margin && $x < [$box xMax] / double($dbu) + $margin
+        && $y > [$box yMin] / double($dbu) - $margin && $y < [$box yMax] / double($dbu) + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc build_trunk {name pad target_x target_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $pad] findITerm p2c]
+  set box [$iterm getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set length [expr {abs($target_x - $start_x) + abs($target_y - $start_y)}]
+  set count [expr {int(ceil($length / $::trunk_spacing))}]
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {($index - 0.5) / $count}]
+    set x [expr {$start_x + $share * ($target_x - $start_x)}]
+    set y [expr {$start_y + $share * ($target_y - $start_y)}]
+    while {[on_macro $x $y] && $share < 1.0} {
+      set share [expr {$share + 0.01}]
+      set x [expr {$start_x + $share * ($target_x - $start_x)}]
+      set y [expr {$start_y + $share * ($target_y - $start_y)}]
+    }
+    set buffer [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $::trunk_cell -location [list $x $y] \
+      -buffer_name ${name}_trunk_$index -net_name ${name}_trunk_$index]
+    lappend buffers [$buffer getName]
+    set iterm [$buffer findITerm X]
+  }
+  set_dont_touch [get_cells $buffers]
+  puts [format "cts: %s trunk of %d buffers over %.0f um from %s" $name $count $length $pad]
+  return $buffers
+}
+
+foreach {name pad} {core_clk u_pad_core_clk ref_clk u_pad_ref_clk scan_clk u_pad_scan_clk} {
+  build_trunk $name $pad $center_x [expr {$center_y - $row_height}]
+}
+source $root/flow/keep_cells.tcl
+detailed_placement
+check_placement -verbose
+
+# Register roots. Each core mux output also feeds its SRAM gate and, for
+# capture mode, its RMII mux. Those two must hang at the root of the
+# group, not at a leaf of its register tree, so the registers get a root
+# buffer of their own and the mux output net stays a short hub net.
+set tree_nets {}
+set root_buffers {}
+foreach mux $core_muxes {
+  set registers {}
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [concat [lmap inst $sram_gates {$inst getName}] \
+        [lmap inst $ref_muxes {$inst getName}]]} {
+      lappend registers [$iterm getName]
+    }
+  }
+  set x [expr {$center_x + ([group_of $mux] - 2) * $hub_pitch}]
+  set root_buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $registers] \
+    -location [list $x [expr {$center_y + $row_height}]] \
+    -buffer_name core_clk_root_g[group_of $mux] -net_name core_clk_root_g[group_of $mux]]
+  set_dont_touch [get_cells [$root_buffer getName]]
+  dict set root_buffers [group_of $mux] $root_buffer
+  lappend tree_nets [[[$root_buffer findITerm X] getNet] getName]
+}
+detailed_placement
+
+# Group trees below the hub: the register roots, the RMII muxes and the
+# SRAM gates. The skew limit is given so that the builder does not spend
+# skew on setup slack, which costs hold buffers at every group boundary.
+# The options for the skew and slew limits are the layout tool's own, so
+# tools/layout.mk names them.
+foreach inst $ref_muxes {
+  lappend tree_nets [[[$inst findITerm X] getNet] getName]
+}
+foreach inst $sram_gates {
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_limits {}
+foreach {option value} [list TREE_SKEW_OPTION $clock_max_skew TREE_SLEW_OPTION $clock_max_slew] {
+  if {![info exists ::env($option)]} {
+    error "cts: $option is not set, so the tree would have no limit"
+  }
+  if {$::env($option) ne ""} {
+    lappend tree_limits $::env($option) $value
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size {*}$tree_limits
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $out_dir/cts.rpt
+
+# Tree balance. The builder balances each tree on its own, so the twelve
+# trees end at different times. Each is timed from the hub to the mean of
+# its sinks at the slow corner, and the early ones get buffers at their
+# entry until all lie within one step of the latest.
+# Timing from the hub balances both functional domains and capture mode,
+# in which the RMII trees run on core_clk.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] || [string match sg13g2_slgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [$iterm getName]
+    }
+  }
+  return $sinks
+}
+
+proc tree_latency {hub sinks} {
+  set sum 0.0
+  foreach pin $sinks {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $sinks] - [get_property [get_pins $hub] arrival_max_rise]}]
+}
+
+# A tree is {name hub entry sinks}: the entry pins are where balance
+# buffers go in, ahead of everything that the tree builder made.
+set trees {}
+foreach mux $core_muxes gate $sram_gates {
+  set group [group_of $mux]
+  set root_buffer [dict get $root_buffers $group]
+  set entry [list "[$root_buffer getName]/A"]
+  lappend trees [list registers_g$group "[$mux getName]/X" $entry [tree_sinks [[$root_buffer findITerm X] getNet]]]
+  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+  lappend trees [list sram_g$group "[$mux getName]/X" [list "[$gate getName]/CLK"] $sinks]
+}
+# An RMII tree is timed from its mux input, because in capture mode its
+# registers see that mux after the core mux, and the core trees do not.
+foreach mux $ref_muxes {
+  set net [[$mux findITerm X] getNet]
+  set entry [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getName] : [continue]}}]
+  lappend trees [list rmii_g[group_of $mux] "[$mux getName]/A0" $entry [tree_sinks $net]]
+}
+foreach tree $trees {
+  if {[llength [lindex $tree 3]] == 0} {
+    error "cts: tree [lindex $tree 0] has no sinks"
+  }
+}
+
+set entry_cells [concat [lmap inst [dict values $root_buffers] {$inst getName}] [lmap inst $sram_gates {$inst getName}]]
+unset_dont_touch [get_cells $entry_cells]
+set balance_buffers {}
+set balance_steps 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set latencies [lmap tree $trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set changed 0
+  set index 0
+  foreach tree $trees latency $latencies {
+    if {$latency < $latest - $balance_step} {
+      lassign $tree name hub entry sinks
+      set buffer [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $entry] \
+        -load_pins_on_diff_nets -buffer_name clock_balance_$name -net_name clock_balance_$name]
+      lset trees $index 2 [list "[$buffer getName]/A"]
+      lappend balance_buffers [$buffer getName]
+      incr changed
+      incr balance_steps
+    }
+    incr index
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+if {$changed != 0} {
+  puts "cts: tree balance stopped after $balance_rounds rounds with trees still early"
+}
+set_dont_touch [get_cells [concat $entry_cells $balance_buffers]]
+set summary [open $out_dir/clock_summary.txt w]
+puts $summary "tree balance: $balance_steps buffers of $balance_cell in $round rounds"
+puts $summary [format "%-14s %6s %12s" tree sinks "latency (ns)"]
+foreach tree $trees {
+  lassign $tree name hub entry sinks
+  puts $summary [format "%-14s %6d %12.3f" $name [llength $sinks] [tree_latency $hub $sinks]]
+}
+detailed_placement
+
+proc report_tree {title channel} {
+  foreach corner {slow fast} {
+    puts $channel "$title, $corner corner"
+    sta::redirect_string_begin
+    report_clock_latency -scenes $corner -digits 3
+    report_clock_skew -scenes $corner -digits 3
+    report_clock_skew -hold -scenes $corner -digits 3
+    puts $channel [sta::redirect_string_end]
+  }
+}
+report_tree "clock tree" $summary
+
+# Timing repair at both corners. Hold into the SRAMs is repaired with a
+# wider margin, because their A_DIN hold of up to 0.8 ns moves more with
+# the extracted tree than a register's does. The margin rides on the
+# clock pins' own hold uncertainty for this session only, which takes the
+# place of the constraints' 0.05 ns there.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend sram_clock_pins "[$inst getName]/A_CLK"
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] [get_pins $sram_clock_pins]
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+source $root/flow/supplies.tcl
+estimate_parasitics -placement
+
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold_slow [sta::worst_slack -min -scene slow]
+set hold_fast [sta::worst_slack -min -scene fast]
+puts $summary [format "after repair: wns %.3f ns, tns %.3f ns, hold %.3f ns slow, %.3f ns fast" \
+  $wns $tns $hold_slow $hold_fast]
+report_tree "after repair" $summary
+close $summary
+
+write_def $out_dir/$design.def
+puts [format "cts: wns %.3f ns, tns %.3f ns, hold %.3f ns slow, %.3f ns fast" $wns $tns $hold_slow $hold_fast]
+puts "cts: wrote $out_dir/$design.def"
