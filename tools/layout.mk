@@ -55,3 +55,79 @@ image: $(PLACED_DEF) flow/image.tcl
 	  || { tail -5 $(BUILD)/place/image.log; exit 1; }
 	@test -s $(BUILD)/place/placement_full.png || { echo "image: no picture was written"; exit 1; }
 	magick $(BUILD)/place/placement_full.png -resize 480x480 -colors 32 $(PLACEMENT_IMAGE)
+
+# Clock trees, routing and GDS (laypnr for the layout, KLayout for the stream)
+CTS_DEF := $(BUILD)/cts/reims_tts.def
+ROUTED_DEF := $(BUILD)/route/reims_tts.def
+GDS_FILE := $(BUILD)/gds/reims_tts.gds
+LAYOUT_IMAGE ?= runs/layout.png
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+.PHONY: cts route routed-timing gds layout-image
+
+# laypnr's own names for the tree's skew and slew limits and for wire
+# estimates from the extraction rules. OpenROAD has none of the three.
+ROUTE_ENV := $(LAYOUT_ENV) TREE_SKEW_OPTION=-max_skew TREE_SLEW_OPTION=-max_slew \
+  ESTIMATE_RULES_COMMAND=set_extraction_rules_file
+
+cts: $(CTS_DEF)
+route: $(ROUTED_DEF)
+gds: $(GDS_FILE)
+
+$(CTS_DEF): $(PLACED_DEF) $(FUNC_SDC) constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
+            flow/constraints.tcl flow/routing_layers.tcl flow/keep_cells.tcl flow/supplies.tcl flow/cts.tcl \
+            flow/test_repair.tcl flow/estimates.tcl
+	@mkdir -p $(@D)
+	$(ROUTE_ENV) $(LAYPNR) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/cts.log; tail -5 $(@D)/cts.log; rm -f $@; exit 1; }
+	@grep -E "^cts:" $(@D)/cts.log
+	for mode in capture shift; do \
+	  TEST_MODE=$$mode $(ROUTE_ENV) $(LAYPNR) flow/test_repair.tcl > $(@D)/test_$$mode.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/test_$$mode.log; tail -5 $(@D)/test_$$mode.log; rm -f $@; exit 1; }; \
+	  grep -E "^cts:" $(@D)/test_$$mode.log; \
+	done
+	@head -14 $(@D)/clock_summary.txt
+
+$(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
+               flow/keep_cells.tcl flow/supplies.tcl flow/estimates.tcl flow/route.tcl
+	@mkdir -p $(@D)
+	$(ROUTE_ENV) $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route.log; tail -5 $(@D)/route.log; rm -f $@; exit 1; }
+	@grep -E "^route:|GRT-9010" $(@D)/route.log
+
+# Routed timing, one session for each mode and corner
+ROUTED_TIMING ?= func:slow func:fast func:typ capture:slow capture:fast shift:slow shift:fast
+routed-timing: $(ROUTED_DEF) flow/routed_timing.tcl
+	@for run in $(ROUTED_TIMING); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(BUILD)/route/timing_$${mode}_$${corner}.log; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(LAYOUT_ENV) $(LAYPNR) flow/routed_timing.tcl > $$log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)|error arose" $$log; tail -5 $$log; exit 1; }; \
+	  grep -E "^(timing|latency):" $$log; \
+	done
+
+# The seal ring spans the whole die. Metal fill leaves out the kit's Activ
+# and poly step, so Activ density stays open.
+$(GDS_FILE): $(ROUTED_DEF) flow/gds.py
+	@mkdir -p $(@D)
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ROUTED_DEF)); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd output=$(@D)/sealring.gds > $(@D)/sealring.log 2>&1 \
+	  || { tail -5 $(@D)/sealring.log; exit 1; }
+	klayout -zz -r flow/gds.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$(@D)/reims_tts_unfilled.gds \
+	  -rd seal_file=$(@D)/sealring.gds > $(@D)/stream.log 2>&1 \
+	  || { tail -5 $(@D)/stream.log; exit 1; }
+	@grep "^gds:" $(@D)/stream.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+	  $(@D)/reims_tts_unfilled.gds > $(@D)/fill.log 2>&1 \
+	  || { tail -5 $(@D)/fill.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "gds: no filled GDS was written"; exit 1; }
+
+# The picture shows the streamed GDS before metal fill, which would hide
+# the routing
+layout-image: $(GDS_FILE) flow/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd gds_file=$(BUILD)/gds/reims_tts_unfilled.gds \
+	  -rd image_file=$(BUILD)/gds/layout_full.png > $(BUILD)/gds/image.log 2>&1 \
+	  || { tail -5 $(BUILD)/gds/image.log; exit 1; }
+	@test -s $(BUILD)/gds/layout_full.png || { echo "image: no picture was written"; exit 1; }
+	magick $(BUILD)/gds/layout_full.png -resize 480x480 -colors 64 $(LAYOUT_IMAGE)
