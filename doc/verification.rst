@@ -216,6 +216,46 @@ to check.
 Status
 ======
 
-The model's tests pass. No run of the testbench or the own checks has been
-recorded yet. Results go into the run table under ``runs/`` and the last
-column of the Reims-TTS plan review.
+At commit ed78d07 the twelve runs pass in the sign-off bench check, the
+sustained workload gives 603 Mb/s, the mutants check catches 28 of 30 drawn
+mutants and 18 of 20 in control logic, and the model's tests pass. At commit
+1a18cab the runs covered 98.7% of the RTL's lines and 97.4% of its
+branches. The results of each review finding are in the last column of the
+Reims-TTS plan review, and the layout runs are in ``runs/index.rst``.
+
+Known gaps
+==========
+
+These weaknesses of the tests are known and not yet closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35, 65
+
+   * - Gap
+     - Reason
+   * - Mutant: the bank window gate stuck open on one port
+       (``bank_port.sv``)
+     - The mover issues a read only while its window flag is open and drops
+       the word if the flag has fallen, so the extra read is not seen at the
+       pins. It may delay a configuration read by one cycle, which the
+       interface does not fix.
+   * - Mutant: the RMII reset synchronizer's first stage stuck at 1
+     - The domain leaves reset one edge early. Every rule of the interface
+       about the first frame after release still holds.
+   * - Mutant: the receive MAC's preamble flag not cleared after a frame
+     - It shows only for a frame with no preamble dibits a cycle after
+       another frame, which the interface does not specify.
+   * - Mutant: the bank writer's rollback on a start-of-frame word inside a
+       frame
+     - It leaks the cut frame's words in the ring. A test must fill the ring
+       to the 384-word limit across that leak before ageing drops the older
+       frame. That test is not written.
+   * - One descriptor per port
+     - The model's sustained workload gives 479 Mb/s at one descriptor, the
+       testbench's gives 603 Mb/s. The difference between the two workloads
+       has not been analysed.
+   * - Gate-level simulation
+     - Run once on a synthesized netlist of the current RTL outside the
+       sign-off command, it failed with a frame sent twice; the cause is not
+       known yet. The sign-off gate simulation has not been run.

@@ -1,0 +1,85 @@
+====
+Runs
+====
+
+Every run that decided something, with the commit whose files it ran. Timing
+is at the slow corner (1.08 V, 125 C) with 5% derates early and late and
+0.26 ns of setup uncertainty at 8.70 ns. Before the clock tree, clocks are
+ideal, so the hold column there only shows what repair after the tree must
+fix. Overflow counts gcell edges over capacity in a global route, DRC counts
+the router's markers, and area is placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16, 9, 17, 9, 8, 12, 9, 7, 13
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - ``synthesis.rst``, first synthesis
+     - 3291aff
+     - synthesis, 61,901 cells
+     - +0.03 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 1.040
+   * - ``placement.rst``, first netlist
+     - 383d195
+     - trial global route
+     - +1.126
+     - 0
+     - -0.493 (ideal)
+     - 5
+     - not run
+     - 1.27
+   * - ``placement.rst``, sign-off views
+     - cdacb10
+     - trial global route
+     - +0.757
+     - 0
+     - -0.492 (ideal)
+     - 12
+     - not run
+     - 1.28
+   * - ``clock_tree.rst`` and ``routing.rst``, first pass
+     - 215886d
+     - routed, filled GDS
+     - +0.555 (func), -5.027 (shift)
+     - 0 (func), -17.4 (shift)
+     - +0.209 slow, +0.081 fast (func)
+     - 0
+     - 0
+     - 1.299
+   * - ``synthesis.rst``, RTL clock gates
+     - 56cf3f1
+     - synthesis, 55,655 cells
+     - +0.04 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 1.015
+   * - this table, clean-clone CI run
+     - ed78d07
+     - trial global route
+     - +1.028
+     - 0
+     - -0.476 (ideal)
+     - 0
+     - not run
+     - 1.259
+
+The first routed pass (215886d) ran on the netlist of 12d432b, from before
+the RTL placed its own clock gates; its clock stage does not yet handle the
+124 gates of the current RTL. The last row is the placement that CI makes
+from a clean clone, timed with ``make timing`` in the same clone; its
+trial global route had no overflow (the grid's rail vias had been narrowed
+for routing in 215886d).
