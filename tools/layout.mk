@@ -9,7 +9,7 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/reims_tts.def
 PLACED_DEF := $(BUILD)/place/reims_tts.def
 PLACEMENT_IMAGE ?= runs/placement.png
 
-.PHONY: floorplan place def timing image check-floorplan check-floorplan-faults
+.PHONY: floorplan place def timing image check-floorplan check-floorplan-faults flow-faults
 
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF) check-floorplan
@@ -46,6 +46,11 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-faults:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --pads doc/pads.csv --settings flow/settings.tcl \
 	  --chains $(BUILD)/place/scan_chains.txt --inject tests/cases/floorplan_faults.txt
+
+# The flow must stop on an illegal macro, an open supply pin, a constraint
+# that matches nothing and an unconstrained endpoint (tests/cases/flow_faults).
+flow-faults: $(FLOORPLAN_DEF)
+	tools/flow_faults.sh $(BUILD) $(NETLIST) $(LAYOUT_THREADS)
 
 # The GUI draws cells only at 800 pixels and more, so the picture is made
 # large and then reduced for the repository.
