@@ -29,6 +29,7 @@ step signoff_function signoff run signoff/reims_tts.toml --only lock,design,benc
 step place make place
 step floorplan_check make check-floorplan
 step floorplan_check_rejects_faults bash -c "! make check-floorplan-faults"
+step flow_rejects_faults make flow-faults
 step equivalence make equivalence
 step signoff_early signoff run signoff/reims_tts.toml --early build/place/reims_tts.def --out build/signoff_early
 

@@ -1,0 +1,1 @@
+s/^set table_channel .*/set table_channel -100.0/
