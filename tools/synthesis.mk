@@ -12,7 +12,7 @@ COUNT_CELLS = python3 scripts/count_cells.py --rtl $(RTL_FILES) $(addprefix --li
 PLACED_NETLIST ?= $(BUILD)/place/reims_tts.v
 DESC_SWEEP ?= 1 2 3 4
 
-.PHONY: synth synth-sweep cell-counts eqcheck eqcheck-synth equivalence
+.PHONY: synth synth-sweep cell-counts eqcheck eqcheck-synth equivalence equivalence-synth
 
 synth: $(SYNTH_DIR)/reims_tts.v $(SYNTH_DIR)/cells.txt
 
@@ -47,8 +47,9 @@ synth-sweep: $(SYNTH_DIR)/sources.f
 	done
 
 # equivalence of the placed netlist with scan, the last of the CI flow
-# tool-neutral name for the test script
+# tool-neutral names for the test script and the records
 equivalence: eqcheck
+equivalence-synth: eqcheck-synth
 
 eqcheck: $(SYNTH_DIR)/sources.f
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: $(PLACED_NETLIST) is missing; run make place first"; exit 1; }
