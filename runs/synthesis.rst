@@ -256,7 +256,7 @@ Run time
 --------
 
 ``make synth`` from an empty build folder took 1 min 40 s on four threads
-(peak memory 0.9 GB), and the proof ``make eqcheck-synth`` 19 s on one.
+(peak memory 0.9 GB), and the proof ``make equivalence-synth`` 19 s on one.
 
 Equivalence
 -----------
