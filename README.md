@@ -68,8 +68,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the reference model's tests, the document check, the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks, the flow through
-global placement, the floorplan and scan check, the equivalence of the placed
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through
+global placement, the floorplan and scan check with its fault cases, the
+flow's own fault cases, the equivalence of the placed
 netlist with the RTL, and the sign-off command's early run on the placed
 layout. It ends with a line `N passed, M failed`.
 
