@@ -47,13 +47,19 @@ set_output_delay -clock scan_clk -min 0.0 $scan_outputs
 
 # other pads
 # The other pads follow the functional flops and D pins behind them, which
-# shift does not use. The tester drives and reads them on the same cycle as
-# the scan pads.
+# shift does not use. The tester drives them on the same cycle as the scan
+# pads.
 set other_inputs [get_ports {rmii*_rxd[1] rmii*_crs_dv rmii*_rx_er}]
 set_input_delay -clock scan_clk -max 16.0 $other_inputs
 set_input_delay -clock scan_clk -min 16.0 $other_inputs
+
+# The tester compares only the scan-out pads during shift. The other
+# outputs are driven by flops of groups 2 and 3, which clock up to 21 ns
+# after scan_clk, so the 16 ns scan budget cannot be met there. They get
+# the 8 ns board budget of the functional RMII outputs instead, and stay
+# timed so that they settle within the shift cycle.
 set other_outputs [get_ports {rmii*_txd[1] rmii*_tx_en alarm}]
-set_output_delay -clock scan_clk -max 16.0 $other_outputs
+set_output_delay -clock scan_clk -max 8.0 $other_outputs
 set_output_delay -clock scan_clk -min 0.0 $other_outputs
 
 # resets

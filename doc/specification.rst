@@ -607,6 +607,12 @@ the group-0 edge. That leaves 23.74 ns (40 ns less the output delay and
 output pad. The step into the extra flop goes from a late group to an early
 one and is safe for hold.
 
+The other output pads (``rmii<p>_txd[1]``, ``rmii<p>_tx_en`` and ``alarm``)
+follow flops of every group, up to 21 ns after ``scan_clk`` at the slow
+corner. The tester compares only the scan-out pads during shift, so these
+outputs get the 8 ns output budget of the functional RMII outputs in shift
+mode and stay timed, so that they settle within the shift cycle.
+
 Scan-in to a late group needs hold delay. The tester changes scan-in 16 ns
 after its edge, and a flop of group g clocks at the stagger of group g plus
 its insertion. Where that passes 16 ns, as it does for group 3 at the slow

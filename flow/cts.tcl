@@ -51,12 +51,28 @@ proc group_of {inst} {
   return $group
 }
 
-# Clock hub cells, found from the pads
+# Clock hub cells, found from the pads. The SRAM gates are the clock gates
+# whose output reaches a macro clock pin. Every other gate belongs to the
+# register trees of a FIFO entry or a descriptor.
 set core_muxes [loads_of [pad_net u_pad_core_clk] sg13g2_mux2_* A0]
 set ref_muxes [loads_of [pad_net u_pad_ref_clk] sg13g2_mux2_* A0]
 set sram_gates {}
-foreach mux $core_muxes {
-  lappend sram_gates {*}[loads_of [[$mux findITerm X] getNet] sg13g2_slgcp_* CLK]
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} {
+    lappend sram_gates $inst
+  } else {
+    lappend register_gates $inst
+  }
 }
 set stagger_cells {}
 set stagger_net [pad_net u_pad_scan_clk]
@@ -68,6 +84,7 @@ if {[llength $core_muxes] != 4 || [llength $ref_muxes] != 4 || [llength $sram_ga
   error "cts: hub has [llength $core_muxes] core muxes, [llength $ref_muxes] RMII muxes\
     and [llength $sram_gates] SRAM gates, 4 of each expected"
 }
+puts "cts: [llength $register_gates] register clock gates below the hub"
 if {[llength $stagger_cells] == 0 || [llength $stagger_cells] % 3 != 0} {
   error "cts: stagger line of [llength $stagger_cells] cells is not three equal steps"
 }
@@ -151,35 +168,78 @@ check_placement -verbose
 # capture mode, its RMII mux. Those two must hang at the root of the
 # group, not at a leaf of its register tree, so the registers get a root
 # buffer of their own and the mux output net stays a short hub net.
+# The register clock gates hang on a gate root beside it, which drives one
+# buffer for the gates of each port. The builder times a gate's input as a
+# plain sink and does not add the gate and its own tree, so on one net
+# with the registers every gated register came up to 1.3 ns late. One
+# tree over all gates of a group reached the far ports on two long leaf
+# nets, so each port now gets a tree of its own.
+proc root_buffer {name loads x y} {
+  set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  lappend ::hub_buffers [$buffer getName]
+  return $buffer
+}
+
+set gate_names [lmap inst $register_gates {$inst getName}]
+set hub_names [concat [lmap inst $sram_gates {$inst getName}] [lmap inst $ref_muxes {$inst getName}]]
+set hub_buffers {}
 set tree_nets {}
 set root_buffers {}
-foreach mux $core_muxes {
+set gate_buffers {}
+set gate_hubs {}
+foreach mux [concat $core_muxes $ref_muxes] {
+  set group [group_of $mux]
+  set domain [expr {$mux in $core_muxes ? "core_clk" : "ref_clk"}]
   set registers {}
+  set gates {}
   foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni [concat [lmap inst $sram_gates {$inst getName}] \
-        [lmap inst $ref_muxes {$inst getName}]]} {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || $name in $hub_names} {
+      continue
+    }
+    if {$name in $gate_names} {
+      lappend gates [$iterm getName]
+      dict set gate_hubs $name [expr {$domain eq "core_clk" ? "[$mux getName]/X" : "[$mux getName]/A0"}]
+    } else {
       lappend registers [$iterm getName]
     }
   }
-  set x [expr {$center_x + ([group_of $mux] - 2) * $hub_pitch}]
-  set root_buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $registers] \
-    -location [list $x [expr {$center_y + $row_height}]] \
-    -buffer_name core_clk_root_g[group_of $mux] -net_name core_clk_root_g[group_of $mux]]
-  set_dont_touch [get_cells [$root_buffer getName]]
-  dict set root_buffers [group_of $mux] $root_buffer
-  lappend tree_nets [[[$root_buffer findITerm X] getNet] getName]
+  set x [expr {$center_x + ($group - 2) * $hub_pitch}]
+  set row [expr {$domain eq "core_clk" ? 1 : 3}]
+  set buffer [root_buffer ${domain}_root_g$group $registers $x [expr {$center_y + $row * $row_height}]]
+  dict set root_buffers $domain$group $buffer
+  lappend tree_nets [[[$buffer findITerm X] getNet] getName]
+  set port_gates {}
+  foreach pin $gates {
+    if {![regexp {g_port\\?\[([0-9])\\?\]} $pin -> port]} {
+      error "cts: clock gate pin $pin belongs to no port"
+    }
+    dict lappend port_gates $port $pin
+  }
+  set port_buffers {}
+  foreach port [lsort [dict keys $port_gates]] {
+    set buffer [root_buffer ${domain}_root_gates_g${group}_p$port [dict get $port_gates $port] \
+      [expr {$x + ($port - 4) * $site_width * 8}] [expr {$center_y + ($row + 2) * $row_height}]]
+    lappend port_buffers "[$buffer getName]/A"
+    lappend tree_nets [[[$buffer findITerm X] getNet] getName]
+  }
+  if {[llength $port_buffers] > 0} {
+    set buffer [root_buffer ${domain}_root_gates_g$group $port_buffers $x [expr {$center_y + ($row + 1) * $row_height}]]
+    dict set gate_buffers $domain$group $buffer
+  }
 }
+set_dont_touch [get_cells $hub_buffers]
+puts "cts: [dict size $gate_buffers] gate roots for [llength $register_gates] register clock gates"
 detailed_placement
 
-# Group trees below the hub: the register roots, the RMII muxes and the
-# SRAM gates. The skew limit is given so that the builder does not spend
-# skew on setup slack, which costs hold buffers at every group boundary.
-# The options for the skew and slew limits are the layout tool's own, so
-# tools/layout.mk names them.
-foreach inst $ref_muxes {
-  lappend tree_nets [[[$inst findITerm X] getNet] getName]
-}
-foreach inst $sram_gates {
+# Group trees below the hub: the register roots, the gate roots, the SRAM
+# gates and the nets behind every gate, which the builder leaves alone
+# unless they are listed. The skew limit is given so that the builder does
+# not spend skew on setup slack, which costs hold buffers at every group
+# boundary. The options for the skew and slew limits are the layout tool's
+# own, so tools/layout.mk names them.
+foreach inst [concat $sram_gates $register_gates] {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 set tree_limits {}
@@ -196,10 +256,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out_dir/cts.rpt
 
-# Tree balance. The builder balances each tree on its own, so the twelve
-# trees end at different times. Each is timed from the hub to the mean of
-# its sinks at the slow corner, and the early ones get buffers at their
-# entry until all lie within one step of the latest.
+# Tree balance. The builder balances each tree on its own, so the trees
+# of the hub end at different times. Each is timed from the hub to the
+# mean of its sinks at the slow corner, and the early ones get buffers at
+# their entry until all lie within one step of the latest.
 # Timing from the hub balances both functional domains and capture mode,
 # in which the RMII trees run on core_clk.
 proc tree_sinks {net} {
@@ -232,22 +292,41 @@ proc tree_latency {hub sinks} {
 }
 
 # A tree is {name hub entry sinks}: the entry pins are where balance
-# buffers go in, ahead of everything that the tree builder made.
+# buffers go in, ahead of everything that the tree builder made. An RMII
+# tree is timed from its mux input, because in capture mode its registers
+# see that mux after the core mux, and the core trees do not.
 set trees {}
-foreach mux $core_muxes gate $sram_gates {
+foreach mux [concat $core_muxes $ref_muxes] {
   set group [group_of $mux]
-  set root_buffer [dict get $root_buffers $group]
-  set entry [list "[$root_buffer getName]/A"]
-  lappend trees [list registers_g$group "[$mux getName]/X" $entry [tree_sinks [[$root_buffer findITerm X] getNet]]]
-  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-  lappend trees [list sram_g$group "[$mux getName]/X" [list "[$gate getName]/CLK"] $sinks]
+  if {$mux in $core_muxes} {
+    set domain core_clk
+    set prefix registers
+    set hub "[$mux getName]/X"
+  } else {
+    set domain ref_clk
+    set prefix rmii
+    set hub "[$mux getName]/A0"
+  }
+  set buffer [dict get $root_buffers $domain$group]
+  lappend trees [list ${prefix}_g$group $hub [list "[$buffer getName]/A"] [tree_sinks [[$buffer findITerm X] getNet]]]
+  if {[dict exists $gate_buffers $domain$group]} {
+    set buffer [dict get $gate_buffers $domain$group]
+    lappend trees [list ${prefix}_gated_g$group $hub [list "[$buffer getName]/A"] \
+      [tree_sinks [[$buffer findITerm X] getNet]]]
+  }
 }
-# An RMII tree is timed from its mux input, because in capture mode its
-# registers see that mux after the core mux, and the core trees do not.
-foreach mux $ref_muxes {
-  set net [[$mux findITerm X] getNet]
-  set entry [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getName] : [continue]}}]
-  lappend trees [list rmii_g[group_of $mux] "[$mux getName]/A0" $entry [tree_sinks $net]]
+foreach mux $core_muxes {
+  set gate ""
+  foreach inst $sram_gates {
+    if {[[[$inst findITerm CLK] getNet] getName] eq [[[$mux findITerm X] getNet] getName]} {
+      set gate $inst
+    }
+  }
+  if {$gate eq ""} {
+    error "cts: no SRAM gate hangs on [$mux getName]"
+  }
+  lappend trees [list sram_g[group_of $mux] "[$mux getName]/X" [list "[$gate getName]/CLK"] \
+    [tree_sinks [[$gate findITerm GCLK] getNet]]]
 }
 foreach tree $trees {
   if {[llength [lindex $tree 3]] == 0} {
@@ -255,43 +334,68 @@ foreach tree $trees {
   }
 }
 
-set entry_cells [concat [lmap inst [dict values $root_buffers] {$inst getName}] [lmap inst $sram_gates {$inst getName}]]
+set entry_cells [lmap inst [concat [dict values $root_buffers] [dict values $gate_buffers] $sram_gates] {$inst getName}]
 unset_dont_touch [get_cells $entry_cells]
 set balance_buffers {}
 set balance_steps 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set latencies [lmap tree $trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]
-  set latest [tcl::mathfunc::max {*}$latencies]
-  set changed 0
-  set index 0
-  foreach tree $trees latency $latencies {
-    if {$latency < $latest - $balance_step} {
-      lassign $tree name hub entry sinks
-      set buffer [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $entry] \
-        -load_pins_on_diff_nets -buffer_name clock_balance_$name -net_name clock_balance_$name]
-      lset trees $index 2 [list "[$buffer getName]/A"]
-      lappend balance_buffers [$buffer getName]
-      incr changed
-      incr balance_steps
+
+# The aim is fixed before the first round, by default at the latest
+# tree. Aiming at the latest of each round let every overshoot pull all
+# trees later.
+proc balance_trees {trees {latest ""}} {
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[lmap tree $trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]]
+  }
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    set latencies [lmap tree $trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]
+    set changed 0
+    set index 0
+    foreach tree $trees latency $latencies {
+      if {$latency < $latest - $::balance_step} {
+        lassign $tree name hub entry sinks
+        set buffer [insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $entry] \
+          -load_pins_on_diff_nets -buffer_name clock_balance_$name -net_name clock_balance_$name]
+        lset trees $index 2 [list "[$buffer getName]/A"]
+        lappend ::balance_buffers [$buffer getName]
+        incr changed
+        incr ::balance_steps
+      }
+      incr index
     }
-    incr index
+    if {$changed == 0} {
+      return $trees
+    }
+    estimate_parasitics -placement
   }
-  if {$changed == 0} {
-    break
-  }
-  estimate_parasitics -placement
+  puts "cts: tree balance stopped after $::balance_rounds rounds with trees still early"
+  return $trees
 }
-if {$changed != 0} {
-  puts "cts: tree balance stopped after $balance_rounds rounds with trees still early"
+
+# The ungated trees of the hub are balanced first. Then every early
+# register gate gets buffers of its own up to the latest of them. The
+# gates of one root lie across the whole die and their trees differ by up
+# to 0.3 ns, so a buffer at the gate root would make its late gates later
+# and the insertion delay longer.
+set hub_trees [lsearch -all -inline -not -glob -index 0 $trees *_gated_*]
+set hub_trees [balance_trees $hub_trees]
+set aim [tcl::mathfunc::max {*}[lmap tree $hub_trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]]
+set gate_trees {}
+foreach inst $register_gates {
+  lappend gate_trees [list gate[llength $gate_trees] [dict get $gate_hubs [$inst getName]] \
+    [list "[$inst getName]/CLK"] [tree_sinks [[$inst findITerm GCLK] getNet]]]
 }
+set gate_trees [balance_trees $gate_trees $aim]
 set_dont_touch [get_cells [concat $entry_cells $balance_buffers]]
 set summary [open $out_dir/clock_summary.txt w]
-puts $summary "tree balance: $balance_steps buffers of $balance_cell in $round rounds"
-puts $summary [format "%-14s %6s %12s" tree sinks "latency (ns)"]
+puts $summary "tree balance: $balance_steps buffers of $balance_cell"
+puts $summary [format "%-18s %6s %12s" tree sinks "latency (ns)"]
 foreach tree $trees {
   lassign $tree name hub entry sinks
-  puts $summary [format "%-14s %6d %12.3f" $name [llength $sinks] [tree_latency $hub $sinks]]
+  puts $summary [format "%-18s %6d %12.3f" $name [llength $sinks] [tree_latency $hub $sinks]]
 }
+set gate_latencies [lmap tree $gate_trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]
+puts $summary [format "%-18s %6d %6.3f to %.3f" "register gates" [llength $gate_trees] \
+  [tcl::mathfunc::min {*}$gate_latencies] [tcl::mathfunc::max {*}$gate_latencies]]
 detailed_placement
 
 proc report_tree {title channel} {

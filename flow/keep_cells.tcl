@@ -30,7 +30,7 @@ if {[llength $hub_cells] != 42} {
 set_dont_touch [get_cells $hub_cells]
 
 # Trunk, root and balance buffers of the clock tree, once it is built
-set clock_buffers [get_cells -quiet {*_trunk_* core_clk_root_* clock_balance_*}]
+set clock_buffers [get_cells -quiet {*_trunk_* *_clk_root_* clock_balance_*}]
 if {[llength $clock_buffers] > 0} {
   set_dont_touch $clock_buffers
 }

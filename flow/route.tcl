@@ -78,6 +78,18 @@ puts "route: $antennas antenna violations"
 # patches.
 proc finish_route {stage} {
   global out_dir design fill_cells io_fillers platform root summary
+  set cells 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE* [$master getType]] && [$master getName] ni $fill_cells} {
+      incr cells
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  puts $summary [format "%s: %d standard cells, %.0f um2 without fill" $stage $cells $area]
+  puts [format "route: %s: %d standard cells, %.0f um2 without fill" $stage $cells $area]
   filler_placement $fill_cells
   check_placement -verbose
   source $root/flow/supplies.tcl

@@ -120,6 +120,7 @@ set balance_step 0.08
 set balance_rounds 12
 set hold_margin 0.05
 set sram_hold_margin 0.10
+set capture_setup_margin 0.8
 
 # Routing
 set route_setup_margin 0.1

@@ -30,11 +30,14 @@ estimate_parasitics -placement
 # capture mode the paths between the two functional domains become
 # single-clock paths, and the reset pads reach the FIFO flags through the
 # synchronizer bypass within one core period, so setup is repaired too.
+# The route stage repairs only the functional mode, and a reset path that
+# met capture setup by 1.15 ns here missed by 0.47 ns once routed, so
+# capture setup is repaired with a wide margin.
 set setup_before [sta::worst_slack -max]
 set before_slow [sta::worst_slack -min -scene slow]
 set before_fast [sta::worst_slack -min -scene fast]
 if {$mode eq "capture"} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $capture_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,13 +1,15 @@
-Routing, fill and GDS: first pass
-=================================
+Routing, fill and GDS
+=====================
 
 This record covers ``make route``, ``make routed-timing`` and ``make gds``
-on the clock-tree database of the clock tree record. Global route, antenna
-repair, detailed route, fill cells, extraction and one round of repair on
-the extracted wires run in one session (``flow/route.tcl``). Routed timing
-then runs one session for each mode and corner on the router's own
-extraction. The last run reaches a filled GDS with a seal ring, with no
-global route overflow and no router or antenna marker.
+on the clock-tree database of the clock tree record, in a first pass on
+the netlist from before the RTL placed its own clock gates and in a second
+round on the current netlist. Global route, antenna repair, detailed route,
+fill cells, extraction and one round of repair on the extracted wires run
+in one session (``flow/route.tcl``). Routed timing then runs one session
+for each mode and corner on the router's own extraction. The last run
+reaches a filled GDS with a seal ring, with no global route overflow and no
+router or antenna marker.
 
 Overflow beside the slot-table stack
 ------------------------------------
@@ -65,11 +67,34 @@ The router's marker count is read from its report file. On a copy of the
 routed design with a Metal2 obstruction over routed wires, the count was
 171, the same as the router's own ``Number of violations = 171``.
 
+Second round: current netlist
+-----------------------------
+
+The second round routes the current netlist, with the RTL's 124 clock
+gates and the clock trees of the clock tree record, from a fresh synthesis
+and placement. The router settings are those of the first pass. Every run
+of the round ended its global route with no overflow, its detailed route
+with no router or antenna marker, and met functional timing after
+extraction without the repair round. The route stage now also writes the
+standard cell count and area without fill into its summary
+(``build/route/route_summary.txt``)::
+
+  global route: overflow 0 tracks on 0 gcell edges
+  detailed route: 0 antenna violations
+  detailed route: 66645 standard cells, 1308003 um2 without fill
+  detailed route: 0 router violations after fill
+  detailed route: wns 1.032 ns, tns 0.000 ns, hold 0.267 ns slow, 0.064 ns fast
+
+The first run of the round, with the register gates left on the register
+roots, needed 3,351 hold cells, which took the standard cell area to
+1,334,048 um2. Balancing the gated trees brought the hold cells back to 671.
+
 Results
 -------
 
 Slow-corner setup and the hold at both corners, functional mode, with the
-overflow and marker counts of each run:
+overflow and marker counts of each run. The first seven rows are the first
+pass on the old netlist, the last two the second round:
 
 =======================================  ========  ========  =========  =========  ========  =======  ==========
 Run                                      WNS (ns)  TNS (ns)  Hold slow  Hold fast  Overflow  Markers  Cell area
@@ -81,67 +106,71 @@ estimates from the extraction rules      +0.197    0.000     +0.314     +0.110  
 narrower rail vias                       +0.060    0.000     +0.282     +0.100     0         0        not read
 test-mode repair, before repair round    -0.130    -0.541    +0.283     +0.099     0         0        not read
 same, after the repair round             +0.101    0.000     +0.283     +0.135     0         0        not read
-last run                                 +0.555    0.000     +0.209     +0.081     0         0        1,299,127
+first pass, last run                     +0.555    0.000     +0.209     +0.081     0         0        1,299,127
+gated flops on the register roots        +0.570    0.000     +0.284     +0.085     0         0        1,334,048
+second round, last run                   +1.032    0.000     +0.267     +0.064     0         0        1,308,003
 =======================================  ========  ========  =========  =========  ========  =======  ==========
 
-The last run in every mode and corner (``make routed-timing``):
+Every mode and corner (``make routed-timing``), for the last run of the
+first pass and of the second round:
 
-=============  ========  ========  =========  =====================
-Mode, corner   WNS (ns)  TNS (ns)  Hold (ns)  Clock pin slew (ns)
-=============  ========  ========  =========  =====================
-func, slow     +0.555    0.000     +0.209     0.212
-func, typical  +3.584    0.000     +0.133     0.140
-func, fast     +5.308    0.000     +0.081     0.096
-capture, slow  +0.557    0.000     +0.209     0.212
-capture, fast  +3.740    0.000     +0.070     0.096
-shift, slow    -5.027    -17.367   +0.196     0.154
-shift, fast    +5.442    0.000     +0.071     0.073
-=============  ========  ========  =========  =====================
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+Mode, corner   First pass  First pass  Last run    Last run    Last run    Clock pin
+               WNS (ns)    Hold (ns)   WNS (ns)    TNS (ns)    Hold (ns)   slew (ns)
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+func, slow     +0.555      +0.209      +1.032      0.000       +0.267      0.178
+func, typical  +3.584      +0.133      +3.760      0.000       +0.141      0.128
+func, fast     +5.308      +0.081      +5.336      0.000       +0.064      0.099
+capture, slow  +0.557      +0.209      +0.311      0.000       +0.246      0.178
+capture, fast  +3.740      +0.070      +3.763      0.000       +0.063      0.099
+shift, slow    -5.027      +0.196      +0.670      0.000       +0.076      0.156
+shift, fast    +5.442      +0.071      +5.366      0.000       +0.054      0.069
+=============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The limit checks of every session find only the 25 output pads, whose pad
-pins carry the 10 pF board load past their Liberty limits of 1.2 ns and
-2.1 pF. No net drives more than eight pins.
+The first pass had 17.367 ns of TNS in shift mode at the slow corner and
+none elsewhere. The clock pin slew column is the last run's. Shift mode
+meets setup now that the functional output pads have the 8 ns board budget
+in shift, as the clock tree record describes. Capture setup at the slow
+corner is the reset path that the capture repair margin covers. The limit
+checks of every session find only the 25 output pads, whose pad pins carry
+the 10 pF board load past their Liberty limits of 1.2 ns and 2.1 pF. No net
+drives more than eight pins.
 
-Sizes and run times of the last run:
+Sizes and run times, the last run on six threads:
 
-========================================  ==================
-Figure                                    Value
-========================================  ==================
-standard cells, without fill              71,612
-cell area, without fill                   1,299,127 um2
-fill cells                                176,684
-utilization, cells and SRAMs              54.0%
-global route wire                         5.94 m
-clock tree stage with test-mode repair    about 2 min
-route stage                               about 1 min
-routed timing, seven sessions             about 3 min
-seal ring and stream                      about 35 s
-metal fill                                about 7 min
-========================================  ==================
+========================================  ==================  ==================
+Figure                                    First pass          Last run
+========================================  ==================  ==================
+standard cells, without fill              71,612              66,645
+cell area, without fill                   1,299,127 um2       1,308,003 um2
+fill cells                                176,684             171,278
+utilization, cells and SRAMs              54.0%               54.6%
+global route wire                         5.94 m              5.96 m
+clock tree stage with test-mode repair    about 2 min         40 s
+route stage                               about 1 min         17 s
+routed timing, seven sessions             about 3 min         11 s
+seal ring and stream                      about 35 s          about 30 s
+metal fill                                about 7 min         about 8 min
+========================================  ==================  ==================
 
 Open
 ----
 
-* The shift-mode setup miss is the functional output pads' 16 ns budget,
-  described in the clock tree record.
-* The reset pads reach the mover's registers through logic in functional
-  mode. Those are the worst setup paths of the chip, bounded only by the
-  one-period limit on the reset pads.
-* The kit's DRC deck, without its extra rules, was run by hand on the
-  filled GDS and finished 35 of its tables before it was stopped for time,
-  in its off-grid and acute-angle checks of Metal2. Its only markers
-  are 997 of Pad.fR, where the kit's bond pads meet their I/O cells and
-  which sign-off notes without counting, and 65 density markers: AFil.g
-  and GFil.g (no Activ or poly fill, since the fill ran without that step),
-  one M1Fil.h, 15 or 16 each of M2Fil.h to M5Fil.h, and one M2.j. Those
-  markers have not been located yet.
+* The reset pads reach the mover's registers and the FIFO flags through
+  logic in functional and capture mode. Those are the worst setup paths of
+  the test modes, bounded only by the one-period limit on the reset pads,
+  and the route stage repairs them in the functional mode only.
+* The kit's DRC deck was run by hand on the first pass's GDS only (35 of
+  its tables, stopped for time). Its markers were 997 of Pad.fR, where the
+  kit's bond pads meet their I/O cells and which sign-off notes without
+  counting, and 65 density markers: AFil.g and GFil.g (no Activ or poly
+  fill, since the fill ran without that step), one M1Fil.h, 15 or 16 each
+  of M2Fil.h to M5Fil.h, and one M2.j. Those markers have not been located,
+  and the deck has not been run on the second round's GDS.
 * Sign-off has not been run on this layout: its DRC and LVS, the kit's
   antenna deck, IR drop and the timing checks of the sign-off command are
   all outstanding. The antenna figure above is the router's own check.
 * The routed design was not proven equal to the RTL.
-* The global route overflow is summed from the router's congestion report,
-  which listed 243 entries where its log counted 299 edges in the first
-  run. Both counts are zero in the last run.
 
 .. image:: layout.png
    :width: 480

@@ -40,7 +40,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Pads that the locked limits do not budget in the test modes. In capture
 # mode the RMII pads are timed against core_clk at half its period, and in
-# shift mode the pads other than scan-in and scan-out get the scan budget.
+# shift mode the inputs other than scan-in get the scan budget.
 [[timing.port]]
 name = ["rmii*_rxd*", "rmii*_crs_dv", "rmii*_rx_er"]
 input_ns = [4.35, 4.35]
@@ -57,8 +57,11 @@ name = ["rmii*_rxd[1]", "rmii*_crs_dv", "rmii*_rx_er"]
 input_ns = [16.0, 16.0]
 modes = ["shift"]
 
+# The tester compares only the scan-out pads in shift. These outputs
+# follow flops of the late shift groups, which clock up to 21 ns after
+# scan_clk, so they get the functional RMII output budget of 8 ns.
 [[timing.port]]
 name = ["rmii*_txd[1]", "rmii*_tx_en", "alarm"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 8.0]
 load_ff = 10000
 modes = ["shift"]
