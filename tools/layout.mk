@@ -92,7 +92,7 @@ $(CTS_DEF): $(PLACED_DEF) $(FUNC_SDC) constraints/shift.sdc constraints/capture.
 	    || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/test_$$mode.log; tail -5 $(@D)/test_$$mode.log; rm -f $@; exit 1; }; \
 	  grep -E "^cts:" $(@D)/test_$$mode.log; \
 	done
-	@head -14 $(@D)/clock_summary.txt
+	@sed -n '1,/^register gates/p' $(@D)/clock_summary.txt
 
 $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
                flow/keep_cells.tcl flow/supplies.tcl flow/estimates.tcl flow/route.tcl
