@@ -64,7 +64,7 @@ result of the covering run at the commit it names.
        functional modes time the same pins at the core clock period.
      - Shift and capture timing at the slow and fast corners, and the
        scan-enable assertion in the shift simulation
-     - open: the early sign-off run passes the sdc, constrained and exceptions checks in all three modes at 1a18cab; timing with clock trees and the shift simulation are not run yet
+     - open: the early sign-off run passes the sdc, constrained and exceptions checks in all three modes at 1a18cab; the flow's routed timing at 41eb3cd meets setup and hold in shift and capture mode at both corners; sign-off timing and the shift simulation's assertion are not run yet
    * - DR-4
      - high
      - A 64-byte window meets a 1518-byte frame, or a frame committed late.
@@ -136,7 +136,7 @@ result of the covering run at the commit it names.
        capture flops are placed in a region at the pins, and no blockage is
        placed where pins face.
      - Placement and global route: overflow and the SRAM read paths
-     - placement at 1a18cab: SRAM read slack +1.30 ns, trial global route 6 gcell edges over capacity; open until the routed run
+     - routed at 41eb3cd: no overflow, no router marker, functional setup +1.032 ns at slow with the SRAM reads met; sign-off not run yet
    * - DR-11
      - medium
      - The plan had the TopMetal directions swapped and Metal5 straps over

@@ -58,6 +58,15 @@ the router's markers, and area is placed standard-cell area.
      - 0
      - 0
      - 1.299
+   * - ``clock_tree.rst`` and ``routing.rst``, second pass
+     - 41eb3cd
+     - routed, filled GDS
+     - +1.032 (func), +0.311 (capture), +0.670 (shift)
+     - 0
+     - +0.054 fast (worst mode)
+     - 0
+     - 0
+     - 1.308
    * - ``synthesis.rst``, RTL clock gates
      - 56cf3f1
      - synthesis, 55,655 cells
@@ -78,8 +87,8 @@ the router's markers, and area is placed standard-cell area.
      - 1.259
 
 The first routed pass (215886d) ran on the netlist of 12d432b, from before
-the RTL placed its own clock gates; its clock stage does not yet handle the
-124 gates of the current RTL. The last row is the placement that CI makes
+the RTL placed its own clock gates; the second (41eb3cd) rebuilt the chain
+from a clean synthesis of the current RTL. The last row is the placement that CI makes
 from a clean clone, timed with ``make timing`` in the same clone; its
 trial global route had no overflow (the grid's rail vias had been narrowed
 for routing in 215886d).

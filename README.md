@@ -8,33 +8,36 @@ is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
 shift clock, eleven SRAMs and an 84-pad ring.
 
-![Placed layout](runs/placement.png)
+![Routed layout with seal ring and fill, commit 41eb3cd](runs/layout.png)
+
+The routed layout of commit 41eb3cd (`runs/routing.rst`); the placed design
+that CI builds is pictured in `runs/placement.png`.
 
 ## Targets and results
 
 The chip is not signed off: the milestone reached is the placed design, with
-a first routed pass behind it. Figures name the commit whose files made
+a routed pass to GDS behind it that the sign-off command has not yet judged. Figures name the commit whose files made
 them (`git show COMMIT`) and the record under `runs/`.
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
 | Core clock 8.70 ns at the slow corner, 5% OCV, 0.26 ns uncertainty; placed WNS no worse than -0.44 ns | placed WNS +1.028 ns, TNS 0 | ed78d07, `runs/index.rst` |
-| Setup after routing, all modes | func +0.555 ns, capture +0.557 ns, shift **-5.027 ns** (functional output pads) | 215886d, `runs/routing.rst` |
-| Hold 50 ps uncertainty, fast corner | func +0.081 ns, capture +0.070 ns, shift +0.071 ns | 215886d, `runs/routing.rst` |
-| Core clock insertion at most 3.5 ns | 3.205 ns | 215886d, `runs/clock_tree.rst` |
-| Skew at most 0.7 ns per domain and shift group | 0.534 ns core (with uncertainty), about 0.45 ns per shift group | 215886d, `runs/clock_tree.rst` |
-| Clock-pin slew at most 150 ps at typical | 140 ps | 215886d, `runs/clock_tree.rst` |
+| Setup after routing, slow corner, all modes (the flow's own timing) | func +1.032 ns, capture +0.311 ns, shift +0.670 ns, TNS 0 | 41eb3cd, `runs/routing.rst` |
+| Hold with 50 ps uncertainty, fast corner | func +0.064 ns, capture +0.063 ns, shift +0.054 ns | 41eb3cd, `runs/routing.rst` |
+| Core clock insertion at most 3.5 ns | 3.370 ns with derates (3.210 ns without) | 41eb3cd, `runs/clock_tree.rst` |
+| Skew at most 0.7 ns per domain and shift group | register spread 0.277 ns core, 0.186 ns RMII, 0.251 ns in the worst shift group | 41eb3cd, `runs/clock_tree.rst` |
+| Clock-pin slew at most 150 ps at typical | 128 ps | 41eb3cd, `runs/clock_tree.rst` |
 | About 30,000 cells | **55,655** standard cells (53,517 logic) at `DESC_PER_PORT` = 2 | 56cf3f1, `runs/synthesis.rst` |
 | Square core at 52% utilization | core 2094.2 x 2094.1 um, 52.1% at the floorplan, 53.5% placed; die 2855 um | ed78d07 |
 | Eight chains within 5%, no group over 30% | 1554 to 1564 registers a chain, two chains a group | ed78d07 |
-| Global route without overflow | 0 edges (trial route at placement and routed pass) | ed78d07, 215886d |
+| Global route without overflow | 0 edges; router, antenna markers 0 | 41eb3cd |
 | Sustained throughput at least 600 Mb/s | 603 Mb/s (`FIGURE tx_mbps 603`) | ed78d07 |
 | Mutants 85% of 30 and 70% of 20 in control | 28 of 30, 18 of 20 | ed78d07 |
 | Coverage 90% of lines and branches | 98.7% lines, 97.4% branches | 1a18cab (testbench run) |
 | Placed netlist equal to the RTL | equivalent | ed78d07 |
 | Stagger at least 2 ns at the flops | not measured yet | |
 | Static IR drop 1.6% functional, 2% shift | not run yet | |
-| DRC and LVS of the GDS | router markers 0; the kit's decks not run to the end | 215886d |
+| DRC and LVS of the GDS (seal ring, metal fill) | the kit's decks not run to the end | 41eb3cd |
 
 ## What is closed and what is open
 
@@ -50,14 +53,13 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * The design holds 55,655 standard cells against the specification's
   30,000. The descriptor count moves it by about 1,600 cells a step, and
   we keep 2 descriptors per port (`runs/synthesis.rst` gives the reasons).
-* Shift mode misses setup by 5.0 ns on functional output pads in the first
-  routed pass, and the clock stage of that pass predates the RTL's own 124
-  clock gates.
+* Core clock insertion leaves 0.13 ns against its 3.5 ns limit, behind the
+  late transmit-FIFO clock gates.
 * The capture-mode multicycle on the RMII output pads rests on the
   tester's strobe and has no proof or testbench assertion yet.
-* Not run yet: the stagger and skew script, the scan shift simulation on
-  the final netlist, static IR drop, the kit's DRC and LVS decks, and a full
-  `signoff run` on the routed design.
+* Not run yet: a full `signoff run` on the routed design, the stagger and
+  skew script, the scan shift simulation on the final netlist, static IR
+  drop, and the kit's DRC and LVS decks.
 * Mutant survivors that the testbench does not reach are listed in
   `doc/verification.rst`.
 
