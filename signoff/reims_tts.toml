@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/reims_tts.v"
-def = "build/route/reims_tts.def"
+odb = "build/route/reims_tts.odb"
 gds = "build/gds/reims_tts.gds"
 
 # pad cells' timing views at each locked corner
