@@ -136,3 +136,13 @@ layout-image: $(GDS_FILE) flow/layout_image.py
 	  || { tail -5 $(BUILD)/gds/image.log; exit 1; }
 	@test -s $(BUILD)/gds/layout_full.png || { echo "image: no picture was written"; exit 1; }
 	magick $(BUILD)/gds/layout_full.png -resize 480x480 -colors 64 $(LAYOUT_IMAGE)
+
+# Sign-off reads the routed design as an OpenROAD database written from the
+# routed DEF with every LEF of the flow, pads and bond pads included.
+ROUTED_DB := $(BUILD)/route/reims_tts.odb
+.PHONY: export-db
+export-db: $(ROUTED_DB)
+$(ROUTED_DB): $(ROUTED_DEF) flow/export_db.tcl flow/settings.tcl
+	EXPORT_DEF=$(ROUTED_DEF) EXPORT_DB=$@ LAYOUT_BUILD=$(BUILD) \
+	  openroad -no_init -no_splash -exit flow/export_db.tcl > $(BUILD)/route/export_db.log 2>&1 \
+	  || { tail -5 $(BUILD)/route/export_db.log; rm -f $@; exit 1; }
