@@ -36,7 +36,7 @@ them (`git show COMMIT`) and the record under `runs/`.
 | Coverage 90% of lines and branches | 98.7% lines, 97.4% branches | 1a18cab (testbench run) |
 | Placed netlist equal to the RTL | equivalent | ed78d07 |
 | Stagger at least 2 ns at the flops | not measured yet | |
-| Static IR drop 1.6% functional, 2% shift | not run yet | |
+| Static IR drop 1.6% functional, 2% shift | 0.41% VDD, 0.47% VSS functional; shift not run | 41eb3cd, `runs/signoff_first.rst` |
 | DRC and LVS of the GDS (seal ring, metal fill) | the kit's decks not run to the end | 41eb3cd |
 
 ## What is closed and what is open
@@ -57,9 +57,13 @@ Open, and listed with their figures in `signoff/pending` or the records:
   late transmit-FIFO clock gates.
 * The capture-mode multicycle on the RMII output pads rests on the
   tester's strobe and has no proof or testbench assertion yet.
-* Not run yet: a full `signoff run` on the routed design, the stagger and
-  skew script, the scan shift simulation on the final netlist, static IR
-  drop, and the kit's DRC and LVS decks.
+* The first whole `signoff run` on the routed design (`runs/signoff_first.rst`)
+  passed slack in every mode and corner, clocks, power, grid, macros and IR
+  (0.41% on VDD, 0.47% on VSS), and failed crossings, electrical, gatesim,
+  sdc, equiv and routing; it ended before rtl, drc and lvs. Each miss is a
+  row of `signoff/pending`.
+* Not run yet: the stagger and skew script, the scan shift simulation on the
+  final netlist, the shift-mode IR map, and the kit's DRC and LVS decks.
 * Mutant survivors that the testbench does not reach are listed in
   `doc/verification.rst`.
 
