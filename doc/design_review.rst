@@ -10,7 +10,8 @@ Reims-TTS specification carries its fix. A second reading of the plan and
 the requirements added DR-12 to DR-17, and the review of the later changes to
 the storage rules and the transmit path added DR-18. DR-19 was found by a
 bench run of the first RTL, and DR-20 is the limit of the single identifier
-bit that DR-18 introduced.
+bit that DR-18 introduced. DR-21 was found by the gate-level simulation from
+random start states.
 
 Bench runs are named by their ``+test=`` plusarg. The last column gives the
 result of the covering run at the commit it names.
@@ -261,3 +262,21 @@ result of the covering run at the commit it names.
        covers a schedule that breaks the rule, because the outcome there is
        not specified.
      - model test passes at 1a18cab; no bench run
+   * - DR-21
+     - high
+     - The prefetch reads two entries past the last one before the last flag
+       comes back, and a stop or a flush throws away entries already read.
+       Every read was voted, and a disagreeing copy was rewritten and
+       counted. After power-up the words that software never wrote hold
+       arbitrary values, so a chip counted two repairs and set ALARM bit 8
+       in its first schedule cycle, with no copy ever written to disagree.
+     - The voted entry carries its mask of disagreeing copies through the
+       prefetch queue, and the engine asks for the rewrite, the count and
+       the alarm only when it loads the entry. Reads wait until the rewrite
+       lands, and other reads of that entry already on their way drop their
+       mask, so a short table held several times in the queue counts once.
+     - Gate-level runs of the bench from three random starts (``vote``,
+       ``status``, ``fcs`` and ``window`` failed before), and the same runs
+       on the RTL with random SRAM contents
+     - RTL and synthesized netlist pass from three random starts; the
+       final netlist is not yet rerun

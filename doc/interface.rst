@@ -638,8 +638,15 @@ little-endian, so byte 16 is bit 7:0 of the first record's w0.
 
 A copy mask that names fewer than three copies lets test software make the
 copies disagree. For example, writing copy A alone makes A differ from B and
-C. At the next read of that entry the vote takes the value of B and C, A is
-rewritten with it, VOTE_REPAIRS counts one and ALARM bit 8 is set.
+C. The next time the schedule loads that entry, the load takes the value of B
+and C, A is rewritten with it, VOTE_REPAIRS counts one and ALARM bit 8 is set.
+
+Only an entry that the schedule loads is repaired or counted. The schedule
+reads a few entries ahead of its loads, past the last entry of the cycle, and
+a stop or a configuration write throws away what it has read ahead. Those
+reads change no copy and count nothing. After power-up every word of the
+three copies holds an arbitrary value, so an entry that software never wrote
+raises no alarm as long as the schedule never loads it.
 
 Registers
 ---------
@@ -708,7 +715,8 @@ bits that ALARM_ENABLE enables, through a register in the core domain.
    * - 7:0
      - Transmitter p was cut by its guardian
    * - 8
-     - A slot-table copy disagreed with the vote and was rewritten
+     - A copy of a loaded slot-table entry disagreed with the vote and was
+       rewritten
 
 Counters
 --------
@@ -744,7 +752,7 @@ increments of one counter in the same cycle all count.
      - Transmissions ended early
    * - VOTE_REPAIRS
      - chip
-     - Entries found with a disagreeing copy
+     - Loaded entries found with a disagreeing copy
 
 Reply frame
 -----------

@@ -172,12 +172,21 @@ opens. Fetching does not stop at the last entry. It goes on from entry 0 of
 the next schedule cycle, so that entry is ready when the cycle starts.
 
 The three copies have one arbiter. A configuration write goes first, then
-the oldest queued rewrite, then the engine's read, and reads wait while a
-rewrite is queued. Up to three rewrites can be queued, because up to two
-more reads are in flight behind the one that found a disagreement. A
-configuration write cancels every rewrite of its entry, whether it is queued
-or still to be computed from a read issued before the write, so the written
-value always stands.
+the oldest queued rewrite, then the engine's read. The vote hands each entry
+to the engine with a mask of the copies that disagree, and the mask travels
+with the entry through the prefetch queue. The engine asks for a rewrite of
+those copies, and counts the repair and sets ALARM bit 8, only when it loads
+the entry. It reads two entries past the last one before the last flag comes
+back, and a stop or a flush throws away entries it has read ahead, so a vote
+at the read would rewrite and count words that the schedule never uses.
+After power-up those words hold arbitrary values. Reads wait from the
+request until the rewrite has landed, and other reads of that entry already
+queued or on their way drop their mask, so a table short enough to sit in
+the queue twice counts one repair. Rewrites arrive at most one a cycle and
+only a configuration write holds one back, so three queued rewrites are
+never exceeded. A configuration write cancels a queued rewrite of its entry
+and one requested in the same cycle, and an earlier write flushes the queue
+as described below, so no rewrite comes from a read made before the write.
 
 A configuration write to an entry that is in the prefetch queue, or whose
 read is in flight, flushes the queue from the oldest entry not yet loaded.

@@ -255,7 +255,14 @@ These weaknesses of the tests are known and not yet closed.
      - The model's sustained workload gives 479 Mb/s at one descriptor, the
        testbench's gives 603 Mb/s. The difference between the two workloads
        has not been analysed.
-   * - Gate-level simulation
-     - Run once on a synthesized netlist of the current RTL outside the
-       sign-off command, it failed with a frame sent twice; the cause is not
-       known yet. The sign-off gate simulation has not been run.
+   * - Mutant: bit 2 of the configuration write address stuck at 0 in the
+       rewrite cancel (``slot_table.sv``)
+     - It needs a configuration write to an entry whose address differs in
+       bit 2 from a disagreeing entry, landing in the cycle after that
+       entry loads. No bench run makes it.
+   * - Vote repairs in the model
+     - The model counts a repair at its read, one entry ahead of the load,
+       where the RTL counts at the load (DR-21). The two differ only when a
+       stop falls between the last load and the next cycle start with entry 0
+       disagreeing, or when a configuration write lands between a
+       disagreeing read and its load. No model test covers either case.
