@@ -45,17 +45,11 @@ set_dont_touch [get_cells $pad_cells]
 set_dont_touch [get_nets -of_objects [all_inputs]]
 set_dont_touch [get_nets -of_objects [all_outputs]]
 
-# Scan-out stages, found while their D still reads the scan-in pad
-# directly: placement may buffer that net
+# Scan-out stages, found before placement may buffer their nets
+source $root/flow/scan_ends.tcl
 set scan_out_stages {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set scan_in_net [[[[ord::get_db_block] findInst u_pad_rmii${chain}_rxd_0] findITerm p2c] getNet]
-  foreach iterm [$scan_in_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $scan_twin [[$inst getMaster] getName]]} {
-      dict set scan_out_stages $chain [$inst getName]
-    }
-  }
+  dict set scan_out_stages $chain [scan_out_stage_of $chain [dict values $scan_twin]]
 }
 if {[dict size $scan_out_stages] != 8} {
   error "place: [dict size $scan_out_stages] scan-out stages found, 8 expected"

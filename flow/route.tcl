@@ -56,6 +56,17 @@ puts $summary "global route: overflow $overflow_tracks tracks on $overflow_edges
 puts "route: global route overflow $overflow_tracks tracks on $overflow_edges gcell edges"
 estimate_parasitics -global_routing
 report_stage "global route" $summary
+
+# Slew and capacitance on the global routes. The clock stage moves the
+# group muxes to the hub, so nets such as test_mode's, which reach them and
+# every port's test mux, are longer than placement foretold.
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "global route electrical repair" $summary
+
 if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin

@@ -82,11 +82,13 @@ if {[array size group_net] != 8} {
 }
 
 # Scan registers and the anchor that joins each to its group net: the
-# register itself, or the clock gate or buffer in front of it
+# register itself, or the clock gate or buffer in front of it. The
+# scan-out stages stay on group 0.
 set scan_masters [dict values $scan_twin]
+set stage_names [dict values $scan_out_stages]
 set registers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [$inst getName] in $stage_names} {
     continue
   }
   set iterm [$inst findITerm CLK]
@@ -231,9 +233,7 @@ for {set group 0} {$group < 4} {incr group} {
       puts $report "$chain $position $group [$inst getName]"
       incr position
     }
-    set stage_d [$scan_out_stage($chain) findITerm D]
-    $stage_d disconnect
-    $stage_d connect $previous
+    [$scan_out_stage($chain) findITerm SCD] connect $previous
     set chain_length($chain) [llength $order]
   }
 }

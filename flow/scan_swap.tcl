@@ -36,42 +36,13 @@ proc reaches_sram {net} {
 
 set scan_enable [net_of u_pad_scan_en p2c]
 
-# Scan-out stages. Each is the plain register that drives its chain's
-# scan-out pad through the test-mode mux (and perhaps a buffer) and whose D
-# reads the chain's scan-in pad. It stays a plain register because the
-# stitched chain ends on its D.
-proc driver_of {net} {
-  set iterm [$net getFirstOutput]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getInst]
-}
-
+# Scan-out stages. Each is swapped like every register and keeps its D, the
+# scan-in pad, so the stitched chain ends on its SCD and functional and
+# capture modes see the logic of the RTL.
+source $root/flow/scan_ends.tcl
 set scan_out_stages {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set scan_in [net_of u_pad_rmii${chain}_rxd_0 p2c]
-  set mux [driver_of [net_of u_pad_rmii${chain}_txd_0 c2p]]
-  if {$mux ne "NULL" && [string match sg13g2_buf_* [[$mux getMaster] getName]]} {
-    set mux [driver_of [[$mux findITerm A] getNet]]
-  }
-  set found {}
-  if {$mux ne "NULL"} {
-    foreach iterm [$mux getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set stage [driver_of [$iterm getNet]]
-      if {$stage ne "NULL" && [dict exists $scan_twin [[$stage getMaster] getName]]
-          && [[$stage findITerm D] getNet] eq $scan_in} {
-        lappend found [$stage getName]
-      }
-    }
-  }
-  if {[llength $found] != 1} {
-    error "scan: chain $chain has [llength $found] scan-out stages, one expected"
-  }
-  lappend scan_out_stages [lindex $found 0]
+  lappend scan_out_stages [scan_out_stage_of $chain [dict keys $scan_twin]]
 }
 
 # Swap. The twin has the same D, CLK, RESET_B and outputs plus SCD and SCE,
@@ -81,7 +52,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $scan_twin $master] || [lsearch -exact $scan_out_stages $name] >= 0} {
+  if {![dict exists $scan_twin $master]} {
     continue
   }
   set pins {}
@@ -132,7 +103,7 @@ foreach inst [$block getInsts] {
     error "scan: latch [$inst getName] ($master) has no scan twin"
   }
 }
-puts "scan: $swapped registers swapped, $gates_on_scan clock gates on scan_en, $plain plain registers left (the scan-out stages)"
-if {$plain != 8} {
-  error "scan: $plain plain registers left, the eight scan-out stages expected"
+puts "scan: $swapped registers swapped, $gates_on_scan clock gates on scan_en, $plain plain registers left"
+if {$plain != 0} {
+  error "scan: $plain plain registers left, none expected"
 }

@@ -124,6 +124,8 @@ set capture_setup_margin 0.8
 
 # Routing
 set route_setup_margin 0.1
+# percent below Liberty's slew and capacitance limits
+set route_slew_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_iterations 64

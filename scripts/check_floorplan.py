@@ -228,9 +228,9 @@ def cut_chain(design, chain, count):
     cut = set(registers[-count:])
     new_end = registers[-count - 1]
     for net, pins in design["nets"].items():
-        pins[:] = [(inst, pin) for inst, pin in pins if inst not in cut and (inst, pin) != (stage, "D")]
+        pins[:] = [(inst, pin) for inst, pin in pins if inst not in cut and (inst, pin) != (stage, "SCD")]
         if (new_end, "Q") in pins:
-            pins.append((stage, "D"))
+            pins.append((stage, "SCD"))
     for name in cut:
         del design["components"][name]
     return cut
@@ -437,18 +437,24 @@ def trace_chains(design):
     problems = []
     for chain in range(8):
         net = pin_net.get(("u_pad_rmii%d_rxd_0" % chain, "p2c"))
+        stage_candidates = scan_out_stages(design, pin_net, chain, scan_cells)
         registers = []
         stage = None
         while net is not None:
-            following, stages = scan_sinks(design, pin_net, net, scan_cells)
+            following, stages = scan_sinks(design, pin_net, net, scan_cells, stage_candidates)
             if registers and len(following) > 1:
                 problems.append("chain %d forks after %d registers" % (chain, len(registers)))
             if not following:
                 if registers and not stages:
                     problems.append("chain %d ends after %d registers on no scan-out stage" % (chain, len(registers)))
                 stage = stages[0] if stages else None
+                if stage is not None:
+                    seen.add(stage)
                 break
             inst = following[0]
+            if inst.startswith("inverted scan path"):
+                problems.append("chain %d: %s after %d registers" % (chain, inst, len(registers)))
+                break
             if inst in seen:
                 problems.append("chain %d meets %s twice" % (chain, inst))
                 break
@@ -460,6 +466,59 @@ def trace_chains(design):
     if missing:
         problems.append("%d scan registers are in no chain, first %s" % (len(missing), sorted(missing)[0]))
     return chains, problems, len(scan_cells)
+
+
+# Cells that pass a net on unchanged in value, or inverted
+REPEATERS = (("sg13g2_buf_", "X", 0), ("sg13g2_dlygate", "X", 0), ("sg13g2_inv_", "Y", 1))
+
+
+def repeater(master):
+    """Output pin and inversion of a buffer, delay cell or inverter, else None."""
+    for prefix, output, inverts in REPEATERS:
+        if master.startswith(prefix):
+            return output, inverts
+    return None
+
+
+def scan_out_stages(design, pin_net, chain, scan_cells):
+    """Scan registers whose D reads the chain's scan-in pad and whose Q reaches its scan-out pad's test mux."""
+    components = design["components"]
+    drivers = {}
+    pins_of = defaultdict(list)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "Q", "p2c"):
+                drivers[net] = inst
+            else:
+                pins_of[inst].append(net)
+
+    # the scan-out pad's fan-in, a few gates deep, since the test-mode select
+    # may be a mux or and-or gates
+    mux_nets = set()
+    nets = [pin_net.get(("u_pad_rmii%d_txd_0" % chain, "c2p"))]
+    for level in range(4):
+        inputs = []
+        for current in nets:
+            driver = drivers.get(current)
+            if current is None or driver is None:
+                continue
+            mux_nets.add(current)
+            if driver in scan_cells:
+                continue
+            inputs += [net for net in pins_of[driver] if net != current]
+        nets = inputs
+    scan_in = pin_net.get(("u_pad_rmii%d_rxd_0" % chain, "p2c"))
+    stages = set()
+    todo = [(scan_in, 0)] if scan_in is not None else []
+    while todo:
+        current, inverted = todo.pop()
+        for inst, pin in design["nets"][current]:
+            passes = repeater(components[inst][0])
+            if pin == "D" and not inverted and inst in scan_cells and pin_net.get((inst, "Q")) in mux_nets:
+                stages.add(inst)
+            elif pin == "A" and passes and (inst, passes[0]) in pin_net:
+                todo.append((pin_net[(inst, passes[0])], inverted ^ passes[1]))
+    return stages
 
 
 def check_chains(design, chain_file, removed):
@@ -485,22 +544,24 @@ def check_chains(design, chain_file, removed):
             fail("chains", "the flow's chain list %s differs from the traced chains" % [written[c] for c in range(8)])
 
 
-def scan_sinks(design, pin_net, net, scan_cells):
-    """Scan inputs and plain register inputs that a net reaches, through buffers."""
+def scan_sinks(design, pin_net, net, scan_cells, stage_candidates):
+    """Scan inputs that a net reaches, through buffers, with the scan-out stage apart."""
     components = design["components"]
     following = []
     stages = []
-    todo = [net]
+    todo = [(net, 0)]
     while todo:
-        current = todo.pop()
+        current, inverted = todo.pop()
         for inst, pin in design["nets"][current]:
-            master = components[inst][0]
-            if pin == "SCD":
-                following.append(inst)
-            elif pin == "D" and inst not in scan_cells and master.startswith("sg13g2_df"):
+            passes = repeater(components[inst][0])
+            if pin == "SCD" and inverted:
+                following.append("inverted scan path into %s" % inst)
+            elif pin == "SCD" and inst in stage_candidates:
                 stages.append(inst)
-            elif pin == "A" and master.startswith("sg13g2_buf_") and (inst, "X") in pin_net:
-                todo.append(pin_net[(inst, "X")])
+            elif pin == "SCD":
+                following.append(inst)
+            elif pin == "A" and passes and (inst, passes[0]) in pin_net:
+                todo.append((pin_net[(inst, passes[0])], inverted ^ passes[1]))
     return following, stages
 
 
