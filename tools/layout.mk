@@ -16,14 +16,14 @@ place: $(PLACED_DEF) check-floorplan
 def: $(PLACED_DEF)
 
 $(FLOORPLAN_DEF): $(NETLIST) doc/pads.csv flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                  flow/pads.tcl flow/macros.tcl flow/pdn.tcl
+                  flow/scan_ends.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYPNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/floorplan.log; tail -5 $(@D)/floorplan.log; rm -f $@; exit 1; }
 	@grep -E "^(floorplan|scan|macros):" $(@D)/floorplan.log
 
 $(PLACED_DEF): $(FLOORPLAN_DEF) $(FUNC_SDC) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
-               flow/place.tcl flow/scan_stitch.tcl
+               flow/place.tcl flow/scan_ends.tcl flow/scan_stitch.tcl
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) $(LAYPNR) flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/place.log; tail -5 $(@D)/place.log; rm -f $@; exit 1; }
