@@ -15,3 +15,115 @@ test:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Own checks on the routed layout, beside the sign-off command
+ROUTED_DEF ?= $(BUILD)/route/reims_tts.def
+ROUTED_DB ?= $(BUILD)/route/reims_tts.odb
+
+.PHONY: check-shift-pads check-shift-pads-faults
+check-shift-pads:
+	python3 scripts/check_shift_pads.py constraints/shift.sdc
+
+# The check must fail on a shift constraint with a short scan-in budget
+# and a scan-out delay against a group clock
+check-shift-pads-faults:
+	@mkdir -p $(BUILD)/test
+	sed -f tests/cases/sdc_faults/shift_short_budget.sed constraints/shift.sdc > $(BUILD)/test/shift_short_budget.sdc
+	! python3 scripts/check_shift_pads.py $(BUILD)/test/shift_short_budget.sdc
+
+# Clock insertion, skew, stagger and slew of the routed layout, one OpenROAD
+# session for each mode and corner (run with -j2 at most)
+CLOCK_DIR ?= $(BUILD)/clock_check
+CLOCK_DB ?= $(ROUTED_DB)
+CLOCK_SPEF ?= $(BUILD)/route/reims_tts.spef
+CLOCK_REPORTS := $(foreach mode,func capture shift,$(foreach corner,slow fast typ,$(CLOCK_DIR)/clock_$(mode)_$(corner).txt))
+
+.PHONY: clock-check clock-check-faults clock-trace-fault
+clock-check: $(CLOCK_REPORTS)
+	python3 scripts/check_clocks.py $(CLOCK_DIR)
+
+$(CLOCK_DIR)/clock_%.txt: $(CLOCK_DB) $(CLOCK_SPEF) flow/clock_report.tcl flow/settings.tcl \
+                          constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	CLOCK_MODE=$(firstword $(subst _, ,$*)) CLOCK_CORNER=$(lastword $(subst _, ,$*)) CLOCK_DB=$(CLOCK_DB) \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(CLOCK_DIR) LAYOUT_BUILD=$(BUILD) \
+	  openroad -no_init -no_splash -exit flow/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log 2>&1 \
+	  || { tail -n 5 $(CLOCK_DIR)/clock_$*.log; rm -f $@; exit 1; }
+
+# Every case of tests/cases/clock_faults must be rejected
+clock-check-faults:
+	@for case in tests/cases/clock_faults/*/; do \
+	  if python3 scripts/check_clocks.py $$case --summary /dev/null > /dev/null; then \
+	    echo "clock check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  echo "rejected: $$case"; \
+	done
+
+# The traced groups must disagree with shift constraints that name them in
+# reverse order (tests/cases/clock_faults/swapped_groups.sed)
+clock-trace-fault: $(CLOCK_REPORTS)
+	@mkdir -p $(CLOCK_DIR)/trace_fault
+	cp $(CLOCK_REPORTS) $(CLOCK_DIR)/trace_fault/
+	sed -f tests/cases/clock_faults/swapped_groups.sed constraints/shift.sdc > $(CLOCK_DIR)/trace_fault/shift.sdc
+	CLOCK_SDC=$(CLOCK_DIR)/trace_fault/shift.sdc CLOCK_MODE=shift CLOCK_CORNER=fast CLOCK_DB=$(CLOCK_DB) \
+	  CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_OUT=$(CLOCK_DIR)/trace_fault LAYOUT_BUILD=$(BUILD) \
+	  openroad -no_init -no_splash -exit flow/clock_report.tcl > $(CLOCK_DIR)/trace_fault/clock_shift_fast.log 2>&1
+	python3 scripts/check_clocks.py $(CLOCK_DIR)/trace_fault --summary /dev/null > $(CLOCK_DIR)/trace_fault/check.txt; \
+	  test $$? -eq 1
+	grep "FAIL structure: shift/fast: .* differs from the traced tree" $(CLOCK_DIR)/trace_fault/check.txt
+
+CHECKED_GDS ?= $(BUILD)/gds/reims_tts.gds
+OUTLINE_DEF ?= $(ROUTED_DEF)
+
+# Maps of the last ir-drop run, VDD and VSS side by side, one picture a mode
+ir-maps: flow/ir_map.py
+	@for mode in func shift; do \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ir_map.py -rd stem=$(POWER_DIR)/ir_$${mode}_$(IR_CORNER) \
+	    -rd outline_file=$(POWER_DIR)/outline.csv -rd image_file=$(POWER_DIR)/ir_$${mode}.png \
+	    > $(POWER_DIR)/ir_map_$${mode}.log 2>&1 || { tail -5 $(POWER_DIR)/ir_map_$${mode}.log; exit 1; }; \
+	  test -s $(POWER_DIR)/ir_$${mode}.png || { echo "ir map: no picture for $$mode"; exit 1; }; \
+	  grep "^ir map:" $(POWER_DIR)/ir_map_$${mode}.log; \
+	done
+
+# The check must fail on a run whose VDD drop is over the functional limit
+check-ir-faults:
+	@mkdir -p $(POWER_DIR)
+	@python3 scripts/check_ir.py --mode func --stem tests/cases/ir_faults/ir_func_slow > $(POWER_DIR)/ir_faults.log 2>&1; \
+	  status=$$?; cat $(POWER_DIR)/ir_faults.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL ir: VDD drop 2.315% in func is over the limit" $(POWER_DIR)/ir_faults.log
+
+tm2-spacing: $(CHECKED_GDS) flow/tm2_spacing.py
+	@mkdir -p $(POWER_DIR)
+	klayout -b -r flow/tm2_spacing.py -rd gds_file=$(CHECKED_GDS) -rd report_file=$(POWER_DIR)/tm2_spacing.txt
+
+# The check must find exactly the two breaking pairs of the test layout
+tm2-spacing-faults: tests/cases/tm2_faults/tm2_pairs.gds flow/tm2_spacing.py
+	@mkdir -p $(POWER_DIR)
+	@klayout -b -r flow/tm2_spacing.py -rd gds_file=tests/cases/tm2_faults/tm2_pairs.gds > $(POWER_DIR)/tm2_faults.log 2>&1; \
+	  status=$$?; cat $(POWER_DIR)/tm2_faults.log; \
+	  [ $$status -eq 1 ] && grep -q "^tm2 spacing: 2 violations" $(POWER_DIR)/tm2_faults.log
+
+check-outline: $(OUTLINE_DEF)
+	python3 scripts/check_outline.py --def $(OUTLINE_DEF) --pads doc/pads.csv --settings flow/settings.tcl --macros flow/macros.tcl
+
+# Exits 1 only when every injected fault is reported, so it is run inverted
+check-outline-faults:
+	python3 scripts/check_outline.py --def $(OUTLINE_DEF) --pads doc/pads.csv --settings flow/settings.tcl --macros flow/macros.tcl \
+	  --inject tests/cases/outline_faults/faults.txt
+
+# Every level from the RTL to the GDS, the sign-off command, and the own
+# checks of what it does not measure. A failed check does not stop the
+# others; the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
+OWN_CHECKS ?= check-floorplan check-outline check-shift-pads clock-check scan-sim reset-sim tm2-spacing
+.PHONY: signoff
+signoff:
+	$(MAKE) synth place cts route routed-timing export-db gds layout-image
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; $(MAKE) -j2 $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/reims_tts.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	echo "=== ir-drop"; $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
+	exit $$status

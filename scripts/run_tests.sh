@@ -32,6 +32,16 @@ step floorplan_check_rejects_faults bash -c "! make check-floorplan-faults"
 step flow_rejects_faults make flow-faults
 step equivalence make equivalence
 step signoff_early signoff run signoff/reims_tts.toml --early build/place/reims_tts.def --out build/signoff_early
+step shift_pads make check-shift-pads
+step shift_pads_check_rejects_faults make check-shift-pads-faults
+step clock_check_rejects_faults make clock-check-faults
+step ir_check_rejects_faults make check-ir-faults
+step tm2_spacing_rejects_faults make tm2-spacing-faults
+step outline make check-outline OUTLINE_DEF=build/place/reims_tts.def
+step outline_check_rejects_faults bash -c "! make check-outline-faults OUTLINE_DEF=build/place/reims_tts.def"
+step scan_shift_placed make scan-sim SIM_NETLIST=build/place/reims_tts.v SIM_DIR=build/netlist_sim_placed
+step reset_placed make reset-sim SIM_NETLIST=build/place/reims_tts.v SIM_DIR=build/netlist_sim_placed
+step netlist_sim_rejects_faults make netlist-sim-faults SIM_NETLIST=build/place/reims_tts.v SIM_DIR=build/netlist_sim_placed
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -65,3 +65,53 @@ name = ["rmii*_txd[1]", "rmii*_tx_en", "alarm"]
 output_ns = [0.0, 8.0]
 load_ff = 10000
 modes = ["shift"]
+
+# Output pads drive the board. The pad cell's Liberty limits (2.1 to 6.5 pF
+# and 1.2 ns of slew) lie below the board's 10 pF, while its delay tables
+# reach 15 pF, so the outside pin is held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_rmii*_txd_*/pad", "u_pad_rmii*_tx_en/pad", "u_pad_alarm/pad"]
+reason = "the board's 10 pF load lies beyond the output pad's Liberty limits and inside its delay tables"
+
+# Scan is stitched after placement. With scan_en and test_mode low the
+# scan flops take D, the clock muxes pass the functional clocks and every
+# pad carries its functional signal.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["rmii*_rxd[0]"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, from each rxd[0] scan-in pad"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.u_rx_fifo.u_fifo.rd_gray", "u_core.g_port[*].u_port.u_rx_fifo.u_fifo.wr_gray",
+        "u_core.g_port[*].u_port.u_tx_fifo.u_fifo.rd_gray", "u_core.g_port[*].u_port.u_tx_fifo.u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.u_guardian.tx_window"]
+reason = "the guardian's window state changes at most once in 32 core cycles and is synchronized into the transmitter"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.u_tx_mac.tx_abort_toggle", "u_core.g_port[*].u_port.u_tx_mac.tx_cut_toggle"]
+reason = "the transmitter's abort and cut events are toggles, synchronized into the core domain and compared with their last value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_port.u_rx_fifo.u_fifo.g_entry[*].word", "u_core.g_port[*].u_port.u_tx_fifo.u_fifo.g_entry[*].word"]
+reason = "a FIFO entry is written before the Gray write pointer passes it and is read only once the synchronized pointer shows it full"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "each reset pad reaches its own domain's reset synchronizer and the other domain's level synchronizer, and nothing else"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset bypass takes each reset pad straight to the clear pins, so that the tester controls reset, and the tester holds it steady while it pulses the clock"
