@@ -84,11 +84,11 @@
       "+test=window",
       "+test=overlap",
       "+test=wrap",
-      "+test=vote",
+      "+test=vote +verilator+rand+reset+2 +verilator+seed+5",
       "+test=overflow",
       "+test=resets",
       "+test=reset_random",
-      "+test=status",
+      "+test=status +verilator+rand+reset+2 +verilator+seed+5",
       "+test=scan_shift"
     ]
   },

@@ -276,7 +276,9 @@ result of the covering run at the commit it names.
        lands, and other reads of that entry already on their way drop their
        mask, so a short table held several times in the queue counts once.
      - Gate-level runs of the bench from three random starts (``vote``,
-       ``status``, ``fcs`` and ``window`` failed before), and the same runs
-       on the RTL with random SRAM contents
+       ``status``, ``fcs`` and ``window`` failed before). Bench runs
+       ``vote`` and ``status`` from a random start, which fail on the RTL
+       before the fix, and the sweep of the ``vote`` run that lands a write
+       in the cycles around a repairing load.
      - RTL and synthesized netlist pass from three random starts; the
        final netlist is not yet rerun

@@ -47,6 +47,24 @@ FIFO and descriptor storage, and every schedule that the testbench writes
 must keep two loads of one destination at least 32 core cycles apart. A
 watchdog ends every run. The last line of a passing run is ``BENCH PASS``.
 
+The ``vote`` and ``status`` runs start the simulator with every register
+and memory bit at a random value (``+verilator+rand+reset+2`` with a fixed
+seed), as the chip powers up, so that they show what the schedule does with
+slot-table words that software never wrote.
+
+The interface does not give the time from a configuration frame on the line
+to its records in the slot table, so the vote run places its last writes by
+a sweep. Each trial frame spoils copy A of entry 8 and then writes near the
+entry's load, and the next trial moves the load one cycle later. The trials
+are two schedule cycles of 1000 core cycles apart, which is a whole number of
+``ref_clk`` periods, so the records of every trial frame land at the same
+point of the cycle. A first trial whose last records clear ALARM bit 8
+centres the sweep on the alarm's rise and fall. In the sweep of writes to
+entry 8 itself, every trial repairs until the write comes before the load,
+and the last one that repairs has the write in the cycle of the load. The
+run fails unless that change falls inside the sweep. The sweep of writes to
+entry 12 then covers the two cycles before and after that point.
+
 Every run checks each frame that leaves a transmitter for content, FCS and
 destination, and checks that TX_EN was high only inside a configured window
 of that port. Every frame that the testbench expects either arrives or is
@@ -104,10 +122,13 @@ leaves in a slot of that port with its frame identifier.
      - DR-6, DR-13, DR-15
    * - vote
      - A single-copy write by copy mask, then a write of all copies meeting
-       the rewrite of the same entry
+       the rewrite of the same entry. A sweep that lands a write to the
+       loaded entry, or to the entry that differs from it in address bit 2,
+       in the cycles around its load. Starts from random register and
+       memory contents.
      - Vote, rewrite, VOTE_REPAIRS and ALARM bit 8. The configuration write
-       wins.
-     - DR-8
+       wins, and a write to another entry leaves the rewrite alone.
+     - DR-8, DR-21
    * - overflow
      - More frames than descriptors, a frame that begins while every
        descriptor is in use and ends after one is freed, a second
@@ -130,9 +151,10 @@ leaves in a slot of that port with its frame identifier.
      - As for resets
      - DR-2
    * - status
-     - Reply frames, counter clear, alarm enable and clear
+     - Reply frames, counter clear, alarm enable and clear. Starts from
+       random register and memory contents.
      - Every counter, the reply layout and FCS, the ``alarm`` pad
-     - none
+     - DR-21
 
 Throughput
 ----------
@@ -256,10 +278,11 @@ These weaknesses of the tests are known and not yet closed.
        testbench's gives 603 Mb/s. The difference between the two workloads
        has not been analysed.
    * - Mutant: bit 2 of the configuration write address stuck at 0 in the
-       rewrite cancel (``slot_table.sv``)
-     - It needs a configuration write to an entry whose address differs in
-       bit 2 from a disagreeing entry, landing in the cycle after that
-       entry loads. No bench run makes it.
+       rewrite cancel of the third rewrite slot (``slot_table.sv``)
+     - The third slot fills only when a configuration write holds the
+       oldest rewrite back for two cycles in a row, and configuration
+       writes are several cycles apart, so no input reaches it. The same
+       fault in the first slot fails the sweep of the ``vote`` run.
    * - Vote repairs in the model
      - The model counts a repair at its read, one entry ahead of the load,
        where the RTL counts at the load (DR-21). The two differ only when a
