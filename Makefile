@@ -20,6 +20,14 @@ clean:
 ROUTED_DEF ?= $(BUILD)/route/reims_tts.def
 ROUTED_DB ?= $(BUILD)/route/reims_tts.odb
 
+.PHONY: check-signal-layers check-signal-layers-faults
+check-signal-layers: $(ROUTED_DEF)
+	python3 scripts/check_signal_layers.py $(ROUTED_DEF)
+
+# The check must fail on a signal wire on TopMetal1
+check-signal-layers-faults:
+	! python3 scripts/check_signal_layers.py tests/cases/layer_faults/top_metal_wire.def
+
 .PHONY: check-shift-pads check-shift-pads-faults
 check-shift-pads:
 	python3 scripts/check_shift_pads.py constraints/shift.sdc
@@ -116,7 +124,7 @@ check-outline-faults:
 # others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
-OWN_CHECKS ?= check-floorplan check-outline check-shift-pads clock-check scan-sim reset-sim tm2-spacing
+OWN_CHECKS ?= check-floorplan check-outline check-signal-layers check-shift-pads clock-check scan-sim reset-sim tm2-spacing
 .PHONY: signoff
 signoff:
 	$(MAKE) synth place cts route routed-timing export-db gds layout-image
