@@ -76,11 +76,6 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 read_sdc constraints/func.sdc
 
-# Until the chains are stitched, each scan-out stage samples its scan-in pad
-# on core_clk. Stitching moves that flop's D to the end of its chain, so
-# synthesis spends no area on the pad's path.
-set_false_path -from [get_ports {rmii*_rxd[0]}] -to [get_clocks core_clk]
-
 # Synthesis aims at a late cell derate of 10%, twice sign-off's, to leave
 # room for what placement and the clock tree take.
 set_timing_derate -late -cell_delay 1.10
