@@ -847,3 +847,16 @@ Risks
        crossbar in the centre
    * - The voter gathers 192 bits from three macros
      - All three copies in one corner stack, vote one cycle after capture
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d562976, the RTL of the first full pass to GDS
+and of the sign-off run on it (``runs/signoff_second.rst``). The last
+changes before the freeze came from those runs: the slot-table repairs act
+at the load (DR-21, from the gate-level runs from random starts), and the
+scan-out stage runs on the RMII clock of group 0 (from the clock stage's
+timing report). From now on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason. The
+review table or the run record that shows the reason gets a row, and the
+change is followed by a whole sign-off run.

@@ -252,6 +252,29 @@ foreach {option value} [list TREE_SKEW_OPTION $clock_max_skew TREE_SLEW_OPTION $
   }
 }
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size {*}$tree_limits
+
+# The builder may leave an SRAM's leaf buffer by the macro's centre, up to
+# 500 um from its clock pin on the macro's edge, which gave 160 ps of
+# clock-pin slew at the typical corner. Such a buffer moves to the pin,
+# and legalization puts it beside the macro.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$driver getInst] getLocation] buffer_x buffer_y
+  if {$found && abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) > 50 * [$block getDbUnitsPerMicron]} {
+    [$driver getInst] setLocation $pin_x $pin_y
+    incr moved_leaves
+  }
+}
+puts "cts: $moved_leaves SRAM leaf buffers moved to their clock pins"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out_dir/cts.rpt

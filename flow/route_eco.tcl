@@ -1,11 +1,13 @@
-# Capture-mode repair on the routed design of reims_tts, as an incremental ECO
+# Test-mode repair on the routed design of reims_tts, as an incremental ECO
 
 source [file dirname [info script]]/settings.tcl
+set mode [env_or ECO_MODE capture]
 set out_dir $build/route
 
 # The route stage repairs functional timing. Capture mode times the reset
 # pads through the synchronizer bypass to the logic in one core period,
-# and those long nets can miss once they are extracted.
+# and those long nets can miss once they are extracted. Shift mode is
+# repaired for hold only, as at the clock stage.
 define_corners slow fast
 read_lef $tech_lef
 foreach lef $lef_files {
@@ -18,7 +20,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_def $out_dir/$design.def
-read_sdc $root/constraints/capture.sdc
+read_sdc $root/constraints/$mode.sdc
 source $platform/setRC.tcl
 source $root/flow/estimates.tcl
 set layer_adjustment $route_layer_adjustment
@@ -32,9 +34,9 @@ foreach corner {slow fast} {
 
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "route: capture eco: wns %.3f ns, hold %.3f ns before" $setup_before $hold_before]
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  puts "route: capture eco: nothing to repair"
+puts [format "route: %s eco: wns %.3f ns, hold %.3f ns before" $mode $setup_before $hold_before]
+if {($mode eq "shift" || $setup_before >= 0.0) && $hold_before >= 0.0} {
+  puts "route: $mode eco: nothing to repair"
   exit
 }
 
@@ -42,14 +44,16 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 # the nets that changed
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin -hold_margin $hold_margin
+if {$mode eq "capture"} {
+  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin -hold_margin $hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $out_dir/drc_eco.rpt -droute_end_iter $route_iterations
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
-puts "route: capture eco: $antennas antenna violations"
+puts "route: $mode eco: $antennas antenna violations"
 
 filler_placement $fill_cells
 check_placement -verbose
@@ -58,7 +62,7 @@ drt::check_drc -output_file $out_dir/drc_final.rpt
 set drc_file [open $out_dir/drc_final.rpt]
 set router_violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
-puts "route: capture eco: $router_violations router violations after fill"
+puts "route: $mode eco: $router_violations router violations after fill"
 
 write_def $out_dir/$design.def
 write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fillers $fill_cells] $out_dir/$design.v
@@ -67,5 +71,5 @@ write_spef $out_dir/$design.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/$design.spef
 }
-puts [format "route: capture eco: wns %.3f ns, hold %.3f ns slow, %.3f ns fast after" \
+puts [format "route: %s eco: wns %.3f ns, hold %.3f ns slow, %.3f ns fast after" $mode \
   [sta::worst_slack -max] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
