@@ -96,14 +96,16 @@ $(CTS_DEF): $(PLACED_DEF) $(FUNC_SDC) constraints/shift.sdc constraints/capture.
 
 $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
                flow/keep_cells.tcl flow/supplies.tcl flow/estimates.tcl flow/route.tcl flow/route_eco.tcl \
-               constraints/capture.sdc
+               constraints/capture.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	$(ROUTE_ENV) $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route.log; tail -5 $(@D)/route.log; rm -f $@; exit 1; }
 	@grep -E "^route:|GRT-9010" $(@D)/route.log
-	$(ROUTE_ENV) $(LAYPNR) flow/route_eco.tcl > $(@D)/route_eco.log 2>&1 \
-	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route_eco.log; tail -5 $(@D)/route_eco.log; rm -f $@; exit 1; }
-	@grep -E "^route:" $(@D)/route_eco.log
+	for mode in capture shift; do \
+	  ECO_MODE=$$mode $(ROUTE_ENV) $(LAYPNR) flow/route_eco.tcl > $(@D)/route_eco_$$mode.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route_eco_$$mode.log; tail -5 $(@D)/route_eco_$$mode.log; rm -f $@; exit 1; }; \
+	  grep -E "^route:" $(@D)/route_eco_$$mode.log; \
+	done
 
 # Routed timing, one session for each mode and corner
 ROUTED_TIMING ?= func:slow func:fast func:typ capture:slow capture:fast shift:slow shift:fast
