@@ -208,5 +208,8 @@ foreach name $placed {
   }
 }
 
-# Rows stop 2 um short of every macro
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows stop short of every macro. The kit's NW.b1 wants 1.8 um of PWell
+# between a macro's NWell and a cell's of another net; at 2 um the row
+# ends beside the turned banks left 223 markers, so rows stop 4 um short
+# of a macro's left and right sides.
+cut_rows -halo_width_x 4 -halo_width_y 2

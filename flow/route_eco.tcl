@@ -7,7 +7,8 @@ set out_dir $build/route
 # The route stage repairs functional timing. Capture mode times the reset
 # pads through the synchronizer bypass to the logic in one core period,
 # and those long nets can miss once they are extracted. Shift mode is
-# repaired for hold only, as at the clock stage.
+# repaired for hold only, as at the clock stage. A mode is repaired when
+# it keeps less than the routing margins, since sign-off extracts afresh.
 define_corners slow fast
 read_lef $tech_lef
 foreach lef $lef_files {
@@ -35,7 +36,7 @@ foreach corner {slow fast} {
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "route: %s eco: wns %.3f ns, hold %.3f ns before" $mode $setup_before $hold_before]
-if {($mode eq "shift" || $setup_before >= 0.0) && $hold_before >= 0.0} {
+if {($mode eq "shift" || $setup_before >= $route_setup_margin) && $hold_before >= $hold_margin} {
   puts "route: $mode eco: nothing to repair"
   exit
 }
