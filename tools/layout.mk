@@ -117,9 +117,10 @@ routed-timing: $(ROUTED_DEF) flow/routed_timing.tcl
 	  grep -E "^(timing|latency):" $$log; \
 	done
 
-# The seal ring spans the whole die. Metal fill leaves out the kit's Activ
-# and poly step, so Activ density stays open.
-$(GDS_FILE): $(ROUTED_DEF) flow/gds.py
+# The seal ring spans the whole die. Fill of Activ, GatPoly and Metal1 to
+# Metal5 is our own, in tiles (flow/fill.py): the kit's fill script did not
+# end its Activ step on this die.
+$(GDS_FILE): $(ROUTED_DEF) flow/gds.py flow/fill.py
 	@mkdir -p $(@D)
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ROUTED_DEF)); \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
@@ -129,9 +130,9 @@ $(GDS_FILE): $(ROUTED_DEF) flow/gds.py
 	  -rd seal_file=$(@D)/sealring.gds > $(@D)/stream.log 2>&1 \
 	  || { tail -5 $(@D)/stream.log; exit 1; }
 	@grep "^gds:" $(@D)/stream.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-	  $(@D)/reims_tts_unfilled.gds > $(@D)/fill.log 2>&1 \
+	python3 flow/fill.py --threads $(LAYOUT_THREADS) $(@D)/reims_tts_unfilled.gds $@ > $(@D)/fill.log 2>&1 \
 	  || { tail -5 $(@D)/fill.log; rm -f $@; exit 1; }
+	@grep -E "^fill: (Activ|GatPoly|Metal|TopMetal)" $(@D)/fill.log
 	@test -s $@ || { echo "gds: no filled GDS was written"; exit 1; }
 
 # The picture shows the streamed GDS before metal fill, which would hide
