@@ -119,12 +119,29 @@ check-outline-faults:
 	python3 scripts/check_outline.py --def $(OUTLINE_DEF) --pads doc/pads.csv --settings flow/settings.tcl --macros flow/macros.tcl \
 	  --inject tests/cases/outline_faults/faults.txt
 
+.PHONY: fill-faults strict-antenna strict-antenna-faults
+# The fill's density check must fail with Metal3 left unfilled
+fill-faults:
+	! python3 flow/fill.py --threads $(LAYOUT_THREADS) --leave-out tests/cases/fill_leave_out.txt \
+	  $(BUILD)/gds/reims_tts_unfilled.gds $(BUILD)/gds/fill_fault.gds > $(BUILD)/gds/fill_fault.log 2>&1
+	grep "density limits missed: Metal3" $(BUILD)/gds/fill_fault.log
+
+# The kit's antenna deck with a stricter count of diodes. Fill floats and
+# joins no gate, so the unfilled GDS gives the same ratios, faster.
+strict-antenna: $(GDS_FILE) scripts/strict_antenna.sh
+	scripts/strict_antenna.sh $(BUILD)/gds/reims_tts_unfilled.gds $(BUILD)/gds/antenna reims_tts $(LAYOUT_THREADS)
+
+# The judge must fail on a report with a ratio of 250 against the 220 that may stand
+strict-antenna-faults:
+	! scripts/strict_antenna.sh --judge tests/cases/strict_antenna_over.lyrdb
+
 # Every level from the RTL to the GDS, the sign-off command, and the own
 # checks of what it does not measure. A failed check does not stop the
 # others; the target fails at the end if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
-OWN_CHECKS ?= check-floorplan check-outline check-signal-layers check-shift-pads clock-check scan-sim reset-sim tm2-spacing
+OWN_CHECKS ?= check-floorplan check-outline check-signal-layers check-shift-pads clock-check scan-sim reset-sim tm2-spacing \
+  strict-antenna
 .PHONY: signoff
 signoff:
 	$(MAKE) synth place cts route routed-timing export-db gds layout-image
