@@ -65,7 +65,7 @@ result of the covering run at the commit it names.
        functional modes time the same pins at the core clock period.
      - Shift and capture timing at the slow and fast corners, and the
        scan-enable assertion in the shift simulation
-     - open: the early sign-off run passes the sdc, constrained and exceptions checks in all three modes at 1a18cab; the flow's routed timing at 41eb3cd meets setup and hold in shift and capture mode at both corners; sign-off timing and the shift simulation's assertion are not run yet
+     - closed at 7e134b2: sign-off slack passes in all three modes at the slow, typical and fast corners, and the shift simulation on the routed netlist holds all 12,591 scan enable pins high throughout (``make scan-sim``)
    * - DR-4
      - high
      - A 64-byte window meets a 1518-byte frame, or a frame committed late.
@@ -108,7 +108,10 @@ result of the covering run at the commit it names.
        scan-out pad, and scan-in to the late groups gets hold delay.
      - Stagger and group-skew script at both corners, chain lengths,
        shift-mode port timing
-     - not run yet: it needs the shift clock trees
+     - closed at 7e134b2: least stagger 2.318 ns at the fast corner and
+       5.440 ns at the slow, worst group skew 0.475 ns (``make
+       clock-check``); chains of 1557 to 1576 registers; shift slack passes
+       in sign-off at both corners
    * - DR-8
      - medium
      - An entry whose copies disagree is read at cycle t, a configuration
@@ -137,7 +140,7 @@ result of the covering run at the commit it names.
        capture flops are placed in a region at the pins, and no blockage is
        placed where pins face.
      - Placement and global route: overflow and the SRAM read paths
-     - routed at 41eb3cd: no overflow, no router marker, functional setup +1.032 ns at slow with the SRAM reads met; sign-off not run yet
+     - closed at 7e134b2: no overflow, no router marker, and sign-off slack passes at every corner with the SRAM reads met
    * - DR-11
      - medium
      - The plan had the TopMetal directions swapped and Metal5 straps over
@@ -148,7 +151,8 @@ result of the covering run at the commit it names.
        Metal5 carries power only in the macro grids, with stacked vias from
        the turned banks' pins to TopMetal1.
      - Sign-off grid, macro and IR drop checks
-     - not run yet: it needs the routed design
+     - closed at 7e134b2: grid 11 of 11, macros 11 of 11, static drop
+       0.38% on VDD and 0.41% on VSS
    * - DR-12
      - high
      - A frame that arrives after its slot has opened is claimed by the next
@@ -280,5 +284,6 @@ result of the covering run at the commit it names.
        ``vote`` and ``status`` from a random start, which fail on the RTL
        before the fix, and the sweep of the ``vote`` run that lands a write
        in the cycles around a repairing load.
-     - RTL and synthesized netlist pass from three random starts; the
-       final netlist is not yet rerun
+     - closed at 7e134b2: the RTL, the synthesized and the final netlist
+       pass from three random starts and from all ones (sign-off gatesim,
+       24 of 24)

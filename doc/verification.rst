@@ -238,11 +238,14 @@ to check.
 Status
 ======
 
-At commit ed78d07 the twelve runs pass in the sign-off bench check, the
-sustained workload gives 603 Mb/s, the mutants check catches 28 of 30 drawn
-mutants and 18 of 20 in control logic, and the model's tests pass. At commit
-1a18cab the runs covered 98.7% of the RTL's lines and 97.4% of its
-branches. The results of each review finding are in the last column of the
+At commit 7e134b2 the twelve runs pass in the sign-off bench check, two of
+them from a random start, and on the synthesized and final netlists from
+three random starts and from all ones. The sustained workload gives 603
+Mb/s, the mutants check catches 27 of 30 drawn mutants and 18 of 20 in
+control logic, the runs cover 99.0% of the RTL's lines and 97.8% of its
+branches, and the model's tests pass. On the routed netlist every scan
+chain flushes at its listed length and no output is unknown after reset.
+The results of each review finding are in the last column of the
 Reims-TTS plan review, and the layout runs are in ``runs/index.rst``.
 
 Known gaps

@@ -76,6 +76,15 @@ the router's markers, and area is placed standard-cell area.
      - not run
      - not run
      - 1.015
+   * - ``signoff_second.rst``, first full pass
+     - 7e134b2
+     - routed, filled GDS, whole sign-off run
+     - +1.075 (func), +0.137 (capture), +0.513 (shift)
+     - 0
+     - +0.076 fast (worst mode)
+     - 0
+     - 0
+     - 1.312
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -92,3 +101,11 @@ from a clean synthesis of the current RTL. The last row is the placement that CI
 from a clean clone, timed with ``make timing`` in the same clone; its
 trial global route had no overflow (the grid's rail vias had been narrowed
 for routing in 215886d).
+
+The first full pass (7e134b2) rebuilt every level after the slot-table fix
+of DR-21 and the scan-out stage's move to the RMII clock. Along the way the
+clock stage's report, the routed timing and the kit's DRC deck each called
+for a change, and the chain was built again from the stage that changed;
+``signoff_second.rst`` lists them. Its timing columns are the flow's own
+routed timing after the routed ECO; sign-off's figures are in that record.
+

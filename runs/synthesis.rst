@@ -290,3 +290,19 @@ Open points
   let case analysis cut it too.
 * The shift constraints were checked only on a scan netlist of the layout
   flow and on the synthesized netlist above, not at sign-off.
+
+Synthesis of the frozen RTL
+---------------------------
+
+The slot-table fix of DR-21 and the scan-out stage's move to the RMII clock
+of group 0 were synthesized at 4f7a5a5, which also drops the false path
+from the scan-in pads to ``core_clk`` that the old stage needed. The count
+by unit (``build/synth/cells.txt``)::
+
+  unit                   cells  logic cells  flops  clock gates  area um2
+  sched_engine + voter   6169   5867         1258   0            107601
+  total                  56106  53878        12543  124          1020954
+
+The schedule engine and voter grew by 245 cells and 64 flops for the masks
+that travel with the prefetched entries. Between two syntheses of nearly
+the same RTL, units that did not change moved by up to 300 cells.
