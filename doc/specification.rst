@@ -708,6 +708,10 @@ The core is square and sized so that cells and macros fill 52% of it.
      - 2.52 mm
 
 The cell area is a planning estimate, and the first synthesis replaces it.
+The frozen RTL gives 1.20 mm2 of cells at the floorplan (1.31 mm2 after
+routing), so the core is 2.098 mm square at 52.0% and the die 2.859 mm
+(8.17 mm2). The pad ring also keeps 60 um from the core for the core
+supply ring, so each side of the die adds 380 um to the core.
 Between the 180 um corner cells each side of the pad ring is as long as the
 core side, 1.88 mm. Twenty-one 80 um pads take 1.68 mm of it, so the chip is
 core-limited and the rest of each side is I/O filler.
