@@ -179,6 +179,18 @@ two checks that stay open have rows that begin with ``tool:``:
   nets carry no wire, and ``make check-signal-layers`` finds no signal
   wire above Metal5.
 
+``make signoff`` was then run once from a clean clone of commit 13cfa88,
+which differs from 7e134b2 only in records and in ``signoff/pending``
+without the drc and lvs rows. With four flow threads and ``-j 5`` it took
+2 h 25 min, rebuilt the same layout (the flow's routed timing equal to the
+last digit), passed every own check and ended::
+
+  SIGNOFF OPEN reims_tts (not signed off): 28 passed; open: routing, sdc;
+  not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 17 of 17 items against
+``runs/signoff.csv``, and its drc passed in 4,468 s.
+
 The other open items are not checks of the command: the cell count
 (56,106 standard cells against about 30,000) and the capture-mode
 multicycle on the RMII outputs, which rests on the test protocol and has no

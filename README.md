@@ -17,11 +17,11 @@ the placed design is pictured in `runs/placement.png`.
 
 The whole chain from the RTL to a filled GDS is built by `make signoff`, and
 the sign-off command has judged it in all three modes (`runs/signoff_second.rst`).
-The chip is not signed off. That run passed every check but `sdc` and
-`routing`, which stand open with rows that begin with `tool:`; it ended
-SIGNOFF FAIL only because the rows for `drc` and `lvs`, written before those
-checks had run, no longer matched a failure, and they were removed after
-it. Every item still open is a row of `signoff/pending`. Figures name the commit whose
+The chip is not signed off: `make signoff` from a clean clone of commit
+13cfa88 rebuilt every level and ended `SIGNOFF OPEN reims_tts (not signed
+off): 28 passed; open: routing, sdc`, with every own check passing. Both
+open checks stand with rows that begin with `tool:`, and every item still
+open is a row of `signoff/pending`. Figures name the commit whose
 files made them and the record under `runs/`.
 
 The RTL is frozen at commit d562976 (`doc/specification.rst`, RTL freeze).
@@ -99,8 +99,9 @@ of every own check. It ends with a line `N passed, M failed`.
 own checks below and the sign-off command (`build/signoff/reims_tts/`), and
 then the drop analysis on the command's functional workload. A failed check
 does not stop the others, and the target fails at the end if any did. From
-an empty build folder it takes about two hours on ten cores, most of it in
-the command's DRC and LVS.
+an empty build folder it took 2 h 25 min with four threads for the flow and
+five cores for the command (commit 13cfa88), most of it in the command's
+DRC and the strict antenna count.
 
 | target | what it makes |
 |---|---|
