@@ -13,7 +13,12 @@ bench run of the first RTL, and DR-20 is the limit of the single identifier
 bit that DR-18 introduced. DR-21 was found by the gate-level simulation from
 random start states. DR-22 to DR-24 come from a reading of the changed shift
 timing after the first full pass, and DR-25 from a warning of the own drop
-analysis on the closure layout.
+analysis on the closure layout. DR-26 to DR-29 come from the review of a
+fail-silent port, first planned as the change after release 1.0. That
+change was withdrawn before any design work and replaced by the design
+revision in the reply (release 1.1), so these four findings have no fix in
+the design. They stand for a later derivative that takes fail-silent up
+again.
 
 Bench runs are named by their ``+test=`` plusarg. The last column gives the
 result of the covering run at the commit it names.
@@ -357,3 +362,40 @@ result of the covering run at the commit it names.
      - closed at a31df8b: every supply pin shape of the eleven SRAMs has a
        via, the own drop analysis gives no warning, sign-off grid and macros
        11 of 11, static drop 0.370% on VDD and 0.443% on VSS
+   * - DR-26
+     - high
+     - A stop while ports transmit cuts them and sets their ALARM bits, so
+       after RUN = 1 every entry's mask would be gated to empty and held
+       frames never leave. With RUN = 0, ALARM_CLEAR, TIME_LOAD and RUN = 1
+       in one configuration frame, the clear acts before the cut events set
+       the bits for most ``ref_clk`` phases. A reload that preempts a window
+       silences its port the same way.
+     - Change withdrawn, not built
+     - None
+     - not built
+   * - DR-27
+     - high
+     - With silence gated only at the load, an entry loaded before the
+       cut's ALARM bit is set still passes its fit check and sends a whole
+       frame with the bit set.
+     - Change withdrawn, not built
+     - None
+     - not built
+   * - DR-28
+     - high
+     - Frames bound only for a silent port are never claimed and hold both
+       descriptors until ageing drops them, so every frame of the same
+       source for a healthy port arriving after them is refused and counted
+       in RX_DROPS, every schedule cycle.
+     - Change withdrawn, not built
+     - None
+     - not built
+   * - DR-29
+     - medium
+     - No record reads a slot-table entry back, so an unchanged stored entry
+       cannot be shown at the pins. A gate placed on the rewrite data would
+       rewrite copy A without the silent port, and only VOTE_REPAIRS
+       counting again at every load would show it.
+     - Change withdrawn, not built
+     - None
+     - not built
