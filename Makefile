@@ -7,6 +7,13 @@ DESC_PER_PORT ?= 2
 .PHONY: all test lint model bench synth place early check signoff clean
 all: place
 
+# Release 1.1 is an ECO on the routed release 1.0 layout. Its patches in
+# eco/NAME/ are applied to a copy under build/eco/NAME/.
+ECO_NAME ?= revision
+ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_DEF := $(ECO_DIR)/route/reims_tts.def
+
 # tool recipes live in tools/
 include $(wildcard tools/*.mk)
 
@@ -55,10 +62,11 @@ check-signal-layers-faults:
 # Setup and hold by mode and corner from a sign-off folder, cross-checked
 # against its report (TIMING_FROM may name a run outside this build)
 TIMING_FROM ?= $(SIGNOFF_OUT)
+TIMING_SUMMARY ?= runs/timing_summary.rst
 
 .PHONY: timing-summary timing-summary-faults
 timing-summary:
-	python3 scripts/timing_summary.py $(TIMING_FROM) --output runs/timing_summary.rst
+	python3 scripts/timing_summary.py $(TIMING_FROM) --output $(TIMING_SUMMARY)
 
 # Every edited copy of tests/cases/timing_summary_faults/reference must be rejected
 timing-summary-faults:
@@ -213,4 +221,52 @@ signoff:
 	echo "=== ir-drop"; $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
 	echo "=== views"; $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
 	echo "=== timing-summary"; $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
+	exit $$status
+
+# Release 1.1: the patched copy, its synthesis and the ECO layout. The own
+# checks and views of the ECO reuse the rules of release 1.0 in a make of
+# their own on the ECO's build folder, in which the ECO's layout files count
+# as made. The scan chains are release 1.0's, which the ECO keeps.
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py))
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts_$(ECO_NAME)
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  FUNC_ACTIVITY=$(ECO_SIGNOFF_OUT)/activity/activity.tcl LAYOUT_IMAGE=runs/layout_$(ECO_NAME).png \
+  TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst
+ECO_BUILD_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF)
+ECO_CHECK_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF) -o $(ECO_DIR)/route/reims_tts.odb -o $(ECO_DIR)/gds/reims_tts.gds
+ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
+  strict-antenna pads-gds
+
+.PHONY: eco-source eco-layout eco-checks
+eco-source: $(ECO_DESIGN)
+$(ECO_DESIGN): scripts/eco_source.sh $(ECO_PATCHES) $(ECO_SOURCES)
+	scripts/eco_source.sh $(ECO_NAME) $(ECO_DIR)
+
+# Routed database, routed timing, the filled GDS and its picture
+eco-layout: $(ECO_DESIGN)
+	$(MAKE) eco-synth eco-route
+	$(ECO_BUILD_MAKE) export-db routed-timing gds layout-image
+
+# The own checks of release 1.0 on the ECO layout. The floorplan check
+# reads the routed DEF, since the ECO has no placed one.
+eco-checks:
+	@status=0; \
+	echo "=== $(ECO_NAME): check-floorplan"; \
+	python3 scripts/check_floorplan.py --def $(ECO_DEF) --pads doc/pads.csv --settings flow/settings.tcl \
+	  --chains $(BUILD)/place/scan_chains.txt || { echo "own check failed: $(ECO_NAME) check-floorplan"; status=1; }; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "=== $(ECO_NAME): $$check"; $(ECO_CHECK_MAKE) -j2 $$check || { echo "own check failed: $(ECO_NAME) $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# After the ECO's sign-off run: drop analysis on its workload, the views of
+# release 1.1 from the ECO layout with their read-back, and its timing summary
+.PHONY: eco-after-signoff
+eco-after-signoff:
+	@status=0; \
+	echo "=== $(ECO_NAME): ir-drop"; $(ECO_CHECK_MAKE) ir-drop ir-maps || { echo "own check failed: $(ECO_NAME) ir-drop"; status=1; }; \
+	echo "=== $(ECO_NAME): views"; $(ECO_CHECK_MAKE) views-check || { echo "own check failed: $(ECO_NAME) views"; status=1; }; \
+	echo "=== $(ECO_NAME): timing-summary"; $(ECO_CHECK_MAKE) timing-summary || { echo "own check failed: $(ECO_NAME) timing-summary"; status=1; }; \
 	exit $$status

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Copy of the frozen sources with an ECO's patches applied: rtl/, tb/, model/
+# and design.json go to build/eco/NAME/, and eco/NAME/*.patch are applied
+# there in name order. The checkout itself is never patched.
+#   scripts/eco_source.sh NAME [DEST] [PATCH ...]
+# With patches named, only those are applied (a fault run uses the test
+# patches on the release RTL).
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+name="$1"
+dest="${2:-build/eco/$name}"
+shift $(( $# >= 2 ? 2 : 1 ))
+if [ $# -gt 0 ]; then
+    patches=("$@")
+else
+    patches=(eco/"$name"/*.patch)
+fi
+[ -e "${patches[0]}" ] || { echo "eco source: no patch in eco/$name"; exit 1; }
+
+mkdir -p "$dest"
+rm -rf "$dest/rtl" "$dest/tb" "$dest/model"
+cp -r rtl tb model "$dest/"
+rm -rf "$dest/model/__pycache__" "$dest/model/tests/__pycache__"
+
+for patch in "${patches[@]}"; do
+    patch -p1 -s -f --no-backup-if-mismatch -d "$dest" < "$patch" \
+      || { echo "eco source: $patch does not apply"; exit 1; }
+    echo "eco source: applied $patch"
+done
+
+# design file with its sources in the copy
+python3 - "$dest" <<'PY'
+import json, sys
+dest = sys.argv[1]
+design = json.load(open("design.json"))
+def moved(path):
+    return f"{dest}/{path}" if path.split("/")[0] in ("rtl", "tb", "model") else path
+design["files"] = [moved(p) for p in design["files"]]
+design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+with open(f"{dest}/design.json", "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")
+PY
+echo "eco source: $dest/design.json"
