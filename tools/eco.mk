@@ -1,0 +1,31 @@
+# Functional ECO of release 1.1 on the routed release 1.0 layout: synthesis
+# of the patched copy (gatesyn) and the layout change (laypnr)
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-synth eco-route
+
+eco-synth: $(ECO_SYNTH_DIR)/reims_tts.v
+
+# The patched RTL is synthesized as release 1.0 was. Its netlist is the
+# reference of the equivalence check of the ECO layout.
+$(ECO_SYNTH_DIR)/reims_tts.v: $(ECO_DESIGN) tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	ls $(ECO_DIR)/rtl/*.sv | sort > $(@D)/sources.f
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) rtl $(SYNTH_THREADS) $(@D)/sources.f \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+	$(COUNT_CELLS) -- $@ > $(@D)/cells.txt
+
+eco-route: $(ECO_DEF)
+
+# New cells on fill sites of the routed release 1.0 layout, the touched
+# nets routed again, then extraction as for release 1.0
+$(ECO_DEF): $(BUILD)/route/reims_tts.def flow/eco_$(ECO_NAME).tcl flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
+            flow/estimates.tcl flow/supplies.tcl flow/extract.tcl flow/spef_corner.py
+	@mkdir -p $(@D)
+	ECO_BUILD=$(ECO_DIR) $(ROUTE_ENV) $(LAYPNR) flow/eco_$(ECO_NAME).tcl > $(@D)/eco.log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/eco.log; tail -5 $(@D)/eco.log; rm -f $@; exit 1; }
+	@grep -E "^eco:" $(@D)/eco.log
+	EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/reims_tts.spef $(EXTRACT) > $(@D)/extract.log 2>&1 \
+	  || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
