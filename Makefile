@@ -228,7 +228,7 @@ signoff:
 # their own on the ECO's build folder, in which the ECO's layout files count
 # as made. The scan chains are release 1.0's, which the ECO keeps.
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py tests/cases/*.json))
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
@@ -243,6 +243,22 @@ ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture
 eco-source: $(ECO_DESIGN)
 $(ECO_DESIGN): scripts/eco_source.sh $(ECO_PATCHES) $(ECO_SOURCES)
 	scripts/eco_source.sh $(ECO_NAME) $(ECO_DIR)
+
+# Every testbench run on the patched copy in the simulator (ECO_BENCH_TESTS
+# narrows the list), the model's tests on the patched model, and the
+# patched testbench on the release RTL, where one run must fail by the
+# reply check alone
+ECO_BENCH_DIR ?= $(BUILD)/eco/bench
+ECO_BENCH_TESTS ?=
+.PHONY: eco-bench eco-bench-fault eco-model
+eco-bench: $(ECO_DESIGN)
+	tools/eco_bench.sh $(ECO_DIR) $(ECO_BENCH_DIR)/$(ECO_NAME) $(ECO_BENCH_TESTS)
+
+eco-bench-fault:
+	tools/eco_bench_fault.sh $(ECO_BENCH_DIR)/release scan_shift
+
+eco-model: $(ECO_DESIGN)
+	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests
 
 # Routed database, routed timing, the filled GDS and its picture
 eco-layout: $(ECO_DESIGN)

@@ -852,7 +852,7 @@ cycles long, and one claimed by a shorter window never fits and is dropped.
    * - 3 (12 to 15)
      - EtherType 0x88B5, byte 14 = 0x00, byte 15 = 0x80
    * - 4
-     - Bit 0 RUN, bits 16:8 ALARM
+     - Bit 0 RUN, bits 16:8 ALARM, bits 31:24 design revision
    * - 5
      - Local time
    * - 6
@@ -869,6 +869,62 @@ cycles long, and one claimed by a shorter window never fits and is dropped.
      - FCS over bytes 0 to 127
 
 Unused bits are zero.
+
+The design revision gives the major number in bits 31:28 and the minor
+number in bits 27:24 of word 4, so software tells the releases apart from a
+reply alone. Release 1.1 sends 0x11 there, and release 1.0 sends zero, as
+an unused field. The FCS covers these bits like every other byte.
+
+.. list-table:: Design revision
+   :header-rows: 1
+   :widths: 30, 70
+
+   * - Release
+     - Word 4, bits 31:24
+   * - 1.0
+     - 0x00
+   * - 1.1 (an ECO on the release 1.0 layout)
+     - 0x11
+
+Revision cells
+~~~~~~~~~~~~~~
+
+In the release 1.1 layout each revision bit is driven by a tie cell of its
+value, with a tie cell of the other value beside it, next to the
+multiplexer that feeds that bit of the reply word register. A later change
+of the revision is then a metal-only change, which moves each changed bit's
+net from one tie cell to the other. Bit n of word 4 (n from 24 to 31) uses
+the cells and nets below, all under ``u_core.u_cfg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28, 16, 56
+
+   * - Instance or net
+     - Cell
+     - Function
+   * - ``revision_tie_high_<n>``
+     - sg13g2_tiehi
+     - Drives ``design_revision_<n>`` where bit n is 1 (n = 24 and 28 in
+       release 1.1), otherwise spare
+   * - ``revision_tie_low_<n>``
+     - sg13g2_tielo
+     - Drives ``design_revision_<n>`` where bit n is 0 (n = 25 to 27 and 29
+       to 31 in release 1.1), otherwise spare
+   * - ``design_revision_<n>`` (net)
+     -
+     - The revision bit, into input A1 of ``revision_mux_<n>``
+   * - ``revision_mux_<n>``
+     - sg13g2_mux2_1
+     - Passes the revision bit to the D pin of ``reply_data[n]`` while word
+       4 is built, and the word multiplexer's output otherwise
+   * - ``revision_decode``
+     - sg13g2_nor4_1
+     - High while bits 5:2 of ``reply_index`` are zero
+   * - ``revision_select``
+     - sg13g2_and4_1
+     - Drives ``revision_word4_select``, the select of the eight
+       multiplexers, high on the step of ``reply_index`` from 3 to 4
 
 Concurrent requests
 ===================

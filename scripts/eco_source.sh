@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Copy of the frozen sources with an ECO's patches applied: rtl/, tb/, model/
-# and design.json go to build/eco/NAME/, and eco/NAME/*.patch are applied
-# there in name order. The checkout itself is never patched.
+# Copy of the frozen sources with an ECO's patches applied: rtl/, tb/, model/,
+# the model's scenario cases and design.json go to build/eco/NAME/, and
+# eco/NAME/*.patch are applied there in name order. The checkout itself is
+# never patched.
 #   scripts/eco_source.sh NAME [DEST] [PATCH ...]
 # With patches named, only those are applied (a fault run uses the test
 # patches on the release RTL).
@@ -18,9 +19,10 @@ else
 fi
 [ -e "${patches[0]}" ] || { echo "eco source: no patch in eco/$name"; exit 1; }
 
-mkdir -p "$dest"
-rm -rf "$dest/rtl" "$dest/tb" "$dest/model"
+mkdir -p "$dest/tests"
+rm -rf "$dest/rtl" "$dest/tb" "$dest/model" "$dest/tests/cases"
 cp -r rtl tb model "$dest/"
+cp -r tests/cases "$dest/tests/"
 rm -rf "$dest/model/__pycache__" "$dest/model/tests/__pycache__"
 
 for patch in "${patches[@]}"; do
