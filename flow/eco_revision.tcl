@@ -167,8 +167,91 @@ foreach y [array names row_fill] {
 }
 set row_pitch [expr {round($row_height * $dbu)}]
 
-proc free_site {width target_x target_y} {
-  global row_fill row_pitch
+# Metal2 wires over the rows near the reply registers. A Metal2 wire over a
+# new cell's pin leaves the router no way to reach that pin without moving
+# the wire, so such a site costs as much as 200 um more of wire.
+set window_margin [expr {100 * $dbu}]
+set window_x0 1e18
+set window_y0 1e18
+set window_x1 -1e18
+set window_y1 -1e18
+foreach key [array names register] {
+  set box [$register($key) getBBox]
+  set window_x0 [expr {min($window_x0, [$box xMin] - $window_margin)}]
+  set window_y0 [expr {min($window_y0, [$box yMin] - $window_margin)}]
+  set window_x1 [expr {max($window_x1, [$box xMax] + $window_margin)}]
+  set window_y1 [expr {max($window_y1, [$box yMax] + $window_margin)}]
+}
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set row_origin [lindex [lsort -integer [array names row_fill]] 0]
+array set row_metal2 {}
+set shape [odb::dbShape]
+set shape_iterator [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [$wire getBBox]
+  if {[$box xMax] < $window_x0 || [$box xMin] > $window_x1 || [$box yMax] < $window_y0 || [$box yMin] > $window_y1} {
+    continue
+  }
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia] || [$shape getTechLayer] ne $metal2} {
+      continue
+    }
+    set steps [expr {int(floor(double([$shape yMin] - $row_origin) / $row_pitch))}]
+    for {set y [expr {$row_origin + $steps * $row_pitch}]} {$y < [$shape yMax]} {incr y $row_pitch} {
+      lappend row_metal2($y) [list [$shape xMin] [$shape xMax]]
+    }
+  }
+}
+set crossing_cost [expr {200 * $dbu}]
+
+# Spans of the signal pins of a run of cells, from the run's left edge,
+# widened by the Metal2 spacing. Mirroring about the x axis keeps them.
+set metal2_spacing [$metal2 getSpacing]
+proc pin_spans {cells} {
+  global metal2_spacing
+  set spans {}
+  set offset 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend spans [list [expr {$offset + [$box xMin] - $metal2_spacing}] [expr {$offset + [$box xMax] + $metal2_spacing}]]
+        }
+      }
+    }
+    incr offset [$master getWidth]
+  }
+  return $spans
+}
+
+proc metal2_crossings {y x0 spans} {
+  global row_metal2
+  set count 0
+  if {[info exists row_metal2($y)]} {
+    foreach wire $row_metal2($y) {
+      lassign $wire wire_x0 wire_x1
+      foreach span $spans {
+        if {$wire_x1 > $x0 + [lindex $span 0] && $wire_x0 < $x0 + [lindex $span 1]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc free_site {width spans target_x target_y} {
+  global row_fill row_pitch crossing_cost
   set best {}
   set best_cost 1e18
   foreach y [array names row_fill] {
@@ -195,7 +278,11 @@ proc free_site {width target_x target_y} {
         incr last
         incr covered $wn
       }
-      if {$covered == $width} {
+      if {$covered != $width} {
+        continue
+      }
+      set cost [expr {$cost + $crossing_cost * [metal2_crossings $y $x0 $spans]}]
+      if {$cost < $best_cost} {
         set best [list $y $first $last]
         set best_cost $cost
       }
@@ -212,7 +299,7 @@ proc place_on_fill {cells target_x target_y} {
   foreach inst $cells {
     incr width [[$inst getMaster] getWidth]
   }
-  set site [free_site $width $target_x $target_y]
+  set site [free_site $width [pin_spans $cells] $target_x $target_y]
   if {$site eq ""} {
     error "eco: no run of fill cells fits [lmap inst $cells {$inst getName}]"
   }

@@ -9,14 +9,14 @@ synth = "build/eco/revision/synth/reims_tts.v"
 odb = "build/eco/revision/route/reims_tts.odb"
 gds = "build/eco/revision/gds/reims_tts.gds"
 
-# The ECO starts from the routed release 1.0 layout, which make still
-# builds from the frozen sources. Only fill cells may go, and only where a
-# new cell now stands.
+# The ECO starts from the routed release 1.0 database, which make still
+# builds from the frozen sources. Fill cells go only where a new cell now
+# stands (the ECO's change list names them). The check does not count fill
+# cells as start cells, and an except name that matches no change fails, so
+# none is listed.
 [frozen]
-start = "build/route/reims_tts.def"
+start = "build/route/reims_tts.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "fill cells removed from the sites that the revision's new cells take"
 
 # Own targets of the ECO
 [[goal]]
@@ -153,3 +153,11 @@ scheme = "other"
 from = ["core_rst_n", "ref_rst_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the reset bypass takes each reset pad straight to the clear pins, so that the tester controls reset, and the tester holds it steady while it pulses the clock"
+
+# The patched testbench on the release 1.0 RTL: the copy is rebuilt without
+# the RTL patch, and every run that receives a reply must fail on the
+# revision check
+[[fault]]
+name = "release_rtl"
+build = "scripts/eco_source.sh revision build/eco/revision eco/revision/model.patch eco/revision/tb.patch"
+fails = "bench"
