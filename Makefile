@@ -200,11 +200,12 @@ strict-antenna: $(GDS_FILE) scripts/strict_antenna.sh
 strict-antenna-faults:
 	! scripts/strict_antenna.sh --judge tests/cases/strict_antenna_over.lyrdb
 
-# Every level from the RTL to the GDS, the sign-off command, the own checks
-# of what it does not measure, the hand-off views and the timing summary. A
-# failed check does not stop the others; the target fails at the end if any
-# did.
-SIGNOFF_JOBS ?= 8
+# Every level from the RTL to the GDS, release 1.0 and the ECO of release
+# 1.1 on its layout, the sign-off command on both configurations side by
+# side, the own checks of what it does not measure, the hand-off views and
+# the timing summaries. A failed check does not stop the others; the target
+# fails at the end if any did.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -213,14 +214,23 @@ OWN_CHECKS ?= check-floorplan check-outline check-signal-layers clock-check scan
 .PHONY: signoff
 signoff:
 	$(MAKE) synth place cts route routed-timing export-db gds layout-image
-	@status=0; \
+	$(MAKE) eco-layout
+	@mkdir -p $(BUILD)/signoff; \
+	status=0; \
+	signoff run signoff/reims_tts.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/reims_tts.log 2>&1 & release_run=$$!; \
+	signoff run signoff/reims_tts_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/reims_tts_$(ECO_NAME).log 2>&1 & eco_run=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) -j2 $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/reims_tts.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	echo "=== sign-off reims_tts"; wait $$release_run || status=1; cat $(BUILD)/signoff/reims_tts.log; \
+	echo "=== sign-off reims_tts_$(ECO_NAME)"; wait $$eco_run || status=1; cat $(BUILD)/signoff/reims_tts_$(ECO_NAME).log; \
 	echo "=== ir-drop"; $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
 	echo "=== views"; $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
 	echo "=== timing-summary"; $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
+	$(MAKE) eco-after-signoff || status=1; \
 	exit $$status
 
 # Release 1.1: the patched copy, its synthesis and the ECO layout. The own
@@ -228,12 +238,12 @@ signoff:
 # their own on the ECO's build folder, in which the ECO's layout files count
 # as made. The scan chains are release 1.0's, which the ECO keeps.
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py tests/cases/*.json))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py tests/cases/*.json constraints/*.sdc))
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
   FUNC_ACTIVITY=$(ECO_SIGNOFF_OUT)/activity/activity.tcl LAYOUT_IMAGE=runs/layout_$(ECO_NAME).png \
-  TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst
+  TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst VIEW_SDC_DIR=$(ECO_DIR)/constraints
 ECO_BUILD_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF)
 ECO_CHECK_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF) -o $(ECO_DIR)/route/reims_tts.odb -o $(ECO_DIR)/gds/reims_tts.gds
 ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \

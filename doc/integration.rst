@@ -383,6 +383,57 @@ rejecting edited copies. Which tool writes each view is in
    * - SDC
      - The ``func``, ``capture`` and ``shift`` constraints.
 
+Releases
+========
+
+Release 1.0 is the routed layout that make builds from the frozen RTL,
+constraints and flow scripts. Release 1.1 differs from it at the pins only in
+reply word 4, whose bits 31:24 carry the design revision: 0x11 in release
+1.1 and zero in release 1.0 (interface, section Reply frame). Software tells
+the two apart from any reply.
+
+Release 1.1 is an ECO on the routed release 1.0 database
+(``flow/eco_revision.tcl``, ``make eco-layout``), with its RTL, model,
+testbench and constraint changes as patches in ``eco/revision/`` that make
+applies to a copy under ``build/eco/revision/``. Release 1.0 has no spare
+cells, so the change is not metal-only. New cells take sites that held fill
+cells, and only the fill cells under them are removed. Every start cell is
+held fixed during the ECO, and no start cell is moved, resized or removed.
+The new cells sit within 130 um of the reply word registers they feed, at
+sites where no Metal2 wire crosses their pins, so the router reaches them
+without moving any other net.
+
+.. list-table:: Layout change of release 1.1
+   :header-rows: 1
+   :widths: 40, 60
+
+   * - Item
+     - Change
+   * - Cells added
+     - 26: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
+       eight sg13g2_mux2_1, and eight pairs of sg13g2_tiehi and
+       sg13g2_tielo, one pair a bit, side by side. The sign-off command
+       counts 18, since it leaves out the eight spare tie cells, whose
+       outputs are open.
+   * - Fill cells removed
+     - 27 (17 sg13g2_fill_8, 9 sg13g2_fill_2, 1 sg13g2_fill_4), each run
+       exactly the width of the cells that took its place
+   * - Nets routed again
+     - 33: the 18 new nets and the 15 whose pins changed (the eight old D
+       nets of ``reply_data[31:24]``, the six ``reply_index`` outputs and the
+       next-state net of ``reply_index[2]``). No other net has a changed
+       wire.
+   * - Unchanged
+     - Ports, pins and their order, die and core outline, the placement of
+       every start cell, the clock tree, the scan chains and the power grid
+
+A later revision is a metal-only change: for each bit whose value changes,
+the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
+cell of its pair to the other (interface, section Revision cells). The
+hand-off views of release 1.1 (``make eco-after-signoff``, in
+``build/eco/revision/views/``) come from the ECO layout and the patched
+constraints.
+
 Open items
 ==========
 

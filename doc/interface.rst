@@ -190,12 +190,14 @@ Mode change
   edge.
 
 Capture
-  ``test_mode`` high and ``scan_en`` low. The tester drives the RMII inputs
-  and compares the output pads after the mode change and before the capture
-  pulse. Then it gives one ``core_clk`` pulse (8.70 ns period, so high for
-  4.35 ns), and changes the mode back to shift by the rule above. It never
-  compares the outputs in the cycle after the capture pulse. The pads
-  that the capture edge changes are next read in shift, through the chains.
+  ``test_mode`` high and ``scan_en`` low, and both reset pads still high,
+  as in shift, until the capture pulse has ended. The tester drives the
+  RMII inputs and compares the output pads after the mode change and before
+  the capture pulse. Then it gives one ``core_clk`` pulse (8.70 ns period,
+  so high for 4.35 ns), and changes the mode back to shift by the rule
+  above. It never compares the outputs in the cycle after the capture
+  pulse. The pads that the capture edge changes are next read in shift,
+  through the chains.
 
 The routed layout gives these figures at the slow corner, with the 5%
 derates (``make clock-check``). The last stagger tap falls at its group mux

@@ -931,6 +931,250 @@ paths between the two domains become single-clock paths and are timed), and
 ``shift`` with ``scan_clk`` alone at 40 ns, propagated through the stagger
 line.
 
+Timing exceptions
+-----------------
+
+The table below lists every timing exception of the three modes as the
+sign-off run of release 1.0 (commit a31df8b) counts them. There are 24: 14
+path exceptions (``set_max_delay``, ``set_false_path`` and
+``set_multicycle_path``), 4 disabled timing arcs and 6 case analysis
+settings. Lines are those of the files in ``constraints/``. For a path
+exception the endpoint count is the sign-off command's own, taken at the
+slow corner before the exception is applied. The command gives no count
+for disabled arcs or case analysis, so we counted those with OpenROAD's
+timer on the same routed database and parasitics at the slow corner. A
+disabled arc counts the pins of that kind that have a timed path once the
+arc is enabled again. A case analysis row counts the endpoints that the pad
+reaches once its constant is lifted and it gets an arrival on the mode's
+clock.
+
+.. list-table:: Timing exceptions of release 1.0
+   :header-rows: 1
+   :widths: 8, 22, 9, 33, 28
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Check removed
+     - Reason
+   * - func
+     - ``func.sdc`` line 6, ``set_case_analysis 0 test_mode``
+     - 6,402
+     - Paths from the pad, which reaches 3,309 clear pins, 2,965 D pins
+       and 120 clock gate enables through the reset bypass and 8 ``txd[0]``
+       pads through the scan-out muxes, and paths through the test inputs
+       of those muxes
+     - The test pins are held low, so the group muxes pass the functional
+       clocks, the SRAM clock gates stay open and the scan-out muxes pass
+       functional data
+   * - func
+     - ``func.sdc`` line 7, ``set_case_analysis 0 scan_en``
+     - 12,702
+     - Paths from the pad to the scan enable of 12,557 scan flops and 120
+       clock gates, and to 25 output pads
+     - As above
+   * - func
+     - ``func.sdc`` line 41, ``set_max_delay 8.70 -ignore_clock_latency``
+       from both reset pads
+     - 12
+     - Setup and recovery, replaced by a bound of 8.70 ns without clock
+       latency. Six endpoints carry checks (the clear pins of both reset
+       synchronizers and the first stage of each level synchronizer). The
+       rest are bypass mux inputs that case analysis blocks and the bond
+       pads.
+     - The reset pads are asynchronous and reach only the clear pins of
+       their own synchronizer and the first stage of its copy in the other
+       domain
+   * - func
+     - ``func.sdc`` line 42, ``set_false_path -hold`` from both reset pads
+     - 12
+     - Hold and removal
+     - As above
+   * - func
+     - ``func.sdc`` line 53, ``set_max_delay 8.70 -ignore_clock_latency``
+       to ``alarm``
+     - 1
+     - Output setup, replaced by a bound from the alarm flop's clock pin.
+       Hold is kept.
+     - The board reads the sticky alarm level with its own clock, and the
+       flop may launch at the end of the core tree
+   * - func
+     - ``func.sdc`` line 61, ``set_max_delay 8.70 -ignore_clock_latency``
+       from ``core_clk`` to ``ref_clk``
+     - 1,121
+     - Setup, replaced by a bound of 8.70 ns without clock latency
+     - The clocks are asynchronous. Every path ends on a synchronizer's
+       first stage, a Gray-coded FIFO pointer, a FIFO word that the
+       synchronized pointer qualifies or a quasi-static configuration bit.
+   * - func
+     - ``func.sdc`` line 62, the same from ``ref_clk`` to ``core_clk``
+     - 1,249
+     - Setup, replaced by the same bound
+     - As above
+   * - func
+     - ``func.sdc`` line 63, ``set_false_path -hold`` from ``core_clk`` to
+       ``ref_clk``
+     - 1,121
+     - Hold
+     - As above
+   * - func
+     - ``func.sdc`` line 64, ``set_false_path -hold`` from ``ref_clk`` to
+       ``core_clk``
+     - 1,249
+     - Hold
+     - As above
+   * - func
+     - ``func.sdc`` line 72, ``set_disable_timing -from CLK -to SCD`` on
+       every ``sg13g2_sdf*``
+     - 12,557
+     - Setup and hold at the scan input of every scan flop
+     - With ``scan_en`` low every scan flop takes D. Shift mode times the
+       scan path.
+   * - capture
+     - ``capture.sdc`` line 7, ``set_case_analysis 1 test_mode``
+     - 6,402
+     - Paths from the pad (the same 6,402 endpoints as in ``func``), and
+       paths through the functional inputs of the muxes it selects: the
+       reset synchronizer outputs and ``ref_clk`` at the group muxes
+     - With ``test_mode`` high and ``scan_en`` low every flop of both
+       domains runs on ``core_clk`` and the reset synchronizers are
+       bypassed
+   * - capture
+     - ``capture.sdc`` line 8, ``set_case_analysis 0 scan_en``
+     - 12,698
+     - Paths from the pad to the scan enable of every scan flop and clock
+       gate, to the 4 SRAM clock gate enables and to 17 output pads
+     - As above
+   * - capture
+     - ``capture.sdc`` line 40, ``set_multicycle_path 2 -setup`` to the
+       RMII output pads
+     - 24
+     - Setup, moved to the second ``core_clk`` edge (17.40 ns)
+     - The tester reads the pads before the capture pulse and next in
+       shift, never in the cycle after it. The capture procedure
+       simulation asserts that order.
+   * - capture
+     - ``capture.sdc`` line 41, ``set_multicycle_path 1 -hold`` to the
+       same pads
+     - 24
+     - None. Hold stays at the launch edge.
+     - As above
+   * - capture
+     - ``capture.sdc`` line 48, ``set_max_delay 8.70
+       -ignore_clock_latency`` from both reset pads
+     - 6,402
+     - Recovery at 3,313 clear pins, and setup at 2,967 D pins and 120
+       clock gate enables of the FIFO hold logic, replaced by a bound of
+       8.70 ns without clock latency. Two endpoints are the bond pads.
+     - With the synchronizers bypassed the reset pads reach every clear
+       pin straight
+   * - capture
+     - ``capture.sdc`` line 49, ``set_false_path -hold`` from both reset
+       pads
+     - 6,402
+     - Hold and removal. None is timed in this mode anyway, because the
+       reset pads have no clocked arrival here.
+     - As above
+   * - capture
+     - ``capture.sdc`` line 55, ``set_max_delay 8.70
+       -ignore_clock_latency`` to ``alarm``
+     - 1
+     - Output setup, replaced by a bound from the alarm flop's clock pin
+     - As in functional mode
+   * - capture
+     - ``capture.sdc`` line 63, ``set_disable_timing -from CLK -to SCD``
+       on every ``sg13g2_sdf*``
+     - 12,557
+     - Setup and hold at the scan input of every scan flop
+     - With ``scan_en`` low every scan flop captures D. Shift mode times
+       the scan path.
+   * - shift
+     - ``shift.sdc`` line 9, ``set_case_analysis 1 test_mode``
+     - 3,317
+     - Paths from the pad to 3,309 clear pins through the reset bypass and
+       to 8 ``txd[0]`` pads through the scan-out muxes
+     - Every flop runs on ``scan_clk`` through its stagger tap. The tester
+       changes ``test_mode`` and ``scan_en`` only while the clocks are
+       parked.
+   * - shift
+     - ``shift.sdc`` line 10, ``set_case_analysis 1 scan_en``
+     - 12,694
+     - Paths from the pad to the scan enable of every scan flop and clock
+       gate, and to 17 output pads
+     - As above
+   * - shift
+     - ``shift.sdc`` line 58, ``set_max_delay 8.70 -ignore_clock_latency``
+       from both reset pads
+     - 3,315
+     - Recovery at 3,313 clear pins, replaced by a bound of 8.70 ns
+       without clock latency. Two endpoints are the bond pads.
+     - The reset pads stay asynchronous and reach every clear pin straight
+   * - shift
+     - ``shift.sdc`` line 59, ``set_false_path -hold`` from both reset pads
+     - 3,315
+     - Removal. None is timed in this mode anyway, because the reset pads
+       have no clocked arrival here.
+     - As above
+   * - shift
+     - ``shift.sdc`` line 67, ``set_disable_timing -from CLK -to D`` on
+       every ``sg13g2_sdf*``
+     - 12,099
+     - Setup and hold at D of every scan flop (12,099 of the 12,557 D
+       pins have a path in shift)
+     - The kit's scan flops check D whatever the scan enable holds, and a
+       high ``scan_en`` selects the scan input. The shift simulation
+       asserts that every scan enable pin stays high.
+   * - shift
+     - ``shift.sdc`` line 68, ``set_disable_timing -from CLK -to GATE`` on
+       every ``sg13g2_slgcp_1``
+     - 120
+     - Setup and hold at the enable of the 120 FIFO and descriptor clock
+       gates. The four SRAM clock gates match too, with a constant enable.
+     - The kit's clock gates check their enable whatever the test enable
+       holds, and a high ``scan_en`` forces every gate open
+
+The 14 path exceptions add up to the command's figure of 24,248 endpoints.
+That sum counts an endpoint once for every exception that covers it. Each
+bound shares its endpoints with the hold false path beside it, the two
+multicycle lines share the 24 output pads, and the first stage of each
+level synchronizer in functional mode is covered both by the reset lines
+and by the crossing lines of its clock pair. Counted once, the path
+exceptions cover 2,381 endpoints in ``func``, 6,427 in ``capture`` and
+3,315 in ``shift``, 12,123 in all. The same run times 49,094 endpoints
+over the three modes (16,603, 16,599 and 15,892).
+
+Most rows take out test paths, or functional checks that another mode
+times in full. The shift lines 67 and 68, for example, disable checks that
+``func`` and ``capture`` time at 8.70 ns. In functional mode the paths
+between ``core_clk`` and ``ref_clk`` and from the reset pads keep only a
+setup bound and lose hold, as asynchronous paths do, and ``alarm`` is held
+to a bound from its flop instead of its output delay. Capture times the
+crossing paths again on the single clock.
+
+Two exceptions reach further than their written reason. In ``capture``,
+lines 48 and 49 name only the clear pins, but through the bypass the reset
+pads also drive the FIFO hold signals (``hold_core`` and ``hold_ref``) and
+the level synchronizers, so 2,967 D pins and 120 clock gate enables also
+keep only the bound and lose their hold check. In ``shift``, line 68 also
+matches the four SRAM clock gates, whose test enable is tied low. Their
+enable is constant in shift, so no path is lost there.
+
+Release 1.0's constraints are frozen with its layout, so both are narrowed
+in release 1.1, by the constraints patch of its ECO (``eco/revision/``). In
+``capture`` the bound and the hold false path from the reset pads now end
+on the clear pins alone (3,313 endpoints). A second pair, with its own
+reason, covers the 2,967 D pins and 120 gate enables: both reset pads stay
+high from shift through the capture pulse (interface, Test procedures), so
+those paths carry no change in test. They cannot simply be timed against
+``core_clk``. With the pads referenced to its edge, as in functional mode,
+they meet setup by 3.759 ns at the slow corner but miss hold at 88
+endpoints by up to 1.510 ns there, and at 398 endpoints by up to 0.717 ns
+at the fast corner. In ``shift`` the clock gate line leaves out the four
+SRAM gates. The slacks of every mode and corner are unchanged, and the
+sign-off command counts 26 exceptions in release 1.1, covering 24,244 of
+49,092 timed endpoints (the two bond pads of the reset pins are no longer
+covered).
+
 Risks
 =====
 

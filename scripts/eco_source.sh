@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Copy of the frozen sources with an ECO's patches applied: rtl/, tb/, model/,
-# the model's scenario cases and design.json go to build/eco/NAME/, and
+# constraints/, the model's scenario cases and design.json go to
+# build/eco/NAME/, and
 # eco/NAME/*.patch are applied there in name order. The checkout itself is
 # never patched.
 #   scripts/eco_source.sh NAME [DEST] [PATCH ...]
@@ -20,8 +21,8 @@ fi
 [ -e "${patches[0]}" ] || { echo "eco source: no patch in eco/$name"; exit 1; }
 
 mkdir -p "$dest/tests"
-rm -rf "$dest/rtl" "$dest/tb" "$dest/model" "$dest/tests/cases"
-cp -r rtl tb model "$dest/"
+rm -rf "$dest/rtl" "$dest/tb" "$dest/model" "$dest/constraints" "$dest/tests/cases"
+cp -r rtl tb model constraints "$dest/"
 cp -r tests/cases "$dest/tests/"
 rm -rf "$dest/model/__pycache__" "$dest/model/tests/__pycache__"
 
@@ -37,10 +38,11 @@ import json, sys
 dest = sys.argv[1]
 design = json.load(open("design.json"))
 def moved(path):
-    return f"{dest}/{path}" if path.split("/")[0] in ("rtl", "tb", "model") else path
+    return f"{dest}/{path}" if path.split("/")[0] in ("rtl", "tb", "model", "constraints") else path
 design["files"] = [moved(p) for p in design["files"]]
 design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(p) for p in design["flow"]["sdc"]]
 with open(f"{dest}/design.json", "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")

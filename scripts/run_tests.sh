@@ -26,6 +26,10 @@ step model python3 -m pytest -q model/tests
 step docs python3 scripts/check_docs.py
 step docs_check_rejects_bad_input bash -c "! python3 scripts/check_docs.py tests/cases/bad_document.rst"
 step signoff_function signoff run signoff/reims_tts.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+step revision_source make eco-source
+step revision_model make eco-model
+step signoff_revision_function signoff run signoff/reims_tts_revision.toml --only lock,design,bench --out build/signoff_revision_function
+step revision_bench_rejects_release_rtl make eco-bench-fault
 step unit make unit
 step unit_benches_reject_faults make unit-faults
 step bench_assertions make bench-assert

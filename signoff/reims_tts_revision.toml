@@ -52,15 +52,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco/revision/constraints/func.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["build/eco/revision/constraints/capture.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco/revision/constraints/shift.sdc"]
 
 # Pads that the locked limits do not budget in the test modes. In capture
 # mode the RMII pads are timed against core_clk at half its period, and in
