@@ -5,6 +5,8 @@
 VIEWS_FROM ?= $(BUILD)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
+# the constraints that go with the views (an ECO's patched copy for its release)
+VIEW_SDC_DIR ?= constraints
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func capture shift
 
@@ -33,7 +35,7 @@ $(VIEWS_DIR)/reims_tts_%.spef: $(VIEW_DEF)
 	@mkdir -p $(@D)
 	cp $(VIEWS_FROM)/route/reims_tts_$*.spef $@
 
-$(VIEWS_DIR)/reims_tts_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/reims_tts_%.sdc: $(VIEW_SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
