@@ -270,10 +270,15 @@ eco-bench-fault:
 eco-model: $(ECO_DESIGN)
 	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests
 
-# Routed database, routed timing, the filled GDS and its picture
+# Routed database, routed timing, the filled GDS, its picture and a
+# close-up of the new cells
+ECO_IMAGE ?= runs/eco_$(ECO_NAME)_cells.png
 eco-layout: $(ECO_DESIGN)
 	$(MAKE) eco-synth eco-route
 	$(ECO_BUILD_MAKE) export-db routed-timing gds layout-image
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_image.py -rd gds_file=$(ECO_DIR)/gds/reims_tts_unfilled.gds \
+	  -rd changes_file=$(ECO_DIR)/route/eco_changes.txt -rd image_file=$(ECO_DIR)/gds/eco_cells.png
+	magick $(ECO_DIR)/gds/eco_cells.png -resize 500x500 -colors 32 $(ECO_IMAGE)
 
 # The own checks of release 1.0 on the ECO layout. The floorplan check
 # reads the routed DEF, since the ECO has no placed one.

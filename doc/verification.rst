@@ -490,6 +490,49 @@ chain flushes at its listed length and no output is unknown after reset.
 The results of each review finding are in the last column of the
 Reims-TTS plan review, and the layout runs are in ``runs/index.rst``.
 
+Release 1.1
+===========
+
+Release 1.1 adds the design revision to reply word 4. Its testbench and
+model changes are patches in ``eco/revision/``, applied with the RTL patch
+to a copy under ``build/eco/revision/``, so the release 1.0 sources keep
+their own tests. The patched testbench checks every reply it receives for
+revision 0x11 in bits 31:24, and no longer takes those bits as unused. The
+patched model puts the revision into its replies, and its tests check word
+4 and the FCS over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35, 65
+
+   * - Run
+     - What it shows
+   * - ``signoff run signoff/reims_tts_revision.toml --only
+       lock,design,bench`` (CI)
+     - All twelve runs pass on the patched RTL, at 603 Mb/s
+   * - ``make eco-model`` (CI)
+     - The patched model's tests pass (81)
+   * - ``make eco-bench-fault`` (CI)
+     - The patched testbench on the release 1.0 RTL fails the
+       ``scan_shift`` run by the revision check alone
+       (``reply word 4: design revision 0x00, expected 0x11``)
+   * - Fault ``release_rtl`` of the sign-off configuration
+     - The sign-off command rebuilds the copy without the RTL patch, and
+       its bench check must fail. The ``workload`` run fails by the
+       revision check.
+   * - ``make eco-bench``
+     - Every run on the patched copy in the simulator, with the RTL's
+       assertions evaluated
+
+The sign-off command proves the ECO's routed netlist equal to the patched
+RTL (``rtl``) and to its synthesis (``equiv``), and compares the ECO layout
+with the routed release 1.0 database (``frozen``). The own checks of the
+layout (floorplan and outline, signal layers, clock check, scan, capture and
+reset simulations, drop, TopMetal2 spacing, strict antenna, pad table and
+views) run on the ECO layout as on release 1.0 (``make eco-checks`` and
+``make eco-after-signoff``). The scan chains are release 1.0's, which the ECO
+keeps, so the chain simulations read release 1.0's chain list.
+
 Known gaps
 ==========
 
