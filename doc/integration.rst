@@ -296,6 +296,11 @@ sign-off run of release 1.0.
 
 .. include:: ../runs/timing_summary.rst
 
+Release 1.1 has the same worst slacks in every mode at the slow and fast
+corners (``runs/timing_summary_revision.rst``). Its capture mode times two
+endpoints fewer, the bond-pad pins of the reset pads, since its narrowed
+reset exceptions end on the clear pins and the FIFO hold logic.
+
 Power and IR drop
 =================
 
@@ -453,4 +458,5 @@ left in ``signoff/pending`` are:
        on TopMetal2, as signal nets above the top signal layer. No signal
        wire runs above Metal5 (``make check-signal-layers``), and the pad
        nets carry no routed wire. The row is marked as a fault of the
-       check.
+       check, and stands for release 1.1 (``reims_tts_revision``) as for
+       release 1.0.

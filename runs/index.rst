@@ -112,6 +112,16 @@ the router's markers, and area is placed standard-cell area.
      - 3 tracks on 3 edges
      - 0
      - 1.322
+   * - ``eco_revision.rst``, release 1.1, ECO on release 1.0, clean-clone
+       whole run of both releases
+     - ea76604
+     - ECO routed, filled GDS, whole sign-off run
+     - +1.083 (func), +1.083 (capture), +2.378 (shift)
+     - 0
+     - +0.048 fast (func and capture)
+     - not run (incremental route of 33 nets)
+     - 0
+     - 1.322
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -146,3 +156,8 @@ Release 1.0 (a31df8b) rebuilt every level after the power grid took one
 more TopMetal1 strap over the east banks' supply pins (DR-25). Its timing
 columns are sign-off's, which the flow's routed timing matched; the
 comparison with the closure run is in ``release.rst``.
+
+Release 1.1 (ea76604) is an ECO on the routed release 1.0 database, which
+the same run rebuilt bit for bit. Its timing columns are sign-off's. Every
+worst slack is release 1.0's at the slow corner and within 0.2 ps of it at
+the typical and fast corners (``eco_revision.rst``).

@@ -6,13 +6,63 @@ RMII at 100 Mb/s. A received frame is checked and stored in its port's own
 SRAM ring, and it leaves only inside the transmit windows of a slot table that
 is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
-shift clock, eleven SRAMs and an 84-pad ring.
+shift clock, eleven SRAMs and an 84-pad ring. Release 1.1 adds the design
+revision to the reply frame, as an ECO on the routed release 1.0 layout.
 
-![Routed layout with seal ring, release 1.0 (commit a31df8b)](runs/layout.png)
+![Routed layout with seal ring, release 1.1 (commit ea76604)](runs/layout_revision.png)
 
-The routed layout of release 1.0 before fill; the placed design is pictured
-in `runs/placement.png`. The chip is 2859 um square (8.17 mm2), with the
-SRAMs in rows along the core's edges and the logic between them.
+The routed layout of release 1.1 before fill, which looks as release 1.0's
+(`runs/layout.png`) does at this scale; the placed design is pictured in
+`runs/placement.png`. The chip is 2859 um square (8.17 mm2), with the SRAMs
+in rows along the core's edges and the logic between them.
+
+## Release 1.1
+
+Release 1.1 is commit ea76604. Bits 31:24 of reply word 4 carry the design
+revision, 0x11, where release 1.0 sends zero (`doc/interface.rst`, Reply
+frame). The change is an ECO on the routed release 1.0 database: the RTL,
+model, testbench and constraint changes are patches in `eco/revision/`,
+which make applies to a copy under `build/eco/revision/`, and
+`flow/eco_revision.tcl` adds 26 cells on sites that held fill cells and
+routes only the 33 nets that it touches. Release 1.0 has no spare cells, so
+the change is not metal-only, but each revision bit now has a pair of tie
+cells, so the next revision can be.
+
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of ea76604, with an
+empty build folder, rebuilt release 1.0 bit for bit (the same routed DEF as
+a31df8b's), built the ECO on it, and ran both sign-off configurations side
+by side. They ended
+
+    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+
+The clone had no `../shared/lock` beside it, so `lock` was run on its own
+in the checkout, where it passes for both. Every own check passed on both
+layouts. The release's strict antenna count was stopped by the kernel,
+out of memory while both sign-off runs were in their DRC, and passed when
+run again on the same GDS. Neither release is signed off:
+the one open row of each is the `tool:` routing row of `signoff/pending`,
+as for release 1.0. The run, its own checks and the figures are in
+`runs/eco_revision.rst`.
+
+| Figure | Release 1.0 (a31df8b) | Release 1.1 (ea76604) |
+|---|---|---|
+| Cells added, removed, resized, moved (sign-off `frozen`) | | 18, 0, 0, 0 (goals: at most 32 added, none moved or resized) |
+| Cells added and fill cells removed (own count) | | 26 and 27 |
+| Nets routed again (sign-off `frozen`) | | 33 (15 touched, 18 new) |
+| Ports, pins, pin order, outline, placement, clock tree | | unchanged (sign-off `frozen`) |
+| Placed cells | 67,657 | 67,683 |
+| Setup WNS, slow: func, capture, shift | +1.083, +1.083, +2.378 ns | +1.083, +1.083, +2.378 ns |
+| Hold WNS, fast: func, capture, shift | +0.048, +0.048, +0.082 ns | +0.048, +0.048, +0.082 ns |
+| Worst setup into reply word bits 31:24, slow (flow timing) | +1.610 ns | +1.190 ns |
+| Exceptions, excepted of timed endpoints | 24, 24,248 of 49,094 | 26, 24,244 of 49,092 |
+| Power, sign-off drop VDD and VSS | 62.69 mW, 0.370%, 0.443% | 62.69 mW, 0.370%, 0.443% |
+| Equivalence (`rtl`) | 12,523 registers to the release 1.0 RTL | 12,523 registers to the patched RTL |
+| Bench, mutants, coverage | 603 Mb/s, 28/30 and 20/20, 99.0/98.0% | 603 Mb/s, 28/30 and 20/20, 99.0/98.0% |
+| DRC, LVS, antenna | 0, 24 of 24, 0 | 0, 24 of 24, 0 |
+
+Release 1.0 still builds: its RTL, testbench, constraints and flow scripts
+are unchanged, and `make` rebuilds its database as the ECO's start.
 
 ## Release 1.0
 
@@ -64,7 +114,8 @@ names another commit.
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model, the RTL with every
-review fix (DR-1 to DR-25 in `doc/design_review.rst`), the twelve-run
+review fix (DR-1 to DR-25 in `doc/design_review.rst`; DR-26 to DR-29 belong
+to a change that was withdrawn and not built), the twelve-run
 testbench, the unit benches and the assertion runs, the constraints for the
 three modes, synthesis, floorplan and power grid, scan with its hand-on
 stages, clock trees, routing with a scripted ECO in every mode, extraction
@@ -74,15 +125,17 @@ sign-off command does not measure. Shift is timed on `scan_clk` alone: the
 scan pads see group 0 only, later groups are handed on one step at a time
 through lock-up latches, and the other output pads are held low during
 shift. The flow's routed timing reads the same figures as sign-off in every
-mode and corner.
+mode and corner. Release 1.1 is closed as an ECO on that layout, with the
+exceptions of every mode tabled in the specification and the two that
+reached past their reason narrowed.
 
 Open, and listed with their figures in `signoff/pending` or the records:
 
 * The sign-off command's `routing` check counts the 64 bond pads, which the
-  kit draws on TopMetal2, as signal nets above Metal5. No signal wire runs
-  above Metal5, and `scripts/check_signal_layers.py`
-  (`make check-signal-layers`) stands in. The row begins with `tool:`, and
-  the command's version 1.6d still fails it.
+  kit draws on TopMetal2, as signal nets above Metal5, in both releases. No
+  signal wire runs above Metal5, and `scripts/check_signal_layers.py`
+  (`make check-signal-layers`) stands in. The rows begin with `tool:`, and
+  the command's version 1.6d still fails them.
 * Two mutant survivors (the third rewrite slot and the bank window gate)
   cannot be shown at the pins; unit benches catch both
   (`doc/verification.rst`, Known gaps).
@@ -110,14 +163,19 @@ layout, the outline check, the shift and reset simulations on the placed
 netlist, and the fault cases of every own check. It ends with a line
 `N passed, M failed`.
 
-`make signoff` rebuilds every level from the RTL to the filled GDS, runs the
-own checks below and the sign-off command (`build/signoff/reims_tts/`), and
-then the drop analysis on the command's functional workload. A failed check
-does not stop the others, and the target fails at the end if any did. It
-then builds the hand-off views, reads them back and writes the timing
-summary. From an empty build folder it took 3 h 2 min with six threads for
-the flow and five jobs for the command (commit a31df8b), most of it in the
-command's DRC and the strict antenna count.
+`make signoff` rebuilds every level of release 1.0 from the RTL to the
+filled GDS, builds the ECO of release 1.1 on it, and runs the sign-off
+command on both configurations side by side (`build/signoff/reims_tts/` and
+`build/signoff/reims_tts_revision/`) while the own checks below run on each
+layout. Then come the drop analysis on each run's functional workload, the
+hand-off views of each release with their read-back, and the timing
+summaries (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`).
+A failed check does not stop the others, and the target fails at the end if
+any did. From an empty build folder it took 2 h 30 min with six threads for the
+flow and five jobs for each sign-off run (commit ea76604), most of it in the
+command's DRC and the strict antenna counts. With both runs in their DRC,
+memory reached the machine's 48 GB, and the kernel stopped the release's
+strict antenna count, which was run again after (`runs/eco_revision.rst`).
 
 | target | what it makes |
 |---|---|
@@ -146,6 +204,10 @@ command's DRC and the strict antenna count.
 | `make views-check-faults` | the view check on edited copies (`tests/cases/view_faults/`), each of which it must reject |
 | `make timing-summary` | setup and hold by mode and corner from a sign-off folder (`TIMING_FROM`) into `runs/timing_summary.rst`, checked against the run's report |
 | `make timing-summary-faults` | the summary on edited copies of a small sign-off folder (`tests/cases/timing_summary_faults/`), each of which it must reject |
+| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied (`build/eco/revision/`) |
+| `make eco-layout` | synthesis of the patched copy, the ECO on the routed release 1.0 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
+| `make eco-checks`, `make eco-after-signoff` | the own checks on the ECO layout, and after its sign-off run the drop analysis, the views of release 1.1 with their read-back and its timing summary |
+| `make eco-bench`, `make eco-bench-fault`, `make eco-model` | the patched testbench in the simulator, the same on the release 1.0 RTL (which must fail by the revision check), and the patched model's tests |
 | `make bench-assert` | every testbench run on the RTL with its assertions evaluated, and the largest first-word latency without contention (`build/bench_assert/`) |
 
 `build/` is a link to a folder outside the checkout in development; CI and
@@ -166,13 +228,14 @@ check.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`specification.rst`), pins and registers (`interface.rst`), review table (`design_review.rst`), verification plan (`verification.rst`), integration notes (`integration.rst`), pinout (`pads.csv`) |
-| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` |
-| `tb/` | the self-checking top-level testbench |
-| `model/` | the Python reference model and its tests |
-| `constraints/` | SDC for the `func`, `capture` and `shift` modes |
-| `flow/` | floorplan, pads, macros, power grid, scan and placement scripts |
+| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 1.0, locked) |
+| `tb/` | the self-checking top-level testbench (release 1.0) |
+| `model/` | the Python reference model and its tests (release 1.0) |
+| `constraints/` | SDC for the `func`, `capture` and `shift` modes (release 1.0) |
+| `eco/revision/` | release 1.1's patches of the RTL, model, testbench and constraints |
+| `flow/` | floorplan, pads, macros, power grid, scan, placement, routing and ECO scripts |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 1.0 (`reims_tts.toml`) and 1.1 (`reims_tts_revision.toml`), the locked limits and the open items |
 | `scripts/` | own checks and the test driver |
 | `runs/` | run table, run records and pictures |
 | `tests/cases/` | inputs for the model's scenarios and the checks' failure cases |
