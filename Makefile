@@ -204,13 +204,15 @@ strict-antenna-faults:
 # 1.1 on its layout, the sign-off command on both configurations side by
 # side, the own checks of what it does not measure, the hand-off views and
 # the timing summaries. A failed check does not stop the others; the target
-# fails at the end if any did.
+# fails at the end if any did. The strict antenna counts start once both
+# sign-off runs have ended: with both runs in their DRC, memory reached the
+# machine's 48 GB, and a count running beside them was stopped by the kernel.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= check-floorplan check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
-  strict-antenna pads-gds pads-gds-faults
+  pads-gds pads-gds-faults
 .PHONY: signoff
 signoff:
 	$(MAKE) synth place cts route routed-timing export-db gds layout-image
@@ -227,10 +229,16 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	echo "=== sign-off reims_tts"; wait $$release_run || status=1; cat $(BUILD)/signoff/reims_tts.log; \
 	echo "=== sign-off reims_tts_$(ECO_NAME)"; wait $$eco_run || status=1; cat $(BUILD)/signoff/reims_tts_$(ECO_NAME).log; \
+	$(MAKE) strict-antenna > $(BUILD)/signoff/strict_antenna.log 2>&1 & release_antenna=$$!; \
+	$(ECO_CHECK_MAKE) strict-antenna > $(BUILD)/signoff/strict_antenna_$(ECO_NAME).log 2>&1 & eco_antenna=$$!; \
 	echo "=== ir-drop"; $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
 	echo "=== views"; $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
 	echo "=== timing-summary"; $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
 	$(MAKE) eco-after-signoff || status=1; \
+	echo "=== strict-antenna"; wait $$release_antenna || { echo "own check failed: strict-antenna"; status=1; }; \
+	tail -n 3 $(BUILD)/signoff/strict_antenna.log; \
+	echo "=== $(ECO_NAME): strict-antenna"; wait $$eco_antenna || { echo "own check failed: $(ECO_NAME) strict-antenna"; status=1; }; \
+	tail -n 3 $(BUILD)/signoff/strict_antenna_$(ECO_NAME).log; \
 	exit $$status
 
 # Release 1.1: the patched copy, its synthesis and the ECO layout. The own
@@ -247,7 +255,7 @@ ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOF
 ECO_BUILD_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF)
 ECO_CHECK_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF) -o $(ECO_DIR)/route/reims_tts.odb -o $(ECO_DIR)/gds/reims_tts.gds
 ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
-  strict-antenna pads-gds
+  pads-gds
 
 .PHONY: eco-source eco-layout eco-checks
 eco-source: $(ECO_DESIGN)
@@ -281,7 +289,8 @@ eco-layout: $(ECO_DESIGN)
 	magick $(ECO_DIR)/gds/eco_cells.png -resize 500x500 -colors 32 $(ECO_IMAGE)
 
 # The own checks of release 1.0 on the ECO layout. The floorplan check
-# reads the routed DEF, since the ECO has no placed one.
+# reads the routed DEF, since the ECO has no placed one. make signoff runs
+# the ECO's strict antenna count after the sign-off runs.
 eco-checks:
 	@status=0; \
 	echo "=== $(ECO_NAME): check-floorplan"; \

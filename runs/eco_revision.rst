@@ -215,7 +215,11 @@ process to stop first, so that no sign-off run would be lost, and ran it
 again on the same GDS once memory allowed (``make strict-antenna`` in the
 clone): 0 markers, worst metal ratio 0.0, in 3530 s. ``make signoff``
 therefore ended with its failure status, and every check it runs has now
-passed on this build.
+passed on this build. Left as it was, the next such run could lose a
+sign-off run instead, the largest process, so ``make signoff`` now starts
+both strict antenna counts only after both sign-off runs have ended. Its
+shell steps were tried with stand-in commands, but the new order has not
+had a whole run.
 
 Figures against release 1.0
 ---------------------------

@@ -176,6 +176,9 @@ flow and five jobs for each sign-off run (commit ea76604), most of it in the
 command's DRC and the strict antenna counts. With both runs in their DRC,
 memory reached the machine's 48 GB, and the kernel stopped the release's
 strict antenna count, which was run again after (`runs/eco_revision.rst`).
+Since then `make signoff` starts both strict antenna counts only once the
+sign-off runs have ended, which adds about an hour; that order has not yet
+had a whole run.
 
 | target | what it makes |
 |---|---|
