@@ -432,9 +432,24 @@ without moving any other net.
      - Ports, pins and their order, die and core outline, the placement of
        every start cell, the clock tree, the scan chains and the power grid
 
+The revision cells are named in the interface, section Revision cells.
+For bit n of word 4 (24 to 31) they are the tie pair
+``u_core.u_cfg.revision_tie_high_<n>`` and ``revision_tie_low_<n>``, the
+net ``design_revision_<n>`` from the tie cell of the bit's value, and the
+multiplexer ``revision_mux_<n>`` in front of the word register's D pin,
+with ``revision_decode`` and ``revision_select`` giving the multiplexers'
+select. In release 1.1 bits 24 and 28 come from the high tie cells, the
+others from the low ones.
+
+.. figure:: ../runs/eco_revision_cells.png
+   :width: 60%
+
+   The 26 new cells of release 1.1 (outlined), among the configuration
+   engine's registers, about 200 um square near (1900, 1180) um.
+
 A later revision is a metal-only change: for each bit whose value changes,
 the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
-cell of its pair to the other (interface, section Revision cells). The
+cell of its pair to the other. The
 hand-off views of release 1.1 (``make eco-after-signoff``, in
 ``build/eco/revision/views/``) come from the ECO layout and the patched
 constraints.
