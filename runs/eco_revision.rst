@@ -121,8 +121,8 @@ the same scripts. The verdict lines:
   SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
   SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
 
-The clone had no ``../shared/lock`` beside it, so ``lock`` had nothing to
-compare there. ``signoff run --only lock`` in the checkout passes for both
+The clone's folder had no locked files beside it, so ``lock`` had nothing
+to compare there. ``signoff run --only lock`` in the checkout passes for both
 configurations (2 of 2 and 1 of 1 items). The open row of each is the
 ``tool:`` routing row of ``signoff/pending``: the command counts the 64
 bond pads on TopMetal2 as signal nets above Metal5, and

@@ -36,8 +36,9 @@ by side. They ended
     SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
 
-The clone had no `../shared/lock` beside it, so `lock` was run on its own
-in the checkout, where it passes for both. Every own check passed on both
+The clone's folder had no locked files beside it for the `lock` check to
+compare, so that check was run on its own in the checkout, where it passes
+for both. Every own check passed on both
 layouts. The release's strict antenna count was stopped by the kernel,
 out of memory while both sign-off runs were in their DRC, and passed when
 run again on the same GDS. Neither release is signed off:
