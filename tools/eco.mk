@@ -29,3 +29,33 @@ $(ECO_DEF): $(BUILD)/route/reims_tts.def flow/eco_$(ECO_NAME).tcl flow/settings.
 	@grep -E "^eco:" $(@D)/eco.log
 	EXTRACT_DEF=$@ EXTRACT_SPEF=$(@D)/reims_tts.spef $(EXTRACT) > $(@D)/extract.log 2>&1 \
 	  || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
+
+# Trial of the next revision change as a metal-only change on the release
+# 1.1 layout: each changed bit's net moves to the other tie cell of its pair
+# and is routed again (laypnr), and the DEFs are compared outside the router.
+# Not a release; it proves the procedure that the integration notes give.
+METAL_TRIAL_DIR := $(BUILD)/eco/$(ECO_NAME)_metal
+METAL_TRIAL_VALUE ?= 0x12
+METAL_TRIAL_DEF := $(METAL_TRIAL_DIR)/route/reims_tts.def
+
+.PHONY: eco-metal-trial eco-metal-trial-faults
+
+eco-metal-trial: $(METAL_TRIAL_DEF)
+	python3 scripts/check_metal_only.py $(ECO_DEF) $< $(METAL_TRIAL_DIR)/route/reims_tts.v $(METAL_TRIAL_VALUE)
+
+$(METAL_TRIAL_DEF): $(ECO_DEF) flow/eco_$(ECO_NAME)_metal.tcl flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl
+	@mkdir -p $(@D)
+	TRIAL_START_DEF=$(ECO_DEF) TRIAL_DIR=$(METAL_TRIAL_DIR) TRIAL_VALUE=$(METAL_TRIAL_VALUE) \
+	  $(ROUTE_ENV) $(LAYPNR) flow/eco_$(ECO_NAME)_metal.tcl > $(@D)/trial.log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)|error arose|^trial:" $(@D)/trial.log; tail -5 $(@D)/trial.log; rm -f $@; exit 1; }
+	@grep -E "^trial:" $(@D)/trial.log
+
+# The comparison must reject a change that is not metal-only (release 1.0
+# against the ECO, which added cells) and a wrong revision value
+eco-metal-trial-faults: $(METAL_TRIAL_DEF)
+	@status=0; \
+	if python3 scripts/check_metal_only.py $(BUILD)/route/reims_tts.def $(ECO_DEF) $(ECO_DIR)/route/reims_tts.v 0x11; then \
+	  echo "metal-only fault cells_added: NOT rejected"; status=1; else echo "metal-only fault cells_added: rejected"; fi; \
+	if python3 scripts/check_metal_only.py $(ECO_DEF) $< $(METAL_TRIAL_DIR)/route/reims_tts.v 0x11; then \
+	  echo "metal-only fault wrong_value: NOT rejected"; status=1; else echo "metal-only fault wrong_value: rejected"; fi; \
+	exit $$status
