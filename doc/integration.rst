@@ -449,7 +449,10 @@ others from the low ones.
 
 A later revision is a metal-only change: for each bit whose value changes,
 the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
-cell of its pair to the other. The
+cell of its pair to the other. ``make eco-metal-trial`` tries this on the
+release 1.1 layout for revision 0x12: two nets are routed again, with no
+router violation, and the routed DEF keeps every cell, pin and supply wire
+(``runs/eco_revision.rst``, Metal-only revision trial). The
 hand-off views of release 1.1 (``make eco-after-signoff``, in
 ``build/eco/revision/views/``) come from the ECO layout and the patched
 constraints.

@@ -928,6 +928,15 @@ the cells and nets below, all under ``u_core.u_cfg``.
      - Drives ``revision_word4_select``, the select of the eight
        multiplexers, high on the step of ``reply_index`` from 3 to 4
 
+To change the revision, disconnect the tie cell of the old value from
+``design_revision_<n>`` for each bit that changes, connect the other cell
+of the pair, and route only those nets again; no cell is added, moved or
+resized. ``make eco-metal-trial`` does this on the release 1.1 layout for
+revision 0x12, as a trial and not a release (``flow/eco_revision_metal.tcl``):
+two nets are routed again, and the routed DEF keeps its cells, pins,
+supply wiring and groups unchanged (``scripts/check_metal_only.py``;
+figures in ``runs/eco_revision.rst``).
+
 Concurrent requests
 ===================
 

@@ -13,8 +13,8 @@ The logic
 ---------
 
 Release 1.0 has no spare cells, and synthesis of the patched RTL gives a
-new netlist whose gate names match nothing in the layout, so we wrote the
-patch by hand from the RTL difference. In release 1.0 word 4 has zeros in
+new netlist whose gate names match nothing in the layout, so the ECO script
+builds the change from the RTL difference. In release 1.0 word 4 has zeros in
 bits 31:24, so the D input of each of the eight word register bits is zero
 whenever word 4 is built. A ``sg13g2_mux2_1`` in front of each D pin passes
 the revision bit while word 4 is built and the old D net otherwise, which
@@ -210,8 +210,8 @@ layout and carry its patched constraints. The timing summary is
 Release 1.0's own checks in the same run passed as in its release run, but
 for one: its strict antenna count was stopped by the kernel at 15:30, out
 of memory, while both sign-off runs were in their DRC and LVS with about
-11 GB each in the command's own processes. We had marked that count as the
-process to stop first, so that no sign-off run would be lost, and ran it
+11 GB each in the command's own processes. That count had been marked as
+the process to stop first, so that no sign-off run would be lost, and it ran
 again on the same GDS once memory allowed (``make strict-antenna`` in the
 clone): 0 markers, worst metal ratio 0.0, in 3530 s. ``make signoff``
 therefore ended with its failure status, and every check it runs has now
@@ -281,6 +281,45 @@ Not checked
 The capture and chain simulations on the ECO netlist are zero-delay, as for
 release 1.0. The eight spare tie cells are not counted by the sign-off
 command's ``frozen`` check, so the goal of at most 32 added cells rests on
-its count of 18 and on our own count of 26. The metal-only change of a
-later revision (moving a ``design_revision_<n>`` net to the other tie cell)
-was not tried.
+its count of 18 and on the ECO's own count of 26. The metal-only change of a
+later revision was tried on the development build only (below); its layout
+was not streamed to GDS nor judged by the sign-off command.
+
+Metal-only revision trial
+-------------------------
+
+``make eco-metal-trial`` (``flow/eco_revision_metal.tcl``) tries the next
+revision change on the routed release 1.1 database as a metal-only change.
+With revision 0x12 two bits change: ``design_revision_24`` moves from
+``revision_tie_high_24`` to ``revision_tie_low_24``, and
+``design_revision_25`` from ``revision_tie_low_25`` to
+``revision_tie_high_25``. Every cell is held fixed, the two nets lose their
+wires and are routed again in an incremental global route and a detailed
+route, and the database is written under ``build/eco/revision_metal/``. On
+the development build (the same routed release 1.1 DEF as the clean-clone
+run above) the router's session reported:
+
+::
+
+  trial: 238218 cells before the change
+  trial: 2 nets to route
+  trial: 0 antenna violations
+  trial: 0 cells added, removed, resized, moved or turned
+  trial: 0 router violations
+
+``scripts/check_metal_only.py`` then compares the two DEFs outside the
+router: everything before and after the nets section (rows, cells with
+their places and orientations, pins, supply wiring, groups with their
+members in any order) must be equal, no net may be added or removed, only
+``design_revision_<n>`` nets may have changed, and the new netlist must
+drive each bit from the tie cell of the new value:
+
+::
+
+  metal-only: cells, pins and supply wiring identical; 2 nets rerouted (u_core.u_cfg.design_revision_24, u_core.u_cfg.design_revision_25); revision 0x12 in the tie cells as expected
+
+``make eco-metal-trial-faults`` shows the comparison failing on release
+1.0 against the ECO (cells added, 15 other nets rerouted) and on the trial
+judged against the value 0x11 (both changed bits driven by the wrong tie
+cell). The trial is not a release: it changes no patch, and neither its
+GDS nor a sign-off run of it was made.

@@ -212,6 +212,7 @@ had a whole run.
 | `make eco-layout` | synthesis of the patched copy, the ECO on the routed release 1.0 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
 | `make eco-checks`, `make eco-after-signoff` | the own checks on the ECO layout, and after its sign-off run the drop analysis, the views of release 1.1 with their read-back and its timing summary |
 | `make eco-bench`, `make eco-bench-fault`, `make eco-model` | the patched testbench in the simulator, the same on the release 1.0 RTL (which must fail by the revision check), and the patched model's tests |
+| `make eco-metal-trial`, `make eco-metal-trial-faults` | a trial of the next revision change on the release 1.1 layout as a metal-only change (revision 0x12: each changed bit moved to the other tie cell, only those nets routed again), the DEFs compared; and the comparison rejecting a change with new cells and a wrong value |
 | `make bench-assert` | every testbench run on the RTL with its assertions evaluated, and the largest first-word latency without contention (`build/bench_assert/`) |
 
 `build/` is a link to a folder outside the checkout in development; CI and
