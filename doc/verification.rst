@@ -533,6 +533,14 @@ views) run on the ECO layout as on release 1.0 (``make eco-checks`` and
 ``make eco-after-signoff``). The scan chains are release 1.0's, which the ECO
 keeps, so the chain simulations read release 1.0's chain list.
 
+``make eco-metal-trial`` moves two revision bits of the release 1.1 layout
+to their other tie cells (revision 0x12) and compares the routed DEFs: the
+cells, pins and supply wiring stay equal and only the two revision nets
+change. ``make eco-metal-trial-faults`` shows the comparison failing on
+release 1.0 against the ECO, which adds cells, and on a wrong revision
+value. The trial needs the routed layouts, so it is not in CI, and no
+simulation of the trial's netlist was run.
+
 Known gaps
 ==========
 
