@@ -44,9 +44,10 @@ $(VIEWS_DIR)/reims_tts.lef: $(VIEW_DB) flow/abstract_view.tcl flow/settings.tcl
 	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@ LAYOUT_BUILD=$(BUILD) $(VIEW_SESSION) flow/abstract_view.tcl \
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -5 $(VIEWS_WORK)/abstract.log; rm -f $@; exit 1; }
 
-# The timing models read the functional SDC without its driving cell, which
+# The timing models read the functional SDC of the views' constraints (an
+# ECO's patched copy for its release) without its driving cell, which
 # write_timing_model would add to every arc
-$(VIEWS_WORK)/func.sdc: $(FUNC_SDC)
+$(VIEWS_WORK)/func.sdc: $(VIEW_SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
