@@ -217,9 +217,43 @@ clone): 0 markers, worst metal ratio 0.0, in 3530 s. ``make signoff``
 therefore ended with its failure status, and every check it runs has now
 passed on this build. Left as it was, the next such run could lose a
 sign-off run instead, the largest process, so ``make signoff`` now starts
-both strict antenna counts only after both sign-off runs have ended. Its
-shell steps were tried with stand-in commands, but the new order has not
-had a whole run.
+both strict antenna counts only after both sign-off runs have ended.
+
+Whole run in the new order
+--------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again from a clean clone of
+0ee78d7, which differs from ea76604 only in that order and in records, with
+an empty build folder. It ended with status 0 after 3 h 32 min. Release 1.0's
+routed DEF was again byte for byte that of a31df8b, and the ECO's routed DEF
+byte for byte that of the run of ea76604. The verdict lines and every
+figure of both reports equal those above:
+
+::
+
+  SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+  frozen figures: cells_added=18 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=33
+  goals cells_added pass 18 (at most 32)
+  faults release_rtl pass caught by bench:run/test=workload: BENCH FAIL at 1436.393 us: reply word 4: design revision 0x00, expected 0x11, ...
+
+The sign-off runs took 1 h 41 min (``reims_tts``) and 2 h 1 min
+(``reims_tts_revision``, which also runs its fault), with the machine's
+memory use up to 39 GB of 48 while both were in their DRC. The own checks
+passed on both layouts, and the strict antenna counts after the runs:
+
+::
+
+  strict_antenna: the deck took 4018 s
+  strict_antenna: 0 markers, worst metal ratio 0.0, 0 beyond what may stand (Ant.b up to 220)
+  === revision: strict-antenna
+  strict_antenna: the deck took 3956 s
+  strict_antenna: 0 markers, worst metal ratio 0.0, 0 beyond what may stand (Ant.b up to 220)
+
+The routing check was also run on its own (``--only routing``) on the
+release 1.0 layout with signoff 1.6d, to try the ``tool:`` row again: it
+still fails ``top_layer`` on the 64 bond pads on TopMetal2, with the other
+five items (opens, shorts, rules, inside, top supply layer) passing.
 
 Figures against release 1.0
 ---------------------------
@@ -296,8 +330,8 @@ With revision 0x12 two bits change: ``design_revision_24`` moves from
 ``revision_tie_high_25``. Every cell is held fixed, the two nets lose their
 wires and are routed again in an incremental global route and a detailed
 route, and the database is written under ``build/eco/revision_metal/``. On
-the development build (the same routed release 1.1 DEF as the clean-clone
-run above) the router's session reported:
+the clean clone's build of 0ee78d7, after its whole run, the router's
+session reported (the development build gave the same DEF, byte for byte):
 
 ::
 

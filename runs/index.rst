@@ -122,6 +122,26 @@ the router's markers, and area is placed standard-cell area.
      - not run (incremental route of 33 nets)
      - 0
      - 1.322
+   * - ``eco_revision.rst``, release 1.1, clean-clone whole run in the
+       new order of ``make signoff``
+     - 0ee78d7
+     - the same layouts, byte for byte, whole sign-off run
+     - +1.083 (func), +1.083 (capture), +2.378 (shift)
+     - 0
+     - +0.048 fast (func and capture)
+     - not run (incremental route of 33 nets)
+     - 0
+     - 1.322
+   * - ``eco_revision.rst``, metal-only revision trial (0x12) on the
+       release 1.1 layout
+     - 22eda81
+     - incremental route of 2 nets, no GDS, no sign-off run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1.322
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -160,4 +180,6 @@ comparison with the closure run is in ``release.rst``.
 Release 1.1 (ea76604) is an ECO on the routed release 1.0 database, which
 the same run rebuilt bit for bit. Its timing columns are sign-off's. Every
 worst slack is release 1.0's at the slow corner and within 0.2 ps of it at
-the typical and fast corners (``eco_revision.rst``).
+the typical and fast corners (``eco_revision.rst``). The run of 0ee78d7
+repeated it in the new order of ``make signoff``, with the strict antenna
+counts after both sign-off runs, and gave the same layouts and figures.

@@ -9,7 +9,7 @@ as frames to a reserved address. The chip has full scan with a staggered
 shift clock, eleven SRAMs and an 84-pad ring. Release 1.1 adds the design
 revision to the reply frame, as an ECO on the routed release 1.0 layout.
 
-![Routed layout with seal ring, release 1.1 (commit ea76604)](runs/layout_revision.png)
+![Routed layout with seal ring, release 1.1 (commit 0ee78d7)](runs/layout_revision.png)
 
 The routed layout of release 1.1 before fill, which looks as release 1.0's
 (`runs/layout.png`) does at this scale; the placed design is pictured in
@@ -18,7 +18,7 @@ in rows along the core's edges and the logic between them.
 
 ## Release 1.1
 
-Release 1.1 is commit ea76604. Bits 31:24 of reply word 4 carry the design
+Release 1.1 is commit 0ee78d7. Bits 31:24 of reply word 4 carry the design
 revision, 0x11, where release 1.0 sends zero (`doc/interface.rst`, Reply
 frame). The change is an ECO on the routed release 1.0 database: the RTL,
 model, testbench and constraint changes are patches in `eco/revision/`,
@@ -28,25 +28,29 @@ routes only the 33 nets that it touches. Release 1.0 has no spare cells, so
 the change is not metal-only, but each revision bit now has a pair of tie
 cells, so the next revision can be.
 
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of ea76604, with an
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of 0ee78d7, with an
 empty build folder, rebuilt release 1.0 bit for bit (the same routed DEF as
-a31df8b's), built the ECO on it, and ran both sign-off configurations side
-by side. They ended
+a31df8b's), built the ECO on it (the same routed DEF as the earlier run of
+ea76604), ran both sign-off configurations side by side, then the own
+checks, and ended with status 0 after 3 h 32 min. The sign-off runs ended
 
     SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
 
 The clone's folder had no locked files beside it for the `lock` check to
 compare, so that check was run on its own in the checkout, where it passes
-for both. Every own check passed on both
-layouts. The release's strict antenna count was stopped by the kernel,
-out of memory while both sign-off runs were in their DRC, and passed when
-run again on the same GDS. Neither release is signed off:
-the one open row of each is the `tool:` routing row of `signoff/pending`,
-as for release 1.0. The run, its own checks and the figures are in
-`runs/eco_revision.rst`.
+for both. Every own check passed on both layouts, the strict antenna counts
+too, which now start only after both sign-off runs have ended (in the run of
+ea76604 the release's count, started beside both runs' DRC, was stopped by
+the kernel for want of memory). Neither release is signed off: the one open
+row of each is the `tool:` routing row of `signoff/pending`, as for release
+1.0; it was tried again with signoff 1.6d and still counts the 64 bond pads
+on TopMetal2. The runs, the own checks and the figures are in
+`runs/eco_revision.rst`. A trial of the next revision as a metal-only change
+(`make eco-metal-trial`, revision 0x12) moved two revision nets to their
+other tie cells, with every cell, pin and supply wire unchanged.
 
-| Figure | Release 1.0 (a31df8b) | Release 1.1 (ea76604) |
+| Figure | Release 1.0 (a31df8b) | Release 1.1 (0ee78d7) |
 |---|---|---|
 | Cells added, removed, resized, moved (sign-off `frozen`) | | 18, 0, 0, 0 (goals: at most 32 added, none moved or resized) |
 | Cells added and fill cells removed (own count) | | 26 and 27 |
@@ -172,14 +176,13 @@ layout. Then come the drop analysis on each run's functional workload, the
 hand-off views of each release with their read-back, and the timing
 summaries (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`).
 A failed check does not stop the others, and the target fails at the end if
-any did. From an empty build folder it took 2 h 30 min with six threads for the
-flow and five jobs for each sign-off run (commit ea76604), most of it in the
-command's DRC and the strict antenna counts. With both runs in their DRC,
-memory reached the machine's 48 GB, and the kernel stopped the release's
-strict antenna count, which was run again after (`runs/eco_revision.rst`).
-Since then `make signoff` starts both strict antenna counts only once the
-sign-off runs have ended, which adds about an hour; that order has not yet
-had a whole run.
+any did. The strict antenna counts of both layouts start once both sign-off
+runs have ended, since one started beside both runs' DRC was stopped by the
+kernel for want of memory (48 GB on this machine; the two runs together
+reached 39 GB in their DRC). From an empty build folder it took 3 h 32 min
+with six threads for the flow and five jobs for each sign-off run (commit
+0ee78d7): about 25 min for the two layouts, 2 h for the sign-off runs with
+the own checks beside them, and 67 min for the antenna counts after them.
 
 | target | what it makes |
 |---|---|
