@@ -210,16 +210,21 @@ foreach mux [concat $core_muxes $ref_muxes] {
   set buffer [root_buffer ${domain}_root_g$group $registers $x [expr {$center_y + $row * $row_height}]]
   dict set root_buffers $domain$group $buffer
   lappend tree_nets [[[$buffer findITerm X] getNet] getName]
+  # Gates of the shared units (mover, schedule, configuration, status,
+  # crossbar) are in no port, so they take a tree of their own beside the
+  # port trees.
   set port_gates {}
   foreach pin $gates {
-    if {![regexp {g_port\\?\[([0-9])\\?\]} $pin -> port]} {
-      error "cts: clock gate pin $pin belongs to no port"
+    if {[regexp {g_port\\?\[([0-9])\\?\]} $pin -> port]} {
+      dict lappend port_gates $port $pin
+    } else {
+      dict lappend port_gates 8 $pin
     }
-    dict lappend port_gates $port $pin
   }
   set port_buffers {}
-  foreach port [lsort [dict keys $port_gates]] {
-    set buffer [root_buffer ${domain}_root_gates_g${group}_p$port [dict get $port_gates $port] \
+  foreach port [lsort -integer [dict keys $port_gates]] {
+    set suffix [expr {$port == 8 ? "shared" : "p$port"}]
+    set buffer [root_buffer ${domain}_root_gates_g${group}_$suffix [dict get $port_gates $port] \
       [expr {$x + ($port - 4) * $site_width * 8}] [expr {$center_y + ($row + 2) * $row_height}]]
     lappend port_buffers "[$buffer getName]/A"
     lappend tree_nets [[[$buffer findITerm X] getNet] getName]
