@@ -63,6 +63,8 @@ set_false_path -hold -from $reset_inputs
 # whatever the scan enable holds. A high scan_en selects SCD and forces
 # every gate open, so in this mode only those checks are disabled. The
 # shift simulation asserts that every scan enable pin stays high. SCD, SCE,
-# the reset pins and the pads stay timed.
+# the reset pins and the pads stay timed. The SRAM clock gates keep their
+# check, because their test enable is tied low and scan_en does not open
+# them.
 set_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
-set_disable_timing -from CLK -to GATE [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_disable_timing -from CLK -to GATE [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name !~ *u_sram_gate*"]
