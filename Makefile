@@ -7,9 +7,11 @@ DESC_PER_PORT ?= 2
 .PHONY: all test lint model bench synth place early check signoff clean
 all: place
 
-# Release 1.1 is an ECO on the routed release 1.0 layout. Its patches in
-# eco/NAME/ are applied to a copy under build/eco/NAME/.
+# The revision stage stamps the design revision (REVISION, major number in
+# the high nibble) into reply word 4 of the routed layout as an ECO. Its
+# patches in eco/NAME/ are applied to a copy under build/eco/NAME/.
 ECO_NAME ?= revision
+REVISION ?= 0x20
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_DEF := $(ECO_DIR)/route/reims_tts.def
@@ -241,26 +243,41 @@ signoff:
 	tail -n 3 $(BUILD)/signoff/strict_antenna_$(ECO_NAME).log; \
 	exit $$status
 
-# Release 1.1: the patched copy, its synthesis and the ECO layout. The own
-# checks and views of the ECO reuse the rules of release 1.0 in a make of
-# their own on the ECO's build folder, in which the ECO's layout files count
-# as made. The scan chains are release 1.0's, which the ECO keeps.
+# The revision stage: the patched copy, its synthesis and the ECO on the
+# routed layout of this build. The own checks and views of the stamped
+# layout reuse the release's rules in a make of their own on the stage's
+# build folder, in which its layout files count as made. The scan chains
+# are the release's, which the ECO keeps.
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_TEST_PATCHES := $(filter-out eco/$(ECO_NAME)/rtl.patch,$(ECO_PATCHES))
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/tests/*.py tests/cases/*.json constraints/*.sdc))
+ECO_REVISION_FILE := $(ECO_DIR)/revision.txt
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts_$(ECO_NAME)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
   FUNC_ACTIVITY=$(ECO_SIGNOFF_OUT)/activity/activity.tcl LAYOUT_IMAGE=runs/layout_$(ECO_NAME).png \
-  TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst VIEW_SDC_DIR=$(ECO_DIR)/constraints
+  TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst
 ECO_BUILD_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF)
 ECO_CHECK_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF) -o $(ECO_DIR)/route/reims_tts.odb -o $(ECO_DIR)/gds/reims_tts.gds
 ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
   pads-gds
 
-.PHONY: eco-source eco-layout eco-checks
+.PHONY: eco-source eco-source-tests eco-layout eco-checks FORCE
 eco-source: $(ECO_DESIGN)
-$(ECO_DESIGN): scripts/eco_source.sh $(ECO_PATCHES) $(ECO_SOURCES)
-	scripts/eco_source.sh $(ECO_NAME) $(ECO_DIR)
+$(ECO_DESIGN): scripts/eco_source.sh $(ECO_PATCHES) $(ECO_SOURCES) $(ECO_REVISION_FILE)
+	REVISION=$(REVISION) scripts/eco_source.sh $(ECO_NAME) $(ECO_DIR)
+
+# Rewritten only when REVISION differs from the value in it, so that a new
+# value makes the copy and the layout again
+$(ECO_REVISION_FILE): FORCE
+	@mkdir -p $(@D); [ "$$(cat $@ 2> /dev/null)" = "$(REVISION)" ] || echo "$(REVISION)" > $@
+FORCE:
+
+# The copy with the test patches alone, on the release RTL. The value file
+# is removed so that the next eco-source makes the whole copy again.
+eco-source-tests:
+	REVISION=$(REVISION) scripts/eco_source.sh $(ECO_NAME) $(ECO_DIR) $(ECO_TEST_PATCHES)
+	rm -f $(ECO_REVISION_FILE)
 
 # Every testbench run on the patched copy in the simulator (ECO_BENCH_TESTS
 # narrows the list), the model's tests on the patched model, and the
@@ -273,7 +290,7 @@ eco-bench: $(ECO_DESIGN)
 	tools/eco_bench.sh $(ECO_DIR) $(ECO_BENCH_DIR)/$(ECO_NAME) $(ECO_BENCH_TESTS)
 
 eco-bench-fault:
-	tools/eco_bench_fault.sh $(ECO_BENCH_DIR)/release scan_shift
+	REVISION=$(REVISION) tools/eco_bench_fault.sh $(ECO_BENCH_DIR)/release scan_shift
 
 eco-model: $(ECO_DESIGN)
 	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests

@@ -1,4 +1,4 @@
-# Design revision in reply word 4: functional ECO on the routed release 1.0 layout
+# Design revision in reply word 4: functional ECO on the routed layout
 
 source [file dirname [info script]]/settings.tcl
 set start_def [env_or ECO_START_DEF $build/route/$design.def]
@@ -6,8 +6,13 @@ set eco_build [env_or ECO_BUILD $build/eco/revision]
 set out_dir $eco_build/route
 file mkdir $out_dir
 
-# Release 1.1: major 1 in bits 31:28, minor 1 in bits 27:24
-set revision 0x11
+# Major number in bits 31:28, minor in bits 27:24. make passes the value,
+# and a missing one stops the stage rather than stamp a default.
+if {![info exists ::env(REVISION)] || ![regexp {^0[xX][0-9a-fA-F]{2}$} $::env(REVISION)]} {
+  error "eco: REVISION must be given as 0xNN"
+}
+set revision $::env(REVISION)
+puts "eco: design revision $revision"
 
 define_corners slow fast
 read_lef $tech_lef

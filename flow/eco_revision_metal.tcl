@@ -1,16 +1,22 @@
-# Trial of a metal-only revision change on the release 1.1 layout
+# Trial of a metal-only revision change on the stamped layout
 #
-# Each revision bit of release 1.1 is driven by one of a pair of tie cells.
-# This stage moves every bit whose value differs in REVISION_VALUE to the
-# other tie cell of its pair, routes only those nets again and checks that
-# no cell was added, removed, resized, moved or turned. It is a trial of the
-# procedure, not a release: its database stays under build/eco/.
+# Each revision bit of the stamp is driven by one of a pair of tie cells.
+# This stage moves every bit whose value differs between TRIAL_FROM and
+# TRIAL_VALUE to the other tie cell of its pair, routes only those nets
+# again and checks that no cell was added, removed, resized, moved or
+# turned. It is a trial of the procedure, not a release: its database stays
+# under build/eco/.
 
 source [file dirname [info script]]/settings.tcl
 set start_def [env_or TRIAL_START_DEF $build/eco/revision/route/$design.def]
 set out_dir [env_or TRIAL_DIR $build/eco/revision_metal]/route
-set from_value [env_or TRIAL_FROM 0x11]
-set to_value [env_or TRIAL_VALUE 0x12]
+foreach name {TRIAL_FROM TRIAL_VALUE} {
+  if {![info exists ::env($name)] || ![regexp {^0[xX][0-9a-fA-F]{2}$} $::env($name)]} {
+    error "trial: $name must be given as 0xNN"
+  }
+}
+set from_value $::env(TRIAL_FROM)
+set to_value $::env(TRIAL_VALUE)
 file mkdir $out_dir
 
 define_corners slow fast

@@ -61,13 +61,15 @@ def main():
     parser.add_argument("base_def")
     parser.add_argument("trial_def")
     parser.add_argument("trial_netlist")
-    parser.add_argument("value", help="revision of the trial, such as 0x12")
+    parser.add_argument("value", help="revision of the trial, such as 0x21")
     args = parser.parse_args()
     failures = []
     try:
         base_head, base_body, base_tail = sections(args.base_def)
         trial_head, trial_body, trial_tail = sections(args.trial_def)
         value = int(args.value, 0)
+        if not 0 <= value <= 0xFF:
+            raise ValueError("revision %s does not fit in 8 bits" % args.value)
         drivers = tie_drivers(args.trial_netlist)
         base_nets = net_statements(*base_body, args.base_def)
         trial_nets = net_statements(*trial_body, args.trial_def)

@@ -4,8 +4,8 @@
  ETHERTYPE = 0x88B5
  REPLY_LENGTH = 132
  
-+# Revision 1.1 in bits 31:24 of reply word 4, major number in the high nibble
-+DESIGN_REVISION = 0x11
++# Design revision in bits 31:24 of reply word 4, major number in the high nibble
++DESIGN_REVISION = 0x@REVISION@
 +
  # Register addresses
  CONTROL = 0x0000
@@ -38,7 +38,7 @@
  def test_reply_layout_and_fcs():
      words = [0] * 28
 -    words[0] = 1 | (0x105 << 8)
-+    words[0] = 1 | (0x105 << 8) | (0x11 << 24)
++    words[0] = 1 | (0x105 << 8) | (0x@REVISION@ << 24)
      words[1] = 0xDEADBEEF
      words[2] = 115000
      words[3] = 7 | (0xA5 << 16)
@@ -47,7 +47,7 @@
      assert struct.unpack("<I", reply[20:24])[0] == 0xDEADBEEF
      status = parse_reply(reply)
 -    assert status["run"] == 1 and status["alarm"] == 0x105
-+    assert status["run"] == 1 and status["alarm"] == 0x105 and status["revision"] == 0x11
++    assert status["run"] == 1 and status["alarm"] == 0x105 and status["revision"] == 0x@REVISION@
      assert status["vote_repairs"] == 7 and status["port_test"] == 0xA5
      assert status["ports"][6] == {"rx_frames": 0xFFFF, "rx_errors": 3, "rx_drops": 2,
                                    "tx_frames": 0xFFFF, "tx_aborts": 4}
@@ -65,8 +65,8 @@
 +
 +    (record,) = sent(switch, 6)
 +    reply = record.frame
-+    assert struct.unpack("<I", reply[16:20])[0] == 0x1100_0001
-+    assert reply[19] == 0x11
++    assert struct.unpack("<I", reply[16:20])[0] == 0x@REVISION@00_0001
++    assert reply[19] == 0x@REVISION@
 +    assert parse_reply(reply)["revision"] == c.DESIGN_REVISION
 +    assert fcs_ok(reply)
 +

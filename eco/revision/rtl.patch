@@ -5,7 +5,7 @@
    localparam logic [31:0] ReplyEndStatus = 32'h0001_0084;
  
 +  // Design revision in reply word 4, major in 7:4 and minor in 3:0
-+  localparam logic [7:0] DesignRevision = 8'h11;
++  localparam logic [7:0] DesignRevision = 8'h@REVISION@;
 +
    state_t      state;
    logic [2:0]  round_robin;

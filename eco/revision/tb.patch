@@ -4,8 +4,8 @@
    localparam logic [47:0] REQUEST_SA = 48'h02_00_00_00_EE_0F;
    localparam int REPLY_ID = 15;
  
-+  // revision 1.1 in bits 31:24 of reply word 4, major number in the high nibble
-+  localparam logic [7:0] DESIGN_REVISION = 8'h11;
++  // design revision in bits 31:24 of reply word 4, major number in the high nibble
++  localparam logic [7:0] DESIGN_REVISION = 8'h@REVISION@;
 +
    // data frames carry this byte after the EtherType, then source and serial
    localparam logic [7:0] TAG_MARK = 8'hA5;
