@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The revision ECO's testbench on the release RTL, where one test must fail by its reply check alone
-#   tools/eco_bench_fault.sh OUT [TEST]
+#   REVISION=0xNN tools/eco_bench_fault.sh OUT [TEST]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,10 +9,13 @@ fail() {
     exit 1
 }
 
-[ $# -ge 1 ] || fail "usage: $0 OUT [TEST]"
+[ $# -ge 1 ] || fail "usage: REVISION=0xNN $0 OUT [TEST]"
 out=${1%/}
 test_name=${2:-scan_shift}
-expected="reply word 4: design revision 0x00, expected 0x11"
+[[ "${REVISION:-}" =~ ^0[xX]([0-9a-fA-F]{2})$ ]] || fail "REVISION must be given as 0xNN, got '${REVISION:-}'"
+revision=0x${BASH_REMATCH[1],,}
+[ "$revision" != 0x00 ] || fail "revision 0x00 cannot be told from the release RTL"
+expected="reply word 4: design revision 0x00, expected $revision"
 
 # every patch of the ECO but the RTL's
 [ -s eco/revision/rtl.patch ] || fail "missing eco/revision/rtl.patch"
