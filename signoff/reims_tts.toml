@@ -1,4 +1,4 @@
-# Reims-TTS sign-off configuration: the specification's limits plus what follows the implementation
+# Reims-TTS release 2.0 layout, revision field zero: the specification's limits plus what follows the implementation
 include = "signoff/reims_tts.limits.toml"
 design = "design.json"
 
@@ -6,6 +6,18 @@ design = "design.json"
 synth = "build/synth/reims_tts.v"
 odb = "build/route/reims_tts.odb"
 gds = "build/gds/reims_tts.gds"
+
+# sustained-run power with the register clock gates
+[[goal]]
+figure = "power_mw"
+max = 50
+
+# Unit bench of the clock gates' enables: a gate must open for every load
+# and clear of its registers, not only for their count
+[[extra_bench]]
+top = "clock_gating_tb"
+files = ["tb/clock_gating_tb.sv"]
+plusargs = ["+test=window_zero", "+test=counter_clear", "+test=time_load", "+test=busy_zero"]
 
 # pad cells' timing views at each locked corner
 [[corner]]

@@ -1,5 +1,5 @@
-# Reims-TTS release 1.1: the design revision in the reply, as an ECO on the
-# routed release 1.0 layout, under the same limits as release 1.0
+# Reims-TTS stamped chip: the design revision in reply word 4, as an ECO on
+# the routed release 2.0 layout, under the same limits
 include = "signoff/reims_tts.limits.toml"
 name = "reims_tts_revision"
 design = "build/eco/revision/design.json"
@@ -9,11 +9,10 @@ synth = "build/eco/revision/synth/reims_tts.v"
 odb = "build/eco/revision/route/reims_tts.odb"
 gds = "build/eco/revision/gds/reims_tts.gds"
 
-# The ECO starts from the routed release 1.0 database, which make still
-# builds from the frozen sources. Fill cells go only where a new cell now
-# stands (the ECO's change list names them). The check does not count fill
-# cells as start cells, and an except name that matches no change fails, so
-# none is listed.
+# The ECO starts from the routed release 2.0 database of the same build.
+# Fill cells go only where a new cell now stands (the ECO's change list
+# names them). The check does not count fill cells as start cells, and an
+# except name that matches no change fails, so none is listed.
 [frozen]
 start = "build/route/reims_tts.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -30,6 +29,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 50
 
 # pad cells' timing views at each locked corner
 [[corner]]
@@ -52,15 +55,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/revision/constraints/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["build/eco/revision/constraints/capture.sdc"]
+sdc = ["constraints/capture.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/revision/constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # Pads that the locked limits do not budget in the test modes. In capture
 # mode the RMII pads are timed against core_clk at half its period, and in
@@ -154,10 +157,10 @@ from = ["core_rst_n", "ref_rst_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the reset bypass takes each reset pad straight to the clear pins, so that the tester controls reset, and the tester holds it steady while it pulses the clock"
 
-# The patched testbench on the release 1.0 RTL: the copy is rebuilt without
+# The patched testbench on the release RTL: the copy is made again without
 # the RTL patch, and every run that receives a reply must fail on the
 # revision check
 [[fault]]
 name = "release_rtl"
-build = "scripts/eco_source.sh revision build/eco/revision eco/revision/model.patch eco/revision/tb.patch"
+build = "make eco-source-tests"
 fails = "bench"
