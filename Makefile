@@ -202,46 +202,94 @@ strict-antenna: $(GDS_FILE) scripts/strict_antenna.sh
 strict-antenna-faults:
 	! scripts/strict_antenna.sh --judge tests/cases/strict_antenna_over.lyrdb
 
-# Every level from the RTL to the GDS, release 1.0 and the ECO of release
-# 1.1 on its layout, the sign-off command on both configurations side by
-# side, the own checks of what it does not measure, the hand-off views and
-# the timing summaries. A failed check does not stop the others; the target
-# fails at the end if any did. The strict antenna counts start once both
-# sign-off runs have ended: with both runs in their DRC, memory reached the
-# machine's 48 GB, and a count running beside them was stopped by the kernel.
-SIGNOFF_JOBS ?= 5
+# Every level from the RTL to the GDS, the revision stage on the routed
+# layout, the sign-off command on both configurations, the own checks of
+# what it does not measure, the hand-off views and the timing summaries. A
+# failed check does not stop the others, and the target fails at the end if
+# any did.
+#
+# The memory-heavy stages are spread out so that the machine's 47 GB are
+# never approached. One sign-off run took 10 to 12 GB itself, with up to
+# eight DRC, LVS and extraction workers of 1.2 to 4.2 GB each at -j 5, and
+# two runs side by side in their DRC reached 39 to 47 GB. The two runs
+# therefore go one after the other, at -j 4. A strict antenna count (about
+# 4 GB for an hour) and a layout's own checks (OpenROAD sessions of 1 to
+# 3 GB, two at a time) go beside each run, which we expect to stay near
+# 30 GB at most:
+#
+#   phase  foreground                       background
+#   1      release's own checks             release's sign-off run, stamp's antenna count
+#   2      stamp's own checks, release's    stamp's sign-off run, release's antenna count
+#          drop analysis, views, summary
+#   3      stamp's drop analysis, views,
+#          summary
+#
+# scripts/memory_peak.py samples the memory in use for the whole target into
+# build/signoff/memory.log and prints its peak at the end. SIGNOFF_DRY=1
+# puts a short sleep in place of each heavy command, to try the order.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
+SIGNOFF_LOGS := $(BUILD)/signoff
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
+SIGNOFF_DRY ?=
+SIGNOFF_DRY_SECONDS ?= 2
+SIGNOFF_DRY_RUN_SECONDS ?= 40
 OWN_CHECKS ?= check-floorplan check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
   pads-gds pads-gds-faults
+
+# Shell function that runs a heavy command, or its stand-in. A stand-in of a
+# sign-off run or antenna count is given dry_seconds=$(SIGNOFF_DRY_RUN_SECONDS), so
+# that it outlasts the checks beside it.
+HEAVY = heavy() { \
+  if [ "$(SIGNOFF_DRY)" = 1 ]; then \
+    echo "$$(date +%T) stand-in: $$*"; sleep $${dry_seconds:-$(SIGNOFF_DRY_SECONDS)}; echo "$$(date +%T) stand-in ended: $$*"; \
+  else "$$@"; fi; }
+
 .PHONY: signoff
 signoff:
-	$(MAKE) synth place cts route routed-timing export-db gds layout-image
-	$(MAKE) eco-layout
-	@mkdir -p $(BUILD)/signoff; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	$(HEAVY); \
+	phase() { echo "=== $$(date +%T) $$*"; }; \
+	python3 scripts/memory_peak.py --log $(SIGNOFF_LOGS)/memory.log & monitor=$$!; \
 	status=0; \
-	signoff run signoff/reims_tts.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff/reims_tts.log 2>&1 & release_run=$$!; \
-	signoff run signoff/reims_tts_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff/reims_tts_$(ECO_NAME).log 2>&1 & eco_run=$$!; \
+	finish() { \
+	  kill -TERM $$monitor; wait $$monitor || { echo "memory monitor failed"; status=1; }; \
+	  exit $$status; \
+	}; \
+	\
+	phase "layout and revision $(REVISION)"; \
+	heavy $(MAKE) synth place cts route routed-timing export-db gds layout-image && heavy $(MAKE) eco-layout \
+	  || { status=1; finish; }; \
+	\
+	phase "1: sign-off reims_tts, strict antenna count of the stamp, own checks"; \
+	dry_seconds=$(SIGNOFF_DRY_RUN_SECONDS) heavy signoff run signoff/reims_tts.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/reims_tts.log 2>&1 & release_run=$$!; \
+	dry_seconds=$(SIGNOFF_DRY_RUN_SECONDS) heavy $(ECO_CHECK_MAKE) strict-antenna > $(SIGNOFF_LOGS)/strict_antenna_$(ECO_NAME).log 2>&1 & eco_antenna=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  echo "=== $$check"; $(MAKE) -j2 $$check || { echo "own check failed: $$check"; status=1; }; \
+	  phase "$$check"; heavy $(MAKE) -j2 $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	phase "sign-off reims_tts"; wait $$release_run || status=1; cat $(SIGNOFF_LOGS)/reims_tts.log; \
+	phase "$(ECO_NAME): strict-antenna"; \
+	wait $$eco_antenna || { echo "own check failed: $(ECO_NAME) strict-antenna"; status=1; }; \
+	tail -n 3 $(SIGNOFF_LOGS)/strict_antenna_$(ECO_NAME).log; \
+	\
+	phase "2: sign-off reims_tts_$(ECO_NAME), strict antenna count of the release, own checks"; \
+	dry_seconds=$(SIGNOFF_DRY_RUN_SECONDS) heavy signoff run signoff/reims_tts_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/reims_tts_$(ECO_NAME).log 2>&1 & eco_run=$$!; \
+	dry_seconds=$(SIGNOFF_DRY_RUN_SECONDS) heavy $(MAKE) strict-antenna > $(SIGNOFF_LOGS)/strict_antenna.log 2>&1 & release_antenna=$$!; \
 	$(MAKE) eco-checks || status=1; \
-	echo "=== sign-off reims_tts"; wait $$release_run || status=1; cat $(BUILD)/signoff/reims_tts.log; \
-	echo "=== sign-off reims_tts_$(ECO_NAME)"; wait $$eco_run || status=1; cat $(BUILD)/signoff/reims_tts_$(ECO_NAME).log; \
-	$(MAKE) strict-antenna > $(BUILD)/signoff/strict_antenna.log 2>&1 & release_antenna=$$!; \
-	$(ECO_CHECK_MAKE) strict-antenna > $(BUILD)/signoff/strict_antenna_$(ECO_NAME).log 2>&1 & eco_antenna=$$!; \
-	echo "=== ir-drop"; $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
-	echo "=== views"; $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
-	echo "=== timing-summary"; $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
+	phase "ir-drop"; \
+	heavy $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
+	phase "views"; heavy $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
+	phase "timing-summary"; heavy $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
+	phase "sign-off reims_tts_$(ECO_NAME)"; wait $$eco_run || status=1; cat $(SIGNOFF_LOGS)/reims_tts_$(ECO_NAME).log; \
+	phase "strict-antenna"; wait $$release_antenna || { echo "own check failed: strict-antenna"; status=1; }; \
+	tail -n 3 $(SIGNOFF_LOGS)/strict_antenna.log; \
+	\
+	phase "3: drop analysis, views and timing summary of the stamp"; \
 	$(MAKE) eco-after-signoff || status=1; \
-	echo "=== strict-antenna"; wait $$release_antenna || { echo "own check failed: strict-antenna"; status=1; }; \
-	tail -n 3 $(BUILD)/signoff/strict_antenna.log; \
-	echo "=== $(ECO_NAME): strict-antenna"; wait $$eco_antenna || { echo "own check failed: $(ECO_NAME) strict-antenna"; status=1; }; \
-	tail -n 3 $(BUILD)/signoff/strict_antenna_$(ECO_NAME).log; \
-	exit $$status
+	finish
 
 # The revision stage: the patched copy, its synthesis and the ECO on the
 # routed layout of this build. The own checks and views of the stamped
@@ -305,25 +353,31 @@ eco-layout: $(ECO_DESIGN)
 	  -rd changes_file=$(ECO_DIR)/route/eco_changes.txt -rd image_file=$(ECO_DIR)/gds/eco_cells.png
 	magick $(ECO_DIR)/gds/eco_cells.png -resize 500x500 -colors 32 $(ECO_IMAGE)
 
-# The own checks of release 1.0 on the ECO layout. The floorplan check
-# reads the routed DEF, since the ECO has no placed one. make signoff runs
-# the ECO's strict antenna count after the sign-off runs.
+# The release's own checks on the stamped layout. The floorplan check reads
+# the routed DEF, since the ECO has no placed one. make signoff runs the
+# stamp's strict antenna count beside the release's sign-off run.
 eco-checks:
-	@status=0; \
-	echo "=== $(ECO_NAME): check-floorplan"; \
-	python3 scripts/check_floorplan.py --def $(ECO_DEF) --pads doc/pads.csv --settings flow/settings.tcl \
+	@$(HEAVY); \
+	status=0; \
+	echo "=== $$(date +%T) $(ECO_NAME): check-floorplan"; \
+	heavy python3 scripts/check_floorplan.py --def $(ECO_DEF) --pads doc/pads.csv --settings flow/settings.tcl \
 	  --chains $(BUILD)/place/scan_chains.txt || { echo "own check failed: $(ECO_NAME) check-floorplan"; status=1; }; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  echo "=== $(ECO_NAME): $$check"; $(ECO_CHECK_MAKE) -j2 $$check || { echo "own check failed: $(ECO_NAME) $$check"; status=1; }; \
+	  echo "=== $$(date +%T) $(ECO_NAME): $$check"; \
+	  heavy $(ECO_CHECK_MAKE) -j2 $$check || { echo "own check failed: $(ECO_NAME) $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# After the ECO's sign-off run: drop analysis on its workload, the views of
-# release 1.1 from the ECO layout with their read-back, and its timing summary
+# After the stamp's sign-off run: drop analysis on its workload, the views
+# of the stamped layout with their read-back, and its timing summary
 .PHONY: eco-after-signoff
 eco-after-signoff:
-	@status=0; \
-	echo "=== $(ECO_NAME): ir-drop"; $(ECO_CHECK_MAKE) ir-drop ir-maps || { echo "own check failed: $(ECO_NAME) ir-drop"; status=1; }; \
-	echo "=== $(ECO_NAME): views"; $(ECO_CHECK_MAKE) views-check || { echo "own check failed: $(ECO_NAME) views"; status=1; }; \
-	echo "=== $(ECO_NAME): timing-summary"; $(ECO_CHECK_MAKE) timing-summary || { echo "own check failed: $(ECO_NAME) timing-summary"; status=1; }; \
+	@$(HEAVY); \
+	status=0; \
+	echo "=== $$(date +%T) $(ECO_NAME): ir-drop"; \
+	heavy $(ECO_CHECK_MAKE) ir-drop ir-maps || { echo "own check failed: $(ECO_NAME) ir-drop"; status=1; }; \
+	echo "=== $$(date +%T) $(ECO_NAME): views"; \
+	heavy $(ECO_CHECK_MAKE) views-check || { echo "own check failed: $(ECO_NAME) views"; status=1; }; \
+	echo "=== $$(date +%T) $(ECO_NAME): timing-summary"; \
+	heavy $(ECO_CHECK_MAKE) timing-summary || { echo "own check failed: $(ECO_NAME) timing-summary"; status=1; }; \
 	exit $$status
