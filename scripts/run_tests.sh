@@ -32,6 +32,9 @@ step signoff_revision_function signoff run signoff/reims_tts_revision.toml --onl
 step revision_bench_rejects_release_rtl make eco-bench-fault
 step unit make unit
 step unit_benches_reject_faults make unit-faults
+step unit_equivalence make unit-equivalence
+step unit_equivalence_rejects_fault make unit-equivalence-faults
+step gating_faults scripts/gating_faults.sh
 step bench_assertions make bench-assert
 step bench_assertions_reject_fault make bench-assert-faults
 step place make place
