@@ -10,16 +10,23 @@ set out_dir $build/route
 # are repaired for setup and hold, shift mode for hold only, as at the clock
 # stage. A mode is repaired when it misses (capture: keeps less than the
 # routing margin) or a pin misses its slew or capacitance limit.
-define_corners slow fast
+#
+# A hold round (ECO_CORNER set) loads that corner alone and repairs hold
+# only. With the slow and fast views in one session, the gated clock of an
+# SRAM came out later at the fast corner than it does alone, so a hold miss
+# into the slot table showed only in one-corner timing, as sign-off times
+# it, and the typical corner is not loaded at all in the mode rounds.
+set hold_corner [env_or ECO_CORNER ""]
+set corners [expr {$hold_corner eq "" ? {slow fast} : [list $hold_corner]}]
+define_corners {*}$corners
 read_lef $tech_lef
 foreach lef $lef_files {
   read_lef $lef
 }
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_def $out_dir/$design.def
 read_sdc $root/constraints/$mode.sdc
@@ -30,7 +37,7 @@ source $root/flow/routing_layers.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 source $root/flow/keep_cells.tcl
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $out_dir/${design}_$corner.spef
 }
 
@@ -50,14 +57,19 @@ proc electrical_misses {} {
   return $count
 }
 
+set round [expr {$hold_corner eq "" ? $mode : "$mode $hold_corner hold"}]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set electrical_before [electrical_misses]
-puts [format "route: %s eco: wns %.3f ns, hold %.3f ns, %d slew or capacitance misses before" $mode \
+puts [format "route: %s eco: wns %.3f ns, hold %.3f ns, %d slew or capacitance misses before" $round \
   $setup_before $hold_before $electrical_before]
 set setup_floor [dict get [list func 0.0 capture $route_setup_margin shift -1e9] $mode]
+if {$hold_corner ne ""} {
+  set setup_floor -1e9
+  set electrical_before 0
+}
 if {$setup_before >= $setup_floor && $hold_before >= $hold_margin && $electrical_before == 0} {
-  puts "route: $mode eco: nothing to repair"
+  puts "route: $round eco: nothing to repair"
   exit
 }
 
@@ -65,9 +77,11 @@ if {$setup_before >= $setup_floor && $hold_before >= $hold_margin && $electrical
 # the nets that changed
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-if {$mode ne "shift"} {
-  repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin -hold_margin $hold_margin
+if {$hold_corner eq ""} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  if {$mode ne "shift"} {
+    repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin -hold_margin $hold_margin
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -75,7 +89,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $out_dir/drc_eco.rpt -droute_end_iter $route_iterations
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
-puts "route: $mode eco: $antennas antenna violations"
+puts "route: $round eco: $antennas antenna violations"
 
 filler_placement $fill_cells
 check_placement -verbose
@@ -84,8 +98,8 @@ drt::check_drc -output_file $out_dir/drc_final.rpt
 set drc_file [open $out_dir/drc_final.rpt]
 set router_violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
-puts "route: $mode eco: $router_violations router violations after fill"
+puts "route: $round eco: $router_violations router violations after fill"
 
 write_def $out_dir/$design.def
 write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fillers $fill_cells] $out_dir/$design.v
-puts "route: $mode eco: wrote $out_dir/$design.def, to be extracted again"
+puts "route: $round eco: wrote $out_dir/$design.def, to be extracted again"
