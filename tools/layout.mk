@@ -97,6 +97,11 @@ $(CTS_DEF): $(PLACED_DEF) $(FUNC_SDC) constraints/shift.sdc constraints/capture.
 	done
 	@sed -n '1,/^register gates/p' $(@D)/clock_summary.txt
 
+# Repair rounds on the extracted wires: each mode with the slow and fast
+# views together, then hold alone at the typical and fast corners, each
+# corner in a session of its own as sign-off times it
+ROUTE_ECO_ROUNDS ?= func capture shift func:typ func:fast capture:typ capture:fast shift:typ shift:fast
+
 $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
                flow/keep_cells.tcl flow/supplies.tcl flow/estimates.tcl flow/extract.tcl flow/spef_corner.py flow/route.tcl flow/route_eco.tcl \
                constraints/capture.sdc constraints/shift.sdc
@@ -105,11 +110,12 @@ $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_la
 	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route.log; tail -5 $(@D)/route.log; rm -f $@; exit 1; }
 	@grep -E "^route:|GRT-9010" $(@D)/route.log
 	$(EXTRACT) > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }
-	for mode in func capture shift; do \
-	  ECO_MODE=$$mode $(ROUTE_ENV) $(LAYPNR) flow/route_eco.tcl > $(@D)/route_eco_$$mode.log 2>&1 \
-	    || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route_eco_$$mode.log; tail -5 $(@D)/route_eco_$$mode.log; rm -f $@; exit 1; }; \
-	  grep -E "^route:" $(@D)/route_eco_$$mode.log; \
-	  if grep -q "to be extracted again" $(@D)/route_eco_$$mode.log; then \
+	for round in $(ROUTE_ECO_ROUNDS); do \
+	  mode=$${round%:*}; corner=$$(echo $$round | sed -n 's/.*://p'); log=$(@D)/route_eco_$$(echo $$round | tr : _).log; \
+	  ECO_MODE=$$mode ECO_CORNER=$$corner $(ROUTE_ENV) $(LAYPNR) flow/route_eco.tcl > $$log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)|error arose" $$log; tail -5 $$log; rm -f $@; exit 1; }; \
+	  grep -E "^route:" $$log; \
+	  if grep -q "to be extracted again" $$log; then \
 	    $(EXTRACT) >> $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }; \
 	  fi; \
 	done
