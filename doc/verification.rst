@@ -541,6 +541,109 @@ release 1.0 against the ECO, which adds cells, and on a wrong revision
 value. The trial needs the routed layouts, so it is not in CI, and no
 simulation of the trial's netlist was run.
 
+Release 2.0 clock-gating testbench
+==================================
+
+Release 2.0 loads registers that keep their value in most cycles through
+clock gates. A gate whose enable leaves out a load or a clear goes wrong
+only in the cycles where that load or clear alone would change the
+register, and the top-level testbench meets few of them. The testbench
+``clock_gating_tb`` (``tb/clock_gating_tb.sv``) drives the pads as
+``reims_tts_tb`` does, with the same package, and puts each of those cycles
+in front of a check at the pins. It stands in the sign-off configuration as
+an extra bench, so its runs take part in the mutants and coverage checks.
+The bench check itself runs only the runs of ``design.json``.
+
+.. list-table:: Runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 16, 42, 42
+
+   * - Run
+     - Drives
+     - Checks at the pins
+   * - window_open
+     - The first window after the schedule starts, a window of the same
+       port after the first has closed, and the first window of the next
+       cycle, each loaded at a window count of zero, with a frame for each
+     - Each frame leaves whole inside its own window, and the counters in
+       a reply match
+   * - counter_clear
+     - Counts in all five counters of port 3 and one vote repair, then
+       COUNTER_CLEAR with every port idle. Then a second clear whose frame
+       ends on the same ``ref_clk`` edge as a frame with a bad FCS on
+       port 5.
+     - Every counter reads zero in the reply to the first clear, and
+       ALARM keeps bit 8. After the second clear, RX_ERRORS of port 5
+       reads 0 or 1 and every other counter zero.
+   * - time_load
+     - TIME_LOAD with RUN while stopped, then a TIME_LOAD while running,
+       held to a cycle start in the middle of a frame whose window runs
+       past that start
+     - Local time in the replies follows each load, frames leave in the
+       windows of the loaded time, the frame open at the held load is cut
+       there and sets ALARM bit 7, and the next cycle starts at the loaded
+       start time
+   * - busy_load
+     - Two windows of port 2 back to back, both from source 1, with a
+       64-byte frame for each
+     - The first frame leaves in its window. The second waits for the next
+       cycle, because the busy count loaded from zero by the first transfer
+       leaves it 726 cycles against 718 in the window (709 without that load).
+
+The interface gives no time from a configuration frame's end to its
+records taking effect, so the bench allows 800 core cycles, as the
+top-level testbench does, and narrows its estimate of local time with each
+reply and each window that a frame used.
+
+The interface leaves the outcome free when COUNTER_CLEAR meets an
+increment of the same counter, which may be kept or lost. The pads cannot
+place a clear on a chosen core cycle, so the second clear comes as near
+the error count as two frames ending on one edge allow, and the run accepts
+either outcome. The first clear, with no event near it, must leave exactly
+zero.
+
+A time load that waits for the cycle start can close a guardian only if a
+window is still open there. Software keeps every window inside its cycle,
+so the ``time_load`` run gives its last entry a window that runs 700 cycles
+into the next cycle. The guardian rules of the interface still apply to it,
+and without a held load the same frame crosses the cycle start whole.
+
+``scripts/gating_faults.sh`` checks the runs of the bench on the RTL, then
+applies each case of ``tests/cases/gating_faults/`` to a copy of ``rtl/``
+and passes only when the named run fails with the listed message. With
+``--locked`` it also reports the top-level testbench's runs on each copy.
+Note that the guardian closes on an applied time load both by its own term
+and by the close that the schedule engine sends with it, so an edit of
+either alone passes every run of both benches, and that case removes both.
+
+.. list-table:: Fault runs on the release 1.1 function
+   :header-rows: 1
+   :widths: 22, 40, 38
+
+   * - Case
+     - Gating bench
+     - Top-level testbench
+   * - ``guardian_zero_load``
+     - ``window_open`` fails: the first window's frame never leaves
+     - All twelve runs fail
+   * - ``counter_idle_clear``
+     - ``counter_clear`` fails: RX_FRAMES of port 0 reads 3 after the idle
+       clear
+     - ``status`` fails, the other eleven pass
+   * - ``time_load_ignored``
+     - ``time_load`` fails: the first cycle start is never due, so no reply
+       comes
+     - ``wrap`` fails, the other eleven pass
+   * - ``guardian_time_load``
+     - ``time_load`` fails: the frame open at the held load is not cut
+     - All twelve runs pass
+   * - ``busy_zero_load``
+     - ``busy_load`` fails: the second frame leaves a schedule cycle early
+     - ``window`` fails, the other eleven pass
+
+The four runs pass on the present RTL in 1.3 s of simulation together, and
+from three random starts of every register and memory bit.
+
 Known gaps
 ==========
 
