@@ -613,8 +613,9 @@ applies each case of ``tests/cases/gating_faults/`` to a copy of ``rtl/``
 and passes only when the named run fails with the listed message. With
 ``--locked`` it also reports the top-level testbench's runs on each copy.
 Note that the guardian closes on an applied time load both by its own term
-and by the close that the schedule engine sends with it, so an edit of
-either alone passes every run of both benches, and that case removes both.
+and by the close that the schedule engine sends with it. An edit of the
+guardian's term alone passed every run of both benches, so that case
+removes both. The edit of the engine's close alone was not run.
 
 .. list-table:: Fault runs on the release 1.1 function
    :header-rows: 1
@@ -641,7 +642,8 @@ either alone passes every run of both benches, and that case removes both.
      - ``busy_load`` fails: the second frame leaves a schedule cycle early
      - ``window`` fails, the other eleven pass
 
-The four runs pass on the present RTL in 1.3 s of simulation together, and
+The four runs pass on the present RTL in 1.3 s of simulation wall time
+together, and
 from three random starts of every register and memory bit.
 
 Known gaps
