@@ -541,6 +541,96 @@ release 1.0 against the ECO, which adds cells, and on a wrong revision
 value. The trial needs the routed layouts, so it is not in CI, and no
 simulation of the trial's netlist was run.
 
+Release 2.0 clock gates
+=======================
+
+Release 2.0 loads registers of ten units through clock gates instead of hold
+multiplexers, with exactly the function of release 1.1. Beside the locked
+testbench, which must pass unchanged, two checks are aimed at the new gates.
+A gate whose enable misses one of the conditions that change its registers
+(DR-35) fails both.
+
+``make unit-equivalence`` proves each unit of
+``tests/cases/unit_equiv/units.txt`` equal to its release 1.1 RTL, which is
+read from commit 228df34 of the repository's history. The old RTL is the
+reference and the current RTL is synthesized at unit level. The equivalence
+checker pairs the registers by name, takes each clock gate for the enable of
+its registers and holds ``scan_en`` low. Parameters keep their defaults,
+which are the chip's values (two descriptors a port in the mover). A copy
+without that history cannot run the check, and it fails with a message. Each
+unit gets one line, and the target fails unless every unit is proved::
+
+  unit-equivalence: guardian: proved (1 clock gate, 0 s)
+  unit-equivalence: cfg_engine: proved from reset (no answer with registers paired) (0 clock gates, 4 s)
+  unit-equivalence: guardian: not equivalent (1 clock gate, 1 s)
+
+Paired registers have to take the same next value in every state, reachable
+or not. An enable that leaves out a condition which changes a register only
+in a state that no run from reset reaches gets no answer there, so the unit
+is proved again from reset, with the registers free. In the guardian the
+window flags are zero whenever the count is, so a gate that opens on
+``close_all || time_load_valid || load || (left != 16'd0)`` is proved only
+from reset, and one that also opens on both flags is proved with the
+registers paired. ``cfg_engine`` is proved from reset even without a gate,
+because synthesis drops bits 1:0 of ``bytes_left``, which nothing reads. On
+the present, ungated RTL all ten units are proved in 10 s.
+``make unit-equivalence-faults`` requires the guardian copy whose window gate
+opens on the count alone (``guardian_count_gate.sv``) to be found not
+equivalent, with the gate named as the suspect, and the copy with the full
+enable (``guardian_gated.sv``) to be proved.
+
+``make gate-mutants`` runs ``scripts/gate_mutants.py``, which finds every
+clock gate whose enable is not one of release 1.1's four (FIFO entries,
+descriptor fields, descriptor age order and SRAM clocks), and makes mutants
+of its enable: stuck at 0, stuck at 1 and, for an OR, each term dropped.
+Each mutant runs the twelve runs of the sign-off bench check on a copy of
+the RTL, and each bench given with ``--extra-bench`` (in ``GATE_MUTANTS_ARGS``),
+three mutants at a time. Every run must first pass without a mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20, 80
+
+   * - Verdict
+     - Meaning
+   * - caught
+     - Some run failed or hung
+   * - power only
+     - A stuck-at-1 mutant survived, and the always block on the gated clock
+       keeps a hold branch of its own (some register keeps its value on some
+       path), so the gate only saves power
+   * - redundant
+     - The mutant survived, and the unit proof finds the unit with the
+       mutant equal to release 1.1, so no bench can catch it. The term costs
+       power but no function
+   * - survived
+     - Any other survivor. The target fails
+
+The table goes to ``build/gate_mutants/mutants.tsv`` and the last line
+counts the verdicts. The present RTL has no new gate and so no mutant. On a
+trial copy with the guardian's window count and flags behind the gate of
+``guardian_gated.sv`` (six terms), every run passed without a mutant, and
+the eight mutants took 6.4 minutes::
+
+  gate-mutants: 8 mutants, 2 caught, 1 power only, 5 redundant, 0 survived
+
+Stuck at 0 and the enable without ``load`` failed all twelve runs. Stuck at
+1 kept the hold branch of ``left``. The other four terms are redundant,
+because the window flag is set exactly when the count is not zero, and a
+close or time load changes nothing while the count is zero, so
+``load || window_open`` would be enough. With ``--no-proof`` the mutants
+without ``close_all`` and without the count, run alone, counted as survived
+and the script exited 1. A mutant takes 85 to 125 s. An extra bench is built
+by Verilator with the sign-off check's cell and SRAM models, runs once, and
+passes when it exits 0 and prints a line with ``PASS`` and none with ``FAIL``
+or ``%Error``. This was tried with the testbench itself as the extra bench
+(``window`` run): it passed without a mutant and on stuck at 1, and failed on
+stuck at 0.
+
+The power-only rule reads the block's text rather than its function. A
+register that keeps its value on some path counts as a hold branch, and an
+indexed write counts as a write of the whole register.
+
 Known gaps
 ==========
 
