@@ -334,6 +334,7 @@ def run_extra_bench(work, design, files, plusargs):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique", "-j", "1",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
                "--Mdir", folder, "--top-module", top, "-o", "bench", "-I" + os.path.join(ROOT, "tb"),
                models] + design["files"] + [os.path.join(ROOT, path) for path in files]
     with open(folder + ".log", "w") as log:
@@ -435,9 +436,6 @@ def main():
         if len(mutants) != len(chosen):
             print("gate-mutants: no mutant named %s" % ", ".join(sorted(chosen - {m["name"] for m in mutants})))
             return 1
-    if not mutants:
-        print("gate-mutants: no new clock gate in %s" % args.rtl_dir)
-        return 0
     for tool in ["signoff", "make"] + (["verilator"] if args.extra_bench else []):
         if not shutil.which(tool):
             print("gate-mutants: %s is not on PATH" % tool)
@@ -449,10 +447,11 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # Every run has to pass without a mutant first
-    verdict, reason, seconds = judge(args, args.out, None, units)
-    print("gate-mutants: no mutant: %s, %s (%.0f s)" % (verdict, reason, seconds))
-    if verdict != "passed":
-        return 1
+    if mutants:
+        verdict, reason, seconds = judge(args, args.out, None, units)
+        print("gate-mutants: no mutant: %s, %s (%.0f s)" % (verdict, reason, seconds))
+        if verdict != "passed":
+            return 1
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
