@@ -141,9 +141,13 @@ while read -r unit rest; do
   golden=()
   candidate=()
   missing=""
+  # A file that release 1.1 lacks belongs to the candidate alone
   for file in "${files[@]}"; do
-    git show "$base:rtl/$file" > "$work/golden/$file" 2> /dev/null || missing+=" $base:rtl/$file"
-    golden+=("$work/golden/$file")
+    if git show "$base:rtl/$file" > "$work/golden/$file" 2> /dev/null; then
+      golden+=("$work/golden/$file")
+    elif [ "$file" = "$unit.sv" ]; then
+      missing+=" $base:rtl/$file"
+    fi
     if [ -n "${replace[$file]:-}" ]; then
       candidate+=("${replace[$file]}")
     else
