@@ -542,8 +542,7 @@ value. The trial needs the routed layouts, so it is not in CI, and no
 simulation of the trial's netlist was run.
 
 Release 2.0 clock-gating testbench
-===========================
-
+==================================
 
 Release 2.0 loads registers that keep their value in most cycles through
 clock gates. A gate whose enable leaves out a load or a clear goes wrong
@@ -644,9 +643,8 @@ removes both. The edit of the engine's close alone was not run.
      - ``window`` fails, the other eleven pass
 
 The four runs pass on the present RTL in 1.3 s of simulation wall time
-together, and
-from three random starts of every register and memory bit.
-=======
+together, and from three random starts of every register and memory bit.
+
 Release 2.0 clock gates
 =======================
 
