@@ -63,7 +63,7 @@ write_job() {
     echo "verilog_design1_top: '$unit'"
     echo "verilog_design2_top: '$unit'"
     echo "liberty_files: $liberty_list"
-    if [ "$mode" = paired ]; then
+    if [ "$mode" = paired ] || [ "$mode" = paired_plain ]; then
       echo "registers: paired"
       echo "polarity: either"
       echo "controls: plain"
@@ -75,7 +75,7 @@ write_job() {
     echo "coarse_cells: true"
     echo "golden_x: free"
     echo "clock: [$clocks]"
-    if [[ $clocks == *,* ]]; then
+    if [[ $clocks == *,* ]] || [ "$mode" = paired_plain ]; then
       echo "control_rule: off"
     fi
     echo "clock_gates: as_enables"
@@ -206,6 +206,21 @@ while read -r unit rest; do
     *) result="no answer (eqcheck exit $status)" ;;
   esac
 
+  # A gate whose enable holds the unit's reset is refused as an enable by
+  # the control rule, which the golden's reset does not reach as logic.
+  # Registers are then paired again with that rule off, which leaves
+  # glitches on the gated clocks unjudged (the kit's gate latches its
+  # enable, so it passes none).
+  if [ "$result" = "no answer" ] && grep -q "control-hazard" "$dir/run_paired.txt"; then
+    write_job "$dir/job_paired_plain.yaml" "$unit" "$clocks" paired_plain "$wall"
+    prove paired_plain "$wall"
+    case $? in
+      0) result="proved, registers paired, control rule off" ;;
+      1) result="not equivalent (registers paired, control rule off)" ;;
+      *) result="no answer" ;;
+    esac
+  fi
+
   # A gate whose enable leaves out a state that no run from reset reaches
   # cannot be proved register by register; the proof from reset can.
   if [ "$result" = "no answer" ] && [ "$from_reset" = 1 ]; then
@@ -229,7 +244,7 @@ while read -r unit rest; do
       ;;
     *)
       failed=$((failed + 1))
-      for mode in paired reset; do
+      for mode in paired paired_plain reset; do
         [ -f "$dir/run_$mode.txt" ] || continue
         echo "  $mode: $(verdict $mode)"
         grep -h "diagnosis: suspect" "$dir/run_$mode.txt" | head -3 | sed 's/.*diagnosis: /  /'
