@@ -12,12 +12,13 @@ gds = "build/gds/reims_tts.gds"
 figure = "power_mw"
 max = 50
 
-# Unit bench of the clock gates' enables: a gate must open for every load
-# and clear of its registers, not only for their count
+# Testbench of the loads and clears that a clock gate's enable must not
+# lose, at the pads: a gate must open for every load and clear of its
+# registers, not only for their count
 [[extra_bench]]
 top = "clock_gating_tb"
-files = ["tb/clock_gating_tb.sv"]
-plusargs = ["+test=window_zero", "+test=counter_clear", "+test=time_load", "+test=busy_zero"]
+files = ["tb/reims_tts_tb_pkg.sv", "tb/clock_gating_tb.sv"]
+plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+test=busy_load"]
 
 # pad cells' timing views at each locked corner
 [[corner]]
