@@ -41,19 +41,38 @@ for line in open(platform / "lef" / "sg13g2_stdcell.lef"):
     if size:
         lef_widths[current] = (float(size.group(1)), float(size.group(2)))
 
-# outlines on a layer of their own
+margin = 15.0
+left = min(x for _, x, _ in placed) - margin
+bottom = min(y for _, _, y in placed) - margin
+right = max(x for _, x, _ in placed) + margin
+top_edge = max(y for _, _, y in placed) + margin
+
+# Each new cell filled on a layer of its own, with a frame wide enough to
+# show at the picture's scale
 marks = layout.layer(pya.LayerInfo(1000, 0, "eco_cells"))
+frame_width = max(0.4, (right - left) / 250.0)
 for name, x, y in placed:
     width, height = lef_widths[masters[name]]
     box = pya.DBox(x, y, x + width, y + height)
+    top.shapes(marks).insert(box)
     top.shapes(marks).insert(pya.DPath([box.p1, pya.DPoint(box.left, box.top), box.p2,
-                                        pya.DPoint(box.right, box.bottom), box.p1], 0.4))
+                                        pya.DPoint(box.right, box.bottom), box.p1], frame_width))
 
 view = pya.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.load_layer_props(str(platform / "sg13g2.lyp"))
+
+# Only the cells' own layers are shown. The signal wires above Metal1 cover
+# the rows at this scale and hide the new cells.
+shown = {(1, 0), (5, 0), (6, 0), (8, 0)}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    view.set_layer_properties(layer, properties)
+    layer.next()
 props = pya.LayerPropertiesNode()
 props.source = "1000/0"
 props.fill_color = 0x00ff00
@@ -62,11 +81,6 @@ props.dither_pattern = 0
 view.insert_layer(view.end_layers(), props)
 view.max_hier()
 
-margin = 15.0
-left = min(x for _, x, _ in placed) - margin
-bottom = min(y for _, _, y in placed) - margin
-right = max(x for _, x, _ in placed) + margin
-top_edge = max(y for _, _, y in placed) + margin
 view.zoom_box(pya.DBox(left, bottom, right, top_edge))
 view.set_config("background-color", "#ffffff")
 view.save_image(image_file, 1200, 1200)
