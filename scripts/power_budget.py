@@ -125,6 +125,83 @@ def clock_cone(instances, drivers):
     return clock_cells, flop_gate, sinks
 
 
+# Assumptions of the plan: a flop behind a gate keeps this share of its
+# ungated power (release 1.1's FIFO entries keep about 1%, and the new gates
+# open more often), and a gate with its enable costs about what release
+# 1.1's 124 gates cost each (0.20 mW in all)
+GATED_SHARE = 0.10
+GATE_MW = 0.0017
+
+
+def register_key(name):
+    """A flop's register name without the cell-type suffix that synthesis adds."""
+    return re.sub(r"\$_\w+_$", "", name)
+
+
+def plan_lines(netlist, power, flop_gate, units, instances):
+    gated_instances, gated_drivers = read_netlist(netlist)
+    _, gated_flop_gate, _ = clock_cone(gated_instances, gated_drivers)
+    gated_registers = {register_key(name) for name, gate in gated_flop_gate.items() if gate is not None}
+    new_gates = defaultdict(int)
+    for name, (cell, _) in gated_instances.items():
+        if GATE.match(cell):
+            new_gates[unit_of(name) or "top level"] += 1
+    old_gates = defaultdict(int)
+    for name, (cell, _) in instances.items():
+        if GATE.match(cell):
+            old_gates[unit_of(name) or "top level"] += 1
+
+    plan = defaultdict(lambda: defaultdict(float))
+    for name, (cell, watts) in power.items():
+        if not FLOP.match(cell) or flop_gate.get(name) is not None:
+            continue
+        unit = unit_of(name) or "top level"
+        plan[unit]["ungated"] += 1
+        if register_key(name) in gated_registers:
+            plan[unit]["count"] += 1
+            plan[unit]["mw"] += watts * 1000.0
+
+    lines = [
+        ".. list-table:: Expected saving by unit",
+        "   :header-rows: 1",
+        "",
+        "   * - Unit",
+        "     - Flops to gate",
+        "     - Their power (mW)",
+        "     - Flop saving (mW)",
+        "     - Own clock tree saving (mW)",
+        "     - New gates",
+        "     - Gate cost (mW)",
+        "     - Net saving (mW)",
+    ]
+    total = 0.0
+    for name in [unit for unit, _ in UNITS] + ["top level"]:
+        row = plan.get(name)
+        if not row or row["count"] == 0:
+            continue
+        flop_saving = row["mw"] * (1.0 - GATED_SHARE)
+        tree_saving = units[name]["tree_mw"] * row["count"] / row["ungated"] * (1.0 - GATED_SHARE)
+        gates = new_gates[name] - old_gates[name]
+        net = flop_saving + tree_saving - gates * GATE_MW
+        total += net
+        lines += [
+            f"   * - {name}",
+            f"     - {int(row['count']):,} of {int(row['ungated']):,}",
+            f"     - {row['mw']:.2f}",
+            f"     - {flop_saving:.2f}",
+            f"     - {tree_saving:.2f}",
+            f"     - {gates}",
+            f"     - {gates * GATE_MW:.2f}",
+            f"     - {net:.2f}",
+        ]
+    before = sum(watts for _, watts in power.values()) * 1000.0
+    lines += ["   * - Total", "     -", "     -", "     -", "     -", "     -", "     -", f"     - {total:.2f}", ""]
+    lines += [f"Expected power after gating: {before:.2f} - {total:.2f} = {before - total:.2f} mW "
+              f"(a gated flop keeping {GATED_SHARE:.0%} of its power, {GATE_MW * 1000:.1f} uW a new gate).", ""]
+    print(f"power budget: plan saves {total:.2f} mW, {before:.2f} mW to {before - total:.2f} mW")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
@@ -132,6 +209,8 @@ def main():
     parser.add_argument("--title", required=True, help="heading of the generated table")
     parser.add_argument("--source", required=True, help="run named in the generated header")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--plan", metavar="NETLIST",
+                        help="a netlist of the gated design: adds the expected saving by unit from this run's figures")
     args = parser.parse_args()
 
     power = read_instances(args.instances)
@@ -221,6 +300,8 @@ def main():
             f"     - {row['tree_mw']:.2f}",
         ]
     lines.append("")
+    if args.plan:
+        lines += plan_lines(args.plan, power, flop_gate, units, instances)
     with open(args.output, "w") as out:
         out.write("\n".join(lines))
     print(f"power budget: {total:.2f} mW, " + ", ".join(f"{group} {groups[group]:.2f}" for group in order))
