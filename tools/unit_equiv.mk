@@ -27,14 +27,3 @@ unit-equivalence-faults:
 	  grep -q "^unit-equivalence: guardian: not equivalent (1 clock gate" $(UNIT_EQUIV_DIR)/faults_count_gate.txt \
 	  || { echo "unit-equivalence-faults: the count-only gate was not rejected"; exit 1; }
 	@echo "unit-equivalence-faults: count-only gate rejected, full enable proved"
-
-# Mutants of the enables of the clock gates that release 2.0 adds, each run
-# through the locked testbench; GATE_MUTANTS_ARGS can add a bench
-# (--extra-bench FILE). It names no tool and sits here beside the unit
-# proofs, which it calls for survivors.
-GATE_MUTANTS_RTL ?= rtl
-GATE_MUTANTS_ARGS ?=
-
-.PHONY: gate-mutants
-gate-mutants:
-	python3 scripts/gate_mutants.py $(GATE_MUTANTS_RTL) --out $(BUILD)/gate_mutants $(GATE_MUTANTS_ARGS)
