@@ -46,6 +46,18 @@ bench-assert-faults:
 	tools/bench_assert.sh fault $(BENCH_ASSERT_DIR)/fault overlap rtl/mover.sv \
 	  's/LatencyLimit = 10;/LatencyLimit = 2;/' first_word_latency
 
+# Mutants of the enables of the clock gates that release 2.0 adds, each run
+# through the locked testbench and the clock-gating testbench; a survivor is
+# proved against release 1.1 by the unit proof before it counts
+GATE_MUTANTS_RTL ?= rtl
+GATE_MUTANTS_JOBS ?= 3
+GATE_MUTANTS_ARGS ?= --jobs $(GATE_MUTANTS_JOBS) --extra-bench tb/reims_tts_tb_pkg.sv,tb/clock_gating_tb.sv \
+  --extra-plusargs "+test=window_open;+test=counter_clear;+test=time_load;+test=busy_load"
+
+.PHONY: gate-mutants
+gate-mutants:
+	python3 scripts/gate_mutants.py $(GATE_MUTANTS_RTL) --out $(BUILD)/gate_mutants $(GATE_MUTANTS_ARGS)
+
 clean:
 	rm -rf $(BUILD)/*
 

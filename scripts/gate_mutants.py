@@ -343,16 +343,20 @@ def run_extra_bench(work, design, files, plusargs):
                                    timeout=BENCH_TIMEOUT_S)
             if built.returncode:
                 return None
-            ran = subprocess.run([os.path.join(folder, "bench"), "+verilator+seed+1"] + plusargs,
-                                 cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                 timeout=BENCH_TIMEOUT_S)
+            # one run for each group of plusargs
+            for run in plusargs:
+                ran = subprocess.run([os.path.join(folder, "bench"), "+verilator+seed+1"] + run.split(),
+                                     cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                     timeout=BENCH_TIMEOUT_S)
+                log.write(ran.stdout)
+                lines = [line for line in ran.stdout.splitlines() if line.strip()]
+                passed = ran.returncode == 0 and any("PASS" in line for line in lines) \
+                    and not any("FAIL" in line or "%Error" in line for line in lines)
+                if not passed:
+                    return True
         except subprocess.TimeoutExpired:
             return True
-        log.write(ran.stdout)
-    lines = [line for line in ran.stdout.splitlines() if line.strip()]
-    passed = ran.returncode == 0 and any("PASS" in line for line in lines) \
-        and not any("FAIL" in line or "%Error" in line for line in lines)
-    return not passed
+    return False
 
 
 def proved_equal(work, rtl_dir, mutant, units):
@@ -382,7 +386,7 @@ def judge(args, work_root, mutant, units):
     if failed is None:
         return "no verdict", "the bench check gave no verdict, see %s/bench.log" % work, time.time() - start
     for files in args.extra_bench:
-        verdict = run_extra_bench(work, design, files.split(","), args.extra_plusargs.split())
+        verdict = run_extra_bench(work, design, files.split(","), args.extra_plusargs.split(";"))
         if verdict is None:
             return "no verdict", "extra bench %s was not built, see %s" % (files, work), time.time() - start
         if verdict:
@@ -410,7 +414,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--extra-bench", action="append", default=[], metavar="FILE[,FILE..]",
                         help="a further bench, its top module named by the last file")
-    parser.add_argument("--extra-plusargs", default="", help="plusargs of the extra benches")
+    parser.add_argument("--extra-plusargs", default="",
+                        help="plusargs of the extra benches, one run for each group, groups apart by ';'")
     parser.add_argument("--no-proof", dest="prove", action="store_false",
                         help="leave survivors unproved against release 1.1")
     parser.add_argument("--only", default="", metavar="NAME,..", help="run only these mutants (m01,m02)")
