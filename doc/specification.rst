@@ -464,12 +464,94 @@ none of those bits carries a hold mux.
      - 124
 
 The counts are for ``DESC_PER_PORT`` = 2, and each further descriptor adds
-one gate a port. A gate on a FIFO entry is clocked by that FIFO's write
+one gate a port. Release 2.0 adds 176 gates to these 124, listed below. A gate on a FIFO entry is clocked by that FIFO's write
 clock. A high ``scan_en`` opens every gate except the SRAM gates, which
 lets the chains shift through the storage bits. That is also why
 ``scan_en`` must stay low in functional mode. The SRAM gates close in
 shift, with the enable low and the test enable tied low, so the SRAMs are
 not clocked while the chains shift.
+
+Release 2.0 gates
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 puts every register group that keeps its value in most cycles
+of the sustained workload behind a gate of its own, in place of the hold
+mux on each bit. A gate's enable is the OR of every condition that changes
+any bit of its group: the count or step, the load, the clear, a
+configuration write and, for groups with an asynchronous reset, the reset
+itself or a term that is true while the group differs from its reset value.
+The reset term costs nothing in silicon, where the clear pins act at once,
+but a simulator that starts with the reset already low sees no falling
+edge and clears those flops only at a clock edge. Where an exact enable
+would come late in the cycle, the enable is taken from a registered
+condition or from an earlier point of the same cone and the group keeps
+its hold branch behind the gate, so the gate opens more often than the
+registers change. No gate adds a cycle of latency.
+
+.. list-table:: Clock gates added in release 2.0
+   :header-rows: 1
+   :widths: 22, 14, 14, 50
+
+   * - Unit
+     - Gates
+     - Flops gated
+     - Groups
+   * - Port writer (8)
+     - 5 a port
+     - 168 of 175
+     - frame state, ring tail, configuration descriptor, write stage, SRAM
+       write port
+   * - Receive MAC (8)
+     - 3 a port
+     - 106 of 159
+     - byte assembly, output word, frame status
+   * - Transmit MAC (8)
+     - 2 a port
+     - 18 of 127
+     - preamble and gap counts, queue fill state
+   * - Guardian (8)
+     - 1 a port
+     - 6 of 24
+     - window flags, window identifier and closed-state count
+   * - Mover
+     - 22
+     - 604 of 867
+     - claim, fit and check stages, transfer fields and read positions (one
+       pair a transmitter), abort tags, drop and frame events
+   * - Crossbar
+     - 9
+     - 312 of 336
+     - word and flags of each destination, FIFO write strobes
+   * - Schedule engine
+     - 9
+     - 723 of 767
+     - entry queue, load and repair registers, prefetch counters, repair
+       addresses, cycle starts, time load values
+   * - Configuration engine and registers
+     - 6
+     - 466 of 508
+     - frame walk, record outputs, reply FCS, stored registers, alarm clear,
+       time load value
+   * - Status counters
+     - 42
+     - 665 of 666
+     - each of the 41 counters, sticky alarm bits
+   * - Total
+     - 176
+     - 5,154, and 9,090 of the 12,545 flops with the FIFO entries and
+       descriptor fields
+     -
+
+The registers that change in nearly every cycle of the sustained workload
+stay ungated: local time, the guardians' window counts, the mover's busy
+counts and read pipeline, and the MACs' shift and CRC registers. So do the
+slot table, the bank ports and the reset synchronizers, whose unit
+testbenches connect their ports by name (DR-37), and the reply word and
+index registers of the configuration engine, which the revision stage
+edits in the layout. The schedule engine gains two registers for its load
+gate: ``load_armed`` holds the due check made one cycle early, and
+``load_recheck`` asks for the check again after a time load, a cycle spent
+outside the active state, or a write of the head entry.
 
 Clock distribution
 ------------------
@@ -890,6 +972,125 @@ sustained workload. Drop scales with current, so sign-off holds 1.6% at the
 measured power. In shift mode the limit is 2%, with the activity of the chain
 shift simulation under an alternating pattern.
 
+Power budget of the clock gating (release 2.0)
+----------------------------------------------
+
+Release 1.1 draws 62.69 mW in the sustained workload at the typical corner
+(sign-off power, ``runs/power_release_1_1.rst``). The ungated flops take
+32.6 mW, nearly all of it internal power at their clock pins, the clock tree
+16.8 mW, the 25 output pads 11.8 mW into the board's 10 pF, and every other
+cell together about 1.3 mW. Release 2.0 must come to 50 mW or less, so at
+least 12.7 mW has to come from the 51 mW that is not the pads'. Only the
+clock gives that much: sizing could reach at most the 1.1 mW of all
+combinational cells and SRAMs.
+
+The table gives the saving expected unit by unit, from the release 1.1
+instance table and the release 2.0 synthesized netlist
+(``scripts/power_budget.py --plan``). A flop behind a gate is taken to keep
+a tenth of its release 1.1 power, since the new gates open in 0.1% to 18%
+of the cycles, and the unit's own leaf clock buffers shrink in proportion
+to the flops gated. Each new gate is charged 1.7 uW, what release 1.1's
+gates cost each. The shared trunk and root buffers are left out of the
+saving.
+
+.. list-table:: Expected saving by unit, sustained workload, typical corner
+   :header-rows: 1
+   :widths: 22, 14, 12, 12, 12, 8, 10, 10
+
+   * - Unit
+     - Flops gated
+     - Their power in 1.1 (mW)
+     - Flop saving (mW)
+     - Leaf clock tree saving (mW)
+     - New gates
+     - Gate cost (mW)
+     - Net saving (mW)
+   * - Port writers
+     - 1,344 of 1,400
+     - 5.59
+     - 5.03
+     - 0.80
+     - 40
+     - 0.07
+     - 5.76
+   * - Schedule engine
+     - 723 of 765
+     - 3.27
+     - 2.94
+     - 0.33
+     - 9
+     - 0.02
+     - 3.26
+   * - Status counters
+     - 665 of 666
+     - 3.11
+     - 2.80
+     - 0.38
+     - 42
+     - 0.07
+     - 3.10
+   * - Mover
+     - 604 of 867
+     - 2.68
+     - 2.41
+     - 0.37
+     - 22
+     - 0.04
+     - 2.74
+   * - Configuration
+     - 466 of 508
+     - 2.24
+     - 2.02
+     - 0.11
+     - 6
+     - 0.01
+     - 2.12
+   * - Receive MACs
+     - 848 of 1,272
+     - 1.67
+     - 1.50
+     - 0.44
+     - 24
+     - 0.04
+     - 1.90
+   * - Crossbar
+     - 312 of 336
+     - 1.24
+     - 1.11
+     - 0.13
+     - 9
+     - 0.02
+     - 1.22
+   * - Transmit MACs
+     - 144 of 1,016
+     - 0.30
+     - 0.27
+     - 0.07
+     - 16
+     - 0.03
+     - 0.31
+   * - Guardians
+     - 48 of 192
+     - 0.22
+     - 0.20
+     - 0.02
+     - 8
+     - 0.01
+     - 0.20
+   * - Total
+     - 5,154
+     - 20.32
+     - 18.28
+     - 2.65
+     - 176
+     - 0.31
+     - 20.62
+
+The expected power is 62.69 - 20.62 = 42.07 mW, 7.9 mW inside the target.
+The sign-off power of release 2.0 is compared with this table in
+``runs/release_2_0.rst``. Shift power does not change, because ``scan_en``
+opens every gate in shift.
+
 Timing budgets
 ==============
 
@@ -1159,8 +1360,10 @@ keep only the bound and lose their hold check. In ``shift``, line 68 also
 matches the four SRAM clock gates, whose test enable is tied low. Their
 enable is constant in shift, so no path is lost there.
 
-Release 1.0's constraints are frozen with its layout, so both are narrowed
-in release 1.1, by the constraints patch of its ECO (``eco/revision/``). In
+Release 1.0's constraints are frozen with its layout, so both were narrowed
+in release 1.1, by a constraints patch of its ECO. Release 2.0 carries the
+narrowed lines in ``constraints/`` itself, and its revision stage patches
+no constraint. In
 ``capture`` the bound and the hold false path from the reset pads now end
 on the clear pins alone (3,313 endpoints). A second pair, with its own
 reason, covers the 2,967 D pins and 120 gate enables: both reset pads stay
@@ -1223,3 +1426,10 @@ Two changes came after the freeze, both from the review of the shift timing
 ``scan_en`` is high, and the stagger step grew from 10 to 12 delay cells so
 that the stagger holds 2 ns at the fast corner with derates (commit
 4f7be84, ``runs/closure.rst``).
+
+Release 2.0 changes the RTL for clock gating alone, under a testbench that
+was locked before the change: the top-level testbench and the unit
+testbenches in ``tb/`` are release 1.1's byte for byte, and a new
+testbench, ``clock_gating_tb``, adds the cases of DR-35. Each gated unit is
+proved equal to its release 1.1 RTL (``make unit-equivalence``,
+``doc/verification.rst``).
