@@ -86,6 +86,31 @@ timing-summary:
 timing-summary-faults:
 	scripts/timing_summary_faults.sh tests/cases/timing_summary_faults $(BUILD)/timing_summary_faults
 
+# Power by group and by unit from a sign-off run's instance table and the
+# netlist it read (generated tables in runs/)
+POWER_FROM ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(BUILD)/route/reims_tts.v
+POWER_TABLE ?= runs/power_release_2_0.rst
+POWER_TITLE ?= Release 2.0
+POWER_SOURCE ?= the power check of make signoff, configuration reims_tts
+
+.PHONY: power-table power-table-faults
+power-table:
+	python3 scripts/power_budget.py $(POWER_FROM)/power/instances.tsv $(POWER_NETLIST) --title "$(POWER_TITLE)" \
+	  --source "$(POWER_SOURCE)" --output $(POWER_TABLE)
+
+# The table must refuse an instance table with another header or an
+# unreadable figure
+power-table-faults:
+	@for case in tests/cases/power_faults/*.tsv; do \
+	  if python3 scripts/power_budget.py $$case /dev/null --title t --source t --output /dev/null > $(BUILD)/power_fault.log 2>&1; then \
+	    echo "power table accepted the bad input $$case"; exit 1; \
+	  fi; \
+	  grep -qE "power budget: .*(header|unreadable power)" $(BUILD)/power_fault.log \
+	    || { echo "power table failed on $$case for another reason:"; cat $(BUILD)/power_fault.log; exit 1; }; \
+	  echo "rejected: $$case"; \
+	done
+
 # Own read-back of the hand-off views (make views) against the pad table,
 # the netlist and the routed DEF they were made from
 VIEW_CHECK_OPTIONS = --def $(VIEWS_FROM)/route/reims_tts.def --pads doc/pads.csv --settings flow/settings.tcl
@@ -295,6 +320,7 @@ signoff:
 	heavy $(MAKE) ir-drop ir-maps FUNC_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl || { echo "own check failed: ir-drop"; status=1; }; \
 	phase "views"; heavy $(MAKE) views-check || { echo "own check failed: views"; status=1; }; \
 	phase "timing-summary"; heavy $(MAKE) timing-summary || { echo "own check failed: timing-summary"; status=1; }; \
+	phase "power-table"; heavy $(MAKE) power-table || { echo "own check failed: power-table"; status=1; }; \
 	phase "sign-off reims_tts_$(ECO_NAME)"; wait $$eco_run || status=1; cat $(SIGNOFF_LOGS)/reims_tts_$(ECO_NAME).log; \
 	phase "strict-antenna"; wait $$release_antenna || { echo "own check failed: strict-antenna"; status=1; }; \
 	tail -n 3 $(SIGNOFF_LOGS)/strict_antenna.log; \
@@ -392,4 +418,12 @@ eco-after-signoff:
 	heavy $(ECO_CHECK_MAKE) views-check || { echo "own check failed: $(ECO_NAME) views"; status=1; }; \
 	echo "=== $$(date +%T) $(ECO_NAME): timing-summary"; \
 	heavy $(ECO_CHECK_MAKE) timing-summary || { echo "own check failed: $(ECO_NAME) timing-summary"; status=1; }; \
+	echo "=== $$(date +%T) $(ECO_NAME): power-table"; \
+	heavy $(ECO_CHECK_MAKE) power-table POWER_TABLE=runs/power_$(ECO_NAME).rst POWER_TITLE="Release 2.0 with revision $(REVISION)" \
+	  POWER_SOURCE="the power check of make signoff, configuration reims_tts_$(ECO_NAME)" \
+	  || { echo "own check failed: $(ECO_NAME) power-table"; status=1; }; \
+	echo "=== $$(date +%T) $(ECO_NAME): drop maps into runs/"; \
+	for mode in func shift; do \
+	  heavy cp $(ECO_DIR)/power_check/ir_$$mode.png runs/ir_$$mode.png || { echo "own check failed: $(ECO_NAME) ir map $$mode"; status=1; }; \
+	done; \
 	exit $$status

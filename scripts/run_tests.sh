@@ -49,6 +49,7 @@ step timing_summary_rejects_faults make timing-summary-faults
 step ir_check_rejects_faults make check-ir-faults
 step tm2_spacing_rejects_faults make tm2-spacing-faults
 step antenna_judge_rejects_bad_report make strict-antenna-faults
+step power_table_rejects_bad_input make power-table-faults
 step outline make check-outline OUTLINE_DEF=build/place/reims_tts.def
 step outline_check_rejects_faults bash -c "! make check-outline-faults OUTLINE_DEF=build/place/reims_tts.def"
 step scan_shift_placed make scan-sim SIM_NETLIST=build/place/reims_tts.v SIM_DIR=build/netlist_sim_placed
