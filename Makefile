@@ -48,10 +48,13 @@ bench-assert-faults:
 
 # Mutants of the enables of the clock gates that release 2.0 adds, each run
 # through the locked testbench and the clock-gating testbench; a survivor is
-# proved against release 1.1 by the unit proof before it counts
+# proved against release 1.1 by the unit proof before it counts. A mutant
+# takes about three minutes, so 40 of the 198 are drawn (GATE_MUTANTS_SAMPLE=0
+# runs all).
 GATE_MUTANTS_RTL ?= rtl
 GATE_MUTANTS_JOBS ?= 3
-GATE_MUTANTS_ARGS ?= --jobs $(GATE_MUTANTS_JOBS) --extra-bench tb/reims_tts_tb_pkg.sv,tb/clock_gating_tb.sv \
+GATE_MUTANTS_SAMPLE ?= 40
+GATE_MUTANTS_ARGS ?= --jobs $(GATE_MUTANTS_JOBS) --sample $(GATE_MUTANTS_SAMPLE) --seed 1 --extra-bench tb/reims_tts_tb_pkg.sv,tb/clock_gating_tb.sv \
   --extra-plusargs "+test=window_open;+test=counter_clear;+test=time_load;+test=busy_load"
 
 .PHONY: gate-mutants

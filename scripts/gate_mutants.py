@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -420,9 +421,12 @@ def main():
                         help="leave survivors unproved against release 1.1")
     parser.add_argument("--only", default="", metavar="NAME,..", help="run only these mutants (m01,m02)")
     parser.add_argument("--list", action="store_true", help="list the mutants and run nothing")
+    parser.add_argument("--sample", type=int, default=0, metavar="N",
+                        help="run N mutants drawn with --seed instead of all")
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     args.rtl_dir = os.path.abspath(args.rtl_dir)
-    args.jobs = max(1, min(args.jobs, 3))
+    args.jobs = max(1, min(args.jobs, 4))
 
     gates = find_gates(args.rtl_dir)
     mutants = make_mutants(gates)
@@ -441,6 +445,11 @@ def main():
         if len(mutants) != len(chosen):
             print("gate-mutants: no mutant named %s" % ", ".join(sorted(chosen - {m["name"] for m in mutants})))
             return 1
+    if args.sample and args.sample < len(mutants):
+        drawn = random.Random(args.seed).sample(mutants, args.sample)
+        mutants = sorted(drawn, key=lambda mutant: int(mutant["name"][1:]))
+        print("gate-mutants: %d mutants drawn with seed %d: %s"
+              % (len(mutants), args.seed, ",".join(mutant["name"] for mutant in mutants)))
     for tool in ["signoff", "make"] + (["verilator"] if args.extra_bench else []):
         if not shutil.which(tool):
             print("gate-mutants: %s is not on PATH" % tool)
