@@ -786,6 +786,74 @@ module clock_gating_tb;
     check_totals(whole, no_counts);
   endtask
 
+  // Transfer cut by a reload of another destination
+  //
+  // Source 1 sends a 240-byte frame to ports 0 and 3 at once. A later entry
+  // reloads port 3 alone while the transfer is in flight, which cuts it, and
+  // port 0, whose window stays open, must drop what it has of the frame.
+  // Port 0's next window then carries a whole frame of its own.
+  task automatic test_cut_port0();
+    bytes_t records;
+    bytes_t none;
+    bytes_t frames[2];
+    burst_t sent;
+    status_t status;
+    longint start;
+    longint request_end;
+    int cut_count[8];
+    int rx_frames[8];
+    int rx_drops[8];
+    int tx_frames[8];
+    int tx_aborts[8];
+    int whole[8];
+    int early[8];
+    longint cycle = 5000;
+    power_up();
+
+    frame_tools::add_record(records, KIND_ENTRY, 0, 0, frame_tools::slot_entry(0, 2400, 1, 8'h09, 0, 0));
+    add_entry(records, 1, 1200, 760, 2, 3, 0, 1);
+    add_entry(records, 2, 2500, 1400, 0, 1, 0, REPLY_ID);
+    add_entry(records, 3, 4000, 800, 1, 0, 1, 2);
+    start = 6000;
+    start_schedule(records, cycle, 1000, start);
+    wait_cycles(200);
+
+    frames[0] = frame_tools::data_frame(1, 0, 0, 240);
+    frames[1] = frame_tools::data_frame(1, 2, 1, 64);
+    void'(queue_bytes(1, frames[0]));
+    void'(queue_bytes(1, frames[1]));
+    wait_sent(0, frames[1], "frame of port 0's next window", 3 * cycle, sent);
+    check_window(sent, start + 4000, 800, "frame of port 0's next window");
+
+    // "If the cut transfer had already sent words of the frame, every
+    // destination's transmitter is then told to drop what it has of the
+    // frame." What left before the early end is the frame's own bytes.
+    cut_count = '{default: 0};
+    foreach (bursts[p]) begin
+      foreach (bursts[p][index]) begin
+        if (!bursts[p][index].whole) begin
+          cut_count[p]++;
+          if (bursts[p][index].data.size() == 0 || !is_prefix(bursts[p][index].data, frames[0])) begin
+            fail($sformatf("cut frame on port %0d is not a prefix of the frame (%0d bytes)", p,
+                           bursts[p][index].data.size()));
+          end
+        end
+      end
+    end
+
+    // the reload cuts port 3 by its guardian, port 0 by the transfer alone
+    read_status(none, 1, 3 * cycle, status, request_end);
+    rx_frames = '{2, 2, 0, 0, 0, 0, 0, 0};
+    rx_drops = '{0, 1, 0, 0, 0, 0, 0, 0};
+    tx_frames = '{1, 0, 0, 0, 0, 0, 0, 0};
+    tx_aborts = '{1, 0, 0, 1, 0, 0, 0, 0};
+    check_counters(status, "cut_port0", rx_frames, no_counts, rx_drops, tx_frames, tx_aborts);
+    check_equal("ALARM after the reload of port 3", status.alarm, 9'h008);
+    whole = '{1, 1, 0, 0, 0, 0, 0, 0};
+    early = '{1, 0, 0, 1, 0, 0, 0, 0};
+    check_totals(whole, early);
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -807,6 +875,7 @@ module clock_gating_tb;
       "counter_clear": test_counter_clear();
       "time_load": test_time_load();
       "busy_load": test_busy_load();
+      "cut_port0": test_cut_port0();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
