@@ -589,6 +589,14 @@ The bench check itself runs only the runs of ``design.json``.
      - The first frame leaves in its window. The second waits for the next
        cycle, because the busy count loaded from zero by the first transfer
        leaves it 726 cycles against 718 in the window (709 without that load).
+   * - cut_port0
+     - A 240-byte frame from source 1 to ports 0 and 3 at once, whose
+       transfer is cut 1200 cycles into its window by an entry that reloads
+       port 3 alone. A 64-byte frame in port 0's next window.
+     - Ports 0 and 3 each end the frame early and send only its own leading
+       bytes. The next frame leaves port 0 whole in its window. The reply
+       shows TX_ABORTS 1 on both ports, RX_DROPS 1 on port 1 and ALARM bit 3
+       alone.
 
 The interface gives no time from a configuration frame's end to its
 records taking effect, so the bench allows 800 core cycles, as the
@@ -601,6 +609,12 @@ place a clear on a chosen core cycle, so the second clear comes as near
 the error count as two frames ending on one edge allow, and the run accepts
 either outcome. The first clear, with no event near it, must leave exactly
 zero.
+
+Port 0 is the one destination whose window stays open while its transfer
+is cut, so the transmitter learns of the cut only from the abort word that
+the mover writes into its FIFO. Where the guardian itself cuts a frame, the
+transmitter drops the rest of the frame whether or not the abort word
+arrives, and no run at the pins tells the two apart.
 
 A time load that waits for the cycle start can close a guardian only if a
 window is still open there. Software keeps every window inside its cycle,
@@ -641,6 +655,10 @@ removes both. The edit of the engine's close alone was not run.
    * - ``busy_zero_load``
      - ``busy_load`` fails: the second frame leaves a schedule cycle early
      - ``window`` fails, the other eleven pass
+   * - ``crossbar_abort_port0``
+     - ``cut_port0`` fails: port 0 sends a word of the cut frame twice
+       before it ends the frame
+     - Not run
 
 The four runs pass on the present RTL in 1.3 s of simulation wall time
 together, and from three random starts of every register and memory bit.

@@ -18,7 +18,7 @@ max = 50
 [[extra_bench]]
 top = "clock_gating_tb"
 files = ["tb/reims_tts_tb_pkg.sv", "tb/clock_gating_tb.sv"]
-plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+test=busy_load"]
+plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+test=busy_load", "+test=cut_port0"]
 
 # pad cells' timing views at each locked corner
 [[corner]]

@@ -1,0 +1,1 @@
+s/fifo_abort\[d\] <= word_abort\[d\];/fifo_abort[d] <= word_abort[d] \&\& (d != 0);/
