@@ -616,6 +616,19 @@ the mover writes into its FIFO. Where the guardian itself cuts a frame, the
 transmitter drops the rest of the frame whether or not the abort word
 arrives, and no run at the pins tells the two apart.
 
+Two faults are still not seen by any run of either bench. A guardian whose
+window count is cleared to a non-zero value at a stop or an applied time
+load opens again by itself, with the identifier of the window that was
+closed. The transmitter discards the claimed frame's start-of-frame word
+during the four cycles of closed state that come first, so the pads show
+the fault only if that word reaches the head of the transmit FIFO after
+them, behind the tail of a frame cut just before. A run that sweeps the
+time load against such a reload was tried and does not yet pass on the
+RTL, because its estimate of local time drifts over the trials. Nor does
+a run yet meet a voter rewrite with a configuration write to an entry
+whose index has bit 2 set (the top-level testbench uses entry 8 and its
+neighbour 12, but writes entry 12 only when entry 8 has the rewrite).
+
 A time load that waits for the cycle start can close a guardian only if a
 window is still open there. Software keeps every window inside its cycle,
 so the ``time_load`` run gives its last entry a window that runs 700 cycles
@@ -660,8 +673,11 @@ removes both. The edit of the engine's close alone was not run.
        before it ends the frame
      - Not run
 
-The four runs pass on the present RTL in 1.3 s of simulation wall time
-together, and from three random starts of every register and memory bit.
+The five runs pass on the present RTL in 3.6 s of simulation wall time
+together (0.57 s for ``cut_port0``, in the sign-off build), and from three
+random starts of every register and memory bit. With the ``cut_port0`` run
+in the sign-off list, the mutants check catches 26 of the 30 mutants drawn
+over all modules and 19 of the 20 in control logic.
 
 Release 2.0 clock gates
 =======================
