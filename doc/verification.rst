@@ -589,6 +589,14 @@ The bench check itself runs only the runs of ``design.json``.
      - The first frame leaves in its window. The second waits for the next
        cycle, because the busy count loaded from zero by the first transfer
        leaves it 726 cycles against 718 in the window (709 without that load).
+   * - cut_port0
+     - A 240-byte frame from source 1 to ports 0 and 3 at once, whose
+       transfer is cut 1200 cycles into its window by an entry that reloads
+       port 3 alone. A 64-byte frame in port 0's next window.
+     - Ports 0 and 3 each end the frame early and send only its own leading
+       bytes. The next frame leaves port 0 whole in its window. The reply
+       shows TX_ABORTS 1 on both ports, RX_DROPS 1 on port 1 and ALARM bit 3
+       alone.
 
 The interface gives no time from a configuration frame's end to its
 records taking effect, so the bench allows 800 core cycles, as the
@@ -601,6 +609,25 @@ place a clear on a chosen core cycle, so the second clear comes as near
 the error count as two frames ending on one edge allow, and the run accepts
 either outcome. The first clear, with no event near it, must leave exactly
 zero.
+
+Port 0 is the one destination whose window stays open while its transfer
+is cut, so the transmitter learns of the cut only from the abort word that
+the mover writes into its FIFO. Where the guardian itself cuts a frame, the
+transmitter drops the rest of the frame whether or not the abort word
+arrives, and no run at the pins tells the two apart.
+
+Two faults are still not seen by any run of either bench. A guardian whose
+window count is cleared to a non-zero value at a stop or an applied time
+load opens again by itself, with the identifier of the window that was
+closed. The transmitter discards the claimed frame's start-of-frame word
+during the four cycles of closed state that come first, so the pads show
+the fault only if that word reaches the head of the transmit FIFO after
+them, behind the tail of a frame cut just before. A run that sweeps the
+time load against such a reload was tried and does not yet pass on the
+RTL, because its estimate of local time drifts over the trials. Nor does
+a run yet meet a voter rewrite with a configuration write to an entry
+whose index has bit 2 set (the top-level testbench uses entry 8 and its
+neighbour 12, but writes entry 12 only when entry 8 has the rewrite).
 
 A time load that waits for the cycle start can close a guardian only if a
 window is still open there. Software keeps every window inside its cycle,
@@ -641,9 +668,16 @@ removes both. The edit of the engine's close alone was not run.
    * - ``busy_zero_load``
      - ``busy_load`` fails: the second frame leaves a schedule cycle early
      - ``window`` fails, the other eleven pass
+   * - ``crossbar_abort_port0``
+     - ``cut_port0`` fails: port 0 sends a word of the cut frame twice
+       before it ends the frame
+     - Not run
 
-The four runs pass on the present RTL in 1.3 s of simulation wall time
-together, and from three random starts of every register and memory bit.
+The five runs pass on the present RTL in 3.6 s of simulation wall time
+together (0.57 s for ``cut_port0``, in the sign-off build), and from three
+random starts of every register and memory bit. With the ``cut_port0`` run
+in the sign-off list, the mutants check catches 26 of the 30 mutants drawn
+over all modules and 19 of the 20 in control logic.
 
 Release 2.0 clock gates
 =======================
