@@ -55,7 +55,7 @@ GATE_MUTANTS_RTL ?= rtl
 GATE_MUTANTS_JOBS ?= 3
 GATE_MUTANTS_SAMPLE ?= 40
 GATE_MUTANTS_ARGS ?= --jobs $(GATE_MUTANTS_JOBS) --sample $(GATE_MUTANTS_SAMPLE) --seed 1 --extra-bench tb/reims_tts_tb_pkg.sv,tb/clock_gating_tb.sv \
-  --extra-plusargs "+test=window_open;+test=counter_clear;+test=time_load;+test=busy_load"
+  --extra-plusargs "+test=window_open;+test=counter_clear;+test=time_load;+test=busy_load;+test=cut_port0"
 
 .PHONY: gate-mutants
 gate-mutants:
@@ -252,7 +252,7 @@ strict-antenna-faults:
 # never approached. One sign-off run took 10 to 12 GB itself, with up to
 # eight DRC, LVS and extraction workers of 1.2 to 4.2 GB each at -j 5, and
 # two runs side by side in their DRC reached 39 to 47 GB. The two runs
-# therefore go one after the other, at -j 4. A strict antenna count (about
+# therefore go one after the other, at -j 6. A strict antenna count (about
 # 4 GB for an hour) and a layout's own checks (OpenROAD sessions of 1 to
 # 3 GB, two at a time) go beside each run, which we expect to stay near
 # 30 GB at most:
@@ -267,7 +267,9 @@ strict-antenna-faults:
 # scripts/memory_peak.py samples the memory in use for the whole target into
 # build/signoff/memory.log and prints its peak at the end. SIGNOFF_DRY=1
 # puts a short sleep in place of each heavy command, to try the order.
-SIGNOFF_JOBS ?= 4
+# A sign-off run alone at -j 6 reached 28 GB in use on the machine, other
+# jobs included, during its DRC and LVS.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= $(BUILD)/signoff/reims_tts
 SIGNOFF_LOGS := $(BUILD)/signoff
 # --record renews runs/signoff.csv from this run
