@@ -42,10 +42,9 @@ only its pads. It never looks inside the design, overrides no parameter and
 writes no files. ``core_clk`` takes its period from the ``+period_ns``
 plusarg (8.70 ns) and ``ref_clk`` runs at 20 ns with a phase offset, so the two
 clocks drift against each other as they would in a system. ``scan_en``
-stays low in every functional run, because it opens the clock gates of the
-FIFO and descriptor storage, and every schedule that the testbench writes
-must keep two loads of one destination at least 32 core cycles apart. A
-watchdog ends every run. The last line of a passing run is ``BENCH PASS``.
+stays low in every functional run, because it opens every register clock
+gate, and every schedule that the testbench writes must keep two loads of
+one destination at least 32 core cycles apart. A watchdog ends every run. The last line of a passing run is ``BENCH PASS``.
 
 The ``vote`` and ``status`` runs start the simulator with every register
 and memory bit at a random value (``+verilator+rand+reset+2`` with a fixed
@@ -348,7 +347,10 @@ The sign-off run judges the testbench on the RTL and on the netlists, line
 and branch coverage, mutants, equivalence, clock-domain crossings, timing of
 every mode at the slow and fast corners with extracted parasitics, the
 layout, DRC, LVS and static IR drop. The workload run's activity gives the
-functional power for the IR check.
+functional power for the IR check. In release 2.0 both configurations also
+hold that power to the goal of the specification's Power section, and
+``reims_tts`` adds the clock-gating testbench as an extra bench. ``make
+signoff`` runs the two configurations one after the other.
 
 Own checks
 ==========
@@ -386,6 +388,10 @@ to fail once on a bad input.
      - Measured on the final layout for the rule TM2.bR, in straps and rings
    * - IR maps
      - Static drop maps for functional and shift activity
+   * - Power table (``make power-table``)
+     - Power by group and by unit of each configuration from its sign-off
+       run's instance table, with flops split into gated and ungated, to
+       compare with the specification's budget
    * - Documents (``scripts/check_docs.py``)
      - Every document renders without a warning
 
@@ -490,16 +496,26 @@ chain flushes at its listed length and no output is unknown after reset.
 The results of each review finding are in the last column of the
 Reims-TTS plan review, and the layout runs are in ``runs/index.rst``.
 
-Release 1.1
-===========
+Revision stage
+==============
 
-Release 1.1 adds the design revision to reply word 4. Its testbench and
-model changes are patches in ``eco/revision/``, applied with the RTL patch
-to a copy under ``build/eco/revision/``, so the release 1.0 sources keep
-their own tests. The patched testbench checks every reply it receives for
-revision 0x11 in bits 31:24, and no longer takes those bits as unused. The
-patched model puts the revision into its replies, and its tests check word
-4 and the FCS over it.
+The revision stage stamps the design revision into bits 31:24 of reply word
+4 of the routed layout, as an ECO (interface, section Reply frame). On the
+main line it stamps the release 2.0 layout with make's ``REVISION``, 0x20
+unless given. Release 1.1 was the same stage on the release 1.0 layout with
+0x11, and it builds from its own commit (0ee78d7). The stage's RTL, model
+and testbench changes are patches in ``eco/revision/`` that carry the token
+``@REVISION@``, and ``scripts/eco_source.sh`` applies them to a copy under
+``build/eco/revision/`` with the value of ``REVISION`` in its place, so the
+main sources keep their own tests.
+
+The release 2.0 layout (``reims_tts``) sends zero in the field, as release
+1.0 does, and passes the locked testbench unchanged. The stamped chip
+(``reims_tts_revision``) is checked by the locked testbench with the
+testbench patch alone (DR-36). The patch checks every reply it receives for
+``REVISION`` in bits 31:24, no longer takes those bits as unused, and
+changes nothing else. The patched model puts the revision into its replies,
+and its tests check word 4 and the FCS over it.
 
 .. list-table::
    :header-rows: 1
@@ -507,52 +523,69 @@ patched model puts the revision into its replies, and its tests check word
 
    * - Run
      - What it shows
+   * - ``make eco-source`` (CI)
+     - Every patch applies to the copy with the value of ``REVISION``, and
+       no token is left
    * - ``signoff run signoff/reims_tts_revision.toml --only
        lock,design,bench`` (CI)
-     - All twelve runs pass on the patched RTL, at 603 Mb/s
+     - All twelve runs pass on the patched RTL
    * - ``make eco-model`` (CI)
-     - The patched model's tests pass (81)
+     - The patched model's tests pass
    * - ``make eco-bench-fault`` (CI)
-     - The patched testbench on the release 1.0 RTL fails the
+     - The patched testbench on the unstamped RTL must fail the
        ``scan_shift`` run by the revision check alone
-       (``reply word 4: design revision 0x00, expected 0x11``)
+       (``reply word 4: design revision 0x00, expected 0x20`` on the main
+       line)
    * - Fault ``release_rtl`` of the sign-off configuration
-     - The sign-off command rebuilds the copy without the RTL patch, and
-       its bench check must fail. The ``workload`` run fails by the
-       revision check.
+     - The sign-off command makes the copy again without the RTL patch
+       (``make eco-source-tests``), and its bench check must fail on the
+       revision check
    * - ``make eco-bench``
      - Every run on the patched copy in the simulator, with the RTL's
        assertions evaluated
 
-The sign-off command proves the ECO's routed netlist equal to the patched
-RTL (``rtl``) and to its synthesis (``equiv``), and compares the ECO layout
-with the routed release 1.0 database (``frozen``). The own checks of the
-layout (floorplan and outline, signal layers, clock check, scan, capture and
-reset simulations, drop, TopMetal2 spacing, strict antenna, pad table and
-views) run on the ECO layout as on release 1.0 (``make eco-checks`` and
-``make eco-after-signoff``). The scan chains are release 1.0's, which the ECO
-keeps, so the chain simulations read release 1.0's chain list.
+The sign-off command proves the stamped routed netlist equal to the patched
+RTL (``rtl``) and to its synthesis (``equiv``), and compares the stamped
+layout with the routed release 2.0 database of the same build
+(``frozen``). The own checks of the layout (floorplan and outline, signal
+layers, clock check, scan, capture and reset simulations, drop, TopMetal2
+spacing, strict antenna, pad table, views and power table) run on the
+stamped layout as on the release 2.0 layout (``make eco-checks``, the
+stamp's antenna count and ``make eco-after-signoff``, all within ``make
+signoff``). The ECO keeps the scan chains, so the chain
+simulations read the chain list of the release 2.0 layout.
 
-``make eco-metal-trial`` moves two revision bits of the release 1.1 layout
-to their other tie cells (revision 0x12) and compares the routed DEFs: the
-cells, pins and supply wiring stay equal and only the two revision nets
-change. ``make eco-metal-trial-faults`` shows the comparison failing on
-release 1.0 against the ECO, which adds cells, and on a wrong revision
-value. The trial needs the routed layouts, so it is not in CI, and no
-simulation of the trial's netlist was run.
+``make eco-metal-trial`` takes the stamped layout from ``REVISION`` to
+``REVISION`` + 1. It moves the net of each bit that differs to the other
+tie cell of its pair and compares the routed DEFs: the cells, pins and
+supply wiring must stay equal and only the moved revision nets may change.
+From 0x20 to 0x21 that is the net of bit 24 alone.
+``make eco-metal-trial-faults`` shows the comparison failing on the
+unstamped layout against the stamped one, which adds cells, and on a wrong
+revision value. The trial needs the routed layouts, so it is not in CI. It
+has not yet been run on release 2.0. On release 1.1 it went from 0x11 to
+0x12 and moved two nets (``runs/eco_revision.rst``), and no simulation of
+the trial's netlist was run.
 
 Release 2.0 clock-gating testbench
 ==================================
 
-Release 2.0 loads registers that keep their value in most cycles through
-clock gates. A gate whose enable leaves out a load or a clear goes wrong
-only in the cycles where that load or clear alone would change the
-register, and the top-level testbench meets few of them. The testbench
+In release 2.0 the registers that keep their value in most cycles, in ten
+units, load through clock gates instead of hold multiplexers, with exactly
+the function of release 1.1 (specification, section Clock gating). The locked
+testbench must pass unchanged. Three further checks are aimed at the new
+gates: the clock-gating testbench of this section, and the unit proofs and
+gate-enable mutants of the next.
+
+A gate whose enable leaves out a load or a clear (DR-35) goes wrong only in
+the cycles where that load or clear alone would change the register, and
+the top-level testbench meets few of them. The testbench
 ``clock_gating_tb`` (``tb/clock_gating_tb.sv``) drives the pads as
 ``reims_tts_tb`` does, with the same package, and puts each of those cycles
-in front of a check at the pins. It stands in the sign-off configuration as
-an extra bench, so its runs take part in the mutants and coverage checks.
-The bench check itself runs only the runs of ``design.json``.
+in front of a check at the pins. It stands in the sign-off configuration
+``reims_tts`` as an extra bench, so its runs take part in the mutants and
+coverage checks, which CI runs. The bench check itself runs only the runs
+of ``design.json``.
 
 .. list-table:: Runs (``+test=NAME``)
    :header-rows: 1
@@ -635,10 +668,11 @@ so the ``time_load`` run gives its last entry a window that runs 700 cycles
 into the next cycle. The guardian rules of the interface still apply to it,
 and without a held load the same frame crosses the cycle start whole.
 
-``scripts/gating_faults.sh`` checks the runs of the bench on the RTL, then
-applies each case of ``tests/cases/gating_faults/`` to a copy of ``rtl/``
-and passes only when the named run fails with the listed message. With
-``--locked`` it also reports the top-level testbench's runs on each copy.
+``scripts/gating_faults.sh``, a CI step, checks the runs of the bench on
+the RTL, then applies each case of ``tests/cases/gating_faults/`` to a copy
+of ``rtl/`` and passes only when the named run fails with the listed
+message. With ``--locked`` it also reports the top-level testbench's runs
+on each copy.
 Note that the guardian closes on an applied time load both by its own term
 and by the close that the schedule engine sends with it. An edit of the
 guardian's term alone passed every run of both benches, so that case
@@ -673,7 +707,7 @@ removes both. The edit of the engine's close alone was not run.
        before it ends the frame
      - Not run
 
-The five runs pass on the present RTL in 3.6 s of simulation wall time
+The five runs pass on the release 2.0 RTL in 3.6 s of simulation wall time
 together (0.57 s for ``cut_port0``, in the sign-off build), and from three
 random starts of every register and memory bit. With the ``cut_port0`` run
 in the sign-off list, the mutants check catches 26 of the 30 mutants drawn
@@ -682,11 +716,9 @@ over all modules and 19 of the 20 in control logic.
 Release 2.0 clock gates
 =======================
 
-Release 2.0 loads registers of ten units through clock gates instead of hold
-multiplexers, with exactly the function of release 1.1. Beside the locked
-testbench, which must pass unchanged, two checks are aimed at the new gates.
-A gate whose enable misses one of the conditions that change its registers
-(DR-35) fails both.
+Two checks start from the gate enables in the RTL rather than from cases
+at the pins. A gate whose enable misses one of the conditions that change
+its registers fails both.
 
 ``make unit-equivalence`` proves each unit of
 ``tests/cases/unit_equiv/units.txt`` equal to its release 1.1 RTL, which is
@@ -710,20 +742,22 @@ window flags are zero whenever the count is, so a gate that opens on
 ``close_all || time_load_valid || load || (left != 16'd0)`` is proved only
 from reset, and one that also opens on both flags is proved with the
 registers paired. ``cfg_engine`` is proved from reset even without a gate,
-because synthesis drops bits 1:0 of ``bytes_left``, which nothing reads. On
-the present, ungated RTL all ten units are proved in 10 s.
+because synthesis drops bits 1:0 of ``bytes_left``, which nothing reads.
+Before the first gate was added, all ten units were proved in 10 s.
 ``make unit-equivalence-faults`` requires the guardian copy whose window gate
 opens on the count alone (``guardian_count_gate.sv``) to be found not
 equivalent, with the gate named as the suspect, and the copy with the full
-enable (``guardian_gated.sv``) to be proved.
+enable (``guardian_gated.sv``) to be proved. CI runs both targets.
 
 ``make gate-mutants`` runs ``scripts/gate_mutants.py``, which finds every
 clock gate whose enable is not one of release 1.1's four (FIFO entries,
 descriptor fields, descriptor age order and SRAM clocks), and makes mutants
 of its enable: stuck at 0, stuck at 1 and, for an OR, each term dropped.
 Each mutant runs the twelve runs of the sign-off bench check on a copy of
-the RTL, and each bench given with ``--extra-bench`` (in ``GATE_MUTANTS_ARGS``),
-three mutants at a time. Every run must first pass without a mutant.
+the RTL, and the runs of each bench given with ``--extra-bench``, three
+mutants at a time. ``make gate-mutants`` gives ``clock_gating_tb`` with its
+five runs (``GATE_MUTANTS_ARGS``). Every run must first pass without a
+mutant.
 
 .. list-table::
    :header-rows: 1
@@ -745,10 +779,16 @@ three mutants at a time. Every run must first pass without a mutant.
      - Any other survivor. The target fails
 
 The table goes to ``build/gate_mutants/mutants.tsv`` and the last line
-counts the verdicts. The present RTL has no new gate and so no mutant. On a
-trial copy with the guardian's window count and flags behind the gate of
-``guardian_gated.sv`` (six terms), every run passed without a mutant, and
-the eight mutants took 6.4 minutes::
+counts the verdicts. On the release 2.0 RTL ``--list`` gives 197 mutants
+of the enables of 43 gate instances in the source. With the clock-gating
+testbench a mutant takes about three minutes, so ``make gate-mutants``
+draws 40 of them with a fixed seed (``GATE_MUTANTS_SAMPLE``, 0 for all),
+and CI does not run it.
+
+Before the gates were merged, the script was tried on a copy with the
+guardian's window count and flags behind the gate of ``guardian_gated.sv``
+(six terms). Every run passed without a mutant, and the eight mutants took
+6.4 minutes::
 
   gate-mutants: 8 mutants, 2 caught, 1 power only, 5 redundant, 0 survived
 
@@ -758,12 +798,12 @@ because the window flag is set exactly when the count is not zero, and a
 close or time load changes nothing while the count is zero, so
 ``load || window_open`` would be enough. With ``--no-proof`` the mutants
 without ``close_all`` and without the count, run alone, counted as survived
-and the script exited 1. A mutant takes 85 to 125 s. An extra bench is built
-by Verilator with the sign-off check's cell and SRAM models, runs once, and
-passes when it exits 0 and prints a line with ``PASS`` and none with ``FAIL``
-or ``%Error``. This was tried with the testbench itself as the extra bench
-(``window`` run): it passed without a mutant and on stuck at 1, and failed on
-stuck at 0.
+and the script exited 1. A mutant took 85 to 125 s there. An extra bench
+is built by Verilator with the sign-off check's cell and SRAM models, runs
+once, and passes when it exits 0 and prints a line with ``PASS`` and none
+with ``FAIL`` or ``%Error``. This was tried with the testbench itself as
+the extra bench (``window`` run): it passed without a mutant and on stuck
+at 1, and failed on stuck at 0.
 
 The power-only rule reads the block's text rather than its function. A
 register that keeps its value on some path counts as a hold branch, and an
@@ -817,3 +857,12 @@ These weaknesses of the tests are known and not yet closed.
        stop falls between the last load and the next cycle start with entry 0
        disagreeing, or when a configuration write lands between a
        disagreeing read and its load. No model test covers either case.
+   * - Gate-enable mutants
+     - ``make gate-mutants`` runs a sample, not every mutant, and outside
+       CI. The sampled gate-enable mutants and their survivors are in
+       ``runs/release_2_0.rst``.
+   * - A guardian count cleared to a non-zero value at a stop or time
+       load, and a voter rewrite meeting a configuration write to an entry
+       whose index has bit 2 set
+     - No run of either testbench shows these faults at the pins yet
+       (section Release 2.0 clock-gating testbench)
