@@ -116,9 +116,13 @@ Clocks and modes
 
 The two functional clocks are asynchronous to each other. The mode is set by
 ``test_mode`` and ``scan_en`` alone. Note that ``scan_en`` must be low in
-functional mode as well. It is the test enable of the clock gates in front of
-the FIFO and descriptor storage, so a high ``scan_en`` would load every entry
-on every clock edge and corrupt the stored frames.
+functional mode as well. It is the test enable of every register clock
+gate and opens them all, so a high ``scan_en`` would load each gated
+register on every clock edge. The gates of the FIFO and descriptor
+storage would corrupt the stored frames, and in release 2.0, which also
+gates most other registers of the core, the schedule, the mover, the
+configuration and the counters would lose their state as well. Otherwise
+release 2.0's clock gates change nothing at the pads or in the registers.
 
 While ``scan_en`` is high, every output pad except the scan-outs is held low,
 so the 16 mA drivers do not switch during shift. With ``test_mode`` low there
@@ -872,31 +876,38 @@ cycles long, and one claimed by a shorter window never fits and is dropped.
 
 Unused bits are zero.
 
-The design revision gives the major number in bits 31:28 and the minor
-number in bits 27:24 of word 4, so software tells the releases apart from a
-reply alone. Release 1.1 sends 0x11 there, and release 1.0 sends zero, as
-an unused field. The FCS covers these bits like every other byte.
+Bits 31:24 of word 4 carry the design revision, with the major number in
+bits 31:28 and the minor number in bits 27:24, so software tells the
+releases apart from a reply alone. The revision is stamped into the routed
+layout by a revision stage, an ECO, so a layout without that stage sends
+zero there, as an unused field. The FCS covers these bits like every other
+byte.
 
 .. list-table:: Design revision
    :header-rows: 1
-   :widths: 30, 70
+   :widths: 40, 60
 
    * - Release
      - Word 4, bits 31:24
    * - 1.0
      - 0x00
-   * - 1.1 (an ECO on the release 1.0 layout)
+   * - 1.1 (the revision stage on the release 1.0 layout)
      - 0x11
+   * - 2.0 as laid out
+     - 0x00
+   * - 2.0 stamped (the revision stage on the release 2.0 layout)
+     - 0x20
 
 Revision cells
 ~~~~~~~~~~~~~~
 
-In the release 1.1 layout each revision bit is driven by a tie cell of its
+In a stamped layout each revision bit is driven by a tie cell of its
 value, with a tie cell of the other value beside it, next to the
 multiplexer that feeds that bit of the reply word register. A later change
 of the revision is then a metal-only change, which moves each changed bit's
 net from one tie cell to the other. Bit n of word 4 (n from 24 to 31) uses
-the cells and nets below, all under ``u_core.u_cfg``.
+the cells and nets below, all under ``u_core.u_cfg``, with the same names
+in release 1.1 and in the stamped release 2.0 chip.
 
 .. list-table::
    :header-rows: 1
@@ -908,11 +919,12 @@ the cells and nets below, all under ``u_core.u_cfg``.
    * - ``revision_tie_high_<n>``
      - sg13g2_tiehi
      - Drives ``design_revision_<n>`` where bit n is 1 (n = 24 and 28 in
-       release 1.1), otherwise spare
+       release 1.1, n = 29 in release 2.0), otherwise spare
    * - ``revision_tie_low_<n>``
      - sg13g2_tielo
      - Drives ``design_revision_<n>`` where bit n is 0 (n = 25 to 27 and 29
-       to 31 in release 1.1), otherwise spare
+       to 31 in release 1.1, n = 24 to 28, 30 and 31 in release 2.0),
+       otherwise spare
    * - ``design_revision_<n>`` (net)
      -
      - The revision bit, into input A1 of ``revision_mux_<n>``
@@ -928,14 +940,17 @@ the cells and nets below, all under ``u_core.u_cfg``.
      - Drives ``revision_word4_select``, the select of the eight
        multiplexers, high on the step of ``reply_index`` from 3 to 4
 
-To change the revision, disconnect the tie cell of the old value from
-``design_revision_<n>`` for each bit that changes, connect the other cell
-of the pair, and route only those nets again; no cell is added, moved or
-resized. ``make eco-metal-trial`` does this on the release 1.1 layout for
-revision 0x12, as a trial and not a release (``flow/eco_revision_metal.tcl``):
-two nets are routed again, and the routed DEF keeps its cells, pins,
-supply wiring and groups unchanged (``scripts/check_metal_only.py``;
-figures in ``runs/eco_revision.rst``).
+To change the revision of a stamped layout, disconnect the tie cell of
+the old value from ``design_revision_<n>`` for each bit that changes,
+connect the other cell of the pair, and route only those nets again. No
+cell is added, moved or resized. ``make eco-metal-trial`` does this as a
+trial, not a release, from ``REVISION`` to ``REVISION`` + 1
+(``flow/eco_revision_metal.tcl``), and ``scripts/check_metal_only.py``
+requires the routed DEF to keep its cells, pins, supply wiring and groups.
+On the release 1.1 layout it went from 0x11 to 0x12 and routed two nets
+again (``runs/eco_revision.rst``). From 0x20 to 0x21 on the stamped
+release 2.0 layout only ``design_revision_24`` moves, and that trial has
+not been run yet.
 
 Concurrent requests
 ===================
