@@ -485,14 +485,15 @@ them from a random start, and on the synthesized and final netlists from
 three random starts and from all ones. The sustained workload gives 603
 Mb/s, and the model's tests pass.
 
-The quiet run fails on the present RTL, which does not yet hold the output
-pads low while ``scan_en`` is high. The eleven other runs pass on the RTL,
-and on the synthesized netlist from three random starts and from all ones.
-With them the sign-off mutants check catches 28 of 30 drawn mutants and 20
-of 20 in control logic, and the runs cover 99.0% of the RTL's lines and
-98.0% of its branches. The three unit benches pass and each fails on its
-fault. On the routed netlist every scan
-chain flushes at its listed length and no output is unknown after reset.
+The quiet run came after that commit, and it failed on the RTL until the
+output pads were held low while ``scan_en`` is high (specification,
+section RTL freeze). The eleven other runs passed on the RTL, and on the
+synthesized netlist from three random starts and from all ones. With them
+the sign-off mutants check caught 28 of 30 drawn mutants and 20 of 20 in
+control logic, and the runs covered 99.0% of the RTL's lines and 98.0% of
+its branches. The three unit benches pass and each fails on its fault. On
+the routed netlist every scan chain flushes at its listed length and no
+output is unknown after reset.
 The results of each review finding are in the last column of the
 Reims-TTS plan review, and the layout runs are in ``runs/index.rst``.
 
