@@ -49,7 +49,7 @@ bench-assert-faults:
 # Mutants of the enables of the clock gates that release 2.0 adds, each run
 # through the locked testbench and the clock-gating testbench; a survivor is
 # proved against release 1.1 by the unit proof before it counts. A mutant
-# takes about three minutes, so 40 of the 198 are drawn (GATE_MUTANTS_SAMPLE=0
+# takes about three minutes, so 40 of the 197 are drawn (GATE_MUTANTS_SAMPLE=0
 # runs all).
 GATE_MUTANTS_RTL ?= rtl
 GATE_MUTANTS_JOBS ?= 3

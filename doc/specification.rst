@@ -464,9 +464,10 @@ none of those bits carries a hold mux.
      - 124
 
 The counts are for ``DESC_PER_PORT`` = 2, and each further descriptor adds
-one gate a port. Release 2.0 adds 176 gates to these 124, listed below. A gate on a FIFO entry is clocked by that FIFO's write
-clock. A high ``scan_en`` opens every gate except the SRAM gates, which
-lets the chains shift through the storage bits. That is also why
+one gate a port. Release 2.0 adds 176 gates to these 124, listed below. A
+gate on a FIFO entry is clocked by that FIFO's write clock. A high
+``scan_en`` opens every gate except the SRAM gates, which lets the chains
+shift through the storage bits. That is also why
 ``scan_en`` must stay low in functional mode. The SRAM gates close in
 shift, with the enable low and the test enable tied low, so the SRAMs are
 not clocked while the chains shift.
