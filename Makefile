@@ -89,6 +89,15 @@ timing-summary:
 timing-summary-faults:
 	scripts/timing_summary_faults.sh tests/cases/timing_summary_faults $(BUILD)/timing_summary_faults
 
+# Worst setup slack into the reply word's revision bits at the slow corner,
+# kept in the record of every revision stage (DR-34); run it on the stamped
+# layout with BUILD=$(ECO_DIR)
+.PHONY: reply-slack
+reply-slack:
+	LAYOUT_BUILD=$(BUILD) openroad -no_init -no_splash -exit flow/reply_slack.tcl > $(BUILD)/route/reply_slack.log 2>&1 \
+	  || { tail -5 $(BUILD)/route/reply_slack.log; exit 1; }
+	@grep "^reply slack:" $(BUILD)/route/reply_slack.log
+
 # Power by group and by unit from a sign-off run's instance table and the
 # netlist it read (generated tables in runs/)
 POWER_FROM ?= $(SIGNOFF_OUT)
