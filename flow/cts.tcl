@@ -370,7 +370,10 @@ set balance_steps 0
 # The aim is fixed before the first round, by default at the latest
 # tree. Aiming at the latest of each round let every overshoot pull all
 # trees later.
-proc balance_trees {trees {latest ""}} {
+proc balance_trees {trees {latest ""} {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::balance_cell
+  }
   if {$latest eq ""} {
     set latest [tcl::mathfunc::max {*}[lmap tree $trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]]
   }
@@ -381,7 +384,7 @@ proc balance_trees {trees {latest ""}} {
     foreach tree $trees latency $latencies {
       if {$latency < $latest - $::balance_step} {
         lassign $tree name hub entry sinks
-        set buffer [insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $entry] \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $entry] \
           -load_pins_on_diff_nets -buffer_name clock_balance_$name -net_name clock_balance_$name]
         lset trees $index 2 [list "[$buffer getName]/A"]
         lappend ::balance_buffers [$buffer getName]
@@ -403,7 +406,14 @@ proc balance_trees {trees {latest ""}} {
 # register gate gets buffers of its own up to the latest of them. The
 # gates of one root lie across the whole die and their trees differ by up
 # to 0.3 ns, so a buffer at the gate root would make its late gates later
-# and the insertion delay longer.
+# and the insertion delay longer. A gate with a few hundred registers
+# behind it has two levels of tree more than one with a counter's 16, and
+# with 296 gates the latest gate trees came 0.3 ns after the latest hub
+# tree, which put 0.81 ns of skew on the core clock. So the aim is the
+# latest of all trees, and the hub trees are brought up to it as well.
+# A gate's balance buffers drive only its clock pin and switch in every
+# cycle: at the hub trees' buf_8, 980 of them took 8.6 mW of the sustained
+# workload's power, so the gates get a smaller cell.
 set hub_trees [lsearch -all -inline -not -glob -index 0 $trees *_gated_*]
 set hub_trees [balance_trees $hub_trees]
 set aim [tcl::mathfunc::max {*}[lmap tree $hub_trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]]
@@ -412,10 +422,17 @@ foreach inst $register_gates {
   lappend gate_trees [list gate[llength $gate_trees] [dict get $gate_hubs [$inst getName]] \
     [list "[$inst getName]/CLK"] [tree_sinks [[$inst findITerm GCLK] getNet]]]
 }
-set gate_trees [balance_trees $gate_trees $aim]
+set gate_latest [tcl::mathfunc::max {*}[lmap tree $gate_trees {tree_latency [lindex $tree 1] [lindex $tree 3]}]]
+if {$gate_latest > $aim} {
+  puts [format "cts: latest gate tree %.3f ns after the hub, %.3f ns after the latest hub tree" \
+    $gate_latest [expr {$gate_latest - $aim}]]
+  set aim $gate_latest
+  set hub_trees [balance_trees $hub_trees $aim]
+}
+set gate_trees [balance_trees $gate_trees $aim $gate_balance_cell]
 set_dont_touch [get_cells [concat $entry_cells $balance_buffers]]
 set summary [open $out_dir/clock_summary.txt w]
-puts $summary "tree balance: $balance_steps buffers of $balance_cell"
+puts $summary "tree balance: $balance_steps buffers of $balance_cell and $gate_balance_cell"
 puts $summary [format "%-18s %6s %12s" tree sinks "latency (ns)"]
 foreach tree $trees {
   lassign $tree name hub entry sinks

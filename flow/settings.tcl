@@ -121,6 +121,7 @@ set clock_max_skew 0.25
 set clock_max_slew 0.15
 set clock_cluster_size 8
 set balance_cell sg13g2_buf_8
+set gate_balance_cell sg13g2_buf_2
 set balance_step 0.08
 set balance_rounds 12
 set hold_margin 0.05
