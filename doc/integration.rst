@@ -391,24 +391,43 @@ rejecting edited copies. Which tool writes each view is in
 Releases
 ========
 
-Release 1.0 is the routed layout that make builds from the frozen RTL,
-constraints and flow scripts. Release 1.1 differs from it at the pins only in
-reply word 4, whose bits 31:24 carry the design revision: 0x11 in release
-1.1 and zero in release 1.0 (interface, section Reply frame). Software tells
-the two apart from any reply.
+Three releases share the pinout, the pad ring and the function, and differ
+at the pins only in bits 31:24 of reply word 4, the design revision
+(interface, section Reply frame). Software tells them apart from any reply.
 
-Release 1.1 is an ECO on the routed release 1.0 database
-(``flow/eco_revision.tcl``, ``make eco-layout``), with its RTL, model,
-testbench and constraint changes as patches in ``eco/revision/`` that make
-applies to a copy under ``build/eco/revision/``. Release 1.0 has no spare
-cells, so the change is not metal-only. New cells take sites that held fill
-cells, and only the fill cells under them are removed. Every start cell is
-held fixed during the ECO, and no start cell is moved, resized or removed.
-The new cells sit within 130 um of the reply word registers they feed, at
-sites where no Metal2 wire crosses their pins, so the router reaches them
-without moving any other net.
+.. list-table::
+   :header-rows: 1
+   :widths: 18, 14, 68
 
-.. list-table:: Layout change of release 1.1
+   * - Release
+     - Revision
+     - Build
+   * - 1.0
+     - 0x00
+     - commit a31df8b, from its RTL to the filled GDS
+   * - 1.1
+     - 0x11
+     - commit 0ee78d7, an ECO on the routed release 1.0 database
+   * - 2.0
+     - 0x20
+     - the main line: the clock-gated RTL from RTL to GDS, then the revision
+       stage on its routed database
+
+Release 2.0 is release 1.1's chip with 176 more clock gates in front of
+register groups that keep their value in most cycles (specification,
+section Clock gating). Nothing changes at the pins or in the registers,
+and shift power is unchanged because ``scan_en`` opens every gate. The
+layout that make builds from the RTL carries revision zero, as release 1.0
+did, and passes the locked testbench unchanged. The chip that is handed
+over is that layout with the revision stamped by the revision stage
+(``flow/eco_revision.tcl``, ``make eco-layout``), which make runs on the
+routed database with ``REVISION`` = 0x20. Its RTL, model and testbench
+changes are patches in ``eco/revision/`` that take the value from
+``REVISION`` and are applied to a copy under ``build/eco/revision/``. No
+start cell is moved, resized or removed. New cells take sites that held
+fill cells, and only the fill cells under them are removed.
+
+.. list-table:: Layout change of the revision stage
    :header-rows: 1
    :widths: 40, 60
 
@@ -420,14 +439,10 @@ without moving any other net.
        sg13g2_tielo, one pair a bit, side by side. The sign-off command
        counts 18, since it leaves out the eight spare tie cells, whose
        outputs are open.
-   * - Fill cells removed
-     - 27 (17 sg13g2_fill_8, 9 sg13g2_fill_2, 1 sg13g2_fill_4), each run
-       exactly the width of the cells that took its place
    * - Nets routed again
      - 33: the 18 new nets and the 15 whose pins changed (the eight old D
        nets of ``reply_data[31:24]``, the six ``reply_index`` outputs and the
-       next-state net of ``reply_index[2]``). No other net has a changed
-       wire.
+       next-state net of ``reply_index[2]``)
    * - Unchanged
      - Ports, pins and their order, die and core outline, the placement of
        every start cell, the clock tree, the scan chains and the power grid
@@ -438,24 +453,23 @@ For bit n of word 4 (24 to 31) they are the tie pair
 net ``design_revision_<n>`` from the tie cell of the bit's value, and the
 multiplexer ``revision_mux_<n>`` in front of the word register's D pin,
 with ``revision_decode`` and ``revision_select`` giving the multiplexers'
-select. In release 1.1 bits 24 and 28 come from the high tie cells, the
-others from the low ones.
+select. At 0x20 bit 29 comes from its high tie cell, the others from the
+low ones.
 
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
 
-   The 26 new cells of release 1.1 (outlined), among the configuration
-   engine's registers, about 200 um square near (1900, 1180) um.
+   The 26 revision cells of release 2.0 (filled), among the configuration
+   engine's registers. Only the cells' own layers are drawn, so the rows
+   around them show.
 
 A later revision is a metal-only change: for each bit whose value changes,
 the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
-cell of its pair to the other. ``make eco-metal-trial`` tries this on the
-release 1.1 layout for revision 0x12: two nets are routed again, with no
-router violation, and the routed DEF keeps every cell, pin and supply wire
-(``runs/eco_revision.rst``, Metal-only revision trial). The
-hand-off views of release 1.1 (``make eco-after-signoff``, in
-``build/eco/revision/views/``) come from the ECO layout and the patched
-constraints.
+cell of its pair to the other (``make eco-metal-trial``, from ``REVISION``
+to ``REVISION`` + 1). It was tried on the release 1.1 layout (0x11 to
+0x12, ``runs/eco_revision.rst``) and has not been run on release 2.0. The
+hand-off views (``make eco-after-signoff``, in
+``build/eco/revision/views/``) come from the stamped layout.
 
 Open items
 ==========
