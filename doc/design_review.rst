@@ -18,7 +18,11 @@ fail-silent port, first planned as the change after release 1.0. That
 change was withdrawn before any design work and replaced by the design
 revision in the reply (release 1.1), so these four findings have no fix in
 the design. They stand for a later derivative that takes fail-silent up
-again.
+again. DR-30 to DR-34 come from the review of a 133 MHz grade, which was
+withdrawn before any design work because the transmit timing counts line
+time in core cycles fixed for 115 MHz, so they too have no fix in the
+design. DR-35 to DR-37 come from the review of release 2.0, the power
+recovery by clock gating, and each has its fix in that release.
 
 Bench runs are named by their ``+test=`` plusarg. The last column gives the
 result of the covering run at the commit it names.
@@ -399,3 +403,84 @@ result of the covering run at the commit it names.
      - Change withdrawn, not built
      - None
      - not built
+   * - DR-30
+     - high
+     - The mover's fit check takes a frame's wire time as 9.25 core cycles a
+       byte, which is 80 ns only at 8.70 ns. At 7.50 ns a 64-byte frame is
+       admitted with too few cycles left, and the guardian cuts it.
+     - Grade withdrawn, not built. A derivative at another period makes the
+       byte time a parameter or a configuration register.
+     - None
+     - not built
+   * - DR-31
+     - high
+     - The guardian's close margin of 10 core cycles is 87 ns at 8.70 ns
+       against the 80 ns worst case through the synchronizer, and 75 ns at
+       7.50 ns, so the transmit enable can stay high past the window.
+     - Grade withdrawn, not built. The margin would be set in nanoseconds.
+     - None
+     - not built
+   * - DR-32
+     - high
+     - The worst setup path, slot-table SRAM output to its copy register,
+       has +1.083 ns at 8.70 ns and would miss 7.50 ns.
+     - Grade withdrawn, not built. An SRAM clock advance would be a flow
+       input.
+     - None
+     - not built
+   * - DR-33
+     - medium
+     - The release 1.1 revision sources carry the value 0x11 and the
+       constraints carry 8.70 ns, so reusing them for another revision or
+       period fails equivalence and the reply check.
+     - The revision stage takes its value from make's ``REVISION`` (0x20 on
+       the main line), which reaches the RTL, model and testbench patches
+       and the layout script. Release 1.1 builds from its own commit.
+     - ``make eco-bench-fault`` at 0x20; bench of ``reims_tts_revision``
+     - pass
+   * - DR-34
+     - medium
+     - The reply word's bits 31:24 had +1.190 ns after the release 1.1 ECO,
+       and the ECO's goals forbid resizing, so a later change there has
+       little margin.
+     - The slack into the reply word is kept in the record of every later
+       revision stage (``make reply-slack``).
+     - Flow timing of the release 2.0 layout and of the stamped chip
+     - +1.126 ns and +0.676 ns
+   * - DR-35
+     - high
+     - Gating a counter by its count enable alone loses its loads and
+       clears. The guardian's window count opens a window by loading while
+       it is zero, so with the gate closed the window never opens. A status
+       counter cleared by COUNTER_CLEAR in a cycle with no step keeps its
+       count, and the mover's busy counters and local time load the same
+       way.
+     - Every gate's enable is the OR of every condition that changes any of
+       its bits, reset included. Local time and the busy counts change in
+       almost every cycle and stay ungated.
+     - ``make unit-equivalence`` (each gated unit proved equal to release
+       1.1); ``clock_gating_tb`` runs ``window_open``, ``counter_clear``,
+       ``time_load`` and ``busy_load``; ``make gate-mutants``
+     - proofs and runs pass; 8 of 40 sampled gate-enable mutants survive
+       (``signoff/pending``)
+   * - DR-36
+     - high
+     - The locked bench fails any reply with a bit set in bits 31:24 of
+       word 4, so a chip stamped 0x20 fails it, and a bench patched for 0x11
+       fails the stamped chip.
+     - The release 2.0 layout (``reims_tts``) carries revision zero and
+       passes the locked bench unchanged. The stamped chip's bench is the
+       locked bench plus the revision patch at ``REVISION``.
+     - Bench of both configurations; ``make eco-bench-fault`` (the stamped
+       bench must fail on the unstamped RTL by the revision check alone)
+     - pass
+   * - DR-37
+     - high
+     - The locked unit benches compile the slot table, the bank ports and the
+       reset synchronizers from fixed file lists and connect their ports by
+       name, so a gate with a new ``scan_en`` port in one of them breaks the
+       bench. The latency monitor binds mover nets by name.
+     - Those units keep their ports and stay ungated. The mover's bound nets
+       keep their names.
+     - ``make unit``, ``make bench-assert`` and CI, unchanged benches
+     - pass
