@@ -170,7 +170,7 @@ through g lock-up latches, 12 in all, and a latch adds no shift cycle.
 The stage counts below include the entry, hand-on and scan-out registers
 (``build/place/scan_chains.txt`` of the release layout, and the capture
 simulation of its routed netlist). A full load or unload takes the longest
-chain's 1,572 shift cycles, 62.9 us at 40 ns.
+chain's 1,585 shift cycles, 63.4 us at 40 ns.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -189,42 +189,42 @@ chain's 1,572 shift cycles, 62.9 us at 40 ns.
      - ``rmii0_txd[0]``
      - 0
      - 0
-     - 1,566
+     - 1,561
    * - 1
      - west
      - ``rmii1_rxd[0]``
      - ``rmii1_txd[0]``
      - 0
      - 0
-     - 1,567
+     - 1,562
    * - 2
      - north
      - ``rmii2_rxd[0]``
      - ``rmii2_txd[0]``
      - 1
      - 1
-     - 1,571
+     - 1,562
    * - 3
      - north
      - ``rmii3_rxd[0]``
      - ``rmii3_txd[0]``
      - 1
      - 1
-     - 1,572
+     - 1,563
    * - 4
      - east
      - ``rmii4_rxd[0]``
      - ``rmii4_txd[0]``
      - 2
      - 2
-     - 1,570
+     - 1,585
    * - 5
      - east
      - ``rmii5_rxd[0]``
      - ``rmii5_txd[0]``
      - 2
      - 2
-     - 1,570
+     - 1,585
    * - 6
      - south
      - ``rmii6_rxd[0]``

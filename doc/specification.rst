@@ -188,6 +188,15 @@ cells a step, so no setting closes the gap, and the plan's size is
 corrected, not the design. The layout adds the clock trees, repair buffers
 and ties, about 67,000 cells after routing.
 
+Release 2.0 synthesizes to 55,009 cells (53,055 logic cells, 12,545 flops
+and 300 clock gates), 548 fewer than release 1.1: the hold multiplexers
+that the gates replace outweigh the gates and their enables, and the cell
+area is 0.03% smaller (1,014,626 against 1,014,911 um2). At the
+floorplan, with scan flops, the cells take 1,197,020 um2 against 1,197,275
+um2, so the square core at 52% comes out the same, 2098.1 x 2097.9 um in a
+2859 um die: the core side is rounded to whole rows and sites, and 255 um2
+is far less than a row.
+
 Forwarding pipeline
 -------------------
 
