@@ -127,6 +127,53 @@ join_pin $select D $index_next
 touch $index_next
 join_pin $select X $word4_select
 
+# The kit's Liberty allows a fanout of 8. On the release 2.0 layout
+# reply_index[2] and [3] already drive 8 loads each, so the decode's pin
+# made 9. Where a tapped net would pass 8, a buffer takes the new pins and
+# the old load nearest to the register, and the register keeps 8.
+set max_fanout 8
+set fanout_buffers {}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+foreach key {reply_index,5 reply_index,4 reply_index,3 reply_index,2 reply_index,1 reply_index,0} {
+  set net [pin_net $register($key) Q]
+  set loads [net_loads $net]
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set bit [lindex [split $key ,] 1]
+  set new_loads {}
+  set old_loads {}
+  foreach iterm $loads {
+    if {[string match u_core.u_cfg.revision_* [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      set box [[$iterm getInst] getBBox]
+      set register_box [$register($key) getBBox]
+      lappend old_loads [list [expr {abs([$box xMin] - [$register_box xMin]) + abs([$box yMin] - [$register_box yMin])}] $iterm]
+    }
+  }
+  set old_loads [lmap item [lsort -integer -index 0 $old_loads] {lindex $item 1}]
+  set moved [expr {[llength $loads] - [llength $new_loads] + 1 - $max_fanout}]
+  set buffer [new_cell sg13g2_buf_1 u_core.u_cfg.revision_fanout_$bit]
+  set buffered [new_net u_core.u_cfg.revision_index_$bit]
+  foreach iterm [concat $new_loads [lrange $old_loads 0 [expr {$moved - 1}]]] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  join_pin $buffer A $net
+  join_pin $buffer X $buffered
+  lappend fanout_buffers $buffer
+  puts $changes "fanout: reply_index\[$bit\] drove [llength $loads] loads, buffer takes [llength $new_loads] new and $moved old"
+}
+
 # One multiplexer a bit, ahead of the word register's D pin. Each bit is
 # driven by a tie cell of its value with a tie cell of the other value
 # beside it, so a later revision is a metal-only change of that net.
@@ -366,6 +413,9 @@ proc pin_centre {inst} {
 # multiplexer
 place_on_fill $decode {*}[pin_centre $decode]
 place_on_fill $select {*}[box_centre $decode]
+foreach buffer $fanout_buffers {
+  place_on_fill $buffer {*}[pin_centre $buffer]
+}
 foreach bit {24 25 26 27 28 29 30 31} {
   set mux [$block findInst u_core.u_cfg.revision_mux_$bit]
   place_on_fill $mux {*}[box_centre $register(reply_data,$bit)]
