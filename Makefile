@@ -400,6 +400,11 @@ eco-model: $(ECO_DESIGN)
 ECO_IMAGE ?= runs/eco_$(ECO_NAME)_cells.png
 eco-layout: $(ECO_DESIGN)
 	$(MAKE) eco-synth eco-route
+	@# The stage's make takes its DEF as old (-o), so a database or GDS
+	@# older than a new DEF would count as made: remove them first.
+	@for made in $(ECO_DIR)/route/reims_tts.odb $(ECO_DIR)/gds/reims_tts.gds; do \
+	  if [ -e $$made ] && [ $(ECO_DEF) -nt $$made ]; then echo "eco: $$made is older than the stage's DEF, made again"; rm -f $$made; fi; \
+	done
 	$(ECO_BUILD_MAKE) export-db routed-timing gds layout-image
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_image.py -rd gds_file=$(ECO_DIR)/gds/reims_tts_unfilled.gds \
 	  -rd changes_file=$(ECO_DIR)/route/eco_changes.txt -rd image_file=$(ECO_DIR)/gds/eco_cells.png
