@@ -21,7 +21,7 @@ Port p has seven RMII pads: ``rmii<p>_rxd[1:0]``, ``rmii<p>_crs_dv``,
 ``rmii<p>_rx_er``, ``rmii<p>_txd[1:0]`` and ``rmii<p>_tx_en``.
 ``make pads-gds`` holds the table to the GDS: in every slot the pad cell,
 one bond pad and the bond pad's TopMetal2 label must be those of its row.
-On the GDS of release 1.0 all 84 slots match.
+On the GDS of release 2.0 and of its stamped chip all 84 slots match.
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -82,9 +82,9 @@ Clocks, resets and power-up
        hold it low so that the stagger line does not switch.
 
 ``test_mode`` and ``scan_en`` must both be held low on a board. A high
-``scan_en`` opens every clock gate in front of the FIFO and descriptor
-storage, which corrupts stored frames even with ``test_mode`` low, and it
-forces every output pad low.
+``scan_en`` opens every register clock gate (all but the four SRAM gates),
+which corrupts stored frames and registers even with ``test_mode`` low,
+and it forces every output pad low.
 
 Both resets are active low and act at once when asserted. Each is released
 through a two-flop synchronizer in its own domain. At power-up the board
@@ -110,8 +110,8 @@ Board loads and pad budgets
 
 Every input is timed as driven by a strong buffer (sg13g2_buf_8) and every
 output as driving 10 pF. The board must keep its loads within that. The
-slacks below are from the sign-off run of release 1.0 (commit a31df8b) at
-the slow corner (``runs/release.rst``).
+slacks below are from the flow's routed timing and the sign-off run of
+release 2.0 (commit 72058da) at the slow corner (``runs/release_2_0.rst``).
 
 .. list-table:: Pad budgets by mode
    :header-rows: 1
@@ -124,11 +124,11 @@ the slow corner (``runs/release.rst``).
    * - func
      - RMII inputs
      - Change 2 ns to 10 ns after ``ref_clk`` rises at its pad
-     - +9.012 ns setup, +0.342 ns hold
+     - +8.940 ns setup, +0.971 ns hold
    * - func
      - RMII outputs
      - Valid at most 12 ns after ``ref_clk`` rises at its pad, into 10 pF
-     - +2.187 ns
+     - +2.200 ns
    * - func
      - ``alarm``
      - Sticky level, at most 8.70 ns from its flop
@@ -146,7 +146,7 @@ the slow corner (``runs/release.rst``).
    * - shift
      - ``rmii<c>_rxd[0]``, ``rmii<c>_txd[0]``
      - 16 ns input delay and 16 ns output delay from ``scan_clk`` at its pad
-     - +24.27 ns scan-in, +14.16 ns scan-out
+     - met in sign-off, +14.57 ns scan-out
 
 In capture mode with a single core period the RMII outputs missed by
 0.12 ns through the 16 mA pad into 10 pF, which is why the outputs have the
@@ -287,19 +287,18 @@ at least 12.3 ns after the last flop of the next group has clocked, so the
 Timing by mode and corner
 =========================
 
-The table below is included from ``runs/timing_summary.rst``, which
-``make timing-summary`` writes from a sign-off folder (``TIMING_FROM``,
-by default the last ``make signoff`` run). Every endpoint passes in every
-mode and corner, with the least setup slack +1.083 ns (func and capture,
-slow) and the least hold slack +0.048 ns (func and capture, fast), in the
-sign-off run of release 1.0.
+The table below is included from ``runs/timing_summary_revision.rst``,
+which ``make timing-summary`` writes from the sign-off folder of the
+stamped chip. Every endpoint passes in every mode and corner, with the
+least setup slack @@S_SETUPFUNC@@ (func and capture, slow, into the reply
+word's revision bits) and the least hold slack @@S_HOLDMIN@@, in its sign-off
+run (commit dfd27e9).
 
-.. include:: ../runs/timing_summary.rst
+.. include:: ../runs/timing_summary_revision.rst
 
-Release 1.1 has the same worst slacks in every mode at the slow and fast
-corners (``runs/timing_summary_revision.rst``). Its capture mode times two
-endpoints fewer, the bond-pad pins of the reset pads, since its narrowed
-reset exceptions end on the clear pins and the FIFO hold logic.
+The unstamped release 2.0 layout (``runs/timing_summary.rst``) has +0.987
+ns of setup at slow in func and capture, where the revision multiplexers
+are not yet in the reply word's path, and the same hold slacks.
 
 Power and IR drop
 =================
@@ -311,7 +310,13 @@ over the TopMetal1 and TopMetal2 mesh, fed at the twelve core supply pads.
 The limits are 1.6% of each rail at the measured functional power (2% at
 1.25 times that power) and 2% in shift.
 
-.. list-table:: Power and static drop
+Release 2.0 draws about a third less than release 1.1 in functional mode,
+because 9,090 of the 12,571 flops now sit behind clock gates that are open
+in a few percent of the cycles. Shift power does not fall, since a high
+``scan_en`` opens every gate. A board that keeps ``scan_en`` and
+``test_mode`` low sees the functional figures.
+
+.. list-table:: Power and static drop of the stamped chip
    :header-rows: 1
    :widths: 34, 22, 22, 22
 
@@ -319,25 +324,62 @@ The limits are 1.6% of each rail at the measured functional power (2% at
      - Power
      - VDD drop
      - VSS drop
-   * - Functional, sign-off (typical corner, commit a31df8b)
-     - 62.7 mW
-     - 0.370%
-     - 0.443%
+   * - Functional, sign-off (typical corner, commit dfd27e9)
+     - @@I_POWER@@
+     - @@I_VDD@@
+     - @@I_VSS@@
    * - Functional at 1.25 times the power (``make ir-drop``, slow corner,
        core cells alone)
-     - 36.8 mW (29.4 mW measured)
-     - 0.431%
-     - 0.391%
+     - @@I_FUNC_P@@
+     - @@I_FUNC_VDD@@
+     - @@I_FUNC_VSS@@
    * - Shift (``make ir-drop``, slow corner, core cells alone)
-     - 38.7 mW
-     - 0.284%
-     - 0.207%
+     - @@I_SHIFT_P@@
+     - @@I_SHIFT_VDD@@
+     - @@I_SHIFT_VSS@@
+
+.. list-table:: Functional power by group (sign-off, typical corner)
+   :header-rows: 1
+   :widths: 46, 18, 18, 18
+
+   * - Group
+     - Release 1.1
+     - Release 2.0
+     - Stamped chip
+   * - Flops without a gate
+     - 32.58 mW
+     - 12.38 mW
+     - @@SP1@@ mW
+   * - Flops behind a gate
+     - 0.18 mW
+     - 0.93 mW
+     - @@SP2@@ mW
+   * - Clock tree
+     - 16.81 mW
+     - 13.29 mW
+     - @@SP3@@ mW
+   * - Clock gates
+     - 0.20 mW
+     - 0.50 mW
+     - @@SP4@@ mW
+   * - Pads into the board's 10 pF
+     - 11.77 mW
+     - 11.77 mW
+     - @@SP5@@ mW
+   * - SRAMs and every other cell
+     - 1.15 mW
+     - 1.20 mW
+     - @@SP67@@ mW
+   * - Total
+     - 62.69 mW
+     - 40.07 mW
+     - @@SP8@@ mW
 
 The maps show VDD and VSS side by side, from ``make ir-drop`` on the
-release layout (commit a31df8b); ``make ir-maps`` renews them from the last
+stamped layout (commit dfd27e9); ``make ir-maps`` renews them from the last
 run. Sign-off takes its power at the typical corner, its default, while the
 own analysis takes the core cells at the slow corner (1.08 V) and leaves
-out the pads' own 9.7 mW, so the two power figures differ.
+out the pads' own power, so the two power figures differ.
 
 .. figure:: ../runs/ir_func.png
    :width: 90%
@@ -354,7 +396,8 @@ Hand-off views
 
 ``make views`` writes the views of the routed chip into ``build/views/``.
 ``VIEWS_FROM`` names another build folder whose routed layout should be
-used. ``make views-check`` reads them back against the pad table, the
+used. The views handed over are the stamped chip's, which ``make
+eco-after-signoff`` writes into ``build/eco/revision/views/``. ``make views-check`` reads them back against the pad table, the
 netlist and the routed DEF, and ``make views-check-faults`` shows that check
 rejecting edited copies. Which tool writes each view is in
 ``tools/README.rst``.
@@ -434,13 +477,14 @@ fill cells, and only the fill cells under them are removed.
    * - Item
      - Change
    * - Cells added
-     - 26: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
-       eight sg13g2_mux2_1, and eight pairs of sg13g2_tiehi and
-       sg13g2_tielo, one pair a bit, side by side. The sign-off command
-       counts 18, since it leaves out the eight spare tie cells, whose
-       outputs are open.
+     - 28: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
+       eight sg13g2_mux2_1, eight pairs of sg13g2_tiehi and sg13g2_tielo,
+       one pair a bit, side by side, and two sg13g2_buf_1 on
+       ``reply_index[2]`` and ``[3]``, which already drove the kit's limit
+       of 8 loads. The sign-off command counts 20, since it leaves out the
+       eight spare tie cells, whose outputs are open.
    * - Nets routed again
-     - 33: the 18 new nets and the 15 whose pins changed (the eight old D
+     - 35: the 20 new nets and the 15 whose pins changed (the eight old D
        nets of ``reply_data[31:24]``, the six ``reply_index`` outputs and the
        next-state net of ``reply_index[2]``)
    * - Unchanged
@@ -459,7 +503,7 @@ low ones.
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
 
-   The 26 revision cells of release 2.0 (filled), among the configuration
+   The 28 revision cells of release 2.0 (filled), among the configuration
    engine's registers. Only the cells' own layers are drawn, so the rows
    around them show.
 
@@ -490,5 +534,12 @@ left in ``signoff/pending`` are:
        on TopMetal2, as signal nets above the top signal layer. No signal
        wire runs above Metal5 (``make check-signal-layers``), and the pad
        nets carry no routed wire. The row is marked as a fault of the
-       check, and stands for release 1.1 (``reims_tts_revision``) as for
-       release 1.0.
+       check, and stands for the stamped chip (``reims_tts_revision``) as
+       for the release 2.0 layout.
+   * - ``gate-mutants`` (own row)
+     - 8 of 40 sampled mutants survive
+     - Mutants of the new clock-gate enables that neither testbench
+       catches (``runs/release_2_0.rst``, Gate-enable mutants). The
+       function at the pins is unaffected, since each gated unit is proved
+       equal to release 1.1, but the testbenches do not yet meet those
+       cases.

@@ -939,6 +939,11 @@ in release 1.1 and in the stamped release 2.0 chip.
      - sg13g2_and4_1
      - Drives ``revision_word4_select``, the select of the eight
        multiplexers, high on the step of ``reply_index`` from 3 to 4
+   * - ``revision_fanout_<b>``, ``revision_index_<b>`` (net)
+     - sg13g2_buf_1
+     - In release 2.0 only, for ``reply_index`` bits b = 2 and 3: takes
+       the decode's input and one old load off ``reply_index[b]``, which
+       already drove 8 loads, the kit's limit
 
 To change the revision of a stamped layout, disconnect the tie cell of
 the old value from ``design_revision_<n>`` for each bit that changes,
