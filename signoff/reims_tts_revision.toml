@@ -13,6 +13,14 @@ gds = "build/eco/revision/gds/reims_tts.gds"
 # Fill cells go only where a new cell now stands (the ECO's change list
 # names them). The check does not count fill cells as start cells, and an
 # except name that matches no change fails, so none is listed.
+# The clock-gating testbench, as for the release layout. Its runs read no
+# revision bit, and they pass on the stamped RTL; the stamped chip's own
+# bench stays the locked testbench with the revision patch alone.
+[[extra_bench]]
+top = "clock_gating_tb"
+files = ["tb/reims_tts_tb_pkg.sv", "tb/clock_gating_tb.sv"]
+plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+test=busy_load", "+test=cut_port0"]
+
 [frozen]
 start = "build/route/reims_tts.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
