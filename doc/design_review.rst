@@ -446,7 +446,7 @@ result of the covering run at the commit it names.
      - The slack into the reply word is kept in the record of every later
        revision stage (``make reply-slack``).
      - Flow timing of the release 2.0 layout and of the stamped chip
-     - +1.126 ns and +0.676 ns
+     - +1.038 ns and +0.637 ns
    * - DR-35
      - high
      - Gating a counter by its count enable alone loses its loads and

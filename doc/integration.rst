@@ -290,8 +290,8 @@ Timing by mode and corner
 The table below is included from ``runs/timing_summary_revision.rst``,
 which ``make timing-summary`` writes from the sign-off folder of the
 stamped chip. Every endpoint passes in every mode and corner, with the
-least setup slack @@S_SETUPFUNC@@ (func and capture, slow, into the reply
-word's revision bits) and the least hold slack @@S_HOLDMIN@@, in its sign-off
+least setup slack +0.637 ns (func and capture, slow, into the reply
+word's revision bits) and the least hold slack +0.098 ns (shift, fast), in its sign-off
 run (commit dfd27e9).
 
 .. include:: ../runs/timing_summary_revision.rst
@@ -325,18 +325,18 @@ in a few percent of the cycles. Shift power does not fall, since a high
      - VDD drop
      - VSS drop
    * - Functional, sign-off (typical corner, commit dfd27e9)
-     - @@I_POWER@@
-     - @@I_VDD@@
-     - @@I_VSS@@
+     - 40.07 mW
+     - 0.295%
+     - 0.324%
    * - Functional at 1.25 times the power (``make ir-drop``, slow corner,
        core cells alone)
-     - @@I_FUNC_P@@
-     - @@I_FUNC_VDD@@
-     - @@I_FUNC_VSS@@
+     - 22.9 mW (18.311 mW measured)
+     - 0.481%
+     - 0.433%
    * - Shift (``make ir-drop``, slow corner, core cells alone)
-     - @@I_SHIFT_P@@
-     - @@I_SHIFT_VDD@@
-     - @@I_SHIFT_VSS@@
+     - 40.923 mW
+     - 0.319%
+     - 0.246%
 
 .. list-table:: Functional power by group (sign-off, typical corner)
    :header-rows: 1
@@ -349,31 +349,31 @@ in a few percent of the cycles. Shift power does not fall, since a high
    * - Flops without a gate
      - 32.58 mW
      - 12.38 mW
-     - @@SP1@@ mW
+     - 12.38 mW
    * - Flops behind a gate
      - 0.18 mW
      - 0.93 mW
-     - @@SP2@@ mW
+     - 0.93 mW
    * - Clock tree
      - 16.81 mW
      - 13.29 mW
-     - @@SP3@@ mW
+     - 13.29 mW
    * - Clock gates
      - 0.20 mW
      - 0.50 mW
-     - @@SP4@@ mW
+     - 0.50 mW
    * - Pads into the board's 10 pF
      - 11.77 mW
      - 11.77 mW
-     - @@SP5@@ mW
+     - 11.77 mW
    * - SRAMs and every other cell
      - 1.15 mW
      - 1.20 mW
-     - @@SP67@@ mW
+     - 1.20 mW
    * - Total
      - 62.69 mW
      - 40.07 mW
-     - @@SP8@@ mW
+     - 40.07 mW
 
 The maps show VDD and VSS side by side, from ``make ir-drop`` on the
 stamped layout (commit dfd27e9); ``make ir-maps`` renews them from the last

@@ -142,6 +142,45 @@ the router's markers, and area is placed standard-cell area.
      - not run
      - 0
      - 1.322
+   * - ``release_2_0.rst``, first gated layout (partial RTL), power
+       and timing checks only
+     - 89cc4c1
+     - routed, sign-off ``--only power,slack,clocks,electrical``
+     - +1.030
+     - 0
+     - -0.031 (fast)
+     - 1
+     - 0
+     - 1.342
+   * - ``release_2_0.rst``, release 2.0, first clean-clone run, stopped
+       in its sign-off run after the clock check failed on skew
+     - ecc7a12
+     - routed, filled GDS, own checks
+     - +0.964
+     - 0
+     - +0.057 (shift, fast)
+     - 3
+     - 0
+     - 1.345
+   * - ``release_2_0.rst``, release 2.0, clean-clone whole run
+     - 72058da
+     - sign-off OPEN (routing only), 40.07 mW
+     - +0.987
+     - 0
+     - +0.098 (shift, fast)
+     - 6
+     - 0
+     - 1.350
+   * - ``release_2_0.rst``, stamped chip (revision 0x20), stamp rebuilt
+       on that layout after the fanout fix
+     - dfd27e9
+     - sign-off FAIL on mutants alone (25 of 30 without the clock-gating testbench), 40.07 mW
+     - +0.637
+     - 0
+     - +0.098 (shift, fast)
+     - 6
+     - 0
+     - 1.350
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -183,3 +222,10 @@ worst slack is release 1.0's at the slow corner and within 0.2 ps of it at
 the typical and fast corners (``eco_revision.rst``). The run of 0ee78d7
 repeated it in the new order of ``make signoff``, with the strict antenna
 counts after both sign-off runs, and gave the same layouts and figures.
+
+Release 2.0 (72058da) rebuilt every level from the clock-gated RTL with the
+tree balance that takes the gate trees in. Its timing columns are
+sign-off's, and its area column is the routed standard-cell area without
+fill. The stamped chip (dfd27e9) is the revision stage on that database,
+built again after the first run's stamp failed the fanout limit; the rest
+of that run stood (``release_2_0.rst``).

@@ -222,3 +222,150 @@ The eight survivors stand in ``signoff/pending`` as an own row. Each
 needs a run that meets its case, or a proof that the case cannot arise
 (the unit proofs compare every state, reachable or not, so a term that
 only unreachable states need is counted as a survivor here).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of 72058da
+with an empty build folder. The layouts took 27 minutes. The release's
+sign-off run, with its own checks and the stamp's strict antenna count
+beside it, ended
+
+::
+
+  PASS  power        4 of 4 items passed, 1430 s
+  PASS  drc          3 of 3 items passed, 5018 s
+  PASS  goals        3 of 3 items passed, 0 s
+  figures: bench_tx_mbps=603 synth_cells=55073 die_area_um2=8.1739e+06 ... power_mw=40.07
+    setup_slack_ns=0.9873 hold_slack_ns=0.097863 timed_endpoints=49456 exceptions=26 excepted_endpoints=24542
+  SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every own check of the release layout passed: floorplan, outline, signal
+layers, the clock check in nine mode and corner pairs, the shift, capture
+and reset simulations, TopMetal2 spacing, the pad table against the GDS
+and its fault cases, the drop analysis in both modes, the views with
+their read-back (0 failures) and the timing summary. The mutants check
+caught 26 of 30, 25 of them by the locked testbench alone and one by the
+clock-gating testbench's ``cut_port0``, and 19 of 20 in control logic.
+
+The stamp's sign-off run failed ``electrical`` in every mode and corner:
+
+::
+
+  fail fanout/func/slow_1p08V_125C: 2 pins over; worst u_core.u_cfg.reply_index[2]$_DFFE_PP_/Q 9 (at most 8),
+    u_core.u_cfg.reply_index[3]$_DFFE_PP_/Q 9 (at most 8)
+
+The revision stage taps the six ``reply_index`` outputs for its word 4
+decode. In release 1.0 those nets had room for one more load; on the
+release 2.0 layout bits 2 and 3 already drove 8, the kit's limit. Where a
+tapped net would pass 8, the stage now adds a sg13g2_buf_1 that takes the
+new pin and the old load nearest to the register (2ae84fc): 28 cells by
+our count, 20 by the sign-off command's, and 35 nets routed. That run was
+stopped there, while the release's strict antenna count went on.
+
+Building the stamp again in the same build folder showed one more fault:
+the stage's own make takes its DEF as old, so the database and GDS of the
+first stamp counted as made and would have been signed off. make now
+removes them when the DEF is newer (dfd27e9). The stamp was then built
+again at dfd27e9 from the unchanged release layout and signed off with its
+own checks, its strict antenna count, the drop analysis, views, timing
+summary and power table, in the same steps as make signoff's second and
+third phases:
+
+::
+
+  PASS  electrical   28 of 28 items passed, 358 s
+  PASS  frozen       6 of 6 items passed, 476 s
+  FAIL  mutants      1 of 2 items passed, 3100 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF FAIL reims_tts_revision (not signed off): 28 passed; failed: mutants; open: routing; not applicable: lock, rebuilt, levels, record
+
+The fanout fix holds: ``electrical`` passes in every mode and corner, and
+``frozen`` finds ports, pins, pin order, outline, placement and clock tree
+unchanged. The stamp's configuration, unlike the release's, did not list
+the clock-gating testbench as an extra bench, so its mutants check had the
+locked testbench alone, which catches 25 of the same 30 mutants. The
+testbench's five runs pass on the stamped RTL (a build of the stamped copy
+in a scratch folder), and with it listed (954944e) ``signoff run --only
+mutants`` on the same build caught 26 of 30 and 19 of 20:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 264 s
+
+A whole sign-off run of the stamped chip with that configuration has not
+been made. Every own check of the stamped layout passed: floorplan,
+outline, signal layers, the clock check, the shift, capture and reset
+simulations, TopMetal2 spacing, the pad table against the GDS, the strict
+antenna count (0 markers), the drop analysis in both modes, the views with
+their read-back and the timing summary.
+
+Memory
+------
+
+``scripts/memory_peak.py`` sampled the machine every 10 s. The release's
+sign-off run at -j 6 with the stamp's strict antenna count and the own
+checks beside it peaked at 27.1 GB in use, at 08:37 during its DRC, with no
+other job of ours on the machine. The monitor's own peak line reads 28.1
+GB at 07:36, when the stopped first run's DRC was still running beside the
+second run's layouts. The stamp's run peaked at 29.7 GB at 10:19:05, with
+both layouts' strict antenna counts beside its DRC.
+
+Power against the budget
+------------------------
+
+.. list-table:: Power by group, sustained workload, typical corner (mW)
+   :header-rows: 1
+   :widths: 40, 20, 20, 20
+
+   * - Group
+     - Release 1.1
+     - Release 2.0
+     - Stamped chip
+   * - Flops without a gate
+     - 32.58
+     - 12.38
+     - 12.38
+   * - Flops behind a gate
+     - 0.18
+     - 0.93
+     - 0.93
+   * - Clock tree
+     - 16.81
+     - 13.29
+     - 13.29
+   * - Clock gates
+     - 0.20
+     - 0.50
+     - 0.50
+   * - Pads
+     - 11.77
+     - 11.77
+     - 11.77
+   * - SRAMs and other cells
+     - 1.15
+     - 1.20
+     - 1.20
+   * - Total
+     - 62.69
+     - 40.07
+     - 40.07
+
+The budget expected 42.07 mW, and the layout came to 40.07 mW, 22.62 mW
+less than release 1.1 against the 20.62 mW planned. The flops saved 19.45
+mW net (ungated flops 20.20 mW less, gated ones 0.75 mW more) against 18.28
+mW planned, because a gated flop keeps less than the tenth of its power
+that the plan allowed. The clock tree fell by 3.52 mW against the 2.65 mW
+of leaf trees that the plan counted, although 1,093 balance buffers now sit
+in front of the gates and the hub trees (167 in release 1.1) and switch in
+every cycle. The new gates cost 0.30 mW, as planned. The tables by unit are
+``runs/power_release_2_0.rst`` and ``runs/power_revision.rst``.
+
+Reply word slack
+----------------
+
+``make reply-slack`` gives the worst setup into ``reply_data[31:24]`` at
+the slow corner (DR-34): +1.038 ns on the release 2.0 layout of 72058da,
+and +0.637 ns on the stamped chip, whose worst path it is (release 1.1:
++1.190 ns). The revision multiplexers and the two fanout buffers cost
+0.40 ns there, and any later change on that path has little margin left.
