@@ -1,31 +1,31 @@
 name,figure,value
 reims_tts,bench_tx_mbps,603
-reims_tts,cell_area_um2,1.322e+06
+reims_tts,cell_area_um2,1.36538e+06
 reims_tts,core_area_um2,4.40156e+06
 reims_tts,die_area_um2,8.17388e+06
-reims_tts,excepted_endpoints,24248
-reims_tts,exceptions,24
-reims_tts,hold_slack_ns,0.047817
+reims_tts,excepted_endpoints,24542
+reims_tts,exceptions,26
+reims_tts,hold_slack_ns,0.097863
 reims_tts,max_delays_ns,8.7
 reims_tts,multicycles,3
 reims_tts,period_ns,8.7
-reims_tts,power_mw,62.6914
-reims_tts,setup_slack_ns,1.08281
-reims_tts,synth_cells,55621
-reims_tts,timed_endpoints,49094
-reims_tts,wire_length_um,4.49791e+06
+reims_tts,power_mw,40.0703
+reims_tts,setup_slack_ns,0.987302
+reims_tts,synth_cells,55073
+reims_tts,timed_endpoints,49456
+reims_tts,wire_length_um,4.55577e+06
 reims_tts_revision,bench_tx_mbps,603
-reims_tts_revision,cell_area_um2,1.32229e+06
+reims_tts_revision,cell_area_um2,1.36569e+06
 reims_tts_revision,core_area_um2,4.40156e+06
 reims_tts_revision,die_area_um2,8.17388e+06
-reims_tts_revision,excepted_endpoints,24244
+reims_tts_revision,excepted_endpoints,24542
 reims_tts_revision,exceptions,26
-reims_tts_revision,hold_slack_ns,0.047817
+reims_tts_revision,hold_slack_ns,0.097863
 reims_tts_revision,max_delays_ns,8.7
 reims_tts_revision,multicycles,3
 reims_tts_revision,period_ns,8.7
-reims_tts_revision,power_mw,62.6918
-reims_tts_revision,setup_slack_ns,1.08281
-reims_tts_revision,synth_cells,55688
-reims_tts_revision,timed_endpoints,49092
-reims_tts_revision,wire_length_um,4.49989e+06
+reims_tts_revision,power_mw,40.071
+reims_tts_revision,setup_slack_ns,0.636529
+reims_tts_revision,synth_cells,54755
+reims_tts_revision,timed_endpoints,49456
+reims_tts_revision,wire_length_um,4.55754e+06

@@ -238,7 +238,7 @@ memory in use for the whole target and prints its peak at the end
 (`build/signoff/memory.log`). The release run of 72058da took 27 minutes for the
 layouts and 84 minutes for the release's sign-off run with its own checks,
 most of it the kit's extra DRC rules on one core; the stamp's rebuild and
-sign-off took 1 h 55 min, most of it again the extra DRC rules.
+sign-off took 1 h 53 min, most of it again the extra DRC rules.
 
 | target | what it makes |
 |---|---|
