@@ -43,7 +43,7 @@ sign-off command on it with the own checks beside it. It ended
     SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 with `power_mw` = 40.07 against the goal of 50. The same run's sign-off of
-the stamped chip failed `electrical`: the revision stage tapped two
+the stamped chip failed `electrical` and was stopped: the revision stage tapped two
 `reply_index` outputs that already drove 8 loads, the kit's fanout limit.
 The stage now buffers such a tap (commit 2ae84fc), and make builds the
 stage's database again after such a change (dfd27e9); neither changes
