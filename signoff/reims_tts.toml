@@ -119,7 +119,17 @@ reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer of th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.g_port[*].u_port.u_guardian.tx_window"]
-reason = "the guardian's window state changes at most once in 32 core cycles and is synchronized into the transmitter"
+reason = "the guardian's window state is Gray coded, so each step changes one bit, and every closed state is held for 4 core cycles, longer than a ref_clk period, so the transmitter's two-stage synchronizer samples every close"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mover.tx_hold", "u_core.u_mover.drop_tag", "u_core.u_mover.drop_guard"]
+reason = "the start hold is a level, and a drop request's tag and guard change only with its toggle and are used one ref_clk cycle after the toggle has crossed, each through a two-stage synchronizer of the transmitter"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_port.drop_toggle"]
+reason = "a drop request is a toggle, synchronized into the transmitter and compared with the count of abort words that it has taken"
 
 [[crossing]]
 scheme = "synchroniser"
