@@ -216,11 +216,13 @@ Resets
 
 ``core_rst_n`` resets the core domain (schedule, slot-table access, banks,
 mover, configuration, registers and counters) and ``ref_rst_n`` resets the RMII
-domain (receive and transmit MACs). Both are active low and act at once when
-asserted. Each is released inside its domain through a two-flop synchronizer,
-so its logic leaves reset on the second or third edge of that domain's clock
-after the pad rises, and acts first on the edge after that. It leaves reset
-on the second edge when the pad rises in time for the setup of the first.
+domain (receive and transmit MACs). Both are active low. Each acts at once in
+its own domain when asserted, and the other domain sees it through a two-flop
+synchronizer, at the second or third edge of that domain's clock. Each is
+released inside its domain through a two-flop synchronizer, so its logic
+leaves reset on the second or third edge of that domain's clock after the pad
+rises, and acts first on the edge after that. It leaves reset on the second
+edge when the pad rises in time for the setup of the first.
 
 A reset pulse must be at least 32 ``ref_clk`` cycles (640 ns) long with both
 clocks running. That holds for either reset alone and for both together. At
@@ -252,12 +254,17 @@ power-up both resets must be asserted together.
      - Stored whole or lost whole (see below)
      - Lost. The receive MAC then waits for CRS_DV low.
    * - Frame being sent
-     - TX_EN falls within a few ``ref_clk`` cycles, the rest is lost
+     - TX_EN falls at the third or fourth rising edge of ``ref_clk`` after
+       the assertion, and the rest is lost. A frame waiting in the transmit
+       FIFO can still start at an edge up to the third and then ends within
+       its preamble, so no byte of it leaves.
      - TX_EN falls at once, the rest is lost
 
 Every crossing between the two domains is closed while either reset is
-asserted, and for a few cycles after it rises, while the release passes
-through the synchronizers. While a crossing is closed it accepts nothing, so
+asserted, and after it rises until the release has passed the synchronizers,
+that is until the second or third edge of each side's clock. So the receive
+crossing takes words again at most three ``ref_clk`` cycles after
+``core_rst_n`` rises. While a crossing is closed it accepts nothing, so
 no port takes a transfer while the logic behind it is in reset. A frame that
 was inside a crossing when it closed is lost whole. It is never delivered in
 part and never joined to another frame. A frame lost this way counts once
