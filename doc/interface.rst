@@ -420,7 +420,9 @@ and no slot claimed it in that cycle.
      - RX_DROPS
 
 A frame that is refused by the storage rules and then also ends in error
-counts once, in either RX_DROPS or RX_ERRORS.
+counts once, in either RX_DROPS or RX_ERRORS. A frame refused before its end
+counts in RX_DROPS at the refusal, so a reply or a COUNTER_CLEAR made while it
+is still on the line already sees the count.
 
 Slot table and schedule
 =======================
