@@ -380,13 +380,16 @@ end only if it has no error (the test bit does not apply). It may use the 128 wo
 can be configured even when its data descriptors and its share of the ring
 are full. While the schedule is stopped, only configuration frames are kept.
 
-After a configuration frame has been applied, its descriptor is freed. If no
-frame is being written and the freed frame lies just before the write
-position, the write position moves back to its start, so its words are
-reused. For example, with a 300-word data frame at words 0 to 299 and a
-configuration frame at 300 to 427, the write position returns to 300 once the
-configuration frame has been applied. The span is then 300, so a data frame of
-more than 84 words is refused, while a further configuration frame still fits.
+After a configuration frame has been applied, its descriptor is freed. When
+the bank writer is next idle, with no frame in progress or waiting, and the
+freed frame then lies just before the write position, the write position moves
+back to its start, so its words are reused. A frame refused by the storage
+rules is in progress until it ends, but it leaves the write position at its
+own start, so it delays the move and does not prevent it. For example, with a
+300-word data frame at words 0 to 299 and a configuration frame at 300 to 427,
+the write position returns to 300 once the configuration frame has been
+applied. The span is then 300, so a data frame of more than 84 words is
+refused, while a further configuration frame still fits.
 
 A stored data frame that no slot claims is dropped by ageing. At every
 schedule-cycle start, a stored unclaimed data frame that was already marked
@@ -851,10 +854,14 @@ Each value is sampled as its word is built. The reply is 132 bytes long.
 Words are little-endian and word k holds bytes 4k to 4k + 3.
 
 A reply is dropped and counted in RX_DROPS wherever a data frame would be.
-Note two cases in particular. A reply built while the schedule is stopped is
-refused. A reply can leave only in a window of its identifier that is at
-least START_LATENCY + WIRE(132) + TX_CLOSE_MARGIN = 40 + 1295 + 10 = 1345
-cycles long, and one claimed by a shorter window never fits and is dropped.
+Note three cases in particular. A reply built while the schedule is stopped is
+refused. A reply is stored behind its request, because the request is freed
+only once the reply waits for the bank writer, so the request's words count in
+the reply's span. With a 512-byte request, for example, the reply is refused
+once the span up to the request exceeds 223 words (223 + 128 + 33 = 384). A
+reply can leave only in a window of its identifier that is at least
+START_LATENCY + WIRE(132) + TX_CLOSE_MARGIN = 40 + 1295 + 10 = 1345 cycles
+long, and one claimed by a shorter window never fits and is dropped.
 
 .. list-table::
    :header-rows: 1
