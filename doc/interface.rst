@@ -541,8 +541,9 @@ high word. While the schedule is stopped, both are applied at once: local
 time takes the low word and CYCLE_START the high word. While it runs, the
 load is held until the next cycle start and applied there instead of that
 cycle start. Local time then takes the low word, every guardian closes, and
-the next cycle starts when the high word is due. The ageing step runs at that
-cycle start. A second TIME_LOAD written while one is held replaces it.
+the next cycle starts when the high word is due. The ageing step runs once, at
+the cycle start when the high word is due, and not at the start that the load
+replaced. A second TIME_LOAD written while one is held replaces it.
 
 For example, to start a schedule with its first cycle at local time 1000,
 software sends one configuration frame with these records, in order: the
@@ -593,7 +594,8 @@ core cycles.
      - 10
      - Transmitter closes this much before the window
 
-Each destination d has a next-free time, which is valid until it is due. The
+Each destination d has a next-free time, which is valid until it is due. A
+time load does not change how many core cycles ahead a next-free time lies. The
 estimated start is the latest of local time + START_LATENCY and the valid
 next-free times of the destinations in the mask. With a frame of L bytes and
 a window (open, length):
@@ -607,10 +609,9 @@ a window (open, length):
 * Otherwise the claim is released and the frame waits for the next slot of
   its source with its identifier.
 
-The fit check is made three core cycles after the window opens, or four for
-entry 0 when it opens at the cycle start. Each earlier entry that fell due in
-the same core cycle delays it by one more cycle, because entries load one a
-cycle.
+The fit check is made two core cycles after the entry's load, for example
+three core cycles after the window opens for an entry loaded one cycle after
+its open time, and four for entry 0 when it opens at the cycle start.
 
 For example, a 64-byte frame has WIRE = 666. On an idle destination it fits a
 window of 720 cycles if the fit check is made within four cycles of the open
