@@ -557,7 +557,8 @@ due, and the engine runs through every cycle start since then back to back.
 It loads every entry of each of those cycles one a core cycle, opens no
 window because each one has already closed, and runs the ageing step at
 each cycle start, so frames stored meanwhile are dropped, until it has
-caught up with local time.
+caught up with local time. A caught-up cycle lasts its number of entries plus
+three core cycles, and the first one a cycle more.
 
 Forwarding
 ==========
