@@ -675,10 +675,14 @@ Configuration
 =============
 
 A configuration frame is applied only if it was stored, so only with a good
-FCS. Its records are applied in order after the whole frame has been stored.
-Configuration frames are served one at a time. When several ports hold one,
-they are taken round robin, and the order between ports is otherwise free. A
-port holds at most one configuration frame at a time.
+FCS. Its records are applied in order after the whole frame has been stored,
+the first 21 core cycles after it is stored and each further one 11 cycles
+after the one before, when no other configuration frame is being served. Every
+cycle in which the bank writer or the mover takes the port's bank from a read
+of the frame adds one. Configuration frames are served one at a time. When
+several ports hold one, they are taken round robin, and the order between
+ports is otherwise free. A port holds at most one configuration frame at a
+time.
 
 .. list-table:: Configuration frame
    :header-rows: 1
@@ -1005,7 +1009,9 @@ Where two requests meet on one resource, the outcome is as follows.
        read gets the new one.
    * - Storing a frame and a claim, in the same cycle
      - The claim sees only frames stored before that cycle, so the new frame
-       waits for a later slot.
+       waits for a later slot. A received frame is stored 10 to 12 core
+       cycles after the first rising edge of ``ref_clk`` that samples its
+       CRS_DV low, or later if it waited for a reply.
    * - A claim and the ageing step, in the same cycle
      - The claim wins, and the frame is not dropped
    * - Two slots of one source open together
