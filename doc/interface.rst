@@ -216,11 +216,13 @@ Resets
 
 ``core_rst_n`` resets the core domain (schedule, slot-table access, banks,
 mover, configuration, registers and counters) and ``ref_rst_n`` resets the RMII
-domain (receive and transmit MACs). Both are active low and act at once when
-asserted. Each is released inside its domain through a two-flop synchronizer,
-so its logic leaves reset on the second or third edge of that domain's clock
-after the pad rises, and acts first on the edge after that. It leaves reset
-on the second edge when the pad rises in time for the setup of the first.
+domain (receive and transmit MACs). Both are active low. Each acts at once in
+its own domain when asserted, and the other domain sees it through a two-flop
+synchronizer, at the second or third edge of that domain's clock. Each is
+released inside its domain through a two-flop synchronizer, so its logic
+leaves reset on the second or third edge of that domain's clock after the pad
+rises, and acts first on the edge after that. It leaves reset on the second
+edge when the pad rises in time for the setup of the first.
 
 A reset pulse must be at least 32 ``ref_clk`` cycles (640 ns) long with both
 clocks running. That holds for either reset alone and for both together. At
@@ -252,12 +254,17 @@ power-up both resets must be asserted together.
      - Stored whole or lost whole (see below)
      - Lost. The receive MAC then waits for CRS_DV low.
    * - Frame being sent
-     - TX_EN falls within a few ``ref_clk`` cycles, the rest is lost
+     - TX_EN falls at the third or fourth rising edge of ``ref_clk`` after
+       the assertion, and the rest is lost. A frame waiting in the transmit
+       FIFO can still start at an edge up to the third and then ends within
+       its preamble, so no byte of it leaves.
      - TX_EN falls at once, the rest is lost
 
 Every crossing between the two domains is closed while either reset is
-asserted, and for a few cycles after it rises, while the release passes
-through the synchronizers. While a crossing is closed it accepts nothing, so
+asserted, and after it rises until the release has passed the synchronizers,
+that is until the second or third edge of each side's clock. So the receive
+crossing takes words again at most three ``ref_clk`` cycles after
+``core_rst_n`` rises. While a crossing is closed it accepts nothing, so
 no port takes a transfer while the logic behind it is in reset. A frame that
 was inside a crossing when it closed is lost whole. It is never delivered in
 part and never joined to another frame. A frame lost this way counts once
@@ -373,13 +380,16 @@ end only if it has no error (the test bit does not apply). It may use the 128 wo
 can be configured even when its data descriptors and its share of the ring
 are full. While the schedule is stopped, only configuration frames are kept.
 
-After a configuration frame has been applied, its descriptor is freed. If no
-frame is being written and the freed frame lies just before the write
-position, the write position moves back to its start, so its words are
-reused. For example, with a 300-word data frame at words 0 to 299 and a
-configuration frame at 300 to 427, the write position returns to 300 once the
-configuration frame has been applied. The span is then 300, so a data frame of
-more than 84 words is refused, while a further configuration frame still fits.
+After a configuration frame has been applied, its descriptor is freed. When
+the bank writer is next idle, with no frame in progress or waiting, and the
+freed frame then lies just before the write position, the write position moves
+back to its start, so its words are reused. A frame refused by the storage
+rules is in progress until it ends, but it leaves the write position at its
+own start, so it delays the move and does not prevent it. For example, with a
+300-word data frame at words 0 to 299 and a configuration frame at 300 to 427,
+the write position returns to 300 once the configuration frame has been
+applied. The span is then 300, so a data frame of more than 84 words is
+refused, while a further configuration frame still fits.
 
 A stored data frame that no slot claims is dropped by ageing. At every
 schedule-cycle start, a stored unclaimed data frame that was already marked
@@ -413,7 +423,9 @@ and no slot claimed it in that cycle.
      - RX_DROPS
 
 A frame that is refused by the storage rules and then also ends in error
-counts once, in either RX_DROPS or RX_ERRORS.
+counts once, in either RX_DROPS or RX_ERRORS. A frame refused before its end
+counts in RX_DROPS at the refusal, so a reply or a COUNTER_CLEAR made while it
+is still on the line already sees the count.
 
 Slot table and schedule
 =======================
@@ -529,8 +541,9 @@ high word. While the schedule is stopped, both are applied at once: local
 time takes the low word and CYCLE_START the high word. While it runs, the
 load is held until the next cycle start and applied there instead of that
 cycle start. Local time then takes the low word, every guardian closes, and
-the next cycle starts when the high word is due. The ageing step runs at that
-cycle start. A second TIME_LOAD written while one is held replaces it.
+the next cycle starts when the high word is due. The ageing step runs once, at
+the cycle start when the high word is due, and not at the start that the load
+replaced. A second TIME_LOAD written while one is held replaces it.
 
 For example, to start a schedule with its first cycle at local time 1000,
 software sends one configuration frame with these records, in order: the
@@ -544,7 +557,8 @@ due, and the engine runs through every cycle start since then back to back.
 It loads every entry of each of those cycles one a core cycle, opens no
 window because each one has already closed, and runs the ageing step at
 each cycle start, so frames stored meanwhile are dropped, until it has
-caught up with local time.
+caught up with local time. A caught-up cycle lasts its number of entries plus
+three core cycles, and the first one a cycle more.
 
 Forwarding
 ==========
@@ -581,7 +595,8 @@ core cycles.
      - 10
      - Transmitter closes this much before the window
 
-Each destination d has a next-free time, which is valid until it is due. The
+Each destination d has a next-free time, which is valid until it is due. A
+time load does not change how many core cycles ahead a next-free time lies. The
 estimated start is the latest of local time + START_LATENCY and the valid
 next-free times of the destinations in the mask. With a frame of L bytes and
 a window (open, length):
@@ -595,10 +610,9 @@ a window (open, length):
 * Otherwise the claim is released and the frame waits for the next slot of
   its source with its identifier.
 
-The fit check is made three core cycles after the window opens, or four for
-entry 0 when it opens at the cycle start. Each earlier entry that fell due in
-the same core cycle delays it by one more cycle, because entries load one a
-cycle.
+The fit check is made two core cycles after the entry's load, for example
+three core cycles after the window opens for an entry loaded one cycle after
+its open time, and four for entry 0 when it opens at the cycle start.
 
 For example, a 64-byte frame has WIRE = 666. On an idle destination it fits a
 window of 720 cycles if the fit check is made within four cycles of the open
@@ -661,10 +675,14 @@ Configuration
 =============
 
 A configuration frame is applied only if it was stored, so only with a good
-FCS. Its records are applied in order after the whole frame has been stored.
-Configuration frames are served one at a time. When several ports hold one,
-they are taken round robin, and the order between ports is otherwise free. A
-port holds at most one configuration frame at a time.
+FCS. Its records are applied in order after the whole frame has been stored,
+the first 21 core cycles after it is stored and each further one 11 cycles
+after the one before, when no other configuration frame is being served. Every
+cycle in which the bank writer or the mover takes the port's bank from a read
+of the frame adds one. Configuration frames are served one at a time. When
+several ports hold one, they are taken round robin, and the order between
+ports is otherwise free. A port holds at most one configuration frame at a
+time.
 
 .. list-table:: Configuration frame
    :header-rows: 1
@@ -842,10 +860,14 @@ Each value is sampled as its word is built. The reply is 132 bytes long.
 Words are little-endian and word k holds bytes 4k to 4k + 3.
 
 A reply is dropped and counted in RX_DROPS wherever a data frame would be.
-Note two cases in particular. A reply built while the schedule is stopped is
-refused. A reply can leave only in a window of its identifier that is at
-least START_LATENCY + WIRE(132) + TX_CLOSE_MARGIN = 40 + 1295 + 10 = 1345
-cycles long, and one claimed by a shorter window never fits and is dropped.
+Note three cases in particular. A reply built while the schedule is stopped is
+refused. A reply is stored behind its request, because the request is freed
+only once the reply waits for the bank writer, so the request's words count in
+the reply's span. With a 512-byte request, for example, the reply is refused
+once the span up to the request exceeds 223 words (223 + 128 + 33 = 384). A
+reply can leave only in a window of its identifier that is at least
+START_LATENCY + WIRE(132) + TX_CLOSE_MARGIN = 40 + 1295 + 10 = 1345 cycles
+long, and one claimed by a shorter window never fits and is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -987,7 +1009,9 @@ Where two requests meet on one resource, the outcome is as follows.
        read gets the new one.
    * - Storing a frame and a claim, in the same cycle
      - The claim sees only frames stored before that cycle, so the new frame
-       waits for a later slot.
+       waits for a later slot. A received frame is stored 10 to 12 core
+       cycles after the first rising edge of ``ref_clk`` that samples its
+       CRS_DV low, or later if it waited for a reply.
    * - A claim and the ageing step, in the same cycle
      - The claim wins, and the frame is not dropped
    * - Two slots of one source open together
