@@ -502,6 +502,18 @@ ends that window at once, and a transmission in progress on the port ends
 early, counts in TX_ABORTS and sets ALARM bit p. Between any two windows the
 guardian shows the transmitter a closed window for at least 4 core cycles.
 
+The transmitter sees a close only through its synchronizer, so a frame
+waiting in its FIFO must be held back before the core closes the window.
+The engine flags every destination of an entry 12 core cycles before the
+entry falls due. From then until 12 core cycles after the entry has loaded,
+no frame starts on those destinations, nor on any destination of a transfer
+that the load will cut, and a transfer that has not sent its first word
+waits. A frame held back this way is discarded unstarted when its window
+closes. The engine sees the 12 entries that it has fetched ahead. If all of
+them fall due within 12 cycles, which a schedule whose loads of each
+destination are 32 cycles apart reaches only through entries with an empty
+mask, no frame starts on any port until the engine sees past them.
+
 Two loads of one destination must be at least 32 core cycles apart. The
 transmitter tells the frames of its open window from stale ones by a single
 identifier bit that alternates from window to window, so the stale words of
@@ -526,7 +538,9 @@ transmitter.
 Stop and time load
 ------------------
 
-Writing RUN = 0 stops the schedule, with these effects:
+Writing RUN = 0 stops the schedule 12 core cycles after the record is
+applied. In those cycles no entry is loaded, no cycle starts and no frame
+starts on any port. The stop then has these effects:
 
 * No further entry is loaded.
 * Every guardian closes, which cuts every transfer and every transmission in
@@ -539,8 +553,9 @@ Writing RUN = 0 stops the schedule, with these effects:
 TIME_LOAD carries a local time in its low word and a next cycle start in its
 high word. While the schedule is stopped, both are applied at once: local
 time takes the low word and CYCLE_START the high word. While it runs, the
-load is held until the next cycle start and applied there instead of that
-cycle start. Local time then takes the low word, every guardian closes, and
+load is held until the first cycle start that falls due 12 or more core
+cycles after the record is applied, and it is applied there instead of that
+cycle start. No frame starts on any port in the 12 cycles before. Local time then takes the low word, every guardian closes, and
 the next cycle starts when the high word is due. The ageing step runs once, at
 the cycle start when the high word is due, and not at the start that the load
 replaced. A second TIME_LOAD written while one is held replaces it.
@@ -626,7 +641,11 @@ when its window closes, the schedule stops, a time load is applied, or a
 later entry reloads one of its destinations before its last word has been
 read. A cut frame is freed and counted in RX_DROPS of the source. If the
 cut transfer had already sent words of the frame, every destination's
-transmitter is then told to drop what it has of the frame.
+transmitter is then told to drop what it has of the frame. The request
+passes the words still queued for the transmitter and reaches it at the
+fourth or fifth rising edge of ``ref_clk`` after the cut. A transmitter
+that has not started the frame discards it unstarted, and one that is
+sending it ends early.
 
 Transmit
 ========
@@ -647,7 +666,10 @@ waiting in the transmit FIFO. The transmitter discards it without raising
 TX_EN and counts nothing. If the frame's transfer was cut, the source counts
 it in RX_DROPS as usual.
 
-A transmission ends early, with TX_EN falling at once, in these cases:
+A transmission ends early in the cases below. Where the guardian closes,
+TX_EN falls at the third or fourth rising edge of ``ref_clk`` after it. The
+guardian closes one core cycle after a load or an applied time load, and 14
+core cycles after the record that writes RUN = 0 is applied.
 
 .. list-table::
    :header-rows: 1
@@ -662,14 +684,16 @@ A transmission ends early, with TX_EN falling at once, in these cases:
    * - The word that holds byte i + 4 of the frame has not reached the
        transmitter when byte i starts (underrun)
      - TX_ABORTS
-   * - The transfer was cut, or the first word of another frame arrives
+   * - The transfer was cut while the port's own window stays open, or the
+       first word of another frame arrives
      - TX_ABORTS
 
 After an early end the transmitter discards the rest of the frame and starts
 again only with the first word of a new frame, so no tail of one window leaks
 into the next. When the early end was caused by the first word of another
 frame, that frame is started under the usual rules. Each early end counts
-once.
+once, and only a transmission whose TX_EN was high counts. A frame whose
+start was cut before TX_EN rose never leaves and counts nothing.
 
 Configuration
 =============
@@ -1036,6 +1060,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - ALARM_CLEAR and the setting of that bit in the same cycle
      - Order free. The bit may stay set or be cleared.
    * - TIME_LOAD while the schedule runs
-     - Held until the next cycle start, a later TIME_LOAD replaces it
+     - Held until the first cycle start due 12 or more core cycles later, a
+       later TIME_LOAD replaces it
    * - Either reset and a transfer between the clock domains
      - The transfer is completed whole or lost whole
