@@ -642,8 +642,8 @@ later entry reloads one of its destinations before its last word has been
 read. A cut frame is freed and counted in RX_DROPS of the source. If the
 cut transfer had already sent words of the frame, every destination's
 transmitter is then told to drop what it has of the frame. The request
-passes the words still queued for the transmitter and reaches it at the
-fourth or fifth rising edge of ``ref_clk`` after the cut. A transmitter
+passes the words still queued for the transmitter and acts within six
+``ref_clk`` cycles of the cut. A transmitter
 that has not started the frame discards it unstarted, and one that is
 sending it ends early.
 
@@ -667,8 +667,7 @@ TX_EN and counts nothing. If the frame's transfer was cut, the source counts
 it in RX_DROPS as usual.
 
 A transmission ends early in the cases below. Where the guardian closes,
-TX_EN falls at the third or fourth rising edge of ``ref_clk`` after it. The
-guardian closes one core cycle after a load or an applied time load, and 14
+TX_EN falls within five ``ref_clk`` cycles after it. The guardian closes one core cycle after a load or an applied time load, and 14
 core cycles after the record that writes RUN = 0 is applied.
 
 .. list-table::

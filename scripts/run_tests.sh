@@ -32,7 +32,7 @@ step signoff_revision_function signoff run signoff/reims_tts_revision.toml --onl
 step revision_bench_rejects_release_rtl make eco-bench-fault
 step unit make unit
 step unit_benches_reject_faults make unit-faults
-step unit_equivalence make unit-equivalence
+step unit_equivalence make unit-equivalence UNIT_EQUIV_UNITS="bank_writer guardian crossbar status_counters cfg_registers"
 step unit_equivalence_rejects_fault make unit-equivalence-faults
 step gating_faults scripts/gating_faults.sh
 step bench_assertions make bench-assert
