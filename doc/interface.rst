@@ -538,7 +538,7 @@ transmitter.
 Stop and time load
 ------------------
 
-Writing RUN = 0 stops the schedule 12 core cycles after the record is
+Writing RUN = 0 stops the schedule 13 core cycles after the record is
 applied. In those cycles no entry is loaded, no cycle starts and no frame
 starts on any port. The stop then has these effects:
 
