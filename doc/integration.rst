@@ -86,8 +86,10 @@ Clocks, resets and power-up
 which corrupts stored frames and registers even with ``test_mode`` low,
 and it forces every output pad low.
 
-Both resets are active low and act at once when asserted. Each is released
-through a two-flop synchronizer in its own domain. At power-up the board
+Both resets are active low. Each acts at once in its own domain when
+asserted, and the other domain sees it two or three of its clock edges later
+through a two-flop synchronizer. Each is released through a two-flop
+synchronizer in its own domain. At power-up the board
 should:
 
 #. hold ``core_rst_n`` and ``ref_rst_n`` low together while the supplies
