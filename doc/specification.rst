@@ -254,16 +254,21 @@ A transfer is done when the mover reads its last word from the bank. The
 descriptor is freed and TX_FRAMES counts in that cycle, while the last words
 are still in the capture and crossbar registers. A cut transfer writes an
 abort word to its destinations only if it had already issued a word, since
-a transmitter that has seen nothing of the frame has nothing to drop.
+a transmitter that has seen nothing of the frame has nothing to drop. Up to
+eight words of the frame can sit in front of that abort word, so the cut
+also toggles a drop request to each destination, with the frame's window
+tag (see Closes ahead of the transmitter).
 
 Schedule engine and slot table
 ------------------------------
 
-Slot-table reads stream one a cycle, and the schedule engine keeps a queue
-of five prefetched entries. A read passes the macro, the capture register
-and the vote before its entry joins the queue, and five entries cover those
-reads in flight, so entries that fall due in consecutive cycles load in
-consecutive cycles. Each entry loads one cycle
+Slot-table reads stream one a cycle, and the schedule engine keeps a ring
+of twelve prefetched entries. A read passes the macro, the capture register
+and the vote before its entry joins the ring, so entries that fall due in
+consecutive cycles load in consecutive cycles, and the ring holds entries
+far enough ahead for the close flags described under Closes ahead of the
+transmitter. A load only moves the head, and each slot loads through a
+clock gate of its own when an entry arrives at the tail. Each entry loads one cycle
 after it falls due, and entry 0 two cycles after when it opens at a cycle
 start, so a transfer's fit check comes at most four cycles after its window
 opens. Fetching does not stop at the last entry. It goes on from entry 0 of
@@ -643,8 +648,9 @@ Crossings
 
 The two functional clocks are asynchronous. The crossings are the receive
 and transmit FIFOs (Gray pointers, two-flop synchronizers), the guardian's
-2-bit window state, quasi-static configuration into the RMII domain, event
-toggles from the transmit MACs and the resets. Every synchronizer sits behind
+2-bit window state, the start holds and drop requests toward the transmit
+MACs, quasi-static configuration into the RMII domain, event toggles from
+the transmit MACs and the resets. Every synchronizer sits behind
 a wrapper.
 
 The guardian's window state turns to closed ``TX_CLOSE_MARGIN`` core cycles
@@ -653,6 +659,48 @@ before the window ends. From that change to TX_EN low takes up to three
 four when the first stage goes metastable, so 60 to 80 ns. 80 ns is 9.2 core
 cycles, which the margin rounds up to whole cycles (87 ns), so TX_EN never
 stays high past the window.
+
+Closes ahead of the transmitter
+-------------------------------
+
+A load, a stop or an applied time load closes a window in the core at
+once, but the transmitter sees the close 60 to 80 ns later, and in that time
+it could still start a frame that waits at its FIFO head with the old
+window's tag. These closes are decisions of the core, so the core tells the
+transmitter first.
+
+The schedule engine checks one candidate a cycle, the oldest ring entry not
+yet flagged, and flags it once it falls due within 12 cycles. Entries sit in
+the ring in due order, so the flagged ones are always the oldest and their
+masks form the close flags of the destinations. Two entries due together
+load one a cycle and are flagged one a cycle, so every flag leads its load
+by at least 12 cycles. A stop waits 12 cycles with every flag raised, and a
+held time load is applied only at a cycle start that it has flagged for 12
+cycles. While the ring refills after a flush the flags only add up. When the
+whole ring is flagged and more reads are on their way, every destination is
+flagged until the engine sees past them.
+
+The mover turns the flags into a start hold on each flagged destination and
+on every destination of an active transfer that shares one with it, and
+stretches each hold by 12 cycles, so the transmitter sees its window closed
+before it sees the hold released. A transfer that has not issued a word
+waits while a close of one of its destinations is ahead. The hold is
+registered in the mover and reaches the transmitter through a two-flop
+synchronizer, 10 core cycles ahead of the load at the latest, which covers
+the 80 ns crossing (9.2 core cycles).
+
+A cut transfer that has issued words toggles a drop request to each of its
+destinations and registers the frame's tag beside it, together with a guard
+bit that says whether that destination's own window closes with the cut.
+The transmitter acts on the request one cycle after it has crossed, when the
+tag has crossed too. It ends a frame with that tag that it is sending (with
+the ALARM bit where the guard is set) and discards one that waits at the
+FIFO head. The request is open while the crossed toggle differs from a bit
+that flips at each abort word the transmitter takes, and every cut that
+toggles a request also leaves one abort word behind the frame, so the abort
+word closes it. Both bits are cleared with the FIFO pointers in a reset
+hold. An early end counts in TX_ABORTS, and sets the ALARM bit, only where
+TX_EN was high.
 
 Window tags
 -----------
