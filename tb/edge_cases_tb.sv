@@ -1,0 +1,1286 @@
+// Closes and cuts that meet frames in flight, RX_ER before the data, core resets during slot-table writes
+
+package edge_cases_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Filled by the monitors bound into the slot-table macros
+  int monitors = 0;
+  string monitor_names[$];
+  int off_edge_changes = 0;
+  string off_edge_reports[$];
+  bit write_cycle[3] = '{default: 1'b0};
+
+endpackage
+
+// Inputs of a 512x64 macro. In zero-delay simulation a flop output changes
+// in the time step of its clock edge, so any other change of an input is a
+// change inside the macro's setup or hold window in silicon.
+module sram_input_monitor (
+  input wire        A_CLK,
+  input wire        A_MEN,
+  input wire        A_WEN,
+  input wire        A_REN,
+  input wire [8:0]  A_ADDR,
+  input wire [63:0] A_DIN,
+  input wire        A_DLY,
+  input wire [63:0] A_BM,
+  input wire        A_BIST_CLK,
+  input wire        A_BIST_EN,
+  input wire        A_BIST_MEN,
+  input wire        A_BIST_WEN,
+  input wire        A_BIST_REN,
+  input wire [8:0]  A_BIST_ADDR,
+  input wire [63:0] A_BIST_DIN,
+  input wire [63:0] A_BIST_BM
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import edge_cases_pkg::*;
+
+  wire [282:0] pins = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DLY, A_BM, A_BIST_CLK, A_BIST_EN, A_BIST_MEN,
+                       A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM};
+
+  int index = 0;
+  string name = "";
+  bit armed = 1'b0;
+  realtime last_edge = -1.0;
+  realtime pending = -1.0;
+  string pending_pins = "";
+  logic [282:0] previous = '0;
+
+  initial begin
+    index = monitors;
+    name = $sformatf("%m");
+    monitors++;
+    monitor_names.push_back(name);
+  end
+
+  function automatic string changed(logic [282:0] old_pins, logic [282:0] new_pins);
+    string names[15] = '{"A_BIST_BM", "A_BIST_DIN", "A_BIST_ADDR", "A_BIST_REN", "A_BIST_WEN", "A_BIST_MEN",
+                         "A_BIST_EN", "A_BIST_CLK", "A_BM", "A_DLY", "A_DIN", "A_ADDR", "A_REN", "A_WEN", "A_MEN"};
+    int widths[15] = '{64, 64, 9, 1, 1, 1, 1, 1, 64, 1, 64, 9, 1, 1, 1};
+    string list;
+    int low;
+    list = "";
+    low = 0;
+    for (int pin = 0; pin < 15; pin++) begin
+      for (int bit_index = low; bit_index < low + widths[pin]; bit_index++) begin
+        if (old_pins[bit_index] !== new_pins[bit_index]) begin
+          list = (list == "") ? names[pin] : {names[pin], " ", list};
+          break;
+        end
+      end
+      low += widths[pin];
+    end
+    return list;
+  endfunction
+
+  function automatic void report();
+    off_edge_changes++;
+    if (off_edge_reports.size() < 8) begin
+      off_edge_reports.push_back($sformatf("%s changed at %0.3f ns, between rising edges of A_CLK (last at %0.3f ns), in %s",
+                                           pending_pins, pending, last_edge, name));
+    end
+  endfunction
+
+  // A change in the time step of an edge is allowed whichever comes first
+  // in that step, so a change without an edge so far stays pending until
+  // the step has passed.
+  always @(posedge A_CLK) begin
+    if (pending >= 0.0 && pending != $realtime) begin
+      report();
+    end
+    pending = -1.0;
+    last_edge = $realtime;
+    armed = 1'b1;
+  end
+
+  always @(pins) begin
+    if (armed && $realtime != last_edge) begin
+      if (pending >= 0.0 && pending != $realtime) begin
+        report();
+      end
+      if (pending != $realtime) begin
+        pending_pins = "";
+      end
+      pending = $realtime;
+      if (pending_pins != "") begin
+        pending_pins = {pending_pins, " "};
+      end
+      pending_pins = {pending_pins, changed(previous, pins)};
+    end
+    previous = pins;
+    write_cycle[index] = (A_MEN === 1'b1) && (A_WEN === 1'b1);
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_input_monitor u_input_monitor (.*);
+
+module edge_cases_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import reims_tts_tb_pkg::*;
+
+  // Clocks and pads
+  real core_period_ns = 8.7;
+  real ref_phase_ns = 3.3;
+
+  logic core_clk = 1'b0;
+  logic ref_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  // Resets start high, so that asserting them at time 0 is an edge that
+  // every flop with an asynchronous reset sees
+  logic core_rst_n = 1'b1;
+  logic ref_rst_n = 1'b1;
+  wire alarm;
+
+  logic [1:0] rx_data [8];
+  logic rx_valid [8];
+  logic rx_error [8];
+  wire [1:0] tx_data [8];
+  wire tx_enable [8];
+
+  reims_tts dut (
+    .core_clk(core_clk),
+    .ref_clk(ref_clk),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .core_rst_n(core_rst_n),
+    .ref_rst_n(ref_rst_n),
+    .alarm(alarm),
+    .rmii0_rxd(rx_data[0]), .rmii0_crs_dv(rx_valid[0]), .rmii0_rx_er(rx_error[0]),
+    .rmii0_txd(tx_data[0]), .rmii0_tx_en(tx_enable[0]),
+    .rmii1_rxd(rx_data[1]), .rmii1_crs_dv(rx_valid[1]), .rmii1_rx_er(rx_error[1]),
+    .rmii1_txd(tx_data[1]), .rmii1_tx_en(tx_enable[1]),
+    .rmii2_rxd(rx_data[2]), .rmii2_crs_dv(rx_valid[2]), .rmii2_rx_er(rx_error[2]),
+    .rmii2_txd(tx_data[2]), .rmii2_tx_en(tx_enable[2]),
+    .rmii3_rxd(rx_data[3]), .rmii3_crs_dv(rx_valid[3]), .rmii3_rx_er(rx_error[3]),
+    .rmii3_txd(tx_data[3]), .rmii3_tx_en(tx_enable[3]),
+    .rmii4_rxd(rx_data[4]), .rmii4_crs_dv(rx_valid[4]), .rmii4_rx_er(rx_error[4]),
+    .rmii4_txd(tx_data[4]), .rmii4_tx_en(tx_enable[4]),
+    .rmii5_rxd(rx_data[5]), .rmii5_crs_dv(rx_valid[5]), .rmii5_rx_er(rx_error[5]),
+    .rmii5_txd(tx_data[5]), .rmii5_tx_en(tx_enable[5]),
+    .rmii6_rxd(rx_data[6]), .rmii6_crs_dv(rx_valid[6]), .rmii6_rx_er(rx_error[6]),
+    .rmii6_txd(tx_data[6]), .rmii6_tx_en(tx_enable[6]),
+    .rmii7_rxd(rx_data[7]), .rmii7_crs_dv(rx_valid[7]), .rmii7_rx_er(rx_error[7]),
+    .rmii7_txd(tx_data[7]), .rmii7_tx_en(tx_enable[7])
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 8.7;
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // ref_clk runs free of core_clk, with its own phase
+  initial begin
+    #(ref_phase_ns);
+    forever begin
+      #10.0;
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  realtime ref_edge = 0.0;
+  always @(posedge ref_clk) begin
+    ref_edge = $realtime;
+  end
+
+  // Error reporting
+  int error_count = 0;
+  string test_name = "";
+  bit full_sweep = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  function automatic void check_equal(string what, longint got, longint expected);
+    if (got != expected) begin
+      fail($sformatf("%s is %0d, expected %0d", what, got, expected));
+    end
+  endfunction
+
+  function automatic int wire_cycles(int length);
+    return ((length + 8) * 37 + 3) / 4;
+  endfunction
+
+  // The interface gives no time from a configuration frame's end on the
+  // line to its records taking effect. We allow as much as the top-level
+  // testbench does.
+  localparam int APPLY_CYCLES = 800;
+
+  localparam real REF_PERIOD_NS = 20.0;
+
+  // Local time
+  //
+  // The tests that need local time to the cycle never load it. It is 0 in
+  // core reset and counts from the release: with core_rst_n rising between
+  // core_clk edges, the core leaves reset on the second rising edge and
+  // acts first on the third, where local time becomes 1.
+  longint release_edge = 0;
+
+  // rising edges of core_clk up to and including time t (the first is at half a period)
+  function automatic longint edge_index(realtime t);
+    return longint'($floor(t / core_period_ns + 0.5 + 1.0e-6));
+  endfunction
+
+  // local time during the core cycle that holds t
+  function automatic longint local_at(realtime t);
+    return edge_index(t) - release_edge - 1;
+  endfunction
+
+  // the rising edge of core_clk at which local time becomes a value
+  function automatic realtime edge_time(longint local_time);
+    return (real'(local_time + release_edge + 1) - 0.5) * core_period_ns;
+  endfunction
+
+  task automatic wait_local(longint local_time);
+    while ($realtime < edge_time(local_time) - 0.001) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Receive drivers
+  class line_frame;
+    bytes_t data;
+    int error_dibit = -1;
+    longint ended = -1;
+    bit done = 1'b0;
+  endclass
+
+  line_frame rx_queue[8][$];
+
+  // Preamble of 31 dibits 01 and the delimiter's 11, then the frame. An
+  // error dibit from 0 to 31 raises RX_ER for that one cycle.
+  for (genvar p = 0; p < 8; p++) begin : rx_port
+    initial begin
+      line_frame item;
+      rx_valid[p] = 1'b0;
+      rx_data[p] = 2'b00;
+      rx_error[p] = 1'b0;
+      forever begin
+        @(posedge ref_clk);
+        #6.0;
+        if (rx_queue[p].size() == 0) begin
+          continue;
+        end
+        item = rx_queue[p].pop_front();
+        rx_valid[p] = 1'b1;
+        for (int index = 0; index < 32; index++) begin
+          rx_data[p] = (index == 31) ? 2'b11 : 2'b01;
+          rx_error[p] = (index == item.error_dibit);
+          @(posedge ref_clk);
+          #6.0;
+        end
+        rx_error[p] = 1'b0;
+        for (int index = 0; index < item.data.size() * 4; index++) begin
+          rx_data[p] = item.data[index / 4][2 * (index % 4) +: 2];
+          @(posedge ref_clk);
+          #6.0;
+        end
+        rx_valid[p] = 1'b0;
+        rx_data[p] = 2'b00;
+        item.ended = edge_index($realtime);
+        item.done = 1'b1;
+        // interframe gap of 12 bytes
+        repeat (47) @(posedge ref_clk);
+      end
+    end
+  end
+
+  function automatic line_frame queue_bytes(int port, bytes_t data, int error_dibit = -1);
+    line_frame item;
+    item = new();
+    item.data = data;
+    item.error_dibit = error_dibit;
+    rx_queue[port].push_back(item);
+    return item;
+  endfunction
+
+  task automatic wait_item(line_frame item);
+    while (!item.done) begin
+      @(posedge ref_clk);
+    end
+  endtask
+
+  // Queue a frame so that its first dibit is driven after the ref_clk edge at start
+  task automatic queue_at_edge(int port, line_frame item, realtime start);
+    while ($realtime < start - REF_PERIOD_NS - 0.5) begin
+      @(posedge ref_clk);
+    end
+    #7.0;
+    rx_queue[port].push_back(item);
+  endtask
+
+  // Transmit monitors
+  //
+  // TX_EN and TXD are sampled at the falling edge of ref_clk, away from the
+  // rising edge at which they change. A burst keeps the rising edges at
+  // which TX_EN rose and fell.
+  class burst_t;
+    int port = 0;
+    logic [1:0] dibits[$];
+    bytes_t data;
+    bit whole = 1'b0;
+    realtime rise = 0.0;
+    realtime fall = 0.0;
+  endclass
+
+  burst_t bursts[8][$];
+  bit in_burst[8] = '{default: 1'b0};
+  realtime burst_rise[8] = '{default: 0.0};
+  bit outputs_valid = 1'b0;
+
+  function automatic burst_t decode(int port, logic [1:0] dibits[$], realtime rise, realtime fall);
+    burst_t burst;
+    bytes_t bytes;
+    bit preamble_good;
+    burst = new();
+    burst.port = port;
+    burst.dibits = dibits;
+    burst.rise = rise;
+    burst.fall = fall;
+    for (int index = 0; index < dibits.size() / 4; index++) begin
+      bytes.push_back({dibits[4*index + 3], dibits[4*index + 2], dibits[4*index + 1], dibits[4*index]});
+    end
+    preamble_good = bytes.size() >= 8;
+    for (int index = 0; index < bytes.size() && index < 8; index++) begin
+      if (bytes[index] != (index == 7 ? 8'hD5 : 8'h55)) begin
+        preamble_good = 0;
+      end
+    end
+    if (preamble_good) begin
+      burst.data = bytes[8:$];
+      burst.whole = (dibits.size() % 4 == 0) && (burst.data.size() >= 64) && frame_tools::fcs_good(burst.data);
+    end
+    return burst;
+  endfunction
+
+  for (genvar p = 0; p < 8; p++) begin : tx_port
+    logic [1:0] dibits[$];
+    always @(negedge ref_clk) begin
+      if (outputs_valid && ($isunknown(tx_enable[p]) || (tx_enable[p] && $isunknown(tx_data[p])))) begin
+        fail($sformatf("port %0d: TX_EN or TXD unknown", p));
+      end
+      if (outputs_valid && tx_enable[p] === 1'b1) begin
+        if (!in_burst[p]) begin
+          in_burst[p] = 1'b1;
+          burst_rise[p] = ref_edge;
+          dibits.delete();
+        end
+        dibits.push_back(tx_data[p]);
+      end else if (in_burst[p]) begin
+        in_burst[p] = 1'b0;
+        bursts[p].push_back(decode(p, dibits, burst_rise[p], ref_edge));
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (outputs_valid && $isunknown(alarm)) begin
+      fail("alarm unknown");
+    end
+  end
+
+  // Dibits of a frame on the line, preamble and delimiter first
+  function automatic void line_of(bytes_t data, ref logic [1:0] line[$]);
+    line.delete();
+    for (int index = 0; index < 32; index++) begin
+      line.push_back(index == 31 ? 2'b11 : 2'b01);
+    end
+    foreach (data[index]) begin
+      for (int part = 0; part < 4; part++) begin
+        line.push_back(data[index][2*part +: 2]);
+      end
+    end
+  endfunction
+
+  // A transmission of this frame that ended early (shorter than the frame on the line)
+  function automatic bit cut_from(burst_t burst, bytes_t data);
+    logic [1:0] line[$];
+    line_of(data, line);
+    if (burst.dibits.size() == 0 || burst.dibits.size() >= line.size()) begin
+      return 0;
+    end
+    foreach (burst.dibits[index]) begin
+      if (burst.dibits[index] !== line[index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit whole_of(burst_t burst, bytes_t data);
+    return burst.whole && burst.data == data;
+  endfunction
+
+  function automatic bit whole_of_any(burst_t burst, bytes_t frames[$]);
+    foreach (frames[index]) begin
+      if (whole_of(burst, frames[index])) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit is_prefix(bytes_t data, bytes_t whole);
+    if (data.size() > whole.size()) begin
+      return 0;
+    end
+    foreach (data[i]) begin
+      if (data[i] !== whole[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit is_reply(bytes_t data);
+    bytes_t header;
+    frame_tools::push_address(header, REQUEST_SA);
+    frame_tools::push_address(header, REPLY_SA);
+    return data.size() == 132 && is_prefix(header, data);
+  endfunction
+
+  // Bursts of a port whose TX_EN rose in [from, to)
+  function automatic void bursts_between(int port, realtime from, realtime to, ref burst_t found[$]);
+    found.delete();
+    foreach (bursts[port][index]) begin
+      if (bursts[port][index].rise >= from && bursts[port][index].rise < to) begin
+        found.push_back(bursts[port][index]);
+      end
+    end
+  endfunction
+
+  // Configuration
+  function automatic void add_entry(ref bytes_t records, input int index, input int offset, input int length,
+                                    input int source, input logic [7:0] destinations, input bit last, input int id);
+    frame_tools::add_record(records, KIND_ENTRY, 0, index,
+                            frame_tools::slot_entry(offset, length, source, destinations, last, id));
+  endfunction
+
+  function automatic void add_register(ref bytes_t records, input int address, input logic [63:0] value);
+    frame_tools::add_record(records, KIND_REGISTER, 0, address, value);
+  endfunction
+
+  task automatic send_config(int port, bytes_t records, bit reply, output longint frame_end);
+    line_frame item;
+    item = queue_bytes(port, frame_tools::config_frame(records, reply, REQUEST_SA));
+    wait_item(item);
+    frame_end = item.ended;
+  endtask
+
+  // Every request is sent on port 0, and its reply leaves for port 7 in a
+  // slot of source 0 with the reply identifier. Replies arrive in the order
+  // of their requests.
+  localparam int REPLY_PORT = 7;
+
+  task automatic take_reply(int number, longint timeout_cycles, output status_t status);
+    longint limit;
+    int seen;
+    burst_t found;
+    limit = edge_index($realtime) + timeout_cycles;
+    found = null;
+    while (found == null && edge_index($realtime) < limit) begin
+      seen = 0;
+      foreach (bursts[REPLY_PORT][index]) begin
+        if (found == null && bursts[REPLY_PORT][index].whole && is_reply(bursts[REPLY_PORT][index].data)) begin
+          if (seen == number) begin
+            found = bursts[REPLY_PORT][index];
+          end
+          seen++;
+        end
+      end
+      if (found == null) begin
+        @(posedge ref_clk);
+      end
+    end
+    status = new();
+    if (found == null) begin
+      fail($sformatf("reply %0d did not reach port %0d within %0d cycles", number, REPLY_PORT, timeout_cycles));
+      return;
+    end
+    status.parse(found.data);
+  endtask
+
+  // Resets
+  //
+  // The resets rise at a falling edge of core_clk that is clear of the
+  // ref_clk edges, so that local time counts from a known core_clk edge.
+  task automatic release_resets(bit core_only);
+    real phase;
+    do begin
+      @(negedge core_clk);
+      phase = $realtime - ref_phase_ns - 10.0 * $floor(($realtime - ref_phase_ns) / 10.0);
+    end while (phase < 1.0 || phase > 9.0);
+    core_rst_n = 1'b1;
+    if (!core_only) begin
+      ref_rst_n = 1'b1;
+    end
+    release_edge = edge_index($realtime) + 1;
+    repeat (8) @(posedge ref_clk);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    repeat (20) @(posedge ref_clk);
+    outputs_valid = 1;
+    repeat (20) @(posedge ref_clk);
+    release_resets(0);
+  endtask
+
+  function automatic real cycles_after(realtime t, realtime reference);
+    return (t - reference) / core_period_ns;
+  endfunction
+
+  function automatic string at_local(realtime t, longint start);
+    return $sformatf("S+%0d", local_at(t) - start);
+  endfunction
+
+  // Frames waiting for a reload
+  //
+  // Entries 0 to 2 send to port 4 from ports 1, 2 and 3. Frame A of entry
+  // 0 ends just before entry 1 opens, so frame B waits in the transmit FIFO
+  // for the interframe gap, and entry 2 reloads port 4 at a step of 32 to
+  // 59 cycles after entry 1. Each point runs in a schedule cycle of its
+  // own, and the request sent after it rewrites entry 2 for the next.
+  localparam int RELOAD_CYCLE = 10400;
+  localparam int RELOAD_OPEN_A = 1000;
+  localparam int RELOAD_OPEN_B = 5584;
+  localparam int RELOAD_REPLY_OPEN = 7400;
+
+  function automatic void reload_entry(ref bytes_t records, input int step);
+    add_entry(records, 2, RELOAD_OPEN_B + step, 4724, 3, 8'h10, 0, 1);
+  endfunction
+
+  task automatic test_reload_waiting_frame();
+    int steps[$];
+    bytes_t records;
+    bytes_t frame_a[$];
+    bytes_t frame_b[$];
+    bytes_t frame_c[$];
+    bit alarm_seen[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    longint frame_end;
+    longint start;
+    realtime reload;
+    int high_at_reload;
+    int whole_a;
+    int whole_c;
+    int aborts;
+    string outcome;
+    if (full_sweep) begin
+      for (int step = 32; step <= 59; step++) begin
+        steps.push_back(step);
+      end
+    end else begin
+      steps = '{32, 38, 41, 43, 45, 47, 52, 59};
+    end
+    power_up();
+
+    // The schedule starts at CYCLE_START = 0 without a time load, so that
+    // local time stays the count from the reset release
+    add_entry(records, 0, RELOAD_OPEN_A, 4584, 1, 8'h10, 0, 1);
+    add_entry(records, 1, RELOAD_OPEN_B, 4658, 2, 8'h10, 0, 1);
+    reload_entry(records, steps[0]);
+    add_entry(records, 3, RELOAD_REPLY_OPEN, 1400, 0, 8'h80, 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, RELOAD_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h010);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+
+    // cycle n carries point n and stores the frames of point n + 1
+    for (int cycle = 0; cycle <= steps.size(); cycle++) begin
+      start = longint'(cycle) * RELOAD_CYCLE;
+      frame_a.push_back(frame_tools::data_frame(1, 1, cycle, 481));
+      frame_b.push_back(frame_tools::data_frame(2, 1, cycle, 82));
+      frame_c.push_back(frame_tools::data_frame(3, 1, cycle, 66));
+      if (cycle < steps.size()) begin
+        wait_local(start + RELOAD_OPEN_A + 100);
+        void'(queue_bytes(1, frame_a[cycle]));
+      end
+      wait_local(start + 5500);
+      if (cycle > 0 && alarm !== 1'b0) begin
+        fail($sformatf("alarm pad high before point %0d", cycle));
+      end
+      if (cycle < steps.size()) begin
+        wait_local(start + 5700);
+        void'(queue_bytes(2, frame_b[cycle]));
+        void'(queue_bytes(3, frame_c[cycle]));
+      end
+      wait_local(start + 5900);
+      records.delete();
+      if (cycle < steps.size()) begin
+        reload_entry(records, steps[cycle]);
+      end
+      add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+      send_config(0, records, 1, frame_end);
+      alarm_seen.push_back(alarm);
+    end
+    for (int number = 0; number <= steps.size(); number++) begin
+      take_reply(number, 3 * RELOAD_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Judged per point: no rise of TX_EN at or after the reload, one count
+    // and the alarm for each transmission that was on the pad at the
+    // reload, which must then end within 5 ref_clk cycles (the
+    // synchronizer and the transmitter's own registers)
+    for (int point = 1; point <= steps.size(); point++) begin
+      start = longint'(point) * RELOAD_CYCLE;
+      reload = edge_time(start + RELOAD_OPEN_B + steps[point - 1] + 1);
+      bursts_between(4, edge_time(start + RELOAD_OPEN_A), edge_time(start + RELOAD_CYCLE + RELOAD_OPEN_A), found);
+      high_at_reload = 0;
+      whole_a = 0;
+      whole_c = 0;
+      outcome = "B never raised TX_EN";
+      foreach (found[index]) begin
+        if (whole_of(found[index], frame_a[point - 1])) begin
+          whole_a++;
+        end else if (whole_of(found[index], frame_c[point - 1])) begin
+          whole_c++;
+          if (found[index].rise < reload) begin
+            fail($sformatf("point %0d: frame of entry 2 left port 4 before entry 2 was loaded", point));
+          end
+        end else if (found[index].rise >= reload) begin
+          fail($sformatf("point %0d (entry 2 loads %0d cycles after entry 1): port 4 raised TX_EN at %s, %0.1f core cycles after the reload at %s, for %0d dibits",
+                         point, steps[point - 1], at_local(found[index].rise, start),
+                         cycles_after(found[index].rise, reload), at_local(reload, start),
+                         found[index].dibits.size()));
+          outcome = $sformatf("TX_EN rose at %s after the reload", at_local(found[index].rise, start));
+        end else if (whole_of(found[index], frame_b[point - 1])) begin
+          fail($sformatf("point %0d: frame B left whole although entry 2 reloaded its window", point));
+        end else if (!cut_from(found[index], frame_b[point - 1])) begin
+          fail($sformatf("point %0d: port 4 sent %0d dibits of no frame of the point at %s", point,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end else if (found[index].fall <= reload) begin
+          fail($sformatf("point %0d: frame B ended early at %s, before the reload at %s", point,
+                         at_local(found[index].fall, start), at_local(reload, start)));
+        end else begin
+          high_at_reload++;
+          outcome = $sformatf("B on the pad from %s, cut after %0d dibits", at_local(found[index].rise, start),
+                              found[index].dibits.size());
+          if (found[index].fall > reload + 5 * REF_PERIOD_NS) begin
+            fail($sformatf("point %0d: TX_EN of port 4 fell at %s, more than 5 ref_clk cycles after the reload at %s",
+                           point, at_local(found[index].fall, start), at_local(reload, start)));
+          end
+        end
+      end
+      aborts = replies[point].tx_aborts[4] - replies[point - 1].tx_aborts[4];
+      $display("BENCH point %0d: entry 2 loads %0d cycles after entry 1, at %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
+               point, steps[point - 1], at_local(reload, start), outcome, aborts, alarm_seen[point]);
+      check_equal($sformatf("point %0d: TX_ABORTS[4] increase (transmissions on the pad at the reload: %0d)", point,
+                            high_at_reload), aborts, high_at_reload);
+      check_equal($sformatf("point %0d: ALARM bit 4 at the pad (transmissions on the pad at the reload: %0d)", point,
+                            high_at_reload), alarm_seen[point], high_at_reload > 0);
+      check_equal($sformatf("point %0d: whole frames A out of port 4", point), whole_a, 1);
+      check_equal($sformatf("point %0d: whole frames of entry 2 out of port 4", point), whole_c, 1);
+    end
+  endtask
+
+  // Frames waiting for a stop
+  //
+  // The same two entries to port 4 as for the reload, with RUN = 0 written
+  // instead of entry 2. The pads do not show when a stop takes effect, so
+  // the stop frames are swept over the interframe gap after frame A, one
+  // ref_clk cycle apart, and each point is judged on what the pads show:
+  // TX_ABORTS counts exactly the transmissions of port 4 that ended early,
+  // ALARM bit 4 is set only if there was one, and a frame whose TX_EN never
+  // rose counts nothing. The sweep must reach both a frame B that never
+  // started and one that was on the pad at the stop. Each point restarts
+  // the schedule with a time load, so that no catch-up runs.
+  localparam int STOP_CYCLE = 10400;
+  localparam int STOP_FIRST_START = 5000;
+
+  task automatic test_stop_waiting_frame();
+    int shifts[$];
+    bytes_t records;
+    bytes_t frame_a[$];
+    bytes_t frame_b[$];
+    longint point_start[$];
+    bit alarm_seen[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    line_frame item;
+    longint frame_end;
+    realtime gap_end;
+    int cut;
+    int whole_a;
+    int aborts;
+    int never_started;
+    int cut_points;
+    string outcome;
+    if (full_sweep) begin
+      for (int shift = -34; shift <= -9; shift++) begin
+        shifts.push_back(shift);
+      end
+    end else begin
+      shifts = '{-30, -22, -20, -19, -18, -17, -15, -9};
+    end
+    power_up();
+
+    add_entry(records, 0, 100, 1400, 0, 8'h80, 0, REPLY_ID);
+    add_entry(records, 1, RELOAD_OPEN_A, 4584, 1, 8'h10, 0, 1);
+    add_entry(records, 2, RELOAD_OPEN_B, 4658, 2, 8'h10, 1, 1);
+    add_register(records, REG_CYCLE_LENGTH, STOP_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h010);
+
+    for (int point = 0; point <= shifts.size(); point++) begin
+      add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+      add_register(records, REG_TIME_LOAD, {32'(STOP_FIRST_START), 32'h0});
+      add_register(records, REG_CONTROL, 1);
+      send_config(0, records, 1, frame_end);
+      point_start.push_back(frame_end);
+      if (point == shifts.size()) begin
+        break;
+      end
+      frame_a.push_back(frame_tools::data_frame(1, 1, point, 481));
+      frame_b.push_back(frame_tools::data_frame(2, 1, point, 82));
+      void'(queue_bytes(1, frame_a[point]));
+      wait_cycles(APPLY_CYCLES);
+      void'(queue_bytes(2, frame_b[point]));
+
+      // A rises in its window and stays high for its 489 bytes. B may start
+      // 48 ref_clk cycles after A's TX_EN fell.
+      while (!(in_burst[4] && edge_index(burst_rise[4]) > frame_end)) begin
+        @(posedge ref_clk);
+      end
+      gap_end = burst_rise[4] + (489 * 4 + 48) * REF_PERIOD_NS;
+      records.delete();
+      add_register(records, REG_CONTROL, 0);
+      item = new();
+      item.data = frame_tools::config_frame(records, 0, REQUEST_SA);
+      queue_at_edge(0, item, gap_end + (shifts[point] - (item.data.size() + 8) * 4) * REF_PERIOD_NS);
+      wait_item(item);
+      wait_cycles(APPLY_CYCLES + 200);
+      alarm_seen.push_back(alarm);
+      records.delete();
+    end
+    for (int number = 0; number <= shifts.size(); number++) begin
+      take_reply(number, 2 * STOP_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    never_started = 0;
+    cut_points = 0;
+    for (int point = 0; point < shifts.size(); point++) begin
+      bursts_between(4, (point_start[point] - 0.5) * core_period_ns, (point_start[point + 1] - 0.5) * core_period_ns,
+                     found);
+      cut = 0;
+      whole_a = 0;
+      outcome = "B never raised TX_EN";
+      foreach (found[index]) begin
+        if (whole_of(found[index], frame_a[point])) begin
+          whole_a++;
+        end else if (cut_from(found[index], frame_b[point])) begin
+          cut++;
+          outcome = $sformatf("B cut after %0d dibits", found[index].dibits.size());
+        end else begin
+          fail($sformatf("stop %0d: port 4 sent %0d dibits of no frame of the point (whole %0d)", point,
+                         found[index].dibits.size(), found[index].whole));
+        end
+      end
+      never_started += (cut == 0);
+      cut_points += (cut > 0);
+      aborts = replies[point + 1].tx_aborts[4] - replies[point].tx_aborts[4];
+      $display("BENCH stop %0d: the frame with RUN = 0 ends %0d ref_clk cycles from the end of B's gap; %s; TX_ABORTS[4] +%0d, alarm %0d",
+               point, shifts[point], outcome, aborts, alarm_seen[point]);
+      check_equal($sformatf("stop %0d: TX_ABORTS[4] increase (transmissions ended early at the pad: %0d)", point, cut),
+                  aborts, cut);
+      check_equal($sformatf("stop %0d: ALARM bit 4 at the pad (transmissions ended early at the pad: %0d)", point, cut),
+                  alarm_seen[point], cut > 0);
+      check_equal($sformatf("stop %0d: whole frames A out of port 4", point), whole_a, 1);
+    end
+    if (never_started == 0 || cut_points == 0) begin
+      fail($sformatf("the stops reached %0d points where B never started and %0d where it was cut, need both",
+                     never_started, cut_points));
+    end
+  endtask
+
+  // Multicast transfers cut by a reload of one destination
+  //
+  // Source 1 sends one long frame to ports 2 and 5, and an entry of source
+  // 3 reloads port 5 alone. In the sending case both ports have begun the
+  // frame, in the waiting case port 2 still waits out the gap after a frame
+  // of source 4. Every request after a point reads the counters, and ALARM
+  // is never cleared, so bit 2 must stay clear in every reply.
+  localparam int MULTICAST_CYCLE = 20000;
+  localparam int MULTICAST_OPEN = 2000;
+  localparam int LATER_OPEN = 16400;
+
+  task automatic test_cut_multicast_sending();
+    int lengths[$];
+    int cuts[$];
+    bytes_t records;
+    bytes_t long_frames[$];
+    bytes_t later_frames[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    burst_t sent[2];
+    longint frame_end;
+    longint start;
+    realtime from;
+    realtime to;
+    int later_whole;
+    lengths = '{1116, 900, 1400, 1116};
+    cuts = '{100, 2500, 6000, 9000};
+    power_up();
+
+    add_entry(records, 0, 100, 1400, 0, 8'h80, 0, REPLY_ID);
+    add_entry(records, 1, MULTICAST_OPEN, 14300, 1, 8'h24, 0, 1);
+    add_entry(records, 2, MULTICAST_OPEN + cuts[0], 2000, 3, 8'h20, 0, 1);
+    add_entry(records, 3, LATER_OPEN, 800, 1, 8'h04, 1, 2);
+    add_register(records, REG_CYCLE_LENGTH, MULTICAST_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 1, frame_end);
+
+    // cycle n carries point n; the next long frame is stored once the cut has freed this one
+    for (int cycle = 0; cycle <= cuts.size(); cycle++) begin
+      start = longint'(cycle) * MULTICAST_CYCLE;
+      wait_local(start + MULTICAST_OPEN + (cycle == 0 ? 100 : cuts[cycle - 1] + 200));
+      if (cycle < cuts.size()) begin
+        long_frames.push_back(frame_tools::data_frame(1, 1, cycle, lengths[cycle]));
+        later_frames.push_back(frame_tools::data_frame(1, 2, 100 + cycle, 64));
+        void'(queue_bytes(1, long_frames[cycle]));
+        void'(queue_bytes(1, later_frames[cycle]));
+      end
+      if (cycle > 0) begin
+        wait_local(start + MULTICAST_OPEN + cuts[cycle - 1] + 1000);
+        records.delete();
+        if (cycle < cuts.size()) begin
+          add_entry(records, 2, MULTICAST_OPEN + cuts[cycle], 2000, 3, 8'h20, 0, 1);
+        end
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    for (int number = 0; number <= cuts.size(); number++) begin
+      take_reply(number, 2 * MULTICAST_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    for (int point = 1; point <= cuts.size(); point++) begin
+      start = longint'(point) * MULTICAST_CYCLE;
+      from = edge_time(start + MULTICAST_OPEN);
+      to = edge_time(start + MULTICAST_CYCLE + MULTICAST_OPEN);
+      foreach (sent[index]) begin
+        bursts_between(index == 0 ? 2 : 5, from, to, found);
+        sent[index] = null;
+        foreach (found[position]) begin
+          if (cut_from(found[position], long_frames[point - 1])) begin
+            sent[index] = found[position];
+          end else if (!whole_of_any(found[position], later_frames)) begin
+            fail($sformatf("point %0d: port %0d sent %0d dibits of no frame of the point at %s", point,
+                           index == 0 ? 2 : 5, found[position].dibits.size(), at_local(found[position].rise, start)));
+          end
+        end
+        if (sent[index] == null) begin
+          fail($sformatf("point %0d: port %0d has no early end of the %0d-byte frame", point, index == 0 ? 2 : 5,
+                         lengths[point - 1]));
+        end
+      end
+      if (sent[0] != null && sent[1] != null) begin
+        $display("BENCH point %0d: %0d-byte frame cut %0d cycles after its window opened; TX_EN fell at %s on port 2 (%0d dibits) and %s on port 5 (%0d dibits)",
+                 point, lengths[point - 1], cuts[point - 1], at_local(sent[0].fall, start), sent[0].dibits.size(),
+                 at_local(sent[1].fall, start), sent[1].dibits.size());
+        if (sent[0].fall > sent[1].fall + 3 * REF_PERIOD_NS) begin
+          fail($sformatf("point %0d: TX_EN of port 2 fell %0d ref_clk cycles after port 5's, more than 3", point,
+                         longint'((sent[0].fall - sent[1].fall) / REF_PERIOD_NS)));
+        end
+      end
+      check_equal($sformatf("point %0d: TX_ABORTS[2] increase", point),
+                  replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2], 1);
+      check_equal($sformatf("point %0d: TX_ABORTS[5] increase", point),
+                  replies[point].tx_aborts[5] - replies[point - 1].tx_aborts[5], 1);
+      check_equal($sformatf("point %0d: RX_DROPS[1] increase (the cut frame)", point),
+                  replies[point].rx_drops[1] - replies[point - 1].rx_drops[1], 1);
+      check_equal($sformatf("point %0d: ALARM bit 2", point), replies[point].alarm[2], 0);
+      check_equal($sformatf("point %0d: ALARM bit 5", point), replies[point].alarm[5], 1);
+    end
+
+    // the later window of port 2 carries whole frames of its own
+    later_whole = 0;
+    foreach (bursts[2][index]) begin
+      later_whole += whole_of_any(bursts[2][index], later_frames);
+    end
+    check_equal("whole frames out of port 2's later window", later_whole, later_frames.size());
+  endtask
+
+  localparam int WAITING_REPLY_AT = 5000;
+
+  task automatic test_cut_multicast_waiting();
+    int lengths[$];
+    int steps[$];
+    int first_length;
+    int second_open;
+    bytes_t records;
+    bytes_t first_frames[$];
+    bytes_t long_frames[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    burst_t cut;
+    longint frame_end;
+    longint start;
+    realtime from;
+    realtime to;
+    realtime reload;
+    int whole_first;
+    lengths = '{197, 64, 263};
+    steps = '{34, 32, 40};
+    power_up();
+
+    // cycle n carries point n; its request sets the entries of point n + 1
+    add_entry(records, 0, 100, 1400, 0, 8'h80, 0, REPLY_ID);
+    for (int cycle = 0; cycle <= steps.size(); cycle++) begin
+      start = longint'(cycle) * MULTICAST_CYCLE;
+      if (cycle < steps.size()) begin
+        first_length = wire_cycles(lengths[cycle]) + 60;
+        second_open = MULTICAST_OPEN + 4 + first_length;
+        add_entry(records, 1, MULTICAST_OPEN, first_length, 4, 8'h04, 0, 1);
+        add_entry(records, 2, second_open, 14300, 1, 8'h24, 0, 1);
+        add_entry(records, 3, second_open + steps[cycle], 2000, 3, 8'h20, 1, 1);
+      end
+      if (cycle == 0) begin
+        add_register(records, REG_CYCLE_LENGTH, MULTICAST_CYCLE);
+        add_register(records, REG_CONTROL, 1);
+      end else begin
+        wait_local(start + WAITING_REPLY_AT);
+      end
+      send_config(0, records, 1, frame_end);
+      records.delete();
+      if (cycle < steps.size()) begin
+        wait_local(start + WAITING_REPLY_AT + 1000);
+        first_frames.push_back(frame_tools::data_frame(4, 1, cycle, lengths[cycle]));
+        long_frames.push_back(frame_tools::data_frame(1, 1, cycle, 1116));
+        void'(queue_bytes(4, first_frames[cycle]));
+        void'(queue_bytes(1, long_frames[cycle]));
+      end
+    end
+    for (int number = 0; number <= steps.size(); number++) begin
+      take_reply(number, 2 * MULTICAST_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    for (int point = 1; point <= steps.size(); point++) begin
+      start = longint'(point) * MULTICAST_CYCLE;
+      from = edge_time(start + MULTICAST_OPEN);
+      to = edge_time(start + MULTICAST_CYCLE + MULTICAST_OPEN);
+      second_open = MULTICAST_OPEN + 4 + wire_cycles(lengths[point - 1]) + 60;
+      reload = edge_time(start + second_open + steps[point - 1] + 1);
+
+      // port 2: the frame of source 4 and nothing else
+      bursts_between(2, from, to, found);
+      whole_first = 0;
+      foreach (found[index]) begin
+        if (whole_of(found[index], first_frames[point - 1])) begin
+          whole_first++;
+        end else if (cut_from(found[index], long_frames[point - 1])) begin
+          fail($sformatf("point %0d (%0d-byte frame before, entry 2 loads %0d cycles after entry 1): port 2 raised TX_EN for the cut frame at %s, %0.1f core cycles after the cut at %s, for %0d dibits",
+                         point, lengths[point - 1], steps[point - 1], at_local(found[index].rise, start),
+                         cycles_after(found[index].rise, reload), at_local(reload, start),
+                         found[index].dibits.size()));
+        end else begin
+          fail($sformatf("point %0d: port 2 sent %0d dibits of no frame of the point at %s", point,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end
+      end
+      check_equal($sformatf("point %0d: whole frames of source 4 out of port 2", point), whole_first, 1);
+
+      // port 5: the long frame, cut by the reload
+      bursts_between(5, from, to, found);
+      cut = null;
+      foreach (found[index]) begin
+        if (cut_from(found[index], long_frames[point - 1])) begin
+          cut = found[index];
+        end else begin
+          fail($sformatf("point %0d: port 5 sent %0d dibits of no frame of the point at %s", point,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end
+      end
+      if (cut == null) begin
+        fail($sformatf("point %0d: port 5 has no early end of the long frame", point));
+      end else begin
+        $display("BENCH point %0d: %0d-byte frame before, entry 2 loads %0d cycles after entry 1 at %s; port 5 sent %0d dibits of the long frame from %s",
+                 point, lengths[point - 1], steps[point - 1], at_local(reload, start), cut.dibits.size(),
+                 at_local(cut.rise, start));
+      end
+      check_equal($sformatf("point %0d: TX_ABORTS[2] increase", point),
+                  replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2], 0);
+      check_equal($sformatf("point %0d: TX_ABORTS[5] increase", point),
+                  replies[point].tx_aborts[5] - replies[point - 1].tx_aborts[5], 1);
+      check_equal($sformatf("point %0d: RX_DROPS[1] increase (the cut frame)", point),
+                  replies[point].rx_drops[1] - replies[point - 1].rx_drops[1], 1);
+      check_equal($sformatf("point %0d: ALARM bit 2", point), replies[point].alarm[2], 0);
+      check_equal($sformatf("point %0d: ALARM bit 5", point), replies[point].alarm[5], 1);
+    end
+  endtask
+
+  // RX_ER before the data
+  //
+  // Ports 1, 4 and 6 each receive four good frames with RX_ER high for one
+  // cycle in the preamble or at the delimiter's 11, each followed by a good
+  // frame of the same identifier that must be the one forwarded.
+  localparam int ERROR_CYCLE = 6000;
+
+  task automatic test_rx_er_preamble();
+    int ports[3] = '{1, 4, 6};
+    int destinations[3] = '{2, 5, 3};
+    int positions[4] = '{0, 12, 30, 31};
+    int lengths[4] = '{64, 100, 143, 77};
+    bytes_t records;
+    bytes_t bad_frames[3][$];
+    bytes_t good_frames[3][$];
+    line_frame items[$];
+    status_t replies[$];
+    status_t status;
+    longint frame_end;
+    longint start;
+    int position;
+    int whole;
+    int leaked;
+    power_up();
+
+    add_entry(records, 0, 100, 1400, 0, 8'h80, 0, REPLY_ID);
+    foreach (ports[index]) begin
+      add_entry(records, 1 + index, 1600 + 100 * index, 1500, ports[index], 8'(1 << destinations[index]),
+                index == 2, 1);
+    end
+    add_register(records, REG_CYCLE_LENGTH, ERROR_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+
+    // Counters are zero after the reset. Each round asks for one reply, and
+    // only one reply is stored in a cycle, since a second one of the same
+    // source and identifier would be dropped by ageing.
+    status = new();
+    replies.push_back(status);
+    for (int round = 0; round < 4; round++) begin
+      start = longint'(round + 1) * ERROR_CYCLE;
+      wait_local(start + 200);
+      items.delete();
+      foreach (ports[index]) begin
+        position = positions[(round + index) % 4];
+        bad_frames[index].push_back(frame_tools::data_frame(ports[index], 1, 2 * round, lengths[(round + index) % 4]));
+        good_frames[index].push_back(frame_tools::data_frame(ports[index], 1, 2 * round + 1, 64));
+        void'(queue_bytes(ports[index], bad_frames[index][round], position));
+        items.push_back(queue_bytes(ports[index], good_frames[index][round]));
+      end
+      foreach (items[index]) begin
+        wait_item(items[index]);
+      end
+      records.delete();
+      send_config(0, records, 1, frame_end);
+    end
+    for (int number = 0; number < 4; number++) begin
+      take_reply(number, 3 * ERROR_CYCLE, status);
+      replies.push_back(status);
+    end
+    wait_cycles(2 * ERROR_CYCLE);
+
+    foreach (ports[index]) begin
+      for (int round = 0; round < 4; round++) begin
+        position = positions[(round + index) % 4];
+        $display("BENCH port %0d, %0d bytes, RX_ER at dibit %0d of 31 dibits 01 and the 11: RX_FRAMES +%0d, RX_ERRORS +%0d, RX_DROPS +%0d",
+                 ports[index], lengths[(round + index) % 4], position,
+                 replies[round + 1].rx_frames[ports[index]] - replies[round].rx_frames[ports[index]],
+                 replies[round + 1].rx_errors[ports[index]] - replies[round].rx_errors[ports[index]],
+                 replies[round + 1].rx_drops[ports[index]] - replies[round].rx_drops[ports[index]]);
+        check_equal($sformatf("port %0d, RX_ER at dibit %0d: RX_ERRORS increase", ports[index], position),
+                    replies[round + 1].rx_errors[ports[index]] - replies[round].rx_errors[ports[index]], 1);
+        check_equal($sformatf("port %0d, RX_ER at dibit %0d: RX_FRAMES increase (one good frame after it)", ports[index],
+                              position),
+                    replies[round + 1].rx_frames[ports[index]] - replies[round].rx_frames[ports[index]], 1);
+        check_equal($sformatf("port %0d, RX_ER at dibit %0d: RX_DROPS increase", ports[index], position),
+                    replies[round + 1].rx_drops[ports[index]] - replies[round].rx_drops[ports[index]], 0);
+      end
+
+      // the good frames leave and the flagged ones never do
+      whole = 0;
+      leaked = 0;
+      for (int port = 0; port < 8; port++) begin
+        foreach (bursts[port][number]) begin
+          foreach (bad_frames[index][round]) begin
+            if (bursts[port][number].data.size() > 0 && is_prefix(bursts[port][number].data, bad_frames[index][round])) begin
+              leaked++;
+            end
+            if (port == destinations[index] && whole_of(bursts[port][number], good_frames[index][round])) begin
+              whole++;
+            end
+          end
+        end
+      end
+      check_equal($sformatf("frames with RX_ER of port %0d forwarded", ports[index]), leaked, 0);
+      check_equal($sformatf("good frames of port %0d out of port %0d", ports[index], destinations[index]), whole, 4);
+    end
+  endtask
+
+  // Core reset during slot-table writes
+  //
+  // Each point sends six entry records for all three copies and asserts
+  // core_rst_n inside a core cycle of slot-table writes (the first, second,
+  // fourth or sixth of the frame), at a fraction of the core_clk period
+  // after the edge that began it. The bound monitors check
+  // every input of the three macros throughout. The last frame writes
+  // entries 0 and 1 of a schedule before its reset, and the schedule then
+  // runs from them.
+  task automatic test_table_write_reset();
+    int write_cycles[4] = '{1, 2, 4, 6};
+    real fractions[5] = '{0.05, 0.3, 0.5, 0.75, 0.97};
+    bytes_t records;
+    bytes_t frame;
+    burst_t sent;
+    burst_t found[$];
+    line_frame item;
+    longint frame_end;
+    int writes;
+    int points;
+    power_up();
+
+    $display("BENCH slot-table macros watched: %0d", edge_cases_pkg::monitors);
+    foreach (edge_cases_pkg::monitor_names[index]) begin
+      $display("BENCH   %s", edge_cases_pkg::monitor_names[index]);
+    end
+    check_equal("slot-table macros watched", edge_cases_pkg::monitors, 3);
+
+    // every entry that a schedule can read holds a valid value first
+    for (int index = 0; index < 16; index++) begin
+      add_entry(records, index, 1000 + 100 * index, 700, 1, 8'h10, index == 1, 1);
+    end
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+
+    points = 0;
+    foreach (write_cycles[hit]) begin
+      foreach (fractions[position]) begin
+        records.delete();
+        for (int index = 0; index < 6; index++) begin
+          add_entry(records, 8 + index, 2000 + 37 * points + index, 700 + index, 2, 8'h08, 0, 3);
+        end
+        if (hit == 3 && position == 4) begin
+          records.delete();
+          add_entry(records, 0, 1000, 800, 1, 8'h04, 0, 1);
+          add_entry(records, 1, 2000, 800, 1, 8'h08, 1, 2);
+          for (int index = 2; index < 6; index++) begin
+            add_entry(records, 8 + index, 2000 + index, 700, 2, 8'h08, 0, 3);
+          end
+        end
+        item = queue_bytes(0, frame_tools::config_frame(records, 0, REQUEST_SA));
+
+        // count the core cycles that begin a write of any copy
+        writes = 0;
+        while (writes < write_cycles[hit]) begin
+          @(posedge core_clk);
+          #0.001;
+          writes += edge_cases_pkg::write_cycle[0] || edge_cases_pkg::write_cycle[1] || edge_cases_pkg::write_cycle[2];
+          if (edge_index($realtime) > item.ended + 2 * APPLY_CYCLES && item.done) begin
+            fail($sformatf("the frame has fewer than %0d cycles of slot-table writes", write_cycles[hit]));
+            break;
+          end
+        end
+        #(fractions[position] * core_period_ns - 0.001);
+        core_rst_n = 1'b0;
+        $display("BENCH core reset %0.2f core_clk periods into write cycle %0d of the frame, at %0.3f ns",
+                 fractions[position], write_cycles[hit], $realtime);
+        repeat (32) @(posedge ref_clk);
+        release_resets(1);
+        wait_item(item);
+        wait_cycles(20);
+        points++;
+      end
+    end
+
+    // the schedule runs from entries 0 and 1 as written before the last reset
+    records.delete();
+    add_register(records, REG_CYCLE_LENGTH, 4000);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    frame = frame_tools::data_frame(1, 1, 0, 64);
+    void'(queue_bytes(1, frame));
+    wait_cycles(2 * 4000);
+    bursts_between(2, 0.0, $realtime, found);
+    sent = null;
+    foreach (found[index]) begin
+      if (whole_of(found[index], frame)) begin
+        sent = found[index];
+      end
+    end
+    if (sent == null) begin
+      fail("frame of entry 0 as written before the last reset did not leave port 2");
+    end else if ((local_at(sent.rise) % 4000) < 1000 || (local_at(sent.fall) % 4000) >= 1800) begin
+      fail($sformatf("frame of entry 0 left port 2 at local time %0d to %0d, outside its window at 1000 to 1800 of the cycle",
+                     local_at(sent.rise) % 4000, local_at(sent.fall) % 4000));
+    end
+    bursts_between(4, 0.0, $realtime, found);
+    check_equal("transmissions of port 4, which only the old entry 0 named", found.size(), 0);
+
+    wait_cycles(4);
+    $display("BENCH %0d core resets during writes, %0d input changes off the clock edges", points,
+             edge_cases_pkg::off_edge_changes);
+    foreach (edge_cases_pkg::off_edge_reports[index]) begin
+      fail($sformatf("slot-table macro input %s", edge_cases_pkg::off_edge_reports[index]));
+    end
+    check_equal("slot-table macro input changes off the rising edges of A_CLK", edge_cases_pkg::off_edge_changes, 0);
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    longint watchdog_us;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    full_sweep = $test$plusargs("sweep=full");
+    watchdog_us = full_sweep ? 4000 : 1500;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+        $display("BENCH FAIL %0d errors", error_count);
+        $finish;
+      end
+    join_none
+    $display("BENCH test %s, %s, core_clk %0.3f ns", test_name, full_sweep ? "full sweep" : "short sweep",
+             core_period_ns);
+    case (test_name)
+      "reload_waiting_frame": test_reload_waiting_frame();
+      "stop_waiting_frame": test_stop_waiting_frame();
+      "cut_multicast_sending": test_cut_multicast_sending();
+      "cut_multicast_waiting": test_cut_multicast_waiting();
+      "rx_er_preamble": test_rx_er_preamble();
+      "table_write_reset": test_table_write_reset();
+      default: fail($sformatf("no test named '%s'", test_name));
+    endcase
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
