@@ -21,6 +21,14 @@ top = "clock_gating_tb"
 files = ["tb/reims_tts_tb_pkg.sv", "tb/clock_gating_tb.sv"]
 plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+test=busy_load", "+test=cut_port0"]
 
+# Closes that meet a frame waiting in a transmit FIFO, cut multicast frames,
+# RX_ER before the data and slot-table macro inputs at a core reset
+[[extra_bench]]
+top = "edge_cases_tb"
+files = ["tb/reims_tts_tb_pkg.sv", "tb/edge_cases_tb.sv"]
+plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut_multicast_sending",
+            "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset"]
+
 [frozen]
 start = "build/route/reims_tts.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
