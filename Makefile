@@ -395,6 +395,19 @@ eco-bench-fault:
 eco-model: $(ECO_DESIGN)
 	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests
 
+# The edge-case testbench in the simulator. Every run of its [[extra_bench]]
+# entry must pass on rtl/, and on the release 2.0 RTL (commit ead538f) every
+# run must fail by the bench's own checks, where a time-out or a run that
+# does not build counts as not failed. Both sweep every point by default.
+EDGE_CASES_DIR ?= $(BUILD)/edge_cases
+EDGE_CASES_ARGS ?= +sweep=full
+.PHONY: edge-cases edge-cases-release-fault
+edge-cases:
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json
+
+edge-cases-release-fault:
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release
+
 # Routed database, routed timing, the filled GDS, its picture and a
 # close-up of the new cells
 ECO_IMAGE ?= runs/eco_$(ECO_NAME)_cells.png
