@@ -35,6 +35,8 @@ step unit_benches_reject_faults make unit-faults
 step unit_equivalence make unit-equivalence UNIT_EQUIV_UNITS="bank_writer guardian crossbar status_counters cfg_registers"
 step unit_equivalence_rejects_fault make unit-equivalence-faults
 step gating_faults scripts/gating_faults.sh
+step edge_cases make edge-cases
+step edge_cases_reject_release_rtl make edge-cases-release-fault
 step bench_assertions make bench-assert
 step bench_assertions_reject_fault make bench-assert-faults
 step place make place
