@@ -48,7 +48,9 @@ set typ_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 # Floorplan
-set target_utilization 0.52
+# The close flags of release 2.1 add about 4,000 cells. At 53.7% the core
+# stays at release 2.0's 2098 um, so the die and the pad ring do not change.
+set target_utilization 0.537
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
