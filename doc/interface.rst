@@ -315,7 +315,8 @@ sequence (FCS). The FCS is the IEEE 802.3 CRC-32 over DA to the end of the
 payload, in the usual Ethernet byte order. A frame is in error when any of the
 following holds:
 
-* RX_ER is high in any cycle of the frame.
+* RX_ER is high in any cycle from the rise of CRS_DV to the frame's end, the
+  preamble and delimiter included.
 * The frame ends with an incomplete byte (alignment error).
 * L is less than 64, or more than 1518 for a data frame or 512 for a
   configuration frame. No word past that limit is stored.
