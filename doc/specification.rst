@@ -627,16 +627,47 @@ RMII side's hold, not by the reset itself, and the core masks their
 synchronized edges while its own side is held. The clearing of a toggle is
 therefore never counted as an abort or a cut.
 
+The slot table keeps its contents through a core reset, so no register that
+a reset clears between clock edges may drive its macros' write port. The
+slot table's registers and the configuration engine's frame walk, which
+decides every entry write, take a third copy of the core reset,
+``rst_table_n``, as a synchronous reset. It is ``rst_core_n`` through two
+more core-clock flops, so it asserts at the second or third edge after
+``rst_core_n`` falls and releases two cycles after it. The walk's clock gate
+opens while the copy is low, so that the reset reaches its flops. Whether
+the macros write in a cycle, and the strobes, address and data of that
+write, then change only at clock edges, and a write that was decided before
+the reset still completes. Two flags from logic that the reset clears at
+once still reach a write, the bank port's read-data flag in the walk and the
+schedule engine's repair request in the rewrite queue. Each of them decides
+a valid bit alone, because the record's address, mask and data load in every
+cycle that waits for its last word and the first free queue slot loads the
+repair's in every cycle. A reset at any moment therefore writes an entry
+whole into the copies it names, or not at all. When the reset falls at the
+edge that takes such a bit, its flop may go metastable, and it then has most
+of a cycle to settle before the macros sample it, as the first stage of a
+synchronizer has. The engine's reads still follow ``rst_core_n`` and a reset
+can move a read's enables and address between edges, but the write enable
+stays low in a read cycle and a read changes no copy. At power-up the copy
+is unknown in simulation until its flops have seen two edges, while the
+table holds arbitrary values anyway.
+
+No other memory needs this. The banks, the descriptors and the FIFOs lose
+their contents to a core reset, as the interface states, and the FIFOs lose
+theirs to an RMII reset. The banks and descriptors keep their frames through
+an RMII reset, which reaches the core domain only through a synchronizer.
+
 The minimum reset pulse must cover the slower clock's synchronizer in the
 other domain and the clearing. For a core reset alone, the RMII side starts
 its hold within three ``ref_clk`` cycles and has cleared its pointers four
 cycles later, 140 ns after the pad fell. The specified minimum of 640 ns
 covers that with margin. In test mode the synchronizers are bypassed and
 the resets act straight from the pads. Each bypass, in front of the
-synchronized reset of a domain and in front of the other domain's reset that
-holds the FIFOs, is a ``reset_mux`` wrapper around the kit's sg13g2_mux2_2
-with ``test_mode`` on its select. Case analysis on ``test_mode`` then cuts
-the pad path in functional mode and the synchronizer path in test mode.
+synchronized reset of a domain, the slot table's copy and the other
+domain's reset that holds the FIFOs, is a ``reset_mux`` wrapper around the
+kit's sg13g2_mux2_2 with ``test_mode`` on its select. Case analysis on
+``test_mode`` then cuts the pad path in functional mode and the synchronizer
+path in test mode.
 
 Crossings
 ---------
