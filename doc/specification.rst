@@ -638,14 +638,15 @@ slot table's registers and the configuration engine's frame walk, which
 decides every entry write, take a third copy of the core reset,
 ``rst_table_n``, as a synchronous reset. It is ``rst_core_n`` through two
 more core-clock flops, so it asserts at the second or third edge after
-``rst_core_n`` falls and releases two cycles after it. Whether the macros
-write in a cycle, and the strobes, address and data of that write, then
-change only at clock edges, and a write that was decided before the reset
-still completes. Two flags from logic that the reset clears at once still
-reach a write, the bank port's read-data flag in the walk and the schedule
-engine's repair request in the rewrite queue. Each of them decides a valid
-bit alone, because the record's address, mask and data load in every cycle
-that waits for its last word and the first free queue slot loads the
+``rst_core_n`` falls and releases two cycles after it. The walk's clock gate
+opens while the copy is low, so that the reset reaches its flops. Whether
+the macros write in a cycle, and the strobes, address and data of that
+write, then change only at clock edges, and a write that was decided before
+the reset still completes. Two flags from logic that the reset clears at
+once still reach a write, the bank port's read-data flag in the walk and the
+schedule engine's repair request in the rewrite queue. Each of them decides
+a valid bit alone, because the record's address, mask and data load in every
+cycle that waits for its last word and the first free queue slot loads the
 repair's in every cycle. A reset at any moment therefore writes an entry
 whole into the copies it names, or not at all. When the reset falls at the
 edge that takes such a bit, its flop may go metastable, and it then has most
