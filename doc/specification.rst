@@ -651,9 +651,12 @@ repair's in every cycle. A reset at any moment therefore writes an entry
 whole into the copies it names, or not at all. When the reset falls at the
 edge that takes such a bit, its flop may go metastable, and it then has most
 of a cycle to settle before the macros sample it, as the first stage of a
-synchronizer has. The engine's reads still follow ``rst_core_n`` and a reset
-can move a read's enables and address between edges, but the write enable
-stays low in a read cycle and a read changes no copy. At power-up the copy
+synchronizer has. The schedule engine's state, prefetch counters,
+stop wait and repair request, which decide the reads' enables and address,
+take the same copy, so no input of the macros moves between edges. Local
+time and the rest of the engine stay on ``rst_core_n``, and the engine
+stays stopped after the reset until RUN is written, so the later release of
+its read side changes nothing that software sees. At power-up the copy
 is unknown in simulation until its flops have seen two edges, while the
 table holds arbitrary values anyway.
 
