@@ -810,6 +810,71 @@ The power-only rule reads the block's text rather than its function. A
 register that keeps its value on some path counts as a hold branch, and an
 indexed write counts as a write of the whole register.
 
+Release 2.1 edge-case testbench
+===============================
+
+Release 2.1 mends four faults of release 2.0 that no testbench met: a frame
+waiting in a transmit FIFO that starts after a reload, a stop or a time load
+closed its window, a multicast frame that a reload of one destination cut but
+the other destination sends on or begins, a frame with RX_ER in its preamble
+that counts nowhere, and a core reset that moves the slot-table macros'
+inputs between clock edges. The testbench ``edge_cases_tb``
+(``tb/edge_cases_tb.sv``) drives the pads with the top-level package and
+judges each case at the pins and the counters, from the interface alone.
+Both sign-off configurations list it as an extra bench, so its runs take
+part in the mutants and coverage checks. ``make edge-cases`` runs every test
+with its full sweep in the simulator, and ``make edge-cases-release-fault``
+requires every test to fail by its own checks on the RTL of release 2.0
+(commit ead538f); a run that ends in a crash or a time-out counts against
+both. Both are steps of the test command.
+
+.. list-table:: Runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 20, 50, 30
+
+   * - Run
+     - Drives and checks
+     - Release 2.0 fails by
+   * - reload_waiting_frame
+     - Three entries to port 4, the third loading 32 to 59 core cycles after
+       the second opened a window in which a frame waits out its gap. TX_EN
+       never rises at or after the reload, TX_ABORTS counts exactly the
+       transmissions on the pad at the reload, and ALARM bit 4 is set only
+       then.
+     - TX_EN rising after the reload, an abort counted for a frame that
+       never rose
+   * - stop_waiting_frame
+     - RUN = 0 swept one ``ref_clk`` cycle at a time across the same
+       frame's gap. TX_ABORTS and ALARM bit 4 against the transmissions cut
+       short at the pad, and both outcomes reached.
+     - An abort counted for a frame that never rose
+   * - cut_multicast_sending
+     - A frame to ports 2 and 5 cut by a reload of port 5 at four points of
+       its transmission. Port 2's TX_EN falls within 3 ``ref_clk`` cycles of
+       port 5's, TX_ABORTS counts on both, ALARM bit 2 stays clear.
+     - Port 2 sending about eight more words
+   * - cut_multicast_waiting
+     - The same cut while port 2 still waits out its gap. Port 2 never
+       raises TX_EN for the cut frame and counts nothing.
+     - Port 2 beginning the cut frame
+   * - rx_er_preamble
+     - Good frames with RX_ER for one cycle at a preamble dibit or the
+       delimiter, on three ports. Each counts once in RX_ERRORS, is never
+       forwarded, and RX_FRAMES and RX_DROPS stay.
+     - No count at all
+   * - table_write_reset
+     - Twenty core resets at five points of the period during the writes of
+       a configuration frame to all three slot-table copies. A monitor bound
+       to the 512x64 macros requires every input to change only at a rising
+       edge of the macro clock, then the schedule runs on the entries
+       written before the last reset.
+     - Write strobes, address and data moving between edges
+
+The runs take 7 to 70 s each in the simulator with the full sweeps. An RTL
+simulation cannot show a macro timing violation itself, so the last run
+judges its cause, and no simulation of the kit's SRAM model with timing
+checks on an annotated netlist was run.
+
 Known gaps
 ==========
 
