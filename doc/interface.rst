@@ -425,8 +425,8 @@ and no slot claimed it in that cycle.
 
 A frame that is refused by the storage rules and then also ends in error
 counts once, in either RX_DROPS or RX_ERRORS. A frame refused before its end
-counts in RX_DROPS at the refusal, so a reply or a COUNTER_CLEAR made while it
-is still on the line already sees the count.
+counts in RX_DROPS at the refusal, so a reply or a COUNTER_CLEAR made while
+it is still on the line already sees the count.
 
 Slot table and schedule
 =======================
@@ -507,13 +507,16 @@ The transmitter sees a close only through its synchronizer, so a frame
 waiting in its FIFO must be held back before the core closes the window.
 The engine flags every destination of an entry 12 core cycles before the
 entry falls due. From then until 12 core cycles after the entry has loaded,
-no frame starts on those destinations, nor on any destination of a transfer
-that the load will cut, and a transfer that has not sent its first word
-waits. A frame held back this way is discarded unstarted when its window
-closes. The engine sees the 12 entries that it has fetched ahead. If all of
-them fall due within 12 cycles, which a schedule whose loads of each
-destination are 32 cycles apart reaches only through entries with an empty
-mask, no frame starts on any port until the engine sees past them.
+the transmitters of those destinations, and of every destination of a
+transfer that the load will cut, are held from starting a frame, and a
+transfer that has not sent its first word waits. The hold passes the
+transmitter's synchronizer, so TX_EN of a new frame never rises later than
+2 core cycles before the load. A frame held back this way is discarded
+unstarted when its window closes. The engine sees the 12 entries that it
+has fetched ahead. If all of them fall due within 12 cycles, which a
+schedule whose loads of each destination are 32 cycles apart reaches only
+through entries with an empty mask, every transmitter is held until the
+engine sees past them.
 
 Two loads of one destination must be at least 32 core cycles apart. The
 transmitter tells the frames of its open window from stale ones by a single
@@ -540,8 +543,9 @@ Stop and time load
 ------------------
 
 Writing RUN = 0 stops the schedule 13 core cycles after the record is
-applied. In those cycles no entry is loaded, no cycle starts and no frame
-starts on any port. The stop then has these effects:
+applied. In those cycles no entry is loaded and no cycle starts, and every
+transmitter is held from starting a frame as before a load. The stop then
+has these effects:
 
 * No further entry is loaded.
 * Every guardian closes, which cuts every transfer and every transmission in
@@ -556,8 +560,9 @@ high word. While the schedule is stopped, both are applied at once: local
 time takes the low word and CYCLE_START the high word. While it runs, the
 load is held until the first cycle start that falls due 12 or more core
 cycles after the record is applied, and it is applied there instead of that
-cycle start. No frame starts on any port in the 12 cycles before. Local time then takes the low word, every guardian closes, and
-the next cycle starts when the high word is due. The ageing step runs once, at
+cycle start. Every transmitter is held from starting a frame for the 12
+cycles before, as before a load. Local time then takes the low word, every
+guardian closes, and the next cycle starts when the high word is due. The ageing step runs once, at
 the cycle start when the high word is due, and not at the start that the load
 replaced. A second TIME_LOAD written while one is held replaces it.
 
@@ -612,9 +617,9 @@ core cycles.
      - Transmitter closes this much before the window
 
 Each destination d has a next-free time, which is valid until it is due. A
-time load does not change how many core cycles ahead a next-free time lies. The
-estimated start is the latest of local time + START_LATENCY and the valid
-next-free times of the destinations in the mask. With a frame of L bytes and
+time load does not change how many core cycles ahead a next-free time lies.
+The estimated start is the latest of local time + START_LATENCY and the
+valid next-free times of the destinations in the mask. With a frame of L bytes and
 a window (open, length):
 
 * If (start - open) mod 2^32 + WIRE(L) <= length - TX_CLOSE_MARGIN, the frame
@@ -644,9 +649,8 @@ read. A cut frame is freed and counted in RX_DROPS of the source. If the
 cut transfer had already sent words of the frame, every destination's
 transmitter is then told to drop what it has of the frame. The request
 passes the words still queued for the transmitter and acts within six
-``ref_clk`` cycles of the cut. A transmitter
-that has not started the frame discards it unstarted, and one that is
-sending it ends early.
+``ref_clk`` cycles of the cut. A transmitter that has not started the frame
+discards it unstarted, and one that is sending it ends early.
 
 Transmit
 ========
@@ -668,8 +672,9 @@ TX_EN and counts nothing. If the frame's transfer was cut, the source counts
 it in RX_DROPS as usual.
 
 A transmission ends early in the cases below. Where the guardian closes,
-TX_EN falls within five ``ref_clk`` cycles after it. The guardian closes one core cycle after a load or an applied time load, and 14
-core cycles after the record that writes RUN = 0 is applied.
+TX_EN falls within five ``ref_clk`` cycles after it. The guardian closes one
+core cycle after a load or an applied time load, and 14 core cycles after
+the record that writes RUN = 0 is applied.
 
 .. list-table::
    :header-rows: 1
