@@ -511,7 +511,7 @@ the transmitters of those destinations, and of every destination of a
 transfer that the load will cut, are held from starting a frame, and a
 transfer that has not sent its first word waits. The hold passes the
 transmitter's synchronizer, so TX_EN of a new frame never rises later than
-2 core cycles before the load. A frame held back this way is discarded
+one core cycle before the load. A frame held back this way is discarded
 unstarted when its window closes. The engine sees the 12 entries that it
 has fetched ahead. If all of them fall due within 12 cycles, which a
 schedule whose loads of each destination are 32 cycles apart reaches only
