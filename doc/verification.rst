@@ -626,11 +626,13 @@ of ``design.json``.
    * - cut_port0
      - A 240-byte frame from source 1 to ports 0 and 3 at once, whose
        transfer is cut 1200 cycles into its window by an entry that reloads
-       port 3 alone. A 64-byte frame in port 0's next window.
+       port 3 alone. A 64-byte frame in port 0's next window, and one in
+       entry 0 of the next cycle, whose window has the cut window's tag
+       again.
      - Ports 0 and 3 each end the frame early and send only its own leading
-       bytes. The next frame leaves port 0 whole in its window. The reply
-       shows TX_ABORTS 1 on both ports, RX_DROPS 1 on port 1 and ALARM bit 3
-       alone.
+       bytes. The next frame leaves port 0 whole in its window, and the
+       third leaves ports 0 and 3 whole in theirs. The reply shows TX_ABORTS
+       1 on both ports, RX_DROPS 1 on port 1 and ALARM bit 3 alone.
 
 The interface gives no time from a configuration frame's end to its
 records taking effect, so the bench allows 800 core cycles, as the
@@ -704,8 +706,10 @@ removes both. The edit of the engine's close alone was not run.
      - ``busy_load`` fails: the second frame leaves a schedule cycle early
      - ``window`` fails, the other eleven pass
    * - ``crossbar_abort_port0``
-     - ``cut_port0`` fails: port 0 sends a word of the cut frame twice
-       before it ends the frame
+     - ``cut_port0`` fails: since release 2.1 the drop request ends the cut
+       frame without the abort word, but nothing closes the request, and
+       port 0 discards the frame of its window after next (in release 2.0
+       port 0 sent a word of the cut frame twice before it ended the frame)
      - Not run
 
 The five runs pass on the release 2.0 RTL in 3.6 s of simulation wall time

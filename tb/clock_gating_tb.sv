@@ -791,11 +791,12 @@ module clock_gating_tb;
   // Source 1 sends a 240-byte frame to ports 0 and 3 at once. A later entry
   // reloads port 3 alone while the transfer is in flight, which cuts it, and
   // port 0, whose window stays open, must drop what it has of the frame.
-  // Port 0's next window then carries a whole frame of its own.
+  // Port 0's next window then carries a whole frame of its own, and so does
+  // its window after next, which has the cut window's tag again.
   task automatic test_cut_port0();
     bytes_t records;
     bytes_t none;
-    bytes_t frames[2];
+    bytes_t frames[3];
     burst_t sent;
     status_t status;
     longint start;
@@ -820,10 +821,21 @@ module clock_gating_tb;
 
     frames[0] = frame_tools::data_frame(1, 0, 0, 240);
     frames[1] = frame_tools::data_frame(1, 2, 1, 64);
+    frames[2] = frame_tools::data_frame(1, 0, 2, 64);
     void'(queue_bytes(1, frames[0]));
     void'(queue_bytes(1, frames[1]));
+
+    // The third frame waits for entry 0 of the next cycle. It is sent once
+    // the cut has freed the first frame's descriptor.
+    wait_local(start + 1400);
+    void'(queue_bytes(1, frames[2]));
     wait_sent(0, frames[1], "frame of port 0's next window", 3 * cycle, sent);
     check_window(sent, start + 4000, 800, "frame of port 0's next window");
+
+    // A drop request of the cut that nothing closed would still hold the
+    // cut window's tag and discard this frame on port 0
+    wait_sent(0, frames[2], "frame of port 0's window after next", 3 * cycle, sent);
+    check_window(sent, start + cycle, 2400, "frame of port 0's window after next");
 
     // "If the cut transfer had already sent words of the frame, every
     // destination's transmitter is then told to drop what it has of the
@@ -843,13 +855,13 @@ module clock_gating_tb;
 
     // the reload cuts port 3 by its guardian, port 0 by the transfer alone
     read_status(none, 1, 3 * cycle, status, request_end);
-    rx_frames = '{2, 2, 0, 0, 0, 0, 0, 0};
+    rx_frames = '{2, 3, 0, 0, 0, 0, 0, 0};
     rx_drops = '{0, 1, 0, 0, 0, 0, 0, 0};
-    tx_frames = '{1, 0, 0, 0, 0, 0, 0, 0};
+    tx_frames = '{2, 0, 0, 1, 0, 0, 0, 0};
     tx_aborts = '{1, 0, 0, 1, 0, 0, 0, 0};
     check_counters(status, "cut_port0", rx_frames, no_counts, rx_drops, tx_frames, tx_aborts);
     check_equal("ALARM after the reload of port 3", status.alarm, 9'h008);
-    whole = '{1, 1, 0, 0, 0, 0, 0, 0};
+    whole = '{2, 1, 0, 1, 0, 0, 0, 0};
     early = '{1, 0, 0, 1, 0, 0, 0, 0};
     check_totals(whole, early);
   endtask
