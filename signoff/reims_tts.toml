@@ -1,4 +1,4 @@
-# Reims-TTS release 2.0 layout, revision field zero: the specification's limits plus what follows the implementation
+# Reims-TTS release 2.1 layout, revision field zero: the specification's limits plus what follows the implementation
 include = "signoff/reims_tts.limits.toml"
 design = "design.json"
 
