@@ -455,9 +455,21 @@ while {1} {
   if {$antennas == 0 || $round == 3} {
     break
   }
+  # Port nets are dont_touch, which keeps diodes off them, so the nets in
+  # the report lose the guard for the repair
+  set report [open $out_dir/antenna.rpt]
+  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $report]] {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] > 0} {
+      unset_dont_touch $nets
+    }
+  }
+  close $report
   global_route -start_incremental
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   global_route -end_incremental
+  set_dont_touch [get_nets -of_objects [all_inputs]]
+  set_dont_touch [get_nets -of_objects [all_outputs]]
 }
 if {$antennas > 0} {
   error "eco: $antennas antenna violations after $round rounds"

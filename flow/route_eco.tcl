@@ -91,6 +91,33 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "route: $round eco: $antennas antenna violations"
 
+# Antenna rounds. A hold buffer placed far from its input pad can leave the
+# pad's net over the ratio, and that net is dont_touch, which keeps diodes
+# off it. The nets in the report take diodes with the guard lifted, and the
+# port nets are guarded again before the next route.
+set antenna_round 0
+while {$antennas > 0 && $antenna_round < 3} {
+  incr antenna_round
+  set report [open $out_dir/antenna.rpt]
+  set violating [regexp -all -inline -line {^Net: (\S+)} [read $report]]
+  close $report
+  foreach {line name} $violating {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] > 0} {
+      unset_dont_touch $nets
+    }
+  }
+  global_route -start_incremental
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  global_route -end_incremental
+  set_dont_touch [get_nets -of_objects [all_inputs]]
+  set_dont_touch [get_nets -of_objects [all_outputs]]
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $out_dir/drc_eco.rpt -droute_end_iter $route_iterations
+  set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+  puts "route: $round eco: antenna round $antenna_round: $antennas antenna violations"
+}
+
 filler_placement $fill_cells
 check_placement -verbose
 source $root/flow/supplies.tcl
