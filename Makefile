@@ -235,7 +235,22 @@ check-outline-faults:
 	python3 scripts/check_outline.py --def $(OUTLINE_DEF) --pads doc/pads.csv --settings flow/settings.tcl --macros flow/macros.tcl \
 	  --inject tests/cases/outline_faults/faults.txt
 
-.PHONY: fill-faults strict-antenna strict-antenna-faults
+.PHONY: fill-faults fill-space fill-space-faults strict-antenna strict-antenna-faults
+# Fill-to-fill spacing on the filled GDS, by the kit's filler rules
+fill-space: $(GDS_FILE) scripts/check_fill_space.py
+	python3 scripts/check_fill_space.py $(GDS_FILE)
+
+# The spacing check must reject each small layout of the fault cases
+fill-space-faults:
+	@mkdir -p $(BUILD)/fill_space_faults
+	@for gds in $$(python3 tests/cases/fill_space_faults/make_faults.py $(BUILD)/fill_space_faults); do \
+	  if python3 scripts/check_fill_space.py $$gds > $$gds.log; then \
+	    echo "fill-space-faults: $$gds passed"; exit 1; \
+	  fi; \
+	  grep -q "FAIL, [0-9]* markers" $$gds.log || { echo "fill-space-faults: $$gds failed for another reason"; cat $$gds.log; exit 1; }; \
+	  echo "fill-space-faults: $$gds rejected"; \
+	done
+
 # The fill's density check must fail with Metal3 left unfilled
 fill-faults:
 	! python3 flow/fill.py --threads $(LAYOUT_THREADS) --leave-out tests/cases/fill_leave_out.txt \
@@ -286,7 +301,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_DRY ?=
 SIGNOFF_DRY_SECONDS ?= 2
 SIGNOFF_DRY_RUN_SECONDS ?= 40
-OWN_CHECKS ?= check-floorplan check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
+OWN_CHECKS ?= check-floorplan check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing fill-space \
   pads-gds pads-gds-faults
 
 # Shell function that runs a heavy command, or its stand-in. A stand-in of a
@@ -359,7 +374,7 @@ ECO_SETTINGS = BUILD=$(ECO_DIR) SIM_CHAINS=$(BUILD)/place/scan_chains.txt SIGNOF
   TIMING_SUMMARY=runs/timing_summary_$(ECO_NAME).rst
 ECO_BUILD_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF)
 ECO_CHECK_MAKE = $(MAKE) $(ECO_SETTINGS) -o $(ECO_DEF) -o $(ECO_DIR)/route/reims_tts.odb -o $(ECO_DIR)/gds/reims_tts.gds
-ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing \
+ECO_OWN_CHECKS ?= check-outline check-signal-layers clock-check scan-sim capture-sim reset-sim tm2-spacing fill-space \
   pads-gds
 
 .PHONY: eco-source eco-source-tests eco-layout eco-checks FORCE

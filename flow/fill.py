@@ -192,10 +192,16 @@ def place(region, pattern, margin, placed):
                         db.Vector(to_dbu(step_x), 0), db.Vector(0, to_dbu(step_y)),
                         db.Point(to_dbu(origin_x), to_dbu(origin_y)),
                         parts, db.Vector(to_dbu(margin), to_dbu(margin)), unfilled)
+    halos = db.Region()
     for inst in scratch.each_inst():
         for trans in inst.cell_inst.each_trans():
             placed.append((cell, trans.disp.x, trans.disp.y))
-    return parts + unfilled
+            halos.insert(db.Box(0, 0, to_dbu(width), to_dbu(height)).moved(trans.disp)
+                         .enlarged(to_dbu(margin), to_dbu(margin)))
+    # The polygons that took no fill come back whole, and one of them may lie
+    # within the margin of fill placed in another part of the region, so the
+    # halos of this pattern's fill come off them too.
+    return (parts + unfilled) - halos
 
 
 def flat(tile, layer, datatype):

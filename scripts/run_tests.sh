@@ -50,6 +50,7 @@ step clock_check_rejects_faults make clock-check-faults
 step timing_summary_rejects_faults make timing-summary-faults
 step ir_check_rejects_faults make check-ir-faults
 step tm2_spacing_rejects_faults make tm2-spacing-faults
+step fill_space_rejects_faults make fill-space-faults
 step antenna_judge_rejects_bad_report make strict-antenna-faults
 step power_table_rejects_bad_input make power-table-faults
 step outline make check-outline OUTLINE_DEF=build/place/reims_tts.def
