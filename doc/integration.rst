@@ -378,8 +378,10 @@ in a few percent of the cycles. Shift power does not fall, since a high
      - 40.07 mW
 
 The maps show VDD and VSS side by side, from ``make ir-drop`` on the
-stamped layout (commit dfd27e9); ``make ir-maps`` renews them from the last
-run. Sign-off takes its power at the typical corner, its default, while the
+release 2.1 layout (the run of commit 3e2f801, 0.368% and 0.343% in
+functional mode at the measured power, 0.343% and 0.250% in shift). The
+table above is the release 2.0 stamp's, whose sign-off run is the last
+complete one. ``make ir-maps`` renews the maps from the last run. Sign-off takes its power at the typical corner, its default, while the
 own analysis takes the core cells at the slow corner (1.08 V) and leaves
 out the pads' own power, so the two power figures differ.
 
@@ -455,8 +457,12 @@ at the pins only in bits 31:24 of reply word 4, the design revision
      - commit 0ee78d7, an ECO on the routed release 1.0 database
    * - 2.0
      - 0x20
-     - the main line: the clock-gated RTL from RTL to GDS, then the revision
-       stage on its routed database
+     - commit dfd27e9: the clock-gated RTL from RTL to GDS, then the
+       revision stage on its routed database
+   * - 2.1
+     - 0x21
+     - the main line: release 2.0 with four faults mended, from RTL to GDS,
+       then the revision stage on its routed database
 
 Release 2.0 is release 1.1's chip with 176 more clock gates in front of
 register groups that keep their value in most cycles (specification,
@@ -466,7 +472,8 @@ layout that make builds from the RTL carries revision zero, as release 1.0
 did, and passes the locked testbench unchanged. The chip that is handed
 over is that layout with the revision stamped by the revision stage
 (``flow/eco_revision.tcl``, ``make eco-layout``), which make runs on the
-routed database with ``REVISION`` = 0x20. Its RTL, model and testbench
+routed database with ``REVISION`` (0x20 in release 2.0, 0x21 in release
+2.1). Its RTL, model and testbench
 changes are patches in ``eco/revision/`` that take the value from
 ``REVISION`` and are applied to a copy under ``build/eco/revision/``. No
 start cell is moved, resized or removed. New cells take sites that held
@@ -481,14 +488,14 @@ fill cells, and only the fill cells under them are removed.
    * - Cells added
      - 28: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
        eight sg13g2_mux2_1, eight pairs of sg13g2_tiehi and sg13g2_tielo,
-       one pair a bit, side by side, and two sg13g2_buf_1 on
-       ``reply_index[2]`` and ``[3]``, which already drove the kit's limit
-       of 8 loads. The sign-off command counts 20, since it leaves out the
+       one pair a bit, side by side, and two sg13g2_buf_1 on the two
+       ``reply_index`` bits that already drove the kit's limit of 8 loads
+       (bits 2 and 3 in release 2.0, 3 and 5 in release 2.1). The sign-off command counts 20, since it leaves out the
        eight spare tie cells, whose outputs are open.
    * - Nets routed again
-     - 35: the 20 new nets and the 15 whose pins changed (the eight old D
-       nets of ``reply_data[31:24]``, the six ``reply_index`` outputs and the
-       next-state net of ``reply_index[2]``)
+     - 35 in both releases: the 20 new nets and the 15 whose pins changed
+       (in release 2.0 the eight old D nets of ``reply_data[31:24]``, the six
+       ``reply_index`` outputs and the next-state net of ``reply_index[2]``)
    * - Unchanged
      - Ports, pins and their order, die and core outline, the placement of
        every start cell, the clock tree, the scan chains and the power grid
@@ -499,13 +506,13 @@ For bit n of word 4 (24 to 31) they are the tie pair
 net ``design_revision_<n>`` from the tie cell of the bit's value, and the
 multiplexer ``revision_mux_<n>`` in front of the word register's D pin,
 with ``revision_decode`` and ``revision_select`` giving the multiplexers'
-select. At 0x20 bit 29 comes from its high tie cell, the others from the
-low ones.
+select. At 0x20 bit 29 comes from its high tie cell and at 0x21 bits 24
+and 29, the others from the low ones.
 
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
 
-   The 28 revision cells of release 2.0 (filled), among the configuration
+   The 28 revision cells of release 2.1 (filled), among the configuration
    engine's registers. Only the cells' own layers are drawn, so the rows
    around them show.
 
@@ -513,7 +520,8 @@ A later revision is a metal-only change: for each bit whose value changes,
 the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
 cell of its pair to the other (``make eco-metal-trial``, from ``REVISION``
 to ``REVISION`` + 1). It was tried on the release 1.1 layout (0x11 to
-0x12, ``runs/eco_revision.rst``) and has not been run on release 2.0. The
+0x12, ``runs/eco_revision.rst``) and on the stamped release 2.1 layout
+(0x21 to 0x22, two nets routed again, ``runs/release_2_1.rst``). The
 hand-off views (``make eco-after-signoff``, in
 ``build/eco/revision/views/``) come from the stamped layout.
 

@@ -948,6 +948,10 @@ byte.
      - 0x00
    * - 2.0 stamped (the revision stage on the release 2.0 layout)
      - 0x20
+   * - 2.1 as laid out
+     - 0x00
+   * - 2.1 stamped (the revision stage on the release 2.1 layout)
+     - 0x21
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -958,7 +962,7 @@ multiplexer that feeds that bit of the reply word register. A later change
 of the revision is then a metal-only change, which moves each changed bit's
 net from one tie cell to the other. Bit n of word 4 (n from 24 to 31) uses
 the cells and nets below, all under ``u_core.u_cfg``, with the same names
-in release 1.1 and in the stamped release 2.0 chip.
+in release 1.1 and in the stamped release 2.0 and 2.1 chips.
 
 .. list-table::
    :header-rows: 1
@@ -970,12 +974,13 @@ in release 1.1 and in the stamped release 2.0 chip.
    * - ``revision_tie_high_<n>``
      - sg13g2_tiehi
      - Drives ``design_revision_<n>`` where bit n is 1 (n = 24 and 28 in
-       release 1.1, n = 29 in release 2.0), otherwise spare
+       release 1.1, n = 29 in release 2.0, n = 24 and 29 in release 2.1),
+       otherwise spare
    * - ``revision_tie_low_<n>``
      - sg13g2_tielo
      - Drives ``design_revision_<n>`` where bit n is 0 (n = 25 to 27 and 29
-       to 31 in release 1.1, n = 24 to 28, 30 and 31 in release 2.0),
-       otherwise spare
+       to 31 in release 1.1, n = 24 to 28, 30 and 31 in release 2.0, n = 25
+       to 28, 30 and 31 in release 2.1), otherwise spare
    * - ``design_revision_<n>`` (net)
      -
      - The revision bit, into input A1 of ``revision_mux_<n>``
@@ -992,9 +997,9 @@ in release 1.1 and in the stamped release 2.0 chip.
        multiplexers, high on the step of ``reply_index`` from 3 to 4
    * - ``revision_fanout_<b>``, ``revision_index_<b>`` (net)
      - sg13g2_buf_1
-     - In release 2.0 only, for ``reply_index`` bits b = 2 and 3: takes
-       the decode's input and one old load off ``reply_index[b]``, which
-       already drove 8 loads, the kit's limit
+     - In releases 2.0 (b = 2 and 3) and 2.1 (b = 3 and 5), for each
+       ``reply_index`` bit b that already drove 8 loads, the kit's limit:
+       takes the decode's input and one old load off ``reply_index[b]``
 
 To change the revision of a stamped layout, disconnect the tie cell of
 the old value from ``design_revision_<n>`` for each bit that changes,
@@ -1004,9 +1009,10 @@ trial, not a release, from ``REVISION`` to ``REVISION`` + 1
 (``flow/eco_revision_metal.tcl``), and ``scripts/check_metal_only.py``
 requires the routed DEF to keep its cells, pins, supply wiring and groups.
 On the release 1.1 layout it went from 0x11 to 0x12 and routed two nets
-again (``runs/eco_revision.rst``). From 0x20 to 0x21 on the stamped
-release 2.0 layout only ``design_revision_24`` moves, and that trial has
-not been run yet.
+again (``runs/eco_revision.rst``). On the stamped release 2.1 layout it
+went from 0x21 to 0x22 and routed ``design_revision_24`` and
+``design_revision_25`` again, with no cell added, removed, resized or
+moved (``runs/release_2_1.rst``).
 
 Concurrent requests
 ===================

@@ -386,6 +386,10 @@ to fail once on a bad input.
        the top metals for power only
    * - TopMetal2 spacing
      - Measured on the final layout for the rule TM2.bR, in straps and rings
+   * - Fill spacing (``scripts/check_fill_space.py``)
+     - Fill-to-fill space on the filled GDS by the kit's filler rules
+       (AFil.b, GFil.c, M1Fil.b to M5Fil.b), so that a fault of the own fill
+       shows before the kit's slower deck runs
    * - IR maps
      - Static drop maps for functional and shift activity
    * - Power table (``make power-table``)

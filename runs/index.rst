@@ -181,6 +181,36 @@ the router's markers, and area is placed standard-cell area.
      - 6
      - 0
      - 1.350
+   * - ``release_2_1.rst``, first layout of the repaired RTL, stopped in
+       its sign-off run for a testbench change and an equivalence fault
+     - c99a004
+     - routed, filled GDS, stamp
+     - +1.002
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - not read
+   * - ``release_2_1.rst``, layout with the defined ring reads, stopped
+       at the revision stage on an antenna violation
+     - 319c1ed
+     - routed, filled GDS
+     - +0.065
+     - 0
+     - +0.093 (fast)
+     - 11
+     - 0
+     - 1.450
+   * - ``release_2_1.rst``, release 2.1 run, route stage again with the
+       antenna rounds
+     - 3e2f801
+     - sign-off FAIL on drc alone (2 fill markers), 40.47 mW
+     - +0.065
+     - 0
+     - +0.093 (fast)
+     - 11
+     - 0 (router), 2 (kit, fill)
+     - 1.450
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -229,3 +259,11 @@ sign-off's, and its area column is the routed standard-cell area without
 fill. The stamped chip (dfd27e9) is the revision stage on that database,
 built again after the first run's stamp failed the fanout limit; the rest
 of that run stood (``release_2_0.rst``).
+
+Release 2.1 (3e2f801) rebuilt every level from the repaired RTL with the
+floorplan at 53.7% utilization. Its timing columns are the flow's routed
+timing, which sign-off's slack check read as the same worst slacks, and the
+DRC column counts the router's markers and, for the last row, the kit
+deck's two fill markers. The first two rows' layouts were built from the
+RTL of their commits and stopped as the record describes
+(``release_2_1.rst``).

@@ -121,3 +121,171 @@ sizes the core at 53.7%, which keeps release 2.0's core of 2098.1 x 2097.9
 um and die of 2859 um with the same pad ring. The target of a square core
 at 52% utilization is therefore missed by 1.7 points, and is listed as open
 in the README.
+
+Runs to the release
+-------------------
+
+The first layout of the repaired RTL (c99a004) met timing with +1.002 ns at
+the slow corner after routing. Its sign-off run was stopped when a test of
+the clock-gating testbench was extended, and again when the placed
+netlist's equivalence run in CI ended without a proof:
+
+::
+
+  Warning: [SV-276] rtl/sched_engine.sv:448: this read of queue_differs can pass the end of [0:11]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
+  [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The ring has 12 slots and 4-bit positions, so reads at the head and at the
+candidate were undefined for the four codes above 11, which the design never
+reaches but the proof must cover. Those reads now take slot 0 there
+(319c1ed), and the placed netlist is proved equal to the RTL.
+
+The layout of 319c1ed placed differently. Setup closed at +0.065 ns at the
+slow corner, on a path from a slot-table copy register through the vote to
+``entry_differs`` whose long wires the repair left at slews of 1.0 to 1.3 ns,
+and global routing had 11 tracks of overflow on 11 gcell edges that detailed
+routing resolved. The functional repair round put a hold buffer for
+``rmii1_rxd_1`` far from its input pad, and the pad's net then broke the
+antenna rule on Metal5:
+
+::
+
+  Net: _000915_
+    Layer: Metal5
+      Cumulative area ratio:  364.33
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+  Error: eco_revision.tcl, 464 eco: 1 antenna violations after 3 rounds
+
+The repair rounds had no antenna repair, and port nets are dont_touch, which
+keeps diodes off them, so the revision stage, which inherits the routed
+database, stopped on it. The repair rounds and the revision stage now lift
+the guard from the nets in the antenna report while diodes go in
+(3e2f801). The route stage built again with that script ends its functional
+round with no antenna violation:
+
+::
+
+  route: func eco: 1 antenna violations
+  route: func eco: antenna round 1: 0 antenna violations
+
+Metal-only trial of the next revision
+-------------------------------------
+
+``make eco-metal-trial`` ran on the stamped release 2.1 layout of the
+release run's build, from 0x21 to 0x22. Two nets move to the other tie cell
+of their pairs and nothing else changes:
+
+::
+
+  trial: 2 nets to route
+  trial: 0 antenna violations
+  trial: 0 cells added, removed, resized, moved or turned
+  trial: 0 router violations
+  metal-only: cells, pins and supply wiring identical; 2 nets rerouted (u_core.u_cfg.design_revision_24, u_core.u_cfg.design_revision_25); revision 0x22 in the tie cells as expected
+
+``make eco-metal-trial-faults`` rejected the start layout against the trial
+(``revision 0x21 in the tie cells WRONG``) and the value fault. The trial
+was not streamed to GDS or signed off.
+
+Release run of 3e2f801
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clone of 3e2f801, whose
+build folder held the synthesis, placement and clock tree of the same inputs
+from the run of 319c1ed. The route stage, the stamp and the release's own
+checks took 24 minutes, and the release's sign-off run 1 h 43 min:
+
+::
+
+  PASS  slack        57 of 57 items passed, 951 s
+  PASS  power        4 of 4 items passed, 1172 s
+  PASS  lvs          24 of 24 items passed, 2942 s
+  PASS  mutants      2 of 2 items passed, 3802 s
+        note: all: 86.7% by the design's own bench alone, which is what binds at a release
+        note: control: 100.0% by the design's own bench alone, which is what binds at a release
+  FAIL  drc          3 of 4 items passed, 6228 s
+        fail rule/M3Fil.b: 2 of 'Min. Metal3:filler space = 0.42' at (2176.59, 1267.98) in reims_tts, (2176.59, 1267.98) in reims_tts
+  SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: drc; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The two markers lie between a 1 um square of Metal3 fill at (2175.44,
+1268.11) to (2176.44, 1269.11) and a bar at (2176.74, 1266.85) to (2181.54,
+1267.85), whose corners are 0.30 um across and 0.26 um up, 0.40 um apart.
+The fill script fills each tile pattern by pattern and hands the next
+pattern the region that stays 0.42 um from the fill placed so far. The
+kit's fill call returns that region in two parts, what is left of the
+polygons it filled, already clear of the margin, and the polygons that took
+no fill at all, whole. A free polygon beside a filled one thus came back
+without the margin of the bar, and the square of a later pattern went into
+it. The script now takes the margin of the pattern's fill off both parts
+(f85744d). ``make fill-space`` applies the kit's filler spacing rules to a
+filled GDS in seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50, 25, 25
+
+   * - GDS
+     - M3Fil.b markers
+     - Other filler rules
+   * - The run's, filled before the fix
+     - 2, the run's two
+     - 0
+   * - The run's unfilled GDS filled again with the fix (117 s)
+     - 0
+     - 0
+
+The densities of the filled-again GDS are unchanged to two decimals (Metal3
+to Metal5 windows from 28.75% and 26.95%). Its kit DRC has not been run.
+
+Every other check of the release passed. The routing row is the ``tool:``
+row of ``signoff/pending``, tried again with signoff 1.6d: ``top_layer``
+still counts the 64 bond pads on TopMetal2. The own checks of the layout
+passed: floorplan, outline, signal layers, clock check at 9 mode and corner
+pairs (insertion 2.905 ns derated, skew 0.493 ns core, 0.189 ns RMII, 0.490
+ns worst shift group, least lock-up margin 12.125 ns at slow), scan, capture
+and reset simulations, TopMetal2 spacing, the pad table in the GDS, drop
+analysis (functional 0.368% VDD and 0.343% VSS at the measured power, 0.460%
+and 0.429% at 1.25 times, shift 0.343% and 0.250%), and the views with
+their read-back (0 failures).
+
+.. list-table:: Release 2.0 against the release 2.1 layout
+   :header-rows: 1
+   :widths: 40, 30, 30
+
+   * - Figure
+     - Release 2.0 (72058da)
+     - Release 2.1 (3e2f801)
+   * - Setup WNS, slow, func
+     - +0.987 ns
+     - +0.065 ns
+   * - Hold WNS, fast
+     - +0.099 ns
+     - +0.093 ns
+   * - Power, sign-off
+     - 40.07 mW
+     - 40.47 mW
+   * - Cells from synthesis (sign-off count)
+     - 55,009
+     - 59,338
+   * - Timed endpoints, excepted
+     - 49,456, 24,542
+     - 51,703, 24,848
+   * - Drop, sign-off, VDD and VSS
+     - 0.295%, 0.324%
+     - 0.303%, 0.323%
+   * - Mutants, all and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+   * - Coverage, lines and branches
+     - 98.9%, 97.6%
+     - 99.0%, 97.1%
+
+The stamp (28 cells added, 35 nets routed, revision 0x21 in its tie cells)
+passed its own checks except the floorplan check, which reads its routed
+DEF (58.1% against 53.7% and the +4 points it allows). Its sign-off run
+started at 02:01 and was stopped by hand at the session's end, before its
+kit DRC could end. It had passed ``design``, ``size``, ``structure``,
+``placement``, ``antenna``, ``equiv``, ``bench``, ``parasitics``,
+``electrical``, ``slack``, ``corners`` and ``frozen`` (6 of 6). Its GDS
+carries the same fill fault. No run of the mended fill has been signed off,
+and the release's strict antenna count was stopped with it.

@@ -6,133 +6,168 @@ RMII at 100 Mb/s. A received frame is checked and stored in its port's own
 SRAM ring, and it leaves only inside the transmit windows of a slot table that
 is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
-shift clock, eleven SRAMs and an 84-pad ring. Release 2.0, which the main
-line builds, puts clock gates in front of every register group that keeps
-its value in most cycles, for about a third less power with the same
-function, pinout and targets.
+shift clock, eleven SRAMs and an 84-pad ring. Release 2.1, which the main
+line builds, is release 2.0's clock-gated chip with four design faults
+mended: a frame waiting in a transmit FIFO could start just after the core
+closed its window, a multicast frame cut by a reload of one destination went
+on or began on another, a frame with RX_ER in its preamble counted nowhere,
+and a core reset could move the slot-table SRAMs' inputs between clock
+edges.
 
-![Routed layout with seal ring, release 2.0 with its design revision (commit dfd27e9)](runs/layout_revision.png)
+![Routed layout with seal ring, release 2.1 with its design revision (run of commit 3e2f801)](runs/layout_revision.png)
 
-The routed layout of release 2.0 before fill, with the design revision
+The routed layout of release 2.1 before fill, with the design revision
 stamped; the unstamped layout (`runs/layout.png`) looks the same at this
-scale, and the placed design is pictured in `runs/placement.png`. The chip
-is 2859 um square (8.17 mm2), with the SRAMs in rows along the core's edges
-and the logic between them.
+scale. The chip is 2859 um square (8.17 mm2), with the SRAMs in rows along
+the core's edges and the logic between them.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit dfd27e9. It is release 1.1's chip with 176 more
-clock gates (300 in all): every register group that keeps its value in most
-cycles of the sustained workload loads through a gate of its own instead of
-a hold multiplexer, and each gate's enable is the OR of every condition
-that changes any of its bits (`doc/specification.rst`, Clock gating and
-Power). The testbench was locked before the RTL changed and passes
-unchanged, and each of the ten gated units is proved equal to its release
-1.1 RTL (`make unit-equivalence`). The layout is built from the RTL by the
-same flow and floorplan plan, and the revision stage of release 1.1 then
-stamps design revision 0x20 in reply word 4 on its routed database
-(`make eco-layout`, `REVISION` = 0x20). `signoff/reims_tts.toml` signs off
-the unstamped layout, which answers with revision zero as release 1.0 did,
-and `signoff/reims_tts_revision.toml` the stamped chip, both under the
-locked limits and with a power goal of at most 50 mW.
+Release 2.1 is the main line: its RTL is that of commit 319c1ed, its flow
+that of f85744d, and its layout was last built and signed off at 3e2f801,
+before the fill was mended. It is release 2.0's chip with four design
+faults mended, each with a run of its own testbench that fails on the
+release 2.0 RTL and passes now (`tb/edge_cases_tb.sv`; `runs/release_2_1.rst`):
 
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of 72058da, with an
-empty build folder, built the release 2.0 layout in 27 minutes and ran the
-sign-off command on it with the own checks beside it. It ended
+* A frame waiting in a transmit FIFO no longer starts after a reload, a
+  stop or a time load has closed its window in the core. The schedule
+  engine flags each destination 12 core cycles before an entry for it falls
+  due, from a ring of 12 prefetched entries. A stop takes effect 13 core
+  cycles after its record, a held time load waits for a cycle start that it
+  has flagged for 12 cycles, and the mover holds back new starts on the
+  flagged destinations and on every destination of a transfer that the load
+  cuts. An early end counts in TX_ABORTS, and sets its ALARM bit, only where
+  TX_EN was high.
+* A multicast transfer cut by a reload of one destination reaches every
+  other destination's transmitter at once, through a drop request that
+  passes the words queued for it.
+* A frame with RX_ER in its preamble or delimiter is in error and counts
+  once in RX_ERRORS.
+* A core reset no longer moves any input of the three slot-table SRAMs
+  between clock edges. The table's side of the configuration engine, the
+  slot table and the schedule engine's read side take a copy of the core
+  reset that asserts at a clock edge.
 
-    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+The interface (`doc/interface.rst`) states the new timings, and the
+specification the design. The locked testbench passes unchanged, the
+clock-gating testbench passes with its `cut_port0` run extended to a frame
+that an open drop request would lose, and the five gated units that the
+repairs leave alone are still proved equal to their release 1.1 RTL. The
+layout is built again from the RTL by the same flow, with the floorplan's
+utilization raised from 52% to 53.7% so that the 4,000 more cells keep
+release 2.0's core, die and pad ring, and the revision stage stamps design
+revision 0x21 on its routed database.
 
-with `power_mw` = 40.07 against the goal of 50. The same run's sign-off of
-the stamped chip failed `electrical` and was stopped: the revision stage tapped two
-`reply_index` outputs that already drove 8 loads, the kit's fanout limit.
-The stage now buffers such a tap (commit 2ae84fc), and make builds the
-stage's database again after such a change (dfd27e9); neither changes
-anything else that make builds. The stamp was built again at dfd27e9 from
-the same release layout and signed off with its own checks and strict
-antenna count:
+`make signoff SIGNOFF_ARGS=--record` in a clone of 3e2f801 built the layout
+and the stamp and ran the sign-off command on the layout with the own
+checks beside it. The clone's build folder held the synthesis, placement
+and clock tree of the same inputs from a run of 319c1ed, which make took
+over. It ended
 
-    SIGNOFF FAIL reims_tts_revision (not signed off): 28 passed; failed: mutants; open: routing; not applicable: lock, rebuilt, levels, record
+    SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: drc; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Its mutants check caught 25 of 30 against the 26 needed: the stamped
-chip's configuration did not list the clock-gating testbench as an extra
-bench, which catches the 26th on the same RTL. Every other check of that
-run passed, and the open `routing` row is the `tool:` row. With the
-testbench listed (commit 954944e), `signoff run --only mutants` on the same
-build caught 26 of 30 and 19 of 20. A whole run of the stamped chip with
-that configuration has not been made yet, so its verdict line stands as
-above.
+Every other check passed, with `power_mw` = 40.47 against the goal of 50,
+setup +0.065 ns and hold +0.093 ns, and every own check of the layout
+passed. The `drc` failure is two M3Fil.b markers between two of the
+project's own Metal3 fill shapes, whose corners lay 0.40 um apart: the fill
+script handed back the polygons that took no fill of a pattern without the
+margin of that pattern's fill. The script is mended (f85744d), and the own
+check `make fill-space`, now one of `make signoff`'s own checks, finds the
+two markers on the run's GDS and none on the GDS filled again with the
+mended script. A sign-off run of the filled-again layout has not been made,
+so release 2.1 is not yet signed off.
 
-The clone's folder had no locked files beside it, so `lock` was run on its
-own in the checkout, where it passes for both. Neither configuration is
-signed off: the one open row of the release layout is the `tool:` routing
-row of `signoff/pending`, as for releases 1.0 and 1.1. Every own check
-passed on both layouts. The memory in use on the machine peaked at 27.1 GB
-while the release's sign-off run and the stamp's strict antenna count ran
-side by side, and at 29.7 GB at 10:19:05 during the stamp's run, when both
-layouts' strict antenna counts ran beside it (`build/signoff/memory.log`,
-`memory_stamp.log`).
+The stamp's sign-off run was stopped by hand after its first checks, since
+its kit DRC could not end within this session. It passed `design`, `size`,
+`structure`, `placement`, `antenna`, `equiv`, `bench`, `parasitics`,
+`electrical`, `slack`, `corners` and `frozen` (6 of 6); its GDS has the
+same fill. Of the stamp's own checks, the floorplan check failed: it reads
+the stamped layout's routed DEF, where cells and SRAMs fill 58.1% of the
+core against the 53.7% target and its +4 points. Every other own check of
+the stamp passed. The neighbouring releases' figures are in the table
+below. The run, the causes and the fixes are in `runs/release_2_1.rst`.
 
-| Power by group, sustained workload, typical corner (mW) | Release 1.1 (0ee78d7) | Release 2.0 (dfd27e9) | Stamped chip |
-|---|---|---|---|
-| Flops without a gate | 32.58 | 12.38 | 12.38 |
-| Flops behind a gate | 0.18 | 0.93 | 0.93 |
-| Clock tree (buffers, inverters, hub cells) | 16.81 | 13.29 | 13.29 |
-| Clock gates | 0.20 | 0.50 | 0.50 |
-| Pads (the board's 10 pF on 25 outputs) | 11.77 | 11.77 | 11.77 |
-| SRAMs | 0.10 | 0.10 | 0.10 |
-| Every other cell | 1.05 | 1.10 | 1.10 |
-| Total | 62.69 | 40.07 | 40.07 |
+| Figure | Release 2.0 (dfd27e9) | Release 2.1 layout (3e2f801) |
+|---|---|---|
+| Sign-off verdict | OPEN, only the `tool:` routing row | FAIL on `drc` alone (2 fill markers, mended in the flow since), routing open |
+| Sign-off power, sustained workload, typical corner (goal at most 50 mW) | 40.07 mW | 40.47 mW |
+| Clock gates, flops behind a gate | 300, 9,090 of 12,571 | 325, 9,723 of 13,298 |
+| Standard cells from synthesis (sign-off count), routed standard cells | 55,009, 69,812 placed | 59,338, 73,876 |
+| Die and core | 2859 um square, core 2098.1 x 2097.9 um | the same, at 53.7% utilization instead of 52% |
+| Setup WNS, slow: func, capture, shift | +0.987, +0.987, +2.157 ns | +0.065, +0.065, +1.113 ns (flow) |
+| Hold WNS, fast | +0.099 ns (func) | +0.093 ns |
+| Core clock insertion, slow (limit 3.5 ns) | 2.725 ns | 2.905 ns |
+| Skew, slow: core, RMII, worst shift group (limit 0.7 ns) | 0.497, 0.242, 0.476 ns | 0.493, 0.189, 0.490 ns |
+| Static drop, sign-off: VDD, VSS (bar 1.6%) | 0.295%, 0.324% | 0.303%, 0.323% |
+| Static drop, own, at 1.25 times functional power: VDD, VSS; in shift (limit 2%) | 0.481%, 0.433%; 0.319%, 0.246% | 0.460%, 0.429%; 0.343%, 0.250% |
+| Exceptions, excepted of timed endpoints | 26, 24,542 of 49,456 | 26, 24,848 of 51,703 |
+| Equivalence | `rtl` pass | `rtl` 7 of 7, `equiv` 6 of 6; the placed netlist proved equal to the RTL (`make equivalence`) |
+| Bench, mutants, coverage | 603 Mb/s, 26/30 and 19/20, 98.9/97.6% | 603 Mb/s, 26/30 (86.7%) and 20/20, 99.0/97.1% |
+| DRC, LVS, antenna (sign-off) | 0, 24 of 24, 0 | 2 fill markers, 24 of 24, 0 |
+| Revision stage: cells added, nets routed | 28, 35 | 28, 35 |
 
-The tables by unit are `runs/power_release_1_1.rst` (with the expected
-saving that the specification carries), `runs/power_release_2_0.rst` and
-`runs/power_revision.rst`, each generated by `scripts/power_budget.py` from
-its run's instance table. The run, its own checks and the comparison with
-the budget are in `runs/release_2_0.rst`.
+| Power by group, sustained workload, typical corner (mW) | Release 2.0 (dfd27e9) | Release 2.1 (3e2f801) |
+|---|---|---|
+| Flops without a gate | 12.38 | 12.58 |
+| Flops behind a gate | 0.93 | 0.93 |
+| Clock tree (buffers, inverters, hub cells) | 13.29 | 13.38 |
+| Clock gates | 0.50 | 0.54 |
+| Pads (the board's 10 pF on 25 outputs) | 11.77 | 11.77 |
+| SRAMs | 0.10 | 0.10 |
+| Every other cell | 1.10 | 1.16 |
+| Total | 40.07 | 40.47 |
 
-| Figure | Release 1.1 (0ee78d7) | Release 2.0 (dfd27e9) | Stamped chip |
-|---|---|---|---|
-| Sign-off verdict | OPEN, only the `tool:` routing row | OPEN, 27 passed, only the `tool:` routing row | FAIL on `mutants` alone (25 of 30), routing open; `mutants` passes with the clock-gating testbench (954944e) |
-| Sign-off power, sustained workload, typical corner (goal at most 50 mW) | 62.69 mW | 40.07 mW | 40.07 mW |
-| Clock gates, flops behind a gate | 124, 3,936 of 12,569 | 300, 9,090 of 12,571 | the same |
-| Standard cells from synthesis, placed cells (sign-off `placed_cells`) | 55,557 and 67,683 | 55,009 and 69,812 | 55,009 and 69,840 |
-| Die and core | 2859 um square, core 2098.1 x 2097.9 um | the same | the same |
-| Setup WNS, slow: func, capture, shift | +1.083, +1.083, +2.378 ns | +0.987, +0.987, +2.157 ns | +0.637, +0.637, +2.157 ns |
-| Hold WNS, fast: func, capture, shift | +0.048, +0.048, +0.082 ns | +0.099, +0.099, +0.098 ns | +0.099, +0.099, +0.098 ns |
-| Worst setup into reply word bits 31:24, slow (`make reply-slack`) | +1.190 ns | +1.038 ns | +0.637 ns |
-| Core clock insertion, slow (limit 3.5 ns) | 2.475 ns | 2.725 ns | 2.725 ns |
-| Skew, slow: core, RMII, worst shift group (limit 0.7 ns) | 0.207, 0.166, 0.194 ns | 0.497, 0.242, 0.476 ns | 0.497, 0.242, 0.476 ns |
-| Static drop, sign-off: VDD, VSS (bar 1.6%) | 0.370%, 0.443% | 0.295%, 0.324% | 0.295%, 0.324% |
-| Static drop, own, at 1.25 times functional power: VDD, VSS; in shift (limit 2%) | 0.431%, 0.391%; 0.284%, 0.207% | 0.481%, 0.433%; 0.319%, 0.246% | 0.481%, 0.433%; 0.319%, 0.246% |
-| Exceptions, excepted of timed endpoints | 26, 24,244 of 49,092 | 26, 24,542 of 49,456 | 26, 24,542 of 49,456 |
-| Equivalence | `rtl` 12,523 registers | `rtl` pass; each gated unit proved equal to release 1.1 | `rtl` pass, to the patched RTL |
-| Bench, mutants, coverage | 603 Mb/s, 28/30 and 20/20, 99.0/98.0% | 603 Mb/s, 26/30 and 19/20 (25/30 by the locked bench alone), 98.9/97.6% | 603 Mb/s (locked testbench with the revision patch), 25/30 and 19/20 in the run of dfd27e9 without the clock-gating testbench, 26/30 and 19/20 with it (954944e, `--only mutants`), 98.9/97.6% |
-| DRC, LVS, antenna (sign-off), strict antenna | 0, 24 of 24, 0, 0 | 0, 24 of 24, 0, 0 markers | 0, 24 of 24, 0, 0 markers |
-| Revision stage: cells added (sign-off count, own count), nets routed | 18, 26, 33 | | 20, 28, 35 |
+The table by unit is `runs/power_release_2_1.rst`, which
+`scripts/power_budget.py` wrote from the run's instance table.
 
-## Releases 1.0 and 1.1
+## Earlier releases
 
-Release 1.0 is commit a31df8b and release 1.1, the design revision 0x11 as
-an ECO on the routed release 1.0 layout, is commit 0ee78d7. Each builds from
-its own commit and from nothing on the main line:
+Release 1.0 is commit a31df8b, release 1.1 (the design revision 0x11 as an
+ECO on the routed release 1.0 layout) is commit 0ee78d7, and release 2.0
+(the clock-gated RTL, its layout and the stamp 0x20) is commit dfd27e9, whose
+records end at ead538f. Each builds from its own commit and from nothing on
+the main line:
 
-    git worktree add ../reims-1.1 0ee78d7
-    cd ../reims-1.1 && make signoff SIGNOFF_ARGS=--record
+    git worktree add ../reims-2.0 ead538f
+    cd ../reims-2.0 && make signoff SIGNOFF_ARGS=--record
 
 `make signoff` at 0ee78d7 rebuilds release 1.0 bit for bit, builds the ECO
 on it and signs off both (3 h 32 min from an empty build folder); at
-a31df8b it builds and signs off release 1.0 alone. Their records stay as
-history: `runs/release.rst` and `runs/eco_revision.rst`. Both ended
-`SIGNOFF OPEN` with only the `tool:` routing row open.
+a31df8b it builds and signs off release 1.0 alone; at ead538f it builds
+release 2.0 and its stamp. Their records stay as history:
+`runs/release.rst`, `runs/eco_revision.rst` and `runs/release_2_0.rst`,
+with release 2.0's power tables `runs/power_release_1_1.rst` and
+`runs/power_release_2_0.rst`. Releases 1.0 and 1.1 ended `SIGNOFF OPEN`
+with only the `tool:` routing row open. Release 2.0's layout ended the same
+way with 40.07 mW against the 50 mW goal; its stamp's run failed `mutants`
+(25 of 30) because its configuration lacked the clock-gating testbench,
+which passed on its own (26 of 30) once listed.
+
+Two checks of release 2.0 no longer apply to the main line whole and run
+at ead538f: `make unit-equivalence` over all ten gated units, which proves
+each against its release 1.1 RTL (the main line's test command keeps the
+five units that release 2.1 leaves unchanged), and `make gate-mutants`,
+whose survivors are tried by that proof.
 
 ## Targets and results
 
-Every figure is release 2.0's from the release runs above (72058da for the
-layout, dfd27e9 for the stamp), unless the row names another commit. Where
-the stamped chip differs, both are given.
+Every figure in this table is release 2.0's, from its release runs (72058da
+for the layout, dfd27e9 for the stamp), unless the row names another
+commit, because release 2.1 is not yet signed off. Release 2.1's layout run
+(3e2f801) gives the figures of the table in section Release 2.1, and
+against the targets below it differs in these: setup WNS +0.065 ns at the
+slow corner (func and capture), insertion 2.905 ns, skew 0.493 ns core,
+0.189 ns RMII and 0.490 ns in the worst shift group, the sign-off drop
+0.303% and 0.323%, power 40.47 mW, 59,338 cells from synthesis, coverage
+99.0% and 97.1%, mutants 26 of 30 and 20 of 20, global route 11 tracks over
+capacity on 11 gcell edges (detailed route clean), and sign-off `drc` with
+two fill markers. The square core at 52% is missed: the core keeps
+2098.1 x 2097.9 um at 53.7%, so that the die stays within its goal of
+8.18 mm2 (`runs/release_2_1.rst`, Cost).
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
-| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.987 ns (func and capture), +2.157 ns (shift) at the slow corner, +0.637 ns on the stamped chip, into the reply word; least hold +0.098 ns (shift, fast corner); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 72058da, dfd27e9; `runs/release_2_0.rst` |
+| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.987 ns (func and capture), +2.157 ns (shift) at the slow corner, +0.637 ns on the stamped chip, into the reply word; least hold +0.098 ns (shift, fast corner); no failing endpoint in any mode at any of the three corners (`runs/release_2_0.rst`; `runs/timing_summary_revision.rst` is the release 2.0 stamp's, `runs/timing_summary.rst` now release 2.1's layout) | 72058da, dfd27e9; `runs/release_2_0.rst` |
 | RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 10 of 10 | 72058da |
 | RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +8.940 ns, hold +0.971 ns (slow); +9.553 / +1.421 ns (fast), flow timing | 72058da |
 | RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +2.200 ns (slow), hold +2.560 ns (fast), flow timing; sign-off `slack` passes every port item | 72058da |
@@ -146,7 +181,7 @@ the stamped chip differs, both are given.
 | Square core at 52% utilization | core 2098.1 x 2097.9 um; cells and SRAMs fill 55.3% of it after repair, 51.9% at the floorplan (`make check-outline`) | 72058da |
 | Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 72058da, dfd27e9 |
 | Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row) | 72058da, dfd27e9 |
-| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.324% VSS at 40.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.384% VDD and 0.346% VSS at the measured power (0.481% and 0.433% at 1.25 times), shift 0.319% VDD and 0.246% VSS (`runs/ir_func.png`, `runs/ir_shift.png`) | 72058da |
+| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.324% VSS at 40.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.384% VDD and 0.346% VSS at the measured power (0.481% and 0.433% at 1.25 times), shift 0.319% VDD and 0.246% VSS (`runs/release_2_0.rst`; the maps `runs/ir_func.png` and `runs/ir_shift.png` are now release 2.1's layout) | 72058da |
 | Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 40.07 mW (release 1.1: 62.69 mW), 40.07 mW stamped | 72058da, dfd27e9 |
 | First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words | dfd27e9 |
 | Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 72058da |
@@ -179,15 +214,31 @@ during shift.
 
 Open, and listed with their figures in `signoff/pending` or the records:
 
+* Release 2.1 is not signed off. Its layout's run failed `drc` on two
+  markers of the project's own Metal3 fill, since mended in the fill script
+  and cleared on the filled-again GDS by `make fill-space`, and the stamp's
+  run was stopped after its first checks. A whole `make signoff` of the
+  current commit has not been made.
+* The square core at 52% utilization: release 2.1 keeps release 2.0's core
+  at 53.7%, because 52% would need a die of 8.37 mm2, over the die-area
+  goal. The stamped layout's own floorplan check fails on this, at 58.1%
+  after routing against the target's +4 points.
+* Setup closes with +0.065 ns at the slow corner in release 2.1's layout,
+  on a path through the slot-table vote whose long wires the repair left
+  with slews of 1.0 to 1.3 ns.
+* The slot-table repair at a core reset is judged at the macro pins in RTL
+  simulation (`edge_cases_tb`, `table_write_reset`). No simulation of the
+  kit's SRAM model with timing checks on an annotated netlist was run.
+
 * The sign-off command's `routing` check counts the 64 bond pads, which the
   kit draws on TopMetal2, as signal nets above Metal5, in both
   configurations. No signal wire runs above Metal5, and
   `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in.
   The rows begin with `tool:`, and the command's version 1.6d still fails
   them.
-* 8 of 40 sampled mutants of the new gate enables survive both testbenches
-  (`make gate-mutants`; `runs/release_2_0.rst`, Gate-enable mutants). Each
-  needs a run that meets its case.
+* 8 of 40 sampled mutants of release 2.0's gate enables survive both
+  testbenches (`make gate-mutants` at ead538f; `runs/release_2_0.rst`,
+  Gate-enable mutants). Each needs a run that meets its case.
 * The sign-off mutants check catches 26 of 30, exactly its bar. Two
   survivors of the draw (the guardian's clear value, the rewrite cancel on
   an entry with address bit 2 set) need runs that no testbench has yet,
@@ -200,8 +251,9 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * The Liberty views model functional mode only, and the LEF abstract's
   obstructions meet the pin edges with no spacing (`doc/integration.rst`,
   Hand-off views).
-* The metal-only trial of the next revision (`make eco-metal-trial`) has not
-  been run on release 2.0.
+* The metal-only trial of the next revision (`make eco-metal-trial`) ran on
+  the stamped release 2.1 layout (0x21 to 0x22, two nets routed again, no
+  cell changed) and was not streamed to GDS or signed off.
 
 ## Building and testing
 
@@ -211,10 +263,12 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the document check, the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks (with
-the clock-gating testbench as an extra bench), the revision stage's copy,
-model, bench and fault run, the unit benches, the unit proofs against
-release 1.1 with their fault case, the clock-gating fault runs, the
-testbench with the RTL's assertions, each with its fault cases, the flow
+the clock-gating and edge-case testbenches as extra benches), the revision
+stage's copy, model, bench and fault run, the unit benches, the unit proofs
+against release 1.1 of the five gated units that release 2.1 leaves
+unchanged with their fault case, the clock-gating fault runs, the edge-case
+testbench on the RTL and on the release 2.0 RTL (where every run must fail),
+the testbench with the RTL's assertions, each with its fault cases, the flow
 through global placement, the floorplan and scan check with its fault
 cases, the flow's own fault cases, the equivalence of the placed netlist
 with the RTL, the sign-off command's early run on the placed layout, the
@@ -222,7 +276,7 @@ outline check, the shift and reset simulations on the placed netlist, and
 the fault cases of every own check. It ends with a line `N passed, M
 failed`.
 
-`make signoff` builds release 2.0 from the RTL to the filled GDS, stamps
+`make signoff` builds release 2.1 from the RTL to the filled GDS, stamps
 the revision on it, and signs off both configurations one after the other
 (`build/signoff/reims_tts/`, then `build/signoff/reims_tts_revision/`), each
 at six jobs, with one layout's own checks and the other layout's strict
@@ -230,15 +284,15 @@ antenna count beside each run. Then come the drop analysis on each run's
 functional workload, the hand-off views of both layouts with their
 read-back, the timing summaries (`runs/timing_summary.rst`,
 `runs/timing_summary_revision.rst`) and the power tables
-(`runs/power_release_2_0.rst`, `runs/power_revision.rst`). A failed check
+(`runs/power_release_2_1.rst`, `runs/power_revision.rst`). A failed check
 does not stop the others, and the target fails at the end if any did. The
 two sign-off runs no longer go side by side, because two runs in their DRC
 took the 48 GB machine to its limit. `scripts/memory_peak.py` samples the
 memory in use for the whole target and prints its peak at the end
-(`build/signoff/memory.log`). The release run of 72058da took 27 minutes for the
-layouts and 84 minutes for the release's sign-off run with its own checks,
-most of it the kit's extra DRC rules on one core; the stamp's rebuild and
-sign-off took 1 h 53 min, most of it again the extra DRC rules.
+(`build/signoff/memory.log`). In the run of 3e2f801 the route stage, the
+stamp and its checks took 24 minutes (synthesis, placement and the tree were
+taken over from an earlier run), and the release's sign-off run 1 h 43 min,
+104 minutes of it the kit's extra DRC rules on one core.
 
 | target | what it makes |
 |---|---|
@@ -258,6 +312,7 @@ sign-off took 1 h 53 min, most of it again the extra DRC rules.
 | `make scan-sim`, `make capture-sim`, `make reset-sim` | shift through every chain, the capture procedure and the four-state reset run on the routed netlist (`build/netlist_sim/`) |
 | `make ir-drop`, `make ir-maps` | static drop in functional and shift modes from the supply pads, and its maps |
 | `make tm2-spacing` | TopMetal2 spacing (TM2.bR) on the GDS |
+| `make fill-space`, `make fill-space-faults` | fill-to-fill spacing of the filled GDS by the kit's filler rules (AFil.b, GFil.c, M1Fil.b to M5Fil.b), and three small layouts that it must reject |
 | `make strict-antenna` | the stricter antenna count on the GDS |
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make signoff` | all of the above and the sign-off command |
@@ -267,14 +322,15 @@ sign-off took 1 h 53 min, most of it again the extra DRC rules.
 | `make views-check-faults` | the view check on edited copies (`tests/cases/view_faults/`), each of which it must reject |
 | `make timing-summary` | setup and hold by mode and corner from a sign-off folder (`TIMING_FROM`) into `runs/timing_summary.rst`, checked against the run's report |
 | `make timing-summary-faults` | the summary on edited copies of a small sign-off folder (`tests/cases/timing_summary_faults/`), each of which it must reject |
-| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x20 unless given; `build/eco/revision/`) |
-| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.0 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
+| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x21 unless given; `build/eco/revision/`) |
+| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.1 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
 | `make eco-checks`, `make eco-after-signoff` | the own checks on the stamped layout, and after its sign-off run the drop analysis, its views with their read-back, its timing summary, power table and drop maps |
 | `make eco-bench`, `make eco-bench-fault`, `make eco-model` | the patched testbench in the simulator, the same on the unstamped RTL (which must fail by the revision check), and the patched model's tests |
 | `make eco-metal-trial`, `make eco-metal-trial-faults` | a trial of the next revision change on the stamped layout as a metal-only change (`REVISION` + 1: each changed bit moved to the other tie cell, only those nets routed again), the DEFs compared; and the comparison rejecting a change with new cells and a wrong value |
 | `make bench-assert` | every testbench run on the RTL with its assertions evaluated, and the largest first-word latency without contention (`build/bench_assert/`) |
-| `make unit-equivalence`, `make unit-equivalence-faults` | each gated unit proved equal to its release 1.1 RTL, and a guardian whose gate opens on its count alone (DR-35) rejected |
-| `make gate-mutants` | 40 sampled mutants of the new gate enables through the locked and the clock-gating testbenches, survivors tried by the unit proof (`build/gate_mutants/`) |
+| `make unit-equivalence`, `make unit-equivalence-faults` | each gated unit proved equal to its release 1.1 RTL (`UNIT_EQUIV_UNITS` names some; the repaired units of release 2.1 prove only at ead538f), and a guardian whose gate opens on its count alone (DR-35) rejected |
+| `make gate-mutants` | release 2.0's check, run at ead538f: 40 sampled mutants of the gate enables through the locked and the clock-gating testbenches, survivors tried by the unit proof (`build/gate_mutants/`) |
+| `make edge-cases`, `make edge-cases-release-fault` | the edge-case testbench with its full sweeps on `rtl/`, and on the release 2.0 RTL of ead538f, where every run must fail by its own checks (`build/edge_cases/`) |
 | `scripts/gating_faults.sh` | the clock-gating testbench on faulted copies of the RTL (`tests/cases/gating_faults/`), each of which it must reject |
 | `make power-table`, `make power-table-faults` | power by group and by unit from a sign-off run's instance table, and bad tables it must refuse |
 | `make reply-slack` | worst setup into the reply word's revision bits at the slow corner (`BUILD=build/eco/revision` for the stamped chip) |
@@ -297,14 +353,14 @@ check.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`specification.rst`), pins and registers (`interface.rst`), review table (`design_review.rst`), verification plan (`verification.rst`), integration notes (`integration.rst`), pinout (`pads.csv`) |
-| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.0) |
-| `tb/` | the self-checking top-level testbench and unit benches (release 1.1's, locked) and the clock-gating testbench |
+| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.1) |
+| `tb/` | the self-checking top-level testbench and unit benches (release 1.1's, locked), the clock-gating testbench and the edge-case testbench |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC for the `func`, `capture` and `shift` modes |
 | `eco/revision/` | the revision stage's patches of the RTL, model and testbench, which take `REVISION` |
 | `flow/` | floorplan, pads, macros, power grid, scan, placement, clock tree, routing and revision-stage scripts |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 2.0 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 2.1 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
 | `scripts/` | own checks, the power table and the test driver |
 | `runs/` | run table, run records and pictures |
 | `tests/cases/` | inputs for the model's scenarios and the checks' failure cases |
