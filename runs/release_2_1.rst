@@ -283,9 +283,13 @@ their read-back (0 failures).
 The stamp (28 cells added, 35 nets routed, revision 0x21 in its tie cells)
 passed its own checks except the floorplan check, which reads its routed
 DEF (58.1% against 53.7% and the +4 points it allows). Its sign-off run
-started at 02:01 and was stopped by hand at the session's end, before its
-kit DRC could end. It had passed ``design``, ``size``, ``structure``,
-``placement``, ``antenna``, ``equiv``, ``bench``, ``parasitics``,
-``electrical``, ``slack``, ``corners`` and ``frozen`` (6 of 6). Its GDS
-carries the same fill fault. No run of the mended fill has been signed off,
-and the release's strict antenna count was stopped with it.
+started at 02:01 and was stopped by hand at 02:57, with its kit DRC still
+running. By then every other check had passed (``frozen`` 6 of 6,
+``slack`` 57 of 57, ``lvs`` 24 of 24, ``mutants`` 86.7% of all, ``rtl``,
+``gatesim``, ``power``, ``ir``) and ``routing`` was open on its ``tool:``
+row, but ``goals`` and the verdict line were not reached. Its GDS carries
+the same fill as the release's, so its DRC would have met the same kind of
+fault. The strict antenna counts found 0 markers on both layouts (3751 s and
+4220 s). The memory in use peaked at 30.9 GB at 02:23:45, during the
+stamp's run beside the release's strict antenna count. No layout with the
+mended fill has been signed off.

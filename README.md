@@ -77,11 +77,11 @@ two markers on the run's GDS and none on the GDS filled again with the
 mended script. A sign-off run of the filled-again layout has not been made,
 so release 2.1 is not yet signed off.
 
-The stamp's sign-off run was stopped by hand after its first checks, since
-its kit DRC could not end within this session. It passed `design`, `size`,
-`structure`, `placement`, `antenna`, `equiv`, `bench`, `parasitics`,
-`electrical`, `slack`, `corners` and `frozen` (6 of 6); its GDS has the
-same fill. Of the stamp's own checks, the floorplan check failed: it reads
+The stamp's sign-off run was stopped by hand while its kit DRC ran, since
+that could not end within the session. Every other check of it had passed,
+`frozen` 6 of 6, `slack`, `lvs`, `mutants`, `rtl`, `gatesim`, `power` and
+`ir` among them, with `routing` open on its `tool:` row; its GDS has the
+same fill. The strict antenna counts found 0 markers on both layouts. Of the stamp's own checks, the floorplan check failed: it reads
 the stamped layout's routed DEF, where cells and SRAMs fill 58.1% of the
 core against the 53.7% target and its +4 points. Every other own check of
 the stamp passed. The neighbouring releases' figures are in the table
@@ -217,7 +217,7 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * Release 2.1 is not signed off. Its layout's run failed `drc` on two
   markers of the project's own Metal3 fill, since mended in the fill script
   and cleared on the filled-again GDS by `make fill-space`, and the stamp's
-  run was stopped after its first checks. A whole `make signoff` of the
+  run was stopped in its kit DRC, with every other check passed. A whole `make signoff` of the
   current commit has not been made.
 * The square core at 52% utilization: release 2.1 keeps release 2.0's core
   at 53.7%, because 52% would need a die of 8.37 mm2, over the die-area
