@@ -439,13 +439,16 @@ eco-layout: $(ECO_DESIGN)
 	magick $(ECO_DIR)/gds/eco_cells.png -resize 500x500 -colors 32 $(ECO_IMAGE)
 
 # The release's own checks on the stamped layout. The floorplan check reads
-# the routed DEF, since the ECO has no placed one. make signoff runs the
-# stamp's strict antenna count beside the release's sign-off run.
+# the routed DEF, since the ECO has no placed one, and counts utilization
+# from the release's placed DEF, which is the stamp's placement (the tree,
+# the routing repairs and the stamp's cells come after it). make signoff
+# runs the stamp's strict antenna count beside the release's sign-off run.
 eco-checks:
 	@$(HEAVY); \
 	status=0; \
 	echo "=== $$(date +%T) $(ECO_NAME): check-floorplan"; \
-	heavy python3 scripts/check_floorplan.py --def $(ECO_DEF) --pads doc/pads.csv --settings flow/settings.tcl \
+	heavy python3 scripts/check_floorplan.py --def $(ECO_DEF) --placed-def $(BUILD)/place/reims_tts.def \
+	  --pads doc/pads.csv --settings flow/settings.tcl \
 	  --chains $(BUILD)/place/scan_chains.txt || { echo "own check failed: $(ECO_NAME) check-floorplan"; status=1; }; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  echo "=== $$(date +%T) $(ECO_NAME): $$check"; \

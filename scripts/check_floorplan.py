@@ -146,6 +146,9 @@ def box_of(design, sizes, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--placed-def", help="placed design whose cells count for utilization when --def is "
+                        "a routed one (the revision stamp has no placement of its own: its placement is the "
+                        "release's, and the cells that the tree, routing and the stamp add are reported beside)")
     parser.add_argument("--pads", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="chain order written by the flow, compared with the traced chains")
@@ -270,10 +273,20 @@ def check(args, faults):
         if x is None:
             fail("cells", "%s is not placed" % name)
     utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
+    if args.placed_def:
+        print("utilization of %s %.1f%% (cells %.0f um2), counted below from the placed design %s"
+              % (args.def_file, utilization, cell_area, args.placed_def))
+        cell_area = 0.0
+        for name, (master, x, y, orient) in read_def(args.placed_def)["components"].items():
+            if master not in sizes:
+                fail("cells", "%s in the placed design: master %s has no LEF" % (name, master))
+            elif classes.get(master) == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                cell_area += sizes[master][0] * sizes[master][1]
+        utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
     target = 100.0 * float(values["target_utilization"])
-    print("utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%" % (utilization, cell_area, macro_area, target))
+    print("utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.1f%%" % (utilization, cell_area, macro_area, target))
     if not target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE:
-        fail("cells", "utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
+        fail("cells", "utilization %.1f%% is outside %.1f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW, UTILIZATION_ABOVE))
 
     # Pads: side and order from the pad table
     die = [v / dbu for v in design["die"]]
