@@ -21,7 +21,7 @@ Port p has seven RMII pads: ``rmii<p>_rxd[1:0]``, ``rmii<p>_crs_dv``,
 ``rmii<p>_rx_er``, ``rmii<p>_txd[1:0]`` and ``rmii<p>_tx_en``.
 ``make pads-gds`` holds the table to the GDS: in every slot the pad cell,
 one bond pad and the bond pad's TopMetal2 label must be those of its row.
-On the GDS of release 2.0 and of its stamped chip all 84 slots match.
+On the GDS of release 2.1 and of its stamped chip all 84 slots match.
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -113,7 +113,7 @@ Board loads and pad budgets
 Every input is timed as driven by a strong buffer (sg13g2_buf_8) and every
 output as driving 10 pF. The board must keep its loads within that. The
 slacks below are from the flow's routed timing and the sign-off run of
-release 2.0 (commit 72058da) at the slow corner (``runs/release_2_0.rst``).
+release 2.1 (commit 71877ff) at the slow corner (``runs/release_2_1.rst``).
 
 .. list-table:: Pad budgets by mode
    :header-rows: 1
@@ -126,11 +126,11 @@ release 2.0 (commit 72058da) at the slow corner (``runs/release_2_0.rst``).
    * - func
      - RMII inputs
      - Change 2 ns to 10 ns after ``ref_clk`` rises at its pad
-     - +8.940 ns setup, +0.971 ns hold
+     - +8.855 ns setup, +0.637 ns hold
    * - func
      - RMII outputs
      - Valid at most 12 ns after ``ref_clk`` rises at its pad, into 10 pF
-     - +2.200 ns
+     - +1.937 ns
    * - func
      - ``alarm``
      - Sticky level, at most 8.70 ns from its flop
@@ -148,7 +148,7 @@ release 2.0 (commit 72058da) at the slow corner (``runs/release_2_0.rst``).
    * - shift
      - ``rmii<c>_rxd[0]``, ``rmii<c>_txd[0]``
      - 16 ns input delay and 16 ns output delay from ``scan_clk`` at its pad
-     - met in sign-off, +14.57 ns scan-out
+     - met in sign-off, +14.44 ns scan-out
 
 In capture mode with a single core period the RMII outputs missed by
 0.12 ns through the 16 mA pad into 10 pF, which is why the outputs have the
@@ -172,7 +172,7 @@ through g lock-up latches, 12 in all, and a latch adds no shift cycle.
 The stage counts below include the entry, hand-on and scan-out registers
 (``build/place/scan_chains.txt`` of the release layout, and the capture
 simulation of its routed netlist). A full load or unload takes the longest
-chain's 1,585 shift cycles, 63.4 us at 40 ns.
+chain's 1,668 shift cycles, 66.7 us at 40 ns.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -191,56 +191,56 @@ chain's 1,585 shift cycles, 63.4 us at 40 ns.
      - ``rmii0_txd[0]``
      - 0
      - 0
-     - 1,561
+     - 1,654
    * - 1
      - west
      - ``rmii1_rxd[0]``
      - ``rmii1_txd[0]``
      - 0
      - 0
-     - 1,562
+     - 1,655
    * - 2
      - north
      - ``rmii2_rxd[0]``
      - ``rmii2_txd[0]``
      - 1
      - 1
-     - 1,562
+     - 1,662
    * - 3
      - north
      - ``rmii3_rxd[0]``
      - ``rmii3_txd[0]``
      - 1
      - 1
-     - 1,563
+     - 1,663
    * - 4
      - east
      - ``rmii4_rxd[0]``
      - ``rmii4_txd[0]``
      - 2
      - 2
-     - 1,585
+     - 1,659
    * - 5
      - east
      - ``rmii5_rxd[0]``
      - ``rmii5_txd[0]``
      - 2
      - 2
-     - 1,585
+     - 1,658
    * - 6
      - south
      - ``rmii6_rxd[0]``
      - ``rmii6_txd[0]``
      - 3
      - 3
-     - 1,571
+     - 1,668
    * - 7
      - south
      - ``rmii7_rxd[0]``
      - ``rmii7_txd[0]``
      - 3
      - 3
-     - 1,570
+     - 1,667
 
 Shift, capture and mode changes
 -------------------------------
@@ -276,15 +276,15 @@ Capture
 In test mode both resets act straight from their pads, without the
 synchronizers. The tester compares the scan-outs during unload and the
 output pads once per pattern before the capture pulse. In the capture
-simulation of the routed netlist, up to 209 stages a chain read unknown
+simulation of the routed netlist, up to 237 stages a chain read unknown
 after the capture pulse, so the expected data must mask bits that the
 pattern does not set.
 
 The routed layout leaves wide margins on these rules at the slow corner.
-The last stagger tap falls at its group mux 24.9 ns after ``scan_clk``
-falls at its pad, so the 40 ns rule keeps 15 ns. Every lock-up latch opens
-at least 12.3 ns after the last flop of the next group has clocked, so the
-``scan_clk`` high time could shrink to 7.7 ns.
+The last stagger tap falls at its group mux 24.8 ns after ``scan_clk``
+falls at its pad, so the 40 ns rule keeps 15.2 ns. Every lock-up latch opens
+at least 12.1 ns after the last flop of the next group has clocked, so the
+``scan_clk`` high time could shrink to 7.9 ns.
 
 Timing by mode and corner
 =========================
@@ -292,15 +292,15 @@ Timing by mode and corner
 The table below is included from ``runs/timing_summary_revision.rst``,
 which ``make timing-summary`` writes from the sign-off folder of the
 stamped chip. Every endpoint passes in every mode and corner, with the
-least setup slack +0.637 ns (func and capture, slow, into the reply
-word's revision bits) and the least hold slack +0.098 ns (shift, fast), in its sign-off
-run (commit dfd27e9).
+least setup slack +0.065 ns (func and capture, slow, from a slot-table copy
+register through the vote to ``entry_differs``) and the least hold slack
++0.093 ns (func and capture, fast), in its sign-off run (commit 71877ff).
 
 .. include:: ../runs/timing_summary_revision.rst
 
-The unstamped release 2.0 layout (``runs/timing_summary.rst``) has +0.987
-ns of setup at slow in func and capture, where the revision multiplexers
-are not yet in the reply word's path, and the same hold slacks.
+The unstamped release 2.1 layout (``runs/timing_summary.rst``) has the
+same worst slacks on the same paths: the stamp's revision multiplexers in
+the reply word's path are not among the worst.
 
 Power and IR drop
 =================
@@ -313,8 +313,8 @@ The limits are 1.6% of each rail at the measured functional power (2% at
 1.25 times that power) and 2% in shift.
 
 Release 2.0 draws about a third less than release 1.1 in functional mode,
-because 9,090 of the 12,571 flops now sit behind clock gates that are open
-in a few percent of the cycles. Shift power does not fall, since a high
+because most flops sit behind clock gates that are open in a few percent of
+the cycles; in release 2.1, 9,723 of the 13,298 flops do. Shift power does not fall, since a high
 ``scan_en`` opens every gate. A board that keeps ``scan_en`` and
 ``test_mode`` low sees the functional figures.
 
@@ -326,19 +326,19 @@ in a few percent of the cycles. Shift power does not fall, since a high
      - Power
      - VDD drop
      - VSS drop
-   * - Functional, sign-off (typical corner, commit dfd27e9)
-     - 40.07 mW
-     - 0.295%
-     - 0.324%
+   * - Functional, sign-off (typical corner, release 2.1 stamp, commit 71877ff)
+     - 40.47 mW
+     - 0.303%
+     - 0.323%
    * - Functional at 1.25 times the power (``make ir-drop``, slow corner,
        core cells alone)
-     - 22.9 mW (18.311 mW measured)
-     - 0.481%
-     - 0.433%
+     - 23.2 mW (18.555 mW measured)
+     - 0.460%
+     - 0.429%
    * - Shift (``make ir-drop``, slow corner, core cells alone)
-     - 40.923 mW
-     - 0.319%
-     - 0.246%
+     - 44.746 mW
+     - 0.343%
+     - 0.250%
 
 .. list-table:: Functional power by group (sign-off, typical corner)
    :header-rows: 1
@@ -347,11 +347,11 @@ in a few percent of the cycles. Shift power does not fall, since a high
    * - Group
      - Release 1.1
      - Release 2.0
-     - Stamped chip
+     - Release 2.1, stamped
    * - Flops without a gate
      - 32.58 mW
      - 12.38 mW
-     - 12.38 mW
+     - 12.58 mW
    * - Flops behind a gate
      - 0.18 mW
      - 0.93 mW
@@ -359,11 +359,11 @@ in a few percent of the cycles. Shift power does not fall, since a high
    * - Clock tree
      - 16.81 mW
      - 13.29 mW
-     - 13.29 mW
+     - 13.38 mW
    * - Clock gates
      - 0.20 mW
      - 0.50 mW
-     - 0.50 mW
+     - 0.54 mW
    * - Pads into the board's 10 pF
      - 11.77 mW
      - 11.77 mW
@@ -371,19 +371,19 @@ in a few percent of the cycles. Shift power does not fall, since a high
    * - SRAMs and every other cell
      - 1.15 mW
      - 1.20 mW
-     - 1.20 mW
+     - 1.26 mW
    * - Total
      - 62.69 mW
      - 40.07 mW
-     - 40.07 mW
+     - 40.47 mW
 
 The maps show VDD and VSS side by side, from ``make ir-drop`` on the
-release 2.1 layout (the run of commit 3e2f801, 0.368% and 0.343% in
-functional mode at the measured power, 0.343% and 0.250% in shift). The
-table above is the release 2.0 stamp's, whose sign-off run is the last
-complete one. ``make ir-maps`` renews the maps from the last run. Sign-off takes its power at the typical corner, its default, while the
-own analysis takes the core cells at the slow corner (1.08 V) and leaves
-out the pads' own power, so the two power figures differ.
+stamped release 2.1 layout (the run of commit 71877ff). The release 2.1
+column is ``runs/power_revision.rst``, which the same run wrote. ``make
+ir-maps`` renews the maps from the last run. Sign-off takes its power at
+the typical corner, its default, while the own analysis takes the core
+cells at the slow corner (1.08 V) and leaves out the pads' own power, so
+the two power figures differ.
 
 .. figure:: ../runs/ir_func.png
    :width: 90%
@@ -545,7 +545,7 @@ left in ``signoff/pending`` are:
        wire runs above Metal5 (``make check-signal-layers``), and the pad
        nets carry no routed wire. The row is marked as a fault of the
        check, and stands for the stamped chip (``reims_tts_revision``) as
-       for the release 2.0 layout.
+       for the release 2.1 layout.
    * - ``gate-mutants`` (own row)
      - 8 of 40 sampled mutants survive
      - Mutants of the new clock-gate enables that neither testbench

@@ -211,6 +211,16 @@ the router's markers, and area is placed standard-cell area.
      - 11
      - 0 (router), 2 (kit, fill)
      - 1.450
+   * - ``release_2_1.rst``, release 2.1 run from an empty build folder,
+       layout and stamp
+     - 71877ff
+     - sign-off OPEN on the ``tool:`` routing row alone, 40.47 mW; the stamp the same, ``frozen`` 6 of 6
+     - +0.065
+     - 0
+     - +0.093 (fast)
+     - 11
+     - 0 (router), 0 (kit)
+     - 1.450
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -263,7 +273,8 @@ of that run stood (``release_2_0.rst``).
 Release 2.1 (3e2f801) rebuilt every level from the repaired RTL with the
 floorplan at 53.7% utilization. Its timing columns are the flow's routed
 timing, which sign-off's slack check read as the same worst slacks, and the
-DRC column counts the router's markers and, for the last row, the kit
-deck's two fill markers. The first two rows' layouts were built from the
-RTL of their commits and stopped as the record describes
-(``release_2_1.rst``).
+DRC column counts the router's markers and, for the last two rows, the kit
+deck's markers: two fill markers in the run of 3e2f801, none after the fill
+was mended (71877ff, whose layout is otherwise identical). The first two
+rows' layouts were built from the RTL of their commits and stopped as the
+record describes (``release_2_1.rst``).

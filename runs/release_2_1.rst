@@ -235,7 +235,9 @@ filled GDS in seconds:
      - 0
 
 The densities of the filled-again GDS are unchanged to two decimals (Metal3
-to Metal5 windows from 28.75% and 26.95%). Its kit DRC has not been run.
+to Metal5 windows from 28.75% and 26.95%). Its kit DRC was not run; the
+release run of 71877ff below filled the layout with the mended script and
+passed the kit DRC.
 
 Every other check of the release passed. The routing row is the ``tool:``
 row of ``signoff/pending``, tried again with signoff 1.6d: ``top_layer``
@@ -292,4 +294,82 @@ the same fill as the release's, so its DRC would have met the same kind of
 fault. The strict antenna counts found 0 markers on both layouts (3751 s and
 4220 s). The memory in use peaked at 30.9 GB at 02:23:45, during the
 stamp's run beside the release's strict antenna count. No layout with the
-mended fill has been signed off.
+mended fill had been signed off by then.
+
+Stamp's floorplan check
+-----------------------
+
+The stamp has no placement of its own: the revision stage places its 28
+cells into the routed release database. Its floorplan check read the routed
+DEF, whose clock tree, routing repairs and hold buffers are not part of the
+placed design that the check holds to the utilization target, and so read
+58.1% against the band of 53.7% -1/+4 points. The check now counts
+utilization from the release's placed DEF when it is given one
+(``--placed-def``, 71877ff), and prints the routed figure beside it. On the
+files of the run of 3e2f801 the stamp then reads 55.3% and passes; given its
+routed DEF as the placed design, the check fails as before.
+
+Release run of 71877ff
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of 71877ff with
+an empty build folder. Synthesis, placement, the tree and the routed
+database came out identical to the run of 3e2f801 (the same netlist and the
+same placed and routed DEFs of the layout and the stamp); the GDS carries
+the mended fill. The layout and the stamp took 27 minutes, the release's own
+checks 6 minutes, and the release's sign-off run 1 h 32 min:
+
+::
+
+  OPEN  routing      5 of 6 items passed, 965 s
+        fail top_layer: 64 nets above Metal5: alarm on TopMetal2 at 2754.000 1641.000 um, ... [open: tool: ...]
+  PASS  slack        57 of 57 items passed, 1184 s
+  PASS  power        4 of 4 items passed, 1978 s
+  PASS  lvs          24 of 24 items passed, 2533 s
+  PASS  mutants      2 of 2 items passed, 3845 s
+  PASS  drc          3 of 3 items passed, 5853 s
+  PASS  goals        3 of 3 items passed, 0 s
+  figures: bench_tx_mbps=603 synth_cells=59338 ... power_mw=40.468 period_ns=8.7 setup_slack_ns=0.065348 hold_slack_ns=0.093445
+    timed_endpoints=51703 exceptions=26 excepted_endpoints=24848 max_delays_ns=8.7 multicycles=3
+  SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` reads not applicable because the clone has no lock beside it;
+``signoff run --only lock`` passes in the checkout for both configurations.
+Every own check of the layout passed, among them ``make fill-space`` with 0
+markers for each of the seven filler rules. The figures of the layout equal
+those of the run of 3e2f801 (section Release run of 3e2f801): setup +0.065
+ns, hold +0.093 ns, 40.47 mW, the clock check, the drop analysis and the
+views with their read-back. The fill densities are Activ 37.05%, GatPoly
+15.99% (0.99 points over its 15% minimum, against the project's margin of
+one point), and Metal2 to Metal5 windows from 28.05%, 29.53%, 28.75% and
+26.95%.
+
+The stamp's sign-off run followed, with the release's strict antenna count
+and the stamp's own checks beside it, and ended
+
+::
+
+  PASS  frozen       6 of 6 items passed, 450 s
+  PASS  slack        57 of 57 items passed, 458 s
+  OPEN  routing      5 of 6 items passed, 1620 s
+  PASS  lvs          24 of 24 items passed, 2508 s
+  PASS  mutants      2 of 2 items passed, 3326 s
+  PASS  drc          3 of 3 items passed, 5819 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 110 s
+  figures: bench_tx_mbps=603 synth_cells=59469 ... power_mw=40.468 period_ns=8.7 setup_slack_ns=0.065348 hold_slack_ns=0.093459
+  SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+
+Every own check of the stamped layout passed, the floorplan check at 55.3%
+from the release's placed DEF (58.1% in its routed DEF, printed beside).
+After the run, its drop analysis (0.368% and 0.343% functional, 0.343% and
+0.250% in shift), its views with their read-back (0 failures), its timing
+summary (``timing_summary_revision.rst``: setup +0.065 ns on the same vote
+path, hold +0.093 ns) and its power table (``power_revision.rst``, 40.47
+mW) passed. The strict antenna counts found 0 markers on both layouts
+(3736 s and 4387 s). The whole target took 3 h 47 min, and the memory in
+use peaked at 31.7 GB at 05:56:34, during the stamp's run beside the
+release's strict antenna count.
+
+Release 2.1 thus ends as releases 1.0, 1.1 and 2.0's layout did: ``SIGNOFF
+OPEN`` in both configurations, with only the ``tool:`` routing row open.

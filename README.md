@@ -14,7 +14,7 @@ on or began on another, a frame with RX_ER in its preamble counted nowhere,
 and a core reset could move the slot-table SRAMs' inputs between clock
 edges.
 
-![Routed layout with seal ring, release 2.1 with its design revision (run of commit 3e2f801)](runs/layout_revision.png)
+![Routed layout with seal ring, release 2.1 with its design revision (run of commit 71877ff)](runs/layout_revision.png)
 
 The routed layout of release 2.1 before fill, with the design revision
 stamped; the unstamped layout (`runs/layout.png`) looks the same at this
@@ -23,11 +23,12 @@ the core's edges and the logic between them.
 
 ## Release 2.1
 
-Release 2.1 is the main line: its RTL is that of commit 319c1ed, its flow
-that of f85744d, and its layout was last built and signed off at 3e2f801,
-before the fill was mended. It is release 2.0's chip with four design
-faults mended, each with a run of its own testbench that fails on the
-release 2.0 RTL and passes now (`tb/edge_cases_tb.sv`; `runs/release_2_1.rst`):
+Release 2.1 is the main line: its RTL is that of commit 319c1ed and its
+flow that of f85744d, and `make signoff` built and signed off its layout
+and its stamp from an empty build folder at commit 71877ff. It is release
+2.0's chip with four design faults mended, each with a run of its own
+testbench that fails on the release 2.0 RTL and passes now
+(`tb/edge_cases_tb.sv`; `runs/release_2_1.rst`):
 
 * A frame waiting in a transmit FIFO no longer starts after a reload, a
   stop or a time load has closed its window in the core. The schedule
@@ -58,55 +59,46 @@ utilization raised from 52% to 53.7% so that the 4,000 more cells keep
 release 2.0's core, die and pad ring, and the revision stage stamps design
 revision 0x21 on its routed database.
 
-`make signoff SIGNOFF_ARGS=--record` in a clone of 3e2f801 built the layout
-and the stamp and ran the sign-off command on the layout with the own
-checks beside it. The clone's build folder held the synthesis, placement
-and clock tree of the same inputs from a run of 319c1ed, which make took
-over. It ended
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of 71877ff, with an
+empty build folder, built the layout (27 minutes), stamped it and signed off
+both configurations:
 
-    SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: drc; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
 
-Every other check passed, with `power_mw` = 40.47 against the goal of 50,
-setup +0.065 ns and hold +0.093 ns, and every own check of the layout
-passed. The `drc` failure is two M3Fil.b markers between two of the
-project's own Metal3 fill shapes, whose corners lay 0.40 um apart: the fill
-script handed back the polygons that took no fill of a pattern without the
-margin of that pattern's fill. The script is mended (f85744d), and the own
-check `make fill-space`, now one of `make signoff`'s own checks, finds the
-two markers on the run's GDS and none on the GDS filled again with the
-mended script. A sign-off run of the filled-again layout has not been made,
-so release 2.1 is not yet signed off.
+The one open check in each is the sign-off command's `routing` row, which
+begins with `tool:` in `signoff/pending`: it counts the 64 bond pads on
+TopMetal2 as signal nets above Metal5, and `make check-signal-layers` stands
+in. `lock` reads not applicable in the clone, which has no lock beside it;
+`signoff run --only lock` passes in the checkout for both configurations.
+Every own check of both layouts passed, and the strict antenna counts found
+0 markers on both layouts. The release has `power_mw` = 40.47 against the
+goal of 50, setup +0.065 ns and hold +0.093 ns; the stamp (28 cells added,
+35 nets routed, revision 0x21 in its tie cells) passed `frozen` 6 of 6 and
+`faults` 1 of 1 with the same setup, hold and power. The figures beside
+release 2.0's are in the tables below, and the run, the causes and the fixes
+on the way are in `runs/release_2_1.rst`.
 
-The stamp's sign-off run was stopped by hand while its kit DRC ran, since
-that could not end within the session. Every other check of it had passed,
-`frozen` 6 of 6, `slack`, `lvs`, `mutants`, `rtl`, `gatesim`, `power` and
-`ir` among them, with `routing` open on its `tool:` row; its GDS has the
-same fill. The strict antenna counts found 0 markers on both layouts. Of the stamp's own checks, the floorplan check failed: it reads
-the stamped layout's routed DEF, where cells and SRAMs fill 58.1% of the
-core against the 53.7% target and its +4 points. Every other own check of
-the stamp passed. The neighbouring releases' figures are in the table
-below. The run, the causes and the fixes are in `runs/release_2_1.rst`.
-
-| Figure | Release 2.0 (dfd27e9) | Release 2.1 layout (3e2f801) |
+| Figure | Release 2.0 (dfd27e9) | Release 2.1 (71877ff) |
 |---|---|---|
-| Sign-off verdict | OPEN, only the `tool:` routing row | FAIL on `drc` alone (2 fill markers, mended in the flow since), routing open |
+| Sign-off verdict, layout and stamp | OPEN, only the `tool:` routing row; stamp FAIL on `mutants` (25 of 30) | OPEN, only the `tool:` routing row; the stamp the same |
 | Sign-off power, sustained workload, typical corner (goal at most 50 mW) | 40.07 mW | 40.47 mW |
 | Clock gates, flops behind a gate | 300, 9,090 of 12,571 | 325, 9,723 of 13,298 |
-| Standard cells from synthesis (sign-off count), routed standard cells | 55,009, 69,812 placed | 59,338, 73,876 |
+| Standard cells from synthesis (sign-off count), routed standard cells | 55,009, 69,812 placed | 59,338, 76,365 placed |
 | Die and core | 2859 um square, core 2098.1 x 2097.9 um | the same, at 53.7% utilization instead of 52% |
-| Setup WNS, slow: func, capture, shift | +0.987, +0.987, +2.157 ns | +0.065, +0.065, +1.113 ns (flow) |
+| Setup WNS, slow: func, capture, shift | +0.987, +0.987, +2.157 ns | +0.065, +0.065, +1.113 ns |
 | Hold WNS, fast | +0.099 ns (func) | +0.093 ns |
 | Core clock insertion, slow (limit 3.5 ns) | 2.725 ns | 2.905 ns |
 | Skew, slow: core, RMII, worst shift group (limit 0.7 ns) | 0.497, 0.242, 0.476 ns | 0.493, 0.189, 0.490 ns |
 | Static drop, sign-off: VDD, VSS (bar 1.6%) | 0.295%, 0.324% | 0.303%, 0.323% |
 | Static drop, own, at 1.25 times functional power: VDD, VSS; in shift (limit 2%) | 0.481%, 0.433%; 0.319%, 0.246% | 0.460%, 0.429%; 0.343%, 0.250% |
 | Exceptions, excepted of timed endpoints | 26, 24,542 of 49,456 | 26, 24,848 of 51,703 |
-| Equivalence | `rtl` pass | `rtl` 7 of 7, `equiv` 6 of 6; the placed netlist proved equal to the RTL (`make equivalence`) |
+| Equivalence | `rtl` pass | `rtl` 6 of 6, `equiv` 6 of 6; the placed netlist proved equal to the RTL (`make equivalence`) |
 | Bench, mutants, coverage | 603 Mb/s, 26/30 and 19/20, 98.9/97.6% | 603 Mb/s, 26/30 (86.7%) and 20/20, 99.0/97.1% |
-| DRC, LVS, antenna (sign-off) | 0, 24 of 24, 0 | 2 fill markers, 24 of 24, 0 |
+| DRC, LVS, antenna (sign-off) | 0, 24 of 24, 0 | 0, 24 of 24, 0 |
 | Revision stage: cells added, nets routed | 28, 35 | 28, 35 |
 
-| Power by group, sustained workload, typical corner (mW) | Release 2.0 (dfd27e9) | Release 2.1 (3e2f801) |
+| Power by group, sustained workload, typical corner (mW) | Release 2.0 (dfd27e9) | Release 2.1 (71877ff) |
 |---|---|---|
 | Flops without a gate | 12.38 | 12.58 |
 | Flops behind a gate | 0.93 | 0.93 |
@@ -151,48 +143,40 @@ whose survivors are tried by that proof.
 
 ## Targets and results
 
-Every figure in this table is release 2.0's, from its release runs (72058da
-for the layout, dfd27e9 for the stamp), unless the row names another
-commit, because release 2.1 is not yet signed off. Release 2.1's layout run
-(3e2f801) gives the figures of the table in section Release 2.1, and
-against the targets below it differs in these: setup WNS +0.065 ns at the
-slow corner (func and capture), insertion 2.905 ns, skew 0.493 ns core,
-0.189 ns RMII and 0.490 ns in the worst shift group, the sign-off drop
-0.303% and 0.323%, power 40.47 mW, 59,338 cells from synthesis, coverage
-99.0% and 97.1%, mutants 26 of 30 and 20 of 20, global route 11 tracks over
-capacity on 11 gcell edges (detailed route clean), and sign-off `drc` with
-two fill markers. The square core at 52% is missed: the core keeps
-2098.1 x 2097.9 um at 53.7%, so that the die stays within its goal of
-8.18 mm2 (`runs/release_2_1.rst`, Cost).
+Every figure in this table is release 2.1's, from its release run at
+71877ff (`runs/release_2_1.rst`), unless the row names another commit. The
+square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 53.7%,
+so that the die stays within its goal of 8.18 mm2 (`runs/release_2_1.rst`,
+Cost).
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
-| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.987 ns (func and capture), +2.157 ns (shift) at the slow corner, +0.637 ns on the stamped chip, into the reply word; least hold +0.098 ns (shift, fast corner); no failing endpoint in any mode at any of the three corners (`runs/release_2_0.rst`; `runs/timing_summary_revision.rst` is the release 2.0 stamp's, `runs/timing_summary.rst` now release 2.1's layout) | 72058da, dfd27e9; `runs/release_2_0.rst` |
-| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 10 of 10 | 72058da |
-| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +8.940 ns, hold +0.971 ns (slow); +9.553 / +1.421 ns (fast), flow timing | 72058da |
-| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +2.200 ns (slow), hold +2.560 ns (fast), flow timing; sign-off `slack` passes every port item | 72058da |
-| Scan pads: 16 ns input and output delay | scan-out setup +14.568 ns (slow), hold +2.701 ns (fast); scan-in within sign-off `slack` | 72058da |
-| Core clock insertion at most 3.5 ns from its pad | 2.725 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 72058da |
-| Skew at most 0.7 ns in each domain and within each shift group | 0.497 ns core, 0.242 ns RMII, 0.476 ns worst shift group (slow corner, `make clock-check`); 0.807 ns before the tree balance took the gate trees in (`runs/release_2_0.rst`, Clock skew) | 72058da |
-| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 72058da |
-| Chains within 5% of each other | 1,560 to 1,584 registers a chain with the entry and hand-on registers (1.5%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 72058da |
-| Stagger group edges at least 2 ns apart, at both corners | 2.552 ns least (fast), 5.955 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 12.395 ns (slow) | 72058da |
-| No shift group over 30% of the scan flops | groups of 3,129 to 3,168 flops, 25.2% of the 12,571 at most | 72058da |
-| Square core at 52% utilization | core 2098.1 x 2097.9 um; cells and SRAMs fill 55.3% of it after repair, 51.9% at the floorplan (`make check-outline`) | 72058da |
-| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 72058da, dfd27e9 |
-| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row) | 72058da, dfd27e9 |
-| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.324% VSS at 40.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.384% VDD and 0.346% VSS at the measured power (0.481% and 0.433% at 1.25 times), shift 0.319% VDD and 0.246% VSS (`runs/release_2_0.rst`; the maps `runs/ir_func.png` and `runs/ir_shift.png` are now release 2.1's layout) | 72058da |
-| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 40.07 mW (release 1.1: 62.69 mW), 40.07 mW stamped | 72058da, dfd27e9 |
-| First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words | dfd27e9 |
-| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 72058da |
-| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as release 1.1: the gated cells take 255 um2 less at the floorplan, less than one row | 72058da |
-| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 55,009 standard cells from synthesis (53,055 logic, 12,545 flops, 300 clock gates); 69,812 placed after scan, trees and repair (sign-off `placed_cells`) | 72058da |
-| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`) | 72058da, dfd27e9 |
-| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density), `lvs` 24 of 24; strict antenna count 0 markers on both layouts; TopMetal2 spacing 0 violations | 72058da, dfd27e9 |
-| Fill density one point clear of every limit | GatPoly 16.26%, Metal2 windows from 29.02%, Metal3 windows from 31.05%, Metal5 windows from 27.44% | 72058da |
-| Global route without overflow; detailed route clean | global route 6 tracks over the adjusted capacity on 5 gcell edges, all with free tracks; detailed route 0 router and 0 antenna markers | 72058da |
-| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%; 25 of 30 by the locked testbench alone), 19 of 20 in control (95%) | 72058da |
-| Coverage 90% of lines and branches | 98.9% lines, 97.6% branches | 72058da |
+| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.065 ns (func and capture), +1.113 ns (shift) at the slow corner, on the slot-table vote path; the same on the stamped chip; least hold +0.093 ns (func and capture, fast corner); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 71877ff |
+| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 71877ff |
+| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +8.855 ns, hold +0.637 ns (slow); +9.552 / +1.306 ns (fast), flow timing | 71877ff |
+| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.937 ns (slow), hold +2.582 ns (fast), flow timing; sign-off `slack` passes every port item | 71877ff |
+| Scan pads: 16 ns input and output delay | scan-out setup +14.44 ns (slow), flow timing; scan-in and hold within sign-off `slack` 57 of 57 | 71877ff |
+| Core clock insertion at most 3.5 ns from its pad | 2.905 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 71877ff |
+| Skew at most 0.7 ns in each domain and within each shift group | 0.493 ns core, 0.189 ns RMII, 0.490 ns worst shift group (slow corner, `make clock-check`) | 71877ff |
+| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 71877ff |
+| Chains within 5% of each other | 1,653 to 1,667 registers a chain, 1,654 to 1,668 with the scan-out stage (0.9%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 71877ff |
+| Stagger group edges at least 2 ns apart, at both corners | 2.534 ns least (fast), 5.960 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 12.125 ns (slow) | 71877ff |
+| No shift group over 30% of the scan flops | groups of 3,315 to 3,329 clock sinks, 25.1% of the 13,286 scan registers at most | 71877ff |
+| Square core at 52% utilization | missed: core 2098.1 x 2097.9 um at 53.7% (floorplan); cells and SRAMs fill 55.3% of it after placement repair (`make check-floorplan`) and 57.7% routed (`make check-outline`) | 71877ff |
+| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 71877ff |
+| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row) | 71877ff |
+| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.303% VDD and 0.323% VSS at 40.47 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.368% VDD and 0.343% VSS at the measured power (0.460% and 0.429% at 1.25 times), shift 0.343% VDD and 0.250% VSS (maps `runs/ir_func.png` and `runs/ir_shift.png`, of the stamped layout, whose drop figures are the same) | 71877ff |
+| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 40.47 mW (release 2.0: 40.07 mW), 40.47 mW stamped | 71877ff |
+| First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words | f85744d (CI run) |
+| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 71877ff |
+| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as release 2.0 | 71877ff |
+| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 59,338 standard cells from synthesis (sign-off count; 57,115 without buffers and ties, 13,272 registers; locked limit 60,000); 76,365 placed after scan, trees and repair (sign-off `placed_cells`) | 71877ff |
+| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`), on both layouts | 71877ff |
+| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24 on both layouts; strict antenna count 0 markers on both layouts; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 71877ff |
+| Fill density one point clear of every limit | missed on GatPoly by 0.01 point: 15.99% against its 15% minimum; Activ 37.05%, Metal2 windows from 28.05%, Metal3 from 29.53%, Metal4 from 28.75%, Metal5 from 26.95%; sign-off density passes | 71877ff |
+| Global route without overflow; detailed route clean | missed at global route: 11 tracks over the adjusted capacity on 11 gcell edges, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 71877ff |
+| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%) | 71877ff |
+| Coverage 90% of lines and branches | 99.0% lines, 97.1% branches | 71877ff |
 
 ## What is closed and what is open
 
@@ -201,7 +185,7 @@ review fix (DR-1 to DR-25 and DR-35 to DR-37 in `doc/design_review.rst`;
 DR-26 to DR-34 belong to changes that were withdrawn and not built), the
 clock gating of release 2.0 under the locked testbench with the unit proofs
 against release 1.1, the twelve-run testbench, the clock-gating testbench,
-the unit benches and the assertion runs, the constraints for the three
+the edge-case testbench of the release 2.1 repairs, the unit benches and the assertion runs, the constraints for the three
 modes, synthesis, floorplan and power grid, scan with its hand-on stages,
 clock trees balanced through the gates, routing with a scripted repair in
 every mode and one-corner hold rounds, extraction as sign-off extracts, the
@@ -214,21 +198,21 @@ during shift.
 
 Open, and listed with their figures in `signoff/pending` or the records:
 
-* Release 2.1 is not signed off. Its layout's run failed `drc` on two
-  markers of the project's own Metal3 fill, since mended in the fill script
-  and cleared on the filled-again GDS by `make fill-space`, and the stamp's
-  run was stopped in its kit DRC, with every other check passed. A whole `make signoff` of the
-  current commit has not been made.
 * The square core at 52% utilization: release 2.1 keeps release 2.0's core
   at 53.7%, because 52% would need a die of 8.37 mm2, over the die-area
-  goal. The stamped layout's own floorplan check fails on this, at 58.1%
-  after routing against the target's +4 points.
+  goal.
 * Setup closes with +0.065 ns at the slow corner in release 2.1's layout,
   on a path through the slot-table vote whose long wires the repair left
   with slews of 1.0 to 1.3 ns.
+* Global route ends with 11 tracks over capacity on 11 gcell edges, which
+  detailed routing resolves without a marker.
+* GatPoly fill density is 15.99%, 0.99 points over the kit's 15% minimum,
+  against the project's margin of one point.
 * The slot-table repair at a core reset is judged at the macro pins in RTL
   simulation (`edge_cases_tb`, `table_write_reset`). No simulation of the
-  kit's SRAM model with timing checks on an annotated netlist was run.
+  kit's SRAM model with timing checks on an annotated netlist was run: the
+  simulators here do not evaluate the model's timing checks, and its
+  notifier drives no corruption of the array.
 
 * The sign-off command's `routing` check counts the 64 bond pads, which the
   kit draws on TopMetal2, as signal nets above Metal5, in both
@@ -289,10 +273,10 @@ does not stop the others, and the target fails at the end if any did. The
 two sign-off runs no longer go side by side, because two runs in their DRC
 took the 48 GB machine to its limit. `scripts/memory_peak.py` samples the
 memory in use for the whole target and prints its peak at the end
-(`build/signoff/memory.log`). In the run of 3e2f801 the route stage, the
-stamp and its checks took 24 minutes (synthesis, placement and the tree were
-taken over from an earlier run), and the release's sign-off run 1 h 43 min,
-104 minutes of it the kit's extra DRC rules on one core.
+(`build/signoff/memory.log`). In the run of 71877ff from an empty build
+folder the layout and the stamp took 27 minutes, the release's own checks 6,
+its sign-off run 1 h 32 min (5853 s, most of it the kit's DRC) and the
+whole target 3 h 47 min; the memory in use peaked at 31.7 GB.
 
 | target | what it makes |
 |---|---|
