@@ -380,7 +380,8 @@ to fail once on a bad input.
      - Core clock insertion at most 3.5 ns from its pad, skew at most 0.7 ns
        in each domain
    * - Floorplan and scan (``scripts/check_floorplan.py``)
-     - Square core at 52% utilization, channels and keep-outs, pad sides,
+     - Square core at the floorplan's utilization (53.7% in release 2.1,
+       where the specification's 52% is missed), channels and keep-outs, pad sides,
        macro orientation and sides, eight chains within 5% of each other,
        no group over 30% of the scan flops, Metal1 to Metal5 for signals and
        the top metals for power only
@@ -551,14 +552,17 @@ and its tests check word 4 and the FCS over it.
 
 The sign-off command proves the stamped routed netlist equal to the patched
 RTL (``rtl``) and to its synthesis (``equiv``), and compares the stamped
-layout with the routed release 2.0 database of the same build
+layout with the routed release 2.1 database of the same build
 (``frozen``). The own checks of the layout (floorplan and outline, signal
 layers, clock check, scan, capture and reset simulations, drop, TopMetal2
-spacing, strict antenna, pad table, views and power table) run on the
-stamped layout as on the release 2.0 layout (``make eco-checks``, the
-stamp's antenna count and ``make eco-after-signoff``, all within ``make
-signoff``). The ECO keeps the scan chains, so the chain
-simulations read the chain list of the release 2.0 layout.
+spacing, fill spacing, strict antenna, pad table, views and power table)
+run on the stamped layout as on the release 2.1 layout (``make
+eco-checks``, the stamp's antenna count and ``make eco-after-signoff``, all
+within ``make signoff``). The ECO keeps the scan chains, so the chain
+simulations read the chain list of the release 2.1 layout. The stamp has
+no placement of its own, so its floorplan check counts utilization from
+the release's placed DEF and reads everything else from the stamped
+routed DEF.
 
 ``make eco-metal-trial`` takes the stamped layout from ``REVISION`` to
 ``REVISION`` + 1. It moves the net of each bit that differs to the other
