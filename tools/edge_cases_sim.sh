@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs of the edge-case testbench in Poppy, each judged pass, fail or error
-#   tools/edge_cases_sim.sh OUT [DESIGN_JSON]
+#   [EDGE_CASES_RUNS="NAME ..."] tools/edge_cases_sim.sh OUT [DESIGN_JSON]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -63,17 +63,24 @@ for source in $(grep -v '^-' "$out/bench.f"); do
 done
 period=$(echo "$fields" | awk '$1 == "period" { print $2 }')
 runs=()
-while IFS= read -r line; do
-    runs+=("$line")
-done < <(echo "$fields" | sed -n 's/^run //p')
-[ "${#runs[@]}" -gt 0 ] || fail "the bench lists no run"
-
 test_name() {
     local word
     for word in $1; do
         [[ "$word" == +test=* ]] && echo "${word#+test=}" && return
     done
 }
+
+# EDGE_CASES_RUNS, where set, names the runs to simulate, and each must be listed
+while IFS= read -r line; do
+    if [ -n "${EDGE_CASES_RUNS:-}" ] && [[ " $EDGE_CASES_RUNS " != *" $(test_name "$line") "* ]]; then
+        continue
+    fi
+    runs+=("$line")
+done < <(echo "$fields" | sed -n 's/^run //p')
+for name in ${EDGE_CASES_RUNS:-}; do
+    echo "$fields" | sed -n 's/^run //p' | grep -qE "(^| )\+test=$name( |$)" || fail "the bench lists no run $name"
+done
+[ "${#runs[@]}" -gt 0 ] || fail "the bench lists no run"
 
 # runs.txt names every run, and NAME.result holds its verdict once judged
 for line in "${runs[@]}"; do
