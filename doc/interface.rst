@@ -495,7 +495,9 @@ rising order and with offset + length no more than CYCLE_LENGTH.
 Loading an entry sets the window of every destination in its mask to
 open = S + offset and the entry's length, and marks that guardian valid. A
 transfer still in flight to any of those destinations is cut first. An entry
-with an empty mask loads nothing.
+with an empty mask loads nothing and closes no window. The engine passes
+over it as it reads it, so it takes no load cycle, unless it has the last
+flag, is entry 511 or has a copy to repair.
 
 A port sends at most one frame in a window, and a frame never runs on into
 the next window. Loading a guardian whose window is still open therefore
@@ -513,10 +515,15 @@ transfer that has not sent its first word waits. The hold passes the
 transmitter's synchronizer, so TX_EN of a new frame never rises later than
 one core cycle before the load. A frame held back this way is discarded
 unstarted when its window closes. The engine sees the 12 entries that it
-has fetched ahead. If all of them fall due within 12 cycles, which a
-schedule whose loads of each destination are 32 cycles apart reaches only
-through entries with an empty mask, every transmitter is held until the
-engine sees past them.
+has fetched ahead, not counting those it passes over. If all of them fall
+due within 12 cycles, which a schedule whose loads of each destination are
+32 cycles apart never reaches, every transmitter is held until the engine
+sees past them. The engine reads one entry a core cycle, so where more
+entries fall due than core cycles pass it can fall behind. While the newest
+entry it has read falls due within 12 cycles, every transmitter is held in
+the same way. A configuration write that makes the engine read again
+within 12 cycles of an entry's open time can load that entry before its
+flag has led by 12 cycles.
 
 Two loads of one destination must be at least 32 core cycles apart. The
 transmitter tells the frames of its open window from stale ones by a single
@@ -1037,11 +1044,13 @@ Where two requests meet on one resource, the outcome is as follows.
      - The write wins. It cancels a pending rewrite of that entry and any
        rewrite computed from a read made before it. Afterwards every copy
        that the write names holds the written value.
-   * - Configuration write to an entry that the schedule has already read
-       for its next load
-     - The schedule drops what it has read ahead and reads the entry again,
-       so the load uses the new value unless it was already made. Every later
-       read gets the new one.
+   * - Configuration write to an entry that the schedule has read since its
+       last load
+     - The schedule drops what it has read ahead and reads again from the
+       entry after that load, so the load uses the new value unless it was
+       already made. Every later read gets the new one. An entry with an
+       empty mask makes no load, so one that the write gives a mask after its
+       open time has passed is loaded late, in the same cycle.
    * - Storing a frame and a claim, in the same cycle
      - The claim sees only frames stored before that cycle, so the new frame
        waits for a later slot. A received frame is stored 10 to 12 core

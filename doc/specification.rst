@@ -267,8 +267,11 @@ of twelve prefetched entries. A read passes the macro, the capture register
 and the vote before its entry joins the ring, so entries that fall due in
 consecutive cycles load in consecutive cycles, and the ring holds entries
 far enough ahead for the close flags described under Closes ahead of the
-transmitter. A load only moves the head, and each slot loads through a
-clock gate of its own when an entry arrives at the tail. Each entry loads one cycle
+transmitter. An entry with an empty mask is passed over as it arrives,
+unless it has the last flag, is entry 511 or has a copy to repair, so a run
+of them takes neither ring places nor load cycles. A load only moves the
+head, and each slot loads through a clock gate of its own when an entry
+arrives at the tail. Each entry loads one cycle
 after it falls due, and entry 0 two cycles after when it opens at a cycle
 start, so a transfer's fit check comes at most four cycles after its window
 opens. Fetching does not stop at the last entry. It goes on from entry 0 of
@@ -291,10 +294,12 @@ never exceeded. A configuration write cancels a queued rewrite of its entry
 and one requested in the same cycle, and an earlier write flushes the queue
 as described below, so no rewrite comes from a read made before the write.
 
-A configuration write to an entry that is in the prefetch queue, or whose
-read is in flight, flushes the queue from the oldest entry not yet loaded.
-Reads still in flight are discarded when they return, and fetching starts
-again at that entry, now behind the write. An entry that has already been
+A configuration write to an entry that has been read since the last load,
+or whose read is in flight, flushes the queue. Each ring entry keeps the
+address at which reading went on after the entry queued before it, so the
+entries passed over on the way count as read, and the flush starts again
+from the one after the last load. Reads still in flight are discarded when
+they return, and fetching starts again at that entry, now behind the write. An entry that has already been
 loaded keeps the old value for that load.
 
 Guardian and bank port
@@ -710,9 +715,14 @@ masks form the close flags of the destinations. Two entries due together
 load one a cycle and are flagged one a cycle, so every flag leads its load
 by at least 12 cycles. A stop waits 12 cycles with every flag raised, and a
 held time load is applied only at a cycle start that it has flagged for 12
-cycles. While the ring refills after a flush the flags only add up. When the
-whole ring is flagged and more reads are on their way, every destination is
-flagged until the engine sees past them.
+cycles. While the ring refills after a flush the flags only add up, and the
+candidate's mask joins them in the cycle it is checked. Entries passed over
+for an empty mask never enter the ring, but the newest one stands in as the
+candidate once every ring entry is flagged, since everything read after it
+falls due no earlier. If that entry falls due within 12 cycles, or the
+whole ring is flagged and more reads are on their way, the engine cannot
+see what comes next, and every destination is flagged until it sees past
+them.
 
 The mover turns the flags into a start hold on each flagged destination and
 on every destination of an active transfer that shares one with it, and
