@@ -411,17 +411,23 @@ eco-model: $(ECO_DESIGN)
 	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests
 
 # The edge-case testbench in the simulator. Every run of its [[extra_bench]]
-# entry must pass on rtl/, and on the release 2.0 RTL (commit ead538f) every
-# run must fail by the bench's own checks, where a time-out or a run that
-# does not build counts as not failed. Both sweep every point by default.
+# entry must pass on rtl/, and must fail by the bench's own checks on the RTL
+# of the release whose fault it shows: release 2.0 (commit ead538f) for the
+# first six, release 2.1 (commit 319c1ed) for empty_mask_run. A time-out or a
+# run that does not build counts as not failed. Both sweep every point by
+# default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full
+EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending cut_multicast_waiting rx_er_preamble \
+  table_write_reset
+EDGE_CASES_2_1 := empty_mask_run
 .PHONY: edge-cases edge-cases-release-fault
 edge-cases:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json
 
 edge-cases-release-fault:
-	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_0 ead538f $(EDGE_CASES_2_0)
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_1 319c1ed $(EDGE_CASES_2_1)
 
 # Routed database, routed timing, the filled GDS, its picture and a
 # close-up of the new cells

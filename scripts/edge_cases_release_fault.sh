@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
-# The edge-case testbench on the release 2.0 RTL, where every run must end with a judged failure
-#   scripts/edge_cases_release_fault.sh OUT
+# Runs of the edge-case testbench on the RTL of an earlier release, where each must end with a judged failure
+#   scripts/edge_cases_release_fault.sh OUT RELEASE NAME...
 set -uo pipefail
 cd "$(dirname "$0")/.."
-
-RELEASE=ead538f
 
 fail() {
     echo "edge_cases_release_fault: $*" >&2
     exit 1
 }
 
-[ $# -eq 1 ] || fail "usage: $0 OUT"
+[ $# -ge 3 ] || fail "usage: $0 OUT RELEASE NAME..."
 out=${1%/}
+RELEASE=$2
+shift 2
 git rev-parse -q --verify "$RELEASE^{commit}" > /dev/null || fail "commit $RELEASE is not in this clone's history"
 
 # the release's design file and RTL as committed, beside each other
@@ -29,7 +29,7 @@ done
 # The runs' own status says whether the current RTL passes, so it is not
 # read here. A run that timed out or could not be built counts against the
 # fault, since it shows nothing about the release.
-tools/edge_cases_sim.sh "$out/runs" "$out/source/design.json"
+EDGE_CASES_RUNS="$*" tools/edge_cases_sim.sh "$out/runs" "$out/source/design.json"
 [ -s "$out/runs/runs.txt" ] || fail "the simulation wrote no list of runs"
 rejected=0
 missed=0

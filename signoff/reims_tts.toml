@@ -1,4 +1,4 @@
-# Reims-TTS release 2.1 layout, revision field zero: the specification's limits plus what follows the implementation
+# Reims-TTS release 2.2 layout, revision field zero: the specification's limits plus what follows the implementation
 include = "signoff/reims_tts.limits.toml"
 design = "design.json"
 
@@ -26,7 +26,8 @@ plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+tes
 top = "edge_cases_tb"
 files = ["tb/reims_tts_tb_pkg.sv", "tb/edge_cases_tb.sv"]
 plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut_multicast_sending",
-            "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset"]
+            "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset",
+            "+test=empty_mask_run"]
 
 # pad cells' timing views at each locked corner
 [[corner]]

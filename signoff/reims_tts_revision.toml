@@ -1,5 +1,5 @@
 # Reims-TTS stamped chip: the design revision in reply word 4, as an ECO on
-# the routed release 2.1 layout, under the same limits
+# the routed release 2.2 layout, under the same limits
 include = "signoff/reims_tts.limits.toml"
 name = "reims_tts_revision"
 design = "build/eco/revision/design.json"
@@ -9,7 +9,7 @@ synth = "build/eco/revision/synth/reims_tts.v"
 odb = "build/eco/revision/route/reims_tts.odb"
 gds = "build/eco/revision/gds/reims_tts.gds"
 
-# The ECO starts from the routed release 2.1 database of the same build.
+# The ECO starts from the routed release 2.2 database of the same build.
 # Fill cells go only where a new cell now stands (the ECO's change list
 # names them). The check does not count fill cells as start cells, and an
 # except name that matches no change fails, so none is listed.
@@ -27,7 +27,8 @@ plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+tes
 top = "edge_cases_tb"
 files = ["tb/reims_tts_tb_pkg.sv", "tb/edge_cases_tb.sv"]
 plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut_multicast_sending",
-            "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset"]
+            "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset",
+            "+test=empty_mask_run"]
 
 [frozen]
 start = "build/route/reims_tts.odb"

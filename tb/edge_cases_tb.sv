@@ -1,4 +1,4 @@
-// Closes and cuts that meet frames in flight, RX_ER before the data, core resets during slot-table writes
+// Closes and cuts that meet frames in flight, runs of empty-mask entries, RX_ER before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -1248,6 +1248,221 @@ module edge_cases_tb;
     check_equal("slot-table macro input changes off the rising edges of A_CLK", edge_cases_pkg::off_edge_changes, 0);
   endtask
 
+  // Runs of empty-mask entries behind a fitted frame
+  //
+  // Entry 0 sends an L-byte frame from port 1 to port 2 in a window that it
+  // fills exactly, and entries 1 to N behind it have an empty mask, one a
+  // core cycle. Entry N + 1 is the status window of port 7. A point with
+  // N = 0 is the lone entry that the other points of its frame length are
+  // held to. Every empty entry of the sweep is written before the start,
+  // so the request after a point only rewrites entry 0 and moves the
+  // status window for the next. Each point runs in a schedule cycle of its
+  // own, with its frame stored in the cycle before.
+  //
+  // The request is sent once the status window has loaded, so its reply
+  // leaves in the next cycle. Sent earlier, it would rewrite the queued
+  // status entry with an offset that has already passed, which fires the
+  // schedule engine's load_gate_open assertion, and the window never loads.
+  localparam int EMPTY_RUN_CYCLE = 20000;
+  localparam int EMPTY_RUN_OPEN = 2000;
+  localparam int EMPTY_RUN_FIRST = 2010;
+  localparam int EMPTY_RUN_STORE_AT = 6000;
+  localparam int EMPTY_RUN_REPLY_OPEN = 12000;
+  localparam int EMPTY_RUN_REQUEST_AT = 13000;
+  localparam int START_LATENCY = 40;
+  localparam int TX_CLOSE_MARGIN = 10;
+
+  // a configuration frame stores at most 512 bytes
+  localparam int RECORDS_PER_FRAME = 41;
+
+  // no room to spare for a fit check three cycles after the open
+  function automatic int fitted_length(int length);
+    return 3 + START_LATENCY + wire_cycles(length) + TX_CLOSE_MARGIN;
+  endfunction
+
+  function automatic void fitted_entry(ref bytes_t records, input int length);
+    add_entry(records, 0, EMPTY_RUN_OPEN, fitted_length(length), 1, 8'h04, 0, 1);
+  endfunction
+
+  function automatic void empty_entry(ref bytes_t records, input int index);
+    add_entry(records, index, EMPTY_RUN_FIRST + index - 1, 100, 3, 8'h00, 0, 0);
+  endfunction
+
+  function automatic void status_entry(ref bytes_t records, input int index);
+    add_entry(records, index, EMPTY_RUN_REPLY_OPEN, 1400, 0, 8'h80, 1, REPLY_ID);
+  endfunction
+
+  task automatic test_empty_mask_run();
+    int fill_ports[5] = '{0, 3, 4, 5, 6};
+    int empty_counts[$];
+    int lengths[$];
+    int largest;
+    int record_count;
+    bytes_t records;
+    bytes_t chunk;
+    bytes_t frames[$];
+    line_frame items[$];
+    bit alarm_seen[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    burst_t sent;
+    realtime lone_rise[int];
+    realtime rise;
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint load;
+    longint estimated;
+    int count;
+    int length;
+    int whole;
+    int aborts;
+    string point_name;
+    string outcome;
+    if (full_sweep) begin
+      empty_counts = '{0, 8, 12, 13, 20, 40, 80, 200, 0, 12, 80, 0, 80, 0, 12, 80};
+      lengths = '{95, 95, 95, 95, 95, 95, 95, 95, 64, 64, 64, 77, 77, 123, 123, 123};
+    end else begin
+      empty_counts = '{0, 8, 12, 80};
+      lengths = '{95, 95, 95, 95};
+    end
+    largest = 0;
+    foreach (empty_counts[index]) begin
+      largest = (empty_counts[index] > largest) ? empty_counts[index] : largest;
+    end
+    power_up();
+
+    // Empty entries, in frames on several ports at once, because a port
+    // holds one configuration frame at a time
+    for (int index = 1; index <= largest + 1; index++) begin
+      empty_entry(records, index);
+    end
+    record_count = records.size() / 12;
+    while (records.size() > 0) begin
+      chunk.delete();
+      while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+        chunk.push_back(records.pop_front());
+      end
+      items.push_back(queue_bytes(fill_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+    end
+    foreach (items[index]) begin
+      wait_item(items[index]);
+    end
+    wait_cycles(APPLY_CYCLES + 11 * record_count);
+
+    // first point's table and the start
+    fitted_entry(records, lengths[0]);
+    status_entry(records, empty_counts[0] + 1);
+    add_register(records, REG_CYCLE_LENGTH, EMPTY_RUN_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h004);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+
+    // The first point's frame must be stored after entry 0 of the cycle
+    // before has loaded, or that entry would claim it.
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * EMPTY_RUN_CYCLE + EMPTY_RUN_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frame of point n + 1 and sets its table
+    for (int step = 0; step <= empty_counts.size(); step++) begin
+      start = (first_cycle - 1 + step) * EMPTY_RUN_CYCLE;
+      if (step < empty_counts.size()) begin
+        wait_local(start + EMPTY_RUN_STORE_AT);
+        frames.push_back(frame_tools::data_frame(1, 1, step, lengths[step]));
+        void'(queue_bytes(1, frames[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + EMPTY_RUN_REQUEST_AT);
+        alarm_seen.push_back(alarm);
+        records.delete();
+        if (step < empty_counts.size()) begin
+          fitted_entry(records, lengths[step]);
+          if (empty_counts[step] != empty_counts[step - 1]) begin
+            empty_entry(records, empty_counts[step - 1] + 1);
+            status_entry(records, empty_counts[step] + 1);
+          end
+        end
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < empty_counts.size(); number++) begin
+      take_reply(number, 2 * EMPTY_RUN_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Entry 0 falls due at S+2000 and loads one cycle later, at S+2001. The
+    // fit check follows two cycles after the load and estimates the start
+    // START_LATENCY after itself, at S+2043, so TX_EN must have risen by the
+    // core_clk edge at which local time becomes S+2043.
+    //
+    // The pads do not show the transmit FIFO, so the first word's 10 cycles
+    // are judged from TX_EN against the lone entry, counted from the load.
+    // A first word still within 10 cycles of the load comes at most 10
+    // cycles later than the lone entry's, and the transmitter samples it a
+    // ref_clk period later at worst, so TX_EN may rise at most that much
+    // later. A later rise means that the first word or the start was held
+    // back. The pads cannot tell which, and an empty entry may do neither.
+    for (int point = 1; point <= empty_counts.size(); point++) begin
+      start = (first_cycle - 1 + point) * EMPTY_RUN_CYCLE;
+      count = empty_counts[point - 1];
+      length = lengths[point - 1];
+      load = start + EMPTY_RUN_OPEN + 1;
+      estimated = load + 2 + START_LATENCY;
+      point_name = $sformatf("point %0d (%0d empty entries, %0d bytes)", point, count, length);
+      bursts_between(2, edge_time(start + EMPTY_RUN_OPEN), edge_time(start + EMPTY_RUN_CYCLE), found);
+      whole = 0;
+      sent = null;
+      foreach (found[index]) begin
+        if (whole_of(found[index], frames[point - 1])) begin
+          whole++;
+          sent = found[index];
+        end else if (cut_from(found[index], frames[point - 1])) begin
+          sent = found[index];
+          fail($sformatf("%s: port 2 ended the frame early after %0d of its %0d bytes, TX_EN high from %s to %s",
+                         point_name, found[index].dibits.size() / 4 - 8, length, at_local(found[index].rise, start),
+                         at_local(found[index].fall, start)));
+        end else begin
+          fail($sformatf("%s: port 2 sent %0d dibits of no frame of the point at %s", point_name,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end
+      end
+      outcome = "TX_EN never rose";
+      if (sent != null) begin
+        rise = sent.rise - edge_time(load);
+        outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles after the load, for %0d dibits", at_local(sent.rise, start),
+                            rise / core_period_ns, sent.dibits.size());
+        if (sent.rise > edge_time(estimated)) begin
+          fail($sformatf("%s: TX_EN of port 2 rose at %s, %0.1f core cycles after the estimated start at S+%0d",
+                         point_name, at_local(sent.rise, start), cycles_after(sent.rise, edge_time(estimated)),
+                         estimated - start));
+        end
+        if (count == 0) begin
+          lone_rise[length] = rise;
+        end else if (!lone_rise.exists(length)) begin
+          fail($sformatf("%s: no rise of TX_EN for a lone entry to compare with", point_name));
+        end else if (rise > lone_rise[length] + 10 * core_period_ns + REF_PERIOD_NS) begin
+          fail($sformatf("%s: TX_EN of port 2 rose %0.1f core cycles after the load, %0.1f later than for the lone entry, so the first word missed its 10 cycles or the start was held back",
+                         point_name, rise / core_period_ns, (rise - lone_rise[length]) / core_period_ns));
+        end
+      end
+      aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
+      $display("BENCH point %0d: %0d empty entries, %0d-byte frame in a window of %0d cycles; %s; TX_ABORTS[2] +%0d, alarm %0d",
+               point, count, length, fitted_length(length), outcome, aborts, alarm_seen[point - 1]);
+      check_equal($sformatf("%s: whole frames out of port 2", point_name), whole, 1);
+      check_equal($sformatf("%s: TX_ABORTS[2] increase", point_name), aborts, 0);
+      check_equal($sformatf("%s: ALARM bit 2 at the pad", point_name), alarm_seen[point - 1], 0);
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -1273,6 +1488,7 @@ module edge_cases_tb;
       "cut_multicast_waiting": test_cut_multicast_waiting();
       "rx_er_preamble": test_rx_er_preamble();
       "table_write_reset": test_table_write_reset();
+      "empty_mask_run": test_empty_mask_run();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
