@@ -11,7 +11,7 @@ all: place
 # the high nibble) into reply word 4 of the routed layout as an ECO. Its
 # patches in eco/NAME/ are applied to a copy under build/eco/NAME/.
 ECO_NAME ?= revision
-REVISION ?= 0x21
+REVISION ?= 0x22
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_DEF := $(ECO_DIR)/route/reims_tts.def
