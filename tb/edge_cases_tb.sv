@@ -1,4 +1,5 @@
-// Closes and cuts that meet frames in flight, runs of empty-mask entries, RX_ER before the data, core resets during slot-table writes
+// Closes and cuts that meet frames in flight, runs of empty-mask entries, table writes to entries read ahead, RX_ER
+// before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -1463,6 +1464,155 @@ module edge_cases_tb;
     end
   endtask
 
+  // Table writes to entries read ahead
+  //
+  // Entry 0 is a window of port 1 to port 2 that carries nothing, entry 1
+  // sends identifier A from port 3 to port 4, entries 2 to 31 are empty and
+  // entry 32 is the status window of port 7. With three entries a cycle in
+  // the ring, the engine holds entry 1 of the next four cycles when cycle c
+  // begins. In cycle c, after entry 0 has loaded, one request moves entry 1
+  // to port 5 and gives entry 2 a window from port 6 to port 0 for
+  // identifier B. Frames A and B are stored in cycle c - 1, and a second
+  // pair in cycle c, so both pairs must leave by the new table in cycles c
+  // and c + 1, and nothing may ever leave port 4. A request in cycle c + 1
+  // takes the counts after both pairs.
+  //
+  // The second record is applied 11 cycles after the first, while the
+  // engine, refilled from entry 1, is still passing over the empty run. No
+  // queued entry covers entry 2 then, so only the addresses passed over
+  // since the last queued entry show that the write must flush.
+  localparam int AHEAD_CYCLE = 10000;
+  localparam int AHEAD_OPEN_0 = 1000;
+  localparam int AHEAD_OPEN_1 = 4000;
+  localparam int AHEAD_OPEN_2 = 6000;
+  localparam int AHEAD_REPLY_OPEN = 8500;
+  localparam int AHEAD_LAST_EMPTY = 31;
+  localparam int AHEAD_LENGTH = 1200;
+  localparam int AHEAD_WRITE_AT = 1100;
+  localparam int AHEAD_STORE_AT = 6200;
+  localparam int AHEAD_COUNTS_AT = 6900;
+  localparam int AHEAD_ID_A = 2;
+  localparam int AHEAD_ID_B = 3;
+
+  // the engine flags an entry 12 cycles before it falls due
+  localparam int CLOSE_FLAG_CYCLES = 12;
+
+  function automatic void check_frames(int step, int port, longint start, int open, bytes_t frame, string name);
+    burst_t found[$];
+    int whole;
+    bursts_between(port, edge_time(start), edge_time(start + AHEAD_CYCLE), found);
+    whole = 0;
+    foreach (found[index]) begin
+      if (found[index].rise >= edge_time(start + open) && whole_of(found[index], frame)) begin
+        whole++;
+      end else begin
+        fail($sformatf("cycle c + %0d: port %0d sent %0d dibits at %s that are not frame %s in its window", step,
+                       port, found[index].dibits.size(), at_local(found[index].rise, start), name));
+      end
+    end
+    $display("BENCH cycle c + %0d: %0d bursts on port %0d, %0d whole frame %s", step, found.size(), port, whole, name);
+    check_equal($sformatf("cycle c + %0d: whole frames %s out of port %0d", step, name, port), whole, 1);
+  endfunction
+
+  task automatic test_write_read_ahead();
+    bytes_t records;
+    bytes_t frame_a[$];
+    bytes_t frame_b[$];
+    status_t counts_before;
+    status_t counts_after;
+    int sent_0;
+    int sent_4;
+    int sent_5;
+    int dropped_3;
+    int dropped_6;
+    longint frame_end;
+    longint request_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint cycle_start[2];
+    power_up();
+
+    // old table and the start
+    add_entry(records, 0, AHEAD_OPEN_0, 800, 1, 8'h04, 0, 1);
+    add_entry(records, 1, AHEAD_OPEN_1, AHEAD_LENGTH, 3, 8'h10, 0, AHEAD_ID_A);
+    for (int index = 2; index <= AHEAD_LAST_EMPTY; index++) begin
+      add_entry(records, index, AHEAD_OPEN_2 + index - 2, 100, 6, 8'h00, 0, 0);
+    end
+    add_entry(records, AHEAD_LAST_EMPTY + 1, AHEAD_REPLY_OPEN, 1400, 0, 8'h80, 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, AHEAD_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + 11 * records.size() / 12);
+
+    // Frame A must be stored after entry 1 of cycle c - 1 has claimed, or
+    // it would leave by the old table.
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while (first_cycle * AHEAD_CYCLE + AHEAD_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycles c - 1 to c + 1
+    for (int step = 0; step < 3; step++) begin
+      start = (first_cycle + step) * AHEAD_CYCLE;
+      if (step == 1) begin
+        wait_local(start + AHEAD_WRITE_AT);
+        records.delete();
+        add_entry(records, 1, AHEAD_OPEN_1, AHEAD_LENGTH, 3, 8'h20, 0, AHEAD_ID_A);
+        add_entry(records, 2, AHEAD_OPEN_2, AHEAD_LENGTH, 6, 8'h01, 0, AHEAD_ID_B);
+        send_config(0, records, 1, frame_end);
+        request_end = frame_end - release_edge - 1;
+        if (request_end + APPLY_CYCLES > start + AHEAD_OPEN_1 - CLOSE_FLAG_CYCLES) begin
+          fail($sformatf("the request ended at S+%0d, too late to be applied before entry 1 is flagged",
+                         request_end - start));
+        end
+      end
+      if (step < 2) begin
+        cycle_start[step] = start + AHEAD_CYCLE;
+        wait_local(start + AHEAD_STORE_AT);
+        frame_a.push_back(frame_tools::data_frame(3, AHEAD_ID_A, step, 72));
+        frame_b.push_back(frame_tools::data_frame(6, AHEAD_ID_B, step, 72));
+        void'(queue_bytes(3, frame_a[step]));
+        void'(queue_bytes(6, frame_b[step]));
+      end else begin
+        wait_local(start + AHEAD_COUNTS_AT);
+        records.delete();
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    take_reply(0, AHEAD_CYCLE, counts_before);
+    take_reply(1, 2 * AHEAD_CYCLE, counts_after);
+
+    // at the pads
+    for (int step = 0; step < 2; step++) begin
+      check_frames(step, 5, cycle_start[step], AHEAD_OPEN_1, frame_a[step], "A");
+      check_frames(step, 0, cycle_start[step], AHEAD_OPEN_2, frame_b[step], "B");
+    end
+    foreach (bursts[4][index]) begin
+      fail($sformatf("port 4 sent %0d dibits at local time %0d", bursts[4][index].dibits.size(),
+                     local_at(bursts[4][index].rise)));
+    end
+
+    // counts between the replies of cycles c and c + 1
+    sent_0 = counts_after.tx_frames[0] - counts_before.tx_frames[0];
+    sent_4 = counts_after.tx_frames[4] - counts_before.tx_frames[4];
+    sent_5 = counts_after.tx_frames[5] - counts_before.tx_frames[5];
+    dropped_3 = counts_after.rx_drops[3] - counts_before.rx_drops[3];
+    dropped_6 = counts_after.rx_drops[6] - counts_before.rx_drops[6];
+    $display("BENCH replies: TX_FRAMES[0] +%0d, TX_FRAMES[4] +%0d, TX_FRAMES[5] +%0d, RX_DROPS[3] +%0d, RX_DROPS[6] +%0d",
+             sent_0, sent_4, sent_5, dropped_3, dropped_6);
+    check_equal("TX_FRAMES[0] increase", sent_0, 2);
+    check_equal("TX_FRAMES[4] increase", sent_4, 0);
+    check_equal("TX_FRAMES[5] increase", sent_5, 2);
+    check_equal("RX_DROPS[3] increase", dropped_3, 0);
+    check_equal("RX_DROPS[6] increase", dropped_6, 0);
+    foreach (counts_after.tx_aborts[port]) begin
+      check_equal($sformatf("TX_ABORTS[%0d]", port), counts_after.tx_aborts[port], 0);
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -1489,6 +1639,7 @@ module edge_cases_tb;
       "rx_er_preamble": test_rx_er_preamble();
       "table_write_reset": test_table_write_reset();
       "empty_mask_run": test_empty_mask_run();
+      "write_read_ahead": test_write_read_ahead();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
