@@ -411,11 +411,12 @@ eco-model: $(ECO_DESIGN)
 	PYTHONPATH=$(ECO_DIR) python3 -m pytest -q -p no:cacheprovider $(ECO_DIR)/model/tests
 
 # The edge-case testbench in the simulator. Every run of its [[extra_bench]]
-# entry must pass on rtl/, and must fail by the bench's own checks on the RTL
-# of the release whose fault it shows: release 2.0 (commit ead538f) for the
-# first six, release 2.1 (commit 319c1ed) for empty_mask_run. A time-out or a
-# run that does not build counts as not failed. Both sweep every point by
-# default.
+# entry must pass on rtl/, and each run that shows a release's fault must
+# fail by the bench's own checks on that release's RTL: release 2.0 (commit
+# ead538f) for the first six, release 2.1 (commit 319c1ed) for
+# empty_mask_run. write_read_ahead guards the flush of release 2.2 and
+# passes on both. A time-out or a run that does not build counts as not
+# failed. Both sweep every point by default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full
 EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending cut_multicast_waiting rx_er_preamble \

@@ -1044,8 +1044,8 @@ Where two requests meet on one resource, the outcome is as follows.
      - The write wins. It cancels a pending rewrite of that entry and any
        rewrite computed from a read made before it. Afterwards every copy
        that the write names holds the written value.
-   * - Configuration write to an entry that the schedule has read since its
-       last load
+   * - Configuration write to an entry that the schedule has read since it
+       last loaded an entry
      - The schedule drops what it has read ahead and reads again from the
        entry after that load, so the load uses the new value unless it was
        already made. Every later read gets the new one. An entry with an

@@ -822,23 +822,28 @@ The power-only rule reads the block's text rather than its function. A
 register that keeps its value on some path counts as a hold branch, and an
 indexed write counts as a write of the whole register.
 
-Release 2.1 edge-case testbench
-===============================
+Edge-case testbench
+===================
 
 Release 2.1 mends four faults of release 2.0 that no testbench met: a frame
 waiting in a transmit FIFO that starts after a reload, a stop or a time load
 closed its window, a multicast frame that a reload of one destination cut but
 the other destination sends on or begins, a frame with RX_ER in its preamble
 that counts nowhere, and a core reset that moves the slot-table macros'
-inputs between clock edges. The testbench ``edge_cases_tb``
+inputs between clock edges. Release 2.2 mends one fault of release 2.1: a
+run of entries with an empty mask held every transmitter, so a frame that
+passed its fit check was cut. The testbench ``edge_cases_tb``
 (``tb/edge_cases_tb.sv``) drives the pads with the top-level package and
 judges each case at the pins and the counters, from the interface alone.
 Both sign-off configurations list it as an extra bench, so its runs take
 part in the mutants and coverage checks. ``make edge-cases`` runs every test
 with its full sweep in the simulator, and ``make edge-cases-release-fault``
-requires every test to fail by its own checks on the RTL of release 2.0
-(commit ead538f); a run that ends in a crash or a time-out counts against
-both. Both are steps of the test command.
+requires each run that shows a fault to fail by its own checks on the RTL
+of that release, release 2.0 (commit ead538f) for the first six and
+release 2.1 (commit 319c1ed) for ``empty_mask_run``. ``write_read_ahead``
+guards the flush that release 2.2 adds for entries passed over, and passes
+on both. A run that ends in a crash or a time-out counts against both. Both
+are steps of the test command.
 
 .. list-table:: Runs (``+test=NAME``)
    :header-rows: 1
@@ -846,7 +851,7 @@ both. Both are steps of the test command.
 
    * - Run
      - Drives and checks
-     - Release 2.0 fails by
+     - The earlier release fails by
    * - reload_waiting_frame
      - Three entries to port 4, the third loading 32 to 59 core cycles after
        the second opened a window in which a frame waits out its gap. TX_EN
@@ -881,6 +886,27 @@ both. Both are steps of the test command.
        edge of the macro clock, then the schedule runs on the entries
        written before the last reset.
      - Write strobes, address and data moving between edges
+   * - empty_mask_run
+     - Entry 0 sends a frame from port 1 to port 2 in a window of
+       WIRE(L) + 53 cycles, which a lone entry fills exactly, and N entries
+       with an empty mask follow it one a core cycle (N = 0, 8, 12 and 80 at
+       95 bytes; the full sweep adds 13, 20, 40 and 200 and the lengths 64,
+       77 and 123). One whole frame, TX_EN by the estimated start, TX_EN at
+       most 10 core cycles and one ``ref_clk`` period later than for the lone
+       entry, TX_ABORTS and ALARM bit 2 unchanged.
+     - Release 2.1: with 80 entries the frame cut after 89 of 95 bytes, TX_EN
+       60 cycles after the estimated start, and with 12 TX_EN 13.8 cycles
+       later than for the lone entry
+   * - write_read_ahead
+     - A request sent after entry 0 has loaded rewrites entry 1, held in the
+       prefetch ring for several cycles, to send to port 5 instead of port
+       4, and entry 2, an empty entry already passed over, to a window from
+       port 6 to port 0, with a run of 30 empty entries behind it. In the
+       cycle of the write and the next, one whole frame on port 5 and on
+       port 0 each, nothing on port 4, and TX_FRAMES, RX_DROPS and
+       TX_ABORTS to match.
+     - None, it passes on release 2.1. A schedule engine whose flush misses
+       the ring entry, or the entry passed over, fails it
 
 The runs take 7 to 70 s each in the simulator with the full sweeps. An RTL
 simulation cannot show a macro timing violation itself, so the last run
@@ -924,8 +950,11 @@ These weaknesses of the tests are known and not yet closed.
    * - The first-word latency assertion judges few transfers
      - The mover marks a transfer as contended for any wait before its
        first word reaches the transmit FIFO, including waits for its later
-       words after the first was read. In ``make bench-assert`` only 42 of
-       1592 first words were judged. The bound monitor shows that every
+       words after the first was read and cycles in which a close ahead of
+       one of its destinations holds it back. In ``make bench-assert`` only
+       42 of 1592 first words were judged, and a run of empty-mask entries
+       that held every transfer in release 2.1 went unnoticed by it; the
+       ``empty_mask_run`` edge case judges that case from TX_EN instead. The bound monitor shows that every
        first word, judged or not, took at most 9 cycles, within the 10 of the
        specification, but the assertion itself would miss a slow first word
        of a transfer that waits later on.
