@@ -582,11 +582,12 @@ A stop leaves CYCLE_START where the last time load put it, so software
 restarts the schedule the same way, with a TIME_LOAD before RUN = 1.
 Without one, the first cycle starts at the old CYCLE_START, which is long
 due, and the engine runs through every cycle start since then back to back.
-It loads every entry of each of those cycles one a core cycle, opens no
-window because each one has already closed, and runs the ageing step at
-each cycle start, so frames stored meanwhile are dropped, until it has
-caught up with local time. A caught-up cycle lasts its number of entries plus
-three core cycles, and the first one a cycle more.
+It reads every entry of each of those cycles one a core cycle and loads
+those it does not pass over, opens no window because each one has already
+closed, and runs the ageing step at each cycle
+start, so frames stored meanwhile are dropped, until it has caught up with
+local time. A caught-up cycle lasts its number of entries, those with an
+empty mask included, plus three core cycles, and the first one a cycle more.
 
 Forwarding
 ==========
