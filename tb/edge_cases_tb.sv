@@ -1613,6 +1613,148 @@ module edge_cases_tb;
     end
   endtask
 
+  // Table writes to each ring slot
+  //
+  // Thirteen windows a schedule cycle, one every RING_SPACING cycles, so the
+  // twelve-slot ring never holds an entry twice and the slot that takes an
+  // entry moves on by one each cycle. Entry 11 (X) sends identifier A from
+  // port 3 and is moved between ports 4 and 5 once a cycle, while the other
+  // entries are windows of port 1 to port 2 that carry nothing.
+  //
+  // A flush refills the ring from slot 0 with the head entry. If X sits p
+  // places behind the head when it is written, the next cycle's X loads into
+  // slot p + 1. The places run 11, 0, 1 and on to 11, so points 1 to 12 find
+  // X in slots 0 to 11. Point 0 finds X in whichever slot the start left it.
+  localparam int RING_DEPTH = 12;
+  localparam int RING_ENTRIES = 13;
+  localparam int RING_X = 11;
+  localparam int RING_SPACING = 900;
+  localparam int RING_FIRST_OPEN = 400;
+  localparam int RING_CYCLE = RING_ENTRIES * RING_SPACING;
+  localparam int RING_X_LENGTH = 800;
+  localparam int RING_STORE_AT = 100;
+  localparam int RING_ID_A = 2;
+
+  // A request ends this many cycles after the load of the entry ahead of the
+  // head it is meant for, so that the read behind that load has returned.
+  localparam int RING_WRITE_AFTER = 30;
+
+  function automatic int ring_open(int index);
+    return RING_FIRST_OPEN + index * RING_SPACING;
+  endfunction
+
+  function automatic void ring_x_entry(ref bytes_t records, input int port);
+    add_entry(records, RING_X, ring_open(RING_X), RING_X_LENGTH, 3, 8'(1 << port), 0, RING_ID_A);
+  endfunction
+
+  task automatic test_write_ring_slots();
+    bytes_t records;
+    bytes_t frames[$];
+    bytes_t request;
+    burst_t found[$];
+    int places[$];
+    int port;
+    int old_port;
+    int head;
+    int whole;
+    longint frame_end;
+    longint request_end;
+    longint write_at;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    power_up();
+
+    // old table and the start
+    for (int index = 0; index < RING_ENTRIES; index++) begin
+      if (index == RING_X) begin
+        ring_x_entry(records, 4);
+      end else begin
+        add_entry(records, index, ring_open(index), 100, 1, 8'h04, index == RING_ENTRIES - 1, 1);
+      end
+    end
+    add_register(records, REG_CYCLE_LENGTH, RING_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + 11 * records.size() / 12);
+
+    // places of X behind the head at each write
+    places.push_back(RING_DEPTH - 1);
+    for (int place = 0; place < RING_DEPTH; place++) begin
+      places.push_back(place);
+    end
+
+    records.delete();
+    ring_x_entry(records, 5);
+    request = frame_tools::config_frame(records, 0, REQUEST_SA);
+    ready = local_at($realtime) + wire_cycles(request.size()) + RING_SPACING;
+    first_cycle = 1;
+    while (first_cycle * RING_CYCLE < ready) begin
+      first_cycle++;
+    end
+
+    foreach (places[point]) begin
+      start = (first_cycle + point) * RING_CYCLE;
+      head = RING_X - places[point];
+      old_port = (point % 2 == 0) ? 4 : 5;
+      port = 9 - old_port;
+
+      // The head's load comes a spacing before its open, in the cycle
+      // before for entry 0.
+      write_at = start + ring_open(head) - RING_SPACING + RING_WRITE_AFTER - wire_cycles(request.size());
+      if (start + RING_STORE_AT < write_at) begin
+        wait_local(start + RING_STORE_AT);
+        frames.push_back(frame_tools::data_frame(3, RING_ID_A, point, 72));
+        void'(queue_bytes(3, frames[point]));
+      end
+      wait_local(write_at);
+      records.delete();
+      ring_x_entry(records, port);
+      send_config(0, records, 0, frame_end);
+      request_end = frame_end - release_edge - 1;
+      if (request_end < start + ring_open(head) - RING_SPACING + 2
+          || request_end + APPLY_CYCLES > start + ring_open(head) - CLOSE_FLAG_CYCLES) begin
+        fail($sformatf("point %0d: the request ended at S+%0d, outside the head time of entry %0d", point,
+                       request_end - start, head));
+      end
+      if (frames.size() == point) begin
+        wait_local(start + RING_STORE_AT);
+        frames.push_back(frame_tools::data_frame(3, RING_ID_A, point, 72));
+        void'(queue_bytes(3, frames[point]));
+      end
+    end
+    wait_local((first_cycle + places.size()) * RING_CYCLE + RING_STORE_AT);
+
+    // at the pads
+    foreach (places[point]) begin
+      start = (first_cycle + point) * RING_CYCLE;
+      old_port = (point % 2 == 0) ? 4 : 5;
+      port = 9 - old_port;
+      bursts_between(port, edge_time(start), edge_time(start + RING_CYCLE), found);
+      whole = 0;
+      foreach (found[index]) begin
+        if (found[index].rise >= edge_time(start + ring_open(RING_X)) && whole_of(found[index], frames[point])) begin
+          whole++;
+        end else begin
+          fail($sformatf("point %0d: port %0d sent %0d dibits at %s that are not its frame A", point, port,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end
+      end
+      bursts_between(old_port, edge_time(start), edge_time(start + RING_CYCLE), found);
+      $display("BENCH point %0d, X %0d places behind the head: %0d whole frames on port %0d, %0d bursts on port %0d",
+               point, places[point], whole, port, found.size(), old_port);
+      check_equal($sformatf("point %0d: whole frames A out of port %0d", point, port), whole, 1);
+      foreach (found[index]) begin
+        fail($sformatf("point %0d: old port %0d sent %0d dibits at %s", point, old_port,
+                       found[index].dibits.size(), at_local(found[index].rise, start)));
+      end
+    end
+    foreach (bursts[2][index]) begin
+      fail($sformatf("port 2 sent %0d dibits at local time %0d", bursts[2][index].dibits.size(),
+                     local_at(bursts[2][index].rise)));
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -1620,7 +1762,7 @@ module edge_cases_tb;
       test_name = "";
     end
     full_sweep = $test$plusargs("sweep=full");
-    watchdog_us = full_sweep ? 4000 : 1500;
+    watchdog_us = (full_sweep || test_name == "write_ring_slots") ? 4000 : 1500;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1640,6 +1782,7 @@ module edge_cases_tb;
       "table_write_reset": test_table_write_reset();
       "empty_mask_run": test_empty_mask_run();
       "write_read_ahead": test_write_read_ahead();
+      "write_ring_slots": test_write_ring_slots();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
