@@ -842,7 +842,8 @@ requires each run that shows a fault to fail by its own checks on the RTL
 of that release, release 2.0 (commit ead538f) for the first six and
 release 2.1 (commit 319c1ed) for ``empty_mask_run``. ``write_read_ahead``
 guards the flush that release 2.2 adds for entries passed over, and passes
-on both. A run that ends in a crash or a time-out counts against both. Both
+on both. ``write_ring_slots`` guards the flush of each ring slot alone, and
+passes on release 2.1. A run that ends in a crash or a time-out counts against both. Both
 are steps of the test command.
 
 .. list-table:: Runs (``+test=NAME``)
@@ -907,6 +908,15 @@ are steps of the test command.
        TX_ABORTS to match.
      - None, it passes on release 2.1. A schedule engine whose flush misses
        the ring entry, or the entry passed over, fails it
+   * - write_ring_slots
+     - Thirteen windows a schedule cycle, 900 cycles apart, so the ring never
+       holds an entry twice and an entry's slot moves on by one each cycle.
+       Entry 11 is moved between ports 4 and 5 in 13 consecutive cycles by a
+       request placed 11, 0, 1 and on to 11 entries ahead of it, which puts
+       it in each of the 12 slots in turn at the write. In each cycle, one
+       whole frame on the new port and nothing on the old one or on port 2.
+     - None, it passes on release 2.1. A schedule engine whose flush misses
+       any single slot fails it
 
 The runs take 7 to 70 s each in the simulator with the full sweeps. An RTL
 simulation cannot show a macro timing violation itself, so the last run
