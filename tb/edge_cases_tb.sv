@@ -1261,9 +1261,10 @@ module edge_cases_tb;
   // own, with its frame stored in the cycle before.
   //
   // The request is sent once the status window has loaded, so its reply
-  // leaves in the next cycle. Sent earlier, it would rewrite the queued
-  // status entry with an offset that has already passed, which fires the
-  // schedule engine's load_gate_open assertion, and the window never loads.
+  // leaves in the next cycle. An earlier request rewrites the queued status
+  // entry as an empty entry whose offset has already passed. On the release
+  // 2.1 RTL that fires the schedule engine's load_gate_open assertion and
+  // the status window never loads, so the run could not be judged there.
   localparam int EMPTY_RUN_CYCLE = 20000;
   localparam int EMPTY_RUN_OPEN = 2000;
   localparam int EMPTY_RUN_FIRST = 2010;
