@@ -414,8 +414,8 @@ eco-model: $(ECO_DESIGN)
 # entry must pass on rtl/, and each run that shows a release's fault must
 # fail by the bench's own checks on that release's RTL: release 2.0 (commit
 # ead538f) for the first six, release 2.1 (commit 319c1ed) for
-# empty_mask_run. write_read_ahead guards the flush of release 2.2 and
-# passes on both. A time-out or a run that does not build counts as not
+# empty_mask_run. write_read_ahead and write_ring_slots guard the flush on
+# a write to an entry read ahead and pass on release 2.1. A time-out or a run that does not build counts as not
 # failed. Both sweep every point by default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full

@@ -841,10 +841,10 @@ with its full sweep in the simulator, and ``make edge-cases-release-fault``
 requires each run that shows a fault to fail by its own checks on the RTL
 of that release, release 2.0 (commit ead538f) for the first six and
 release 2.1 (commit 319c1ed) for ``empty_mask_run``. ``write_read_ahead``
-guards the flush that release 2.2 adds for entries passed over, and passes
-on both. ``write_ring_slots`` guards the flush of each ring slot alone, and
-passes on release 2.1. A run that ends in a crash or a time-out counts against both. Both
-are steps of the test command.
+and ``write_ring_slots`` guard the flush on a write to an entry read ahead,
+for entries passed over and for each ring slot alone, and pass on release
+2.1 too, so they show no fault of it. A run that ends in a crash or a
+time-out counts against both. Both are steps of the test command.
 
 .. list-table:: Runs (``+test=NAME``)
    :header-rows: 1
