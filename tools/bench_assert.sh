@@ -55,7 +55,12 @@ file_list() {
 
 # The sign-off bench runs in Verilator, so a random start is given in its
 # plusargs. Poppy draws the same kind of start over the chip alone, in two
-# states, from the given seed.
+# states, from the given seed. The SRAM arrays always start from drawn
+# values, as silicon does, because the kit's model starts them unknown and
+# a read of a word that was never written would otherwise carry X into the
+# schedule engine's control (scan_shift reads entries 209 onward before its
+# reset).
+SRAM_ARRAY=SRAM_1P_behavioral_bm_bist
 options() {
     local word seed=1 random=0
     for word in $1; do
@@ -66,8 +71,10 @@ options() {
             *) echo "$word" ;;
         esac
     done
+    echo "--two-state=random:$seed"
+    echo "--two-state-module"
+    echo "$SRAM_ARRAY"
     if [ "$random" -eq 1 ]; then
-        echo "--two-state=random:$seed"
         echo "--two-state-module"
         echo "$TOP"
     fi
