@@ -331,9 +331,14 @@ The sign-off run leaves these assertions out of its testbench build, so
 ``make bench-assert`` runs every test of the testbench again in the
 simulator with them evaluated, and fails if any assertion fires. For these
 runs a monitor is bound into the mover (``tb/mover_latency_monitor.sv``),
-outside the testbench, and keeps the same count as the latency assertion. At
-commit 8ec995e the twelve runs passed with no assertion fired, and the
-largest latency without contention was 8 core cycles. The mover counts a
+outside the testbench, and keeps the same count as the latency assertion.
+The SRAM arrays start from values drawn from the run's seed, as silicon
+starts from arbitrary ones, because the kit's model starts them unknown. The
+``scan_shift`` run lets the schedule read entries it never wrote just before
+its reset, and an unknown mask would make the schedule engine's queue count
+unknown, since the engine decides on arrival whether an entry takes a ring
+place. At commit 7bed7df the twelve runs passed with no assertion fired, and
+the largest latency without contention was 8 core cycles. The mover counts a
 transfer as contended when it waits in any cycle before its first word
 reaches the FIFO, including waits for later words after the first was read,
 so only 42 of the 1592 first words were judged. Every first word took at
