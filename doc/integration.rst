@@ -461,7 +461,11 @@ at the pins only in bits 31:24 of reply word 4, the design revision
        revision stage on its routed database
    * - 2.1
      - 0x21
-     - the main line: release 2.0 with four faults mended, from RTL to GDS,
+     - commit 71877ff: release 2.0 with four faults mended, from RTL to
+       GDS, then the revision stage on its routed database
+   * - 2.2
+     - 0x22
+     - the main line: release 2.1 with one fault mended, from RTL to GDS,
        then the revision stage on its routed database
 
 Release 2.0 is release 1.1's chip with 176 more clock gates in front of
@@ -473,7 +477,7 @@ did, and passes the locked testbench unchanged. The chip that is handed
 over is that layout with the revision stamped by the revision stage
 (``flow/eco_revision.tcl``, ``make eco-layout``), which make runs on the
 routed database with ``REVISION`` (0x20 in release 2.0, 0x21 in release
-2.1). Its RTL, model and testbench
+2.1, 0x22 in release 2.2). Its RTL, model and testbench
 changes are patches in ``eco/revision/`` that take the value from
 ``REVISION`` and are applied to a copy under ``build/eco/revision/``. No
 start cell is moved, resized or removed. New cells take sites that held
@@ -486,16 +490,18 @@ fill cells, and only the fill cells under them are removed.
    * - Item
      - Change
    * - Cells added
-     - 28: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
-       eight sg13g2_mux2_1, eight pairs of sg13g2_tiehi and sg13g2_tielo,
-       one pair a bit, side by side, and two sg13g2_buf_1 on the two
-       ``reply_index`` bits that already drove the kit's limit of 8 loads
-       (bits 2 and 3 in release 2.0, 3 and 5 in release 2.1). The sign-off command counts 20, since it leaves out the
-       eight spare tie cells, whose outputs are open.
+     - 26 in release 2.2: one sg13g2_nor4_1 and one sg13g2_and4_1 (the
+       word 4 decode), eight sg13g2_mux2_1 and eight pairs of sg13g2_tiehi
+       and sg13g2_tielo, one pair a bit, side by side. A ``reply_index``
+       bit that already drives the kit's limit of 8 loads gets an
+       sg13g2_buf_1 as well (bits 2 and 3 in release 2.0, 3 and 5 in
+       release 2.1, 28 cells in each, none in release 2.2). The sign-off
+       command leaves out the eight spare tie cells, whose outputs are open.
    * - Nets routed again
-     - 35 in both releases: the 20 new nets and the 15 whose pins changed
-       (in release 2.0 the eight old D nets of ``reply_data[31:24]``, the six
-       ``reply_index`` outputs and the next-state net of ``reply_index[2]``)
+     - 33 in release 2.2, 35 in releases 2.0 and 2.1: the new nets and
+       those whose pins changed (in release 2.0 the 20 new nets, the eight
+       old D nets of ``reply_data[31:24]``, the six ``reply_index`` outputs
+       and the next-state net of ``reply_index[2]``)
    * - Unchanged
      - Ports, pins and their order, die and core outline, the placement of
        every start cell, the clock tree, the scan chains and the power grid
@@ -506,13 +512,13 @@ For bit n of word 4 (24 to 31) they are the tie pair
 net ``design_revision_<n>`` from the tie cell of the bit's value, and the
 multiplexer ``revision_mux_<n>`` in front of the word register's D pin,
 with ``revision_decode`` and ``revision_select`` giving the multiplexers'
-select. At 0x20 bit 29 comes from its high tie cell and at 0x21 bits 24
-and 29, the others from the low ones.
+select. At 0x20 bit 29 comes from its high tie cell, at 0x21 bits 24 and
+29, and at 0x22 bits 25 and 29, the others from the low ones.
 
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
 
-   The 28 revision cells of release 2.1 (filled), among the configuration
+   The 26 revision cells of release 2.2 (filled), among the configuration
    engine's registers. Only the cells' own layers are drawn, so the rows
    around them show.
 
@@ -521,7 +527,9 @@ the net ``u_core.u_cfg.design_revision_<n>`` moves from the pin of one tie
 cell of its pair to the other (``make eco-metal-trial``, from ``REVISION``
 to ``REVISION`` + 1). It was tried on the release 1.1 layout (0x11 to
 0x12, ``runs/eco_revision.rst``) and on the stamped release 2.1 layout
-(0x21 to 0x22, two nets routed again, ``runs/release_2_1.rst``). The
+(0x21 to 0x22, two nets routed again, ``runs/release_2_1.rst``), and was
+not run on release 2.2, whose stamp is the revision stage on its own new
+layout. The
 hand-off views (``make eco-after-signoff``, in
 ``build/eco/revision/views/``) come from the stamped layout.
 

@@ -960,6 +960,10 @@ byte.
      - 0x00
    * - 2.1 stamped (the revision stage on the release 2.1 layout)
      - 0x21
+   * - 2.2 as laid out
+     - 0x00
+   * - 2.2 stamped (the revision stage on the release 2.2 layout)
+     - 0x22
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -1007,7 +1011,8 @@ in release 1.1 and in the stamped release 2.0 and 2.1 chips.
      - sg13g2_buf_1
      - In releases 2.0 (b = 2 and 3) and 2.1 (b = 3 and 5), for each
        ``reply_index`` bit b that already drove 8 loads, the kit's limit:
-       takes the decode's input and one old load off ``reply_index[b]``
+       takes the decode's input and one old load off ``reply_index[b]``.
+       Release 2.2 has none.
 
 To change the revision of a stamped layout, disconnect the tie cell of
 the old value from ``design_revision_<n>`` for each bit that changes,
@@ -1020,7 +1025,8 @@ On the release 1.1 layout it went from 0x11 to 0x12 and routed two nets
 again (``runs/eco_revision.rst``). On the stamped release 2.1 layout it
 went from 0x21 to 0x22 and routed ``design_revision_24`` and
 ``design_revision_25`` again, with no cell added, removed, resized or
-moved (``runs/release_2_1.rst``).
+moved (``runs/release_2_1.rst``). Release 2.2 is stamped by the revision
+stage on its own layout instead.
 
 Concurrent requests
 ===================

@@ -1,0 +1,131 @@
+Release 2.2: entries with an empty mask no longer hold the transmitters
+=======================================================================
+
+Release 2.2 is release 2.1's chip with one design fault mended, brought in
+by the start hold that release 2.1 added for closes ahead of the
+transmitter. The edge-case testbench has a run of its own for it that fails
+on the release 2.1 RTL and passes on the new one (``empty_mask_run``,
+verification plan, Edge-case testbench). The locked testbench, the
+clock-gating testbench, the pinout, the pad ring, the die and the flow are
+release 2.1's. The layout is built again from the RTL, and the revision
+stage stamps design revision 0x22 on its routed database. Both sign-off
+configurations keep the locked limits and the power goal of at most 50 mW.
+
+The fault
+---------
+
+The schedule engine flagged every destination while all 12 entries of its
+ring and the reads in flight fell due within 12 cycles, because it could not
+see whether the next entry reloads one. The mover then held every
+transmitter from starting and every transfer that had not issued a word.
+Entries with an empty mask load nothing and close nothing, but they filled
+that view, so a run of them held every port for as long as the run lasted,
+plus the 12-cycle stretch. Entry 0 sends a 95-byte frame from port 1 to port
+2 in a window of WIRE(95) + 53 cycles, which a lone entry fills exactly, and
+N entries with an empty mask follow it one a core cycle. On the release 2.1
+RTL:
+
+::
+
+  BENCH FAIL at 1160.633 us: point 3 (12 empty entries, 95 bytes): TX_EN of port 2 rose 35.8 core cycles after the load, 13.8 later than for the lone entry, so the first word missed its 10 cycles or the start was held back
+  BENCH FAIL at 1160.633 us: point 4 (80 empty entries, 95 bytes): port 2 ended the frame early after 89 of its 95 bytes, TX_EN high from S+2103 to S+3002
+  BENCH FAIL at 1160.633 us: point 4 (80 empty entries, 95 bytes): TX_EN of port 2 rose at S+2103, 60.4 core cycles after the estimated start at S+2043
+  BENCH point 4: 80 empty entries, 95-byte frame in a window of 1006 cycles; TX_EN rose at S+2103, 102.4 core cycles after the load, for 391 dibits; TX_ABORTS[2] +1, alarm 1
+
+With 8 entries the frame left whole on time. A probe bound into the mover
+outside the committed benches read the first word 8 cycles after the load
+for the lone entry, and 10, 19, 20, 27, 47, 87 and 207 cycles after it for
+runs of 8, 12, 13, 20, 40, 80 and 200 entries. The RTL's latency assertion
+did not fire, because it counts every cycle in which a transfer waits as
+contention, the close hold included.
+
+The engine also raised every flag for one cycle whenever the candidate it
+checked fell due with the view full, which a full ring reaches at almost
+every entry. A measurement on the release 2.1 RTL (a bench outside the
+repository, around the schedule engine and the slot table) saw one such
+cycle for each entry of each schedule cycle.
+
+The mend
+--------
+
+An arriving entry with an empty mask is now passed over: it takes no ring
+place and no load cycle, unless it has the last flag, is entry 511 or has a
+copy to repair. Once every ring entry is flagged, the newest entry passed
+over stands in as the candidate, since everything read after it falls due
+no earlier. Every destination is flagged only where the engine is blind to
+what follows, that is with every ring entry flagged and the view full, or
+with the newest entry read passed over and due within 12 cycles. The
+candidate's own mask joins the flags in the cycle it is checked, which
+keeps the lead that the old one-cycle flag of every destination gave it.
+Each ring entry keeps the address at which reading went on after the entry
+queued before it, so a configuration write to an entry passed over still
+flushes the ring, and the flush starts again after the last load
+(``rtl/sched_engine.sv``, 8737595).
+
+On the new RTL every point of both sweeps passes, with TX_EN 22.0 core
+cycles after the load as for the lone entry and the first word 8 cycles
+after it at all 16 points of the full sweep:
+
+::
+
+  BENCH point 4: 80 empty entries, 95-byte frame in a window of 1006 cycles; TX_EN rose at S+2022, 22.0 core cycles after the load, for 412 dibits; TX_ABORTS[2] +0, alarm 0
+
+A caught-up cycle still lasts its number of entries, empty ones included,
+plus three core cycles, because the engine reads every entry one a cycle.
+The same outside bench measured this on 507 tables of 1 to 512 entries on
+both RTLs.
+
+What the interface now states
+-----------------------------
+
+The sentence that described the hold ("If all of them fall due within 12
+cycles, which a schedule whose loads of each destination are 32 cycles
+apart reaches only through entries with an empty mask, every transmitter is
+held until the engine sees past them") now says that the engine sees 12
+entries not counting those it passes over, that a schedule whose loads of
+each destination are 32 cycles apart never fills that view, and that every
+transmitter is still held where more entries fall due than core cycles pass
+and the engine falls behind its reads. Two cases that the reasoning above
+found, and that hold for release 2.1 as well, are now stated too: a
+configuration write that makes the engine read again within 12 cycles of an
+entry's open time can load that entry before its flag has led by 12 cycles,
+and an entry with an empty mask that a write gives a mask after its open
+time has passed loads late in the same cycle.
+
+Tests of the flush and the assertion runs
+-----------------------------------------
+
+With the mended RTL the sign-off mutants check drew a mutant of the new
+flush, the term ``tbl_wr_addr >= queue_from[k]`` stuck at 0 for one ring
+slot, and no run wrote an entry that the schedule held read ahead:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 246 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivor 7 (all): rtl/sched_engine.sv:401: 'tbl_wr_addr >= queue_from[k]' stuck at 0, in the logic of u_core.u_sched.write_hit
+
+Two edge-case runs now meet it. ``write_read_ahead`` rewrites an entry held
+in the ring and an empty entry already passed over, and ``write_ring_slots``
+writes an entry held in exactly one ring slot, swept over all 12 slots. Each
+of the 12 copies of the RTL with one slot's term stuck at 0 fails
+``write_ring_slots``, all three terms stuck for every slot fail
+``write_read_ahead``, and both runs pass on the release 2.1 RTL. The
+mutants check then caught mutant 7 by ``write_ring_slots`` and passed, 26
+of 30 and 20 of 20 in control.
+
+The test command's assertion runs failed once on the new RTL:
+
+::
+
+  ERROR: rtl/sched_engine.sv:372: [ProcAssertFail] immediate assertion failed
+         Time: 175639950  Scope: reims_tts_tb.dut.u_core.u_sched.load_gate_open
+
+The ``scan_shift`` run lets the schedule read entries 209 onward, which it
+never wrote, just before its reset. The kit's SRAM model starts its array
+unknown, and since the engine decides on arrival whether an entry takes a
+ring place, the unknown mask made the queue count unknown. Release 2.1
+carried the same unknown words into its ring, where the reset came before
+they reached its control. The assertion runs now start the SRAM arrays from
+values drawn from the run's seed, as silicon starts from arbitrary ones
+(7bed7df), and all twelve runs pass with no assertion fired.

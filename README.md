@@ -249,9 +249,9 @@ It runs the reference model's tests, the document check, the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks (with
 the clock-gating and edge-case testbenches as extra benches), the revision
 stage's copy, model, bench and fault run, the unit benches, the unit proofs
-against release 1.1 of the five gated units that release 2.1 leaves
+against release 1.1 of the five gated units that releases 2.1 and 2.2 leave
 unchanged with their fault case, the clock-gating fault runs, the edge-case
-testbench on the RTL and on the release 2.0 RTL (where every run must fail),
+testbench on the RTL and on the RTL of the release whose fault each run shows (where it must fail),
 the testbench with the RTL's assertions, each with its fault cases, the flow
 through global placement, the floorplan and scan check with its fault
 cases, the flow's own fault cases, the equivalence of the placed netlist
@@ -260,7 +260,7 @@ outline check, the shift and reset simulations on the placed netlist, and
 the fault cases of every own check. It ends with a line `N passed, M
 failed`.
 
-`make signoff` builds release 2.1 from the RTL to the filled GDS, stamps
+`make signoff` builds release 2.2 from the RTL to the filled GDS, stamps
 the revision on it, and signs off both configurations one after the other
 (`build/signoff/reims_tts/`, then `build/signoff/reims_tts_revision/`), each
 at six jobs, with one layout's own checks and the other layout's strict
@@ -268,7 +268,7 @@ antenna count beside each run. Then come the drop analysis on each run's
 functional workload, the hand-off views of both layouts with their
 read-back, the timing summaries (`runs/timing_summary.rst`,
 `runs/timing_summary_revision.rst`) and the power tables
-(`runs/power_release_2_1.rst`, `runs/power_revision.rst`). A failed check
+(`runs/power_release_2_2.rst`, `runs/power_revision.rst`). A failed check
 does not stop the others, and the target fails at the end if any did. The
 two sign-off runs no longer go side by side, because two runs in their DRC
 took the 48 GB machine to its limit. `scripts/memory_peak.py` samples the
@@ -306,15 +306,15 @@ whole target 3 h 47 min; the memory in use peaked at 31.7 GB.
 | `make views-check-faults` | the view check on edited copies (`tests/cases/view_faults/`), each of which it must reject |
 | `make timing-summary` | setup and hold by mode and corner from a sign-off folder (`TIMING_FROM`) into `runs/timing_summary.rst`, checked against the run's report |
 | `make timing-summary-faults` | the summary on edited copies of a small sign-off folder (`tests/cases/timing_summary_faults/`), each of which it must reject |
-| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x21 unless given; `build/eco/revision/`) |
-| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.1 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
+| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x22 unless given; `build/eco/revision/`) |
+| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.2 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
 | `make eco-checks`, `make eco-after-signoff` | the own checks on the stamped layout, and after its sign-off run the drop analysis, its views with their read-back, its timing summary, power table and drop maps |
 | `make eco-bench`, `make eco-bench-fault`, `make eco-model` | the patched testbench in the simulator, the same on the unstamped RTL (which must fail by the revision check), and the patched model's tests |
 | `make eco-metal-trial`, `make eco-metal-trial-faults` | a trial of the next revision change on the stamped layout as a metal-only change (`REVISION` + 1: each changed bit moved to the other tie cell, only those nets routed again), the DEFs compared; and the comparison rejecting a change with new cells and a wrong value |
 | `make bench-assert` | every testbench run on the RTL with its assertions evaluated, and the largest first-word latency without contention (`build/bench_assert/`) |
 | `make unit-equivalence`, `make unit-equivalence-faults` | each gated unit proved equal to its release 1.1 RTL (`UNIT_EQUIV_UNITS` names some; the repaired units of release 2.1 prove only at ead538f), and a guardian whose gate opens on its count alone (DR-35) rejected |
 | `make gate-mutants` | release 2.0's check, run at ead538f: 40 sampled mutants of the gate enables through the locked and the clock-gating testbenches, survivors tried by the unit proof (`build/gate_mutants/`) |
-| `make edge-cases`, `make edge-cases-release-fault` | the edge-case testbench with its full sweeps on `rtl/`, and on the release 2.0 RTL of ead538f, where every run must fail by its own checks (`build/edge_cases/`) |
+| `make edge-cases`, `make edge-cases-release-fault` | the edge-case testbench with its full sweeps on `rtl/`, and each run that shows a release's fault on that release's RTL (2.0 at ead538f, 2.1 at 319c1ed), where it must fail by its own checks (`build/edge_cases/`) |
 | `scripts/gating_faults.sh` | the clock-gating testbench on faulted copies of the RTL (`tests/cases/gating_faults/`), each of which it must reject |
 | `make power-table`, `make power-table-faults` | power by group and by unit from a sign-off run's instance table, and bad tables it must refuse |
 | `make reply-slack` | worst setup into the reply word's revision bits at the slow corner (`BUILD=build/eco/revision` for the stamped chip) |
@@ -337,14 +337,14 @@ check.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`specification.rst`), pins and registers (`interface.rst`), review table (`design_review.rst`), verification plan (`verification.rst`), integration notes (`integration.rst`), pinout (`pads.csv`) |
-| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.1) |
+| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.2) |
 | `tb/` | the self-checking top-level testbench and unit benches (release 1.1's, locked), the clock-gating testbench and the edge-case testbench |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC for the `func`, `capture` and `shift` modes |
 | `eco/revision/` | the revision stage's patches of the RTL, model and testbench, which take `REVISION` |
 | `flow/` | floorplan, pads, macros, power grid, scan, placement, clock tree, routing and revision-stage scripts |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 2.1 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 2.2 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
 | `scripts/` | own checks, the power table and the test driver |
 | `runs/` | run table, run records and pictures |
 | `tests/cases/` | inputs for the model's scenarios and the checks' failure cases |
