@@ -385,7 +385,7 @@ to fail once on a bad input.
      - Core clock insertion at most 3.5 ns from its pad, skew at most 0.7 ns
        in each domain
    * - Floorplan and scan (``scripts/check_floorplan.py``)
-     - Square core at the floorplan's utilization (53.7% in release 2.1,
+     - Square core at the floorplan's utilization (53.7% since release 2.1,
        where the specification's 52% is missed), channels and keep-outs, pad sides,
        macro orientation and sides, eight chains within 5% of each other,
        no group over 30% of the scan flops, Metal1 to Metal5 for signals and
@@ -557,14 +557,14 @@ and its tests check word 4 and the FCS over it.
 
 The sign-off command proves the stamped routed netlist equal to the patched
 RTL (``rtl``) and to its synthesis (``equiv``), and compares the stamped
-layout with the routed release 2.1 database of the same build
+layout with the routed release 2.2 database of the same build
 (``frozen``). The own checks of the layout (floorplan and outline, signal
 layers, clock check, scan, capture and reset simulations, drop, TopMetal2
 spacing, fill spacing, strict antenna, pad table, views and power table)
-run on the stamped layout as on the release 2.1 layout (``make
+run on the stamped layout as on the release 2.2 layout (``make
 eco-checks``, the stamp's antenna count and ``make eco-after-signoff``, all
 within ``make signoff``). The ECO keeps the scan chains, so the chain
-simulations read the chain list of the release 2.1 layout. The stamp has
+simulations read the chain list of the release 2.2 layout. The stamp has
 no placement of its own, so its floorplan check counts utilization from
 the release's placed DEF and reads everything else from the stamped
 routed DEF.
@@ -576,10 +576,12 @@ supply wiring must stay equal and only the moved revision nets may change.
 From 0x20 to 0x21 that is the net of bit 24 alone.
 ``make eco-metal-trial-faults`` shows the comparison failing on the
 unstamped layout against the stamped one, which adds cells, and on a wrong
-revision value. The trial needs the routed layouts, so it is not in CI. It
-has not yet been run on release 2.0. On release 1.1 it went from 0x11 to
-0x12 and moved two nets (``runs/eco_revision.rst``), and no simulation of
-the trial's netlist was run.
+revision value. The trial needs the routed layouts, so it is not in CI or
+in ``make signoff``. It has not been run on release 2.0 or 2.2. On release
+1.1 it went from 0x11 to 0x12 and moved two nets (``runs/eco_revision.rst``),
+on the stamped release 2.1 layout from 0x21 to 0x22 with two nets
+(``runs/release_2_1.rst``), and no simulation of the trial's netlist was
+run.
 
 Release 2.0 clock-gating testbench
 ==================================
