@@ -975,6 +975,13 @@ These weaknesses of the tests are known and not yet closed.
        first word, judged or not, took at most 9 cycles, within the 10 of the
        specification, but the assertion itself would miss a slow first word
        of a transfer that waits later on.
+   * - Mutant: the flush on a write to one ring slot's entry
+       (``sched_engine.sv``, ``tbl_wr_addr >= queue_from[k]`` stuck at 0)
+     - The locked testbench never writes an entry that the schedule holds
+       read ahead, so by the locked testbench alone the sign-off draw
+       catches 25 of 30 mutants (83.3%), under the bar of 85% that binds
+       at a release. The edge-case run ``write_ring_slots`` catches it, and
+       the sign-off check, which counts the extra benches, catches 26 of 30.
    * - Vote repairs in the model
      - The model counts a repair at its read, one entry ahead of the load,
        where the RTL counts at the load (DR-21). The two differ only when a
