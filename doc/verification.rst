@@ -385,7 +385,7 @@ to fail once on a bad input.
      - Core clock insertion at most 3.5 ns from its pad, skew at most 0.7 ns
        in each domain
    * - Floorplan and scan (``scripts/check_floorplan.py``)
-     - Square core at the floorplan's utilization (53.7% since release 2.1,
+     - Square core at the floorplan's utilization (54.1% in release 2.2,
        where the specification's 52% is missed), channels and keep-outs, pad sides,
        macro orientation and sides, eight chains within 5% of each other,
        no group over 30% of the scan flops, Metal1 to Metal5 for signals and
