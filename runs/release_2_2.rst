@@ -129,3 +129,26 @@ carried the same unknown words into its ring, where the reset came before
 they reached its control. The assertion runs now start the SRAM arrays from
 values drawn from the run's seed, as silicon starts from arbitrary ones
 (7bed7df), and all twelve runs pass with no assertion fired.
+
+Runs to the release
+-------------------
+
+The first release run (4d6ef0b) was stopped early in its sign-off run
+when the mutants check above failed, and started again at 2728ac6 with the
+new runs. Its layout came out identical in both runs. That layout met timing with +0.997 ns at the slow corner after the
+routing repair (release 2.1: +0.065 ns), its global route ended with 1
+track over capacity on 1 gcell edge (release 2.1: 11), and the stamp added
+26 cells and routed 33 nets. Its outline check then read
+
+::
+
+  die 2866.00 x 2866.00 um, 8.2140 mm2
+
+over the die-area goal of 8.18 mm2. The passing over and the flush
+addresses add about 1,000 cells (60,302 from synthesis against 59,274),
+1,293,058 um2 of cells at the floorplan against 1,277,370 um2, and at the
+floorplan's 53.7% the core grew from 2098.1 to 2105.3 um. The run was
+stopped in its sign-off run, and the floorplan now sizes the core at
+54.1%, which gives release 2.0's core of 2098.1 x 2097.9 um and its die of
+2859 um again (2fc279a). The square core at 52% stays missed, now by 2.1
+points.
