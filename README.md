@@ -6,139 +6,91 @@ RMII at 100 Mb/s. A received frame is checked and stored in its port's own
 SRAM ring, and it leaves only inside the transmit windows of a slot table that
 is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
-shift clock, eleven SRAMs and an 84-pad ring. Release 2.1, which the main
-line builds, is release 2.0's clock-gated chip with four design faults
-mended: a frame waiting in a transmit FIFO could start just after the core
-closed its window, a multicast frame cut by a reload of one destination went
-on or began on another, a frame with RX_ER in its preamble counted nowhere,
-and a core reset could move the slot-table SRAMs' inputs between clock
-edges.
+shift clock, eleven SRAMs and an 84-pad ring. Release 2.2, which the main
+line builds, is release 2.1's chip with one design fault mended: a run of
+slot-table entries with an empty mask held every transmitter, so a frame
+that had passed its fit check could be cut. Release 2.1 had mended four
+faults of release 2.0.
 
-![Routed layout with seal ring, release 2.1 with its design revision (run of commit 71877ff)](runs/layout_revision.png)
+![Routed layout with seal ring, release 2.2 with its design revision (run of commit 2fc279a)](runs/layout_revision.png)
 
-The routed layout of release 2.1 before fill, with the design revision
+The routed layout of release 2.2 before fill, with the design revision
 stamped; the unstamped layout (`runs/layout.png`) looks the same at this
 scale. The chip is 2859 um square (8.17 mm2), with the SRAMs in rows along
 the core's edges and the logic between them.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is the main line: its RTL is that of commit 319c1ed and its
-flow that of f85744d, and `make signoff` built and signed off its layout
-and its stamp from an empty build folder at commit 71877ff. It is release
-2.0's chip with four design faults mended, each with a run of its own
-testbench that fails on the release 2.0 RTL and passes now
-(`tb/edge_cases_tb.sv`; `runs/release_2_1.rst`):
+Release 2.2 is the main line: its RTL is that of commit 8737595, and `make
+signoff` built and signed off its layout and its stamp from an empty build
+folder at commit 2fc279a. It is release 2.1's chip with one design fault
+mended (`runs/release_2_2.rst`):
 
-* A frame waiting in a transmit FIFO no longer starts after a reload, a
-  stop or a time load has closed its window in the core. The schedule
-  engine flags each destination 12 core cycles before an entry for it falls
-  due, from a ring of 12 prefetched entries. A stop takes effect 13 core
-  cycles after its record, a held time load waits for a cycle start that it
-  has flagged for 12 cycles, and the mover holds back new starts on the
-  flagged destinations and on every destination of a transfer that the load
-  cuts. An early end counts in TX_ABORTS, and sets its ALARM bit, only where
-  TX_EN was high.
-* A multicast transfer cut by a reload of one destination reaches every
-  other destination's transmitter at once, through a drop request that
-  passes the words queued for it.
-* A frame with RX_ER in its preamble or delimiter is in error and counts
-  once in RX_ERRORS.
-* A core reset no longer moves any input of the three slot-table SRAMs
-  between clock edges. The table's side of the configuration engine, the
-  slot table and the schedule engine's read side take a copy of the core
-  reset that asserts at a clock edge.
+* Entries with an empty mask load nothing and close no window, but they
+  filled the schedule engine's view of 12 prefetched entries, and while
+  every entry in view fell due within 12 cycles the engine flagged every
+  destination, so the mover held every transmitter and every transfer that
+  had not issued a word. A frame fitted into its window behind a run of 80
+  such entries started 60 cycles late and was cut. The engine now passes
+  over an entry with an empty mask as it reads it, so the entry takes no
+  place in the ring and no load cycle, and it flags every destination only
+  where it cannot see what follows. The edge-case run `empty_mask_run`
+  fails on the release 2.1 RTL and passes now (`tb/edge_cases_tb.sv`).
 
-The interface (`doc/interface.rst`) states the new timings, and the
-specification the design. The locked testbench passes unchanged, the
-clock-gating testbench passes with its `cut_port0` run extended to a frame
-that an open drop request would lose, and the five gated units that the
-repairs leave alone are still proved equal to their release 1.1 RTL. The
-layout is built again from the RTL by the same flow, with the floorplan's
-utilization raised from 52% to 53.7% so that the 4,000 more cells keep
-release 2.0's core, die and pad ring, and the revision stage stamps design
-revision 0x21 on its routed database.
+A configuration write to an entry that the engine has passed over still
+flushes what it has read ahead, and two edge-case runs, `write_read_ahead`
+and `write_ring_slots`, hold that flush for every ring slot. The interface
+(`doc/interface.rst`) states what is now true of the closes ahead of the
+transmitter, and the specification the design. The locked testbench and
+the clock-gating testbench pass unchanged. The layout is built again from
+the RTL by the same flow, with the floorplan's utilization raised from
+53.7% to 54.1% so that the 1,000 more cells keep the core, die and pad ring
+of releases 2.0 and 2.1, and the revision stage stamps design revision 0x22
+on its routed database.
 
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of 71877ff, with an
-empty build folder, built the layout (27 minutes), stamped it and signed off
-both configurations:
-
-    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
-
-The one open check in each is the sign-off command's `routing` row, which
-begins with `tool:` in `signoff/pending`: it counts the 64 bond pads on
-TopMetal2 as signal nets above Metal5, and `make check-signal-layers` stands
-in. `lock` reads not applicable in the clone, which has no lock beside it;
-`signoff run --only lock` passes in the checkout for both configurations.
-Every own check of both layouts passed, and the strict antenna counts found
-0 markers on both layouts. The release has `power_mw` = 40.47 against the
-goal of 50, setup +0.065 ns and hold +0.093 ns; the stamp (28 cells added,
-35 nets routed, revision 0x21 in its tie cells) passed `frozen` 6 of 6 and
-`faults` 1 of 1 with the same setup, hold and power. The figures beside
-release 2.0's are in the tables below, and the run, the causes and the fixes
-on the way are in `runs/release_2_1.rst`.
-
-| Figure | Release 2.0 (dfd27e9) | Release 2.1 (71877ff) |
-|---|---|---|
-| Sign-off verdict, layout and stamp | OPEN, only the `tool:` routing row; stamp FAIL on `mutants` (25 of 30) | OPEN, only the `tool:` routing row; the stamp the same |
-| Sign-off power, sustained workload, typical corner (goal at most 50 mW) | 40.07 mW | 40.47 mW |
-| Clock gates, flops behind a gate | 300, 9,090 of 12,571 | 325, 9,723 of 13,298 |
-| Standard cells from synthesis (sign-off count), routed standard cells | 55,009, 69,812 placed | 59,338, 76,365 placed |
-| Die and core | 2859 um square, core 2098.1 x 2097.9 um | the same, at 53.7% utilization instead of 52% |
-| Setup WNS, slow: func, capture, shift | +0.987, +0.987, +2.157 ns | +0.065, +0.065, +1.113 ns |
-| Hold WNS, fast | +0.099 ns (func) | +0.093 ns |
-| Core clock insertion, slow (limit 3.5 ns) | 2.725 ns | 2.905 ns |
-| Skew, slow: core, RMII, worst shift group (limit 0.7 ns) | 0.497, 0.242, 0.476 ns | 0.493, 0.189, 0.490 ns |
-| Static drop, sign-off: VDD, VSS (bar 1.6%) | 0.295%, 0.324% | 0.303%, 0.323% |
-| Static drop, own, at 1.25 times functional power: VDD, VSS; in shift (limit 2%) | 0.481%, 0.433%; 0.319%, 0.246% | 0.460%, 0.429%; 0.343%, 0.250% |
-| Exceptions, excepted of timed endpoints | 26, 24,542 of 49,456 | 26, 24,848 of 51,703 |
-| Equivalence | `rtl` pass | `rtl` 6 of 6, `equiv` 6 of 6; the placed netlist proved equal to the RTL (`make equivalence`) |
-| Bench, mutants, coverage | 603 Mb/s, 26/30 and 19/20, 98.9/97.6% | 603 Mb/s, 26/30 (86.7%) and 20/20, 99.0/97.1% |
-| DRC, LVS, antenna (sign-off) | 0, 24 of 24, 0 | 0, 24 of 24, 0 |
-| Revision stage: cells added, nets routed | 28, 35 | 28, 35 |
-
-| Power by group, sustained workload, typical corner (mW) | Release 2.0 (dfd27e9) | Release 2.1 (71877ff) |
-|---|---|---|
-| Flops without a gate | 12.38 | 12.58 |
-| Flops behind a gate | 0.93 | 0.93 |
-| Clock tree (buffers, inverters, hub cells) | 13.29 | 13.38 |
-| Clock gates | 0.50 | 0.54 |
-| Pads (the board's 10 pF on 25 outputs) | 11.77 | 11.77 |
-| SRAMs | 0.10 | 0.10 |
-| Every other cell | 1.10 | 1.16 |
-| Total | 40.07 | 40.47 |
-
-The table by unit is `runs/power_release_2_1.rst`, which
-`scripts/power_budget.py` wrote from the run's instance table.
+RESULTS_PLACEHOLDER
 
 ## Earlier releases
 
 Release 1.0 is commit a31df8b, release 1.1 (the design revision 0x11 as an
-ECO on the routed release 1.0 layout) is commit 0ee78d7, and release 2.0
-(the clock-gated RTL, its layout and the stamp 0x20) is commit dfd27e9, whose
-records end at ead538f. Each builds from its own commit and from nothing on
-the main line:
+ECO on the routed release 1.0 layout) is commit 0ee78d7, release 2.0 (the
+clock-gated RTL, its layout and the stamp 0x20) is commit dfd27e9, whose
+records end at ead538f, and release 2.1 (release 2.0 with four faults
+mended, its layout and the stamp 0x21) is commit 71877ff, whose records end
+at f538370. Each builds from its own commit and from nothing on the main
+line:
 
-    git worktree add ../reims-2.0 ead538f
-    cd ../reims-2.0 && make signoff SIGNOFF_ARGS=--record
+    git worktree add ../reims-2.1 f538370
+    cd ../reims-2.1 && make signoff SIGNOFF_ARGS=--record
 
 `make signoff` at 0ee78d7 rebuilds release 1.0 bit for bit, builds the ECO
 on it and signs off both (3 h 32 min from an empty build folder); at
 a31df8b it builds and signs off release 1.0 alone; at ead538f it builds
-release 2.0 and its stamp. Their records stay as history:
-`runs/release.rst`, `runs/eco_revision.rst` and `runs/release_2_0.rst`,
-with release 2.0's power tables `runs/power_release_1_1.rst` and
-`runs/power_release_2_0.rst`. Releases 1.0 and 1.1 ended `SIGNOFF OPEN`
-with only the `tool:` routing row open. Release 2.0's layout ended the same
-way with 40.07 mW against the 50 mW goal; its stamp's run failed `mutants`
-(25 of 30) because its configuration lacked the clock-gating testbench,
-which passed on its own (26 of 30) once listed.
+release 2.0 and its stamp; at f538370 it builds release 2.1 and its stamp
+(3 h 47 min). Their records stay as history: `runs/release.rst`,
+`runs/eco_revision.rst`, `runs/release_2_0.rst` and `runs/release_2_1.rst`,
+with the power tables `runs/power_release_1_1.rst`,
+`runs/power_release_2_0.rst` and `runs/power_release_2_1.rst`. Releases 1.0
+and 1.1 ended `SIGNOFF OPEN` with only the `tool:` routing row open.
+Release 2.0's layout ended the same way with 40.07 mW against the 50 mW
+goal; its stamp's run failed `mutants` (25 of 30) because its
+configuration lacked the clock-gating testbench, which passed on its own
+(26 of 30) once listed. Release 2.1's layout and stamp both ended `SIGNOFF
+OPEN` with only the `tool:` routing row open, at 40.47 mW, setup +0.065 ns
+and hold +0.093 ns.
+
+The metal-only trial of the next revision (`make eco-metal-trial`,
+`flow/eco_revision_metal.tcl`, `scripts/check_metal_only.py`) belongs to
+release 2.1's stamped layout, which it took from 0x21 to 0x22 with two
+nets routed again. Release 2.2's stamp is the revision stage on its own
+new layout, so it does not need the trial. The trial stays in the tree,
+outside CI and `make signoff`, and runs on a release 2.1 build at commit
+f538370.
 
 Two checks of release 2.0 no longer apply to the main line whole and run
 at ead538f: `make unit-equivalence` over all ten gated units, which proves
 each against its release 1.1 RTL (the main line's test command keeps the
-five units that release 2.1 leaves unchanged), and `make gate-mutants`,
+five units that releases 2.1 and 2.2 leave unchanged), and `make gate-mutants`,
 whose survivors are tried by that proof.
 
 ## Targets and results
