@@ -48,7 +48,8 @@ the RTL by the same flow, with the floorplan's utilization raised from
 of releases 2.0 and 2.1, and the revision stage stamps design revision 0x22
 on its routed database.
 
-RESULTS_PLACEHOLDER
+The release run of 2fc279a and its verdict are recorded in
+`runs/release_2_2.rst`.
 
 ## Earlier releases
 
