@@ -21,7 +21,8 @@ Port p has seven RMII pads: ``rmii<p>_rxd[1:0]``, ``rmii<p>_crs_dv``,
 ``rmii<p>_rx_er``, ``rmii<p>_txd[1:0]`` and ``rmii<p>_tx_en``.
 ``make pads-gds`` holds the table to the GDS: in every slot the pad cell,
 one bond pad and the bond pad's TopMetal2 label must be those of its row.
-On the GDS of release 2.1 and of its stamped chip all 84 slots match.
+All 84 slots match on the GDS of release 2.2, as they did on release 2.1
+and its stamped chip.
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -112,8 +113,9 @@ Board loads and pad budgets
 
 Every input is timed as driven by a strong buffer (sg13g2_buf_8) and every
 output as driving 10 pF. The board must keep its loads within that. The
-slacks below are from the flow's routed timing and the sign-off run of
-release 2.1 (commit 71877ff) at the slow corner (``runs/release_2_1.rst``).
+slacks below are from the routed timing and the sign-off run of the
+release 2.2 layout (the release 2.2 run of commit 2fc279a) at the slow
+corner (``runs/release_2_2.rst``).
 
 .. list-table:: Pad budgets by mode
    :header-rows: 1
@@ -126,11 +128,11 @@ release 2.1 (commit 71877ff) at the slow corner (``runs/release_2_1.rst``).
    * - func
      - RMII inputs
      - Change 2 ns to 10 ns after ``ref_clk`` rises at its pad
-     - +8.855 ns setup, +0.637 ns hold
+     - +9.005 ns setup, +0.632 ns hold
    * - func
      - RMII outputs
      - Valid at most 12 ns after ``ref_clk`` rises at its pad, into 10 pF
-     - +1.937 ns
+     - +1.734 ns
    * - func
      - ``alarm``
      - Sticky level, at most 8.70 ns from its flop
@@ -148,7 +150,7 @@ release 2.1 (commit 71877ff) at the slow corner (``runs/release_2_1.rst``).
    * - shift
      - ``rmii<c>_rxd[0]``, ``rmii<c>_txd[0]``
      - 16 ns input delay and 16 ns output delay from ``scan_clk`` at its pad
-     - met in sign-off, +14.44 ns scan-out
+     - met in sign-off, +14.36 ns scan-out
 
 In capture mode with a single core period the RMII outputs missed by
 0.12 ns through the 16 mA pad into 10 pF, which is why the outputs have the
@@ -172,7 +174,7 @@ through g lock-up latches, 12 in all, and a latch adds no shift cycle.
 The stage counts below include the entry, hand-on and scan-out registers
 (``build/place/scan_chains.txt`` of the release layout, and the capture
 simulation of its routed netlist). A full load or unload takes the longest
-chain's 1,668 shift cycles, 66.7 us at 40 ns.
+chain's 1,690 shift cycles, 67.6 us at 40 ns.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -191,56 +193,56 @@ chain's 1,668 shift cycles, 66.7 us at 40 ns.
      - ``rmii0_txd[0]``
      - 0
      - 0
-     - 1,654
+     - 1,676
    * - 1
      - west
      - ``rmii1_rxd[0]``
      - ``rmii1_txd[0]``
      - 0
      - 0
-     - 1,655
+     - 1,677
    * - 2
      - north
      - ``rmii2_rxd[0]``
      - ``rmii2_txd[0]``
      - 1
      - 1
-     - 1,662
+     - 1,669
    * - 3
      - north
      - ``rmii3_rxd[0]``
      - ``rmii3_txd[0]``
      - 1
      - 1
-     - 1,663
+     - 1,669
    * - 4
      - east
      - ``rmii4_rxd[0]``
      - ``rmii4_txd[0]``
      - 2
      - 2
-     - 1,659
+     - 1,690
    * - 5
      - east
      - ``rmii5_rxd[0]``
      - ``rmii5_txd[0]``
      - 2
      - 2
-     - 1,658
+     - 1,689
    * - 6
      - south
      - ``rmii6_rxd[0]``
      - ``rmii6_txd[0]``
      - 3
      - 3
-     - 1,668
+     - 1,683
    * - 7
      - south
      - ``rmii7_rxd[0]``
      - ``rmii7_txd[0]``
      - 3
      - 3
-     - 1,667
+     - 1,683
 
 Shift, capture and mode changes
 -------------------------------
@@ -276,15 +278,15 @@ Capture
 In test mode both resets act straight from their pads, without the
 synchronizers. The tester compares the scan-outs during unload and the
 output pads once per pattern before the capture pulse. In the capture
-simulation of the routed netlist, up to 237 stages a chain read unknown
+simulation of the routed netlist, up to 239 stages a chain read unknown
 after the capture pulse, so the expected data must mask bits that the
 pattern does not set.
 
 The routed layout leaves wide margins on these rules at the slow corner.
-The last stagger tap falls at its group mux 24.8 ns after ``scan_clk``
-falls at its pad, so the 40 ns rule keeps 15.2 ns. Every lock-up latch opens
-at least 12.1 ns after the last flop of the next group has clocked, so the
-``scan_clk`` high time could shrink to 7.9 ns.
+The last stagger tap falls at its group mux 25.0 ns after ``scan_clk``
+falls at its pad, so the 40 ns rule keeps 15.0 ns. Every lock-up latch opens
+at least 12.0 ns after the last flop of the next group has clocked, so the
+``scan_clk`` high time could shrink to 8.0 ns.
 
 Timing by mode and corner
 =========================
