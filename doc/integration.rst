@@ -300,9 +300,15 @@ register through the vote to ``entry_differs``) and the least hold slack
 
 .. include:: ../runs/timing_summary_revision.rst
 
-The unstamped release 2.1 layout (``runs/timing_summary.rst``) has the
-same worst slacks on the same paths: the stamp's revision multiplexers in
-the reply word's path are not among the worst.
+The unstamped release 2.1 layout had the same worst slacks on the same
+paths, because the stamp's revision multiplexers in the reply word's path
+are not among the worst. In the release 2.2 run of commit 2fc279a, the
+sign-off run of the unstamped layout has the least setup slack +0.777 ns
+(capture, slow, on the 8.70 ns bound from the ``ref_rst_n`` pad to a
+``txd_q`` register of port 3). In func the least is +0.818 ns, from a
+configuration register into the descriptor table of port 2. The least hold
+slack is +0.064 ns (func and capture, fast, from a slot-table rewrite
+register into a copy SRAM).
 
 Power and IR drop
 =================
