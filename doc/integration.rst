@@ -21,8 +21,8 @@ Port p has seven RMII pads: ``rmii<p>_rxd[1:0]``, ``rmii<p>_crs_dv``,
 ``rmii<p>_rx_er``, ``rmii<p>_txd[1:0]`` and ``rmii<p>_tx_en``.
 ``make pads-gds`` holds the table to the GDS: in every slot the pad cell,
 one bond pad and the bond pad's TopMetal2 label must be those of its row.
-All 84 slots match on the GDS of release 2.2, as they did on release 2.1
-and its stamped chip.
+On the GDS of release 2.2 and of its stamped chip all 84 slots match, as
+they did on release 2.1.
 
 .. list-table:: Pads by side
    :header-rows: 1
