@@ -322,7 +322,7 @@ The limits are 1.6% of each rail at the measured functional power (2% at
 
 Release 2.0 draws about a third less than release 1.1 in functional mode,
 because most flops sit behind clock gates that are open in a few percent of
-the cycles; in release 2.1, 9,723 of the 13,298 flops do. Shift power does not fall, since a high
+the cycles; in release 2.2, 9,872 of the 13,448 flops do. Shift power does not fall, since a high
 ``scan_en`` opens every gate. A board that keeps ``scan_en`` and
 ``test_mode`` low sees the functional figures.
 
