@@ -322,9 +322,9 @@ The limits are 1.6% of each rail at the measured functional power (2% at
 
 Release 2.0 draws about a third less than release 1.1 in functional mode,
 because most flops sit behind clock gates that are open in a few percent of
-the cycles; in release 2.2, 9,872 of the 13,448 flops do. Shift power does not fall, since a high
-``scan_en`` opens every gate. A board that keeps ``scan_en`` and
-``test_mode`` low sees the functional figures.
+the cycles. In release 2.2, 9,872 of the 13,448 flops do. Shift power does
+not fall, since a high ``scan_en`` opens every gate. A board that keeps
+``scan_en`` and ``test_mode`` low sees the functional figures.
 
 .. list-table:: Power and static drop of the stamped chip
    :header-rows: 1
