@@ -498,16 +498,15 @@ fill cells, and only the fill cells under them are removed.
    * - Item
      - Change
    * - Cells added
-     - 26 in release 2.2: one sg13g2_nor4_1 and one sg13g2_and4_1 (the
-       word 4 decode), eight sg13g2_mux2_1 and eight pairs of sg13g2_tiehi
-       and sg13g2_tielo, one pair a bit, side by side. A ``reply_index``
-       bit that already drives the kit's limit of 8 loads gets an
-       sg13g2_buf_1 as well (bits 2 and 3 in release 2.0, 3 and 5 in
-       release 2.1, 28 cells in each, none in release 2.2). The sign-off
-       command leaves out the eight spare tie cells, whose outputs are open.
+     - 28: one sg13g2_nor4_1 and one sg13g2_and4_1 (the word 4 decode),
+       eight sg13g2_mux2_1, eight pairs of sg13g2_tiehi and sg13g2_tielo,
+       one pair a bit, side by side, and an sg13g2_buf_1 on each
+       ``reply_index`` bit that already drove the kit's limit of 8 loads
+       (bits 2 and 3 in releases 2.0 and 2.2, 3 and 5 in release 2.1). The
+       sign-off command leaves out the eight spare tie cells, whose outputs
+       are open.
    * - Nets routed again
-     - 33 in release 2.2, 35 in releases 2.0 and 2.1: the new nets and
-       those whose pins changed (in release 2.0 the 20 new nets, the eight
+     - 35 in each release: the new nets and those whose pins changed (in release 2.0 the 20 new nets, the eight
        old D nets of ``reply_data[31:24]``, the six ``reply_index`` outputs
        and the next-state net of ``reply_index[2]``)
    * - Unchanged
@@ -526,7 +525,7 @@ select. At 0x20 bit 29 comes from its high tie cell, at 0x21 bits 24 and
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
 
-   The 26 revision cells of release 2.2 (filled), among the configuration
+   The 28 revision cells of release 2.2 (filled), among the configuration
    engine's registers. Only the cells' own layers are drawn, so the rows
    around them show.
 

@@ -1009,10 +1009,10 @@ in release 1.1 and in the stamped release 2.0 and 2.1 chips.
        multiplexers, high on the step of ``reply_index`` from 3 to 4
    * - ``revision_fanout_<b>``, ``revision_index_<b>`` (net)
      - sg13g2_buf_1
-     - In releases 2.0 (b = 2 and 3) and 2.1 (b = 3 and 5), for each
-       ``reply_index`` bit b that already drove 8 loads, the kit's limit:
-       takes the decode's input and one old load off ``reply_index[b]``.
-       Release 2.2 has none.
+     - In releases 2.0 and 2.2 (b = 2 and 3) and 2.1 (b = 3 and 5), for
+       each ``reply_index`` bit b that already drove 8 loads, the kit's
+       limit: takes the decode's input and one old load off
+       ``reply_index[b]``
 
 To change the revision of a stamped layout, disconnect the tie cell of
 the old value from ``design_revision_<n>`` for each bit that changes,

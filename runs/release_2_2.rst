@@ -138,7 +138,8 @@ when the mutants check above failed, and started again at 2728ac6 with the
 new runs. Its layout came out identical in both runs. That layout met timing with +0.997 ns at the slow corner after the
 routing repair (release 2.1: +0.065 ns), its global route ended with 1
 track over capacity on 1 gcell edge (release 2.1: 11), and the stamp added
-26 cells and routed 33 nets. Its outline check then read
+26 cells and routed 33 nets, with no ``reply_index`` bit at the limit of 8
+loads. Its outline check then read
 
 ::
 
