@@ -96,40 +96,40 @@ whose survivors are tried by that proof.
 
 ## Targets and results
 
-Every figure in this table is release 2.1's, from its release run at
-71877ff (`runs/release_2_1.rst`), unless the row names another commit. The
-square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 53.7%,
-so that the die stays within its goal of 8.18 mm2 (`runs/release_2_1.rst`,
-Cost).
+Every figure in this table is release 2.2's, from its release run at
+2fc279a (`runs/release_2_2.rst`), unless the row names another commit. The
+square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 54.1%,
+so that the die stays within its goal of 8.18 mm2 (`runs/release_2_2.rst`,
+Runs to the release).
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
-| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.065 ns (func and capture), +1.113 ns (shift) at the slow corner, on the slot-table vote path; the same on the stamped chip; least hold +0.093 ns (func and capture, fast corner); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 71877ff |
-| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 71877ff |
-| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +8.855 ns, hold +0.637 ns (slow); +9.552 / +1.306 ns (fast), flow timing | 71877ff |
-| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.937 ns (slow), hold +2.582 ns (fast), flow timing; sign-off `slack` passes every port item | 71877ff |
-| Scan pads: 16 ns input and output delay | scan-out setup +14.44 ns (slow), flow timing; scan-in and hold within sign-off `slack` 57 of 57 | 71877ff |
-| Core clock insertion at most 3.5 ns from its pad | 2.905 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 71877ff |
-| Skew at most 0.7 ns in each domain and within each shift group | 0.493 ns core, 0.189 ns RMII, 0.490 ns worst shift group (slow corner, `make clock-check`) | 71877ff |
-| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 71877ff |
-| Chains within 5% of each other | 1,653 to 1,667 registers a chain, 1,654 to 1,668 with the scan-out stage (0.9%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 71877ff |
-| Stagger group edges at least 2 ns apart, at both corners | 2.534 ns least (fast), 5.960 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 12.125 ns (slow) | 71877ff |
-| No shift group over 30% of the scan flops | groups of 3,315 to 3,329 clock sinks, 25.1% of the 13,286 scan registers at most | 71877ff |
-| Square core at 52% utilization | missed: core 2098.1 x 2097.9 um at 53.7% (floorplan); cells and SRAMs fill 55.3% of it after placement repair (`make check-floorplan`) and 57.7% routed (`make check-outline`) | 71877ff |
-| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 71877ff |
-| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row) | 71877ff |
-| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.303% VDD and 0.323% VSS at 40.47 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.368% VDD and 0.343% VSS at the measured power (0.460% and 0.429% at 1.25 times), shift 0.343% VDD and 0.250% VSS (maps `runs/ir_func.png` and `runs/ir_shift.png`, of the stamped layout, whose drop figures are the same) | 71877ff |
-| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 40.47 mW (release 2.0: 40.07 mW), 40.47 mW stamped | 71877ff |
-| First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words | f85744d (CI run) |
-| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 71877ff |
-| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as release 2.0 | 71877ff |
-| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 59,338 standard cells from synthesis (sign-off count; 57,115 without buffers and ties, 13,272 registers; locked limit 60,000); 76,365 placed after scan, trees and repair (sign-off `placed_cells`) | 71877ff |
-| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`), on both layouts | 71877ff |
-| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24 on both layouts; strict antenna count 0 markers on both layouts; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 71877ff |
-| Fill density one point clear of every limit | missed on GatPoly by 0.01 point: 15.99% against its 15% minimum; Activ 37.05%, Metal2 windows from 28.05%, Metal3 from 29.53%, Metal4 from 28.75%, Metal5 from 26.95%; sign-off density passes | 71877ff |
-| Global route without overflow; detailed route clean | missed at global route: 11 tracks over the adjusted capacity on 11 gcell edges, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 71877ff |
-| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%) | 71877ff |
-| Coverage 90% of lines and branches | 99.0% lines, 97.1% branches | 71877ff |
+| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.818 ns (func), +0.777 ns (capture, from `ref_rst_n`), +1.365 ns (shift) at the slow corner; least hold +0.064 ns (func and capture, fast corner, slot-table rewrite into an SRAM); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 2fc279a |
+| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 2fc279a |
+| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +9.005 ns, hold +0.632 ns (slow); +9.592 / +1.321 ns (fast), flow timing | 2fc279a |
+| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.734 ns (slow), hold +2.585 ns (fast), flow timing and sign-off `slack`, which passes every port item | 2fc279a |
+| Scan pads: 16 ns input and output delay | scan-out setup +14.36 ns (slow), flow timing and sign-off; scan-in and hold within sign-off `slack` 57 of 57 | 2fc279a |
+| Core clock insertion at most 3.5 ns from its pad | 3.087 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 2fc279a |
+| Skew at most 0.7 ns in each domain and within each shift group | 0.619 ns core, 0.270 ns RMII, 0.619 ns worst shift group (slow corner, `make clock-check`) | 2fc279a |
+| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 2fc279a |
+| Chains within 5% of each other | 1,668 to 1,689 registers a chain, 1,669 to 1,690 with the scan-out stage (1.3%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 2fc279a |
+| Stagger group edges at least 2 ns apart, at both corners | 2.525 ns least (fast), 5.905 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 11.994 ns (slow) | 2fc279a |
+| No shift group over 30% of the scan flops | groups of 3,342 to 3,377 clock sinks, 25.1% of the 13,436 scan registers at most | 2fc279a |
+| Square core at 52% utilization | missed: core 2098.1 x 2097.9 um at 54.1% (floorplan); cells and SRAMs fill 55.6% of it after placement repair (`make check-floorplan`) and 58.0% routed (`make check-outline`) | 2fc279a |
+| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 2fc279a |
+| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row, tried again with version 1.6d) | 2fc279a |
+| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.343% VSS at 41.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.360% VDD and 0.306% VSS at the measured power (0.449% and 0.382% at 1.25 times), shift 0.341% VDD and 0.256% VSS (`make ir-drop`; maps `runs/ir_func.png` and `runs/ir_shift.png`, of the stamped layout) | 2fc279a |
+| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 41.07 mW (release 2.1: 40.47 mW) | 2fc279a |
+| First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words; 8 at every point of the edge case `empty_mask_run` (probe outside the repository) | 7bed7df (assertion runs) |
+| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 2fc279a |
+| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as releases 2.0 and 2.1 | 2fc279a |
+| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 60,366 standard cells from synthesis (sign-off count; 58,237 without buffers and ties against the 60,000 planned, 13,422 registers); 76,615 placed after scan, trees and repair (sign-off `placed_cells`) | 2fc279a |
+| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`), on both layouts | 2fc279a |
+| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24; strict antenna count 0 markers; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 2fc279a |
+| Fill density one point clear of every limit | missed on GatPoly by 0.04 point: 15.96% against its 15% minimum; Activ 37.07%, Metal2 windows from 27.92%, Metal3 from 29.80%, Metal4 from 29.17%, Metal5 from 27.31%; sign-off density passes | 2fc279a |
+| Global route without overflow; detailed route clean | missed at global route: 5 tracks over the adjusted capacity on 4 gcell edges, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 2fc279a |
+| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%); 25 of 30 by the locked testbench alone | 2fc279a |
+| Coverage 90% of lines and branches | 99.0% lines, 97.1% branches | 2fc279a |
 
 ## What is closed and what is open
 
@@ -138,7 +138,7 @@ review fix (DR-1 to DR-25 and DR-35 to DR-37 in `doc/design_review.rst`;
 DR-26 to DR-34 belong to changes that were withdrawn and not built), the
 clock gating of release 2.0 under the locked testbench with the unit proofs
 against release 1.1, the twelve-run testbench, the clock-gating testbench,
-the edge-case testbench of the release 2.1 repairs, the unit benches and the assertion runs, the constraints for the three
+the edge-case testbench of the release 2.1 and 2.2 repairs, the unit benches and the assertion runs, the constraints for the three
 modes, synthesis, floorplan and power grid, scan with its hand-on stages,
 clock trees balanced through the gates, routing with a scripted repair in
 every mode and one-corner hold rounds, extraction as sign-off extracts, the
@@ -151,16 +151,20 @@ during shift.
 
 Open, and listed with their figures in `signoff/pending` or the records:
 
-* The square core at 52% utilization: release 2.1 keeps release 2.0's core
-  at 53.7%, because 52% would need a die of 8.37 mm2, over the die-area
-  goal.
-* Setup closes with +0.065 ns at the slow corner in release 2.1's layout,
-  on a path through the slot-table vote whose long wires the repair left
-  with slews of 1.0 to 1.3 ns.
-* Global route ends with 11 tracks over capacity on 11 gcell edges, which
+* The square core at 52% utilization: release 2.2 keeps release 2.0's core
+  at 54.1%, because 52% would need a die over the die-area goal.
+* Global route ends with 5 tracks over capacity on 4 gcell edges, which
   detailed routing resolves without a marker.
-* GatPoly fill density is 15.99%, 0.99 points over the kit's 15% minimum,
+* GatPoly fill density is 15.96%, 0.96 points over the kit's 15% minimum,
   against the project's margin of one point.
+* Least hold is +0.064 ns at the fast corner, on a slot-table rewrite into
+  an SRAM (release 2.1: +0.093 ns).
+* Every transmitter is still held while the schedule engine falls behind
+  its reads, which a schedule with more entries falling due than core
+  cycles pass can cause, and a configuration write that makes the engine
+  read again within 12 cycles of an entry's open time can load that entry
+  before its close flag has led by 12 cycles (interface, Slot table; both
+  hold for release 2.1 as well).
 * The slot-table repair at a core reset is judged at the macro pins in RTL
   simulation (`edge_cases_tb`, `table_write_reset`). No simulation of the
   kit's SRAM model with timing checks on an annotated netlist was run: the
@@ -176,13 +180,21 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * 8 of 40 sampled mutants of release 2.0's gate enables survive both
   testbenches (`make gate-mutants` at ead538f; `runs/release_2_0.rst`,
   Gate-enable mutants). Each needs a run that meets its case.
-* The sign-off mutants check catches 26 of 30, exactly its bar. Two
-  survivors of the draw (the guardian's clear value, the rewrite cancel on
-  an entry with address bit 2 set) need runs that no testbench has yet,
-  and two (the bank window gate and one gate's test enable) cannot be shown
-  at the pins (`doc/verification.rst`, Known gaps).
+* The sign-off mutants check catches 26 of 30, exactly its bar, and the
+  locked testbench alone 25: the flush on a write to an entry held in one
+  ring slot is caught only by the edge case `write_ring_slots`, and the
+  locked testbench cannot be changed. Two survivors of the draw (the
+  guardian's clear value, the rewrite cancel on an entry with address bit 2
+  set) need runs that no testbench has yet, and two (the bank window gate
+  and one gate's test enable) cannot be shown at the pins
+  (`doc/verification.rst`, Known gaps).
 * The first-word latency assertion judges only the transfers that never
-  waited, 42 of 1,592 in the bench (`doc/verification.rst`, Known gaps).
+  waited, 42 of 1,592 in the bench, and counts a close hold as contention;
+  the edge case `empty_mask_run` judges the first word from TX_EN instead
+  (`doc/verification.rst`, Known gaps).
+* The assertion runs start the SRAM arrays from drawn values, so they do
+  not show what an unknown word read from a never-written entry does in a
+  four-state simulation (`doc/verification.rst`, RTL assertions).
 * The capture procedure simulation is zero-delay, so the mode-change timing
   rests on the clock check's figures (`doc/integration.rst`).
 * The Liberty views model functional mode only, and the LEF abstract's
@@ -190,7 +202,8 @@ Open, and listed with their figures in `signoff/pending` or the records:
   Hand-off views).
 * The metal-only trial of the next revision (`make eco-metal-trial`) ran on
   the stamped release 2.1 layout (0x21 to 0x22, two nets routed again, no
-  cell changed) and was not streamed to GDS or signed off.
+  cell changed), was not streamed to GDS or signed off, and was not run on
+  release 2.2.
 
 ## Building and testing
 
