@@ -221,6 +221,26 @@ the router's markers, and area is placed standard-cell area.
      - 11
      - 0 (router), 0 (kit)
      - 1.450
+   * - ``release_2_2.rst``, layout of the mended RTL at 53.7%, stopped
+       in its sign-off run with the die over its goal
+     - 2728ac6
+     - routed, filled GDS, stamp; die 8.214 mm2
+     - +0.997
+     - 0
+     - +0.049 (flow, capture)
+     - 1
+     - 0 (router)
+     - not read
+   * - ``release_2_2.rst``, release 2.2 run from an empty build folder,
+       layout and stamp at 54.1%
+     - 2fc279a
+     - sign-off OPEN on the ``tool:`` routing row alone, 41.07 mW
+     - +0.777
+     - 0
+     - +0.064 (fast)
+     - 4
+     - 0 (router), 0 (kit)
+     - 1.482
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -278,3 +298,10 @@ deck's markers: two fill markers in the run of 3e2f801, none after the fill
 was mended (71877ff, whose layout is otherwise identical). The first two
 rows' layouts were built from the RTL of their commits and stopped as the
 record describes (``release_2_1.rst``).
+
+Release 2.2 (2fc279a) rebuilt every level from the mended RTL with the
+floorplan at 54.1% utilization, after the run of 2728ac6 at 53.7% gave a
+die of 8.214 mm2. Its timing columns are sign-off's, and the first row's
+are the flow's routed timing after the routing repair. The overflow column
+counts gcell edges (5 tracks on 4 edges in the release run)
+(``release_2_2.rst``).

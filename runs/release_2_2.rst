@@ -153,3 +153,87 @@ stopped in its sign-off run, and the floorplan now sizes the core at
 54.1%, which gives release 2.0's core of 2098.1 x 2097.9 um and its die of
 2859 um again (2fc279a). The square core at 52% stays missed, now by 2.1
 points.
+
+Release run of 2fc279a
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of 2fc279a with
+an empty build folder. The floorplan gave a core of 2098.08 x 2097.90 um
+and a die of 2859 um at 54.1%, placement filled 55.6% of the core (55.8%
+in the placer's own count), and the layout and the stamp took 30 minutes.
+The routing repair left setup at +0.981 ns (func), +0.777 ns (capture) and
++1.367 ns (shift) at the slow corner, and the global route ended with 5
+tracks over capacity on 4 gcell edges, which detailed routing resolved
+without a marker. The release's own checks took 7 minutes, and its sign-off
+run 1 h 33 min:
+
+::
+
+  OPEN  routing      5 of 6 items passed, 1100 s
+        fail top_layer: 64 nets above Metal5: alarm on TopMetal2 at 2754.000 1641.000 um, ... [open: tool: ...]
+  PASS  slack        57 of 57 items passed, 874 s
+  PASS  lvs          24 of 24 items passed, 2656 s
+  PASS  power        4 of 4 items passed, 2801 s
+  PASS  mutants      2 of 2 items passed, 3370 s
+  PASS  drc          3 of 3 items passed, 5425 s
+  PASS  goals        3 of 3 items passed, 0 s
+  figures: bench_tx_mbps=603 synth_cells=60366 die_area_um2=8.1739e+06 ... power_mw=41.066 period_ns=8.7 setup_slack_ns=0.77653 hold_slack_ns=0.06406
+  SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The routing row is the ``tool:`` row of ``signoff/pending``, tried again
+with signoff 1.6d as the command's notice asked: ``top_layer`` still counts
+the 64 bond pads on TopMetal2. ``lock`` reads not applicable because the
+clone has no lock beside it. Every own check of the layout passed: the
+floorplan and outline checks, signal layers, the clock check (insertion
+3.087 ns derated, skew 0.619 ns core, 0.270 ns RMII, 0.619 ns worst shift
+group, least stagger 2.525 ns fast, least lock-up margin 11.994 ns slow),
+scan, capture and reset simulations, TopMetal2 spacing, fill spacing (0
+markers for each of the seven filler rules), the pad table in the GDS, the
+drop analysis (functional 0.360% VDD and 0.306% VSS at the measured power,
+0.449% and 0.382% at 1.25 times, shift 0.341% and 0.256%) and the views
+with their read-back. The fill densities are Activ 37.07%, GatPoly 15.96%
+(0.96 points over its 15% minimum, against the project's margin of one
+point), and Metal2 to Metal5 windows from 27.92%, 29.80%, 29.17% and
+27.31%. The stamp's strict antenna count found 0 markers (3731 s).
+
+.. list-table:: Release 2.1 against release 2.2
+   :header-rows: 1
+   :widths: 40, 30, 30
+
+   * - Figure
+     - Release 2.1 (71877ff)
+     - Release 2.2 (2fc279a)
+   * - Setup WNS, slow: func, capture, shift
+     - +0.065, +0.065, +1.113 ns
+     - +0.818, +0.777, +1.365 ns
+   * - Hold WNS, fast
+     - +0.093 ns
+     - +0.064 ns
+   * - Power, sign-off
+     - 40.47 mW
+     - 41.07 mW
+   * - Cells from synthesis (sign-off count), placed cells
+     - 59,338, 76,365
+     - 60,366, 76,615
+   * - Floorplan utilization, core, die
+     - 53.7%, 2098.1 x 2097.9 um, 2859 um
+     - 54.1%, the same core and die
+   * - Global route overflow
+     - 11 tracks on 11 gcell edges
+     - 5 tracks on 4 gcell edges
+   * - Drop, sign-off, VDD and VSS
+     - 0.303%, 0.323%
+     - 0.295%, 0.343%
+   * - Mutants, all and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - Coverage, lines and branches
+     - 99.0%, 97.1%
+     - 99.0%, 97.1%
+
+The setup path of release 2.1 through the slot-table vote is gone from the
+top of the list, since the layout placed differently; the worst setup path
+is now the capture mode's from ``ref_rst_n`` into a transmit register, and
+the worst func path runs from the configuration engine's port register to a
+descriptor's age bit. The least hold, +0.064 ns at the fast corner, is a
+slot-table rewrite into an SRAM's data input.
