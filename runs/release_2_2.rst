@@ -237,3 +237,37 @@ is now the capture mode's from ``ref_rst_n`` into a transmit register, and
 the worst func path runs from the configuration engine's port register to a
 descriptor's age bit. The least hold, +0.064 ns at the fast corner, is a
 slot-table rewrite into an SRAM's data input.
+
+The stamp's sign-off run followed, with the release's strict antenna count
+and the stamp's own checks beside it, and ended
+
+::
+
+  PASS  slack        57 of 57 items passed, 880 s
+  PASS  frozen       6 of 6 items passed, 904 s
+  OPEN  routing      5 of 6 items passed, 2151 s
+  PASS  lvs          24 of 24 items passed, 2473 s
+  PASS  mutants      2 of 2 items passed, 3240 s
+  PASS  drc          3 of 3 items passed, 4972 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 80 s
+  figures: bench_tx_mbps=603 synth_cells=60469 ... power_mw=41.066 period_ns=8.7 setup_slack_ns=0.77653 hold_slack_ns=0.06406
+  SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+
+The stamp added 28 cells (20 by the sign-off count, which leaves out the
+eight spare tie cells) and routed 35 nets again, with buffers on
+``reply_index`` bits 2 and 3, which drove 9 loads each. Every own check of
+the stamped layout passed, the floorplan check at 55.6% from the release's
+placed DEF (58.4% in its routed DEF). After the run its drop analysis (the
+same figures as the release's), its views with their read-back (0
+failures), its timing summary (``timing_summary_revision.rst``, the same
+worst slacks as the release's in every mode and corner) and its power table
+(``power_revision.rst``, 41.07 mW) passed. The strict antenna counts found
+0 markers on both layouts (3731 s for the stamp, 3494 s for the release).
+The whole target took 3 h 28 min, and the memory in use peaked at 30.4 GB
+at 19:21:18, during the stamp's run beside the release's strict antenna
+count.
+
+Release 2.2 thus ends as releases 1.0, 1.1, 2.0's layout and 2.1 did:
+``SIGNOFF OPEN`` in both configurations, with only the ``tool:`` routing
+row open.

@@ -48,8 +48,47 @@ the RTL by the same flow, with the floorplan's utilization raised from
 of releases 2.0 and 2.1, and the revision stage stamps design revision 0x22
 on its routed database.
 
-The release run of 2fc279a and its verdict are recorded in
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of 2fc279a, with an
+empty build folder, built the layout (30 minutes), stamped it and signed
+off both configurations:
+
+    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN reims_tts_revision (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, record
+
+The one open check in each is the sign-off command's `routing` row, which
+begins with `tool:` in `signoff/pending`: tried again with version 1.6d, it
+still counts the 64 bond pads on TopMetal2 as signal nets above Metal5, and
+`make check-signal-layers` stands in. `lock` reads not applicable in the
+clone, which has no lock beside it. Every own check of both layouts passed,
+and the strict antenna counts found 0 markers on both layouts. The release
+has `power_mw` = 41.07 against the goal of 50, setup +0.777 ns and hold
++0.064 ns; the stamp (28 cells added, 35 nets routed, revision 0x22 in its
+tie cells) passed `frozen` 6 of 6 and `faults` 1 of 1 with the same setup,
+hold and power. The run, the causes and the fixes on the way are in
 `runs/release_2_2.rst`.
+
+| Figure | Release 2.1 (71877ff) | Release 2.2 (2fc279a) |
+|---|---|---|
+| Sign-off verdict, layout and stamp | OPEN, only the `tool:` routing row, both | the same |
+| Sign-off power, sustained workload, typical corner (goal at most 50 mW) | 40.47 mW | 41.07 mW |
+| Flops behind a gate | 9,723 of 13,298 | 9,872 of 13,448 |
+| Standard cells from synthesis (sign-off count), routed standard cells | 59,338, 76,365 placed | 60,366, 76,615 placed |
+| Die and core | 2859 um square, core 2098.1 x 2097.9 um at 53.7% | the same, at 54.1% |
+| Setup WNS, slow: func, capture, shift | +0.065, +0.065, +1.113 ns | +0.818, +0.777, +1.365 ns |
+| Hold WNS, fast | +0.093 ns | +0.064 ns |
+| Core clock insertion, slow (limit 3.5 ns) | 2.905 ns | 3.087 ns |
+| Skew, slow: core, RMII, worst shift group (limit 0.7 ns) | 0.493, 0.189, 0.490 ns | 0.619, 0.270, 0.619 ns |
+| Static drop, sign-off: VDD, VSS (bar 1.6%) | 0.303%, 0.323% | 0.295%, 0.343% |
+| Static drop, own, at 1.25 times functional power: VDD, VSS; in shift (limit 2%) | 0.460%, 0.429%; 0.343%, 0.250% | 0.449%, 0.382%; 0.341%, 0.256% |
+| Global route overflow | 11 tracks on 11 gcell edges | 5 tracks on 4 gcell edges |
+| Bench, mutants, coverage | 603 Mb/s, 26/30 and 20/20, 99.0/97.1% | 603 Mb/s, 26/30 and 20/20, 99.0/97.1% |
+| DRC, LVS, antenna (sign-off) | 0, 24 of 24, 0 | 0, 24 of 24, 0 |
+| Revision stage: cells added, nets routed | 28, 35 | 28, 35 |
+
+The power by group and by unit is `runs/power_release_2_2.rst`, which
+`scripts/power_budget.py` wrote from the run's instance table (flops
+ungated 12.61 mW, behind a gate 0.93, clock tree 14.00, clock gates 0.54,
+pads 11.77, SRAMs 0.10, other cells 1.12).
 
 ## Earlier releases
 
@@ -104,7 +143,7 @@ Runs to the release).
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
-| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.818 ns (func), +0.777 ns (capture, from `ref_rst_n`), +1.365 ns (shift) at the slow corner; least hold +0.064 ns (func and capture, fast corner, slot-table rewrite into an SRAM); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 2fc279a |
+| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.818 ns (func), +0.777 ns (capture, from `ref_rst_n`), +1.365 ns (shift) at the slow corner; least hold +0.064 ns (func and capture, fast corner, slot-table rewrite into an SRAM); the same on the stamped chip; no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 2fc279a |
 | RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 2fc279a |
 | RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +9.005 ns, hold +0.632 ns (slow); +9.592 / +1.321 ns (fast), flow timing | 2fc279a |
 | RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.734 ns (slow), hold +2.585 ns (fast), flow timing and sign-off `slack`, which passes every port item | 2fc279a |
@@ -119,13 +158,13 @@ Runs to the release).
 | Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 2fc279a |
 | Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row, tried again with version 1.6d) | 2fc279a |
 | Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.343% VSS at 41.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.360% VDD and 0.306% VSS at the measured power (0.449% and 0.382% at 1.25 times), shift 0.341% VDD and 0.256% VSS (`make ir-drop`; maps `runs/ir_func.png` and `runs/ir_shift.png`, of the stamped layout) | 2fc279a |
-| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 41.07 mW (release 2.1: 40.47 mW) | 2fc279a |
+| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 41.07 mW (release 2.1: 40.47 mW), 41.07 mW stamped | 2fc279a |
 | First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words; 8 at every point of the edge case `empty_mask_run` (probe outside the repository) | 7bed7df (assertion runs) |
 | Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 2fc279a |
 | Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as releases 2.0 and 2.1 | 2fc279a |
 | Planned size: about 56,000 cells (the kickoff estimated 30,000) | 60,366 standard cells from synthesis (sign-off count; 58,237 without buffers and ties against the 60,000 planned, 13,422 registers); 76,615 placed after scan, trees and repair (sign-off `placed_cells`) | 2fc279a |
 | No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`), on both layouts | 2fc279a |
-| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24; strict antenna count 0 markers; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 2fc279a |
+| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24 on both layouts; strict antenna count 0 markers on both layouts; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 2fc279a |
 | Fill density one point clear of every limit | missed on GatPoly by 0.04 point: 15.96% against its 15% minimum; Activ 37.07%, Metal2 windows from 27.92%, Metal3 from 29.80%, Metal4 from 29.17%, Metal5 from 27.31%; sign-off density passes | 2fc279a |
 | Global route without overflow; detailed route clean | missed at global route: 5 tracks over the adjusted capacity on 4 gcell edges, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 2fc279a |
 | Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%); 25 of 30 by the locked testbench alone | 2fc279a |
@@ -239,10 +278,10 @@ does not stop the others, and the target fails at the end if any did. The
 two sign-off runs no longer go side by side, because two runs in their DRC
 took the 48 GB machine to its limit. `scripts/memory_peak.py` samples the
 memory in use for the whole target and prints its peak at the end
-(`build/signoff/memory.log`). In the run of 71877ff from an empty build
-folder the layout and the stamp took 27 minutes, the release's own checks 6,
-its sign-off run 1 h 32 min (5853 s, most of it the kit's DRC) and the
-whole target 3 h 47 min; the memory in use peaked at 31.7 GB.
+(`build/signoff/memory.log`). In the run of 2fc279a from an empty build
+folder the layout and the stamp took 30 minutes, the release's own checks 7,
+its sign-off run 1 h 33 min (5425 s, most of it the kit's DRC) and the
+whole target 3 h 28 min; the memory in use peaked at 30.4 GB.
 
 | target | what it makes |
 |---|---|
