@@ -294,9 +294,10 @@ Timing by mode and corner
 The table below is included from ``runs/timing_summary_revision.rst``,
 which ``make timing-summary`` writes from the sign-off folder of the
 stamped chip. Every endpoint passes in every mode and corner, with the
-least setup slack +0.065 ns (func and capture, slow, from a slot-table copy
-register through the vote to ``entry_differs``) and the least hold slack
-+0.093 ns (func and capture, fast), in its sign-off run (commit 71877ff).
+least setup slack +0.777 ns (capture, slow) and the least hold slack
++0.064 ns (func and capture, fast), in its sign-off run of the release 2.2
+run of commit 2fc279a, the same worst slacks on the same paths as the
+unstamped layout.
 
 .. include:: ../runs/timing_summary_revision.rst
 
@@ -334,19 +335,19 @@ not fall, since a high ``scan_en`` opens every gate. A board that keeps
      - Power
      - VDD drop
      - VSS drop
-   * - Functional, sign-off (typical corner, release 2.1 stamp, commit 71877ff)
-     - 40.47 mW
-     - 0.303%
-     - 0.323%
+   * - Functional, sign-off (typical corner, release 2.2 stamp, commit 2fc279a)
+     - 41.07 mW
+     - 0.295%
+     - 0.343%
    * - Functional at 1.25 times the power (``make ir-drop``, slow corner,
        core cells alone)
-     - 23.2 mW (18.555 mW measured)
-     - 0.460%
-     - 0.429%
+     - 23.8 mW (19.016 mW measured)
+     - 0.449%
+     - 0.382%
    * - Shift (``make ir-drop``, slow corner, core cells alone)
-     - 44.746 mW
-     - 0.343%
-     - 0.250%
+     - 45.211 mW
+     - 0.341%
+     - 0.256%
 
 .. list-table:: Functional power by group (sign-off, typical corner)
    :header-rows: 1
@@ -355,11 +356,11 @@ not fall, since a high ``scan_en`` opens every gate. A board that keeps
    * - Group
      - Release 1.1
      - Release 2.0
-     - Release 2.1, stamped
+     - Release 2.2, stamped
    * - Flops without a gate
      - 32.58 mW
      - 12.38 mW
-     - 12.58 mW
+     - 12.61 mW
    * - Flops behind a gate
      - 0.18 mW
      - 0.93 mW
@@ -367,7 +368,7 @@ not fall, since a high ``scan_en`` opens every gate. A board that keeps
    * - Clock tree
      - 16.81 mW
      - 13.29 mW
-     - 13.38 mW
+     - 14.00 mW
    * - Clock gates
      - 0.20 mW
      - 0.50 mW
@@ -379,14 +380,14 @@ not fall, since a high ``scan_en`` opens every gate. A board that keeps
    * - SRAMs and every other cell
      - 1.15 mW
      - 1.20 mW
-     - 1.26 mW
+     - 1.22 mW
    * - Total
      - 62.69 mW
      - 40.07 mW
-     - 40.47 mW
+     - 41.07 mW
 
 The maps show VDD and VSS side by side, from ``make ir-drop`` on the
-stamped release 2.1 layout (the run of commit 71877ff). The release 2.1
+stamped release 2.2 layout (the run of commit 2fc279a). The release 2.2
 column is ``runs/power_revision.rst``, which the same run wrote. ``make
 ir-maps`` renews the maps from the last run. Sign-off takes its power at
 the typical corner, its default, while the own analysis takes the core
