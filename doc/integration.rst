@@ -560,8 +560,8 @@ left in ``signoff/pending`` are:
        on TopMetal2, as signal nets above the top signal layer. No signal
        wire runs above Metal5 (``make check-signal-layers``), and the pad
        nets carry no routed wire. The row is marked as a fault of the
-       check. It stands for the release 2.2 layout, as it did for release
-       2.1 and its stamped chip (``reims_tts_revision``).
+       check. It stands for the release 2.2 layout and its stamped chip
+       (``reims_tts_revision``), as it did for release 2.1.
    * - ``gate-mutants`` (own row)
      - 8 of 40 sampled mutants survive
      - Mutants of the new clock-gate enables that neither testbench
