@@ -48,11 +48,12 @@ set typ_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 # Floorplan
-# The close flags of release 2.1 added about 4,000 cells and the passing
-# over of release 2.2 about 1,000 more. At 54.1% the core stays at release
-# 2.0's 2098 um, so the die and the pad ring do not change (53.7% gave a
-# 2105 um core and a die of 8.21 mm2, over its goal).
-set target_utilization 0.541
+# The close flags of release 2.1 added about 4,000 cells, the passing over
+# of release 2.2 about 1,000 and the write handling and hold check of the
+# schedule engine about 2,300 more. At 54.7% the core stays at release 2.0's
+# 2098 um, so the die and the pad ring do not change (54.1% gave a core
+# that left no room for a VDD strap beside the port 4 bank's pins).
+set target_utilization 0.547
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
