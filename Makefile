@@ -11,7 +11,7 @@ all: place
 # the high nibble) into reply word 4 of the routed layout as an ECO. Its
 # patches in eco/NAME/ are applied to a copy under build/eco/NAME/.
 ECO_NAME ?= revision
-REVISION ?= 0x22
+REVISION ?= 0x23
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_DEF := $(ECO_DIR)/route/reims_tts.def
@@ -102,8 +102,8 @@ reply-slack:
 # netlist it read (generated tables in runs/)
 POWER_FROM ?= $(SIGNOFF_OUT)
 POWER_NETLIST ?= $(BUILD)/route/reims_tts.v
-POWER_TABLE ?= runs/power_release_2_2.rst
-POWER_TITLE ?= Release 2.2
+POWER_TABLE ?= runs/power_release_2_3.rst
+POWER_TITLE ?= Release 2.3
 POWER_SOURCE ?= the power check of make signoff, configuration reims_tts
 
 .PHONY: power-table power-table-faults
@@ -476,7 +476,7 @@ eco-after-signoff:
 	echo "=== $$(date +%T) $(ECO_NAME): timing-summary"; \
 	heavy $(ECO_CHECK_MAKE) timing-summary || { echo "own check failed: $(ECO_NAME) timing-summary"; status=1; }; \
 	echo "=== $$(date +%T) $(ECO_NAME): power-table"; \
-	heavy $(ECO_CHECK_MAKE) power-table POWER_TABLE=runs/power_$(ECO_NAME).rst POWER_TITLE="Release 2.2 with revision $(REVISION)" \
+	heavy $(ECO_CHECK_MAKE) power-table POWER_TABLE=runs/power_$(ECO_NAME).rst POWER_TITLE="Release 2.3 with revision $(REVISION)" \
 	  POWER_SOURCE="the power check of make signoff, configuration reims_tts_$(ECO_NAME)" \
 	  || { echo "own check failed: $(ECO_NAME) power-table"; status=1; }; \
 	echo "=== $$(date +%T) $(ECO_NAME): drop maps into runs/"; \
