@@ -497,7 +497,9 @@ open = S + offset and the entry's length, and marks that guardian valid. A
 transfer still in flight to any of those destinations is cut first. An entry
 with an empty mask loads nothing and closes no window. The engine passes
 over it as it reads it, so it takes no load cycle, unless it has the last
-flag, is entry 511 or has a copy to repair.
+flag or is entry 511. An empty entry with a copy to repair is passed over
+too, except in a cycle in which the entry about to load has a copy to
+repair as well. It then takes a load cycle.
 
 A port sends at most one frame in a window, and a frame never runs on into
 the next window. Loading a guardian whose window is still open therefore
@@ -514,16 +516,19 @@ transfer that the load will cut, are held from starting a frame, and a
 transfer that has not sent its first word waits. The hold passes the
 transmitter's synchronizer, so TX_EN of a new frame never rises later than
 one core cycle before the load. A frame held back this way is discarded
-unstarted when its window closes. The engine sees the 12 entries that it
-has fetched ahead, not counting those it passes over. If all of them fall
-due within 12 cycles, which a schedule whose loads of each destination are
-32 cycles apart never reaches, every transmitter is held until the engine
-sees past them. The engine reads one entry a core cycle, so where more
-entries fall due than core cycles pass it can fall behind. While the newest
-entry it has read falls due within 12 cycles, every transmitter is held in
-the same way. A configuration write that makes the engine read again
-within 12 cycles of an entry's open time can load that entry before its
-flag has led by 12 cycles.
+unstarted when its window closes.
+
+An entry loads only once each destination in its mask has been held, or
+has shown the transmitter a closed window, for the 11 core cycles before
+the load. An entry flagged 12 cycles ahead always meets this. The engine
+sees the 12 entries that it has fetched ahead, not counting those it passes
+over, and reads one entry a core cycle. Where more entries fall due than
+core cycles pass, or just after a configuration write has made it read
+again, it can read an entry less than 12 cycles before the entry falls due.
+That entry loads up to 11 core cycles late, when its hold has passed, and
+only its own destinations are held. A schedule whose loads of each
+destination are 32 cycles apart, and that software does not change while
+it runs, never loads late.
 
 Two loads of one destination must be at least 32 core cycles apart. The
 transmitter tells the frames of its open window from stale ones by a single
@@ -769,13 +774,17 @@ A copy mask that names fewer than three copies lets test software make the
 copies disagree. For example, writing copy A alone makes A differ from B and
 C. The next time the schedule loads that entry, the load takes the value of B
 and C, A is rewritten with it, VOTE_REPAIRS counts one and ALARM bit 8 is set.
+An entry with an empty mask is repaired and counted in the same way when the
+schedule reads it and passes it over, which can be most of a schedule cycle
+before its open time.
 
-Only an entry that the schedule loads is repaired or counted. The schedule
-reads a few entries ahead of its loads, past the last entry of the cycle, and
-a stop or a configuration write throws away what it has read ahead. Those
-reads change no copy and count nothing. After power-up every word of the
-three copies holds an arbitrary value, so an entry that software never wrote
-raises no alarm as long as the schedule never loads it.
+Only an entry that the schedule loads or passes over is repaired or counted.
+The schedule reads a few entries ahead of its loads, past the last entry of
+the cycle. Reads past the last entry, and queued entries that a stop or a
+configuration write throws away before they load, change no copy and count
+nothing. After power-up every word of the three copies holds an arbitrary
+value, so an entry that software never wrote raises no alarm as long as the
+schedule never loads it or passes it over.
 
 Registers
 ---------
@@ -964,6 +973,10 @@ byte.
      - 0x00
    * - 2.2 stamped (the revision stage on the release 2.2 layout)
      - 0x22
+   * - 2.3 as laid out
+     - 0x00
+   * - 2.3 stamped (the revision stage on the release 2.3 layout)
+     - 0x23
 
 Revision cells
 ~~~~~~~~~~~~~~
@@ -974,7 +987,7 @@ multiplexer that feeds that bit of the reply word register. A later change
 of the revision is then a metal-only change, which moves each changed bit's
 net from one tie cell to the other. Bit n of word 4 (n from 24 to 31) uses
 the cells and nets below, all under ``u_core.u_cfg``, with the same names
-in release 1.1 and in the stamped release 2.0 and 2.1 chips.
+in release 1.1 and in the stamped chips from release 2.0 on.
 
 .. list-table::
    :header-rows: 1
@@ -1025,8 +1038,8 @@ On the release 1.1 layout it went from 0x11 to 0x12 and routed two nets
 again (``runs/eco_revision.rst``). On the stamped release 2.1 layout it
 went from 0x21 to 0x22 and routed ``design_revision_24`` and
 ``design_revision_25`` again, with no cell added, removed, resized or
-moved (``runs/release_2_1.rst``). Release 2.2 is stamped by the revision
-stage on its own layout instead.
+moved (``runs/release_2_1.rst``). Releases 2.2 and 2.3 are stamped by the
+revision stage on their own layouts instead.
 
 Concurrent requests
 ===================
@@ -1053,11 +1066,20 @@ Where two requests meet on one resource, the outcome is as follows.
        that the write names holds the written value.
    * - Configuration write to an entry that the schedule has read since it
        last loaded an entry
-     - The schedule drops what it has read ahead and reads again from the
-       entry after that load, so the load uses the new value unless it was
-       already made. Every later read gets the new one. An entry with an
-       empty mask makes no load, so one that the write gives a mask after its
-       open time has passed is loaded late, in the same cycle.
+     - The load uses the new value unless it was already made or the write
+       comes too late for it (below), and every later read gets the new
+       one. The schedule changes the entry where it holds it when the write
+       names all three copies and keeps the last flag, and keeps it passed
+       over when the write gives it no destination and no last flag. Otherwise it drops what it has read from that entry
+       on and reads again from there. Entries before it keep their loads and
+       flags, so a write that leaves the table's windows as they were delays
+       no load and no frame. A write that reaches the table less than 12
+       core cycles before the entry's open time comes too late to hold the
+       transmitters for it, so that cycle's load uses the value that the
+       schedule read before the write, and the new value counts from the
+       next schedule cycle. For an entry passed over for an empty mask the
+       written offset decides. A write in time whose entry falls due within
+       16 cycles flags the written destinations at once.
    * - Storing a frame and a claim, in the same cycle
      - The claim sees only frames stored before that cycle, so the new frame
        waits for a later slot. A received frame is stored 10 to 12 core

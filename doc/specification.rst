@@ -268,10 +268,10 @@ and the vote before its entry joins the ring, so entries that fall due in
 consecutive cycles load in consecutive cycles, and the ring holds entries
 far enough ahead for the close flags described under Closes ahead of the
 transmitter. An entry with an empty mask is passed over as it arrives,
-unless it has the last flag, is entry 511 or has a copy to repair, so a run
-of them takes neither ring places nor load cycles. A load only moves the
-head, and each slot loads through a clock gate of its own when an entry
-arrives at the tail. Each entry loads one cycle
+unless it has the last flag or is entry 511, so a run of them takes neither
+ring places nor load cycles. A load only moves the head, and each slot loads
+through a clock gate of its own when an entry arrives at the tail or a
+configuration write patches it. Each entry loads one cycle
 after it falls due, and entry 0 two cycles after when it opens at a cycle
 start, so a transfer's fit check comes at most four cycles after its window
 opens. Fetching does not stop at the last entry. It goes on from entry 0 of
@@ -281,26 +281,41 @@ The three copies have one arbiter. A configuration write goes first, then
 the oldest queued rewrite, then the engine's read. The vote hands each entry
 to the engine with a mask of the copies that disagree, and the mask travels
 with the entry through the prefetch queue. The engine asks for a rewrite of
-those copies, and counts the repair and sets ALARM bit 8, only when it loads
-the entry. It reads two entries past the last one before the last flag comes
-back, and a stop or a flush throws away entries it has read ahead, so a vote
-at the read would rewrite and count words that the schedule never uses.
-After power-up those words hold arbitrary values. Reads wait from the
-request until the rewrite has landed, and other reads of that entry already
-queued or on their way drop their mask, so a table short enough to sit in
-the queue twice counts one repair. Rewrites arrive at most one a cycle and
-only a configuration write holds one back, so three queued rewrites are
-never exceeded. A configuration write cancels a queued rewrite of its entry
-and one requested in the same cycle, and an earlier write flushes the queue
-as described below, so no rewrite comes from a read made before the write.
+those copies, and counts the repair and sets ALARM bit 8, when it loads the
+entry or passes it over. An entry passed over is repaired from the read
+itself, with the fields that the arrival carries and an empty mask, through
+a set of registers beside the load registers that feed the rewrite. Only one
+request fits in a cycle, so while the head may load with a copy to repair,
+an empty entry that needs one is queued instead and repaired at its load.
+Reads past the last entry are dropped before they reach the queue, so no
+word beyond the table is ever rewritten or counted. After power-up those
+words hold arbitrary values. Reads wait from the request until the rewrite
+has landed, and other reads of that entry already queued or on their way
+drop their mask, so a table short enough to sit in the queue twice counts
+one repair. Rewrites arrive at most one a cycle and only a configuration
+write holds one back, so three queued rewrites are never exceeded. A
+configuration write cancels a queued rewrite of its entry and one requested
+in the same cycle, and a write to an entry read ahead either patches the
+queue, leaves a passed-over entry empty or reads the entry again, so no
+rewrite comes from a read made before the write.
 
-A configuration write to an entry that has been read since the last load,
-or whose read is in flight, flushes the queue. Each ring entry keeps the
-address at which reading went on after the entry queued before it, so the
-entries passed over on the way count as read, and the flush starts again
-from the one after the last load. Reads still in flight are discarded when
-they return, and fetching starts again at that entry, now behind the write. An entry that has already been
-loaded keeps the old value for that load.
+A configuration write is checked against what the engine has read since
+the last load. Each ring entry keeps the address at which reading went on
+after the entry queued before it, so the entries passed over on the way
+count as read, and the reads in flight lie between the arrival and fetch
+counters. The written copies make the new vote. A write of all three copies
+that keeps the last flag patches every ring entry of that address in place,
+with its disagreement cleared. The slots share one data input, so an arrival
+in the same cycle is read again. A write that gives an entry passed over no
+destination and no last flag changes nothing for the engine, since in a
+bitwise two-of-three vote a bit that the write clears can only be set where
+two old copies agree, that is where the old vote had it. Any other write,
+and any write to a read in flight, drops the ring from that entry on,
+discards the reads in flight and fetches again at that entry (or at the
+oldest read in flight). The ring entries before it keep their places and
+their flags, so a write never costs the engine the lead that it has on the
+entries ahead of it. An entry that has already been loaded keeps the old
+value for that load.
 
 Guardian and bank port
 ----------------------
@@ -715,14 +730,33 @@ masks form the close flags of the destinations. Two entries due together
 load one a cycle and are flagged one a cycle, so every flag leads its load
 by at least 12 cycles. A stop waits 12 cycles with every flag raised, and a
 held time load is applied only at a cycle start that it has flagged for 12
-cycles. While the ring refills after a flush the flags only add up, and the
-candidate's mask joins them in the cycle it is checked. Entries passed over
-for an empty mask never enter the ring, but the newest one stands in as the
-candidate once every ring entry is flagged, since everything read after it
-falls due no earlier. If that entry falls due within 12 cycles, or the
-whole ring is flagged and more reads are on their way, the engine cannot
-see what comes next, and every destination is flagged until it sees past
-them.
+cycles. The candidate's mask joins the flags in the cycle it is checked.
+
+A configuration write can change an entry after the engine has read it. If
+the entry is already flagged, or, for an entry passed over, its written
+offset falls due within 11 cycles (judged in the schedule cycle of the ring
+position that the write hits), a flag raised now could not lead the load
+by 12 cycles. The write is then late for this cycle: the ring keeps what it
+read, with the entry's repair dropped so that no rewrite undoes the write,
+and the next cycle's read takes the new value. A write in time whose
+written offset falls due within 16 cycles, before the entry could be read
+again and checked, flags the written destinations in the cycle of the
+write. That flag stays until the entry is checked as a candidate, passed
+over or loaded.
+
+The engine cannot always flag 12 cycles ahead: it reads one entry a cycle
+and sees 12 of them, and a configuration write can change an entry shortly
+before it falls due. The load itself therefore checks the hold. Beside each
+destination the engine counts the cycles for which the mover's hold has
+been high, and those for which the guardian's window has been closed, up to
+10. An entry loads only when each destination in its mask has one of the
+two at 10 with the signal still high, that is, held or closed for the 11
+cycles before the load. A flag raised 12 cycles ahead reaches the mover's
+hold one cycle later and meets this exactly, so a schedule that the engine
+sees in time never loads late. An entry flagged late waits, at most 11
+cycles, and no other destination is held for it. The window count lets an
+entry load on time where no window was open, as at the first start after
+RUN and through the cycles that a restart catches up.
 
 The mover turns the flags into a start hold on each flagged destination and
 on every destination of an active transfer that shares one with it, and
