@@ -474,7 +474,11 @@ at the pins only in bits 31:24 of reply word 4, the design revision
        GDS, then the revision stage on its routed database
    * - 2.2
      - 0x22
-     - the main line: release 2.1 with one fault mended, from RTL to GDS,
+     - commit 2fc279a: release 2.1 with one fault mended, from RTL to GDS,
+       then the revision stage on its routed database
+   * - 2.3
+     - 0x23
+     - the main line: release 2.2 with two faults mended, from RTL to GDS,
        then the revision stage on its routed database
 
 Release 2.0 is release 1.1's chip with 176 more clock gates in front of
@@ -486,7 +490,7 @@ did, and passes the locked testbench unchanged. The chip that is handed
 over is that layout with the revision stamped by the revision stage
 (``flow/eco_revision.tcl``, ``make eco-layout``), which make runs on the
 routed database with ``REVISION`` (0x20 in release 2.0, 0x21 in release
-2.1, 0x22 in release 2.2). Its RTL, model and testbench
+2.1, 0x22 in release 2.2, 0x23 in release 2.3). Its RTL, model and testbench
 changes are patches in ``eco/revision/`` that take the value from
 ``REVISION`` and are applied to a copy under ``build/eco/revision/``. No
 start cell is moved, resized or removed. New cells take sites that held
@@ -521,7 +525,8 @@ net ``design_revision_<n>`` from the tie cell of the bit's value, and the
 multiplexer ``revision_mux_<n>`` in front of the word register's D pin,
 with ``revision_decode`` and ``revision_select`` giving the multiplexers'
 select. At 0x20 bit 29 comes from its high tie cell, at 0x21 bits 24 and
-29, and at 0x22 bits 25 and 29, the others from the low ones.
+29, at 0x22 bits 25 and 29, and at 0x23 bits 24, 25 and 29, the others
+from the low ones.
 
 .. figure:: ../runs/eco_revision_cells.png
    :width: 60%
@@ -536,8 +541,8 @@ cell of its pair to the other (``make eco-metal-trial``, from ``REVISION``
 to ``REVISION`` + 1). It was tried on the release 1.1 layout (0x11 to
 0x12, ``runs/eco_revision.rst``) and on the stamped release 2.1 layout
 (0x21 to 0x22, two nets routed again, ``runs/release_2_1.rst``), and was
-not run on release 2.2, whose stamp is the revision stage on its own new
-layout. The
+not run on releases 2.2 and 2.3, whose stamps are the revision stage on
+their own new layouts. The
 hand-off views (``make eco-after-signoff``, in
 ``build/eco/revision/views/``) come from the stamped layout.
 
