@@ -1,5 +1,5 @@
-// Closes and cuts that meet frames in flight, runs of empty-mask entries, table writes to entries read ahead, RX_ER
-// before the data, core resets during slot-table writes
+// Closes and cuts that meet frames in flight, runs of empty-mask entries, table writes to entries read ahead
+// and just ahead of a load, RX_ER before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -12,6 +12,7 @@ package edge_cases_pkg;
   int off_edge_changes = 0;
   string off_edge_reports[$];
   bit write_cycle[3] = '{default: 1'b0};
+  int write_address[3] = '{default: 0};
 
 endpackage
 
@@ -116,6 +117,7 @@ module sram_input_monitor (
     end
     previous = pins;
     write_cycle[index] = (A_MEN === 1'b1) && (A_WEN === 1'b1);
+    write_address[index] = A_ADDR;
   end
 
 endmodule
@@ -496,7 +498,7 @@ module edge_cases_tb;
   // of their requests.
   localparam int REPLY_PORT = 7;
 
-  task automatic take_reply(int number, longint timeout_cycles, output status_t status);
+  task automatic take_reply(int number, longint timeout_cycles, output status_t status, input int port = REPLY_PORT);
     longint limit;
     int seen;
     burst_t found;
@@ -504,10 +506,10 @@ module edge_cases_tb;
     found = null;
     while (found == null && edge_index($realtime) < limit) begin
       seen = 0;
-      foreach (bursts[REPLY_PORT][index]) begin
-        if (found == null && bursts[REPLY_PORT][index].whole && is_reply(bursts[REPLY_PORT][index].data)) begin
+      foreach (bursts[port][index]) begin
+        if (found == null && bursts[port][index].whole && is_reply(bursts[port][index].data)) begin
           if (seen == number) begin
-            found = bursts[REPLY_PORT][index];
+            found = bursts[port][index];
           end
           seen++;
         end
@@ -518,7 +520,7 @@ module edge_cases_tb;
     end
     status = new();
     if (found == null) begin
-      fail($sformatf("reply %0d did not reach port %0d within %0d cycles", number, REPLY_PORT, timeout_cycles));
+      fail($sformatf("reply %0d did not reach port %0d within %0d cycles", number, port, timeout_cycles));
       return;
     end
     status.parse(found.data);
@@ -1756,6 +1758,424 @@ module edge_cases_tb;
     end
   endtask
 
+  // Slot-table writes at the macro pins
+  //
+  // Sampled at the falling edge of core_clk. A write is kept with the local
+  // time of the cycle whose closing edge writes it, and the address and
+  // strobe of each macro.
+  class table_write_t;
+    longint cycle = 0;
+    int addresses[3] = '{default: 0};
+    logic [2:0] macros = 3'b000;
+  endclass
+
+  table_write_t table_writes[$];
+  bit record_table_writes = 1'b0;
+
+  always @(negedge core_clk) begin
+    table_write_t write;
+    if (record_table_writes && (edge_cases_pkg::write_cycle[0] || edge_cases_pkg::write_cycle[1]
+                                || edge_cases_pkg::write_cycle[2])) begin
+      write = new();
+      write.cycle = local_at($realtime);
+      for (int macro = 0; macro < 3; macro++) begin
+        write.macros[macro] = edge_cases_pkg::write_cycle[macro];
+        write.addresses[macro] = edge_cases_pkg::write_address[macro];
+      end
+      table_writes.push_back(write);
+    end
+  end
+
+  // first cycle at or after from in which every macro writes address
+  function automatic longint table_write_at(int address, longint from);
+    foreach (table_writes[index]) begin
+      if (table_writes[index].cycle >= from && table_writes[index].macros == 3'b111
+          && table_writes[index].addresses[0] == address && table_writes[index].addresses[1] == address
+          && table_writes[index].addresses[2] == address) begin
+        return table_writes[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Records placed to the core cycle
+  //
+  // In zero-delay simulation a frame's last record reaches the slot table
+  // in the core cycle floor(x + offset) + 11 n, where x is the time of the
+  // ref_clk edge that samples the frame's CRS_DV low, in core_clk periods
+  // counted like the edges, and n is the number of records ahead of it.
+  // The interface gives the spread of that delay (10 to 12 cycles to the
+  // store, 21 more to the first record), not where each phase falls in
+  // it. So the offset is learned from writes of an entry that no schedule
+  // reads, every placed write narrows it, and a run places a record by
+  // its frame's first ref_clk edge and up to five PORT_TEST writes of 0
+  // ahead of it. Frame ends fall about 2.3 core cycles apart, and each
+  // further record moves the landing by 11, so the five reach any cycle.
+  localparam int UNREAD_ENTRY = 400;
+  localparam int RECORD_CYCLES = 11;
+  localparam int MOST_PADDING = 5;
+  localparam int CALIBRATION_FRAMES = 12;
+
+  // the receive driver's gap after a frame, and a little more
+  localparam int LINE_GAP_EDGES = 52;
+
+  real write_offset_low = -1.0e9;
+  real write_offset_high = 1.0e9;
+
+  function automatic real frame_end_phase(realtime first_edge, int length);
+    return (first_edge + (33 + 4 * length) * REF_PERIOD_NS) / core_period_ns + 0.5;
+  endfunction
+
+  function automatic bytes_t padded_frame(bytes_t record, int padding);
+    bytes_t records;
+    for (int index = 0; index < padding; index++) begin
+      add_register(records, REG_PORT_TEST, 0);
+    end
+    foreach (record[index]) begin
+      records.push_back(record[index]);
+    end
+    return frame_tools::config_frame(records, 0, REQUEST_SA);
+  endfunction
+
+  // Sends the frame from the ref_clk edge first_edge on, and returns the
+  // local time of the cycle that writes address, or -1
+  task automatic send_timed(int port, bytes_t frame, int padding, int address, realtime first_edge,
+                            output longint landed);
+    line_frame item;
+    longint seen_from;
+    real landing;
+    item = new();
+    item.data = frame;
+    seen_from = local_at($realtime);
+    queue_at_edge(port, item, first_edge);
+    wait_item(item);
+    if (item.ended != edge_index(first_edge + (32 + 4 * frame.size()) * REF_PERIOD_NS + 6.0)) begin
+      fail($sformatf("the frame on port %0d did not start after the ref_clk edge at %0.3f ns", port, first_edge));
+    end
+    landed = -1;
+    for (int cycle = 0; cycle < APPLY_CYCLES && landed < 0; cycle++) begin
+      @(posedge core_clk);
+      landed = table_write_at(address, seen_from);
+    end
+    if (landed < 0) begin
+      fail($sformatf("no write of entry %0d reached the slot table within %0d cycles of the frame's end", address,
+                     APPLY_CYCLES));
+      return;
+    end
+    landing = real'(landed + release_edge + 1 - RECORD_CYCLES * padding) - frame_end_phase(first_edge, frame.size());
+    write_offset_low = (landing > write_offset_low) ? landing : write_offset_low;
+    write_offset_high = (landing + 1.0 < write_offset_high) ? landing + 1.0 : write_offset_high;
+  endtask
+
+  task automatic calibrate_writes(int port);
+    bytes_t record;
+    bytes_t frame;
+    realtime first_edge;
+    realtime best_edge;
+    real wanted;
+    real distance;
+    real best_distance;
+    longint landed;
+    add_entry(record, UNREAD_ENTRY, 0, 100, 0, 8'h00, 0, 0);
+    for (int trial = 0; trial < CALIBRATION_FRAMES; trial++) begin
+      frame = padded_frame(record, trial % 3);
+      wanted = (real'(trial) + 0.5) / real'(CALIBRATION_FRAMES);
+      best_distance = 2.0;
+      best_edge = 0.0;
+      for (int step = 0; step < 87; step++) begin
+        first_edge = ref_edge + (LINE_GAP_EDGES + step) * REF_PERIOD_NS;
+        distance = frame_end_phase(first_edge, frame.size());
+        distance = distance - $floor(distance) - wanted;
+        distance = (distance < 0.0) ? -distance : distance;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best_edge = first_edge;
+        end
+      end
+      send_timed(port, frame, trial % 3, UNREAD_ENTRY, best_edge, landed);
+    end
+    $display("BENCH a record lands floor(x + a) + %0d n core cycles after its frame, a from %0.3f to %0.3f",
+             RECORD_CYCLES, write_offset_low, write_offset_high);
+    if (write_offset_low >= write_offset_high || write_offset_high - write_offset_low > 0.5) begin
+      fail($sformatf("the table writes of the trial frames follow no single offset (%0.3f to %0.3f)", write_offset_low,
+                     write_offset_high));
+    end
+  endtask
+
+  // Sends record on port, padded so that it writes address in the core
+  // cycle at which local time is target. Returns that cycle as seen.
+  task automatic place_write(int port, bytes_t record, int address, longint target, output longint landed);
+    bytes_t frame;
+    realtime first_edge;
+    real phase;
+    longint low_cycle;
+    longint high_cycle;
+    int chosen_padding;
+    realtime chosen_edge;
+    table_writes.delete();
+    chosen_padding = -1;
+    chosen_edge = 0.0;
+    for (int padding = 0; padding <= MOST_PADDING && chosen_padding < 0; padding++) begin
+      frame = padded_frame(record, padding);
+      for (int step = 0; step < 1000 && chosen_padding < 0; step++) begin
+        first_edge = ref_edge + (4 + step) * REF_PERIOD_NS;
+        phase = frame_end_phase(first_edge, frame.size());
+        low_cycle = longint'($floor(phase + write_offset_low)) + RECORD_CYCLES * padding - release_edge - 1;
+        high_cycle = longint'($floor(phase + write_offset_high - 1.0e-6)) + RECORD_CYCLES * padding - release_edge - 1;
+        if (low_cycle > target) begin
+          break;
+        end
+        if (low_cycle == target && high_cycle == target) begin
+          chosen_padding = padding;
+          chosen_edge = first_edge;
+        end
+      end
+    end
+    if (chosen_padding < 0) begin
+      fail($sformatf("no frame on port %0d can write entry %0d at local time %0d", port, address, target));
+      landed = -1;
+      return;
+    end
+    send_timed(port, padded_frame(record, chosen_padding), chosen_padding, address, chosen_edge, landed);
+  endtask
+
+  // Table writes that give a reload to a port with a frame waiting
+  //
+  // Entries 0 and 1 send frames A (390 bytes) and B (76 bytes) from ports
+  // 1 and 2 to port 4, and A ends just before entry 1 opens, so B waits in
+  // the transmit FIFO for its gap. Entry 2 (R) sends a 79-byte frame from
+  // port 3 and opens 40 to 56 cycles after entry 1, with an empty mask or
+  // port 5 alone. In each point one record on port 6 rewrites R with port
+  // 4 alone, all three copies, a given number of core cycles before R
+  // opens. Each point runs in a schedule cycle of its own, and the request
+  // after it sets R back for the next. Replies leave for port 6.
+  //
+  // The cycle is 3 core cycles longer than a whole number of ref_clk
+  // periods, so each point meets the ref_clk edges at another phase.
+  localparam int ADDS_CYCLE = 10403;
+  localparam int ADDS_OPEN_A = 1000;
+  localparam int ADDS_STATUS_OPEN = 9000;
+  localparam int ADDS_STORE_A_AT = 1100;
+  localparam int ADDS_PLACE_AT = 3700;
+  localparam int ADDS_STORE_B_AT = 5700;
+  localparam int ADDS_REQUEST_AT = 5900;
+  localparam int ADDS_LENGTH_A = 390;
+  localparam int ADDS_LENGTH_B = 76;
+  localparam int ADDS_LENGTH_C = 79;
+  localparam int ADDS_WRITE_PORT = 6;
+  localparam int ADDS_STATUS_PORT = 6;
+
+  // Every step is run with the write 10 cycles before R opens, after the
+  // engine has read R ahead and before it would have flagged port 4 for
+  // it. Other leads are run at fewer steps.
+  localparam int ADDS_LEAD = 10;
+
+  // a transmitter waits this long after TX_EN fell before it starts again
+  localparam int TX_GAP_EDGES = 48;
+
+  function automatic int adds_open_b();
+    return ADDS_OPEN_A + wire_cycles(ADDS_LENGTH_A) + 60;
+  endfunction
+
+  function automatic void adds_entry_r(ref bytes_t records, input int step, input logic [7:0] destinations);
+    add_entry(records, 2, adds_open_b() + step, wire_cycles(ADDS_LENGTH_A) + 200, 3, destinations, 0, 1);
+  endfunction
+
+  task automatic test_write_adds_destination();
+    logic [7:0] masks[$];
+    int steps[$];
+    int leads[$];
+    int other_steps[$];
+    int other_leads[$];
+    bytes_t records;
+    bytes_t record;
+    bytes_t frame_a[$];
+    bytes_t frame_b[$];
+    bytes_t frame_c[$];
+    bit alarm_seen[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint open_r;
+    longint write_at;
+    longint seen;
+    realtime reload;
+    realtime gap_end;
+    bit waiting;
+    int high_at_reload;
+    int whole_a;
+    int whole_c;
+    int aborts;
+    string point_name;
+    string outcome;
+
+    // both masks at the waiting lead over every step, then other leads
+    if (full_sweep) begin
+      other_steps = '{40, 44, 48, 52, 56};
+      other_leads = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14};
+    end else begin
+      other_steps = '{48};
+      other_leads = '{1, 4, 7, 12, 14};
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int step = 40; step <= 56; step++) begin
+        masks.push_back(variant == 0 ? 8'h00 : 8'h20);
+        steps.push_back(step);
+        leads.push_back(ADDS_LEAD);
+      end
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      foreach (other_steps[step]) begin
+        foreach (other_leads[lead]) begin
+          masks.push_back(variant == 0 ? 8'h00 : 8'h20);
+          steps.push_back(other_steps[step]);
+          leads.push_back(other_leads[lead]);
+        end
+      end
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(ADDS_WRITE_PORT);
+
+    // table and start, with local time left as the count from the reset
+    add_entry(records, 0, ADDS_OPEN_A, wire_cycles(ADDS_LENGTH_A) + 60, 1, 8'h10, 0, 1);
+    add_entry(records, 1, adds_open_b(), wire_cycles(ADDS_LENGTH_A) + 134, 2, 8'h10, 0, 1);
+    adds_entry_r(records, steps[0], masks[0]);
+    add_entry(records, 3, ADDS_STATUS_OPEN, 1400, 0, 8'(1 << ADDS_STATUS_PORT), 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, ADDS_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h010);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while (first_cycle * ADDS_CYCLE + ADDS_STORE_A_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle first_cycle + n carries point n and stores the frames of point n + 1
+    for (int cycle = 0; cycle <= steps.size(); cycle++) begin
+      start = (first_cycle + cycle) * ADDS_CYCLE;
+      frame_a.push_back(frame_tools::data_frame(1, 1, cycle, ADDS_LENGTH_A));
+      frame_b.push_back(frame_tools::data_frame(2, 1, cycle, ADDS_LENGTH_B));
+      frame_c.push_back(frame_tools::data_frame(3, 1, cycle, ADDS_LENGTH_C));
+      if (cycle < steps.size()) begin
+        wait_local(start + ADDS_STORE_A_AT);
+        void'(queue_bytes(1, frame_a[cycle]));
+      end
+      if (cycle > 0) begin
+        if (alarm !== 1'b0) begin
+          fail($sformatf("alarm pad high before point %0d", cycle));
+        end
+        wait_local(start + ADDS_PLACE_AT);
+        open_r = adds_open_b() + steps[cycle - 1];
+        write_at = start + open_r - leads[cycle - 1];
+        record.delete();
+        adds_entry_r(record, steps[cycle - 1], 8'h10);
+        place_write(ADDS_WRITE_PORT, record, 2, write_at, seen);
+        landed.push_back(seen);
+      end
+      if (cycle < steps.size()) begin
+        wait_local(start + ADDS_STORE_B_AT);
+        void'(queue_bytes(2, frame_b[cycle]));
+        void'(queue_bytes(3, frame_c[cycle]));
+      end
+      wait_local(start + ADDS_REQUEST_AT);
+      alarm_seen.push_back(alarm);
+      records.delete();
+      if (cycle < steps.size()) begin
+        adds_entry_r(records, steps[cycle], masks[cycle]);
+      end
+      add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+      send_config(0, records, 1, frame_end);
+    end
+    for (int number = 0; number <= steps.size(); number++) begin
+      take_reply(number, 3 * ADDS_CYCLE, status, ADDS_STATUS_PORT);
+      replies.push_back(status);
+    end
+
+    // Judged per point at port 4. B can start no earlier than 48 ref_clk
+    // cycles after A's TX_EN fell. If that is later than one core cycle
+    // before R's load, B waits in the FIFO at the load and must never
+    // raise TX_EN. Otherwise it may start, and R's load then cuts it: one
+    // count and the alarm, and TX_EN low within 5 ref_clk cycles. No frame
+    // of the old windows raises TX_EN later than one core cycle before the
+    // load.
+    for (int point = 1; point <= steps.size(); point++) begin
+      start = (first_cycle + point) * ADDS_CYCLE;
+      open_r = adds_open_b() + steps[point - 1];
+      reload = edge_time(start + open_r + 1);
+      point_name = $sformatf("point %0d (R %s, %0d cycles after entry 1, written %0d cycles before it opens)", point,
+                             masks[point - 1] == 8'h00 ? "empty" : "to port 5", steps[point - 1], leads[point - 1]);
+      if (landed[point - 1] != start + open_r - leads[point - 1]) begin
+        fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
+                       landed[point - 1] - start, open_r - leads[point - 1]));
+      end
+      bursts_between(4, edge_time(start + ADDS_OPEN_A), edge_time(start + ADDS_CYCLE + ADDS_OPEN_A), found);
+      gap_end = 0.0;
+      foreach (found[index]) begin
+        if (whole_of(found[index], frame_a[point - 1])) begin
+          gap_end = found[index].fall + TX_GAP_EDGES * REF_PERIOD_NS;
+        end
+      end
+      waiting = gap_end > reload - core_period_ns;
+      high_at_reload = 0;
+      whole_a = 0;
+      whole_c = 0;
+      outcome = waiting ? "B waited and never raised TX_EN" : "B never raised TX_EN";
+      foreach (found[index]) begin
+        if (whole_of(found[index], frame_a[point - 1])) begin
+          whole_a++;
+        end else if (whole_of(found[index], frame_c[point - 1])) begin
+          whole_c++;
+          if (found[index].rise < reload) begin
+            fail($sformatf("%s: the frame of R left port 4 before R was loaded", point_name));
+          end
+        end else if (found[index].rise > reload - core_period_ns) begin
+          outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles %s R's load at %s, for %0d dibits%s",
+                              at_local(found[index].rise, start),
+                              found[index].rise < reload ? cycles_after(reload, found[index].rise)
+                                                         : cycles_after(found[index].rise, reload),
+                              found[index].rise < reload ? "before" : "after", at_local(reload, start),
+                              found[index].dibits.size(), waiting ? ", B having waited in the FIFO" : "");
+          fail($sformatf("%s: port 4 %s, later than one core cycle before the load", point_name, outcome));
+        end else if (!cut_from(found[index], frame_b[point - 1])) begin
+          fail($sformatf("%s: port 4 sent %0d dibits of no frame of the point at %s", point_name,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end else begin
+          high_at_reload++;
+          outcome = $sformatf("B on the pad from %s, %0.1f core cycles before R's load, cut after %0d dibits",
+                              at_local(found[index].rise, start), cycles_after(reload, found[index].rise),
+                              found[index].dibits.size());
+          if (found[index].fall > reload + 5 * REF_PERIOD_NS) begin
+            fail($sformatf("%s: TX_EN of port 4 fell at %s, more than 5 ref_clk cycles after R's load at %s",
+                           point_name, at_local(found[index].fall, start), at_local(reload, start)));
+          end
+        end
+      end
+      bursts_between(5, edge_time(start), edge_time(start + ADDS_CYCLE), found);
+      foreach (found[index]) begin
+        fail($sformatf("%s: port 5 sent %0d dibits at %s", point_name, found[index].dibits.size(),
+                       at_local(found[index].rise, start)));
+      end
+      aborts = replies[point].tx_aborts[4] - replies[point - 1].tx_aborts[4];
+      $display("BENCH point %0d: R %s opens %0d cycles after entry 1, written at S+%0d, loads at %s; B's gap ends at %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
+               point, masks[point - 1] == 8'h00 ? "empty" : "to port 5", steps[point - 1], landed[point - 1] - start,
+               at_local(reload, start), at_local(gap_end, start), outcome, aborts, alarm_seen[point]);
+      check_equal($sformatf("%s: TX_ABORTS[4] increase (transmissions on the pad at the load: %0d)", point_name,
+                            high_at_reload), aborts, high_at_reload);
+      check_equal($sformatf("%s: ALARM bit 4 at the pad (transmissions on the pad at the load: %0d)", point_name,
+                            high_at_reload), alarm_seen[point], high_at_reload > 0);
+      check_equal($sformatf("%s: whole frames A out of port 4", point_name), whole_a, 1);
+      check_equal($sformatf("%s: whole frames of R out of port 4", point_name), whole_c, 1);
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -1764,6 +2184,10 @@ module edge_cases_tb;
     end
     full_sweep = $test$plusargs("sweep=full");
     watchdog_us = (full_sweep || test_name == "write_ring_slots") ? 4000 : 1500;
+    case (test_name)
+      "write_adds_destination": watchdog_us = full_sweep ? 20000 : 6000;
+      default: ;
+    endcase
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1784,6 +2208,7 @@ module edge_cases_tb;
       "empty_mask_run": test_empty_mask_run();
       "write_read_ahead": test_write_read_ahead();
       "write_ring_slots": test_write_ring_slots();
+      "write_adds_destination": test_write_adds_destination();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
