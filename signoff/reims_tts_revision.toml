@@ -29,7 +29,7 @@ files = ["tb/reims_tts_tb_pkg.sv", "tb/edge_cases_tb.sv"]
 plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut_multicast_sending",
             "+test=cut_multicast_waiting", "+test=rx_er_preamble", "+test=table_write_reset",
             "+test=empty_mask_run", "+test=write_read_ahead", "+test=write_ring_slots",
-            "+test=write_adds_destination"]
+            "+test=write_adds_destination", "+test=empty_copy_repair", "+test=write_same_value"]
 
 [frozen]
 start = "build/route/reims_tts.odb"

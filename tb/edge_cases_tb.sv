@@ -1,5 +1,6 @@
-// Closes and cuts that meet frames in flight, runs of empty-mask entries, table writes to entries read ahead
-// and just ahead of a load, RX_ER before the data, core resets during slot-table writes
+// Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
+// table writes to entries read ahead and just ahead of a load, RX_ER before the data, core resets during slot-table
+// writes
 
 package edge_cases_pkg;
 
@@ -2176,6 +2177,426 @@ module edge_cases_tb;
     end
   endtask
 
+  // Fitted frames behind disturbed empty entries
+  //
+  // The schedule of the empty-mask runs with the status window of port 7
+  // at 9000: entry 0 sends an L-byte frame from port 1 to port 2 in a
+  // window that it fills exactly, and entries 1 to N have an empty mask,
+  // one a core cycle. Each point runs in a schedule cycle of its own, with
+  // its frame stored in the cycle before, and a point whose empty entries
+  // are left alone is the reference for its frame length. The pads do not
+  // show the transmit FIFO, so the first word's 10 cycles are judged from
+  // TX_EN against the reference, as in the empty-mask runs.
+  //
+  // Points alternate between frame identifiers 1 and 2. A frame that a
+  // faulty point leaves behind then ages out instead of taking the next
+  // point's window.
+  localparam int DISTURBED_REPLY_OPEN = 9000;
+  localparam int DISTURBED_REQUEST_AT = 10000;
+
+  function automatic int point_id(int step);
+    return 1 + step % 2;
+  endfunction
+
+  function automatic void fitted_entry_of(ref bytes_t records, input int length, input int step);
+    add_entry(records, 0, EMPTY_RUN_OPEN, fitted_length(length), 1, 8'h04, 0, point_id(step));
+  endfunction
+
+  function automatic void status_entry_at(ref bytes_t records, input int index, input int open);
+    add_entry(records, index, open, 1400, 0, 8'h80, 1, REPLY_ID);
+  endfunction
+
+  // Rise of TX_EN on port 2 after entry 0's load, -1 without one. Requires
+  // one whole frame, started by its estimated start.
+  function automatic real fitted_rise(string point_name, longint start, longint cycle_length, bytes_t frame,
+                                      output string outcome);
+    burst_t found[$];
+    burst_t sent;
+    longint load;
+    longint estimated;
+    int whole;
+    load = start + EMPTY_RUN_OPEN + 1;
+    estimated = load + 2 + START_LATENCY;
+    bursts_between(2, edge_time(start + EMPTY_RUN_OPEN), edge_time(start + cycle_length), found);
+    whole = 0;
+    sent = null;
+    foreach (found[index]) begin
+      if (whole_of(found[index], frame)) begin
+        whole++;
+        sent = found[index];
+      end else if (cut_from(found[index], frame)) begin
+        sent = found[index];
+        fail($sformatf("%s: port 2 ended the frame early after %0d of its %0d bytes, TX_EN high from %s to %s",
+                       point_name, found[index].dibits.size() / 4 - 8, frame.size(), at_local(found[index].rise, start),
+                       at_local(found[index].fall, start)));
+      end else begin
+        fail($sformatf("%s: port 2 sent %0d dibits of no frame of the point at %s", point_name,
+                       found[index].dibits.size(), at_local(found[index].rise, start)));
+      end
+    end
+    check_equal($sformatf("%s: whole frames out of port 2", point_name), whole, 1);
+    if (sent == null) begin
+      outcome = "TX_EN never rose";
+      return -1.0;
+    end
+    outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles after the fit check, for %0d of %0d bytes",
+                        at_local(sent.rise, start), cycles_after(sent.rise, edge_time(load + 2)),
+                        sent.dibits.size() / 4 - 8, frame.size());
+    if (sent.rise > edge_time(estimated)) begin
+      fail($sformatf("%s: TX_EN of port 2 rose at %s, %0.1f core cycles after the estimated start at S+%0d",
+                     point_name, at_local(sent.rise, start), cycles_after(sent.rise, edge_time(estimated)),
+                     estimated - start));
+    end
+    return sent.rise - edge_time(load);
+  endfunction
+
+  // A first word within 10 cycles of the load comes at most 10 cycles
+  // later than the reference's, and the transmitter samples it a ref_clk
+  // period later at worst
+  function automatic void compare_rise(string point_name, real rise, real reference_rise);
+    if (rise >= 0.0 && rise > reference_rise + 10 * core_period_ns + REF_PERIOD_NS) begin
+      fail($sformatf("%s: TX_EN of port 2 rose %0.1f core cycles after the load, %0.1f later than for the reference, so the first word missed its 10 cycles or the start was held back",
+                     point_name, rise / core_period_ns, (rise - reference_rise) / core_period_ns));
+    end
+  endfunction
+
+  // Empty entries with a copy to repair
+  //
+  // Before a point's cycle, frames on ports 3 and 4 write copy B alone of
+  // every empty entry with another length, so that each one loads with a
+  // copy to repair while its voted mask stays empty. VOTE_REPAIRS must
+  // count one repair for each of them.
+  localparam int REPAIR_CYCLE = 30000;
+  localparam int REPAIR_SPOIL_AT = 11000;
+
+  task automatic test_empty_copy_repair();
+    int fill_ports[5] = '{0, 3, 4, 5, 6};
+    int spoil_ports[2] = '{3, 4};
+    int empty_counts[$];
+    int lengths[$];
+    bit spoiled[$];
+    int largest;
+    int record_count;
+    bytes_t records;
+    bytes_t chunk;
+    bytes_t frames[$];
+    line_frame items[$];
+    bit alarm_seen[$];
+    status_t replies[$];
+    status_t status;
+    real rises[$];
+    real reference_rise[int];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    int repairs;
+    int aborts;
+    string point_name;
+    string outcome;
+    if (full_sweep) begin
+      empty_counts = '{16, 16, 80, 80, 16, 16, 80, 80, 80, 16, 16, 16, 80, 80, 80, 16};
+      lengths = '{91, 91, 96, 96, 64, 64, 64, 77, 77, 77, 108, 108, 108, 123, 123, 123};
+      spoiled = '{0, 1, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1, 1};
+    end else begin
+      empty_counts = '{16, 16, 80, 80};
+      lengths = '{91, 91, 96, 96};
+      spoiled = '{0, 1, 0, 1};
+    end
+    largest = 0;
+    foreach (empty_counts[index]) begin
+      largest = (empty_counts[index] > largest) ? empty_counts[index] : largest;
+    end
+    power_up();
+
+    // empty entries on several ports at once, because a port holds one configuration frame at a time
+    for (int index = 1; index <= largest + 1; index++) begin
+      empty_entry(records, index);
+    end
+    record_count = records.size() / 12;
+    while (records.size() > 0) begin
+      chunk.delete();
+      while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+        chunk.push_back(records.pop_front());
+      end
+      items.push_back(queue_bytes(fill_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+    end
+    foreach (items[index]) begin
+      wait_item(items[index]);
+    end
+    wait_cycles(APPLY_CYCLES + 11 * record_count);
+
+    // first point's table and the start
+    fitted_entry_of(records, lengths[0], 0);
+    status_entry_at(records, empty_counts[0] + 1, DISTURBED_REPLY_OPEN);
+    add_register(records, REG_CYCLE_LENGTH, REPAIR_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h004);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * REPAIR_CYCLE + EMPTY_RUN_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frame of point n + 1 and sets its table and copies
+    for (int step = 0; step <= empty_counts.size(); step++) begin
+      start = (first_cycle - 1 + step) * REPAIR_CYCLE;
+      if (step < empty_counts.size()) begin
+        wait_local(start + EMPTY_RUN_STORE_AT);
+        frames.push_back(frame_tools::data_frame(1, point_id(step), step, lengths[step]));
+        void'(queue_bytes(1, frames[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + DISTURBED_REQUEST_AT);
+        alarm_seen.push_back(alarm);
+        records.delete();
+        if (step < empty_counts.size()) begin
+          fitted_entry_of(records, lengths[step], step);
+          if (empty_counts[step] != empty_counts[step - 1]) begin
+            empty_entry(records, empty_counts[step - 1] + 1);
+            status_entry_at(records, empty_counts[step] + 1, DISTURBED_REPLY_OPEN);
+          end
+        end
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+      if (step < empty_counts.size() && spoiled[step]) begin
+        wait_local(start + REPAIR_SPOIL_AT);
+        items.delete();
+        records.delete();
+        for (int index = 1; index <= empty_counts[step]; index++) begin
+          frame_tools::add_record(records, KIND_ENTRY, 3'b010, index,
+                                  frame_tools::slot_entry(EMPTY_RUN_FIRST + index - 1, 200, 3, 8'h00, 0, 0));
+        end
+        while (records.size() > 0) begin
+          chunk.delete();
+          while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+            chunk.push_back(records.pop_front());
+          end
+          items.push_back(queue_bytes(spoil_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+        end
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < empty_counts.size(); number++) begin
+      take_reply(number, 2 * REPAIR_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Entry 0 loads at S+2001 and its fit check at S+2003 estimates the
+    // start at S+2043, whether or not the empty entries behind it have a
+    // copy to repair
+    for (int point = 1; point <= empty_counts.size(); point++) begin
+      start = (first_cycle - 1 + point) * REPAIR_CYCLE;
+      point_name = $sformatf("point %0d (%0d empty entries%s, %0d bytes)", point, empty_counts[point - 1],
+                             spoiled[point - 1] ? " with copy B to repair" : "", lengths[point - 1]);
+      rises.push_back(fitted_rise(point_name, start, REPAIR_CYCLE, frames[point - 1], outcome));
+      if (!spoiled[point - 1] && rises[point - 1] >= 0.0) begin
+        reference_rise[lengths[point - 1]] = rises[point - 1];
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
+      $display("BENCH point %0d: %0d empty entries%s, %0d-byte frame in a window of %0d cycles; %s; VOTE_REPAIRS +%0d, TX_ABORTS[2] +%0d, alarm %0d",
+               point, empty_counts[point - 1], spoiled[point - 1] ? " with copy B to repair" : "", lengths[point - 1],
+               fitted_length(lengths[point - 1]), outcome, repairs, aborts, alarm_seen[point - 1]);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs,
+                  spoiled[point - 1] ? empty_counts[point - 1] : 0);
+      check_equal($sformatf("%s: TX_ABORTS[2] increase", point_name), aborts, 0);
+      check_equal($sformatf("%s: ALARM bit 2 at the pad", point_name), alarm_seen[point - 1], 0);
+    end
+    for (int point = 1; point <= empty_counts.size(); point++) begin
+      if (spoiled[point - 1]) begin
+        point_name = $sformatf("point %0d (%0d empty entries with copy B to repair, %0d bytes)", point,
+                               empty_counts[point - 1], lengths[point - 1]);
+        if (!reference_rise.exists(lengths[point - 1])) begin
+          fail($sformatf("%s: no reference rise of TX_EN to compare with", point_name));
+        end else begin
+          compare_rise(point_name, rises[point - 1], reference_rise[lengths[point - 1]]);
+        end
+      end
+    end
+  endtask
+
+  // Table writes that leave an entry as it was
+  //
+  // With 80 empty entries, one record on port 6 rewrites an empty entry
+  // with its own value, all three copies, in a given core cycle near entry
+  // 0's load. The table's windows stay as they were, so entry 0 must load
+  // on time and its frame leave as in a point without the write.
+  localparam int SAME_CYCLE = 20000;
+  localparam int SAME_EMPTY_COUNT = 80;
+  localparam int SAME_PLACE_AT = 1000;
+  localparam int SAME_WRITE_PORT = 6;
+
+  task automatic test_write_same_value();
+    int fill_ports[5] = '{0, 3, 4, 5, 6};
+    int written[$];
+    int write_times[$];
+    int lengths[$];
+    int indices[4] = '{1, 17, 40, 74};
+    int times[6] = '{1995, 1999, 2000, 2001, 2003, 2008};
+    int record_count;
+    bytes_t records;
+    bytes_t record;
+    bytes_t chunk;
+    bytes_t frames[$];
+    line_frame items[$];
+    bit alarm_seen[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    real rises[$];
+    real reference_rise[int];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint seen;
+    int repairs;
+    int aborts;
+    string point_name;
+    string outcome;
+
+    // references first, entry -1 meaning no write
+    written = '{-1, -1};
+    write_times = '{0, 0};
+    lengths = '{84, 92};
+    if (full_sweep) begin
+      for (int time_at = 1990; time_at <= 2010; time_at++) begin
+        written.push_back(17);
+        write_times.push_back(time_at);
+        lengths.push_back(84);
+        written.push_back(74);
+        write_times.push_back(time_at);
+        lengths.push_back(92);
+      end
+      foreach (times[index]) begin
+        written.push_back(indices[0]);
+        write_times.push_back(times[index]);
+        lengths.push_back(84);
+        written.push_back(indices[2]);
+        write_times.push_back(times[index]);
+        lengths.push_back(92);
+      end
+    end else begin
+      written.push_back(indices[1]);
+      write_times.push_back(2001);
+      lengths.push_back(84);
+      written.push_back(indices[3]);
+      write_times.push_back(1999);
+      lengths.push_back(92);
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(SAME_WRITE_PORT);
+
+    // empty entries on several ports at once, because a port holds one configuration frame at a time
+    for (int index = 1; index <= SAME_EMPTY_COUNT; index++) begin
+      empty_entry(records, index);
+    end
+    record_count = records.size() / 12;
+    while (records.size() > 0) begin
+      chunk.delete();
+      while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+        chunk.push_back(records.pop_front());
+      end
+      items.push_back(queue_bytes(fill_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+    end
+    foreach (items[index]) begin
+      wait_item(items[index]);
+    end
+    wait_cycles(APPLY_CYCLES + 11 * record_count);
+
+    // first point's table and the start
+    fitted_entry_of(records, lengths[0], 0);
+    status_entry_at(records, SAME_EMPTY_COUNT + 1, DISTURBED_REPLY_OPEN);
+    add_register(records, REG_CYCLE_LENGTH, SAME_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h004);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * SAME_CYCLE + EMPTY_RUN_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frame of point n + 1 and sets its table
+    for (int step = 0; step <= written.size(); step++) begin
+      start = (first_cycle - 1 + step) * SAME_CYCLE;
+      if (step > 0 && written[step - 1] >= 0) begin
+        wait_local(start + SAME_PLACE_AT);
+        record.delete();
+        empty_entry(record, written[step - 1]);
+        place_write(SAME_WRITE_PORT, record, written[step - 1], start + write_times[step - 1], seen);
+        landed.push_back(seen);
+      end else begin
+        landed.push_back(-1);
+      end
+      if (step < written.size()) begin
+        wait_local(start + EMPTY_RUN_STORE_AT);
+        frames.push_back(frame_tools::data_frame(1, point_id(step), step, lengths[step]));
+        void'(queue_bytes(1, frames[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + DISTURBED_REQUEST_AT);
+        alarm_seen.push_back(alarm);
+        records.delete();
+        if (step < written.size()) begin
+          fitted_entry_of(records, lengths[step], step);
+        end
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < written.size(); number++) begin
+      take_reply(number, 2 * SAME_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Entry 0 loads at S+2001 and its fit check at S+2003 estimates the
+    // start at S+2043, whatever was written around that load
+    for (int point = 1; point <= written.size(); point++) begin
+      start = (first_cycle - 1 + point) * SAME_CYCLE;
+      if (written[point - 1] < 0) begin
+        point_name = $sformatf("point %0d (no write, %0d bytes)", point, lengths[point - 1]);
+      end else begin
+        point_name = $sformatf("point %0d (entry %0d rewritten at S+%0d, %0d bytes)", point, written[point - 1],
+                               write_times[point - 1], lengths[point - 1]);
+        if (landed[point] != start + write_times[point - 1]) begin
+          fail($sformatf("%s: the write reached the slot table at S+%0d", point_name, landed[point] - start));
+        end
+      end
+      rises.push_back(fitted_rise(point_name, start, SAME_CYCLE, frames[point - 1], outcome));
+      if (written[point - 1] < 0 && rises[point - 1] >= 0.0) begin
+        reference_rise[lengths[point - 1]] = rises[point - 1];
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
+      $display("BENCH %s: %s; VOTE_REPAIRS +%0d, TX_ABORTS[2] +%0d, alarm %0d", point_name, outcome, repairs, aborts,
+               alarm_seen[point - 1]);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs, 0);
+      check_equal($sformatf("%s: TX_ABORTS[2] increase", point_name), aborts, 0);
+      check_equal($sformatf("%s: ALARM bit 2 at the pad", point_name), alarm_seen[point - 1], 0);
+    end
+    for (int point = 1; point <= written.size(); point++) begin
+      if (written[point - 1] >= 0) begin
+        point_name = $sformatf("point %0d (entry %0d rewritten at S+%0d, %0d bytes)", point, written[point - 1],
+                               write_times[point - 1], lengths[point - 1]);
+        if (!reference_rise.exists(lengths[point - 1])) begin
+          fail($sformatf("%s: no reference rise of TX_EN to compare with", point_name));
+        end else begin
+          compare_rise(point_name, rises[point - 1], reference_rise[lengths[point - 1]]);
+        end
+      end
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -2186,6 +2607,8 @@ module edge_cases_tb;
     watchdog_us = (full_sweep || test_name == "write_ring_slots") ? 4000 : 1500;
     case (test_name)
       "write_adds_destination": watchdog_us = full_sweep ? 20000 : 6000;
+      "empty_copy_repair": watchdog_us = full_sweep ? 8000 : 3000;
+      "write_same_value": watchdog_us = full_sweep ? 14000 : 3000;
       default: ;
     endcase
     fork
@@ -2209,6 +2632,8 @@ module edge_cases_tb;
       "write_read_ahead": test_write_read_ahead();
       "write_ring_slots": test_write_ring_slots();
       "write_adds_destination": test_write_adds_destination();
+      "empty_copy_repair": test_empty_copy_repair();
+      "write_same_value": test_write_same_value();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
