@@ -414,14 +414,17 @@ eco-model: $(ECO_DESIGN)
 # entry must pass on rtl/, and each run that shows a release's fault must
 # fail by the bench's own checks on that release's RTL: release 2.0 (commit
 # ead538f) for the first six, release 2.1 (commit 319c1ed) for
-# empty_mask_run. write_read_ahead and write_ring_slots guard the flush on
-# a write to an entry read ahead and pass on release 2.1. A time-out or a run that does not build counts as not
-# failed. Both sweep every point by default.
+# empty_mask_run, and release 2.2 (commit 8737595) for
+# write_adds_destination, empty_copy_repair and write_same_value.
+# write_read_ahead and write_ring_slots guard the flush on a write to an
+# entry read ahead and pass on release 2.1. A time-out or a run that does
+# not build counts as not failed. Both sweep every point by default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full
 EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending cut_multicast_waiting rx_er_preamble \
   table_write_reset
 EDGE_CASES_2_1 := empty_mask_run
+EDGE_CASES_2_2 := write_adds_destination empty_copy_repair write_same_value
 .PHONY: edge-cases edge-cases-release-fault
 edge-cases:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json
@@ -429,6 +432,7 @@ edge-cases:
 edge-cases-release-fault:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_0 ead538f $(EDGE_CASES_2_0)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_1 319c1ed $(EDGE_CASES_2_1)
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_2 8737595 $(EDGE_CASES_2_2)
 
 # Routed database, routed timing, the filled GDS, its picture and a
 # close-up of the new cells
