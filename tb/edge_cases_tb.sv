@@ -1759,6 +1759,12 @@ module edge_cases_tb;
     end
   endtask
 
+  // One of two texts. A conditional operator on string literals of
+  // different lengths pads the shorter one with spaces in Verilator.
+  function automatic string choice(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   // Slot-table writes at the macro pins
   //
   // Sampled at the falling edge of core_clk. A write is kept with the local
@@ -2112,7 +2118,8 @@ module edge_cases_tb;
       open_r = adds_open_b() + steps[point - 1];
       reload = edge_time(start + open_r + 1);
       point_name = $sformatf("point %0d (R %s, %0d cycles after entry 1, written %0d cycles before it opens)", point,
-                             masks[point - 1] == 8'h00 ? "empty" : "to port 5", steps[point - 1], leads[point - 1]);
+                             choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
+                             leads[point - 1]);
       if (landed[point - 1] != start + open_r - leads[point - 1]) begin
         fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
                        landed[point - 1] - start, open_r - leads[point - 1]));
@@ -2128,7 +2135,7 @@ module edge_cases_tb;
       high_at_reload = 0;
       whole_a = 0;
       whole_c = 0;
-      outcome = waiting ? "B waited and never raised TX_EN" : "B never raised TX_EN";
+      outcome = choice(waiting, "B waited and never raised TX_EN", "B never raised TX_EN");
       foreach (found[index]) begin
         if (whole_of(found[index], frame_a[point - 1])) begin
           whole_a++;
@@ -2142,8 +2149,8 @@ module edge_cases_tb;
                               at_local(found[index].rise, start),
                               found[index].rise < reload ? cycles_after(reload, found[index].rise)
                                                          : cycles_after(found[index].rise, reload),
-                              found[index].rise < reload ? "before" : "after", at_local(reload, start),
-                              found[index].dibits.size(), waiting ? ", B having waited in the FIFO" : "");
+                              choice(found[index].rise < reload, "before", "after"), at_local(reload, start),
+                              found[index].dibits.size(), choice(waiting, ", B having waited in the FIFO", ""));
           fail($sformatf("%s: port 4 %s, later than one core cycle before the load", point_name, outcome));
         end else if (!cut_from(found[index], frame_b[point - 1])) begin
           fail($sformatf("%s: port 4 sent %0d dibits of no frame of the point at %s", point_name,
@@ -2166,8 +2173,9 @@ module edge_cases_tb;
       end
       aborts = replies[point].tx_aborts[4] - replies[point - 1].tx_aborts[4];
       $display("BENCH point %0d: R %s opens %0d cycles after entry 1, written at S+%0d, loads at %s; B's gap ends at %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
-               point, masks[point - 1] == 8'h00 ? "empty" : "to port 5", steps[point - 1], landed[point - 1] - start,
-               at_local(reload, start), at_local(gap_end, start), outcome, aborts, alarm_seen[point]);
+               point, choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
+               landed[point - 1] - start, at_local(reload, start), at_local(gap_end, start), outcome, aborts,
+               alarm_seen[point]);
       check_equal($sformatf("%s: TX_ABORTS[4] increase (transmissions on the pad at the load: %0d)", point_name,
                             high_at_reload), aborts, high_at_reload);
       check_equal($sformatf("%s: ALARM bit 4 at the pad (transmissions on the pad at the load: %0d)", point_name,
@@ -2392,7 +2400,7 @@ module edge_cases_tb;
     for (int point = 1; point <= empty_counts.size(); point++) begin
       start = (first_cycle - 1 + point) * REPAIR_CYCLE;
       point_name = $sformatf("point %0d (%0d empty entries%s, %0d bytes)", point, empty_counts[point - 1],
-                             spoiled[point - 1] ? " with copy B to repair" : "", lengths[point - 1]);
+                             choice(spoiled[point - 1], " with copy B to repair", ""), lengths[point - 1]);
       rises.push_back(fitted_rise(point_name, start, REPAIR_CYCLE, frames[point - 1], outcome));
       if (!spoiled[point - 1] && rises[point - 1] >= 0.0) begin
         reference_rise[lengths[point - 1]] = rises[point - 1];
@@ -2400,7 +2408,8 @@ module edge_cases_tb;
       repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
       aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
       $display("BENCH point %0d: %0d empty entries%s, %0d-byte frame in a window of %0d cycles; %s; VOTE_REPAIRS +%0d, TX_ABORTS[2] +%0d, alarm %0d",
-               point, empty_counts[point - 1], spoiled[point - 1] ? " with copy B to repair" : "", lengths[point - 1],
+               point, empty_counts[point - 1], choice(spoiled[point - 1], " with copy B to repair", ""),
+               lengths[point - 1],
                fitted_length(lengths[point - 1]), outcome, repairs, aborts, alarm_seen[point - 1]);
       check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs,
                   spoiled[point - 1] ? empty_counts[point - 1] : 0);
