@@ -1957,6 +1957,14 @@ module edge_cases_tb;
   // opens. Each point runs in a schedule cycle of its own, and the request
   // after it sets R back for the next. Replies leave for port 6.
   //
+  // A write that reaches the table 12 or more cycles before R opens gives
+  // R's load of this cycle port 4, on time. B must then never raise TX_EN
+  // later than one core cycle before that load, and R's frame leaves whole
+  // on port 4. A later write leaves this cycle's load as the engine read
+  // it, so B leaves whole in entry 1's window, nothing of R reaches port 4,
+  // nothing is cut, and R's frame leaves on port 5 only where R named port
+  // 5.
+  //
   // The cycle is 3 core cycles longer than a whole number of ref_clk
   // periods, so each point meets the ref_clk edges at another phase.
   localparam int ADDS_CYCLE = 10403;
@@ -1976,6 +1984,12 @@ module edge_cases_tb;
   // engine has read R ahead and before it would have flagged port 4 for
   // it. Other leads are run at fewer steps.
   localparam int ADDS_LEAD = 10;
+
+  // least lead at which the write still changes this cycle's load
+  localparam int ADDS_FLAG_LEAD = 12;
+
+  // a load's destinations are held from starting a frame this long after it
+  localparam int LOAD_HOLD_CYCLES = 12;
 
   // a transmitter waits this long after TX_EN fell before it starts again
   localparam int TX_GAP_EDGES = 48;
@@ -2012,14 +2026,22 @@ module edge_cases_tb;
     longint write_at;
     longint seen;
     realtime reload;
+    realtime open_b;
+    realtime close_b;
+    realtime close_r;
     realtime gap_end;
     bit waiting;
+    bit in_time;
+    bit only_r;
     int high_at_reload;
     int whole_a;
+    int whole_b;
     int whole_c;
+    int whole_on_5;
     int aborts;
     string point_name;
     string outcome;
+    string frame_r_outcome;
 
     // both masks at the waiting lead over every step, then other leads
     if (full_sweep) begin
@@ -2106,17 +2128,26 @@ module edge_cases_tb;
       replies.push_back(status);
     end
 
-    // Judged per point at port 4. B can start no earlier than 48 ref_clk
-    // cycles after A's TX_EN fell. If that is later than one core cycle
-    // before R's load, B waits in the FIFO at the load and must never
-    // raise TX_EN. Otherwise it may start, and R's load then cuts it: one
-    // count and the alarm, and TX_EN low within 5 ref_clk cycles. No frame
-    // of the old windows raises TX_EN later than one core cycle before the
-    // load.
+    // Judged per point at ports 4 and 5, with R loaded one core cycle after
+    // it opens. B can start no earlier than 48 ref_clk cycles after A's
+    // TX_EN fell. A write in time gives R's load port 4: if B's gap ends
+    // later than one core cycle before that load, B waits in the FIFO and
+    // must never raise TX_EN. Otherwise it may start, and the load then cuts
+    // it: one count and the alarm, and TX_EN low within 5 ref_clk cycles. A
+    // late write leaves entry 1's window open, so B leaves whole in it and
+    // nothing is cut. R's own frame cannot start before the hold of its
+    // load has ended, 12 core cycles after the load. Should R load late,
+    // B is held to an earlier bound than the true one, so the check fails
+    // rather than passes.
     for (int point = 1; point <= steps.size(); point++) begin
       start = (first_cycle + point) * ADDS_CYCLE;
       open_r = adds_open_b() + steps[point - 1];
       reload = edge_time(start + open_r + 1);
+      open_b = edge_time(start + adds_open_b() + 1);
+      close_b = edge_time(start + adds_open_b() + wire_cycles(ADDS_LENGTH_A) + 134);
+      close_r = edge_time(start + open_r + wire_cycles(ADDS_LENGTH_A) + 200);
+      in_time = (landed[point - 1] < 0) ? leads[point - 1] >= ADDS_FLAG_LEAD
+                                        : start + open_r - landed[point - 1] >= ADDS_FLAG_LEAD;
       point_name = $sformatf("point %0d (R %s, %0d cycles after entry 1, written %0d cycles before it opens)", point,
                              choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
                              leads[point - 1]);
@@ -2134,16 +2165,54 @@ module edge_cases_tb;
       waiting = gap_end > reload - core_period_ns;
       high_at_reload = 0;
       whole_a = 0;
+      whole_b = 0;
       whole_c = 0;
-      outcome = choice(waiting, "B waited and never raised TX_EN", "B never raised TX_EN");
+      frame_r_outcome = "R's frame never left";
+      if (in_time) begin
+        outcome = choice(waiting, "B waited and never raised TX_EN", "B never raised TX_EN");
+      end else begin
+        outcome = "B never raised TX_EN";
+      end
       foreach (found[index]) begin
+        // a short burst can be the start of either B or R's frame, and counts as B's
+        only_r = cut_from(found[index], frame_c[point - 1]) && !cut_from(found[index], frame_b[point - 1]);
         if (whole_of(found[index], frame_a[point - 1])) begin
           whole_a++;
-        end else if (whole_of(found[index], frame_c[point - 1])) begin
-          whole_c++;
-          if (found[index].rise < reload) begin
-            fail($sformatf("%s: the frame of R left port 4 before R was loaded", point_name));
+        end else if (whole_of(found[index], frame_b[point - 1])) begin
+          if (in_time) begin
+            fail($sformatf("%s: B left port 4 whole from %s, although R's load at %s closed entry 1's window",
+                           point_name, at_local(found[index].rise, start), at_local(reload, start)));
+          end else begin
+            whole_b++;
+            outcome = $sformatf("B left whole from %s to %s in entry 1's window", at_local(found[index].rise, start),
+                                at_local(found[index].fall, start));
+            if (found[index].rise < open_b + REF_PERIOD_NS || found[index].fall > close_b) begin
+              fail($sformatf("%s: B was on port 4 from %s to %s, outside entry 1's window from its load at %s to %s",
+                             point_name, at_local(found[index].rise, start), at_local(found[index].fall, start),
+                             at_local(open_b, start), at_local(close_b, start)));
+            end
           end
+        end else if (whole_of(found[index], frame_c[point - 1]) || only_r) begin
+          if (!in_time) begin
+            fail($sformatf("%s: %0d dibits of R's frame left port 4 at %s, although the write came too late for this cycle's load",
+                           point_name, found[index].dibits.size(), at_local(found[index].rise, start)));
+          end else if (!found[index].whole) begin
+            fail($sformatf("%s: port 4 ended R's frame early after %0d dibits, TX_EN high from %s to %s", point_name,
+                           found[index].dibits.size(), at_local(found[index].rise, start),
+                           at_local(found[index].fall, start)));
+          end else begin
+            whole_c++;
+            frame_r_outcome = $sformatf("R's frame left port 4 whole from %s, %0.1f core cycles after R's load",
+                                        at_local(found[index].rise, start), cycles_after(found[index].rise, reload));
+          end
+          if (found[index].rise < reload + LOAD_HOLD_CYCLES * core_period_ns) begin
+            fail($sformatf("%s: TX_EN of port 4 rose for R's frame at %s, before the hold of R's load at %s had ended",
+                           point_name, at_local(found[index].rise, start), at_local(reload, start)));
+          end
+        end else if (!in_time) begin
+          fail($sformatf("%s: port 4 sent %0d dibits from %s to %s that are neither frame A nor B whole, with R's load at %s",
+                         point_name, found[index].dibits.size(), at_local(found[index].rise, start),
+                         at_local(found[index].fall, start), at_local(reload, start)));
         end else if (found[index].rise > reload - core_period_ns) begin
           outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles %s R's load at %s, for %0d dibits%s",
                               at_local(found[index].rise, start),
@@ -2166,22 +2235,44 @@ module edge_cases_tb;
           end
         end
       end
+
+      // port 5 carries R's frame only where a late write left R to port 5
       bursts_between(5, edge_time(start), edge_time(start + ADDS_CYCLE), found);
+      whole_on_5 = 0;
       foreach (found[index]) begin
-        fail($sformatf("%s: port 5 sent %0d dibits at %s", point_name, found[index].dibits.size(),
-                       at_local(found[index].rise, start)));
+        if (!in_time && masks[point - 1] == 8'h20 && whole_of(found[index], frame_c[point - 1])) begin
+          whole_on_5++;
+          frame_r_outcome = $sformatf("R's frame left port 5 whole from %s, %0.1f core cycles after R's load",
+                                      at_local(found[index].rise, start), cycles_after(found[index].rise, reload));
+          if (found[index].rise < reload + LOAD_HOLD_CYCLES * core_period_ns || found[index].fall > close_r) begin
+            fail($sformatf("%s: R's frame was on port 5 from %s to %s, outside R's window from the end of its load's hold at %s to %s",
+                           point_name, at_local(found[index].rise, start), at_local(found[index].fall, start),
+                           at_local(reload + LOAD_HOLD_CYCLES * core_period_ns, start), at_local(close_r, start)));
+          end
+        end else begin
+          fail($sformatf("%s: port 5 sent %0d dibits at %s", point_name, found[index].dibits.size(),
+                         at_local(found[index].rise, start)));
+        end
       end
       aborts = replies[point].tx_aborts[4] - replies[point - 1].tx_aborts[4];
-      $display("BENCH point %0d: R %s opens %0d cycles after entry 1, written at S+%0d, loads at %s; B's gap ends at %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
+      $display("BENCH point %0d: R %s opens %0d cycles after entry 1, written at S+%0d, %s, loads at %s; B's gap ends at %s; %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
                point, choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
-               landed[point - 1] - start, at_local(reload, start), at_local(gap_end, start), outcome, aborts,
-               alarm_seen[point]);
+               landed[point - 1] - start, choice(in_time, "in time", "late"), at_local(reload, start),
+               at_local(gap_end, start), outcome, frame_r_outcome, aborts, alarm_seen[point]);
       check_equal($sformatf("%s: TX_ABORTS[4] increase (transmissions on the pad at the load: %0d)", point_name,
                             high_at_reload), aborts, high_at_reload);
       check_equal($sformatf("%s: ALARM bit 4 at the pad (transmissions on the pad at the load: %0d)", point_name,
                             high_at_reload), alarm_seen[point], high_at_reload > 0);
+      check_equal($sformatf("%s: TX_ABORTS[5] increase", point_name),
+                  replies[point].tx_aborts[5] - replies[point - 1].tx_aborts[5], 0);
       check_equal($sformatf("%s: whole frames A out of port 4", point_name), whole_a, 1);
-      check_equal($sformatf("%s: whole frames of R out of port 4", point_name), whole_c, 1);
+      if (in_time) begin
+        check_equal($sformatf("%s: whole frames of R out of port 4", point_name), whole_c, 1);
+      end else begin
+        check_equal($sformatf("%s: whole frames B out of port 4", point_name), whole_b, 1);
+        check_equal($sformatf("%s: whole frames of R out of port 5", point_name), whole_on_5,
+                    masks[point - 1] == 8'h20);
+      end
     end
   endtask
 
