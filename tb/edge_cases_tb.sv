@@ -2453,9 +2453,13 @@ module edge_cases_tb;
         records.delete();
         if (step < empty_counts.size()) begin
           fitted_entry_of(records, lengths[step], step);
+
+          // The new status entry goes in before the old one is cleared.
+          // Otherwise the running schedule has no last entry for a record's
+          // time and reads on into words that were never written.
           if (empty_counts[step] != empty_counts[step - 1]) begin
-            empty_entry(records, empty_counts[step - 1] + 1);
             status_entry_at(records, empty_counts[step] + 1, DISTURBED_REPLY_OPEN);
+            empty_entry(records, empty_counts[step - 1] + 1);
           end
         end
         add_register(records, REG_ALARM_CLEAR, 9'h1FF);
