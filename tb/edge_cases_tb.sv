@@ -1,5 +1,6 @@
-// Closes and cuts that meet frames in flight, runs of empty-mask entries, table writes to entries read ahead, RX_ER
-// before the data, core resets during slot-table writes
+// Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
+// table writes to entries read ahead and just ahead of a load, RX_ER before the data, core resets during slot-table
+// writes
 
 package edge_cases_pkg;
 
@@ -12,6 +13,7 @@ package edge_cases_pkg;
   int off_edge_changes = 0;
   string off_edge_reports[$];
   bit write_cycle[3] = '{default: 1'b0};
+  int write_address[3] = '{default: 0};
 
 endpackage
 
@@ -116,6 +118,7 @@ module sram_input_monitor (
     end
     previous = pins;
     write_cycle[index] = (A_MEN === 1'b1) && (A_WEN === 1'b1);
+    write_address[index] = A_ADDR;
   end
 
 endmodule
@@ -496,7 +499,7 @@ module edge_cases_tb;
   // of their requests.
   localparam int REPLY_PORT = 7;
 
-  task automatic take_reply(int number, longint timeout_cycles, output status_t status);
+  task automatic take_reply(int number, longint timeout_cycles, output status_t status, input int port = REPLY_PORT);
     longint limit;
     int seen;
     burst_t found;
@@ -504,10 +507,10 @@ module edge_cases_tb;
     found = null;
     while (found == null && edge_index($realtime) < limit) begin
       seen = 0;
-      foreach (bursts[REPLY_PORT][index]) begin
-        if (found == null && bursts[REPLY_PORT][index].whole && is_reply(bursts[REPLY_PORT][index].data)) begin
+      foreach (bursts[port][index]) begin
+        if (found == null && bursts[port][index].whole && is_reply(bursts[port][index].data)) begin
           if (seen == number) begin
-            found = bursts[REPLY_PORT][index];
+            found = bursts[port][index];
           end
           seen++;
         end
@@ -518,7 +521,7 @@ module edge_cases_tb;
     end
     status = new();
     if (found == null) begin
-      fail($sformatf("reply %0d did not reach port %0d within %0d cycles", number, REPLY_PORT, timeout_cycles));
+      fail($sformatf("reply %0d did not reach port %0d within %0d cycles", number, port, timeout_cycles));
       return;
     end
     status.parse(found.data);
@@ -1756,6 +1759,948 @@ module edge_cases_tb;
     end
   endtask
 
+  // One of two texts. A conditional operator on string literals of
+  // different lengths pads the shorter one with spaces in Verilator.
+  function automatic string choice(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  // Slot-table writes at the macro pins
+  //
+  // Sampled at the falling edge of core_clk. A write is kept with the local
+  // time of the cycle whose closing edge writes it, and the address and
+  // strobe of each macro.
+  class table_write_t;
+    longint cycle = 0;
+    int addresses[3] = '{default: 0};
+    logic [2:0] macros = 3'b000;
+  endclass
+
+  table_write_t table_writes[$];
+  bit record_table_writes = 1'b0;
+
+  always @(negedge core_clk) begin
+    table_write_t write;
+    if (record_table_writes && (edge_cases_pkg::write_cycle[0] || edge_cases_pkg::write_cycle[1]
+                                || edge_cases_pkg::write_cycle[2])) begin
+      write = new();
+      write.cycle = local_at($realtime);
+      for (int macro = 0; macro < 3; macro++) begin
+        write.macros[macro] = edge_cases_pkg::write_cycle[macro];
+        write.addresses[macro] = edge_cases_pkg::write_address[macro];
+      end
+      table_writes.push_back(write);
+    end
+  end
+
+  // first cycle at or after from in which every macro writes address
+  function automatic longint table_write_at(int address, longint from);
+    foreach (table_writes[index]) begin
+      if (table_writes[index].cycle >= from && table_writes[index].macros == 3'b111
+          && table_writes[index].addresses[0] == address && table_writes[index].addresses[1] == address
+          && table_writes[index].addresses[2] == address) begin
+        return table_writes[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Records placed to the core cycle
+  //
+  // In zero-delay simulation a frame's last record reaches the slot table
+  // in the core cycle floor(x + offset) + 11 n, where x is the time of the
+  // ref_clk edge that samples the frame's CRS_DV low, in core_clk periods
+  // counted like the edges, and n is the number of records ahead of it.
+  // The interface gives the spread of that delay (10 to 12 cycles to the
+  // store, 21 more to the first record), not where each phase falls in
+  // it. So the offset is learned from writes of an entry that no schedule
+  // reads, every placed write narrows it, and a run places a record by
+  // its frame's first ref_clk edge and up to five PORT_TEST writes of 0
+  // ahead of it. Frame ends fall about 2.3 core cycles apart, and each
+  // further record moves the landing by 11, so the five reach any cycle.
+  localparam int UNREAD_ENTRY = 400;
+  localparam int RECORD_CYCLES = 11;
+  localparam int MOST_PADDING = 5;
+  localparam int CALIBRATION_FRAMES = 12;
+
+  // the receive driver's gap after a frame, and a little more
+  localparam int LINE_GAP_EDGES = 52;
+
+  real write_offset_low = -1.0e9;
+  real write_offset_high = 1.0e9;
+
+  function automatic real frame_end_phase(realtime first_edge, int length);
+    return (first_edge + (33 + 4 * length) * REF_PERIOD_NS) / core_period_ns + 0.5;
+  endfunction
+
+  function automatic bytes_t padded_frame(bytes_t record, int padding);
+    bytes_t records;
+    for (int index = 0; index < padding; index++) begin
+      add_register(records, REG_PORT_TEST, 0);
+    end
+    foreach (record[index]) begin
+      records.push_back(record[index]);
+    end
+    return frame_tools::config_frame(records, 0, REQUEST_SA);
+  endfunction
+
+  // Sends the frame from the ref_clk edge first_edge on, and returns the
+  // local time of the cycle that writes address, or -1
+  task automatic send_timed(int port, bytes_t frame, int padding, int address, realtime first_edge,
+                            output longint landed);
+    line_frame item;
+    longint seen_from;
+    real landing;
+    item = new();
+    item.data = frame;
+    seen_from = local_at($realtime);
+    queue_at_edge(port, item, first_edge);
+    wait_item(item);
+    if (item.ended != edge_index(first_edge + (32 + 4 * frame.size()) * REF_PERIOD_NS + 6.0)) begin
+      fail($sformatf("the frame on port %0d did not start after the ref_clk edge at %0.3f ns", port, first_edge));
+    end
+    landed = -1;
+    for (int cycle = 0; cycle < APPLY_CYCLES && landed < 0; cycle++) begin
+      @(posedge core_clk);
+      landed = table_write_at(address, seen_from);
+    end
+    if (landed < 0) begin
+      fail($sformatf("no write of entry %0d reached the slot table within %0d cycles of the frame's end", address,
+                     APPLY_CYCLES));
+      return;
+    end
+    landing = real'(landed + release_edge + 1 - RECORD_CYCLES * padding) - frame_end_phase(first_edge, frame.size());
+    write_offset_low = (landing > write_offset_low) ? landing : write_offset_low;
+    write_offset_high = (landing + 1.0 < write_offset_high) ? landing + 1.0 : write_offset_high;
+  endtask
+
+  task automatic calibrate_writes(int port);
+    bytes_t record;
+    bytes_t frame;
+    realtime first_edge;
+    realtime best_edge;
+    real wanted;
+    real distance;
+    real best_distance;
+    longint landed;
+    add_entry(record, UNREAD_ENTRY, 0, 100, 0, 8'h00, 0, 0);
+    for (int trial = 0; trial < CALIBRATION_FRAMES; trial++) begin
+      frame = padded_frame(record, trial % 3);
+      wanted = (real'(trial) + 0.5) / real'(CALIBRATION_FRAMES);
+      best_distance = 2.0;
+      best_edge = 0.0;
+      for (int step = 0; step < 87; step++) begin
+        first_edge = ref_edge + (LINE_GAP_EDGES + step) * REF_PERIOD_NS;
+        distance = frame_end_phase(first_edge, frame.size());
+        distance = distance - $floor(distance) - wanted;
+        distance = (distance < 0.0) ? -distance : distance;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best_edge = first_edge;
+        end
+      end
+      send_timed(port, frame, trial % 3, UNREAD_ENTRY, best_edge, landed);
+    end
+    $display("BENCH a record lands floor(x + a) + %0d n core cycles after its frame, a from %0.3f to %0.3f",
+             RECORD_CYCLES, write_offset_low, write_offset_high);
+    if (write_offset_low >= write_offset_high || write_offset_high - write_offset_low > 0.5) begin
+      fail($sformatf("the table writes of the trial frames follow no single offset (%0.3f to %0.3f)", write_offset_low,
+                     write_offset_high));
+    end
+  endtask
+
+  // Sends record on port, padded so that it writes address in the core
+  // cycle at which local time is target. Returns that cycle as seen.
+  task automatic place_write(int port, bytes_t record, int address, longint target, output longint landed);
+    bytes_t frame;
+    realtime first_edge;
+    real phase;
+    longint low_cycle;
+    longint high_cycle;
+    int chosen_padding;
+    realtime chosen_edge;
+    table_writes.delete();
+    chosen_padding = -1;
+    chosen_edge = 0.0;
+    for (int padding = 0; padding <= MOST_PADDING && chosen_padding < 0; padding++) begin
+      frame = padded_frame(record, padding);
+      for (int step = 0; step < 1000 && chosen_padding < 0; step++) begin
+        first_edge = ref_edge + (4 + step) * REF_PERIOD_NS;
+        phase = frame_end_phase(first_edge, frame.size());
+        low_cycle = longint'($floor(phase + write_offset_low)) + RECORD_CYCLES * padding - release_edge - 1;
+        high_cycle = longint'($floor(phase + write_offset_high - 1.0e-6)) + RECORD_CYCLES * padding - release_edge - 1;
+        if (low_cycle > target) begin
+          break;
+        end
+        if (low_cycle == target && high_cycle == target) begin
+          chosen_padding = padding;
+          chosen_edge = first_edge;
+        end
+      end
+    end
+    if (chosen_padding < 0) begin
+      fail($sformatf("no frame on port %0d can write entry %0d at local time %0d", port, address, target));
+      landed = -1;
+      return;
+    end
+    send_timed(port, padded_frame(record, chosen_padding), chosen_padding, address, chosen_edge, landed);
+  endtask
+
+  // Table writes that give a reload to a port with a frame waiting
+  //
+  // Entries 0 and 1 send frames A (390 bytes) and B (76 bytes) from ports
+  // 1 and 2 to port 4, and A ends just before entry 1 opens, so B waits in
+  // the transmit FIFO for its gap. Entry 2 (R) sends a 79-byte frame from
+  // port 3 and opens 40 to 56 cycles after entry 1, with an empty mask or
+  // port 5 alone. In each point one record on port 6 rewrites R with port
+  // 4 alone, all three copies, a given number of core cycles before R
+  // opens. Each point runs in a schedule cycle of its own, and the request
+  // after it sets R back for the next. Replies leave for port 6.
+  //
+  // A write that reaches the table 12 or more cycles before R opens gives
+  // R's load of this cycle port 4, on time. B must then never raise TX_EN
+  // later than one core cycle before that load, and R's frame leaves whole
+  // on port 4. A later write leaves this cycle's load as the engine read
+  // it, so B leaves whole in entry 1's window, nothing of R reaches port 4,
+  // nothing is cut, and R's frame leaves on port 5 only where R named port
+  // 5.
+  //
+  // The cycle is 3 core cycles longer than a whole number of ref_clk
+  // periods, so each point meets the ref_clk edges at another phase.
+  localparam int ADDS_CYCLE = 10403;
+  localparam int ADDS_OPEN_A = 1000;
+  localparam int ADDS_STATUS_OPEN = 9000;
+  localparam int ADDS_STORE_A_AT = 1100;
+  localparam int ADDS_PLACE_AT = 3700;
+  localparam int ADDS_STORE_B_AT = 5700;
+  localparam int ADDS_REQUEST_AT = 5900;
+  localparam int ADDS_LENGTH_A = 390;
+  localparam int ADDS_LENGTH_B = 76;
+  localparam int ADDS_LENGTH_C = 79;
+  localparam int ADDS_WRITE_PORT = 6;
+  localparam int ADDS_STATUS_PORT = 6;
+
+  // Every step is run with the write 10 cycles before R opens, after the
+  // engine has read R ahead and before it would have flagged port 4 for
+  // it. Other leads are run at fewer steps.
+  localparam int ADDS_LEAD = 10;
+
+  // least lead at which the write still changes this cycle's load
+  localparam int ADDS_FLAG_LEAD = 12;
+
+  // a load's destinations are held from starting a frame this long after it
+  localparam int LOAD_HOLD_CYCLES = 12;
+
+  // a transmitter waits this long after TX_EN fell before it starts again
+  localparam int TX_GAP_EDGES = 48;
+
+  function automatic int adds_open_b();
+    return ADDS_OPEN_A + wire_cycles(ADDS_LENGTH_A) + 60;
+  endfunction
+
+  function automatic void adds_entry_r(ref bytes_t records, input int step, input logic [7:0] destinations);
+    add_entry(records, 2, adds_open_b() + step, wire_cycles(ADDS_LENGTH_A) + 200, 3, destinations, 0, 1);
+  endfunction
+
+  task automatic test_write_adds_destination();
+    logic [7:0] masks[$];
+    int steps[$];
+    int leads[$];
+    int other_steps[$];
+    int other_leads[$];
+    bytes_t records;
+    bytes_t record;
+    bytes_t frame_a[$];
+    bytes_t frame_b[$];
+    bytes_t frame_c[$];
+    bit alarm_seen[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    burst_t found[$];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint open_r;
+    longint write_at;
+    longint seen;
+    realtime reload;
+    realtime open_b;
+    realtime close_b;
+    realtime close_r;
+    realtime gap_end;
+    bit waiting;
+    bit in_time;
+    bit only_r;
+    int high_at_reload;
+    int whole_a;
+    int whole_b;
+    int whole_c;
+    int whole_on_5;
+    int aborts;
+    string point_name;
+    string outcome;
+    string frame_r_outcome;
+
+    // both masks at the waiting lead over every step, then other leads
+    if (full_sweep) begin
+      other_steps = '{40, 44, 48, 52, 56};
+      other_leads = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14};
+    end else begin
+      other_steps = '{48};
+      other_leads = '{1, 4, 7, 12, 14};
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int step = 40; step <= 56; step++) begin
+        masks.push_back(variant == 0 ? 8'h00 : 8'h20);
+        steps.push_back(step);
+        leads.push_back(ADDS_LEAD);
+      end
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      foreach (other_steps[step]) begin
+        foreach (other_leads[lead]) begin
+          masks.push_back(variant == 0 ? 8'h00 : 8'h20);
+          steps.push_back(other_steps[step]);
+          leads.push_back(other_leads[lead]);
+        end
+      end
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(ADDS_WRITE_PORT);
+
+    // table and start, with local time left as the count from the reset
+    add_entry(records, 0, ADDS_OPEN_A, wire_cycles(ADDS_LENGTH_A) + 60, 1, 8'h10, 0, 1);
+    add_entry(records, 1, adds_open_b(), wire_cycles(ADDS_LENGTH_A) + 134, 2, 8'h10, 0, 1);
+    adds_entry_r(records, steps[0], masks[0]);
+    add_entry(records, 3, ADDS_STATUS_OPEN, 1400, 0, 8'(1 << ADDS_STATUS_PORT), 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, ADDS_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h010);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while (first_cycle * ADDS_CYCLE + ADDS_STORE_A_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle first_cycle + n carries point n and stores the frames of point n + 1
+    for (int cycle = 0; cycle <= steps.size(); cycle++) begin
+      start = (first_cycle + cycle) * ADDS_CYCLE;
+      frame_a.push_back(frame_tools::data_frame(1, 1, cycle, ADDS_LENGTH_A));
+      frame_b.push_back(frame_tools::data_frame(2, 1, cycle, ADDS_LENGTH_B));
+      frame_c.push_back(frame_tools::data_frame(3, 1, cycle, ADDS_LENGTH_C));
+      if (cycle < steps.size()) begin
+        wait_local(start + ADDS_STORE_A_AT);
+        void'(queue_bytes(1, frame_a[cycle]));
+      end
+      if (cycle > 0) begin
+        if (alarm !== 1'b0) begin
+          fail($sformatf("alarm pad high before point %0d", cycle));
+        end
+        wait_local(start + ADDS_PLACE_AT);
+        open_r = adds_open_b() + steps[cycle - 1];
+        write_at = start + open_r - leads[cycle - 1];
+        record.delete();
+        adds_entry_r(record, steps[cycle - 1], 8'h10);
+        place_write(ADDS_WRITE_PORT, record, 2, write_at, seen);
+        landed.push_back(seen);
+      end
+      if (cycle < steps.size()) begin
+        wait_local(start + ADDS_STORE_B_AT);
+        void'(queue_bytes(2, frame_b[cycle]));
+        void'(queue_bytes(3, frame_c[cycle]));
+      end
+      wait_local(start + ADDS_REQUEST_AT);
+      alarm_seen.push_back(alarm);
+      records.delete();
+      if (cycle < steps.size()) begin
+        adds_entry_r(records, steps[cycle], masks[cycle]);
+      end
+      add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+      send_config(0, records, 1, frame_end);
+    end
+    for (int number = 0; number <= steps.size(); number++) begin
+      take_reply(number, 3 * ADDS_CYCLE, status, ADDS_STATUS_PORT);
+      replies.push_back(status);
+    end
+
+    // Judged per point at ports 4 and 5, with R loaded one core cycle after
+    // it opens. B can start no earlier than 48 ref_clk cycles after A's
+    // TX_EN fell. A write in time gives R's load port 4: if B's gap ends
+    // later than one core cycle before that load, B waits in the FIFO and
+    // must never raise TX_EN. Otherwise it may start, and the load then cuts
+    // it: one count and the alarm, and TX_EN low within 5 ref_clk cycles. A
+    // late write leaves entry 1's window open, so B leaves whole in it and
+    // nothing is cut. R's own frame cannot start before the hold of its
+    // load has ended, 12 core cycles after the load. Should R load late,
+    // B is held to an earlier bound than the true one, so the check fails
+    // rather than passes.
+    for (int point = 1; point <= steps.size(); point++) begin
+      start = (first_cycle + point) * ADDS_CYCLE;
+      open_r = adds_open_b() + steps[point - 1];
+      reload = edge_time(start + open_r + 1);
+      open_b = edge_time(start + adds_open_b() + 1);
+      close_b = edge_time(start + adds_open_b() + wire_cycles(ADDS_LENGTH_A) + 134);
+      close_r = edge_time(start + open_r + wire_cycles(ADDS_LENGTH_A) + 200);
+      in_time = (landed[point - 1] < 0) ? leads[point - 1] >= ADDS_FLAG_LEAD
+                                        : start + open_r - landed[point - 1] >= ADDS_FLAG_LEAD;
+      point_name = $sformatf("point %0d (R %s, %0d cycles after entry 1, written %0d cycles before it opens)", point,
+                             choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
+                             leads[point - 1]);
+      if (landed[point - 1] != start + open_r - leads[point - 1]) begin
+        fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
+                       landed[point - 1] - start, open_r - leads[point - 1]));
+      end
+      bursts_between(4, edge_time(start + ADDS_OPEN_A), edge_time(start + ADDS_CYCLE + ADDS_OPEN_A), found);
+      gap_end = 0.0;
+      foreach (found[index]) begin
+        if (whole_of(found[index], frame_a[point - 1])) begin
+          gap_end = found[index].fall + TX_GAP_EDGES * REF_PERIOD_NS;
+        end
+      end
+      waiting = gap_end > reload - core_period_ns;
+      high_at_reload = 0;
+      whole_a = 0;
+      whole_b = 0;
+      whole_c = 0;
+      frame_r_outcome = "R's frame never left";
+      if (in_time) begin
+        outcome = choice(waiting, "B waited and never raised TX_EN", "B never raised TX_EN");
+      end else begin
+        outcome = "B never raised TX_EN";
+      end
+      foreach (found[index]) begin
+        // a short burst can be the start of either B or R's frame, and counts as B's
+        only_r = cut_from(found[index], frame_c[point - 1]) && !cut_from(found[index], frame_b[point - 1]);
+        if (whole_of(found[index], frame_a[point - 1])) begin
+          whole_a++;
+        end else if (whole_of(found[index], frame_b[point - 1])) begin
+          if (in_time) begin
+            fail($sformatf("%s: B left port 4 whole from %s, although R's load at %s closed entry 1's window",
+                           point_name, at_local(found[index].rise, start), at_local(reload, start)));
+          end else begin
+            whole_b++;
+            outcome = $sformatf("B left whole from %s to %s in entry 1's window", at_local(found[index].rise, start),
+                                at_local(found[index].fall, start));
+            if (found[index].rise < open_b + REF_PERIOD_NS || found[index].fall > close_b) begin
+              fail($sformatf("%s: B was on port 4 from %s to %s, outside entry 1's window from its load at %s to %s",
+                             point_name, at_local(found[index].rise, start), at_local(found[index].fall, start),
+                             at_local(open_b, start), at_local(close_b, start)));
+            end
+          end
+        end else if (whole_of(found[index], frame_c[point - 1]) || only_r) begin
+          if (!in_time) begin
+            fail($sformatf("%s: %0d dibits of R's frame left port 4 at %s, although the write came too late for this cycle's load",
+                           point_name, found[index].dibits.size(), at_local(found[index].rise, start)));
+          end else if (!found[index].whole) begin
+            fail($sformatf("%s: port 4 ended R's frame early after %0d dibits, TX_EN high from %s to %s", point_name,
+                           found[index].dibits.size(), at_local(found[index].rise, start),
+                           at_local(found[index].fall, start)));
+          end else begin
+            whole_c++;
+            frame_r_outcome = $sformatf("R's frame left port 4 whole from %s, %0.1f core cycles after R's load",
+                                        at_local(found[index].rise, start), cycles_after(found[index].rise, reload));
+          end
+          if (found[index].rise < reload + LOAD_HOLD_CYCLES * core_period_ns) begin
+            fail($sformatf("%s: TX_EN of port 4 rose for R's frame at %s, before the hold of R's load at %s had ended",
+                           point_name, at_local(found[index].rise, start), at_local(reload, start)));
+          end
+        end else if (!in_time) begin
+          fail($sformatf("%s: port 4 sent %0d dibits from %s to %s that are neither frame A nor B whole, with R's load at %s",
+                         point_name, found[index].dibits.size(), at_local(found[index].rise, start),
+                         at_local(found[index].fall, start), at_local(reload, start)));
+        end else if (found[index].rise > reload - core_period_ns) begin
+          outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles %s R's load at %s, for %0d dibits%s",
+                              at_local(found[index].rise, start),
+                              found[index].rise < reload ? cycles_after(reload, found[index].rise)
+                                                         : cycles_after(found[index].rise, reload),
+                              choice(found[index].rise < reload, "before", "after"), at_local(reload, start),
+                              found[index].dibits.size(), choice(waiting, ", B having waited in the FIFO", ""));
+          fail($sformatf("%s: port 4 %s, later than one core cycle before the load", point_name, outcome));
+        end else if (!cut_from(found[index], frame_b[point - 1])) begin
+          fail($sformatf("%s: port 4 sent %0d dibits of no frame of the point at %s", point_name,
+                         found[index].dibits.size(), at_local(found[index].rise, start)));
+        end else begin
+          high_at_reload++;
+          outcome = $sformatf("B on the pad from %s, %0.1f core cycles before R's load, cut after %0d dibits",
+                              at_local(found[index].rise, start), cycles_after(reload, found[index].rise),
+                              found[index].dibits.size());
+          if (found[index].fall > reload + 5 * REF_PERIOD_NS) begin
+            fail($sformatf("%s: TX_EN of port 4 fell at %s, more than 5 ref_clk cycles after R's load at %s",
+                           point_name, at_local(found[index].fall, start), at_local(reload, start)));
+          end
+        end
+      end
+
+      // port 5 carries R's frame only where a late write left R to port 5
+      bursts_between(5, edge_time(start), edge_time(start + ADDS_CYCLE), found);
+      whole_on_5 = 0;
+      foreach (found[index]) begin
+        if (!in_time && masks[point - 1] == 8'h20 && whole_of(found[index], frame_c[point - 1])) begin
+          whole_on_5++;
+          frame_r_outcome = $sformatf("R's frame left port 5 whole from %s, %0.1f core cycles after R's load",
+                                      at_local(found[index].rise, start), cycles_after(found[index].rise, reload));
+          if (found[index].rise < reload + LOAD_HOLD_CYCLES * core_period_ns || found[index].fall > close_r) begin
+            fail($sformatf("%s: R's frame was on port 5 from %s to %s, outside R's window from the end of its load's hold at %s to %s",
+                           point_name, at_local(found[index].rise, start), at_local(found[index].fall, start),
+                           at_local(reload + LOAD_HOLD_CYCLES * core_period_ns, start), at_local(close_r, start)));
+          end
+        end else begin
+          fail($sformatf("%s: port 5 sent %0d dibits at %s", point_name, found[index].dibits.size(),
+                         at_local(found[index].rise, start)));
+        end
+      end
+      aborts = replies[point].tx_aborts[4] - replies[point - 1].tx_aborts[4];
+      $display("BENCH point %0d: R %s opens %0d cycles after entry 1, written at S+%0d, %s, loads at %s; B's gap ends at %s; %s; %s; TX_ABORTS[4] +%0d, alarm %0d",
+               point, choice(masks[point - 1] == 8'h00, "empty", "to port 5"), steps[point - 1],
+               landed[point - 1] - start, choice(in_time, "in time", "late"), at_local(reload, start),
+               at_local(gap_end, start), outcome, frame_r_outcome, aborts, alarm_seen[point]);
+      check_equal($sformatf("%s: TX_ABORTS[4] increase (transmissions on the pad at the load: %0d)", point_name,
+                            high_at_reload), aborts, high_at_reload);
+      check_equal($sformatf("%s: ALARM bit 4 at the pad (transmissions on the pad at the load: %0d)", point_name,
+                            high_at_reload), alarm_seen[point], high_at_reload > 0);
+      check_equal($sformatf("%s: TX_ABORTS[5] increase", point_name),
+                  replies[point].tx_aborts[5] - replies[point - 1].tx_aborts[5], 0);
+      check_equal($sformatf("%s: whole frames A out of port 4", point_name), whole_a, 1);
+      if (in_time) begin
+        check_equal($sformatf("%s: whole frames of R out of port 4", point_name), whole_c, 1);
+      end else begin
+        check_equal($sformatf("%s: whole frames B out of port 4", point_name), whole_b, 1);
+        check_equal($sformatf("%s: whole frames of R out of port 5", point_name), whole_on_5,
+                    masks[point - 1] == 8'h20);
+      end
+    end
+  endtask
+
+  // Fitted frames behind disturbed empty entries
+  //
+  // The schedule of the empty-mask runs with the status window of port 7
+  // at 9000: entry 0 sends an L-byte frame from port 1 to port 2 in a
+  // window that it fills exactly, and entries 1 to N have an empty mask,
+  // one a core cycle. Each point runs in a schedule cycle of its own, with
+  // its frame stored in the cycle before, and a point whose empty entries
+  // are left alone is the reference for its frame length. The pads do not
+  // show the transmit FIFO, so the first word's 10 cycles are judged from
+  // TX_EN against the reference, as in the empty-mask runs.
+  //
+  // Points alternate between frame identifiers 1 and 2. A frame that a
+  // faulty point leaves behind then ages out instead of taking the next
+  // point's window.
+  localparam int DISTURBED_REPLY_OPEN = 9000;
+  localparam int DISTURBED_REQUEST_AT = 10000;
+
+  function automatic int point_id(int step);
+    return 1 + step % 2;
+  endfunction
+
+  function automatic void fitted_entry_of(ref bytes_t records, input int length, input int step);
+    add_entry(records, 0, EMPTY_RUN_OPEN, fitted_length(length), 1, 8'h04, 0, point_id(step));
+  endfunction
+
+  function automatic void status_entry_at(ref bytes_t records, input int index, input int open);
+    add_entry(records, index, open, 1400, 0, 8'h80, 1, REPLY_ID);
+  endfunction
+
+  // Rise of TX_EN on port 2 after entry 0's load, -1 without one. Requires
+  // one whole frame, started by its estimated start.
+  function automatic real fitted_rise(string point_name, longint start, longint cycle_length, bytes_t frame,
+                                      output string outcome);
+    burst_t found[$];
+    burst_t sent;
+    longint load;
+    longint estimated;
+    int whole;
+    load = start + EMPTY_RUN_OPEN + 1;
+    estimated = load + 2 + START_LATENCY;
+    bursts_between(2, edge_time(start + EMPTY_RUN_OPEN), edge_time(start + cycle_length), found);
+    whole = 0;
+    sent = null;
+    foreach (found[index]) begin
+      if (whole_of(found[index], frame)) begin
+        whole++;
+        sent = found[index];
+      end else if (cut_from(found[index], frame)) begin
+        sent = found[index];
+        fail($sformatf("%s: port 2 ended the frame early after %0d of its %0d bytes, TX_EN high from %s to %s",
+                       point_name, found[index].dibits.size() / 4 - 8, frame.size(), at_local(found[index].rise, start),
+                       at_local(found[index].fall, start)));
+      end else begin
+        fail($sformatf("%s: port 2 sent %0d dibits of no frame of the point at %s", point_name,
+                       found[index].dibits.size(), at_local(found[index].rise, start)));
+      end
+    end
+    check_equal($sformatf("%s: whole frames out of port 2", point_name), whole, 1);
+    if (sent == null) begin
+      outcome = "TX_EN never rose";
+      return -1.0;
+    end
+    outcome = $sformatf("TX_EN rose at %s, %0.1f core cycles after the fit check, for %0d of %0d bytes",
+                        at_local(sent.rise, start), cycles_after(sent.rise, edge_time(load + 2)),
+                        sent.dibits.size() / 4 - 8, frame.size());
+    if (sent.rise > edge_time(estimated)) begin
+      fail($sformatf("%s: TX_EN of port 2 rose at %s, %0.1f core cycles after the estimated start at S+%0d",
+                     point_name, at_local(sent.rise, start), cycles_after(sent.rise, edge_time(estimated)),
+                     estimated - start));
+    end
+    return sent.rise - edge_time(load);
+  endfunction
+
+  // A first word within 10 cycles of the load comes at most 10 cycles
+  // later than the reference's, and the transmitter samples it a ref_clk
+  // period later at worst
+  function automatic void compare_rise(string point_name, real rise, real reference_rise);
+    if (rise >= 0.0 && rise > reference_rise + 10 * core_period_ns + REF_PERIOD_NS) begin
+      fail($sformatf("%s: TX_EN of port 2 rose %0.1f core cycles after the load, %0.1f later than for the reference, so the first word missed its 10 cycles or the start was held back",
+                     point_name, rise / core_period_ns, (rise - reference_rise) / core_period_ns));
+    end
+  endfunction
+
+  // Empty entries with a copy to repair
+  //
+  // Before a point's cycle, frames on ports 3 and 4 write copy B alone of
+  // every empty entry with another length, so that each one loads with a
+  // copy to repair while its voted mask stays empty. VOTE_REPAIRS must
+  // count one repair for each of them.
+  localparam int REPAIR_CYCLE = 30000;
+  localparam int REPAIR_SPOIL_AT = 11000;
+
+  task automatic test_empty_copy_repair();
+    int fill_ports[5] = '{0, 3, 4, 5, 6};
+    int spoil_ports[2] = '{3, 4};
+    int empty_counts[$];
+    int lengths[$];
+    bit spoiled[$];
+    int largest;
+    int record_count;
+    bytes_t records;
+    bytes_t chunk;
+    bytes_t frames[$];
+    line_frame items[$];
+    bit alarm_seen[$];
+    status_t replies[$];
+    status_t status;
+    real rises[$];
+    real reference_rise[int];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    int repairs;
+    int aborts;
+    string point_name;
+    string outcome;
+    if (full_sweep) begin
+      empty_counts = '{16, 16, 80, 80, 16, 16, 80, 80, 80, 16, 16, 16, 80, 80, 80, 16};
+      lengths = '{91, 91, 96, 96, 64, 64, 64, 77, 77, 77, 108, 108, 108, 123, 123, 123};
+      spoiled = '{0, 1, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1, 1};
+    end else begin
+      empty_counts = '{16, 16, 80, 80};
+      lengths = '{91, 91, 96, 96};
+      spoiled = '{0, 1, 0, 1};
+    end
+    largest = 0;
+    foreach (empty_counts[index]) begin
+      largest = (empty_counts[index] > largest) ? empty_counts[index] : largest;
+    end
+    power_up();
+
+    // empty entries on several ports at once, because a port holds one configuration frame at a time
+    for (int index = 1; index <= largest + 1; index++) begin
+      empty_entry(records, index);
+    end
+    record_count = records.size() / 12;
+    while (records.size() > 0) begin
+      chunk.delete();
+      while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+        chunk.push_back(records.pop_front());
+      end
+      items.push_back(queue_bytes(fill_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+    end
+    foreach (items[index]) begin
+      wait_item(items[index]);
+    end
+    wait_cycles(APPLY_CYCLES + 11 * record_count);
+
+    // first point's table and the start
+    fitted_entry_of(records, lengths[0], 0);
+    status_entry_at(records, empty_counts[0] + 1, DISTURBED_REPLY_OPEN);
+    add_register(records, REG_CYCLE_LENGTH, REPAIR_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h004);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * REPAIR_CYCLE + EMPTY_RUN_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frame of point n + 1 and sets its table and copies
+    for (int step = 0; step <= empty_counts.size(); step++) begin
+      start = (first_cycle - 1 + step) * REPAIR_CYCLE;
+      if (step < empty_counts.size()) begin
+        wait_local(start + EMPTY_RUN_STORE_AT);
+        frames.push_back(frame_tools::data_frame(1, point_id(step), step, lengths[step]));
+        void'(queue_bytes(1, frames[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + DISTURBED_REQUEST_AT);
+        alarm_seen.push_back(alarm);
+        records.delete();
+        if (step < empty_counts.size()) begin
+          fitted_entry_of(records, lengths[step], step);
+
+          // The new status entry goes in before the old one is cleared.
+          // Otherwise the running schedule has no last entry for a record's
+          // time and reads on into words that were never written.
+          if (empty_counts[step] != empty_counts[step - 1]) begin
+            status_entry_at(records, empty_counts[step] + 1, DISTURBED_REPLY_OPEN);
+            empty_entry(records, empty_counts[step - 1] + 1);
+          end
+        end
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+      if (step < empty_counts.size() && spoiled[step]) begin
+        wait_local(start + REPAIR_SPOIL_AT);
+        items.delete();
+        records.delete();
+        for (int index = 1; index <= empty_counts[step]; index++) begin
+          frame_tools::add_record(records, KIND_ENTRY, 3'b010, index,
+                                  frame_tools::slot_entry(EMPTY_RUN_FIRST + index - 1, 200, 3, 8'h00, 0, 0));
+        end
+        while (records.size() > 0) begin
+          chunk.delete();
+          while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+            chunk.push_back(records.pop_front());
+          end
+          items.push_back(queue_bytes(spoil_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+        end
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < empty_counts.size(); number++) begin
+      take_reply(number, 2 * REPAIR_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Entry 0 loads at S+2001 and its fit check at S+2003 estimates the
+    // start at S+2043, whether or not the empty entries behind it have a
+    // copy to repair
+    for (int point = 1; point <= empty_counts.size(); point++) begin
+      start = (first_cycle - 1 + point) * REPAIR_CYCLE;
+      point_name = $sformatf("point %0d (%0d empty entries%s, %0d bytes)", point, empty_counts[point - 1],
+                             choice(spoiled[point - 1], " with copy B to repair", ""), lengths[point - 1]);
+      rises.push_back(fitted_rise(point_name, start, REPAIR_CYCLE, frames[point - 1], outcome));
+      if (!spoiled[point - 1] && rises[point - 1] >= 0.0) begin
+        reference_rise[lengths[point - 1]] = rises[point - 1];
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
+      $display("BENCH point %0d: %0d empty entries%s, %0d-byte frame in a window of %0d cycles; %s; VOTE_REPAIRS +%0d, TX_ABORTS[2] +%0d, alarm %0d",
+               point, empty_counts[point - 1], choice(spoiled[point - 1], " with copy B to repair", ""),
+               lengths[point - 1],
+               fitted_length(lengths[point - 1]), outcome, repairs, aborts, alarm_seen[point - 1]);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs,
+                  spoiled[point - 1] ? empty_counts[point - 1] : 0);
+      check_equal($sformatf("%s: TX_ABORTS[2] increase", point_name), aborts, 0);
+      check_equal($sformatf("%s: ALARM bit 2 at the pad", point_name), alarm_seen[point - 1], 0);
+    end
+    for (int point = 1; point <= empty_counts.size(); point++) begin
+      if (spoiled[point - 1]) begin
+        point_name = $sformatf("point %0d (%0d empty entries with copy B to repair, %0d bytes)", point,
+                               empty_counts[point - 1], lengths[point - 1]);
+        if (!reference_rise.exists(lengths[point - 1])) begin
+          fail($sformatf("%s: no reference rise of TX_EN to compare with", point_name));
+        end else begin
+          compare_rise(point_name, rises[point - 1], reference_rise[lengths[point - 1]]);
+        end
+      end
+    end
+  endtask
+
+  // Table writes that leave an entry as it was
+  //
+  // With 80 empty entries, one record on port 6 rewrites an empty entry
+  // with its own value, all three copies, in a given core cycle near entry
+  // 0's load. The table's windows stay as they were, so entry 0 must load
+  // on time and its frame leave as in a point without the write.
+  localparam int SAME_CYCLE = 20000;
+  localparam int SAME_EMPTY_COUNT = 80;
+  localparam int SAME_PLACE_AT = 1000;
+  localparam int SAME_WRITE_PORT = 6;
+
+  task automatic test_write_same_value();
+    int fill_ports[5] = '{0, 3, 4, 5, 6};
+    int written[$];
+    int write_times[$];
+    int lengths[$];
+    int indices[4] = '{1, 17, 40, 74};
+    int times[6] = '{1995, 1999, 2000, 2001, 2003, 2008};
+    int record_count;
+    bytes_t records;
+    bytes_t record;
+    bytes_t chunk;
+    bytes_t frames[$];
+    line_frame items[$];
+    bit alarm_seen[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    real rises[$];
+    real reference_rise[int];
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint seen;
+    int repairs;
+    int aborts;
+    string point_name;
+    string outcome;
+
+    // references first, entry -1 meaning no write
+    written = '{-1, -1};
+    write_times = '{0, 0};
+    lengths = '{84, 92};
+    if (full_sweep) begin
+      for (int time_at = 1990; time_at <= 2010; time_at++) begin
+        written.push_back(17);
+        write_times.push_back(time_at);
+        lengths.push_back(84);
+        written.push_back(74);
+        write_times.push_back(time_at);
+        lengths.push_back(92);
+      end
+      foreach (times[index]) begin
+        written.push_back(indices[0]);
+        write_times.push_back(times[index]);
+        lengths.push_back(84);
+        written.push_back(indices[2]);
+        write_times.push_back(times[index]);
+        lengths.push_back(92);
+      end
+    end else begin
+      written.push_back(indices[1]);
+      write_times.push_back(2001);
+      lengths.push_back(84);
+      written.push_back(indices[3]);
+      write_times.push_back(1999);
+      lengths.push_back(92);
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(SAME_WRITE_PORT);
+
+    // empty entries on several ports at once, because a port holds one configuration frame at a time
+    for (int index = 1; index <= SAME_EMPTY_COUNT; index++) begin
+      empty_entry(records, index);
+    end
+    record_count = records.size() / 12;
+    while (records.size() > 0) begin
+      chunk.delete();
+      while (records.size() > 0 && chunk.size() < 12 * RECORDS_PER_FRAME) begin
+        chunk.push_back(records.pop_front());
+      end
+      items.push_back(queue_bytes(fill_ports[items.size()], frame_tools::config_frame(chunk, 0, REQUEST_SA)));
+    end
+    foreach (items[index]) begin
+      wait_item(items[index]);
+    end
+    wait_cycles(APPLY_CYCLES + 11 * record_count);
+
+    // first point's table and the start
+    fitted_entry_of(records, lengths[0], 0);
+    status_entry_at(records, SAME_EMPTY_COUNT + 1, DISTURBED_REPLY_OPEN);
+    add_register(records, REG_CYCLE_LENGTH, SAME_CYCLE);
+    add_register(records, REG_ALARM_ENABLE, 9'h004);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * SAME_CYCLE + EMPTY_RUN_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frame of point n + 1 and sets its table
+    for (int step = 0; step <= written.size(); step++) begin
+      start = (first_cycle - 1 + step) * SAME_CYCLE;
+      if (step > 0 && written[step - 1] >= 0) begin
+        wait_local(start + SAME_PLACE_AT);
+        record.delete();
+        empty_entry(record, written[step - 1]);
+        place_write(SAME_WRITE_PORT, record, written[step - 1], start + write_times[step - 1], seen);
+        landed.push_back(seen);
+      end else begin
+        landed.push_back(-1);
+      end
+      if (step < written.size()) begin
+        wait_local(start + EMPTY_RUN_STORE_AT);
+        frames.push_back(frame_tools::data_frame(1, point_id(step), step, lengths[step]));
+        void'(queue_bytes(1, frames[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + DISTURBED_REQUEST_AT);
+        alarm_seen.push_back(alarm);
+        records.delete();
+        if (step < written.size()) begin
+          fitted_entry_of(records, lengths[step], step);
+        end
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < written.size(); number++) begin
+      take_reply(number, 2 * SAME_CYCLE, status);
+      replies.push_back(status);
+    end
+
+    // Entry 0 loads at S+2001 and its fit check at S+2003 estimates the
+    // start at S+2043, whatever was written around that load
+    for (int point = 1; point <= written.size(); point++) begin
+      start = (first_cycle - 1 + point) * SAME_CYCLE;
+      if (written[point - 1] < 0) begin
+        point_name = $sformatf("point %0d (no write, %0d bytes)", point, lengths[point - 1]);
+      end else begin
+        point_name = $sformatf("point %0d (entry %0d rewritten at S+%0d, %0d bytes)", point, written[point - 1],
+                               write_times[point - 1], lengths[point - 1]);
+        if (landed[point] != start + write_times[point - 1]) begin
+          fail($sformatf("%s: the write reached the slot table at S+%0d", point_name, landed[point] - start));
+        end
+      end
+      rises.push_back(fitted_rise(point_name, start, SAME_CYCLE, frames[point - 1], outcome));
+      if (written[point - 1] < 0 && rises[point - 1] >= 0.0) begin
+        reference_rise[lengths[point - 1]] = rises[point - 1];
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      aborts = replies[point].tx_aborts[2] - replies[point - 1].tx_aborts[2];
+      $display("BENCH %s: %s; VOTE_REPAIRS +%0d, TX_ABORTS[2] +%0d, alarm %0d", point_name, outcome, repairs, aborts,
+               alarm_seen[point - 1]);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs, 0);
+      check_equal($sformatf("%s: TX_ABORTS[2] increase", point_name), aborts, 0);
+      check_equal($sformatf("%s: ALARM bit 2 at the pad", point_name), alarm_seen[point - 1], 0);
+    end
+    for (int point = 1; point <= written.size(); point++) begin
+      if (written[point - 1] >= 0) begin
+        point_name = $sformatf("point %0d (entry %0d rewritten at S+%0d, %0d bytes)", point, written[point - 1],
+                               write_times[point - 1], lengths[point - 1]);
+        if (!reference_rise.exists(lengths[point - 1])) begin
+          fail($sformatf("%s: no reference rise of TX_EN to compare with", point_name));
+        end else begin
+          compare_rise(point_name, rises[point - 1], reference_rise[lengths[point - 1]]);
+        end
+      end
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -1764,6 +2709,12 @@ module edge_cases_tb;
     end
     full_sweep = $test$plusargs("sweep=full");
     watchdog_us = (full_sweep || test_name == "write_ring_slots") ? 4000 : 1500;
+    case (test_name)
+      "write_adds_destination": watchdog_us = full_sweep ? 20000 : 6000;
+      "empty_copy_repair": watchdog_us = full_sweep ? 8000 : 3000;
+      "write_same_value": watchdog_us = full_sweep ? 14000 : 3000;
+      default: ;
+    endcase
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1784,6 +2735,9 @@ module edge_cases_tb;
       "empty_mask_run": test_empty_mask_run();
       "write_read_ahead": test_write_read_ahead();
       "write_ring_slots": test_write_ring_slots();
+      "write_adds_destination": test_write_adds_destination();
+      "empty_copy_repair": test_empty_copy_repair();
+      "write_same_value": test_write_same_value();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
