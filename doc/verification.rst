@@ -839,7 +839,11 @@ the other destination sends on or begins, a frame with RX_ER in its preamble
 that counts nowhere, and a core reset that moves the slot-table macros'
 inputs between clock edges. Release 2.2 mends one fault of release 2.1: a
 run of entries with an empty mask held every transmitter, so a frame that
-passed its fit check was cut. The testbench ``edge_cases_tb``
+passed its fit check was cut. Release 2.3 mends two faults of release 2.2
+in the close flags: a configuration write that gave a soon-due entry a
+destination let a waiting frame begin after its window had closed, and
+empty entries with a copy to repair, or read again after a write, held
+every transmitter. The testbench ``edge_cases_tb``
 (``tb/edge_cases_tb.sv``) drives the pads with the top-level package and
 judges each case at the pins and the counters, from the interface alone.
 Both sign-off configurations list it as an extra bench, so its runs take
@@ -847,7 +851,8 @@ part in the mutants and coverage checks. ``make edge-cases`` runs every test
 with its full sweep in the simulator, and ``make edge-cases-release-fault``
 requires each run that shows a fault to fail by its own checks on the RTL
 of that release, release 2.0 (commit ead538f) for the first six and
-release 2.1 (commit 319c1ed) for ``empty_mask_run``. ``write_read_ahead``
+release 2.1 (commit 319c1ed) for ``empty_mask_run`` and release 2.2
+(commit 8737595) for the last three. ``write_read_ahead``
 and ``write_ring_slots`` guard the flush on a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
 2.1 too, so they show no fault of it. A run that ends in a crash or a
@@ -924,8 +929,41 @@ time-out counts against both. Both are steps of the test command.
        whole frame on the new port and nothing on the old one or on port 2.
      - None, it passes on release 2.1. A schedule engine whose flush misses
        any single slot fails it
+   * - write_adds_destination
+     - Entries 0 and 1 send a 390-byte frame and a 76-byte frame B to port
+       4, so B waits in the transmit FIFO for its gap. Entry 2 (R), with an
+       empty mask or port 5 alone, opens 40 to 56 cycles after entry 1, and
+       one record rewrites it with port 4 alone, 10 core cycles before R
+       opens at every step and 1 to 14 cycles before at fewer steps. From
+       12 cycles on, R reloads port 4 on time, B never raises TX_EN later
+       than one core cycle before that load and R's frame leaves whole on
+       port 4. Later writes leave the cycle's load as it was read: B leaves
+       whole, nothing of R reaches port 4, and R's frame leaves on port 5
+       only where R named it. Nothing is ever cut.
+     - Release 2.2: at 10 cycles, TX_EN of port 4 rose 0.3 to 2.5 core
+       cycles after R's load at 4 of 17 steps with either mask, with
+       TX_ABORTS[4] +1 and the alarm set; late rises at every lead from 1
+       to 13
+   * - empty_copy_repair
+     - Entry 0's frame fills its window exactly (as in ``empty_mask_run``),
+       with 16 or 80 empty entries behind it one a core cycle, and before
+       each cycle copy B alone of every empty entry is rewritten with
+       another length. One whole frame, TX_EN by the estimated start and at
+       most 10 core cycles and a ``ref_clk`` period later than in a point
+       without the rewrites, and VOTE_REPAIRS up by one for each entry.
+     - Release 2.2: with 16 entries TX_EN 9.9 cycles after the estimated
+       start; with 80 the frame cut after 80 of 96 bytes
+   * - write_same_value
+     - 80 empty entries, and one record rewrites entry 17 or 74 with its own
+       value, all three copies, in a given cycle near entry 0's load (S+1999
+       and S+2001, the full sweep S+1990 to S+2010). Entry 0's frame leaves
+       whole and on time as in a point without the write, and VOTE_REPAIRS
+       stays.
+     - Release 2.2: the frame cut after 78 of 84 bytes, TX_EN 105 cycles
+       after the fit check, or no TX_EN at all, for writes at S+1992 to
+       S+2009
 
-The runs take 7 to 70 s each in the simulator with the full sweeps. An RTL
+The runs take 7 to 300 s each in the simulator with the full sweeps. An RTL
 simulation cannot show a macro timing violation itself, so the last run
 judges its cause, and no simulation of the kit's SRAM model with timing
 checks on an annotated netlist was run.
@@ -971,7 +1009,8 @@ These weaknesses of the tests are known and not yet closed.
        one of its destinations holds it back. In ``make bench-assert`` only
        42 of 1592 first words were judged, and a run of empty-mask entries
        that held every transfer in release 2.1 went unnoticed by it; the
-       ``empty_mask_run`` edge case judges that case from TX_EN instead. The bound monitor shows that every
+       ``empty_mask_run``, ``empty_copy_repair`` and ``write_same_value``
+       edge cases judge such cases from TX_EN instead. The bound monitor shows that every
        first word, judged or not, took at most 9 cycles, within the 10 of the
        specification, but the assertion itself would miss a slow first word
        of a transfer that waits later on.
@@ -984,7 +1023,8 @@ These weaknesses of the tests are known and not yet closed.
        the sign-off check, which counts the extra benches, catches 26 of 30.
    * - Vote repairs in the model
      - The model counts a repair at its read, one entry ahead of the load,
-       where the RTL counts at the load (DR-21). The two differ only when a
+       where the RTL counts at the load, or at the read for an entry with an
+       empty mask that it passes over (DR-21). The two differ only when a
        stop falls between the last load and the next cycle start with entry 0
        disagreeing, or when a configuration write lands between a
        disagreeing read and its load. No model test covers either case.
