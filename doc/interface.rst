@@ -490,7 +490,11 @@ due. That is the next cycle start. S grows by CYCLE_LENGTH, the ageing step
 runs and the engine goes back to entry 0. CYCLE_LENGTH is read when the
 engine waits for the cycle end, so a write while running can lengthen or
 shorten the cycle in progress. Software must write entries with offsets in
-rising order and with offset + length no more than CYCLE_LENGTH.
+rising order and with offset + length no more than CYCLE_LENGTH. To move
+the end of the table while the schedule runs, software writes the new last
+entry before it clears the last flag of the old one, because in between the
+schedule reads on past the old end into words that may never have been
+written.
 
 Loading an entry sets the window of every destination in its mask to
 open = S + offset and the entry's length, and marks that guardian valid. A

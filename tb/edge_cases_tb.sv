@@ -1388,9 +1388,10 @@ module edge_cases_tb;
         records.delete();
         if (step < empty_counts.size()) begin
           fitted_entry(records, lengths[step]);
+          // the new last entry goes first, so the table keeps one
           if (empty_counts[step] != empty_counts[step - 1]) begin
-            empty_entry(records, empty_counts[step - 1] + 1);
             status_entry(records, empty_counts[step] + 1);
+            empty_entry(records, empty_counts[step - 1] + 1);
           end
         end
         add_register(records, REG_ALARM_CLEAR, 9'h1FF);
