@@ -1014,13 +1014,17 @@ These weaknesses of the tests are known and not yet closed.
        first word, judged or not, took at most 9 cycles, within the 10 of the
        specification, but the assertion itself would miss a slow first word
        of a transfer that waits later on.
-   * - Mutant: the flush on a write to one ring slot's entry
-       (``sched_engine.sv``, ``tbl_wr_addr >= queue_from[k]`` stuck at 0)
-     - The locked testbench never writes an entry that the schedule holds
-       read ahead, so by the locked testbench alone the sign-off draw
-       catches 25 of 30 mutants (83.3%), under the bar of 85% that binds
-       at a release. The edge-case run ``write_ring_slots`` catches it, and
-       the sign-off check, which counts the extra benches, catches 26 of 30.
+   * - Mutants of the schedule engine's write handling
+     - The sign-off draw of release 2.3 picks three mutants of the logic that
+       judges a configuration write to an entry read ahead, and the locked
+       testbench catches all three, so it catches 26 of 30 alone, one above
+       the bar of 85%. The locked testbench never writes an entry that the
+       schedule holds read ahead, so other mutants of that logic (a missed
+       ring slot, a missed late write) rest on the edge-case runs
+       ``write_ring_slots``, ``write_read_ahead`` and
+       ``write_adds_destination``. The edge-case runs judge R's load time
+       from the interface's rule, not from the chip, so a load of R late by
+       a few cycles at a write in time would show only where B does not wait.
    * - Vote repairs in the model
      - The model counts a repair at its read, one entry ahead of the load,
        where the RTL counts at the load, or at the read for an entry with an
