@@ -6,49 +6,73 @@ RMII at 100 Mb/s. A received frame is checked and stored in its port's own
 SRAM ring, and it leaves only inside the transmit windows of a slot table that
 is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
-shift clock, eleven SRAMs and an 84-pad ring. Release 2.2, which the main
-line builds, is release 2.1's chip with one design fault mended: a run of
-slot-table entries with an empty mask held every transmitter, so a frame
-that had passed its fit check could be cut. Release 2.1 had mended four
-faults of release 2.0.
+shift clock, eleven SRAMs and an 84-pad ring. Release 2.3, which the main
+line builds, is release 2.2's chip with two design faults of its close
+flags mended: a configuration write that gave a soon-due entry a
+destination let a waiting frame begin after its window had closed, and
+empty entries with a copy to repair, or read again after a write, held
+every transmitter. Release 2.2 had mended one fault of release 2.1, and
+release 2.1 four of release 2.0.
 
-![Routed layout with seal ring, release 2.2 with its design revision (run of commit 2fc279a)](runs/layout_revision.png)
+![Routed layout with seal ring, release 2.3 with its design revision (run of commit 2fc279a)](runs/layout_revision.png)
 
-The routed layout of release 2.2 before fill, with the design revision
-stamped; the unstamped layout (`runs/layout.png`) looks the same at this
+The routed layout of release 2.2 before fill, the last layout that a
+release run finished, with the design revision stamped; the unstamped layout (`runs/layout.png`) looks the same at this
 scale. The chip is 2859 um square (8.17 mm2), with the SRAMs in rows along
 the core's edges and the logic between them.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is the main line: its RTL is that of commit 8737595, and `make
-signoff` built and signed off its layout and its stamp from an empty build
-folder at commit 2fc279a. It is release 2.1's chip with one design fault
-mended (`runs/release_2_2.rst`):
+Release 2.3 is the main line: its RTL is that of commit c53202e. It is
+release 2.2's chip with two design faults
+mended (`runs/release_2_3.rst`):
 
-* Entries with an empty mask load nothing and close no window, but they
-  filled the schedule engine's view of 12 prefetched entries, and while
-  every entry in view fell due within 12 cycles the engine flagged every
-  destination, so the mover held every transmitter and every transfer that
-  had not issued a word. A frame fitted into its window behind a run of 80
-  such entries started 60 cycles late and was cut. The engine now passes
-  over an entry with an empty mask as it reads it, so the entry takes no
-  place in the ring and no load cycle, and it flags every destination only
-  where it cannot see what follows. The edge-case run `empty_mask_run`
-  fails on the release 2.1 RTL and passes now (`tb/edge_cases_tb.sv`).
+* A destination was flagged ahead of a load only when the queued entry that
+  named it was checked, and a configuration write to an entry read ahead
+  dropped the whole queue, so an entry that the write gave a destination
+  shortly before its open time was flagged too late. A frame waiting in
+  that port's transmit FIFO began just before or after the reload and was
+  cut. The engine now patches the queued entry, keeps an entry passed over
+  that stays empty, or reads again from the written entry alone, and flags
+  the written destinations at once. A write that lands less than 12 core
+  cycles before the entry's open time, too late for the hold to cross the
+  transmitter's synchronizer, leaves that cycle's load as the engine read
+  it, and the new value counts from the next cycle.
+* Empty entries with a copy to repair took ring places, load cycles and
+  table reads, and after a write the engine read again from its last load,
+  so it fell behind; it then flagged every destination and the mover held
+  every transmitter, so a fitted frame started late and was cut. Empty
+  entries are now passed over and repaired from their read, and the flags
+  of every destination are gone: a load instead waits until each of its
+  destinations has been held, or shown a closed window, for the 11 cycles
+  before it, which only an entry that the engine reads too late can miss.
 
-A configuration write to an entry that the engine has passed over still
-flushes what it has read ahead, and two edge-case runs, `write_read_ahead`
-and `write_ring_slots`, hold that flush for every ring slot. The interface
-(`doc/interface.rst`) states what is now true of the closes ahead of the
-transmitter, and the specification the design. The locked testbench and
-the clock-gating testbench pass unchanged. The layout is built again from
-the RTL by the same flow, with the floorplan's utilization raised from
-53.7% to 54.1% so that the 1,000 more cells keep the core, die and pad ring
-of releases 2.0 and 2.1, and the revision stage stamps design revision 0x22
+The edge-case runs `write_adds_destination`, `empty_copy_repair` and
+`write_same_value` fail on the release 2.2 RTL and pass now
+(`tb/edge_cases_tb.sv`). The interface (`doc/interface.rst`) states what is
+now true of writes to entries read ahead, of repairs and of the closes ahead
+of the transmitter, and the specification the design. The locked testbench
+and the clock-gating testbench pass unchanged. The layout is built again
+from the RTL by the same flow, with the floorplan's utilization raised from
+54.1% to 55.0% so that the 3,700 more cells keep the core, die and pad ring
+of releases 2.0 to 2.2, and the revision stage stamps design revision 0x23
 on its routed database.
 
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of 2fc279a, with an
+The release run of release 2.3, `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of c53202e from an empty build folder, is in progress and has
+not finished, so no figure of release 2.3's layout is stated here. The
+last layout that a release run finished is release 2.2's, at commit
+2fc279a, whose figures follow. A layout of the release 2.3 engine before
+its last change (commit c957f92, built with `make export-db`) ended global
+routing with 10 tracks over capacity on 10 gcell edges and the routed
+repair rounds at func setup +0.689 ns and hold +0.059 ns
+(`runs/release_2_3.rst`).
+
+## Release 2.2
+
+Release 2.2 (RTL of commit 8737595) is release 2.1's chip with one design
+fault mended: a run of entries with an empty mask held every transmitter
+(`runs/release_2_2.rst`). `make signoff SIGNOFF_ARGS=--record` in a clean clone of 2fc279a, with an
 empty build folder, built the layout (30 minutes), stamped it and signed
 off both configurations:
 
@@ -97,7 +121,8 @@ ECO on the routed release 1.0 layout) is commit 0ee78d7, release 2.0 (the
 clock-gated RTL, its layout and the stamp 0x20) is commit dfd27e9, whose
 records end at ead538f, and release 2.1 (release 2.0 with four faults
 mended, its layout and the stamp 0x21) is commit 71877ff, whose records end
-at f538370. Each builds from its own commit and from nothing on the main
+at f538370, and release 2.2 (one more fault mended, its layout and the stamp
+0x22) is commit 2fc279a, whose records end at 2d26abf. Each builds from its own commit and from nothing on the main
 line:
 
     git worktree add ../reims-2.1 f538370
@@ -107,7 +132,8 @@ line:
 on it and signs off both (3 h 32 min from an empty build folder); at
 a31df8b it builds and signs off release 1.0 alone; at ead538f it builds
 release 2.0 and its stamp; at f538370 it builds release 2.1 and its stamp
-(3 h 47 min). Their records stay as history: `runs/release.rst`,
+(3 h 47 min); at 2d26abf it builds release 2.2 and its stamp (3 h 28 min).
+Their records stay as history: `runs/release.rst`,
 `runs/eco_revision.rst`, `runs/release_2_0.rst` and `runs/release_2_1.rst`,
 with the power tables `runs/power_release_1_1.rst`,
 `runs/power_release_2_0.rst` and `runs/power_release_2_1.rst`. Releases 1.0
@@ -122,21 +148,22 @@ and hold +0.093 ns.
 The metal-only trial of the next revision (`make eco-metal-trial`,
 `flow/eco_revision_metal.tcl`, `scripts/check_metal_only.py`) belongs to
 release 2.1's stamped layout, which it took from 0x21 to 0x22 with two
-nets routed again. Release 2.2's stamp is the revision stage on its own
-new layout, so it does not need the trial. The trial stays in the tree,
+nets routed again. The stamps of releases 2.2 and 2.3 are the revision
+stage on their own new layouts, so they do not need the trial. The trial stays in the tree,
 outside CI and `make signoff`, and runs on a release 2.1 build at commit
 f538370.
 
 Two checks of release 2.0 no longer apply to the main line whole and run
 at ead538f: `make unit-equivalence` over all ten gated units, which proves
 each against its release 1.1 RTL (the main line's test command keeps the
-five units that releases 2.1 and 2.2 leave unchanged), and `make gate-mutants`,
+five units that releases 2.1 to 2.3 leave unchanged), and `make gate-mutants`,
 whose survivors are tried by that proof.
 
 ## Targets and results
 
 Every figure in this table is release 2.2's, from its release run at
-2fc279a (`runs/release_2_2.rst`), unless the row names another commit. The
+2fc279a (`runs/release_2_2.rst`), unless the row names another commit;
+release 2.3's release run has not finished. The
 square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 54.1%,
 so that the die stays within its goal of 8.18 mm2 (`runs/release_2_2.rst`,
 Runs to the release).
@@ -177,7 +204,7 @@ review fix (DR-1 to DR-25 and DR-35 to DR-37 in `doc/design_review.rst`;
 DR-26 to DR-34 belong to changes that were withdrawn and not built), the
 clock gating of release 2.0 under the locked testbench with the unit proofs
 against release 1.1, the twelve-run testbench, the clock-gating testbench,
-the edge-case testbench of the release 2.1 and 2.2 repairs, the unit benches and the assertion runs, the constraints for the three
+the edge-case testbench of the release 2.1 to 2.3 repairs, the unit benches and the assertion runs, the constraints for the three
 modes, synthesis, floorplan and power grid, scan with its hand-on stages,
 clock trees balanced through the gates, routing with a scripted repair in
 every mode and one-corner hold rounds, extraction as sign-off extracts, the
@@ -191,19 +218,25 @@ during shift.
 Open, and listed with their figures in `signoff/pending` or the records:
 
 * The square core at 52% utilization: release 2.2 keeps release 2.0's core
-  at 54.1%, because 52% would need a die over the die-area goal.
+  at 54.1% and release 2.3 at 55.0%, because 52% would need a die over the
+  die-area goal.
 * Global route ends with 5 tracks over capacity on 4 gcell edges, which
   detailed routing resolves without a marker.
 * GatPoly fill density is 15.96%, 0.96 points over the kit's 15% minimum,
   against the project's margin of one point.
 * Least hold is +0.064 ns at the fast corner, on a slot-table rewrite into
   an SRAM (release 2.1: +0.093 ns).
-* Every transmitter is still held while the schedule engine falls behind
-  its reads, which a schedule with more entries falling due than core
-  cycles pass can cause, and a configuration write that makes the engine
-  read again within 12 cycles of an entry's open time can load that entry
-  before its close flag has led by 12 cycles (interface, Slot table; both
-  hold for release 2.1 as well).
+* Release 2.3's release run had not finished when this was written, so
+  its layout figures are open (release 2.2's figures are in the tables).
+* Where the schedule engine reads an entry less than 12 cycles before it
+  falls due (more entries falling due than core cycles pass, or just after
+  a configuration write makes it read again), that entry loads up to 11
+  core cycles late, and a configuration write that lands less than 12
+  cycles before an entry's open time counts only from the next schedule
+  cycle (interface, Schedule cycle and Concurrent requests). Software
+  moving the end of the table while the schedule runs must write the new
+  last entry first. The edge-case runs take an entry's load time from the
+  interface's rule rather than from the chip.
 * The slot-table repair at a core reset is judged at the macro pins in RTL
   simulation (`edge_cases_tb`, `table_write_reset`). No simulation of the
   kit's SRAM model with timing checks on an annotated netlist was run: the
@@ -265,7 +298,7 @@ outline check, the shift and reset simulations on the placed netlist, and
 the fault cases of every own check. It ends with a line `N passed, M
 failed`.
 
-`make signoff` builds release 2.2 from the RTL to the filled GDS, stamps
+`make signoff` builds release 2.3 from the RTL to the filled GDS, stamps
 the revision on it, and signs off both configurations one after the other
 (`build/signoff/reims_tts/`, then `build/signoff/reims_tts_revision/`), each
 at six jobs, with one layout's own checks and the other layout's strict
@@ -311,8 +344,8 @@ whole target 3 h 28 min; the memory in use peaked at 30.4 GB.
 | `make views-check-faults` | the view check on edited copies (`tests/cases/view_faults/`), each of which it must reject |
 | `make timing-summary` | setup and hold by mode and corner from a sign-off folder (`TIMING_FROM`) into `runs/timing_summary.rst`, checked against the run's report |
 | `make timing-summary-faults` | the summary on edited copies of a small sign-off folder (`tests/cases/timing_summary_faults/`), each of which it must reject |
-| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x22 unless given; `build/eco/revision/`) |
-| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.2 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
+| `make eco-source` | the copy of the sources with the patches of `eco/revision/` applied at `REVISION` (0x23 unless given; `build/eco/revision/`) |
+| `make eco-layout` | synthesis of the patched copy, the revision stage on the routed release 2.3 database, its extraction, routed timing, GDS and pictures (`build/eco/revision/`) |
 | `make eco-checks`, `make eco-after-signoff` | the own checks on the stamped layout, and after its sign-off run the drop analysis, its views with their read-back, its timing summary, power table and drop maps |
 | `make eco-bench`, `make eco-bench-fault`, `make eco-model` | the patched testbench in the simulator, the same on the unstamped RTL (which must fail by the revision check), and the patched model's tests |
 | `make eco-metal-trial`, `make eco-metal-trial-faults` | a trial of the next revision change on the stamped layout as a metal-only change (`REVISION` + 1: each changed bit moved to the other tie cell, only those nets routed again), the DEFs compared; and the comparison rejecting a change with new cells and a wrong value |
@@ -342,14 +375,14 @@ check.
 | folder | contents |
 |---|---|
 | `doc/` | specification (`specification.rst`), pins and registers (`interface.rst`), review table (`design_review.rst`), verification plan (`verification.rst`), integration notes (`integration.rst`), pinout (`pads.csv`) |
-| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.2) |
+| `rtl/` | SystemVerilog, one module per file; top `reims_tts`, core `tts_core` (release 2.3) |
 | `tb/` | the self-checking top-level testbench and unit benches (release 1.1's, locked), the clock-gating testbench and the edge-case testbench |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC for the `func`, `capture` and `shift` modes |
 | `eco/revision/` | the revision stage's patches of the RTL, model and testbench, which take `REVISION` |
 | `flow/` | floorplan, pads, macros, power grid, scan, placement, clock tree, routing and revision-stage scripts |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | sign-off configurations of release 2.2 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
+| `signoff/` | sign-off configurations of release 2.3 (`reims_tts.toml`) and its stamped chip (`reims_tts_revision.toml`), the locked limits and the open items |
 | `scripts/` | own checks, the power table and the test driver |
 | `runs/` | run table, run records and pictures |
 | `tests/cases/` | inputs for the model's scenarios and the checks' failure cases |
