@@ -241,6 +241,25 @@ the router's markers, and area is placed standard-cell area.
      - 4
      - 0 (router), 0 (kit)
      - 1.482
+   * - ``release_2_3.rst``, layout of the mended engine at 54.7%, flow
+       only, die over its goal
+     - ccf80a0
+     - routed; die 2862 um, 8.19 mm2
+     - +0.513
+     - 0
+     - +0.045 (flow, func)
+     - 4
+     - 0 (router)
+     - 1.519
+   * - ``release_2_3.rst``, the same at 55.0%, flow only
+     - c957f92
+     - routed
+     - +0.689
+     - 0
+     - +0.059 (flow, func)
+     - 10
+     - 0 (router)
+     - 1.520
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -305,3 +324,7 @@ die of 8.214 mm2. Its timing columns are sign-off's, and the first row's
 are the flow's routed timing after the routing repair. The overflow column
 counts gcell edges (5 tracks on 4 edges in the release run)
 (``release_2_2.rst``).
+
+Release 2.3's engine was laid out by the flow alone, at 54.7% and 55.0%
+utilization, before its release run; the timing columns are the flow's
+routed timing after the func repair round (``release_2_3.rst``).

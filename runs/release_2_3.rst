@@ -109,4 +109,15 @@ func setup +0.689 ns and hold +0.059 ns.
 The release run
 ---------------
 
-RELEASE_RUN_PLACEHOLDER
+A first release run, ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of 6048648, built the layout and stamp and ran the own checks. The
+test command's equivalence step, run beside it, then found no proof of the
+synthesized or the placed netlist against the RTL: the reads of the
+last-flag count and of the flush slot's start address could pass the end
+of their tables in states that the engine never reaches, the reference left
+those reads free, and the prover found no relation for ``soon_wraps``. The
+two reads now stay inside their tables (c53202e), as the engine's other
+ring reads do, and the engine alone proves equal in about a minute. That
+run was stopped, since its RTL would no longer be the main line's, and the
+release run was started again in a clean clone of c53202e from an empty
+build folder. It had not finished when this record was written.
