@@ -252,17 +252,20 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * 8 of 40 sampled mutants of release 2.0's gate enables survive both
   testbenches (`make gate-mutants` at ead538f; `runs/release_2_0.rst`,
   Gate-enable mutants). Each needs a run that meets its case.
-* The sign-off mutants check catches 26 of 30, exactly its bar, and the
-  locked testbench alone 25: the flush on a write to an entry held in one
-  ring slot is caught only by the edge case `write_ring_slots`, and the
-  locked testbench cannot be changed. Two survivors of the draw (the
-  guardian's clear value, the rewrite cancel on an entry with address bit 2
-  set) need runs that no testbench has yet, and two (the bank window gate
-  and one gate's test enable) cannot be shown at the pins
-  (`doc/verification.rst`, Known gaps).
+* The sign-off mutants check catches 26 of 30, one above its bar, and 20
+  of 20 in control (the test command's function check at c53202e); the
+  locked testbench alone catches all 26, three of them in the engine's
+  handling of configuration writes. Other mutants of that logic rest on
+  the edge-case runs, since the locked testbench never writes an entry
+  read ahead. Two survivors of the draw (the guardian's clear value, the
+  rewrite cancel on an entry with address bit 2 set) need runs that no
+  testbench has yet, and two (the bank window gate and one gate's test
+  enable) cannot be shown at the pins (`doc/verification.rst`, Known
+  gaps).
 * The first-word latency assertion judges only the transfers that never
   waited, 42 of 1,592 in the bench, and counts a close hold as contention;
-  the edge case `empty_mask_run` judges the first word from TX_EN instead
+  the edge cases `empty_mask_run`, `empty_copy_repair` and
+  `write_same_value` judge the first word from TX_EN instead
   (`doc/verification.rst`, Known gaps).
 * The assertion runs start the SRAM arrays from drawn values, so they do
   not show what an unknown word read from a never-written entry does in a
