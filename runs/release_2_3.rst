@@ -120,4 +120,10 @@ two reads now stay inside their tables (c53202e), as the engine's other
 ring reads do, and the engine alone proves equal in about a minute. That
 run was stopped, since its RTL would no longer be the main line's, and the
 release run was started again in a clean clone of c53202e from an empty
-build folder. It had not finished when this record was written.
+build folder. It did not finish, because the machine it ran on was
+replaced while it ran, and its log and build folder went with it. Before
+that, its log showed global routing with no track over capacity, the
+floorplan check passing, and the outline check failing: cells and SRAMs
+filled 59.1% of the core, outside the check's band of 55% -1/+4 points
+(release 2.2: 58.0%). That miss stands until a release run of release 2.3
+finishes, and no other figure of that run is stated.

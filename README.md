@@ -59,8 +59,9 @@ of releases 2.0 to 2.2, and the revision stage stamps design revision 0x23
 on its routed database.
 
 The release run of release 2.3, `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of c53202e from an empty build folder, is in progress and has
-not finished, so no figure of release 2.3's layout is stated here. The
+clean clone of c53202e from an empty build folder, did not finish, because
+the machine it ran on was replaced while it ran, so no figure of release
+2.3's layout is stated here. The
 last layout that a release run finished is release 2.2's, at commit
 2fc279a, whose figures follow. A layout of the release 2.3 engine before
 its last change (commit c957f92, built with `make export-db`) ended global
@@ -163,7 +164,7 @@ whose survivors are tried by that proof.
 
 Every figure in this table is release 2.2's, from its release run at
 2fc279a (`runs/release_2_2.rst`), unless the row names another commit;
-release 2.3's release run has not finished. The
+release 2.3's release run did not finish. The
 square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 54.1%,
 so that the die stays within its goal of 8.18 mm2 (`runs/release_2_2.rst`,
 Runs to the release).
@@ -226,8 +227,12 @@ Open, and listed with their figures in `signoff/pending` or the records:
   against the project's margin of one point.
 * Least hold is +0.064 ns at the fast corner, on a slot-table rewrite into
   an SRAM (release 2.1: +0.093 ns).
-* Release 2.3's release run had not finished when this was written, so
-  its layout figures are open (release 2.2's figures are in the tables).
+* Release 2.3's release run did not finish, so its layout figures are
+  open (release 2.2's figures are in the tables).
+* In that run's log, before it ended, the outline check failed on the
+  routed release 2.3 layout: cells and SRAMs fill 59.1% of the core,
+  outside the band of 55% -1/+4 points around the floorplan's utilization
+  (`runs/release_2_3.rst`, The release run).
 * Where the schedule engine reads an entry less than 12 cycles before it
   falls due (more entries falling due than core cycles pass, or just after
   a configuration write makes it read again), that entry loads up to 11
