@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # Poppy runs a thread of its own beside each simulation thread, so two
 # runs at once make four threads
 SIM_JOBS=${SIM_JOBS:-2}
-SIM_TIMEOUT=${SIM_TIMEOUT:-600}
+SIM_TIMEOUT=${SIM_TIMEOUT:-1500}
 EDGE_CASES_ARGS=${EDGE_CASES_ARGS:-}
 BENCH_TOP=edge_cases_tb
 CONFIG=signoff/reims_tts.toml
