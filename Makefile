@@ -417,7 +417,8 @@ eco-model: $(ECO_DESIGN)
 # empty_mask_run, and release 2.2 (commit 8737595) for
 # write_adds_destination, empty_copy_repair and write_same_value.
 # write_read_ahead and write_ring_slots guard the flush on a write to an
-# entry read ahead and pass on release 2.1. A time-out or a run that does
+# entry read ahead and pass on release 2.1, and reply_behind_frame and
+# write_after_start are held to the faults of edge-cases-faults. A time-out or a run that does
 # not build counts as not failed. Both sweep every point by default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full
@@ -433,6 +434,13 @@ edge-cases-release-fault:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_0 ead538f $(EDGE_CASES_2_0)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_1 319c1ed $(EDGE_CASES_2_1)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_2 8737595 $(EDGE_CASES_2_2)
+
+# Every fault of tests/cases/edge_faults/faults.txt, each a one-line change
+# of a copy of rtl/, must fail its edge-case run by the bench's own checks
+EDGE_FAULTS_ARGS ?=
+.PHONY: edge-cases-faults
+edge-cases-faults:
+	EDGE_CASES_ARGS="$(EDGE_FAULTS_ARGS)" scripts/edge_cases_faults.sh $(EDGE_CASES_DIR)/faults tests/cases/edge_faults/faults.txt
 
 # Routed database, routed timing, the filled GDS, its picture and a
 # close-up of the new cells

@@ -855,8 +855,13 @@ release 2.1 (commit 319c1ed) for ``empty_mask_run`` and release 2.2
 (commit 8737595) for the last three. ``write_read_ahead``
 and ``write_ring_slots`` guard the flush on a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
-2.1 too, so they show no fault of it. A run that ends in a crash or a
-time-out counts against both. Both are steps of the test command.
+2.1 too, so they show no fault of it. ``reply_behind_frame`` and
+``write_after_start`` show no release's fault. Each fails on a copy of the
+RTL with a one-line fault that no other test caught, and ``make
+edge-cases-faults`` requires that on every row of
+``tests/cases/edge_faults/faults.txt``. A run that ends in a crash or a
+time-out counts against all three. All three are steps of the test
+command.
 
 .. list-table:: Runs (``+test=NAME``)
    :header-rows: 1
@@ -962,6 +967,28 @@ time-out counts against both. Both are steps of the test command.
      - Release 2.2: the frame cut after 78 of 84 bytes, TX_EN 105 cycles
        after the fit check, or no TX_EN at all, for writes at S+1992 to
        S+2009
+   * - reply_behind_frame
+     - A request on port 0 asks for a reply and carries 30 PORT_TEST
+       records (the full sweep 22 to 40), and a 200-byte data frame follows
+       it on port 0 after the line gap, so the reply is built while the bank
+       writer takes the data frame. The reply leaves port 7 whole in the
+       status window, its LOCAL_TIME word is later than the fall of the data
+       frame's CRS_DV, which shows that it waited, and the data frame leaves
+       port 3 whole in its window. RX_FRAMES[0], RX_DROPS[0] and
+       TX_FRAMES[3] in the reply.
+     - No release. A reply whose word index steps while the writer does
+       not take its words is lost (no reply on port 7)
+   * - write_after_start
+     - Entry 0 sends from port 1 to port 2 at S+6000. Right after RUN = 1
+       (cycle 0) one record moves entry 0 to port 3, all three copies, 3,678
+       cycles before it opens, and after a TIME_LOAD applied at cycle 1's
+       start another moves it back to port 2, copies A and B only. The
+       landings are judged at the macro pins. In each cycle one whole frame
+       on the new port and nothing on the old one, and TX_FRAMES,
+       TX_ABORTS and VOTE_REPAIRS (copy C repaired at cycle 1's load) in
+       the replies.
+     - No release. An engine that counts the first entry after a start or a
+       time load as flagged loads the old value in both cycles
 
 The runs take 7 to 300 s each in the simulator with the full sweeps. An RTL
 simulation cannot show a macro timing violation itself, so the last run

@@ -37,6 +37,7 @@ step unit_equivalence_rejects_fault make unit-equivalence-faults
 step gating_faults scripts/gating_faults.sh
 step edge_cases make edge-cases
 step edge_cases_reject_release_rtl make edge-cases-release-fault
+step edge_cases_reject_faults make edge-cases-faults
 step bench_assertions make bench-assert
 step bench_assertions_reject_fault make bench-assert-faults
 step place make place

@@ -1,6 +1,6 @@
 // Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
-// table writes to entries read ahead and just ahead of a load, RX_ER before the data, core resets during slot-table
-// writes
+// table writes to entries read ahead, just ahead of a load and just after a start or a time load, replies that wait
+// for a received frame, RX_ER before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -1794,13 +1794,44 @@ module edge_cases_tb;
     end
   end
 
-  // first cycle at or after from in which every macro writes address
-  function automatic longint table_write_at(int address, longint from);
+  // Macros that hold the copies of a copy mask (bit 0 copy A), told apart
+  // by the monitors' instance names. 000 where the names do not tell.
+  function automatic logic [2:0] copy_macros(logic [2:0] copies);
+    logic [2:0] macros;
+    string name;
+    string wanted;
+    macros = 3'b000;
+    for (int copy = 0; copy < 3; copy++) begin
+      wanted = $sformatf("g_copy[%0d]", copy);
+      for (int macro = 0; macro < 3 && macro < edge_cases_pkg::monitor_names.size(); macro++) begin
+        name = edge_cases_pkg::monitor_names[macro];
+        for (int position = 0; position + wanted.len() <= name.len(); position++) begin
+          if (copies[copy] && name.substr(position, position + wanted.len() - 1) == wanted) begin
+            macros[macro] = 1'b1;
+          end
+        end
+      end
+    end
+    return ($countones(macros) == $countones(copies)) ? macros : 3'b000;
+  endfunction
+
+  // first cycle at or after from in which the macros of copies, and no
+  // other, write address
+  function automatic longint table_write_at(int address, longint from, logic [2:0] copies = 3'b111);
+    logic [2:0] macros;
+    bit same;
+    macros = (copies == 3'b111) ? 3'b111 : copy_macros(copies);
     foreach (table_writes[index]) begin
-      if (table_writes[index].cycle >= from && table_writes[index].macros == 3'b111
-          && table_writes[index].addresses[0] == address && table_writes[index].addresses[1] == address
-          && table_writes[index].addresses[2] == address) begin
-        return table_writes[index].cycle;
+      if (table_writes[index].cycle >= from && macros != 3'b000 && table_writes[index].macros == macros) begin
+        same = 1;
+        for (int macro = 0; macro < 3; macro++) begin
+          if (macros[macro] && table_writes[index].addresses[macro] != address) begin
+            same = 0;
+          end
+        end
+        if (same) begin
+          return table_writes[index].cycle;
+        end
       end
     end
     return -1;
@@ -2702,6 +2733,313 @@ module edge_cases_tb;
     end
   endtask
 
+  // Replies that wait for a received frame
+  //
+  // Entry 0 sends identifier 1 of source 0 to port 3, and entry 1 is the
+  // status window of port 7. In each point a request on port 0 asks for a
+  // reply and carries N PORT_TEST writes of 0, and a data frame of
+  // identifier 1 follows it on port 0 after the receive driver's gap. The
+  // records end well inside the data frame, so the reply is built while
+  // the bank writer takes the frame, and it must wait for the frame's end
+  // without losing a word. The reply leaves port 7 whole, the data frame
+  // leaves port 3 whole in entry 0's window, and the reply's local time,
+  // sampled as its word is built, is later than the fall of the data
+  // frame's CRS_DV. Each point runs in a schedule cycle of its own. The
+  // full sweep's 22 to 40 records meet the frame from its second word to
+  // about its seventh.
+  localparam int BEHIND_CYCLE = 12000;
+  localparam int BEHIND_SEND_AT = 200;
+  localparam int BEHIND_OPEN = 7500;
+  localparam int BEHIND_LENGTH = 2200;
+  localparam int BEHIND_REPLY_OPEN = 9800;
+  localparam int BEHIND_REPLY_LENGTH = 1400;
+  localparam int BEHIND_FRAME_LENGTH = 200;
+  localparam int BEHIND_PORT = 3;
+
+  task automatic test_reply_behind_frame();
+    int record_counts[$];
+    bytes_t records;
+    bytes_t frames[$];
+    line_frame request;
+    line_frame follower;
+    status_t status;
+    burst_t found[$];
+    burst_t sent;
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint request_fall;
+    longint frame_fall;
+    longint sampled;
+    int errors_before;
+    bit replied;
+    int whole;
+    string point_name;
+    string outcome;
+    if (full_sweep) begin
+      record_counts = '{22, 25, 28, 31, 34, 37, 40};
+    end else begin
+      record_counts = '{30};
+    end
+    power_up();
+
+    // table and start, with local time left as the count from the reset
+    add_entry(records, 0, BEHIND_OPEN, BEHIND_LENGTH, 0, 8'(1 << BEHIND_PORT), 0, 1);
+    add_entry(records, 1, BEHIND_REPLY_OPEN, BEHIND_REPLY_LENGTH, 0, 8'h80, 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, BEHIND_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while (first_cycle * BEHIND_CYCLE + BEHIND_SEND_AT < ready) begin
+      first_cycle++;
+    end
+
+    foreach (record_counts[point]) begin
+      start = (first_cycle + point) * BEHIND_CYCLE;
+      point_name = $sformatf("point %0d (%0d records)", point, record_counts[point]);
+      records.delete();
+      for (int index = 0; index < record_counts[point]; index++) begin
+        add_register(records, REG_PORT_TEST, 0);
+      end
+      frames.push_back(frame_tools::data_frame(0, 1, point, BEHIND_FRAME_LENGTH));
+      wait_local(start + BEHIND_SEND_AT);
+      request = queue_bytes(0, frame_tools::config_frame(records, 1, REQUEST_SA));
+      follower = queue_bytes(0, frames[point]);
+      wait_item(follower);
+      request_fall = request.ended - release_edge - 1;
+      frame_fall = follower.ended - release_edge - 1;
+
+      // the reply of this point and no other is due in this cycle's status window
+      wait_local(start + BEHIND_REPLY_OPEN);
+      errors_before = error_count;
+      take_reply(point, BEHIND_REPLY_LENGTH + 200, status);
+      replied = (error_count == errors_before);
+      sampled = longint'(status.local_time);
+
+      // the data frame in entry 0's window
+      bursts_between(BEHIND_PORT, edge_time(start), edge_time(start + BEHIND_CYCLE), found);
+      whole = 0;
+      sent = null;
+      foreach (found[index]) begin
+        if (whole_of(found[index], frames[point]) && found[index].rise >= edge_time(start + BEHIND_OPEN)
+            && found[index].fall <= edge_time(start + BEHIND_OPEN + BEHIND_LENGTH)) begin
+          whole++;
+          sent = found[index];
+        end else begin
+          fail($sformatf("%s: port %0d sent %0d dibits from %s to %s that are not the data frame whole in entry 0's window",
+                         point_name, BEHIND_PORT, found[index].dibits.size(), at_local(found[index].rise, start),
+                         at_local(found[index].fall, start)));
+        end
+      end
+      check_equal($sformatf("%s: whole data frames out of port %0d", point_name, BEHIND_PORT), whole, 1);
+      outcome = "the data frame never left whole";
+      if (sent != null) begin
+        outcome = $sformatf("the data frame left port %0d from %s to %s", BEHIND_PORT, at_local(sent.rise, start),
+                            at_local(sent.fall, start));
+      end
+
+      if (!replied) begin
+        $display("BENCH point %0d: %0d records, the request's CRS_DV fell at S+%0d and the data frame's at S+%0d; no reply; %s",
+                 point, record_counts[point], request_fall - start, frame_fall - start, outcome);
+        continue;
+      end
+      $display("BENCH point %0d: %0d records, the request's CRS_DV fell at S+%0d and the data frame's at S+%0d; the reply sampled local time S+%0d; %s",
+               point, record_counts[point], request_fall - start, frame_fall - start, sampled - start, outcome);
+      if (sampled <= frame_fall) begin
+        fail($sformatf("%s: the reply sampled local time S+%0d, not later than the fall of the data frame's CRS_DV at S+%0d, so the reply did not wait for the frame",
+                       point_name, sampled - start, frame_fall - start));
+      end else if (sampled >= start + BEHIND_REPLY_OPEN) begin
+        fail($sformatf("%s: the reply sampled local time S+%0d, after its status window opened at S+%0d",
+                       point_name, sampled - start, BEHIND_REPLY_OPEN));
+      end
+
+      // every request so far, this point's data frame and those before it
+      check_equal($sformatf("%s: the reply's RX_FRAMES[0]", point_name), status.rx_frames[0], 2 * point + 3);
+      check_equal($sformatf("%s: the reply's RX_DROPS[0]", point_name), status.rx_drops[0], 0);
+      check_equal($sformatf("%s: the reply's TX_FRAMES[%0d]", point_name, BEHIND_PORT),
+                  status.tx_frames[BEHIND_PORT], point);
+    end
+  endtask
+
+  // Table writes just after a start and a time load
+  //
+  // Entry 0 sends identifier A from port 1 to port 2 at 6000 and entry 1
+  // is the status window of port 7 at 9000, in cycles of 12000. The start
+  // request goes right after the reset, so cycle 0 starts at CYCLE_START =
+  // 0 as soon as RUN = 1 is applied, and the engine reads entry 0 ahead at
+  // once. A write of an entry that no schedule reads follows RUN = 1 and
+  // marks the start at the macro pins.
+  //
+  // Point 0: once the start request has been applied, one record moves
+  // entry 0 to port 3, all three copies, long before it opens. Cycle 0's
+  // frame must leave port 3 whole in entry 0's window, and port 2 sends
+  // nothing in that cycle.
+  //
+  // Point 1: in cycle 0, after entry 0 has loaded, TIME_LOAD with local
+  // time and cycle start 12000 is held for cycle 1's start. Once it has
+  // been applied, a record writes copies A and B of entry 0 back to port 2.
+  // Cycle 1's frame must leave port 2 whole in entry 0's window, port 3
+  // sends nothing in that cycle, and the load repairs copy C.
+  localparam int AFTER_CYCLE = 12000;
+  localparam int AFTER_OPEN = 6000;
+  localparam int AFTER_LENGTH = 1400;
+  localparam int AFTER_REPLY_OPEN = 9000;
+  localparam int AFTER_FRAME_LENGTH = 100;
+  localparam int AFTER_ID = 2;
+  localparam int AFTER_STORE_AT = 6100;
+  localparam int AFTER_LOAD_AT = 7000;
+  localparam int AFTER_WRITE_AT = 100;
+  localparam int AFTER_COUNTS_AT = 7200;
+
+  // a write in time for a load that lands this close to its open time
+  // flags the destinations at once instead
+  localparam int WRITE_SOON_CYCLES = 16;
+
+  // The time load sets local time to 12000 a cycle after the start that it
+  // replaces, so from cycle 1 on the chip's local time runs about two cycles
+  // behind the bench's count. The interface does not give that step to the
+  // cycle, so cycle 1 is judged with this margin either side.
+  localparam int TIME_LOAD_SLACK = 4;
+
+  function automatic void after_entry(ref bytes_t records, input int copies, input int port);
+    frame_tools::add_record(records, KIND_ENTRY, copies, 0,
+                            frame_tools::slot_entry(AFTER_OPEN, AFTER_LENGTH, 1, 8'(1 << port), 0, AFTER_ID));
+  endfunction
+
+  function automatic void after_frames(int point, longint start, int slack, int port, int idle_port, bytes_t frame);
+    burst_t found[$];
+    burst_t idle[$];
+    int whole;
+    bursts_between(port, edge_time(start), edge_time(start + AFTER_CYCLE), found);
+    whole = 0;
+    foreach (found[index]) begin
+      if (whole_of(found[index], frame) && found[index].rise >= edge_time(start + AFTER_OPEN - slack)
+          && found[index].fall <= edge_time(start + AFTER_OPEN + AFTER_LENGTH + slack)) begin
+        whole++;
+      end else begin
+        fail($sformatf("point %0d: port %0d sent %0d dibits from %s to %s that are not the point's frame whole in entry 0's window",
+                       point, port, found[index].dibits.size(), at_local(found[index].rise, start),
+                       at_local(found[index].fall, start)));
+      end
+    end
+    bursts_between(idle_port, edge_time(start), edge_time(start + AFTER_CYCLE), idle);
+    $display("BENCH point %0d: %0d whole frames on port %0d, %0d bursts on port %0d", point, whole, port,
+             idle.size(), idle_port);
+    check_equal($sformatf("point %0d: whole frames out of port %0d", point, port), whole, 1);
+    foreach (idle[index]) begin
+      fail($sformatf("point %0d: port %0d sent %0d dibits at %s", point, idle_port, idle[index].dibits.size(),
+                     at_local(idle[index].rise, start)));
+    end
+  endfunction
+
+  task automatic test_write_after_start();
+    bytes_t records;
+    bytes_t frames[2];
+    status_t replies[2];
+    longint frame_end;
+    longint marker;
+    longint request_end;
+    longint landed[2];
+    longint open_1;
+    power_up();
+    record_table_writes = 1'b1;
+
+    // table, start and the marker
+    add_entry(records, 0, AFTER_OPEN, AFTER_LENGTH, 1, 8'h04, 0, AFTER_ID);
+    add_entry(records, 1, AFTER_REPLY_OPEN, 1400, 0, 8'h80, 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, AFTER_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    add_entry(records, UNREAD_ENTRY, 0, 100, 0, 8'h00, 0, 0);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    marker = table_write_at(UNREAD_ENTRY, 0);
+    if (marker < 0) begin
+      fail("the record after RUN = 1 did not reach the slot table");
+    end
+
+    // point 0, in cycle 0
+    frames[0] = frame_tools::data_frame(1, AFTER_ID, 0, AFTER_FRAME_LENGTH);
+    void'(queue_bytes(1, frames[0]));
+    records.delete();
+    after_entry(records, 0, 3);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    landed[0] = (marker < 0) ? -1 : table_write_at(0, marker + 1);
+
+    // point 1: cycle 1's frame after cycle 0's claim, then the time load
+    wait_local(AFTER_STORE_AT);
+    frames[1] = frame_tools::data_frame(1, AFTER_ID, 1, AFTER_FRAME_LENGTH);
+    void'(queue_bytes(1, frames[1]));
+    wait_local(AFTER_LOAD_AT);
+    records.delete();
+    add_register(records, REG_TIME_LOAD, {32'(AFTER_CYCLE), 32'(AFTER_CYCLE)});
+    send_config(0, records, 1, frame_end);
+    request_end = frame_end - release_edge - 1;
+    if (request_end + APPLY_CYCLES > AFTER_CYCLE - CLOSE_FLAG_CYCLES) begin
+      fail($sformatf("the time load request ended at %0d, too late to be held for the start at %0d", request_end,
+                     AFTER_CYCLE));
+    end
+
+    // copies A and B, once the time load has been applied
+    wait_local(AFTER_CYCLE + AFTER_WRITE_AT);
+    records.delete();
+    after_entry(records, 3'b011, 2);
+    send_config(0, records, 0, frame_end);
+    request_end = frame_end - release_edge - 1;
+    wait_cycles(APPLY_CYCLES);
+    landed[1] = table_write_at(0, AFTER_CYCLE, 3'b011);
+
+    wait_local(AFTER_CYCLE + AFTER_COUNTS_AT);
+    records.delete();
+    send_config(0, records, 1, frame_end);
+    take_reply(0, 2 * AFTER_CYCLE, replies[0]);
+    take_reply(1, 2 * AFTER_CYCLE, replies[1]);
+    wait_local(2 * AFTER_CYCLE + AFTER_WRITE_AT);
+
+    // landings at the macro pins
+    open_1 = AFTER_CYCLE + AFTER_OPEN;
+    $display("BENCH point 0: the start is marked at %0d, entry 0 written at %0d, %0d cycles before it opens at %0d",
+             marker, landed[0], AFTER_OPEN - landed[0], AFTER_OPEN);
+    $display("BENCH point 1: the write request ended at %0d, copies A and B of entry 0 written at %0d, about %0d cycles before it opens at %0d",
+             request_end, landed[1], open_1 - landed[1], open_1);
+    if (landed[0] < 0) begin
+      fail("point 0: no write of all three copies of entry 0 reached the slot table after the start");
+    end else if (AFTER_OPEN - landed[0] <= WRITE_SOON_CYCLES) begin
+      fail($sformatf("point 0: the write of entry 0 reached the slot table at %0d, not more than %0d cycles before it opens at %0d",
+                     landed[0], WRITE_SOON_CYCLES, AFTER_OPEN));
+    end
+    if (request_end <= AFTER_CYCLE + TIME_LOAD_SLACK) begin
+      fail($sformatf("point 1: the write request ended at %0d, before the time load was applied at %0d", request_end,
+                     AFTER_CYCLE));
+    end
+    if (landed[1] < 0) begin
+      fail("point 1: no write of copies A and B alone of entry 0 reached the slot table after the time load");
+    end else if (open_1 - TIME_LOAD_SLACK - landed[1] <= WRITE_SOON_CYCLES) begin
+      fail($sformatf("point 1: the write of entry 0 reached the slot table at %0d, not more than %0d cycles before it opens at about %0d",
+                     landed[1], WRITE_SOON_CYCLES, open_1));
+    end
+
+    // at the pads
+    after_frames(0, 0, 0, 3, 2, frames[0]);
+    after_frames(1, AFTER_CYCLE, TIME_LOAD_SLACK, 2, 3, frames[1]);
+
+    // replies in the status windows of cycles 0 and 1
+    foreach (replies[cycle]) begin
+      $display("BENCH reply of cycle %0d: TX_FRAMES[2] %0d, TX_FRAMES[3] %0d, VOTE_REPAIRS %0d, alarm %03h", cycle,
+               replies[cycle].tx_frames[2], replies[cycle].tx_frames[3], replies[cycle].vote_repairs,
+               replies[cycle].alarm);
+      check_equal($sformatf("cycle %0d: TX_FRAMES[2]", cycle), replies[cycle].tx_frames[2], cycle);
+      check_equal($sformatf("cycle %0d: TX_FRAMES[3]", cycle), replies[cycle].tx_frames[3], 1);
+      check_equal($sformatf("cycle %0d: VOTE_REPAIRS", cycle), replies[cycle].vote_repairs, cycle);
+      for (int port = 0; port < 8; port++) begin
+        check_equal($sformatf("cycle %0d: TX_ABORTS[%0d]", cycle, port), replies[cycle].tx_aborts[port], 0);
+      end
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -2739,6 +3077,8 @@ module edge_cases_tb;
       "write_adds_destination": test_write_adds_destination();
       "empty_copy_repair": test_empty_copy_repair();
       "write_same_value": test_write_same_value();
+      "reply_behind_frame": test_reply_behind_frame();
+      "write_after_start": test_write_after_start();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin

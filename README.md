@@ -262,7 +262,11 @@ Open, and listed with their figures in `signoff/pending` or the records:
   locked testbench alone catches all 26, three of them in the engine's
   handling of configuration writes. Other mutants of that logic rest on
   the edge-case runs, since the locked testbench never writes an entry
-  read ahead. Two survivors of the draw (the guardian's clear value, the
+  read ahead. Two one-line faults that passed every test, a reply whose
+  word index steps while the bank writer does not take its words and an
+  engine that counts the first entry after a start or a time load as
+  flagged, now fail the edge-case runs `reply_behind_frame` and
+  `write_after_start` (`make edge-cases-faults`). Two survivors of the draw (the guardian's clear value, the
   rewrite cancel on an entry with address bit 2 set) need runs that no
   testbench has yet, and two (the bank window gate and one gate's test
   enable) cannot be shown at the pins (`doc/verification.rst`, Known
@@ -297,7 +301,8 @@ the clock-gating and edge-case testbenches as extra benches), the revision
 stage's copy, model, bench and fault run, the unit benches, the unit proofs
 against release 1.1 of the five gated units that releases 2.1 and 2.2 leave
 unchanged with their fault case, the clock-gating fault runs, the edge-case
-testbench on the RTL and on the RTL of the release whose fault each run shows (where it must fail),
+testbench on the RTL, on the RTL of the release whose fault each run shows and on copies of the RTL
+with one-line faults (where it must fail),
 the testbench with the RTL's assertions, each with its fault cases, the flow
 through global placement, the floorplan and scan check with its fault
 cases, the flow's own fault cases, the equivalence of the placed netlist
@@ -360,7 +365,7 @@ whole target 3 h 28 min; the memory in use peaked at 30.4 GB.
 | `make bench-assert` | every testbench run on the RTL with its assertions evaluated, and the largest first-word latency without contention (`build/bench_assert/`) |
 | `make unit-equivalence`, `make unit-equivalence-faults` | each gated unit proved equal to its release 1.1 RTL (`UNIT_EQUIV_UNITS` names some; the repaired units of release 2.1 prove only at ead538f), and a guardian whose gate opens on its count alone (DR-35) rejected |
 | `make gate-mutants` | release 2.0's check, run at ead538f: 40 sampled mutants of the gate enables through the locked and the clock-gating testbenches, survivors tried by the unit proof (`build/gate_mutants/`) |
-| `make edge-cases`, `make edge-cases-release-fault` | the edge-case testbench with its full sweeps on `rtl/`, and each run that shows a release's fault on that release's RTL (2.0 at ead538f, 2.1 at 319c1ed), where it must fail by its own checks (`build/edge_cases/`) |
+| `make edge-cases`, `make edge-cases-release-fault`, `make edge-cases-faults` | the edge-case testbench with its full sweeps on `rtl/`, each run that shows a release's fault on that release's RTL (2.0 at ead538f, 2.1 at 319c1ed, 2.2 at 8737595), and each one-line fault of `tests/cases/edge_faults/faults.txt` on a copy of `rtl/`, where the run must fail by its own checks (`build/edge_cases/`) |
 | `scripts/gating_faults.sh` | the clock-gating testbench on faulted copies of the RTL (`tests/cases/gating_faults/`), each of which it must reject |
 | `make power-table`, `make power-table-faults` | power by group and by unit from a sign-off run's instance table, and bad tables it must refuse |
 | `make reply-slack` | worst setup into the reply word's revision bits at the slow corner (`BUILD=build/eco/revision` for the stamped chip) |
