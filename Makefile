@@ -438,9 +438,11 @@ edge-cases-release-fault:
 # Every fault of tests/cases/edge_faults/faults.txt, each a one-line change
 # of a copy of rtl/, must fail its edge-case run by the bench's own checks
 EDGE_FAULTS_ARGS ?=
+EDGE_FAULTS ?= tests/cases/edge_faults/faults.txt
+EDGE_FAULTS_DIR ?= $(EDGE_CASES_DIR)/faults
 .PHONY: edge-cases-faults
 edge-cases-faults:
-	EDGE_CASES_ARGS="$(EDGE_FAULTS_ARGS)" scripts/edge_cases_faults.sh $(EDGE_CASES_DIR)/faults tests/cases/edge_faults/faults.txt
+	EDGE_CASES_ARGS="$(EDGE_FAULTS_ARGS)" scripts/edge_cases_faults.sh $(EDGE_FAULTS_DIR) $(EDGE_FAULTS)
 
 # Routed database, routed timing, the filled GDS, its picture and a
 # close-up of the new cells

@@ -859,7 +859,9 @@ for entries passed over and for each ring slot alone, and pass on release
 ``write_after_start`` show no release's fault. Each fails on a copy of the
 RTL with a one-line fault that no other test caught, and ``make
 edge-cases-faults`` requires that on every row of
-``tests/cases/edge_faults/faults.txt``. A run that ends in a crash or a
+``tests/cases/edge_faults/faults.txt``. It refuses the rows of
+``not_faults.txt`` beside it, an edit that leaves the function as it was
+and one that changes no line. A run that ends in a crash or a
 time-out counts against all three. All three are steps of the test
 command.
 

@@ -38,6 +38,7 @@ step gating_faults scripts/gating_faults.sh
 step edge_cases make edge-cases
 step edge_cases_reject_release_rtl make edge-cases-release-fault
 step edge_cases_reject_faults make edge-cases-faults
+step edge_cases_faults_refuse_bad_rows bash -c "! make edge-cases-faults EDGE_FAULTS=tests/cases/edge_faults/not_faults.txt EDGE_FAULTS_DIR=build/edge_cases/not_faults"
 step bench_assertions make bench-assert
 step bench_assertions_reject_fault make bench-assert-faults
 step place make place
