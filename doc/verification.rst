@@ -992,7 +992,8 @@ command.
      - No release. An engine that counts the first entry after a start or a
        time load as flagged loads the old value in both cycles
 
-The runs take 7 to 300 s each in the simulator with the full sweeps. An RTL
+The runs took 11 to 570 s each in the simulator with the full sweeps, in
+the test command's ``make edge-cases`` on a clean clone of dec6ee7. An RTL
 simulation cannot show a macro timing violation itself, so the last run
 judges its cause, and no simulation of the kit's SRAM model with timing
 checks on an annotated netlist was run.
