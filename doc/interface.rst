@@ -527,12 +527,13 @@ has shown the transmitter a closed window, for the 11 core cycles before
 the load. An entry flagged 12 cycles ahead always meets this. The engine
 sees the 12 entries that it has fetched ahead, not counting those it passes
 over, and reads one entry a core cycle. Where more entries fall due than
-core cycles pass, or just after a configuration write has made it read
-again, it can read an entry less than 12 cycles before the entry falls due.
-That entry loads up to 11 core cycles late, when its hold has passed, and
-only its own destinations are held. A schedule whose loads of each
-destination are 32 cycles apart, and that software does not change while
-it runs, never loads late.
+core cycles pass, it can read an entry less than 12 cycles before the entry
+falls due. That entry loads up to 11 core cycles late, when its hold has
+passed, and only its own destinations are held. A configuration write while
+the schedule runs moves no other entry. The entry that it writes is read
+again 4 core cycles after the write, and loads late only where rewrites of
+disagreeing copies hold that read back past its flag time. A schedule
+whose loads of each destination are 32 cycles apart never loads late.
 
 Two loads of one destination must be at least 32 core cycles apart. The
 transmitter tells the frames of its open window from stale ones by a single
@@ -1063,7 +1064,10 @@ Where two requests meet on one resource, the outcome is as follows.
        end. When both wait at an idle writer, the reply goes first and the
        received frame waits in the receive crossing without loss.
    * - Slot-table copies: configuration write, rewrite, schedule read
-     - Served in that order, one access to each copy a cycle
+     - Served in that order, one access to each copy a cycle. A
+       configuration write waits while the schedule reads again an entry
+       that the write before it changed (below), which takes 4 core cycles
+       unless rewrites hold the read back.
    * - Configuration write and rewrite of the same entry
      - The write wins. It cancels a pending rewrite of that entry and any
        rewrite computed from a read made before it. Afterwards every copy
@@ -1074,10 +1078,15 @@ Where two requests meet on one resource, the outcome is as follows.
        comes too late for it (below), and every later read gets the new
        one. The schedule changes the entry where it holds it when the write
        names all three copies and keeps the last flag, and keeps it passed
-       over when the write gives it no destination and no last flag. Otherwise it drops what it has read from that entry
-       on and reads again from there. Entries before it keep their loads and
-       flags, so a write that leaves the table's windows as they were delays
-       no load and no frame. A write that reaches the table less than 12
+       over when the write gives it no destination and no last flag.
+       Otherwise it reads that one entry again and puts the new vote in the
+       place of what it held, or inserts it in its place in the table order
+       when the write gave an entry passed over a destination or a last
+       flag. Every other entry keeps its place, its flags and its load, so a
+       write that leaves the table's windows as they were delays no load and
+       no frame. Only a changed last flag drops what the schedule has read
+       after the entry, since that belongs to another cycle, and it is read
+       again. A write that reaches the table less than 12
        core cycles before the entry's open time comes too late to hold the
        transmitters for it, so that cycle's load uses the value that the
        schedule read before the write, and the new value counts from the

@@ -296,26 +296,40 @@ one repair. Rewrites arrive at most one a cycle and only a configuration
 write holds one back, so three queued rewrites are never exceeded. A
 configuration write cancels a queued rewrite of its entry and one requested
 in the same cycle, and a write to an entry read ahead either patches the
-queue, leaves a passed-over entry empty or reads the entry again, so no
+queue, leaves a passed-over entry empty or has the entry read again, so no
 rewrite comes from a read made before the write.
 
 A configuration write is checked against what the engine has read since
 the last load. Each ring entry keeps the address at which reading went on
 after the entry queued before it, so the entries passed over on the way
 count as read, and the reads in flight lie between the arrival and fetch
-counters. The written copies make the new vote. A write of all three copies
+counters. The written copies make the new vote, which the engine can tell
+from what it holds only when the write names all three copies. Such a write
 that keeps the last flag patches every ring entry of that address in place,
-with its disagreement cleared. The slots share one data input, so an arrival
-in the same cycle is read again. A write that gives an entry passed over no
+with its disagreement cleared. A write that gives an entry passed over no
 destination and no last flag changes nothing for the engine, since in a
 bitwise two-of-three vote a bit that the write clears can only be set where
-two old copies agree, that is where the old vote had it. Any other write,
-and any write to a read in flight, drops the ring from that entry on,
-discards the reads in flight and fetches again at that entry (or at the
-oldest read in flight). The ring entries before it keep their places and
-their flags, so a write never costs the engine the lead that it has on the
-entries ahead of it. An entry that has already been loaded keeps the old
-value for that load.
+two old copies agree, that is where the old vote had it.
+
+Any other write is settled by one more read of the written entry, issued
+ahead of the stream in the next cycle and back 4 cycles after the write. At
+the write the engine marks what it touches: ring entries of that address
+turn stale, a ring entry whose passed-over range holds the address is
+marked for an insertion before it, and a read of that address still in
+flight marks the entry when it arrives. A stale entry does not load. When
+the read returns, the stale entries take the new vote in place. Where the
+vote gives an entry passed over a destination or a last flag, it is
+inserted before the marked entry, and the entries behind it move one slot
+on with their flags. A full ring gives up its last entry, which is read
+again later, as it would have been had it not fitted. An empty vote leaves
+the entry passed over and repairs its copies. Only a last flag that the
+vote changes cuts the ring after the entry and fetches again behind it,
+since the entries after it then belong to another cycle. Every other ring
+entry keeps its place and its flags, and no read in flight is dropped, so a
+write never delays an entry that it does not change. One written entry is
+in hand at a time: the core holds the next configuration write
+(``tbl_wr_hold``) until the read has returned. An entry that has already
+been loaded keeps the old value for that load.
 
 Guardian and bank port
 ----------------------
