@@ -414,9 +414,10 @@ eco-model: $(ECO_DESIGN)
 # entry must pass on rtl/, and each run that shows a release's fault must
 # fail by the bench's own checks on that release's RTL: release 2.0 (commit
 # ead538f) for the first six, release 2.1 (commit 319c1ed) for
-# empty_mask_run, and release 2.2 (commit 8737595) for
-# write_adds_destination, empty_copy_repair and write_same_value.
-# write_read_ahead and write_ring_slots guard the flush on a write to an
+# empty_mask_run, release 2.2 (commit 8737595) for
+# write_adds_destination, empty_copy_repair and write_same_value, and
+# release 2.3 (commit c53202e) for write_one_copy.
+# write_read_ahead and write_ring_slots guard the handling of a write to an
 # entry read ahead and pass on release 2.1, and reply_behind_frame and
 # write_after_start are held to the faults of edge-cases-faults. A time-out or a run that does
 # not build counts as not failed. Both sweep every point by default.
@@ -426,6 +427,7 @@ EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending 
   table_write_reset
 EDGE_CASES_2_1 := empty_mask_run
 EDGE_CASES_2_2 := write_adds_destination empty_copy_repair write_same_value
+EDGE_CASES_2_3 := write_one_copy
 .PHONY: edge-cases edge-cases-release-fault
 edge-cases:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json
@@ -434,6 +436,7 @@ edge-cases-release-fault:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_0 ead538f $(EDGE_CASES_2_0)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_1 319c1ed $(EDGE_CASES_2_1)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_2 8737595 $(EDGE_CASES_2_2)
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_3 c53202e $(EDGE_CASES_2_3)
 
 # Every fault of tests/cases/edge_faults/faults.txt, each a one-line change
 # of a copy of rtl/, must fail its edge-case run by the bench's own checks

@@ -843,17 +843,23 @@ passed its fit check was cut. Release 2.3 mends two faults of release 2.2
 in the close flags: a configuration write that gave a soon-due entry a
 destination let a waiting frame begin after its window had closed, and
 empty entries with a copy to repair, or read again after a write, held
-every transmitter. The testbench ``edge_cases_tb``
-(``tb/edge_cases_tb.sv``) drives the pads with the top-level package and
-judges each case at the pins and the counters, from the interface alone.
+every transmitter. The first RTL of release 2.3 (commit c53202e) had a
+fault of its own in the same flags, which the engine now mends: a write of
+one or two copies of an entry read ahead, even one that leaves the vote as
+it was, made the schedule read the entries behind it again, and an entry
+due in the next core cycle then missed its window. The testbench
+``edge_cases_tb`` (``tb/edge_cases_tb.sv``) drives the pads with the
+top-level package and judges each case at the pins and the counters, from the interface alone.
 Both sign-off configurations list it as an extra bench, so its runs take
 part in the mutants and coverage checks. ``make edge-cases`` runs every test
 with its full sweep in the simulator, and ``make edge-cases-release-fault``
 requires each run that shows a fault to fail by its own checks on the RTL
 of that release, release 2.0 (commit ead538f) for the first six and
-release 2.1 (commit 319c1ed) for ``empty_mask_run`` and release 2.2
-(commit 8737595) for the last three. ``write_read_ahead``
-and ``write_ring_slots`` guard the flush on a write to an entry read ahead,
+release 2.1 (commit 319c1ed) for ``empty_mask_run``, release 2.2
+(commit 8737595) for ``write_adds_destination``, ``empty_copy_repair`` and
+``write_same_value``, and release 2.3 (commit c53202e) for
+``write_one_copy``. ``write_read_ahead``
+and ``write_ring_slots`` guard the handling of a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
 2.1 too, so they show no fault of it. ``reply_behind_frame`` and
 ``write_after_start`` show no release's fault. Each fails on a copy of the
@@ -925,8 +931,8 @@ command.
        cycle of the write and the next, one whole frame on port 5 and on
        port 0 each, nothing on port 4, and TX_FRAMES, RX_DROPS and
        TX_ABORTS to match.
-     - None, it passes on release 2.1. A schedule engine whose flush misses
-       the ring entry, or the entry passed over, fails it
+     - None, it passes on release 2.1. A schedule engine that misses the
+       ring entry, or the entry passed over, fails it
    * - write_ring_slots
      - Thirteen windows a schedule cycle, 900 cycles apart, so the ring never
        holds an entry twice and an entry's slot moves on by one each cycle.
@@ -934,8 +940,8 @@ command.
        request placed 11, 0, 1 and on to 11 entries ahead of it, which puts
        it in each of the 12 slots in turn at the write. In each cycle, one
        whole frame on the new port and nothing on the old one or on port 2.
-     - None, it passes on release 2.1. A schedule engine whose flush misses
-       any single slot fails it
+     - None, it passes on release 2.1. A schedule engine that misses any
+       single slot fails it
    * - write_adds_destination
      - Entries 0 and 1 send a 390-byte frame and a 76-byte frame B to port
        4, so B waits in the transmit FIFO for its gap. Entry 2 (R), with an
@@ -991,9 +997,28 @@ command.
        the replies.
      - No release. An engine that counts the first entry after a start or a
        time load as flagged loads the old value in both cycles
+   * - write_one_copy
+     - Entry 0 holds port 4's window open and idle, entry 1 sends a 104-byte
+       frame from port 1 to port 2 at S+2000 and entry 2 an L-byte frame to
+       port 4 at S+2001, each in a window that it fills exactly. One record
+       writes one or two copies of entry 1 with its own value, or one copy
+       with another destination, so the vote stays as it was, at S+1986 to
+       S+1988 (the full sweep S+1975 to S+1988, L = 84 and 86 to 100, every
+       mask of one or two copies). The landings are judged at the macro
+       pins. Both frames leave whole in their windows, TX_EN by the
+       estimated start and at most 10 core cycles and a ``ref_clk`` period
+       later than in a point without the write, and the reply's TX_FRAMES,
+       TX_ABORTS, VOTE_REPAIRS and ALARM bits are as there, with one repair
+       and bit 8 where a copy was left different.
+     - Release 2.3: entry 2's frame never left port 4 (TX_FRAMES[4] +0) for
+       every write from S+1984 to S+1988, at each mask and L swept. Writes
+       up to S+1983, and one that gave copy B port 4 as well, passed
 
 The runs took 11 to 570 s each in the simulator with the full sweeps, in
-the test command's ``make edge-cases`` on a clean clone of dec6ee7. An RTL
+the test command's ``make edge-cases`` on a clean clone of dec6ee7.
+``write_one_copy`` took 444 s with its full sweep of 69 points and 78 s
+with its short sweep of 6 on the mended engine, and 509 and 518 s with the
+full sweep on the release 2.3 RTL of c53202e, where it fails. An RTL
 simulation cannot show a macro timing violation itself, so the last run
 judges its cause, and no simulation of the kit's SRAM model with timing
 checks on an annotated netlist was run.
@@ -1051,10 +1076,11 @@ These weaknesses of the tests are known and not yet closed.
        the bar of 85%. The locked testbench never writes an entry that the
        schedule holds read ahead, so other mutants of that logic (a missed
        ring slot, a missed late write) rest on the edge-case runs
-       ``write_ring_slots``, ``write_read_ahead`` and
-       ``write_adds_destination``. The edge-case runs judge R's load time
-       from the interface's rule, not from the chip, so a load of R late by
-       a few cycles at a write in time would show only where B does not wait.
+       ``write_ring_slots``, ``write_read_ahead``,
+       ``write_adds_destination`` and ``write_one_copy``. The edge-case runs
+       judge R's load time from the interface's rule, not from the chip, so
+       a load of R late by a few cycles at a write in time would show only
+       where B does not wait.
    * - Vote repairs in the model
      - The model counts a repair at its read, one entry ahead of the load,
        where the RTL counts at the load, or at the read for an entry with an

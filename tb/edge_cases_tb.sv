@@ -1,6 +1,6 @@
 // Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
-// table writes to entries read ahead, just ahead of a load and just after a start or a time load, replies that wait
-// for a received frame, RX_ER before the data, core resets during slot-table writes
+// table writes to entries read ahead, to some copies alone, just ahead of a load and just after a start or a time
+// load, replies that wait for a received frame, RX_ER before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -1877,9 +1877,9 @@ module edge_cases_tb;
   endfunction
 
   // Sends the frame from the ref_clk edge first_edge on, and returns the
-  // local time of the cycle that writes address, or -1
+  // local time of the cycle in which the macros of copies write address, or -1
   task automatic send_timed(int port, bytes_t frame, int padding, int address, realtime first_edge,
-                            output longint landed);
+                            output longint landed, input logic [2:0] copies = 3'b111);
     line_frame item;
     longint seen_from;
     real landing;
@@ -1894,7 +1894,7 @@ module edge_cases_tb;
     landed = -1;
     for (int cycle = 0; cycle < APPLY_CYCLES && landed < 0; cycle++) begin
       @(posedge core_clk);
-      landed = table_write_at(address, seen_from);
+      landed = table_write_at(address, seen_from, copies);
     end
     if (landed < 0) begin
       fail($sformatf("no write of entry %0d reached the slot table within %0d cycles of the frame's end", address,
@@ -1942,8 +1942,10 @@ module edge_cases_tb;
   endtask
 
   // Sends record on port, padded so that it writes address in the core
-  // cycle at which local time is target. Returns that cycle as seen.
-  task automatic place_write(int port, bytes_t record, int address, longint target, output longint landed);
+  // cycle at which local time is target. Returns that cycle as seen at the
+  // macros of copies.
+  task automatic place_write(int port, bytes_t record, int address, longint target, output longint landed,
+                             input logic [2:0] copies = 3'b111);
     bytes_t frame;
     realtime first_edge;
     real phase;
@@ -1975,7 +1977,7 @@ module edge_cases_tb;
       landed = -1;
       return;
     end
-    send_timed(port, padded_frame(record, chosen_padding), chosen_padding, address, chosen_edge, landed);
+    send_timed(port, padded_frame(record, chosen_padding), chosen_padding, address, chosen_edge, landed, copies);
   endtask
 
   // Table writes that give a reload to a port with a frame waiting
@@ -3040,6 +3042,362 @@ module edge_cases_tb;
     end
   endtask
 
+  // Table writes of some copies that leave the vote as it was
+  //
+  // Entry 0 is a window of port 4 with source 2, which holds no frame, so
+  // port 4 is open and idle when entry 2 reloads it. Entry 1 sends a
+  // 104-byte frame from port 1 to port 2 at S+2000, and entry 2 an L-byte
+  // frame to port 4 a cycle later, each in a window that it fills exactly.
+  // Entry 3 is the status window of port 6. In each point one record on
+  // port 6 writes one or two copies of entry 1 in a given core cycle up to
+  // 25 cycles before it opens, with entry 1's own value, or with another
+  // destination in one copy alone. The vote stays as it was, so both
+  // frames must leave as in a point without the write, with the same
+  // counts and ALARM bits, and one repair with ALARM bit 8 where one copy
+  // was left different.
+  //
+  // A frame that a faulty point leaves unsent holds its descriptor until
+  // ageing drops it two cycles later. Entry 2 therefore takes its frames
+  // from ports 3 and 5 in turn, and frame identifiers alternate as in the
+  // runs above. Each request's reply shows the ALARM bits of its point, and
+  // a second request clears them afterwards.
+  localparam int ONE_COPY_CYCLE = 20000;
+  localparam int ONE_COPY_OPEN_0 = 1000;
+  localparam int ONE_COPY_LENGTH_0 = 1500;
+  localparam int ONE_COPY_OPEN_1 = 2000;
+  localparam int ONE_COPY_OPEN_2 = 2001;
+  localparam int ONE_COPY_STATUS_OPEN = 9000;
+  localparam int ONE_COPY_PLACE_AT = 800;
+  localparam int ONE_COPY_STORE_AT = 6000;
+  localparam int ONE_COPY_REQUEST_AT = 10000;
+  localparam int ONE_COPY_CLEAR_AT = 12000;
+  localparam int ONE_COPY_FRAME_1 = 104;
+  localparam int ONE_COPY_PORT = 6;
+
+  function automatic int one_copy_source(int step);
+    return (step % 2 == 0) ? 3 : 5;
+  endfunction
+
+  function automatic logic [63:0] one_copy_entry_1(int step, logic [7:0] destinations);
+    return frame_tools::slot_entry(ONE_COPY_OPEN_1, fitted_length(ONE_COPY_FRAME_1), 1, destinations, 0,
+                                   point_id(step));
+  endfunction
+
+  function automatic void one_copy_entries(ref bytes_t records, input int step, input int length);
+    frame_tools::add_record(records, KIND_ENTRY, 0, 1, one_copy_entry_1(step, 8'h04));
+    add_entry(records, 2, ONE_COPY_OPEN_2, fitted_length(length), one_copy_source(step), 8'h10, 0, point_id(step));
+  endfunction
+
+  function automatic string copy_names(logic [2:0] copies);
+    string letters[3] = '{"A", "B", "C"};
+    string text;
+    text = choice($countones(copies) == 1, "copy", "copies");
+    for (int copy = 0; copy < 3; copy++) begin
+      if (copies[copy]) begin
+        text = {text, choice(text.len() > 6, " and ", " "), letters[copy]};
+      end
+    end
+    return text;
+  endfunction
+
+  // Another destination for the copies of a write that leaves them
+  // different: port 7, ports 2 and 4, or none
+  function automatic logic [7:0] other_destinations(logic [2:0] copies);
+    return copies[0] ? 8'h80 : (copies[1] ? 8'h14 : 8'h00);
+  endfunction
+
+  // The point's one frame on port, whole in the window of the entry that
+  // opens at open, from the end of its load's hold and by its estimated
+  // start. Returns its rise of TX_EN after the load, or -1 without one.
+  function automatic real window_rise(string point_name, longint start, int port, int open, int length,
+                                      bytes_t frame, output string outcome);
+    burst_t found[$];
+    burst_t sent;
+    longint load;
+    longint estimated;
+    longint close;
+    int whole;
+    load = start + open + 1;
+    estimated = load + 2 + START_LATENCY;
+    close = start + open + length;
+    bursts_between(port, edge_time(start + ONE_COPY_OPEN_0), edge_time(start + ONE_COPY_CYCLE), found);
+    whole = 0;
+    sent = null;
+    foreach (found[index]) begin
+      if (whole_of(found[index], frame)) begin
+        whole++;
+        sent = found[index];
+      end else if (cut_from(found[index], frame)) begin
+        sent = found[index];
+        fail($sformatf("%s: port %0d ended the frame early after %0d of its %0d bytes, TX_EN high from %s to %s",
+                       point_name, port, found[index].dibits.size() / 4 - 8, frame.size(),
+                       at_local(found[index].rise, start), at_local(found[index].fall, start)));
+      end else begin
+        fail($sformatf("%s: port %0d sent %0d dibits of no frame of the point at %s", point_name, port,
+                       found[index].dibits.size(), at_local(found[index].rise, start)));
+      end
+    end
+    if (whole != 1) begin
+      fail($sformatf("%s: %0d whole frames of %0d bytes left port %0d in the window from S+%0d, expected 1",
+                     point_name, whole, frame.size(), port, open));
+    end
+    if (sent == null) begin
+      outcome = $sformatf("port %0d: TX_EN never rose", port);
+      return -1.0;
+    end
+    outcome = $sformatf("port %0d: TX_EN from %s to %s, %0.1f core cycles after the load at %s", port,
+                        at_local(sent.rise, start), at_local(sent.fall, start), cycles_after(sent.rise, edge_time(load)),
+                        at_local(edge_time(load), start));
+    if (sent.rise < edge_time(load + LOAD_HOLD_CYCLES)) begin
+      fail($sformatf("%s: TX_EN of port %0d rose at %s, before the hold of the load at %s had ended", point_name, port,
+                     at_local(sent.rise, start), at_local(edge_time(load), start)));
+    end
+    if (sent.rise > edge_time(estimated)) begin
+      fail($sformatf("%s: TX_EN of port %0d rose at %s, %0.1f core cycles after the estimated start at S+%0d",
+                     point_name, port, at_local(sent.rise, start), cycles_after(sent.rise, edge_time(estimated)),
+                     estimated - start));
+    end
+    if (sent.fall > edge_time(close)) begin
+      fail($sformatf("%s: TX_EN of port %0d fell at %s, after the window closed at S+%0d", point_name, port,
+                     at_local(sent.fall, start), close - start));
+    end
+    return sent.rise - edge_time(load);
+  endfunction
+
+  // As in the empty-mask runs, a first word within 10 cycles of the load
+  // lets TX_EN rise at most 10 core cycles and a ref_clk period later than
+  // in the reference
+  function automatic string against_reference(string point_name, int port, real rise, real reference_rise);
+    if (rise < 0.0 || reference_rise < 0.0) begin
+      return "";
+    end
+    if (rise > reference_rise + 10 * core_period_ns + REF_PERIOD_NS) begin
+      fail($sformatf("%s: TX_EN of port %0d rose %0.1f core cycles after the load, %0.1f later than in the reference, so the load came late, the first word missed its 10 cycles or the start was held back",
+                     point_name, port, rise / core_period_ns, (rise - reference_rise) / core_period_ns));
+    end
+    return $sformatf(", %s%0.1f against the reference", choice(rise >= reference_rise, "+", ""),
+                     (rise - reference_rise) / core_period_ns);
+  endfunction
+
+  task automatic test_write_one_copy();
+    int write_times[$];
+    logic [2:0] masks[$];
+    bit others[$];
+    int lengths[$];
+    int all_lengths[$];
+    logic [2:0] two_copies[3] = '{3'b011, 3'b101, 3'b110};
+    bytes_t records;
+    bytes_t record;
+    bytes_t frames_1[$];
+    bytes_t frames_2[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    real reference_1[int];
+    real reference_2[int];
+    real rise_1;
+    real rise_2;
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint seen;
+    int sent_2;
+    int sent_4;
+    int aborts;
+    int repairs;
+    int expected_repairs;
+    logic [8:0] expected_alarm;
+    string point_name;
+    string outcome_1;
+    string outcome_2;
+    string compared_1;
+    string compared_2;
+
+    // references first, a time of -1 meaning no write
+    if (full_sweep) begin
+      all_lengths.push_back(84);
+      for (int length = 86; length <= 100; length++) begin
+        all_lengths.push_back(length);
+      end
+      foreach (all_lengths[index]) begin
+        write_times.push_back(-1);
+        masks.push_back(3'b000);
+        others.push_back(0);
+        lengths.push_back(all_lengths[index]);
+      end
+      for (int time_at = 1975; time_at <= 1988; time_at++) begin
+        write_times.push_back(time_at);
+        masks.push_back(3'b001);
+        others.push_back(0);
+        lengths.push_back(84);
+      end
+      for (int length = 86; length <= 100; length++) begin
+        write_times.push_back(1988);
+        masks.push_back(3'b001);
+        others.push_back(0);
+        lengths.push_back(length);
+      end
+      foreach (all_lengths[index]) begin
+        if (all_lengths[index] == 90 || all_lengths[index] == 100) begin
+          for (int time_at = 1986; time_at <= 1987; time_at++) begin
+            write_times.push_back(time_at);
+            masks.push_back(3'b001);
+            others.push_back(0);
+            lengths.push_back(all_lengths[index]);
+          end
+        end
+      end
+      for (int time_at = 1986; time_at <= 1988; time_at++) begin
+        for (int copy = 1; copy < 3; copy++) begin
+          write_times.push_back(time_at);
+          masks.push_back(3'(1 << copy));
+          others.push_back(0);
+          lengths.push_back(84);
+        end
+        foreach (two_copies[index]) begin
+          write_times.push_back(time_at);
+          masks.push_back(two_copies[index]);
+          others.push_back(0);
+          lengths.push_back(84);
+        end
+      end
+      for (int copy = 0; copy < 3; copy++) begin
+        write_times.push_back(1988);
+        masks.push_back(3'(1 << copy));
+        others.push_back(1);
+        lengths.push_back(84);
+      end
+      for (int time_at = 1986; time_at <= 1987; time_at++) begin
+        write_times.push_back(time_at);
+        masks.push_back(3'b001);
+        others.push_back(1);
+        lengths.push_back(92);
+      end
+    end else begin
+      write_times = '{-1, -1, 1988, 1987, 1986, 1988};
+      masks = '{3'b000, 3'b000, 3'b001, 3'b010, 3'b101, 3'b001};
+      others = '{0, 0, 0, 0, 0, 1};
+      lengths = '{84, 92, 84, 92, 84, 92};
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(ONE_COPY_PORT);
+
+    // first point's table and the start
+    records.delete();
+    add_entry(records, 0, ONE_COPY_OPEN_0, ONE_COPY_LENGTH_0, 2, 8'h10, 0, 1);
+    one_copy_entries(records, 0, lengths[0]);
+    add_entry(records, 3, ONE_COPY_STATUS_OPEN, 1400, 0, 8'(1 << ONE_COPY_PORT), 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, ONE_COPY_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * ONE_COPY_CYCLE + ONE_COPY_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, stores the frames of point n + 1 and sets its table
+    for (int step = 0; step <= write_times.size(); step++) begin
+      start = (first_cycle - 1 + step) * ONE_COPY_CYCLE;
+      if (step > 0 && write_times[step - 1] >= 0) begin
+        wait_local(start + ONE_COPY_PLACE_AT);
+        record.delete();
+        frame_tools::add_record(record, KIND_ENTRY, masks[step - 1], 1,
+                                one_copy_entry_1(step - 1, others[step - 1] ? other_destinations(masks[step - 1])
+                                                                             : 8'h04));
+        place_write(ONE_COPY_PORT, record, 1, start + write_times[step - 1], seen, masks[step - 1]);
+        landed.push_back(seen);
+      end else begin
+        landed.push_back(-1);
+      end
+      if (step < write_times.size()) begin
+        wait_local(start + ONE_COPY_STORE_AT);
+        frames_1.push_back(frame_tools::data_frame(1, point_id(step), step, ONE_COPY_FRAME_1));
+        frames_2.push_back(frame_tools::data_frame(one_copy_source(step), point_id(step), step, lengths[step]));
+        void'(queue_bytes(1, frames_1[step]));
+        void'(queue_bytes(one_copy_source(step), frames_2[step]));
+      end
+      if (step > 0) begin
+        wait_local(start + ONE_COPY_REQUEST_AT);
+        records.delete();
+        if (step < write_times.size()) begin
+          one_copy_entries(records, step, lengths[step]);
+        end
+        send_config(0, records, 1, frame_end);
+        wait_local(start + ONE_COPY_CLEAR_AT);
+        records.delete();
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        send_config(0, records, 0, frame_end);
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < write_times.size(); number++) begin
+      take_reply(number, 2 * ONE_COPY_CYCLE, status, ONE_COPY_PORT);
+      replies.push_back(status);
+    end
+
+    // Entry 1 loads at S+2001 and entry 2 at S+2002, whatever was written,
+    // and each fit check two cycles later estimates the start at S+2043 and
+    // S+2044
+    for (int point = 1; point <= write_times.size(); point++) begin
+      start = (first_cycle - 1 + point) * ONE_COPY_CYCLE;
+      if (write_times[point - 1] < 0) begin
+        point_name = $sformatf("point %0d (no write, %0d-byte frame from port %0d)", point, lengths[point - 1],
+                               one_copy_source(point - 1));
+      end else begin
+        point_name = $sformatf("point %0d (entry 1 %s written at S+%0d with %s, %0d-byte frame from port %0d)", point,
+                               copy_names(masks[point - 1]), write_times[point - 1],
+                               choice(others[point - 1], "another destination", "its own value"), lengths[point - 1],
+                               one_copy_source(point - 1));
+        if (landed[point] >= 0 && landed[point] != start + write_times[point - 1]) begin
+          fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
+                         landed[point] - start, write_times[point - 1]));
+        end
+      end
+      rise_1 = window_rise(point_name, start, 2, ONE_COPY_OPEN_1, fitted_length(ONE_COPY_FRAME_1),
+                           frames_1[point - 1], outcome_1);
+      rise_2 = window_rise(point_name, start, 4, ONE_COPY_OPEN_2, fitted_length(lengths[point - 1]),
+                           frames_2[point - 1], outcome_2);
+      compared_1 = "";
+      compared_2 = "";
+      if (write_times[point - 1] < 0) begin
+        reference_1[lengths[point - 1]] = rise_1;
+        reference_2[lengths[point - 1]] = rise_2;
+      end else if (!reference_2.exists(lengths[point - 1])) begin
+        fail($sformatf("%s: no reference point of its frame length to compare with", point_name));
+      end else if (reference_1[lengths[point - 1]] < 0.0 || reference_2[lengths[point - 1]] < 0.0) begin
+        fail($sformatf("%s: the reference point of its frame length sent no frame to compare with", point_name));
+      end else begin
+        compared_1 = against_reference(point_name, 2, rise_1, reference_1[lengths[point - 1]]);
+        compared_2 = against_reference(point_name, 4, rise_2, reference_2[lengths[point - 1]]);
+      end
+      sent_2 = replies[point].tx_frames[2] - replies[point - 1].tx_frames[2];
+      sent_4 = replies[point].tx_frames[4] - replies[point - 1].tx_frames[4];
+      aborts = 0;
+      for (int port = 0; port < 8; port++) begin
+        aborts += replies[point].tx_aborts[port] - replies[point - 1].tx_aborts[port];
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      expected_repairs = (write_times[point - 1] >= 0 && others[point - 1]) ? 1 : 0;
+      expected_alarm = (expected_repairs > 0) ? 9'h100 : 9'h000;
+      $display("BENCH %s: %s%s; %s%s; TX_FRAMES[2] +%0d, TX_FRAMES[4] +%0d, TX_ABORTS +%0d, VOTE_REPAIRS +%0d, ALARM %03h",
+               point_name, outcome_1, compared_1, outcome_2, compared_2, sent_2, sent_4, aborts, repairs,
+               replies[point].alarm);
+      check_equal($sformatf("%s: TX_FRAMES[2] increase", point_name), sent_2, 1);
+      check_equal($sformatf("%s: TX_FRAMES[4] increase", point_name), sent_4, 1);
+      for (int port = 0; port < 8; port++) begin
+        check_equal($sformatf("%s: TX_ABORTS[%0d] increase", point_name, port),
+                    replies[point].tx_aborts[port] - replies[point - 1].tx_aborts[port], 0);
+      end
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs, expected_repairs);
+      check_equal($sformatf("%s: ALARM bits in the reply", point_name), replies[point].alarm, expected_alarm);
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -3052,6 +3410,7 @@ module edge_cases_tb;
       "write_adds_destination": watchdog_us = full_sweep ? 20000 : 6000;
       "empty_copy_repair": watchdog_us = full_sweep ? 8000 : 3000;
       "write_same_value": watchdog_us = full_sweep ? 14000 : 3000;
+      "write_one_copy": watchdog_us = full_sweep ? 16000 : 3000;
       default: ;
     endcase
     fork
@@ -3079,6 +3438,7 @@ module edge_cases_tb;
       "write_same_value": test_write_same_value();
       "reply_behind_frame": test_reply_behind_frame();
       "write_after_start": test_write_after_start();
+      "write_one_copy": test_write_one_copy();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
