@@ -50,10 +50,11 @@ set typ_libs [list \
 # Floorplan
 # The close flags of release 2.1 added about 4,000 cells, the passing over
 # of release 2.2 about 1,000 and the write handling and hold check of the
-# schedule engine about 6,100 more. At 55.5% the core stays at release 2.0's
+# schedule engine about 6,200 more. At 55.7% the core stays at release 2.0's
 # 2098 um (555 rows), so the die and the pad ring do not change (54.1% gave
-# a core that left no room for a VDD strap beside the port 4 bank's pins).
-set target_utilization 0.555
+# a core that left no room for a VDD strap beside the port 4 bank's pins,
+# and 55.5% gave 556 rows and a 2862 um die, over the die-area goal).
+set target_utilization 0.557
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
