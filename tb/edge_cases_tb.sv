@@ -3398,6 +3398,370 @@ module edge_cases_tb;
     end
   endtask
 
+  // Table writes that insert an entry passed over
+  //
+  // The timeline of the one-copy writes, so that window_rise applies.
+  // Entry 0 holds ports 0 and 2 to 5 open and idle from S+1000, and entries
+  // 1 to 5 open one a core cycle from S+2000, each in a window that its
+  // frame fills exactly: port 1 to port 2, port 3 to port 4, port 2 to port
+  // 5, port 4 to port 0 and port 5 to port 3. Entry 2 has an empty mask
+  // unless the point lists port 4 for it, and entries 4 and 5 have one
+  // unless the point has them. Ten windows of port 7 that carry nothing
+  // follow from S+5000, and the status window of port 6 at S+9000 is the
+  // last entry.
+  //
+  // In a point with a write, one record on port 6 writes entry 2 with port
+  // 4 in some copies, in a given core cycle before entry 2 opens at S+2001.
+  // A write 12 or more cycles ahead whose vote gives port 4 must insert
+  // entry 2 between entries 1 and 3, so its frame leaves port 4 whole by its
+  // estimated start. A write of one copy leaves the vote empty, nothing
+  // leaves port 4 and the copy is repaired. A later write leaves the cycle
+  // as the engine read it, and the next point, whose request leaves entry
+  // 2 alone, must load the new value. Every other entry must load as in
+  // the reference point of the same windows. Some points have copy B of
+  // entry 3 rewritten with port 7 before their cycle, and its load must
+  // repair it.
+  //
+  // The windows of port 7 keep the ring from holding any of the next
+  // cycle's entries past its entry 0 when the write lands, so the write
+  // meets entry 2 passed over exactly once. For the same reason the
+  // request that sets the next point's table goes out at S+3000, because
+  // the engine reads the next cycle's entry 2 when the second of those
+  // windows loads. Frames are stored and identifiers alternate as in the
+  // one-copy writes, except that the point after a late write keeps the
+  // identifier that the write gave entry 2.
+  localparam int INSERT_ENTRIES = 5;
+  localparam int INSERT_IDLE_SOURCE = 7;
+  localparam logic [7:0] INSERT_IDLE_PORTS = 8'h3D;
+  localparam int INSERT_FILL_FIRST = 6;
+  localparam int INSERT_FILL_COUNT = 10;
+  localparam int INSERT_FILL_OPEN = 5000;
+  localparam int INSERT_FILL_SPACING = 100;
+  localparam int INSERT_FILL_LENGTH = 50;
+  localparam int INSERT_STATUS = INSERT_FILL_FIRST + INSERT_FILL_COUNT;
+  localparam int INSERT_REQUEST_AT = 3000;
+  localparam int INSERT_CLEAR_AT = 10000;
+  localparam int INSERT_LAST_IN_TIME = ONE_COPY_OPEN_2 - ADDS_FLAG_LEAD;
+
+  // entries 1 to 5 in turn
+  int insert_sources[INSERT_ENTRIES] = '{1, 3, 2, 4, 5};
+  int insert_ports[INSERT_ENTRIES] = '{2, 4, 5, 0, 3};
+  int insert_lengths[INSERT_ENTRIES] = '{ONE_COPY_FRAME_1, 84, 92, 72, 100};
+
+  // Points, a time of -1 meaning no write
+  int insert_times[$];
+  logic [2:0] insert_masks[$];
+  bit insert_listed[$];
+  bit insert_carried[$];
+  bit insert_spoiled[$];
+  bit insert_extra[$];
+
+  function automatic void insert_point(int time_at, logic [2:0] copies, bit listed, bit spoiled, bit extra);
+    insert_times.push_back(time_at);
+    insert_masks.push_back(copies);
+    insert_listed.push_back(listed);
+    insert_carried.push_back(0);
+    insert_spoiled.push_back(spoiled);
+    insert_extra.push_back(extra);
+    if (time_at > INSERT_LAST_IN_TIME) begin
+      insert_times.push_back(-1);
+      insert_masks.push_back(3'b000);
+      insert_listed.push_back(0);
+      insert_carried.push_back(1);
+      insert_spoiled.push_back(0);
+      insert_extra.push_back(extra);
+    end
+  endfunction
+
+  function automatic logic [63:0] insert_entry(int entry, int id, bit present);
+    return frame_tools::slot_entry(ONE_COPY_OPEN_1 + entry - 1, fitted_length(insert_lengths[entry - 1]),
+                                   insert_sources[entry - 1], present ? 8'(1 << insert_ports[entry - 1]) : 8'h00, 0,
+                                   id);
+  endfunction
+
+  // whether the point's table, or the late write before it, gives the entry its port
+  function automatic bit insert_present(int point, int entry);
+    case (entry)
+      2: return insert_listed[point] || insert_carried[point];
+      4, 5: return insert_extra[point];
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void insert_table(ref bytes_t records, input int point, input int id);
+    for (int entry = 1; entry <= INSERT_ENTRIES; entry++) begin
+      if (entry != 2 || !insert_carried[point]) begin
+        frame_tools::add_record(records, KIND_ENTRY, 0, entry, insert_entry(entry, id, insert_present(point, entry)));
+      end
+    end
+  endfunction
+
+  // copy B of entry 3 to port 7 alone, which the vote of A and C outweighs
+  function automatic void insert_spoil(ref bytes_t records, input int id);
+    logic [63:0] value;
+    value = insert_entry(3, id, 1);
+    value[58:51] = 8'h80;
+    frame_tools::add_record(records, KIND_ENTRY, 3'b010, 3, value);
+  endfunction
+
+  task automatic test_write_inserts_entry();
+    logic [2:0] all_masks[7] = '{3'b111, 3'b011, 3'b101, 3'b110, 3'b001, 3'b010, 3'b100};
+    logic [2:0] spoil_masks[3] = '{3'b111, 3'b011, 3'b001};
+    logic [2:0] extra_masks[3] = '{3'b111, 3'b110, 3'b100};
+    int spoil_times[4] = '{1976, 1984, 1985, 1989};
+    int extra_times[3] = '{1976, 1985, 1989};
+    int ids[$];
+    bytes_t records;
+    bytes_t record;
+    bytes_t frames[$];
+    longint landed[$];
+    status_t replies[$];
+    status_t status;
+    real reference[int];
+    real rise;
+    longint frame_end;
+    longint request_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint seen;
+    bit in_time;
+    bit inserted;
+    bit sent;
+    int key;
+    int port;
+    int aborts;
+    int repairs;
+    int expected_repairs;
+    logic [8:0] expected_alarm;
+    burst_t found[$];
+    string point_name;
+    string outcome;
+    string text;
+    string compared;
+    string counts;
+
+    // references first
+    insert_point(-1, 3'b000, 0, 0, 0);
+    insert_point(-1, 3'b000, 1, 0, 0);
+    insert_point(-1, 3'b000, 0, 0, 1);
+    insert_point(-1, 3'b000, 1, 0, 1);
+    if (full_sweep) begin
+      insert_point(-1, 3'b000, 0, 1, 0);
+      insert_point(-1, 3'b000, 0, 1, 1);
+      for (int time_at = 1976; time_at <= INSERT_LAST_IN_TIME; time_at++) begin
+        foreach (all_masks[index]) begin
+          insert_point(time_at, all_masks[index], 0, 0, 0);
+        end
+      end
+      for (int time_at = INSERT_LAST_IN_TIME + 1; time_at <= 1995; time_at++) begin
+        insert_point(time_at, 3'b111, 0, 0, 0);
+      end
+      insert_point(INSERT_LAST_IN_TIME + 1, 3'b011, 0, 0, 0);
+      foreach (spoil_times[time_index]) begin
+        foreach (spoil_masks[index]) begin
+          insert_point(spoil_times[time_index], spoil_masks[index], 0, 1, 0);
+        end
+      end
+      foreach (extra_times[time_index]) begin
+        foreach (extra_masks[index]) begin
+          insert_point(extra_times[time_index], extra_masks[index], 0, 0, 1);
+        end
+      end
+      insert_point(1976, 3'b111, 0, 1, 1);
+      insert_point(1976, 3'b101, 0, 1, 1);
+      insert_point(1989, 3'b111, 0, 1, 1);
+      insert_point(1989, 3'b101, 0, 1, 1);
+      insert_point(INSERT_LAST_IN_TIME + 1, 3'b111, 0, 0, 1);
+    end else begin
+      insert_point(1984, 3'b111, 0, 0, 0);
+      insert_point(1989, 3'b011, 0, 0, 0);
+      insert_point(1980, 3'b001, 0, 0, 0);
+      insert_point(1992, 3'b111, 0, 0, 0);
+      insert_point(1985, 3'b110, 0, 1, 0);
+      insert_point(1977, 3'b101, 0, 1, 1);
+      insert_point(1988, 3'b010, 0, 0, 1);
+    end
+    foreach (insert_times[point]) begin
+      ids.push_back((point == 0) ? 1 : (insert_carried[point] ? ids[point - 1] : 3 - ids[point - 1]));
+    end
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(ONE_COPY_PORT);
+
+    // first point's table and the start
+    records.delete();
+    add_entry(records, 0, ONE_COPY_OPEN_0, ONE_COPY_LENGTH_0, INSERT_IDLE_SOURCE, INSERT_IDLE_PORTS, 0, 1);
+    insert_table(records, 0, ids[0]);
+    if (insert_spoiled[0]) begin
+      insert_spoil(records, ids[0]);
+    end
+    for (int index = 0; index < INSERT_FILL_COUNT; index++) begin
+      add_entry(records, INSERT_FILL_FIRST + index, INSERT_FILL_OPEN + index * INSERT_FILL_SPACING, INSERT_FILL_LENGTH,
+                INSERT_IDLE_SOURCE, 8'h80, 0, 1);
+    end
+    add_entry(records, INSERT_STATUS, ONE_COPY_STATUS_OPEN, 1400, 0, 8'(1 << ONE_COPY_PORT), 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, ONE_COPY_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
+    ready = local_at($realtime);
+    first_cycle = 1;
+    while ((first_cycle - 1) * ONE_COPY_CYCLE + ONE_COPY_STORE_AT < ready) begin
+      first_cycle++;
+    end
+
+    // cycle n carries point n, sets the table of point n + 1 and stores its frames
+    for (int step = 0; step <= insert_times.size(); step++) begin
+      start = (first_cycle - 1 + step) * ONE_COPY_CYCLE;
+      if (step > 0 && insert_times[step - 1] >= 0) begin
+        wait_local(start + ONE_COPY_PLACE_AT);
+        record.delete();
+        frame_tools::add_record(record, KIND_ENTRY, (insert_masks[step - 1] == 3'b111) ? 0 : insert_masks[step - 1], 2,
+                                insert_entry(2, ids[step - 1], 1));
+        place_write(ONE_COPY_PORT, record, 2, start + insert_times[step - 1], seen, insert_masks[step - 1]);
+        landed.push_back(seen);
+      end else begin
+        landed.push_back(-1);
+      end
+      if (step > 0) begin
+        wait_local(start + INSERT_REQUEST_AT);
+        records.delete();
+        if (step < insert_times.size()) begin
+          insert_table(records, step, ids[step]);
+        end
+        send_config(0, records, 1, frame_end);
+        request_end = frame_end - release_edge - 1;
+        if (request_end + APPLY_CYCLES > start + INSERT_FILL_OPEN + INSERT_FILL_SPACING) begin
+          fail($sformatf("the request for point %0d ended at S+%0d, too late to be applied before its cycle's entry 2 is read",
+                         step + 1, request_end - start));
+        end
+      end
+      if (step < insert_times.size()) begin
+        wait_local(start + ONE_COPY_STORE_AT);
+        for (int entry = 1; entry <= INSERT_ENTRIES; entry++) begin
+          frames.push_back(frame_tools::data_frame(insert_sources[entry - 1], ids[step], step,
+                                                   insert_lengths[entry - 1]));
+          if (entry <= 3 || insert_extra[step]) begin
+            void'(queue_bytes(insert_sources[entry - 1], frames[frames.size() - 1]));
+          end
+        end
+      end
+      if (step > 0) begin
+        wait_local(start + INSERT_CLEAR_AT);
+        records.delete();
+        add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+        if (step < insert_times.size() && insert_spoiled[step]) begin
+          insert_spoil(records, ids[step]);
+        end
+        send_config(0, records, 0, frame_end);
+      end
+    end
+    status = new();
+    replies.push_back(status);
+    for (int number = 0; number < insert_times.size(); number++) begin
+      take_reply(number, 2 * ONE_COPY_CYCLE, status, ONE_COPY_PORT);
+      replies.push_back(status);
+    end
+
+    // Entry e of 1 to 5 loads at S+2000+e whether or not entry 2 was
+    // inserted ahead of it, and the fit check two cycles later estimates
+    // the start at S+2042+e
+    for (int point = 1; point <= insert_times.size(); point++) begin
+      start = (first_cycle - 1 + point) * ONE_COPY_CYCLE;
+      in_time = insert_times[point - 1] >= 0 && insert_times[point - 1] <= INSERT_LAST_IN_TIME;
+      inserted = insert_present(point - 1, 2) || (in_time && $countones(insert_masks[point - 1]) >= 2);
+      key = (inserted ? 1 : 0) + (insert_extra[point - 1] ? 2 : 0);
+      if (insert_times[point - 1] >= 0) begin
+        point_name = $sformatf("point %0d (entry 2 %s written with port 4 at S+%0d, %s", point,
+                               choice(insert_masks[point - 1] == 3'b111, "all three copies",
+                                      copy_names(insert_masks[point - 1])),
+                               insert_times[point - 1], choice(in_time, "in time", "late"));
+      end else if (insert_carried[point - 1]) begin
+        point_name = $sformatf("point %0d (entry 2 to port 4 from the late write", point);
+      end else begin
+        point_name = $sformatf("point %0d (no write, entry 2 %s", point,
+                               choice(insert_listed[point - 1], "to port 4", "empty"));
+      end
+      point_name = {point_name, choice(insert_spoiled[point - 1], ", copy B of entry 3 different", ""),
+                    choice(insert_extra[point - 1], ", entries 4 and 5", ""), ")"};
+      if (insert_times[point - 1] >= 0 && landed[point] != start + insert_times[point - 1]) begin
+        fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
+                       landed[point] - start, insert_times[point - 1]));
+      end
+
+      // each entry's port against the reference of the same windows
+      outcome = "";
+      counts = "";
+      for (int entry = 1; entry <= INSERT_ENTRIES; entry++) begin
+        port = insert_ports[entry - 1];
+        sent = (entry == 2) ? inserted : insert_present(point - 1, entry);
+        if (sent) begin
+          rise = window_rise(point_name, start, port, ONE_COPY_OPEN_1 + entry - 1,
+                             fitted_length(insert_lengths[entry - 1]), frames[5 * (point - 1) + entry - 1], text);
+          compared = "";
+          if (insert_times[point - 1] < 0 && !insert_carried[point - 1] && !insert_spoiled[point - 1]) begin
+            if (!reference.exists(8 * key + entry)) begin
+              reference[8 * key + entry] = rise;
+            end
+          end else if (!reference.exists(8 * key + entry)) begin
+            fail($sformatf("%s: no reference point of its windows to compare with", point_name));
+          end else if (reference[8 * key + entry] < 0.0) begin
+            fail($sformatf("%s: the reference point of its windows sent nothing on port %0d", point_name, port));
+          end else begin
+            compared = against_reference(point_name, port, rise, reference[8 * key + entry]);
+          end
+          text = {text, compared};
+        end else begin
+          bursts_between(port, edge_time(start + ONE_COPY_OPEN_0), edge_time(start + ONE_COPY_CYCLE), found);
+          text = $sformatf("port %0d: %0d bursts", port, found.size());
+          foreach (found[index]) begin
+            fail($sformatf("%s: port %0d sent %0d dibits from %s to %s, although entry %0d has no port this cycle",
+                           point_name, port, found[index].dibits.size(), at_local(found[index].rise, start),
+                           at_local(found[index].fall, start), entry));
+          end
+        end
+        outcome = {outcome, choice(entry == 1, "", "; "), text};
+        counts = $sformatf("%s%sTX_FRAMES[%0d] +%0d", counts, choice(entry == 1, "", ", "), port,
+                           replies[point].tx_frames[port] - replies[point - 1].tx_frames[port]);
+        check_equal($sformatf("%s: TX_FRAMES[%0d] increase", point_name, port),
+                    replies[point].tx_frames[port] - replies[point - 1].tx_frames[port], sent);
+      end
+
+      // Copies left different by the write are repaired in its own cycle,
+      // those of a late write in the next one
+      aborts = 0;
+      for (int index = 0; index < 8; index++) begin
+        aborts += replies[point].tx_aborts[index] - replies[point - 1].tx_aborts[index];
+        check_equal($sformatf("%s: TX_ABORTS[%0d] increase", point_name, index),
+                    replies[point].tx_aborts[index] - replies[point - 1].tx_aborts[index], 0);
+      end
+      repairs = replies[point].vote_repairs - replies[point - 1].vote_repairs;
+      expected_repairs = insert_spoiled[point - 1];
+      if (in_time && insert_masks[point - 1] != 3'b111) begin
+        expected_repairs++;
+      end
+      if (insert_carried[point - 1] && insert_masks[point - 2] != 3'b111) begin
+        expected_repairs++;
+      end
+      expected_alarm = (expected_repairs > 0) ? 9'h100 : 9'h000;
+      $display("BENCH %s: %s; %s, TX_ABORTS +%0d, VOTE_REPAIRS +%0d, ALARM %03h", point_name, outcome, counts, aborts,
+               repairs, replies[point].alarm);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs, expected_repairs);
+      check_equal($sformatf("%s: ALARM bits in the reply", point_name), replies[point].alarm, expected_alarm);
+    end
+
+    // ports 1 and 7 never carry a frame
+    foreach (bursts[1][index]) begin
+      fail($sformatf("port 1 sent %0d dibits at local time %0d", bursts[1][index].dibits.size(),
+                     local_at(bursts[1][index].rise)));
+    end
+    foreach (bursts[7][index]) begin
+      fail($sformatf("port 7 sent %0d dibits at local time %0d", bursts[7][index].dibits.size(),
+                     local_at(bursts[7][index].rise)));
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -3411,6 +3775,7 @@ module edge_cases_tb;
       "empty_copy_repair": watchdog_us = full_sweep ? 8000 : 3000;
       "write_same_value": watchdog_us = full_sweep ? 14000 : 3000;
       "write_one_copy": watchdog_us = full_sweep ? 16000 : 3000;
+      "write_inserts_entry": watchdog_us = full_sweep ? 32000 : 5000;
       default: ;
     endcase
     fork
@@ -3439,6 +3804,7 @@ module edge_cases_tb;
       "reply_behind_frame": test_reply_behind_frame();
       "write_after_start": test_write_after_start();
       "write_one_copy": test_write_one_copy();
+      "write_inserts_entry": test_write_inserts_entry();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
