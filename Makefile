@@ -416,7 +416,7 @@ eco-model: $(ECO_DESIGN)
 # ead538f) for the first six, release 2.1 (commit 319c1ed) for
 # empty_mask_run, release 2.2 (commit 8737595) for
 # write_adds_destination, empty_copy_repair and write_same_value, and
-# release 2.3 (commit c53202e) for write_one_copy.
+# release 2.3 (commit c53202e) for write_one_copy and write_inserts_entry.
 # write_read_ahead and write_ring_slots guard the handling of a write to an
 # entry read ahead and pass on release 2.1, and reply_behind_frame and
 # write_after_start are held to the faults of edge-cases-faults. A time-out or a run that does
@@ -427,7 +427,7 @@ EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending 
   table_write_reset
 EDGE_CASES_2_1 := empty_mask_run
 EDGE_CASES_2_2 := write_adds_destination empty_copy_repair write_same_value
-EDGE_CASES_2_3 := write_one_copy
+EDGE_CASES_2_3 := write_one_copy write_inserts_entry
 .PHONY: edge-cases edge-cases-release-fault
 edge-cases:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json

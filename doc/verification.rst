@@ -861,10 +861,11 @@ release 2.1 (commit 319c1ed) for ``empty_mask_run``, release 2.2
 ``write_one_copy``. ``write_read_ahead``
 and ``write_ring_slots`` guard the handling of a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
-2.1 too, so they show no fault of it. ``reply_behind_frame`` and
-``write_after_start`` show no release's fault. Each fails on a copy of the
-RTL with a one-line fault that no other test caught, and ``make
-edge-cases-faults`` requires that on every row of
+2.1 too, so they show no fault of it. ``write_inserts_entry`` guards the
+insertion of an entry passed over between two queued entries.
+``reply_behind_frame`` and ``write_after_start`` show no release's fault.
+Each fails on a copy of the RTL with a one-line fault that no other test
+caught, and ``make edge-cases-faults`` requires that on every row of
 ``tests/cases/edge_faults/faults.txt``. It refuses the rows of
 ``not_faults.txt`` beside it, an edit that leaves the function as it was
 and one that changes no line. A run that ends in a crash or a
@@ -1013,15 +1014,43 @@ command.
      - Release 2.3: entry 2's frame never left port 4 (TX_FRAMES[4] +0) for
        every write from S+1984 to S+1988, at each mask and L swept. Writes
        up to S+1983, and one that gave copy B port 4 as well, passed
+   * - write_inserts_entry
+     - Entry 0 holds ports 0 and 2 to 5 open and idle, and entries 1 to 5
+       open one a core cycle from S+2000, each in a window that its frame
+       fills exactly. Entry 2 (port 3 to port 4) has an empty mask, and
+       entries 4 and 5 (to ports 0 and 3) are empty in some points. Ten
+       windows of port 7 behind them keep the next cycle's entry 2 unread,
+       so a write meets entry 2 passed over once, between entries 1 and 3.
+       One record writes entry 2 with port 4 at six landings from S+1977
+       to S+1989 (the full sweep every landing from S+1976 to S+1989 at
+       every copy mask) or late at S+1992 (S+1990 to S+1995), and copy B of
+       entry 3 is left different before some cycles. A vote that gains port 4 in time sends entry 2's frame whole
+       on port 4 by its estimated start, one that stays empty sends nothing
+       there, and a late write sends it only in the next cycle. The other
+       frames leave whole by their estimated starts and at most 10 core
+       cycles and a ``ref_clk`` period later than in a point without the
+       write, and the replies' TX_FRAMES, TX_ABORTS, VOTE_REPAIRS (one for
+       each entry with a copy left different) and ALARM bits match.
+     - Release 2.3: entry 3's frame never left port 5 after a write of two
+       copies at S+1985 or S+1989, and the frames of entries 3 to 5 never
+       left after a write of one copy at S+1988 (short sweep)
 
 The runs took 11 to 570 s each in the simulator with the full sweeps, in
 the test command's ``make edge-cases`` on a clean clone of dec6ee7.
 ``write_one_copy`` took 444 s with its full sweep of 69 points and 78 s
 with its short sweep of 6 on the mended engine, and 509 and 518 s with the
-full sweep on the release 2.3 RTL of c53202e, where it fails. An RTL
-simulation cannot show a macro timing violation itself, so the last run
-judges its cause, and no simulation of the kit's SRAM model with timing
-checks on an annotated netlist was run.
+full sweep on the release 2.3 RTL of c53202e, where it fails.
+``write_inserts_entry`` took 954 s with its full sweep of 145 points and
+86 s with its short sweep of 12 on the engine of c2fd601, and 77 s with its
+short sweep on the release 2.3 RTL, where it fails. These times were taken
+with the edge-case simulation script while a layout run shared the machine.
+On the engine before c2fd601 it failed 10 of the 13 points whose write
+reached the table at S+1985, 16 cycles before entry 2 opens. Entry 3, and
+entries 4 and 5 where the point had them, loaded a cycle late, so their
+frames never left, even after some writes of one copy that left entry 2
+empty. An RTL simulation cannot show a macro timing violation itself, so
+``table_write_reset`` judges its cause, and no simulation of the kit's SRAM
+model with timing checks on an annotated netlist was run.
 
 Known gaps
 ==========
@@ -1074,10 +1103,16 @@ These weaknesses of the tests are known and not yet closed.
        judges a configuration write to an entry read ahead, and the locked
        testbench catches all three, so it catches 26 of 30 alone, one above
        the bar of 85%. The locked testbench never writes an entry that the
-       schedule holds read ahead, so other mutants of that logic (a missed
-       ring slot, a missed late write) rest on the edge-case runs
-       ``write_ring_slots``, ``write_read_ahead``,
-       ``write_adds_destination`` and ``write_one_copy``. The edge-case runs
+       schedule holds read ahead, so other mutants of that logic rest on the
+       edge-case runs ``write_ring_slots``, ``write_read_ahead``,
+       ``write_adds_destination``, ``write_one_copy`` and
+       ``write_inserts_entry``. The last rejects an insertion that never
+       happens or goes in ahead of the wrong entry, and a copy disagreement
+       that a write drops from the entries that it inserts, replaces or
+       moves, where the fault holds for every ring slot. The sign-off draw
+       at 3b8d4d2 has four such mutants for one ring slot or position each,
+       and all four survive every run, so the control draw catches 16 of
+       20, above its bar of 14. The edge-case runs
        judge R's load time from the interface's rule, not from the chip, so
        a load of R late by a few cycles at a write in time would show only
        where B does not wait.

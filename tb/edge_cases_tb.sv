@@ -1,6 +1,7 @@
 // Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
-// table writes to entries read ahead, to some copies alone, just ahead of a load and just after a start or a time
-// load, replies that wait for a received frame, RX_ER before the data, core resets during slot-table writes
+// table writes to entries read ahead or passed over between them, to some copies alone, just ahead of a load and just
+// after a start or a time load, replies that wait for a received frame, RX_ER before the data, core resets during
+// slot-table writes
 
 package edge_cases_pkg;
 
@@ -3657,10 +3658,12 @@ module edge_cases_tb;
         send_config(0, records, 0, frame_end);
       end
     end
+    // Every reply has left by now, so a missing one is not waited for long,
+    // and a fault that stops the replies fails the run before the watchdog
     status = new();
     replies.push_back(status);
     for (int number = 0; number < insert_times.size(); number++) begin
-      take_reply(number, 2 * ONE_COPY_CYCLE, status, ONE_COPY_PORT);
+      take_reply(number, (number == 0) ? 2 * ONE_COPY_CYCLE : ONE_COPY_CYCLE / 4, status, ONE_COPY_PORT);
       replies.push_back(status);
     end
 
