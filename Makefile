@@ -418,8 +418,10 @@ eco-model: $(ECO_DESIGN)
 # write_adds_destination, empty_copy_repair and write_same_value, and
 # release 2.3 (commit c53202e) for write_one_copy and write_inserts_entry.
 # write_read_ahead and write_ring_slots guard the handling of a write to an
-# entry read ahead and pass on release 2.1, and reply_behind_frame and
-# write_after_start are held to the faults of edge-cases-faults. A time-out or a run that does
+# entry read ahead and pass on release 2.1, write_ring_inserts guards the
+# insertion of an entry passed over at every ring place and slot and passes
+# on release 2.3, and reply_behind_frame and write_after_start are held to
+# the faults of edge-cases-faults. A time-out or a run that does
 # not build counts as not failed. Both sweep every point by default.
 EDGE_CASES_DIR ?= $(BUILD)/edge_cases
 EDGE_CASES_ARGS ?= +sweep=full

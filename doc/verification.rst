@@ -862,7 +862,9 @@ release 2.1 (commit 319c1ed) for ``empty_mask_run``, release 2.2
 and ``write_ring_slots`` guard the handling of a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
 2.1 too, so they show no fault of it. ``write_inserts_entry`` guards the
-insertion of an entry passed over between two queued entries.
+insertion of an entry passed over between two queued entries, and
+``write_ring_inserts`` guards it at every ring place and slot with a
+disagreeing copy in every slot.
 ``reply_behind_frame`` and ``write_after_start`` show no release's fault.
 Each fails on a copy of the RTL with a one-line fault that no other test
 caught, and ``make edge-cases-faults`` requires that on every row of
@@ -1034,6 +1036,23 @@ command.
      - Release 2.3: entry 3's frame never left port 5 after a write of two
        copies at S+1985 or S+1989, and the frames of entries 3 to 5 never
        left after a write of one copy at S+1988 (short sweep)
+   * - write_ring_inserts
+     - Twelve windows a schedule cycle, 900 cycles apart, and between the
+       last two an empty entry X (port 3 to port 4) that is passed over in
+       the range of entry 12. Entry 10 is the status window. One record
+       gives X port 4 while entry 12 sits 9 or 3 places behind the head (the
+       full sweep every place from 11 down to 0 at twelve points each, so
+       that each place meets every ring slot, and one point of a single copy
+       at each place). Each point that loads X moves the next insertion one
+       ring slot on. Before each reply, copy B of every window is written
+       with another mask. With two or three copies X's frame leaves whole
+       by its estimated start, and with one nothing leaves port 4. In every
+       cycle TX_FRAMES[4] and TX_FRAMES[7] match, nothing is aborted,
+       VOTE_REPAIRS rises by 12 and by one more for each copy of X left
+       different, and the ALARM bits hold bit 8 alone.
+     - None, it passes on the release 2.3 RTL of c53202e. A write that marks
+       a second ring entry for the insertion, takes a write in time as late
+       at one place, or drops the copy disagreement of one slot fails it
 
 The runs took 11 to 570 s each in the simulator with the full sweeps, in
 the test command's ``make edge-cases`` on a clean clone of dec6ee7.
@@ -1042,7 +1061,11 @@ with its short sweep of 6 on the mended engine, and 509 and 518 s with the
 full sweep on the release 2.3 RTL of c53202e, where it fails.
 ``write_inserts_entry`` took 954 s with its full sweep of 145 points and
 86 s with its short sweep of 12 on the engine of c2fd601, and 77 s with its
-short sweep on the release 2.3 RTL, where it fails. These times were taken
+short sweep on the release 2.3 RTL, where it fails. ``write_ring_inserts``
+took 671 s with its full sweep of 156 points and 20 to 35 s with its short
+sweep of 2 on the working tree on top of 7b0cf38, and 629 and 25 s on the
+release 2.3 RTL of c53202e, where both sweeps pass. Its short sweep runs in
+3 to 5 s in the sign-off bench check (Verilator). These times were taken
 with the edge-case simulation script while a layout run shared the machine.
 On the engine before c2fd601 it failed 10 of the 13 points whose write
 reached the table at S+1985, 16 cycles before entry 2 opens. Entry 3, and
@@ -1105,14 +1128,27 @@ These weaknesses of the tests are known and not yet closed.
        the bar of 85%. The locked testbench never writes an entry that the
        schedule holds read ahead, so other mutants of that logic rest on the
        edge-case runs ``write_ring_slots``, ``write_read_ahead``,
-       ``write_adds_destination``, ``write_one_copy`` and
-       ``write_inserts_entry``. The last rejects an insertion that never
-       happens or goes in ahead of the wrong entry, and a copy disagreement
-       that a write drops from the entries that it inserts, replaces or
-       moves, where the fault holds for every ring slot. The sign-off draw
-       at 3b8d4d2 has four such mutants for one ring slot or position each,
-       and all four survive every run, so the control draw catches 16 of
-       20, above its bar of 14. The edge-case runs
+       ``write_adds_destination``, ``write_one_copy``,
+       ``write_inserts_entry`` and ``write_ring_inserts``.
+       ``write_inserts_entry`` rejects an insertion that never happens or
+       goes in ahead of the wrong entry, and a copy disagreement that a
+       write drops from the entries that it inserts, replaces or moves,
+       where the fault holds for every ring slot. ``write_ring_inserts``
+       rejects the same faults in one ring slot or place alone. The sign-off
+       draw at 3b8d4d2 has four such mutants that survived every run before
+       it, and it catches three of them: a write that marks place 3 for an
+       insertion and slot 2 as well, a write in time at place 9 taken as
+       late, and a write or read that clears the copy disagreement of the
+       entry in slot 8. The fourth lets a patch of slot 5 clear the slot's
+       disagreement mask in a cycle in which an arrival, an insertion or a
+       replacement loads it. A patch needs a cycle with no arrival and no
+       read of a written entry on its way, and an insertion or a replacement
+       comes only with that read, so the two never meet and no input at the
+       pads can show the mutant. The sign-off check could not try it for
+       equivalence, because its prover cannot model the design. The mutants
+       check on the working tree on top of 7b0cf38 catches 26 of 30 in the
+       whole draw and 19 of 20 in the control draw (bars 85% and 70%), with
+       that mutant the only survivor of the control draw. The edge-case runs
        judge R's load time from the interface's rule, not from the chip, so
        a load of R late by a few cycles at a write in time would show only
        where B does not wait.

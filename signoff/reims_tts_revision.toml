@@ -24,8 +24,9 @@ plusargs = ["+test=window_open", "+test=counter_clear", "+test=time_load", "+tes
 # Closes that meet a frame waiting in a transmit FIFO, cut multicast frames,
 # RX_ER before the data, slot-table macro inputs at a core reset, empty-mask
 # entries behind a fitted frame, table writes to entries read ahead, to some
-# copies alone, to an entry passed over between queued ones and just after a
-# start or a time load, and a reply that waits for a received frame
+# copies alone, to an entry passed over between queued ones (at every ring
+# place and slot too) and just after a start or a time load, and a reply that
+# waits for a received frame
 [[extra_bench]]
 top = "edge_cases_tb"
 files = ["tb/reims_tts_tb_pkg.sv", "tb/edge_cases_tb.sv"]
@@ -34,7 +35,7 @@ plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut
             "+test=empty_mask_run", "+test=write_read_ahead", "+test=write_ring_slots",
             "+test=write_adds_destination", "+test=empty_copy_repair", "+test=write_same_value",
             "+test=reply_behind_frame", "+test=write_after_start", "+test=write_one_copy",
-            "+test=write_inserts_entry"]
+            "+test=write_inserts_entry", "+test=write_ring_inserts"]
 
 [frozen]
 start = "build/route/reims_tts.odb"

@@ -3765,6 +3765,304 @@ module edge_cases_tb;
     end
   endtask
 
+  // Table writes that insert an entry at each ring position
+  //
+  // Twelve windows a cycle, RING_SPACING apart, and between the last two an
+  // empty entry X (entry 11, port 3 to port 4) that the engine passes over.
+  // Entry 10 is the status window of port 7, and the others are windows of
+  // port 1 to port 2 that carry nothing. The ring holds the twelve windows
+  // and nothing else, so X is passed over in the range of entry 12, and
+  // entry 12 sits p places behind the head from the load of entry 10 - p
+  // to the next load.
+  //
+  // In each point one record on port 6 gives X port 4 in some copies while
+  // entry 12 sits a given number of places behind the head. With two or
+  // three copies X must be inserted ahead of entry 12 and its frame leave
+  // whole by its estimated start. With one copy X stays passed over and the
+  // copy is repaired. A request on port 0 sets X empty again once it has
+  // loaded, before the next cycle's X is read. Every load moves the head by
+  // one, so a point that loads X moves the ring slot of the next insertion
+  // on by one.
+  //
+  // X's window stays open long after its frame, and the next point's frame
+  // is stored inside it, so that a second load of X sends that frame early.
+  //
+  // Before each cycle's reply, copy B of every window is written with
+  // another mask, so each window holds a disagreeing copy in every slot as
+  // the other writes land, as X moves it on and as it is read again, and
+  // each load must repair it.
+  localparam int RING_INSERT_WINDOWS = 12;
+  localparam int RING_INSERT_X = 11;
+  localparam int RING_INSERT_STATUS = 10;
+  localparam int RING_INSERT_OPEN = 9850;
+  localparam int RING_INSERT_LENGTH = 1800;
+  localparam int RING_INSERT_FRAME = 72;
+  localparam int RING_INSERT_STATUS_LENGTH = 1400;
+  localparam int RING_INSERT_SPOIL_END = 5250;
+  localparam int RING_INSERT_REPLY_BUILT = 5600;
+  localparam int RING_INSERT_RESTORE_END = 10050;
+  localparam int RING_INSERT_STORE_AT = 10150;
+  localparam int RING_INSERT_SETTLE_AT = 10250;
+
+  // A write lands this long after the load of the entry ahead of the head
+  // it is meant for, and one for 11 places lands in the cycle before.
+  localparam int RING_INSERT_AFTER_LOAD = 100;
+  localparam int RING_INSERT_LAST_PLACE_AT = RING_CYCLE - 400;
+  localparam int RING_INSERT_PLACE_LEAD = 1500;
+
+  // Points
+  int ring_insert_places[$];
+  logic [2:0] ring_insert_masks[$];
+
+  // table index of window n
+  function automatic int ring_insert_index(int window);
+    return (window < RING_INSERT_X) ? window : window + 1;
+  endfunction
+
+  function automatic logic [63:0] ring_insert_window(int window, bit spoiled);
+    if (window == RING_INSERT_STATUS) begin
+      return frame_tools::slot_entry(ring_open(window), RING_INSERT_STATUS_LENGTH, 0, spoiled ? 8'h40 : 8'h80, 0,
+                                     REPLY_ID);
+    end
+    return frame_tools::slot_entry(ring_open(window), 100, 1, spoiled ? 8'h08 : 8'h04,
+                                   window == RING_INSERT_WINDOWS - 1, 1);
+  endfunction
+
+  function automatic logic [63:0] ring_insert_x(bit present);
+    return frame_tools::slot_entry(RING_INSERT_OPEN, RING_INSERT_LENGTH, 3, present ? 8'h10 : 8'h00, 0, RING_ID_A);
+  endfunction
+
+  function automatic bit ring_insert_sends(int point);
+    return point >= 1 && point <= ring_insert_places.size() && $countones(ring_insert_masks[point - 1]) >= 2;
+  endfunction
+
+  // landing of point's write, from the start of its own cycle
+  function automatic longint ring_insert_landing(int point);
+    int place;
+    place = ring_insert_places[point - 1];
+    if (place == RING_DEPTH - 1) begin
+      return RING_INSERT_LAST_PLACE_AT - RING_CYCLE;
+    end
+    return ring_open(RING_INSERT_WINDOWS - 2 - place) + RING_INSERT_AFTER_LOAD;
+  endfunction
+
+  task automatic ring_insert_queue_at(int port, bytes_t frame, longint end_at);
+    fork
+      automatic int to = port;
+      automatic bytes_t data = frame;
+      automatic longint at = end_at - wire_cycles(frame.size());
+      begin
+        wait_local(at);
+        void'(queue_bytes(to, data));
+      end
+    join_none
+  endtask
+
+  task automatic ring_insert_place(int point, longint start, ref longint landed[$]);
+    bytes_t record;
+    longint seen;
+    logic [2:0] copies;
+    copies = ring_insert_masks[point - 1];
+    record.delete();
+    frame_tools::add_record(record, KIND_ENTRY, (copies == 3'b111) ? 0 : copies, RING_INSERT_X, ring_insert_x(1));
+
+    // the placement looks for a frame start only so far ahead
+    wait_local(start + ring_insert_landing(point) - RING_INSERT_PLACE_LEAD);
+    place_write(ONE_COPY_PORT, record, RING_INSERT_X, start + ring_insert_landing(point), seen, copies);
+    landed[point] = seen;
+  endtask
+
+  task automatic test_write_ring_inserts();
+    logic [2:0] insert_masks[4] = '{3'b111, 3'b011, 3'b101, 3'b110};
+    logic [2:0] single_masks[3] = '{3'b001, 3'b010, 3'b100};
+    int short_places[2] = '{9, 3};
+    bytes_t records;
+    bytes_t spoil_frame;
+    bytes_t restore_frame;
+    bytes_t frames[int];
+    longint landed[$];
+    longint restored[$];
+    status_t replies[$];
+    status_t status;
+    int expected_repairs[$];
+    int loads_x;
+    int slot;
+    int points;
+    int repairs;
+    int aborts;
+    int sent;
+    int interval;
+    longint frame_end;
+    longint ready;
+    longint first_cycle;
+    longint start;
+    longint landing;
+    burst_t found[$];
+    string point_name;
+    string outcome;
+
+    // points: places behind the head, and copies written
+    if (full_sweep) begin
+      for (int place = RING_DEPTH - 1; place >= 0; place--) begin
+        for (int turn = 0; turn < RING_DEPTH; turn++) begin
+          ring_insert_places.push_back(place);
+          ring_insert_masks.push_back(insert_masks[(place + turn) % 4]);
+        end
+        ring_insert_places.push_back(place);
+        ring_insert_masks.push_back(single_masks[place % 3]);
+      end
+    end else begin
+      foreach (short_places[index]) begin
+        ring_insert_places.push_back(short_places[index]);
+        ring_insert_masks.push_back(insert_masks[index]);
+      end
+    end
+    points = ring_insert_places.size();
+    for (int point = 0; point <= points + 1; point++) begin
+      landed.push_back(-1);
+      restored.push_back(-1);
+      expected_repairs.push_back(RING_INSERT_WINDOWS);
+    end
+
+    // A repair of X comes at its load, or for one copy when the write's read
+    // returns, which may be before the reply of its own cycle is built.
+    for (int point = 1; point <= points; point++) begin
+      if (ring_insert_sends(point)) begin
+        expected_repairs[point] += (ring_insert_masks[point - 1] != 3'b111);
+      end else begin
+        expected_repairs[point - (ring_insert_landing(point) < RING_INSERT_REPLY_BUILT)]++;
+      end
+    end
+
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(ONE_COPY_PORT);
+
+    // table and the start
+    records.delete();
+    for (int window = 0; window < RING_INSERT_WINDOWS; window++) begin
+      frame_tools::add_record(records, KIND_ENTRY, 0, ring_insert_index(window), ring_insert_window(window, 0));
+    end
+    frame_tools::add_record(records, KIND_ENTRY, 0, RING_INSERT_X, ring_insert_x(0));
+    add_register(records, REG_CYCLE_LENGTH, RING_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
+
+    // requests of every cycle
+    records.delete();
+    for (int window = 0; window < RING_INSERT_WINDOWS; window++) begin
+      frame_tools::add_record(records, KIND_ENTRY, 3'b010, ring_insert_index(window), ring_insert_window(window, 1));
+    end
+    spoil_frame = frame_tools::config_frame(records, 1, REQUEST_SA);
+    records.delete();
+    frame_tools::add_record(records, KIND_ENTRY, 0, RING_INSERT_X, ring_insert_x(0));
+    add_register(records, REG_ALARM_CLEAR, 9'h1FF);
+    restore_frame = frame_tools::config_frame(records, 0, REQUEST_SA);
+
+    ready = local_at($realtime) + wire_cycles(spoil_frame.size()) + RING_SPACING;
+    first_cycle = 1;
+    while (first_cycle * RING_CYCLE < ready) begin
+      first_cycle++;
+    end
+
+    // Cycle n carries point n. Cycle 0 leads in and cycle points + 1 only
+    // takes the last counts.
+    for (int step = 0; step <= points + 1; step++) begin
+      start = (first_cycle + step) * RING_CYCLE;
+      ring_insert_queue_at(0, spoil_frame, start + RING_INSERT_SPOIL_END);
+      if (step <= points) begin
+        ring_insert_queue_at(0, restore_frame, start + RING_INSERT_RESTORE_END);
+      end
+      if (ring_insert_sends(step + 1)) begin
+        frames[step + 1] = frame_tools::data_frame(3, RING_ID_A, step + 1, RING_INSERT_FRAME);
+        ring_insert_queue_at(3, frames[step + 1], start + RING_INSERT_STORE_AT + wire_cycles(RING_INSERT_FRAME));
+      end
+      if (step >= 1 && step <= points && ring_insert_landing(step) > 0) begin
+        ring_insert_place(step, start, landed);
+      end
+
+      // X set empty after its load, and the next point's write when it
+      // lands in this cycle
+      wait_local(start + RING_INSERT_SETTLE_AT);
+      if (step <= points) begin
+        restored[step] = table_write_at(RING_INSERT_X, start + RING_INSERT_OPEN + 1);
+      end
+      if (step + 1 <= points && ring_insert_landing(step + 1) < 0) begin
+        ring_insert_place(step + 1, start + RING_CYCLE, landed);
+      end
+    end
+    wait_local((first_cycle + points + 2) * RING_CYCLE);
+    for (int number = 0; number <= points + 1; number++) begin
+      take_reply(number, RING_CYCLE / 4, status);
+      replies.push_back(status);
+    end
+
+    // the interval from each cycle's reply to the next
+    loads_x = 0;
+    for (int point = 0; point <= points; point++) begin
+      start = (first_cycle + point) * RING_CYCLE;
+      if (point == 0) begin
+        point_name = "lead-in cycle";
+      end else begin
+        slot = (loads_x + RING_DEPTH - 1) % RING_DEPTH;
+        point_name = $sformatf("point %0d (X written with port 4 in %s, entry 12 %0d places behind the head, ring slot %0d",
+                               point, choice(ring_insert_masks[point - 1] == 3'b111, "all three copies",
+                                             copy_names(ring_insert_masks[point - 1])),
+                               ring_insert_places[point - 1], slot);
+        landing = start + ring_insert_landing(point);
+        point_name = $sformatf("%s, at S%s%0d)", point_name, choice(landing < start, "-", "+"),
+                               (landing < start) ? start - landing : landing - start);
+        if (landed[point] != landing) begin
+          fail($sformatf("%s: the write reached the slot table at S+%0d, not at S+%0d", point_name,
+                         landed[point] - start, landing - start));
+        end
+      end
+      if (restored[point] <= start + RING_INSERT_OPEN || restored[point] > start + ring_open(RING_INSERT_WINDOWS - 1)) begin
+        fail($sformatf("%s: X was set empty at S+%0d, not between its load and the read of the next cycle's X",
+                       point_name, restored[point] - start));
+      end
+
+      // X on port 4
+      if (ring_insert_sends(point)) begin
+        void'(window_rise(point_name, start, 4, RING_INSERT_OPEN, RING_INSERT_LENGTH, frames[point], outcome));
+        loads_x++;
+      end else begin
+        bursts_between(4, edge_time(start), edge_time(start + RING_CYCLE), found);
+        outcome = $sformatf("port 4: %0d bursts", found.size());
+        foreach (found[index]) begin
+          fail($sformatf("%s: port 4 sent %0d dibits from %s to %s, although X has no port this cycle", point_name,
+                         found[index].dibits.size(), at_local(found[index].rise, start),
+                         at_local(found[index].fall, start)));
+        end
+      end
+
+      // counts
+      sent = replies[point + 1].tx_frames[4] - replies[point].tx_frames[4];
+      repairs = replies[point + 1].vote_repairs - replies[point].vote_repairs;
+      aborts = 0;
+      for (int port = 0; port < 8; port++) begin
+        aborts += replies[point + 1].tx_aborts[port] - replies[point].tx_aborts[port];
+        check_equal($sformatf("%s: TX_ABORTS[%0d] increase", point_name, port),
+                    replies[point + 1].tx_aborts[port] - replies[point].tx_aborts[port], 0);
+      end
+      $display("BENCH %s: %s; TX_FRAMES[4] +%0d, TX_FRAMES[7] +%0d, TX_ABORTS +%0d, VOTE_REPAIRS +%0d, ALARM %03h",
+               point_name, outcome, sent, replies[point + 1].tx_frames[7] - replies[point].tx_frames[7], aborts,
+               repairs, replies[point + 1].alarm);
+      check_equal($sformatf("%s: TX_FRAMES[4] increase", point_name), sent, ring_insert_sends(point));
+      check_equal($sformatf("%s: TX_FRAMES[7] increase", point_name),
+                  replies[point + 1].tx_frames[7] - replies[point].tx_frames[7], 1);
+      check_equal($sformatf("%s: VOTE_REPAIRS increase", point_name), repairs, expected_repairs[point]);
+      check_equal($sformatf("%s: ALARM bits in the reply", point_name), replies[point + 1].alarm, 9'h100);
+    end
+
+    // port 2 never carries a frame
+    foreach (bursts[2][index]) begin
+      fail($sformatf("port 2 sent %0d dibits at local time %0d", bursts[2][index].dibits.size(),
+                     local_at(bursts[2][index].rise)));
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -3779,6 +4077,7 @@ module edge_cases_tb;
       "write_same_value": watchdog_us = full_sweep ? 14000 : 3000;
       "write_one_copy": watchdog_us = full_sweep ? 16000 : 3000;
       "write_inserts_entry": watchdog_us = full_sweep ? 32000 : 5000;
+      "write_ring_inserts": watchdog_us = full_sweep ? 20000 : 1500;
       default: ;
     endcase
     fork
@@ -3808,6 +4107,7 @@ module edge_cases_tb;
       "write_after_start": test_write_after_start();
       "write_one_copy": test_write_one_copy();
       "write_inserts_entry": test_write_inserts_entry();
+      "write_ring_inserts": test_write_ring_inserts();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
