@@ -136,6 +136,10 @@ set capture_setup_margin 0.8
 
 # Routing
 set route_setup_margin 0.1
+# Slew at a clock leaf's pins at the slow corner after a leaf swap. Sign-off
+# holds clock pins to 150 ps at the typical corner, which the slow corner
+# reads about 1.3 times slower.
+set clock_leaf_slew 0.19
 # percent below Liberty's slew and capacitance limits
 set route_slew_margin 20
 set antenna_cell sg13g2_antennanp
