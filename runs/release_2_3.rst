@@ -1,16 +1,18 @@
 Release 2.3: configuration writes and empty entries no longer defeat the close flags
 =====================================================================================
 
-Release 2.3 is release 2.2's chip with two design faults mended, both in
-the close flags that the schedule engine raises ahead of a load. The
-edge-case testbench has three runs for them that fail on the release 2.2
-RTL and pass on the new one (``write_adds_destination``,
-``empty_copy_repair`` and ``write_same_value``, verification plan,
-Edge-case testbench). The locked testbench, the clock-gating testbench, the
-pinout, the pad ring, the die and the flow are release 2.2's. The layout is
-built again from the RTL, and the revision stage stamps design revision
-0x23 on its routed database. Both sign-off configurations keep the locked
-limits and the power goal of at most 50 mW.
+Release 2.3 is release 2.2's chip with the design faults of its close flags
+mended. Two were faults of release 2.2. The third was in the engine of the
+first release 2.3 RTL (c53202e), whose release run never finished, and
+release 2.2 shares its cause. The edge-case testbench has runs that fail on
+the RTL of each fault and pass on the new one (``write_adds_destination``,
+``empty_copy_repair`` and ``write_same_value`` on release 2.2,
+``write_one_copy`` on c53202e, verification plan, Edge-case testbench). The
+locked testbench, the clock-gating testbench, the pinout, the pad ring, the
+die and the flow are release 2.2's. The layout is built again from the RTL,
+and the revision stage stamps design revision 0x23 on its routed database.
+Both sign-off configurations keep the locked limits and the power goal of
+at most 50 mW.
 
 The faults
 ----------
@@ -90,6 +92,68 @@ words beyond it, whose unknown values stopped the four-state simulation on
 the load gate's assertion. The run now writes the new last entry first, as
 the interface now asks of software, and still fails on release 2.1.
 
+A write that moved the entries behind it
+----------------------------------------
+
+The engine of c53202e patched a queued entry in place only for a write of
+all three copies that kept the last flag. Any other write to an entry read
+ahead, one or two copies or a changed last flag, dropped everything read
+from that entry on and read it again one entry a cycle. Each entry read
+again was flagged only when its read returned, and its load waited for the
+11-cycle hold, so an unchanged entry that fell due within about 12 cycles
+loaded late. In ``write_one_copy`` one record writes copy A of entry 1 with
+its own value at S+1988, and entry 2's frame, in a window that it fills
+exactly, missed its slot:
+
+::
+
+  BENCH FAIL at 1482.533 us: point 3 (entry 1 copy A written at S+1988 with its own value, 84-byte frame from port 3): 0 whole frames of 84 bytes left port 4 in the window from S+2001, expected 1
+  BENCH point 3 (...): port 2: TX_EN from S+2022 to S+3052, 22.0 core cycles after the load at S+2001, +0.0 against the reference; port 4: TX_EN never rose; TX_FRAMES[2] +1, TX_FRAMES[4] +0, TX_ABORTS +0, VOTE_REPAIRS +0, ALARM 000
+
+Every write from S+1984 to S+1988 failed in the full sweep, at each copy
+mask and frame length. The engine now reads the written entry alone once
+more, ahead of the stream, and has it back 4 core cycles after the write
+(``rtl/sched_engine.sv``, 83e40f5). At the write it marks what it touches:
+queued copies of the entry turn stale and do not load, the queued entry
+whose passed-over range holds the address is marked for an insertion, and
+a read of that address still on its way marks the entry when it arrives.
+On the return the stale copies take the new vote in place, an entry passed
+over that the vote gives a destination is inserted before the marked entry
+with the entries behind it moved one slot on with their flags, and an empty
+vote leaves it passed over and has its copies repaired. Only a changed last
+flag cuts the ring after the entry. The core holds the next configuration
+write until the read is back. On the new RTL the same point reads
+
+::
+
+  BENCH point 3 (entry 1 copy A written at S+1988 with its own value, 84-byte frame from port 3): port 2: TX_EN from S+2022 to S+3052, 22.0 core cycles after the load at S+2001, +0.0 against the reference; port 4: TX_EN from S+2022 to S+2868, 21.0 core cycles after the load at S+2002, +0.0 against the reference; TX_FRAMES[2] +1, TX_FRAMES[4] +1, TX_ABORTS +0, VOTE_REPAIRS +0, ALARM 000
+
+The sign-off mutants check on the first form of the new engine caught 26 of 30 and 16 of 20 in
+control, and all four control survivors were in the new write handling:
+insertion marks counted late, marks on every slot, and the copy
+disagreement of arrivals and of other entries at a write. No run wrote an
+entry passed over between two queued entries. The run
+``write_inserts_entry`` does (verification plan, Edge-case testbench). On
+the engine of 582246d it found a cycle lost: an entry inserted where the
+candidate check stood, already due within 12 cycles, took the next
+cycle's check, so the unchanged entry due one cycle after it was flagged
+and loaded a cycle late and its fitted frame stayed behind:
+
+::
+
+  BENCH FAIL at 2355.593 us: point 10 (...S+1985, in time, copy B of entry 3 different): 0 whole frames of 92 bytes left port 5 in the window from S+2002, expected 1
+
+Such an entry is now flagged at its insertion (c2fd601). A reading of the
+code before that found a second case, an arrival of the written entry in
+the write's own cycle, which was read before the write and kept the old
+value; it is now marked at once (582246d). The test command through the CI
+script on a clean clone of 3b8d4d2 (RTL of c2fd601) passed 39 of 39 steps
+in 91 minutes, among them every edge-case run with its full sweep, the
+locked testbench with the RTL's assertions and the placed netlist's proof
+against the RTL. ``write_ring_inserts`` (03a79a8) then put the insertion
+in every ring slot and position, and the mutants check on that tree caught
+26 of 30 and 19 of 20 in control.
+
 Runs to the release
 -------------------
 
@@ -127,3 +191,45 @@ floorplan check passing, and the outline check failing: cells and SRAMs
 filled 59.1% of the core, outside the check's band of 55% -1/+4 points
 (release 2.2: 58.0%). That miss stands until a release run of release 2.3
 finishes, and no other figure of that run is stated.
+
+Release run of 3b8d4d2
+----------------------
+
+Two earlier starts were stopped: one at 582246d and e447110 when the engine
+changed, and one at c2fd601 whose floorplan at 55.5% gave 556 rows and a
+2862 um die (8.19 mm2, over the goal), with func setup -0.027 ns and 15
+tracks of global-route overflow. At 55.7% (272c029) ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of 3b8d4d2 gave the core of
+2098.08 x 2097.90 um and the die of 2859 um, placement at 57.3% of the core,
+global route with 5 tracks over capacity on 5 gcell edges, and 0 router
+markers. The outline check read 59.4%, within its band of 55.7% -1/+4.
+The release's sign-off run took 2 h 30 min beside the other work:
+
+::
+
+  FAIL  slack        55 of 57 items passed, 942 s
+        fail setup/func/slow_1p08V_125C: -0.005619 ns (at least 0), u_core.u_sched.head_index[1]$_SDFFE_PP0P_/Q to u_core.u_sched.soon_wraps[1]$_DFF_PN0_/D; 1 of 14459 endpoints miss
+  PASS  lvs          24 of 24 items passed, 3093 s
+  PASS  power        4 of 4 items passed, 3986 s
+  PASS  mutants      2 of 2 items passed, 6307 s
+  PASS  drc          3 of 3 items passed, 9539 s
+  figures: bench_tx_mbps=603 synth_cells=66659 die_area_um2=8.1739e+06 ... power_mw=40.564 period_ns=8.7 setup_slack_ns=-0.005619 hold_slack_ns=0.096795
+  SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The missing path runs 65 cells deep through the insertion's flag count,
+from a register behind the fetch clock gate, whose clock arrives 0.44 ns
+after that of its ungated capture register. The routed repair stopped at
+it (RSZ-0062), and with more area allowed it found nothing either. The
+stamp's sign-off run started at 06:35 and had not finished when this record
+was written, so no figure of the stamped layout is stated.
+
+A trial of a clock-leaf ECO on the routed database of this run
+(``flow/eco_clock_leaf.tcl`` and ``flow/eco_clock_leaf_route.tcl``, outside
+``make signoff``) swapped the capture register's leaf driver
+``clkbuf_leaf_8_core_clk_root_g128`` from inv_8 to inv_2. The router routed
+the change with 0 markers, and the routed timing read setup +0.087 ns (func
+and capture, slow) with the least hold unchanged in every mode and corner
+(0.097 ns fast). With inv_1 the sign-off ``slack`` check passed 57 of 57,
+but ``clocks`` failed on the leaf's slew (165 ps at the typical corner
+against 150), which the slew bar of the script now keeps out. The swap with
+inv_2 was not signed off.

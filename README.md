@@ -23,21 +23,19 @@ the core's edges and the logic between them.
 
 ## Release 2.3
 
-Release 2.3 is the main line: its RTL is that of commit c53202e. It is
-release 2.2's chip with two design faults
-mended (`runs/release_2_3.rst`):
+Release 2.3 is the main line: its RTL is that of commit c2fd601. It is
+release 2.2's chip with the design faults of its close flags mended
+(`runs/release_2_3.rst`):
 
 * A destination was flagged ahead of a load only when the queued entry that
   named it was checked, and a configuration write to an entry read ahead
   dropped the whole queue, so an entry that the write gave a destination
   shortly before its open time was flagged too late. A frame waiting in
   that port's transmit FIFO began just before or after the reload and was
-  cut. The engine now patches the queued entry, keeps an entry passed over
-  that stays empty, or reads again from the written entry alone, and flags
-  the written destinations at once. A write that lands less than 12 core
-  cycles before the entry's open time, too late for the hold to cross the
-  transmitter's synchronizer, leaves that cycle's load as the engine read
-  it, and the new value counts from the next cycle.
+  cut. The written destinations are now flagged at once. A write that
+  lands less than 12 core cycles before the entry's open time, too late for
+  the hold to cross the transmitter's synchronizer, leaves that cycle's
+  load as the engine read it, and the new value counts from the next cycle.
 * Empty entries with a copy to repair took ring places, load cycles and
   table reads, and after a write the engine read again from its last load,
   so it fell behind; it then flagged every destination and the mover held
@@ -46,28 +44,52 @@ mended (`runs/release_2_3.rst`):
   of every destination are gone: a load instead waits until each of its
   destinations has been held, or shown a closed window, for the 11 cycles
   before it, which only an entry that the engine reads too late can miss.
+* A write that the engine could not patch in place (one or two copies, or
+  a changed last flag) dropped every entry read after the written one and
+  read them again, so an unchanged entry that fell due within about 12
+  cycles waited for its hold and loaded late, and its fitted frame missed
+  its slot. The engine now reads the written entry alone once more and puts
+  the new vote in its place, or inserts an entry passed over that the vote
+  gives a destination. Every other entry keeps its place, its flag and its
+  load, and the next configuration write waits the 4 core cycles until that
+  read is back. Only a changed last flag drops what follows the entry.
 
 The edge-case runs `write_adds_destination`, `empty_copy_repair` and
-`write_same_value` fail on the release 2.2 RTL and pass now
-(`tb/edge_cases_tb.sv`). The interface (`doc/interface.rst`) states what is
-now true of writes to entries read ahead, of repairs and of the closes ahead
-of the transmitter, and the specification the design. The locked testbench
-and the clock-gating testbench pass unchanged. The layout is built again
-from the RTL by the same flow, with the floorplan's utilization raised from
-54.1% to 55.0% so that the 3,700 more cells keep the core, die and pad ring
-of releases 2.0 to 2.2, and the revision stage stamps design revision 0x23
-on its routed database.
+`write_same_value` fail on the release 2.2 RTL, `write_one_copy` fails on
+the first release 2.3 RTL (commit c53202e), and all pass now, with
+`write_inserts_entry` for the insertion (`tb/edge_cases_tb.sv`). The
+interface (`doc/interface.rst`) states what is now true of writes to
+entries read ahead, of repairs and of the closes ahead of the transmitter,
+and the specification the design. The locked testbench and the
+clock-gating testbench pass unchanged. The layout is built again from the
+RTL by the same flow, with the floorplan's utilization raised from 54.1% to
+55.7% so that the 6,200 more cells keep the core, die and pad ring of
+releases 2.0 to 2.2, and the revision stage stamps design revision 0x23 on
+its routed database.
 
 The release run of release 2.3, `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of c53202e from an empty build folder, did not finish, because
-the machine it ran on was replaced while it ran, so no figure of release
-2.3's layout is stated here. The
-last layout that a release run finished is release 2.2's, at commit
-2fc279a, whose figures follow. A layout of the release 2.3 engine before
-its last change (commit c957f92, built with `make export-db`) ended global
-routing with 10 tracks over capacity on 10 gcell edges and the routed
-repair rounds at func setup +0.689 ns and hold +0.059 ns
-(`runs/release_2_3.rst`).
+clean clone of 3b8d4d2 from an empty build folder, built the layout and the
+stamp and signed off the release's own layout. It did not sign it off:
+
+    SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+One endpoint misses setup by 0.0056 ns at the slow corner in the func and
+capture modes, from `u_core.u_sched.head_index[1]` to
+`u_core.u_sched.soon_wraps[1]`, a deep path of the new insertion logic
+launched behind the fetch clock gate; the routed repair could not close it
+by sizing. Every other check passed, among them DRC 3 of 3, LVS 24 of 24,
+power 40.56 mW against the goal of 50 mW, hold +0.097 ns, mutants, goals,
+clocks and the own checks (outline 59.4% within its band of 55.7% -1/+4,
+clock check, scan, capture and reset simulations). The stamp's sign-off run
+started at 06:35 and had not finished when this was written, so the stamped
+layout is not signed off. A trial of a clock-leaf ECO on that routed layout
+(`flow/eco_clock_leaf.tcl`, `flow/eco_clock_leaf_route.tcl`, not yet part of
+`make signoff`) weakens one leaf inverter and gives +0.087 ns there, with
+hold unchanged (`runs/release_2_3.rst`). The last layout that a release run
+signed off as OPEN with only the `tool:` row is release 2.2's, at commit
+2fc279a, whose figures follow.
+
+![Routed layout of release 2.3 before fill (release run of commit 3b8d4d2)](runs/layout.png)
 
 ## Release 2.2
 
@@ -219,7 +241,7 @@ during shift.
 Open, and listed with their figures in `signoff/pending` or the records:
 
 * The square core at 52% utilization: release 2.2 keeps release 2.0's core
-  at 54.1% and release 2.3 at 55.0%, because 52% would need a die over the
+  at 54.1% and release 2.3 at 55.7%, because 52% would need a die over the
   die-area goal.
 * Global route ends with 5 tracks over capacity on 4 gcell edges, which
   detailed routing resolves without a marker.
@@ -227,18 +249,17 @@ Open, and listed with their figures in `signoff/pending` or the records:
   against the project's margin of one point.
 * Least hold is +0.064 ns at the fast corner, on a slot-table rewrite into
   an SRAM (release 2.1: +0.093 ns).
-* Release 2.3's release run did not finish, so its layout figures are
-  open (release 2.2's figures are in the tables).
-* In that run's log, before it ended, the outline check failed on the
-  routed release 2.3 layout: cells and SRAMs fill 59.1% of the core,
-  outside the band of 55% -1/+4 points around the floorplan's utilization
-  (`runs/release_2_3.rst`, The release run).
-* Where the schedule engine reads an entry less than 12 cycles before it
-  falls due (more entries falling due than core cycles pass, or just after
-  a configuration write makes it read again), that entry loads up to 11
-  core cycles late, and a configuration write that lands less than 12
-  cycles before an entry's open time counts only from the next schedule
-  cycle (interface, Schedule cycle and Concurrent requests). Software
+* Release 2.3's layout misses setup by 0.0056 ns on one endpoint (sign-off
+  `slack` 55 of 57), and its stamp's sign-off run did not finish in the
+  release run of 3b8d4d2; the clock-leaf ECO that closes it in a trial is
+  not yet part of the flow (`runs/release_2_3.rst`).
+* Where more entries fall due than core cycles pass, the schedule engine
+  can read an entry less than 12 cycles before it falls due, and that entry
+  loads up to 11 core cycles late. A configuration write that lands less
+  than 12 cycles before an entry's open time counts only from the next
+  schedule cycle, and the entry that a write changes loads late only where
+  rewrites of disagreeing copies hold its read once more back past its
+  flag time (interface, Schedule cycle and Concurrent requests). Software
   moving the end of the table while the schedule runs must write the new
   last entry first. The edge-case runs take an entry's load time from the
   interface's rule rather than from the chip.
@@ -257,8 +278,9 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * 8 of 40 sampled mutants of release 2.0's gate enables survive both
   testbenches (`make gate-mutants` at ead538f; `runs/release_2_0.rst`,
   Gate-enable mutants). Each needs a run that meets its case.
-* The sign-off mutants check catches 26 of 30, one above its bar, and 20
-  of 20 in control (the test command's function check at c53202e); the
+* The sign-off mutants check catches 26 of 30, one above its bar, and 19
+  of 20 in control (at 03a79a8; one survivor of the write handling cannot
+  be shown at the pins, `doc/verification.rst`, Known gaps); the
   locked testbench alone catches all 26, three of them in the engine's
   handling of configuration writes. Other mutants of that logic rest on
   the edge-case runs, since the locked testbench never writes an entry
