@@ -1066,8 +1066,10 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Slot-table copies: configuration write, rewrite, schedule read
      - Served in that order, one access to each copy a cycle. A
        configuration write waits while the schedule reads again an entry
-       that the write before it changed (below), which takes 4 core cycles
-       unless rewrites hold the read back.
+       that the write before it changed (below). That takes 4 core cycles,
+       and one more for each further schedule cycle of the entry that the
+       schedule holds ahead, so it ends before the next record at the
+       records' pace unless rewrites hold the reads back.
    * - Configuration write and rewrite of the same entry
      - The write wins. It cancels a pending rewrite of that entry and any
        rewrite computed from a read made before it. Afterwards every copy

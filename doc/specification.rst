@@ -320,15 +320,26 @@ flight marks the entry when it arrives. A stale entry does not load. When
 the read returns, the stale entries take the new vote in place. Where the
 vote gives an entry passed over a destination or a last flag, it is
 inserted before the marked entry, and the entries behind it move one slot
-on with their flags. A full ring gives up its last entry, which is read
-again later, as it would have been had it not fitted. An empty vote leaves
+on with their flags. A full ring gives up its last entry with its mark,
+and reading starts again where that entry's passed-over range begins, so
+the entry and the range, the written entry included, are read again as
+they would have been had the entry not fitted. An empty vote leaves
 the entry passed over and repairs its copies. Only a last flag that the
 vote changes cuts the ring after the entry and fetches again behind it,
 since the entries after it then belong to another cycle. Every other ring
 entry keeps its place and its flags, and no read in flight is dropped, so a
-write never delays an entry that it does not change. One written entry is
-in hand at a time: the core holds the next configuration write
-(``tbl_wr_hold``) until the read has returned. An entry that has already
+write never delays an entry that it does not change.
+
+A write can mark one entry in each later schedule cycle that the ring
+holds. It then needs one return for each, and the engine makes those reads
+in consecutive cycles while stream reads wait, so the returns follow each
+other and each takes the earliest entry still marked. A cut of the ring
+on one of these returns drops only the stream reads ahead of them. One
+written entry is in hand at a time: the core holds the next configuration
+write (``tbl_wr_hold``) until every marked entry has the new vote, 4 cycles
+after the write for one and a cycle more for each further one, which ends
+before the next record at the records' pace of 11 cycles. Reads of the
+entry still on their way then carry an old generation bit and are dropped. An entry that has already
 been loaded keeps the old value for that load.
 
 Guardian and bank port
