@@ -99,15 +99,12 @@ $(CTS_DEF): $(PLACED_DEF) $(FUNC_SDC) constraints/shift.sdc constraints/capture.
 
 # Repair rounds on the extracted wires: each mode with the slow and fast
 # views together, then hold alone at the typical and fast corners, each
-# corner in a session of its own as sign-off times it. A setup miss that
-# the rounds leave on a deep path then gets a weaker leaf driver at its
-# capture register (flow/eco_clock_leaf.tcl); without a miss the stage
-# changes nothing.
+# corner in a session of its own as sign-off times it
 ROUTE_ECO_ROUNDS ?= func capture shift func:typ func:fast capture:typ capture:fast shift:typ shift:fast
 
 $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_layers.tcl \
                flow/keep_cells.tcl flow/supplies.tcl flow/estimates.tcl flow/extract.tcl flow/spef_corner.py flow/route.tcl flow/route_eco.tcl \
-               flow/eco_clock_leaf.tcl flow/eco_clock_leaf_route.tcl constraints/capture.sdc constraints/shift.sdc
+               constraints/capture.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	$(ROUTE_ENV) $(LAYPNR) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/route.log; tail -5 $(@D)/route.log; rm -f $@; exit 1; }
@@ -122,15 +119,6 @@ $(ROUTED_DEF): $(CTS_DEF) flow/settings.tcl flow/constraints.tcl flow/routing_la
 	    $(EXTRACT) >> $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }; \
 	  fi; \
 	done
-	ESTIMATE_RULES_COMMAND= $(LAYOUT_ENV) $(STA_SESSION) flow/eco_clock_leaf.tcl > $(@D)/leaf_eco.log 2>&1 \
-	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/leaf_eco.log; tail -5 $(@D)/leaf_eco.log; rm -f $@; exit 1; }
-	@grep -E "^leaf eco:" $(@D)/leaf_eco.log
-	$(ROUTE_ENV) $(LAYPNR) flow/eco_clock_leaf_route.tcl > $(@D)/leaf_route.log 2>&1 \
-	  || { grep -E "^(Error|\[ERROR)|error arose" $(@D)/leaf_route.log; tail -5 $(@D)/leaf_route.log; rm -f $@; exit 1; }
-	@grep -E "^leaf route:" $(@D)/leaf_route.log
-	if grep -q "to be extracted again" $(@D)/leaf_route.log; then \
-	  $(EXTRACT) >> $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; rm -f $@; exit 1; }; \
-	fi
 
 # Routed timing, one session for each mode and corner, in OpenROAD's timer,
 # which sign-off uses: on the same layout and SPEF the router's own timer
