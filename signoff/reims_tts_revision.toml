@@ -35,7 +35,8 @@ plusargs = ["+test=reload_waiting_frame", "+test=stop_waiting_frame", "+test=cut
             "+test=empty_mask_run", "+test=write_read_ahead", "+test=write_ring_slots",
             "+test=write_adds_destination", "+test=empty_copy_repair", "+test=write_same_value",
             "+test=reply_behind_frame", "+test=write_after_start", "+test=write_one_copy",
-            "+test=write_inserts_entry", "+test=write_ring_inserts"]
+            "+test=write_inserts_entry", "+test=write_ring_inserts",
+            "+test=write_full_ring_insert", "+test=write_full_ring_eight", "+test=write_pace_marks"]
 
 [frozen]
 start = "build/route/reims_tts.odb"

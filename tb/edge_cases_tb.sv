@@ -1,7 +1,7 @@
 // Closes and cuts that meet frames in flight, runs of empty-mask entries and empty entries with a copy to repair,
-// table writes to entries read ahead or passed over between them, to some copies alone, just ahead of a load and just
-// after a start or a time load, replies that wait for a received frame, RX_ER before the data, core resets during
-// slot-table writes
+// table writes to entries read ahead, passed over between them or inserted into a full ring, to some copies alone, just
+// ahead of a load, just after a start or a time load and behind a write that is read once more, replies that wait for a
+// received frame, RX_ER before the data, core resets during slot-table writes
 
 package edge_cases_pkg;
 
@@ -3111,7 +3111,8 @@ module edge_cases_tb;
   // opens at open, from the end of its load's hold and by its estimated
   // start. Returns its rise of TX_EN after the load, or -1 without one.
   function automatic real window_rise(string point_name, longint start, int port, int open, int length,
-                                      bytes_t frame, output string outcome);
+                                      bytes_t frame, output string outcome, input int from = ONE_COPY_OPEN_0,
+                                      input int to = ONE_COPY_CYCLE);
     burst_t found[$];
     burst_t sent;
     longint load;
@@ -3121,7 +3122,7 @@ module edge_cases_tb;
     load = start + open + 1;
     estimated = load + 2 + START_LATENCY;
     close = start + open + length;
-    bursts_between(port, edge_time(start + ONE_COPY_OPEN_0), edge_time(start + ONE_COPY_CYCLE), found);
+    bursts_between(port, edge_time(start + from), edge_time(start + to), found);
     whole = 0;
     sent = null;
     foreach (found[index]) begin
@@ -4063,6 +4064,782 @@ module edge_cases_tb;
     end
   endtask
 
+  // Insertions into a full ring
+  //
+  // Entries 0 to 7 open 2000 cycles apart from S+1000, each a window of
+  // 1500 cycles in which entry p sends identifier 1 from port p + 3 to port
+  // p + 5 (mod 8), and entry 8, the last, is the status window of port 1 at
+  // S+20000. With entries 1 and 4 empty, the twelve places of the engine
+  // hold entries 0, 2, 3, 5, 6, 7 and 8 of the next cycle and 0, 2, 3, 5 and
+  // 6 of the cycle after once entry 8 has loaded. One frame on port 2 then
+  // gives entry 1 port 6 and entry 4 port 1, all three copies, so both are
+  // inserted into a full ring. Every entry of the next two cycles must load
+  // on time, and the frame stored for it in the cycle before must leave
+  // whole in its window by its estimated start.
+  //
+  // The first cycle has every entry and is the reference for the rise of
+  // TX_EN after each load. After entry 4's load in that cycle, and in the
+  // second cycle after each write, a request on port 0 sets entries 1 and 4
+  // empty again. The engine keeps the next cycle's copies in place with an
+  // empty mask, so the ring is back in the state above by the next write,
+  // and each point takes three cycles.
+  localparam int FULL_RING_CYCLE = 30000;
+  localparam int FULL_RING_ENTRIES = 8;
+  localparam int FULL_RING_FIRST_OPEN = 1000;
+  localparam int FULL_RING_SPACING = 2000;
+  localparam int FULL_RING_LENGTH = 1500;
+  localparam int FULL_RING_STATUS_OPEN = 20000;
+  localparam int FULL_RING_STATUS_PORT = 1;
+  localparam int FULL_RING_STORE_AT = 21500;
+  localparam int FULL_RING_RESTORE_AT = 9200;
+  localparam int FULL_RING_REQUEST_AT = 17000;
+  localparam int FULL_RING_WRITE_PORT = 2;
+  localparam int FULL_RING_PLACE_LEAD = 1500;
+
+  // frames by cycle * 8 + entry, and whether the entry has its port in that cycle
+  bytes_t full_ring_frames[longint];
+  bit full_ring_present[longint];
+  real full_ring_reference[FULL_RING_ENTRIES];
+
+  function automatic int full_ring_source(int entry);
+    return (entry + 3) % 8;
+  endfunction
+
+  function automatic int full_ring_port(int entry);
+    return (entry + 5) % 8;
+  endfunction
+
+  function automatic int full_ring_open(int entry);
+    return FULL_RING_FIRST_OPEN + entry * FULL_RING_SPACING;
+  endfunction
+
+  function automatic logic [63:0] full_ring_entry(int entry, bit present);
+    return frame_tools::slot_entry(full_ring_open(entry), FULL_RING_LENGTH, full_ring_source(entry),
+                                   present ? 8'(1 << full_ring_port(entry)) : 8'h00, 0, 1);
+  endfunction
+
+  function automatic bit full_ring_has(longint cycle, int entry);
+    longint key;
+    key = cycle * FULL_RING_ENTRIES + entry;
+    return full_ring_present.exists(key) && full_ring_present[key];
+  endfunction
+
+  // every entry with its port, the status window and the start
+  function automatic void full_ring_table(ref bytes_t records);
+    for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+      frame_tools::add_record(records, KIND_ENTRY, 0, entry, full_ring_entry(entry, 1));
+    end
+    add_entry(records, FULL_RING_ENTRIES, FULL_RING_STATUS_OPEN, FULL_RING_LENGTH, 0, 8'(1 << FULL_RING_STATUS_PORT),
+              1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, FULL_RING_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+  endfunction
+
+  // Queues a frame on port once local time reaches at, without waiting for it
+  task automatic queue_later(int port, bytes_t frame, longint at);
+    fork
+      automatic int to = port;
+      automatic bytes_t data = frame;
+      automatic longint when = at;
+      begin
+        wait_local(when);
+        void'(queue_bytes(to, data));
+      end
+    join_none
+  endtask
+
+  // Frames of 64 to 123 bytes for the entries with a port in cycle, queued
+  // on their source ports at local time at, except on held_port, whose
+  // frame the caller queues
+  task automatic full_ring_store(longint cycle, longint at, int held_port);
+    longint key;
+    for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+      key = cycle * FULL_RING_ENTRIES + entry;
+      if (full_ring_has(cycle, entry)) begin
+        full_ring_frames[key] = frame_tools::data_frame(full_ring_source(entry), 1, int'(key % 65536),
+                                                        64 + int'((cycle * 7 + entry * 13) % 60));
+        if (full_ring_source(entry) != held_port) begin
+          queue_later(full_ring_source(entry), full_ring_frames[key], at);
+        end
+      end
+    end
+  endtask
+
+  // The cycle at the pads. Each entry with its port sends its frame whole in
+  // its own window, as in the one-copy writes and within 10 core cycles and
+  // a ref_clk period of the reference cycle, and nothing else rises but a
+  // whole reply in the status window.
+  function automatic void full_ring_judge(string cycle_name, longint cycle, bit reference_cycle);
+    burst_t found[$];
+    longint start;
+    longint key;
+    real rise;
+    int entry;
+    int open;
+    bit in_window;
+    bit in_status;
+    string text;
+    string line;
+    start = cycle * FULL_RING_CYCLE;
+    line = "";
+    for (entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+      open = full_ring_open(entry);
+      key = cycle * FULL_RING_ENTRIES + entry;
+      if (full_ring_has(cycle, entry)) begin
+        rise = window_rise(cycle_name, start, full_ring_port(entry), open, FULL_RING_LENGTH, full_ring_frames[key], text,
+                           open, open + FULL_RING_LENGTH);
+        if (reference_cycle) begin
+          full_ring_reference[entry] = rise;
+        end else begin
+          text = {text, against_reference(cycle_name, full_ring_port(entry), rise, full_ring_reference[entry])};
+        end
+      end else begin
+        text = $sformatf("port %0d: no window", full_ring_port(entry));
+      end
+      line = {line, choice(entry == 0, "", "; "), $sformatf("entry %0d ", entry), text};
+    end
+    $display("BENCH %s: %s", cycle_name, line);
+
+    // bursts outside the windows of the cycle's frames
+    for (int port = 0; port < 8; port++) begin
+      entry = (port + 3) % 8;
+      open = full_ring_open(entry);
+      bursts_between(port, edge_time(start), edge_time(start + FULL_RING_CYCLE), found);
+      foreach (found[index]) begin
+        in_window = full_ring_has(cycle, entry) && found[index].rise >= edge_time(start + open)
+                    && found[index].rise < edge_time(start + open + FULL_RING_LENGTH);
+        in_status = port == FULL_RING_STATUS_PORT && found[index].whole
+                    && is_reply(found[index].data) && found[index].rise >= edge_time(start + FULL_RING_STATUS_OPEN)
+                    && found[index].rise < edge_time(start + FULL_RING_STATUS_OPEN + FULL_RING_LENGTH);
+        if (!in_window && !in_status) begin
+          fail($sformatf("%s: port %0d sent %0d dibits from %s to %s, outside the window of any frame of the cycle",
+                         cycle_name, port, found[index].dibits.size(), at_local(found[index].rise, start),
+                         at_local(found[index].fall, start)));
+        end
+      end
+    end
+  endfunction
+
+  // The last reply's counts: no frame dropped or cut, and every frame of the
+  // run sent
+  function automatic void full_ring_counts(status_t status, longint first, longint last);
+    int expected[8];
+    expected = '{default: 0};
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+        expected[full_ring_port(entry)] += full_ring_has(cycle, entry);
+      end
+    end
+    $display("BENCH last reply: RX_DROPS %0d %0d %0d %0d %0d %0d %0d %0d, TX_FRAMES %0d %0d %0d %0d %0d %0d %0d %0d (expected %0d %0d %0d %0d %0d %0d %0d %0d)",
+             status.rx_drops[0], status.rx_drops[1], status.rx_drops[2], status.rx_drops[3], status.rx_drops[4],
+             status.rx_drops[5], status.rx_drops[6], status.rx_drops[7], status.tx_frames[0], status.tx_frames[1],
+             status.tx_frames[2], status.tx_frames[3], status.tx_frames[4], status.tx_frames[5], status.tx_frames[6],
+             status.tx_frames[7], expected[0], expected[1], expected[2], expected[3], expected[4], expected[5],
+             expected[6], expected[7]);
+    for (int port = 0; port < 8; port++) begin
+      check_equal($sformatf("RX_DROPS[%0d] in the last reply", port), status.rx_drops[port], 0);
+      check_equal($sformatf("TX_FRAMES[%0d] in the last reply", port), status.tx_frames[port], expected[port]);
+      check_equal($sformatf("TX_ABORTS[%0d] in the last reply", port), status.tx_aborts[port], 0);
+    end
+  endfunction
+
+  task automatic test_write_full_ring_insert();
+    int centres[4] = '{21820, 22315, 23554, 24852};
+    int landings[$];
+    bytes_t records;
+    bytes_t write;
+    bytes_t restore;
+    longint first_landed[$];
+    longint second_landed[$];
+    status_t status;
+    longint frame_end;
+    longint ready;
+    longint lead;
+    longint last;
+    longint start;
+    longint seen;
+    longint key;
+    int point;
+    int phase;
+    string cycle_name;
+
+    // landings of the first record in its cycle
+    if (full_sweep) begin
+      foreach (centres[index]) begin
+        for (int step = -2; step <= 2; step++) begin
+          landings.push_back(centres[index] + step);
+        end
+      end
+    end else begin
+      foreach (centres[index]) begin
+        landings.push_back(centres[index]);
+      end
+    end
+    frame_tools::add_record(write, KIND_ENTRY, 0, 1, full_ring_entry(1, 1));
+    frame_tools::add_record(write, KIND_ENTRY, 0, 4, full_ring_entry(4, 1));
+    frame_tools::add_record(restore, KIND_ENTRY, 0, 1, full_ring_entry(1, 0));
+    frame_tools::add_record(restore, KIND_ENTRY, 0, 4, full_ring_entry(4, 0));
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(FULL_RING_WRITE_PORT);
+
+    // table and the start
+    records.delete();
+    full_ring_table(records);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
+    ready = local_at($realtime);
+    lead = 1;
+    while ((lead - 1) * FULL_RING_CYCLE + FULL_RING_STORE_AT < ready) begin
+      lead++;
+    end
+
+    // Cycle lead is the reference. Point n writes in cycle lead + 1 + 3 n,
+    // and entries 1 and 4 have their ports in the two cycles after it.
+    last = lead + 1 + 3 * landings.size();
+    for (longint cycle = lead; cycle <= last; cycle++) begin
+      phase = int'((cycle - lead + 2) % 3);
+      for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+        full_ring_present[cycle * FULL_RING_ENTRIES + entry] = (entry != 1 && entry != 4) || cycle == lead
+                                                               || (phase != 0 && cycle != last);
+      end
+    end
+
+    for (longint cycle = lead - 1; cycle <= last; cycle++) begin
+      start = cycle * FULL_RING_CYCLE;
+      phase = int'((cycle - lead + 2) % 3);
+      point = (cycle > lead && cycle < last && phase == 0) ? int'((cycle - lead - 1) / 3) : -1;
+      if (cycle == lead || (cycle > lead && phase == 2)) begin
+        wait_local(start + FULL_RING_RESTORE_AT);
+        send_config(0, restore, 0, frame_end);
+      end
+      if (cycle < last) begin
+        full_ring_store(cycle + 1, start + FULL_RING_STORE_AT, (point >= 0) ? FULL_RING_WRITE_PORT : -1);
+      end
+
+      // The frame for entry 7 on the writing port follows the write
+      if (point >= 0) begin
+        wait_local(start + landings[point] - FULL_RING_PLACE_LEAD);
+        place_write(FULL_RING_WRITE_PORT, write, 1, start + landings[point], seen);
+        wait_cycles(3 * RECORD_CYCLES);
+        first_landed.push_back(seen);
+        second_landed.push_back((seen < 0) ? -1 : table_write_at(4, seen + 1));
+        key = (cycle + 1) * FULL_RING_ENTRIES + 7;
+        void'(queue_bytes(FULL_RING_WRITE_PORT, full_ring_frames[key]));
+      end
+      if (cycle == last) begin
+        wait_local(start + FULL_RING_REQUEST_AT);
+        records.delete();
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    take_reply(0, FULL_RING_CYCLE, status, FULL_RING_STATUS_PORT);
+
+    // at the pads
+    for (longint cycle = lead; cycle <= last; cycle++) begin
+      start = cycle * FULL_RING_CYCLE;
+      phase = int'((cycle - lead + 2) % 3);
+      point = int'((cycle - lead - 1) / 3);
+      if (cycle == lead) begin
+        cycle_name = "reference cycle";
+      end else if (cycle == last) begin
+        cycle_name = "last cycle";
+      end else begin
+        cycle_name = $sformatf("point %0d (records at S+%0d and S+%0d)", point + 1, first_landed[point] - start
+                               + phase * FULL_RING_CYCLE, second_landed[point] - start + phase * FULL_RING_CYCLE);
+        if (phase == 0) begin
+          cycle_name = {cycle_name, ", cycle of the write"};
+          if (first_landed[point] != start + landings[point]) begin
+            fail($sformatf("%s: the first record reached the slot table at S+%0d, not at S+%0d", cycle_name,
+                           first_landed[point] - start, landings[point]));
+          end
+          if (second_landed[point] != first_landed[point] + RECORD_CYCLES) begin
+            fail($sformatf("%s: the second record reached the slot table %0d cycles after the first, not %0d",
+                           cycle_name, second_landed[point] - first_landed[point], RECORD_CYCLES));
+          end
+        end else begin
+          cycle_name = {cycle_name, $sformatf(", cycle %0d after the write", phase)};
+        end
+      end
+      full_ring_judge(cycle_name, cycle, cycle == lead);
+    end
+    full_ring_counts(status, lead, last);
+  endtask
+
+  // Eight writes at once into a full ring
+  //
+  // The table of the full-ring insertions with entries 0 to 7 all empty, so
+  // the engine holds entry 8 of the next twelve cycles, each with entries 0
+  // to 7 passed over ahead of it. Eight configuration frames, one on each
+  // port, end on one ref_clk edge or a few edges apart in turn from a given
+  // port, and the frame on port p gives entry p its port. They are served
+  // one at a time, so the writes land in an order and at times that vary
+  // from point to point, each marked on entries of the full ring. Every
+  // entry of the next two cycles must load on time, and the frame stored
+  // for it in the cycle before must leave whole in its window.
+  //
+  // As in the full-ring insertions, the first cycle has every entry and is
+  // the reference. After entry 8's load in it, and in the second cycle
+  // after each arrival, a request sets entries 0 to 7 empty again. The
+  // engine keeps the copies that it has read for a cycle and a little more,
+  // so each point takes four cycles: the arrival, two cycles with every
+  // entry and one with none.
+  localparam int EIGHT_ARRIVAL_AT = 22000;
+  localparam int EIGHT_CLEAR_AT = 21600;
+  localparam int EIGHT_REQUEST_AT = 1000;
+  localparam int EIGHT_POINT_CYCLES = 4;
+
+  // Points: ref_clk edges from EIGHT_ARRIVAL_AT to the start of the first
+  // frame, edges between the starts of two frames, and the first port
+  int eight_offsets[$];
+  int eight_staggers[$];
+  int eight_firsts[$];
+
+  function automatic void eight_point(int offset, int stagger, int first);
+    eight_offsets.push_back(offset);
+    eight_staggers.push_back(stagger);
+    eight_firsts.push_back(first);
+  endfunction
+
+  task automatic test_write_full_ring_eight();
+    bytes_t records;
+    bytes_t clear;
+    bytes_t requests[8];
+    line_frame items[8];
+    longint landed[8];
+    string orders[$];
+    status_t status;
+    realtime base;
+    longint frame_end;
+    longint ready;
+    longint lead;
+    longint last;
+    longint start;
+    longint from;
+    int points;
+    int point;
+    int phase;
+    int written;
+    int earliest;
+    bit placed[8];
+    string order;
+    string cycle_name;
+
+    if (full_sweep) begin
+      for (int first = 0; first < 8; first++) begin
+        eight_point(first, 0, first);
+        eight_point(first, 1, first);
+        eight_point(first, 9, first);
+      end
+    end else begin
+      eight_point(0, 0, 0);
+      eight_point(3, 1, 5);
+      eight_point(6, 9, 2);
+    end
+    points = eight_offsets.size();
+    for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+      frame_tools::add_record(clear, KIND_ENTRY, 0, entry, full_ring_entry(entry, 0));
+      records.delete();
+      frame_tools::add_record(records, KIND_ENTRY, 0, entry, full_ring_entry(entry, 1));
+      requests[entry] = frame_tools::config_frame(records, 0, REQUEST_SA);
+    end
+    power_up();
+    record_table_writes = 1'b1;
+
+    // table and the start
+    records.delete();
+    full_ring_table(records);
+    send_config(0, records, 0, frame_end);
+    wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
+    ready = local_at($realtime);
+    lead = 1;
+    while ((lead - 1) * FULL_RING_CYCLE + FULL_RING_STORE_AT < ready) begin
+      lead++;
+    end
+
+    // Cycle lead is the reference, point n's frames arrive in cycle lead +
+    // 2 + 4 n, and the last cycle takes the counts
+    last = lead + 1 + EIGHT_POINT_CYCLES * points;
+    for (longint cycle = lead; cycle <= last; cycle++) begin
+      phase = int'((cycle - lead + 2) % EIGHT_POINT_CYCLES);
+      for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+        full_ring_present[cycle * FULL_RING_ENTRIES + entry] = cycle == lead || phase == 1 || phase == 2;
+      end
+    end
+
+    for (longint cycle = lead - 1; cycle <= last; cycle++) begin
+      start = cycle * FULL_RING_CYCLE;
+      phase = int'((cycle - lead + 2) % EIGHT_POINT_CYCLES);
+      point = (cycle > lead && cycle < last && phase == 0) ? int'((cycle - lead - 2) / EIGHT_POINT_CYCLES) : -1;
+      if (cycle >= lead && phase == 2) begin
+        wait_local(start + EIGHT_CLEAR_AT);
+        send_config(0, clear, 0, frame_end);
+      end
+      if (point < 0 && cycle < last) begin
+        full_ring_store(cycle + 1, start + FULL_RING_STORE_AT, -1);
+      end
+
+      // the eight frames, then the next cycle's frames once every write has landed
+      if (point >= 0) begin
+        wait_local(start + EIGHT_ARRIVAL_AT - 100);
+        @(posedge ref_clk);
+        base = ref_edge + (4 + eight_offsets[point]) * REF_PERIOD_NS;
+        from = local_at($realtime);
+        table_writes.delete();
+        for (int turn = 0; turn < 8; turn++) begin
+          items[(eight_firsts[point] + turn) % 8] = new();
+          items[(eight_firsts[point] + turn) % 8].data = requests[(eight_firsts[point] + turn) % 8];
+          fork
+            automatic int port = (eight_firsts[point] + turn) % 8;
+            automatic line_frame item = items[(eight_firsts[point] + turn) % 8];
+            automatic realtime at = base + turn * eight_staggers[point] * REF_PERIOD_NS;
+            queue_at_edge(port, item, at);
+          join_none
+        end
+        for (int port = 0; port < 8; port++) begin
+          wait_item(items[port]);
+        end
+        written = 0;
+        for (int wait_cycle = 0; wait_cycle < APPLY_CYCLES && written < 8; wait_cycle++) begin
+          @(posedge core_clk);
+          written = 0;
+          for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+            landed[entry] = table_write_at(entry, from);
+            written += (landed[entry] >= 0);
+          end
+        end
+
+        // entries in the order of their writes
+        order = "";
+        placed = '{default: 1'b0};
+        for (int turn = 0; turn < 8; turn++) begin
+          earliest = -1;
+          for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
+            if (!placed[entry] && landed[entry] >= 0 && (earliest < 0 || landed[entry] < landed[earliest])) begin
+              earliest = entry;
+            end
+          end
+          if (earliest >= 0) begin
+            placed[earliest] = 1'b1;
+            order = {order, choice(turn == 0, "", ", "), $sformatf("%0d at S+%0d", earliest, landed[earliest] - start)};
+          end
+        end
+        orders.push_back(order);
+        if (written < 8) begin
+          fail($sformatf("point %0d: only %0d of the eight writes reached the slot table within %0d cycles", point + 1,
+                         written, APPLY_CYCLES));
+        end
+        full_ring_store(cycle + 1, local_at($realtime), -1);
+      end
+      if (cycle == last) begin
+        wait_local(start + EIGHT_REQUEST_AT);
+        records.delete();
+        send_config(0, records, 1, frame_end);
+      end
+    end
+    take_reply(0, 2 * FULL_RING_CYCLE, status, FULL_RING_STATUS_PORT);
+
+    // at the pads
+    for (longint cycle = lead; cycle <= last; cycle++) begin
+      phase = int'((cycle - lead + 2) % EIGHT_POINT_CYCLES);
+      point = int'((cycle - lead - 2) / EIGHT_POINT_CYCLES);
+      if (cycle == lead) begin
+        cycle_name = "reference cycle";
+      end else if (cycle == lead + 1 || cycle == last) begin
+        cycle_name = choice(cycle == last, "last cycle", "cycle after the reference");
+      end else begin
+        cycle_name = $sformatf("point %0d (frames from port %0d, %0d ref_clk periods apart, entries written %s)",
+                               point + 1, eight_firsts[point], eight_staggers[point], orders[point]);
+        cycle_name = {cycle_name, choice(phase == 0, ", cycle of the writes",
+                                         $sformatf(", cycle %0d after the writes", phase))};
+      end
+      full_ring_judge(cycle_name, cycle, cycle == lead);
+    end
+    full_ring_counts(status, lead, last);
+  endtask
+
+  // A second record behind a write marked on several entries
+  //
+  // Entry 1 sends a 104-byte frame from port 1 to port 2 at S+2000, and
+  // entries 0 and 2 (from ports 5 and 3, at S+500 and S+2100) have an empty
+  // mask. Entry 3 is the status window of port 6 at S+9000 and the last
+  // entry, so the engine holds entries 1 and 3 of the next cycles, each
+  // entry 1 with entry 0 passed over ahead of it. In a point one frame on
+  // port 6 gives entry 0 port 7 and then entry 2 port 4, all three copies.
+  // Entry 0 is read once more for the later cycles in the ring, and the
+  // second record must still land 11 cycles after the first, here 15 or 12
+  // cycles before entry 2 opens and so in time for this cycle's load. Port
+  // 3's 90-byte frame, stored in the cycle before, must then leave port 4
+  // whole by its estimated start.
+  //
+  // Some points put windows of port 7 between entry 2 and the status window,
+  // so that fewer later cycles fit in the ring, down to none. Each number of
+  // them starts from a core reset, which keeps the slot table, and ends with
+  // a reply. The first cycle of the run gives entries 0 and 2 their ports
+  // and is the reference for the rise of TX_EN. After it and after each
+  // point a request sets entries 0 and 2 empty again, and the engine keeps
+  // up to three cycles of them in place, so points are four cycles apart.
+  localparam int PACE_CYCLE = 20000;
+  localparam int PACE_OPEN_0 = 500;
+  localparam int PACE_LENGTH_0 = 1500;
+  localparam int PACE_OPEN_1 = 2000;
+  localparam int PACE_OPEN_2 = 2100;
+  localparam int PACE_FRAME_1 = 104;
+  localparam int PACE_FRAME_2 = 90;
+  localparam int PACE_SPARE = 300;
+  localparam int PACE_FILL_OPEN = 5000;
+  localparam int PACE_FILL_SPACING = 100;
+  localparam int PACE_FILL_LENGTH = 50;
+  localparam int PACE_STATUS_OPEN = 9000;
+  localparam int PACE_STATUS_LENGTH = 1400;
+  localparam int PACE_PORT = 6;
+  localparam int PACE_STORE_AT = 12000;
+  localparam int PACE_RESTORE_AT = 12500;
+  localparam int PACE_REQUEST_AT = 11000;
+  localparam int PACE_PLACE_LEAD = 1500;
+  localparam int PACE_POINT_CYCLES = 4;
+
+  // frames of entries 1 and 2 by cycle
+  bytes_t pace_frames_1[longint];
+  bytes_t pace_frames_2[longint];
+
+  function automatic int pace_length(int entry);
+    return wire_cycles((entry == 1) ? PACE_FRAME_1 : PACE_FRAME_2) + PACE_SPARE;
+  endfunction
+
+  function automatic logic [63:0] pace_entry(int entry, bit present);
+    case (entry)
+      0: return frame_tools::slot_entry(PACE_OPEN_0, PACE_LENGTH_0, 5, present ? 8'h80 : 8'h00, 0, 1);
+      1: return frame_tools::slot_entry(PACE_OPEN_1, pace_length(1), 1, 8'h04, 0, 1);
+      default: return frame_tools::slot_entry(PACE_OPEN_2, pace_length(2), 3, present ? 8'h10 : 8'h00, 0, 1);
+    endcase
+  endfunction
+
+  // entries 0 to 2, the windows of port 7 behind them, the status window and the start
+  function automatic void pace_table(ref bytes_t records, input int fills, input bit present);
+    for (int entry = 0; entry < 3; entry++) begin
+      frame_tools::add_record(records, KIND_ENTRY, 0, entry, pace_entry(entry, present));
+    end
+    for (int fill = 0; fill < fills; fill++) begin
+      add_entry(records, 3 + fill, PACE_FILL_OPEN + fill * PACE_FILL_SPACING, PACE_FILL_LENGTH, 7, 8'h80, 0, 1);
+    end
+    add_entry(records, 3 + fills, PACE_STATUS_OPEN, PACE_STATUS_LENGTH, 0, 8'(1 << PACE_PORT), 1, REPLY_ID);
+    add_register(records, REG_CYCLE_LENGTH, PACE_CYCLE);
+    add_register(records, REG_CONTROL, 1);
+  endfunction
+
+  // Bursts of the cycles from first to last other than the frames of
+  // entries 1 and 2 in their windows and whole replies in the status window
+  function automatic void pace_strays(string group_name, longint first, longint last);
+    burst_t found[$];
+    longint start;
+    bit allowed;
+    int open;
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      start = cycle * PACE_CYCLE;
+      for (int port = 0; port < 8; port++) begin
+        bursts_between(port, edge_time(start), edge_time(start + PACE_CYCLE), found);
+        foreach (found[index]) begin
+          case (port)
+            2: allowed = pace_frames_1.exists(cycle) && found[index].rise >= edge_time(start + PACE_OPEN_1)
+                         && found[index].rise < edge_time(start + PACE_OPEN_1 + pace_length(1));
+            4: allowed = pace_frames_2.exists(cycle) && found[index].rise >= edge_time(start + PACE_OPEN_2)
+                         && found[index].rise < edge_time(start + PACE_OPEN_2 + pace_length(2));
+            PACE_PORT: allowed = found[index].whole && is_reply(found[index].data)
+                                 && found[index].rise >= edge_time(start + PACE_STATUS_OPEN)
+                                 && found[index].rise < edge_time(start + PACE_STATUS_OPEN + PACE_STATUS_LENGTH);
+            default: allowed = 1'b0;
+          endcase
+          if (!allowed) begin
+            fail($sformatf("%s: port %0d sent %0d dibits from %s to %s, outside the window of any frame", group_name,
+                           port, found[index].dibits.size(), at_local(found[index].rise, start),
+                           at_local(found[index].fall, start)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_write_pace_marks();
+    int fills[$];
+    int landings[$];
+    int short_fills[3] = '{0, 0, 2};
+    int short_landings[3] = '{2074, 2077, 2077};
+    int more_fills[5] = '{1, 2, 3, 5, 11};
+    bytes_t records;
+    bytes_t write;
+    bytes_t restore;
+    longint first_landed[$];
+    longint second_landed[$];
+    status_t status;
+    real reference_1;
+    real reference_2;
+    real rise;
+    longint frame_end;
+    longint ready;
+    longint lead;
+    longint begin_cycle;
+    longint end_cycle;
+    longint start;
+    longint seen;
+    int first;
+    int after;
+    int group;
+    int point;
+    int sent_1;
+    int sent_2;
+    string point_name;
+    string text_1;
+    string text_2;
+
+    // points: windows of port 7 and the first record's landing
+    if (full_sweep) begin
+      for (int landing = 2070; landing <= 2077; landing++) begin
+        fills.push_back(0);
+        landings.push_back(landing);
+      end
+      foreach (more_fills[index]) begin
+        fills.push_back(more_fills[index]);
+        landings.push_back(2074);
+        fills.push_back(more_fills[index]);
+        landings.push_back(2077);
+      end
+    end else begin
+      foreach (short_fills[index]) begin
+        fills.push_back(short_fills[index]);
+        landings.push_back(short_landings[index]);
+      end
+    end
+    frame_tools::add_record(write, KIND_ENTRY, 0, 0, pace_entry(0, 1));
+    frame_tools::add_record(write, KIND_ENTRY, 0, 2, pace_entry(2, 1));
+    frame_tools::add_record(restore, KIND_ENTRY, 0, 0, pace_entry(0, 0));
+    frame_tools::add_record(restore, KIND_ENTRY, 0, 2, pace_entry(2, 0));
+    reference_1 = -1.0;
+    reference_2 = -1.0;
+    power_up();
+    record_table_writes = 1'b1;
+    calibrate_writes(PACE_PORT);
+
+    first = 0;
+    group = 0;
+    while (first < fills.size()) begin
+      after = first;
+      while (after < fills.size() && fills[after] == fills[first]) begin
+        after++;
+      end
+      pace_frames_1.delete();
+      pace_frames_2.delete();
+      if (first > 0) begin
+        core_rst_n = 1'b0;
+        repeat (40) @(posedge ref_clk);
+        release_resets(1);
+      end
+
+      // table and the start, with entries 0 and 2 given their ports for the reference
+      records.delete();
+      pace_table(records, fills[first], first == 0);
+      send_config(0, records, 0, frame_end);
+      wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
+      ready = local_at($realtime);
+      lead = 1;
+      while ((lead - 1) * PACE_CYCLE + PACE_STORE_AT < ready) begin
+        lead++;
+      end
+      begin_cycle = (first == 0) ? lead + PACE_POINT_CYCLES : lead;
+      end_cycle = begin_cycle + PACE_POINT_CYCLES * (after - first - 1) + 2;
+
+      // Cycle lead - 1 stores the frames of the reference or the first point
+      for (longint cycle = lead - 1; cycle <= end_cycle; cycle++) begin
+        start = cycle * PACE_CYCLE;
+        point = (cycle >= begin_cycle && cycle < end_cycle - 1 && (cycle - begin_cycle) % PACE_POINT_CYCLES == 0)
+                ? first + int'((cycle - begin_cycle) / PACE_POINT_CYCLES) : -1;
+        if (point >= 0) begin
+          wait_local(start + landings[point] - PACE_PLACE_LEAD);
+          place_write(PACE_PORT, write, 0, start + landings[point], seen);
+          wait_cycles(3 * RECORD_CYCLES);
+          first_landed.push_back(seen);
+          second_landed.push_back((seen < 0) ? -1 : table_write_at(2, seen + 1));
+        end
+        if ((first == 0 && cycle + 1 == lead)
+            || (cycle + 1 >= begin_cycle && cycle + 1 < end_cycle - 1 && (cycle + 1 - begin_cycle) % PACE_POINT_CYCLES == 0)) begin
+          wait_local(start + PACE_STORE_AT);
+          pace_frames_1[cycle + 1] = frame_tools::data_frame(1, 1, int'(cycle + 1) * 2, PACE_FRAME_1);
+          pace_frames_2[cycle + 1] = frame_tools::data_frame(3, 1, int'(cycle + 1) * 2 + 1, PACE_FRAME_2);
+          void'(queue_bytes(1, pace_frames_1[cycle + 1]));
+          void'(queue_bytes(3, pace_frames_2[cycle + 1]));
+        end
+        if (point >= 0 || (first == 0 && cycle == lead)) begin
+          wait_local(start + PACE_RESTORE_AT);
+          send_config(0, restore, 0, frame_end);
+        end
+        if (cycle == end_cycle - 1) begin
+          wait_local(start + PACE_REQUEST_AT);
+          records.delete();
+          send_config(0, records, 1, frame_end);
+        end
+      end
+      take_reply(group, 2 * PACE_CYCLE, status, PACE_PORT);
+
+      // at the pads, the reference first
+      sent_1 = 0;
+      sent_2 = 0;
+      for (longint cycle = lead; cycle < end_cycle - 1; cycle++) begin
+        start = cycle * PACE_CYCLE;
+        if (!pace_frames_2.exists(cycle)) begin
+          continue;
+        end
+        point = first + int'((cycle - begin_cycle) / PACE_POINT_CYCLES);
+        if (cycle < begin_cycle) begin
+          point_name = "reference cycle";
+        end else begin
+          point_name = $sformatf("point %0d (%0d windows of port 7, records at S+%0d and S+%0d)", point + 1, fills[point],
+                                 first_landed[point] - start, second_landed[point] - start);
+          if (first_landed[point] != start + landings[point]) begin
+            fail($sformatf("%s: the first record reached the slot table at S+%0d, not at S+%0d", point_name,
+                           first_landed[point] - start, landings[point]));
+          end
+          if (second_landed[point] != first_landed[point] + RECORD_CYCLES) begin
+            fail($sformatf("%s: the second record reached the slot table %0d cycles after the first, not %0d",
+                           point_name, second_landed[point] - first_landed[point], RECORD_CYCLES));
+          end
+        end
+        rise = window_rise(point_name, start, 2, PACE_OPEN_1, pace_length(1), pace_frames_1[cycle], text_1, PACE_OPEN_1,
+                           PACE_OPEN_1 + pace_length(1));
+        if (cycle < begin_cycle) begin
+          reference_1 = rise;
+        end else begin
+          text_1 = {text_1, against_reference(point_name, 2, rise, reference_1)};
+        end
+        rise = window_rise(point_name, start, 4, PACE_OPEN_2, pace_length(2), pace_frames_2[cycle], text_2, PACE_OPEN_2,
+                           PACE_OPEN_2 + pace_length(2));
+        if (cycle < begin_cycle) begin
+          reference_2 = rise;
+        end else begin
+          text_2 = {text_2, against_reference(point_name, 4, rise, reference_2)};
+        end
+        $display("BENCH %s: entry 1 %s; entry 2 %s", point_name, text_1, text_2);
+        sent_1++;
+        sent_2++;
+      end
+      pace_strays($sformatf("%0d windows of port 7", fills[first]), lead, end_cycle);
+
+      // counts since the start of the group
+      $display("BENCH reply after %0d windows of port 7: RX_DROPS[1] %0d, RX_DROPS[3] %0d, TX_FRAMES[2] %0d, TX_FRAMES[4] %0d, TX_ABORTS[2] %0d, TX_ABORTS[4] %0d",
+               fills[first], status.rx_drops[1], status.rx_drops[3], status.tx_frames[2], status.tx_frames[4],
+               status.tx_aborts[2], status.tx_aborts[4]);
+      for (int port = 0; port < 8; port++) begin
+        check_equal($sformatf("%0d windows of port 7: RX_DROPS[%0d] in the reply", fills[first], port),
+                    status.rx_drops[port], 0);
+        check_equal($sformatf("%0d windows of port 7: TX_FRAMES[%0d] in the reply", fills[first], port),
+                    status.tx_frames[port], (port == 2) ? sent_1 : ((port == 4) ? sent_2 : 0));
+        check_equal($sformatf("%0d windows of port 7: TX_ABORTS[%0d] in the reply", fills[first], port),
+                    status.tx_aborts[port], 0);
+      end
+      first = after;
+      group++;
+    end
+  endtask
+
   // Run selection and watchdog
   initial begin
     longint watchdog_us;
@@ -4078,6 +4855,9 @@ module edge_cases_tb;
       "write_one_copy": watchdog_us = full_sweep ? 16000 : 3000;
       "write_inserts_entry": watchdog_us = full_sweep ? 32000 : 5000;
       "write_ring_inserts": watchdog_us = full_sweep ? 20000 : 1500;
+      "write_full_ring_insert": watchdog_us = full_sweep ? 30000 : 8000;
+      "write_full_ring_eight": watchdog_us = full_sweep ? 35000 : 6000;
+      "write_pace_marks": watchdog_us = full_sweep ? 20000 : 6000;
       default: ;
     endcase
     fork
@@ -4108,6 +4888,9 @@ module edge_cases_tb;
       "write_one_copy": test_write_one_copy();
       "write_inserts_entry": test_write_inserts_entry();
       "write_ring_inserts": test_write_ring_inserts();
+      "write_full_ring_insert": test_write_full_ring_insert();
+      "write_full_ring_eight": test_write_full_ring_eight();
+      "write_pace_marks": test_write_pace_marks();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     if (error_count == 0) begin
