@@ -415,8 +415,10 @@ eco-model: $(ECO_DESIGN)
 # fail by the bench's own checks on that release's RTL: release 2.0 (commit
 # ead538f) for the first six, release 2.1 (commit 319c1ed) for
 # empty_mask_run, release 2.2 (commit 8737595) for
-# write_adds_destination, empty_copy_repair and write_same_value, and
-# release 2.3 (commit c53202e) for write_one_copy and write_inserts_entry.
+# write_adds_destination, empty_copy_repair and write_same_value, the
+# first release 2.3 RTL (commit c53202e) for write_one_copy and
+# write_inserts_entry, and the release 2.3 RTL of commit c2fd601 for
+# write_full_ring_insert, write_full_ring_eight and write_pace_marks.
 # write_read_ahead and write_ring_slots guard the handling of a write to an
 # entry read ahead and pass on release 2.1, write_ring_inserts guards the
 # insertion of an entry passed over at every ring place and slot and passes
@@ -430,6 +432,7 @@ EDGE_CASES_2_0 := reload_waiting_frame stop_waiting_frame cut_multicast_sending 
 EDGE_CASES_2_1 := empty_mask_run
 EDGE_CASES_2_2 := write_adds_destination empty_copy_repair write_same_value
 EDGE_CASES_2_3 := write_one_copy write_inserts_entry
+EDGE_CASES_2_4 := write_full_ring_insert write_full_ring_eight write_pace_marks
 .PHONY: edge-cases edge-cases-release-fault
 edge-cases:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" tools/edge_cases_sim.sh $(EDGE_CASES_DIR)/current design.json
@@ -439,6 +442,7 @@ edge-cases-release-fault:
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_1 319c1ed $(EDGE_CASES_2_1)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_2 8737595 $(EDGE_CASES_2_2)
 	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_3 c53202e $(EDGE_CASES_2_3)
+	EDGE_CASES_ARGS="$(EDGE_CASES_ARGS)" scripts/edge_cases_release_fault.sh $(EDGE_CASES_DIR)/release_2_3_c2fd601 c2fd601 $(EDGE_CASES_2_4)
 
 # Every fault of tests/cases/edge_faults/faults.txt, each a one-line change
 # of a copy of rtl/, must fail its edge-case run by the bench's own checks
