@@ -4573,9 +4573,11 @@ module edge_cases_tb;
   // whole by its estimated start.
   //
   // Some points put windows of port 7 between entry 2 and the status window,
-  // so that fewer later cycles fit in the ring, down to none. Each number of
-  // them starts from a core reset, which keeps the slot table, and ends with
-  // a reply. The first cycle of the run gives entries 0 and 2 their ports
+  // so that fewer later cycles fit in the ring, down to none. Others leave
+  // entry 1 empty too, so that the ring holds the status window of the next
+  // twelve cycles, each with entry 0 passed over ahead of it. Each table
+  // starts from a core reset, which keeps the slot table, and ends with a
+  // reply. The first cycle of the run gives entries 0 and 2 their ports
   // and is the reference for the rise of TX_EN. After it and after each
   // point a request sets entries 0 and 2 empty again, and the engine keeps
   // up to three cycles of them in place, so points are four cycles apart.
@@ -4610,16 +4612,16 @@ module edge_cases_tb;
   function automatic logic [63:0] pace_entry(int entry, bit present);
     case (entry)
       0: return frame_tools::slot_entry(PACE_OPEN_0, PACE_LENGTH_0, 5, present ? 8'h80 : 8'h00, 0, 1);
-      1: return frame_tools::slot_entry(PACE_OPEN_1, pace_length(1), 1, 8'h04, 0, 1);
+      1: return frame_tools::slot_entry(PACE_OPEN_1, pace_length(1), 1, present ? 8'h04 : 8'h00, 0, 1);
       default: return frame_tools::slot_entry(PACE_OPEN_2, pace_length(2), 3, present ? 8'h10 : 8'h00, 0, 1);
     endcase
   endfunction
 
   // entries 0 to 2, the windows of port 7 behind them, the status window and the start
-  function automatic void pace_table(ref bytes_t records, input int fills, input bit present);
-    for (int entry = 0; entry < 3; entry++) begin
-      frame_tools::add_record(records, KIND_ENTRY, 0, entry, pace_entry(entry, present));
-    end
+  function automatic void pace_table(ref bytes_t records, input int fills, input bit written, input bit lone);
+    frame_tools::add_record(records, KIND_ENTRY, 0, 0, pace_entry(0, written));
+    frame_tools::add_record(records, KIND_ENTRY, 0, 1, pace_entry(1, !lone));
+    frame_tools::add_record(records, KIND_ENTRY, 0, 2, pace_entry(2, written));
     for (int fill = 0; fill < fills; fill++) begin
       add_entry(records, 3 + fill, PACE_FILL_OPEN + fill * PACE_FILL_SPACING, PACE_FILL_LENGTH, 7, 8'h80, 0, 1);
     end
@@ -4662,6 +4664,7 @@ module edge_cases_tb;
 
   task automatic test_write_pace_marks();
     int fills[$];
+    bit lone[$];
     int landings[$];
     int short_fills[3] = '{0, 0, 2};
     int short_landings[3] = '{2074, 2077, 2077};
@@ -4689,24 +4692,33 @@ module edge_cases_tb;
     int sent_1;
     int sent_2;
     string point_name;
+    string table_name;
     string text_1;
     string text_2;
 
-    // points: windows of port 7 and the first record's landing
+    // points: windows of port 7, entry 1 empty, and the first record's landing
     if (full_sweep) begin
       for (int landing = 2070; landing <= 2077; landing++) begin
         fills.push_back(0);
+        lone.push_back(0);
         landings.push_back(landing);
       end
       foreach (more_fills[index]) begin
-        fills.push_back(more_fills[index]);
-        landings.push_back(2074);
-        fills.push_back(more_fills[index]);
-        landings.push_back(2077);
+        for (int landing = 2074; landing <= 2077; landing += 3) begin
+          fills.push_back(more_fills[index]);
+          lone.push_back(0);
+          landings.push_back(landing);
+        end
+      end
+      for (int landing = 2074; landing <= 2077; landing += 3) begin
+        fills.push_back(0);
+        lone.push_back(1);
+        landings.push_back(landing);
       end
     end else begin
       foreach (short_fills[index]) begin
         fills.push_back(short_fills[index]);
+        lone.push_back(0);
         landings.push_back(short_landings[index]);
       end
     end
@@ -4724,7 +4736,7 @@ module edge_cases_tb;
     group = 0;
     while (first < fills.size()) begin
       after = first;
-      while (after < fills.size() && fills[after] == fills[first]) begin
+      while (after < fills.size() && fills[after] == fills[first] && lone[after] == lone[first]) begin
         after++;
       end
       pace_frames_1.delete();
@@ -4737,7 +4749,7 @@ module edge_cases_tb;
 
       // table and the start, with entries 0 and 2 given their ports for the reference
       records.delete();
-      pace_table(records, fills[first], first == 0);
+      pace_table(records, fills[first], first == 0, lone[first]);
       send_config(0, records, 0, frame_end);
       wait_cycles(APPLY_CYCLES + RECORD_CYCLES * records.size() / 12);
       ready = local_at($realtime);
@@ -4763,9 +4775,11 @@ module edge_cases_tb;
         if ((first == 0 && cycle + 1 == lead)
             || (cycle + 1 >= begin_cycle && cycle + 1 < end_cycle - 1 && (cycle + 1 - begin_cycle) % PACE_POINT_CYCLES == 0)) begin
           wait_local(start + PACE_STORE_AT);
-          pace_frames_1[cycle + 1] = frame_tools::data_frame(1, 1, int'(cycle + 1) * 2, PACE_FRAME_1);
+          if (!lone[first]) begin
+            pace_frames_1[cycle + 1] = frame_tools::data_frame(1, 1, int'(cycle + 1) * 2, PACE_FRAME_1);
+            void'(queue_bytes(1, pace_frames_1[cycle + 1]));
+          end
           pace_frames_2[cycle + 1] = frame_tools::data_frame(3, 1, int'(cycle + 1) * 2 + 1, PACE_FRAME_2);
-          void'(queue_bytes(1, pace_frames_1[cycle + 1]));
           void'(queue_bytes(3, pace_frames_2[cycle + 1]));
         end
         if (point >= 0 || (first == 0 && cycle == lead)) begin
@@ -4781,6 +4795,7 @@ module edge_cases_tb;
       take_reply(group, 2 * PACE_CYCLE, status, PACE_PORT);
 
       // at the pads, the reference first
+      table_name = lone[first] ? "entry 1 empty" : $sformatf("%0d windows of port 7", fills[first]);
       sent_1 = 0;
       sent_2 = 0;
       for (longint cycle = lead; cycle < end_cycle - 1; cycle++) begin
@@ -4792,7 +4807,7 @@ module edge_cases_tb;
         if (cycle < begin_cycle) begin
           point_name = "reference cycle";
         end else begin
-          point_name = $sformatf("point %0d (%0d windows of port 7, records at S+%0d and S+%0d)", point + 1, fills[point],
+          point_name = $sformatf("point %0d (%s, records at S+%0d and S+%0d)", point + 1, table_name,
                                  first_landed[point] - start, second_landed[point] - start);
           if (first_landed[point] != start + landings[point]) begin
             fail($sformatf("%s: the first record reached the slot table at S+%0d, not at S+%0d", point_name,
@@ -4803,12 +4818,16 @@ module edge_cases_tb;
                            point_name, second_landed[point] - first_landed[point], RECORD_CYCLES));
           end
         end
-        rise = window_rise(point_name, start, 2, PACE_OPEN_1, pace_length(1), pace_frames_1[cycle], text_1, PACE_OPEN_1,
-                           PACE_OPEN_1 + pace_length(1));
-        if (cycle < begin_cycle) begin
-          reference_1 = rise;
-        end else begin
-          text_1 = {text_1, against_reference(point_name, 2, rise, reference_1)};
+        text_1 = "port 2: no window";
+        if (pace_frames_1.exists(cycle)) begin
+          rise = window_rise(point_name, start, 2, PACE_OPEN_1, pace_length(1), pace_frames_1[cycle], text_1,
+                             PACE_OPEN_1, PACE_OPEN_1 + pace_length(1));
+          if (cycle < begin_cycle) begin
+            reference_1 = rise;
+          end else begin
+            text_1 = {text_1, against_reference(point_name, 2, rise, reference_1)};
+          end
+          sent_1++;
         end
         rise = window_rise(point_name, start, 4, PACE_OPEN_2, pace_length(2), pace_frames_2[cycle], text_2, PACE_OPEN_2,
                            PACE_OPEN_2 + pace_length(2));
@@ -4818,22 +4837,19 @@ module edge_cases_tb;
           text_2 = {text_2, against_reference(point_name, 4, rise, reference_2)};
         end
         $display("BENCH %s: entry 1 %s; entry 2 %s", point_name, text_1, text_2);
-        sent_1++;
         sent_2++;
       end
-      pace_strays($sformatf("%0d windows of port 7", fills[first]), lead, end_cycle);
+      pace_strays(table_name, lead, end_cycle);
 
-      // counts since the start of the group
-      $display("BENCH reply after %0d windows of port 7: RX_DROPS[1] %0d, RX_DROPS[3] %0d, TX_FRAMES[2] %0d, TX_FRAMES[4] %0d, TX_ABORTS[2] %0d, TX_ABORTS[4] %0d",
-               fills[first], status.rx_drops[1], status.rx_drops[3], status.tx_frames[2], status.tx_frames[4],
+      // counts since the start of the table
+      $display("BENCH reply, %s: RX_DROPS[1] %0d, RX_DROPS[3] %0d, TX_FRAMES[2] %0d, TX_FRAMES[4] %0d, TX_ABORTS[2] %0d, TX_ABORTS[4] %0d",
+               table_name, status.rx_drops[1], status.rx_drops[3], status.tx_frames[2], status.tx_frames[4],
                status.tx_aborts[2], status.tx_aborts[4]);
       for (int port = 0; port < 8; port++) begin
-        check_equal($sformatf("%0d windows of port 7: RX_DROPS[%0d] in the reply", fills[first], port),
-                    status.rx_drops[port], 0);
-        check_equal($sformatf("%0d windows of port 7: TX_FRAMES[%0d] in the reply", fills[first], port),
-                    status.tx_frames[port], (port == 2) ? sent_1 : ((port == 4) ? sent_2 : 0));
-        check_equal($sformatf("%0d windows of port 7: TX_ABORTS[%0d] in the reply", fills[first], port),
-                    status.tx_aborts[port], 0);
+        check_equal($sformatf("%s: RX_DROPS[%0d] in the reply", table_name, port), status.rx_drops[port], 0);
+        check_equal($sformatf("%s: TX_FRAMES[%0d] in the reply", table_name, port), status.tx_frames[port],
+                    (port == 2) ? sent_1 : ((port == 4) ? sent_2 : 0));
+        check_equal($sformatf("%s: TX_ABORTS[%0d] in the reply", table_name, port), status.tx_aborts[port], 0);
       end
       first = after;
       group++;
