@@ -4371,12 +4371,12 @@ module edge_cases_tb;
   // The table of the full-ring insertions with entries 0 to 7 all empty, so
   // the engine holds entry 8 of the next twelve cycles, each with entries 0
   // to 7 passed over ahead of it. Eight configuration frames, one on each
-  // port, end on one ref_clk edge or a few edges apart in turn from a given
-  // port, and the frame on port p gives entry p its port. They are served
-  // one at a time, so the writes land in an order and at times that vary
-  // from point to point, each marked on entries of the full ring. Every
-  // entry of the next two cycles must load on time, and the frame stored
-  // for it in the cycle before must leave whole in its window.
+  // port, end on one ref_clk edge or 1 or 20 periods apart in turn from a
+  // given port, and the frame on port p gives entry p its port. They are
+  // served one at a time, so the writes land in an order and at times that
+  // vary from point to point, each marked on entries of the full ring.
+  // Every entry of the next two cycles must load on time, and the frame
+  // stored for it in the cycle before must leave whole in its window.
   //
   // As in the full-ring insertions, the first cycle has every entry and is
   // the reference. After entry 8's load in it, and in the second cycle
@@ -4384,6 +4384,10 @@ module edge_cases_tb;
   // engine keeps the copies that it has read for a cycle and a little more,
   // so each point takes four cycles: the arrival, two cycles with every
   // entry and one with none.
+  //
+  // The request before a point goes to the port ahead of its first port,
+  // so that the round robin also begins there when the frames end together.
+  // Frames 20 periods apart come slower than the engine serves them.
   localparam int EIGHT_ARRIVAL_AT = 22000;
   localparam int EIGHT_CLEAR_AT = 21600;
   localparam int EIGHT_REQUEST_AT = 1000;
@@ -4418,6 +4422,7 @@ module edge_cases_tb;
     longint from;
     int points;
     int point;
+    int next;
     int phase;
     int written;
     int earliest;
@@ -4429,12 +4434,12 @@ module edge_cases_tb;
       for (int first = 0; first < 8; first++) begin
         eight_point(first, 0, first);
         eight_point(first, 1, first);
-        eight_point(first, 9, first);
+        eight_point(first, 20, first);
       end
     end else begin
-      eight_point(0, 0, 0);
+      eight_point(0, 0, 3);
       eight_point(3, 1, 5);
-      eight_point(6, 9, 2);
+      eight_point(6, 20, 2);
     end
     points = eight_offsets.size();
     for (int entry = 0; entry < FULL_RING_ENTRIES; entry++) begin
@@ -4472,8 +4477,9 @@ module edge_cases_tb;
       phase = int'((cycle - lead + 2) % EIGHT_POINT_CYCLES);
       point = (cycle > lead && cycle < last && phase == 0) ? int'((cycle - lead - 2) / EIGHT_POINT_CYCLES) : -1;
       if (cycle >= lead && phase == 2) begin
+        next = (cycle == lead) ? 0 : int'((cycle - lead - 2) / EIGHT_POINT_CYCLES) + 1;
         wait_local(start + EIGHT_CLEAR_AT);
-        send_config(0, clear, 0, frame_end);
+        send_config((next < points) ? (eight_firsts[next] + 7) % 8 : 0, clear, 0, frame_end);
       end
       if (point < 0 && cycle < last) begin
         full_ring_store(cycle + 1, start + FULL_RING_STORE_AT, -1);
