@@ -857,14 +857,19 @@ requires each run that shows a fault to fail by its own checks on the RTL
 of that release, release 2.0 (commit ead538f) for the first six and
 release 2.1 (commit 319c1ed) for ``empty_mask_run``, release 2.2
 (commit 8737595) for ``write_adds_destination``, ``empty_copy_repair`` and
-``write_same_value``, and release 2.3 (commit c53202e) for
-``write_one_copy``. ``write_read_ahead``
+``write_same_value``, the first release 2.3 RTL (commit c53202e) for
+``write_one_copy``, and the release 2.3 RTL of commit c2fd601 for
+``write_full_ring_insert``, ``write_full_ring_eight`` and
+``write_pace_marks``. ``write_read_ahead``
 and ``write_ring_slots`` guard the handling of a write to an entry read ahead,
 for entries passed over and for each ring slot alone, and pass on release
 2.1 too, so they show no fault of it. ``write_inserts_entry`` guards the
 insertion of an entry passed over between two queued entries, and
 ``write_ring_inserts`` guards it at every ring place and slot with a
-disagreeing copy in every slot.
+disagreeing copy in every slot. ``write_full_ring_insert`` and
+``write_full_ring_eight`` guard insertions into a full ring, which gives up
+its last entry, and ``write_pace_marks`` the pace of a frame's records
+behind a write that the engine reads once more for several later cycles.
 ``reply_behind_frame`` and ``write_after_start`` show no release's fault.
 Each fails on a copy of the RTL with a one-line fault that no other test
 caught, and ``make edge-cases-faults`` requires that on every row of
@@ -1053,6 +1058,57 @@ command.
      - None, it passes on the release 2.3 RTL of c53202e. A write that marks
        a second ring entry for the insertion, takes a write in time as late
        at one place, or drops the copy disagreement of one slot fails it
+   * - write_full_ring_insert
+     - Entries 0 to 7 open 2000 cycles apart from S+1000, each a window of
+       1500 cycles from port p + 3 to port p + 5 (mod 8), and entry 8 is
+       the status window of port 1 at S+20000. Entries 1 and 4 are empty,
+       so the engine's twelve places are full once entry 8 has loaded. One
+       frame on port 2 gives entry 1 port 6 and entry 4 port 1, all three
+       copies, with its first record at S+21820, S+22315, S+23554 or
+       S+24852 (the full sweep two cycles either side of each), judged at
+       the macro pins. A first cycle with every entry is the reference. In
+       the next two cycles every entry sends the frame of 64 to 123 bytes
+       stored on its source port in the cycle before, whole in its window,
+       by its estimated start and at most 10 core cycles and a ``ref_clk``
+       period later than in the reference, and nothing else leaves. The
+       second record lands 11 cycles after the first, and the last reply
+       shows no RX_DROPS or TX_ABORTS and every frame in TX_FRAMES.
+     - Release 2.3 (c2fd601): at every point entry 3 never loaded in the
+       second cycle after the write, so port 6's frame never left port 0
+       (TX_FRAMES[0] 42 of 62 and RX_DROPS[6] 20 in the full sweep)
+   * - write_full_ring_eight
+     - The same table with entries 0 to 7 empty, so the engine holds entry
+       8 of the next twelve cycles. Eight configuration frames, one on each
+       port, each give entry p its port. They end on one ``ref_clk`` edge,
+       or 1 or 20 periods apart in turn from a given port, after a request
+       on the port ahead of it, so the writes land in other orders and 24
+       to 46 cycles apart (3 points, the full sweep every first port at
+       each spacing). The checks are those of ``write_full_ring_insert``.
+     - Release 2.3 (c2fd601): where the writes began with entry 4, 5 or 6
+       (9 of 24 points), entry 3, and after entry 6 first entry 4 too,
+       never loaded in the second cycle after the writes (TX_FRAMES[0] 40
+       of 49, RX_DROPS[6] 9 and RX_DROPS[7] 3)
+   * - write_pace_marks
+     - Entry 1 sends a 104-byte frame from port 1 to port 2 at S+2000,
+       entries 0 and 2 (from ports 5 and 3, at S+500 and S+2100) are empty,
+       and entry 3 is the status window, so entry 0 lies passed over ahead
+       of entry 1 in six later cycles of the ring. One frame on port 6
+       gives entry 0 port 7 and then entry 2 port 4, all three copies, the
+       first record at S+2074 or S+2077 (the full sweep S+2070 to S+2077).
+       Further tables of the full sweep add 1 to 11 windows of port 7
+       before the status window, or leave entry 1 empty, so that 0 to 11
+       later cycles hold entry 0 passed over, and each starts from a core
+       reset. The second record lands 11 cycles after the first, judged at
+       the macro pins, 15 or 12 cycles before entry 2 opens. Port 3's
+       90-byte frame, stored in the cycle before, leaves port 4 whole in
+       the same cycle by its estimated start and at most 10 core cycles and
+       a ``ref_clk`` period later than in a reference cycle, and each
+       table's reply shows no RX_DROPS or TX_ABORTS and every frame in
+       TX_FRAMES.
+     - Release 2.3 (c2fd601): the second record landed 17 cycles after the
+       first with six later cycles in the ring, 13 with four and 21 to 25
+       with eleven, and past S+2088 entry 2 stayed empty for the cycle and
+       port 4 sent nothing
 
 The runs took 11 to 570 s each in the simulator with the full sweeps, in
 the test command's ``make edge-cases`` on a clean clone of dec6ee7.
@@ -1067,6 +1123,14 @@ sweep of 2 on the working tree on top of 7b0cf38, and 629 and 25 s on the
 release 2.3 RTL of c53202e, where both sweeps pass. Its short sweep runs in
 3 to 5 s in the sign-off bench check (Verilator). These times were taken
 with the edge-case simulation script while a layout run shared the machine.
+``write_full_ring_insert``, ``write_full_ring_eight`` and
+``write_pace_marks`` took 609, 964 and 504 s with their full sweeps of 20,
+24 and 20 points and 116, 151 and 89 s with their short sweeps of 4, 3 and
+3 on the mended engine, and 496, 946 and 487 s and 136, 114 and 95 s on
+the release 2.3 RTL of c2fd601, where they fail, with up to four
+simulations sharing the machine. Built by Verilator, their short sweeps
+take 29 to 40 s of processor time each, so they lengthen the runs of
+every mutant in the sign-off check far more than the other edge cases.
 On the engine before c2fd601 it failed 10 of the 13 points whose write
 reached the table at S+1985, 16 cycles before entry 2 opens. Entry 3, and
 entries 4 and 5 where the point had them, loaded a cycle late, so their
