@@ -1124,8 +1124,8 @@ release 2.3 RTL of c53202e, where both sweeps pass. Its short sweep runs in
 3 to 5 s in the sign-off bench check (Verilator). These times were taken
 with the edge-case simulation script while a layout run shared the machine.
 ``write_full_ring_insert``, ``write_full_ring_eight`` and
-``write_pace_marks`` took 609, 964 and 504 s with their full sweeps of 20,
-24 and 20 points and 116, 151 and 89 s with their short sweeps of 4, 3 and
+``write_pace_marks`` took 546, 753 and 454 s with their full sweeps of 20,
+24 and 20 points and 150, 122 and 85 s with their short sweeps of 4, 3 and
 3 on the mended engine, and 496, 946 and 487 s and 136, 114 and 95 s on
 the release 2.3 RTL of c2fd601, where they fail, with up to four
 simulations sharing the machine. Built by Verilator, their short sweeps
