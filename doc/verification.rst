@@ -1210,9 +1210,11 @@ These weaknesses of the tests are known and not yet closed.
        comes only with that read, so the two never meet and no input at the
        pads can show the mutant. The sign-off check could not try it for
        equivalence, because its prover cannot model the design. The mutants
-       check on the working tree on top of 7b0cf38 catches 26 of 30 in the
-       whole draw and 19 of 20 in the control draw (bars 85% and 70%), with
-       that mutant the only survivor of the control draw. The edge-case runs
+       check on 94bb81f catches 26 of 30 in the whole draw and 19 of 20 in
+       the control draw (bars 85% and 70%), with that mutant (number 95 of
+       that draw) the only survivor of the control draw. A return of a read
+       once more is taken only while the write is pending, and a write
+       lands only while none is, so the two still never meet. The edge-case runs
        judge R's load time from the interface's rule, not from the chip, so
        a load of R late by a few cycles at a write in time would show only
        where B does not wait.
