@@ -260,6 +260,27 @@ the router's markers, and area is placed standard-cell area.
      - 10
      - 0 (router)
      - 1.520
+   * - ``release_2_3.rst``, release run of the mend, clock-leaf stage
+       in the flow, stopped after routing
+     - b246c5e
+     - routed; setup missed
+     - -0.420
+     - -0.704
+     - +0.101 (flow, fast)
+     - 2
+     - 0 (router)
+     - 1.561
+   * - ``release_2_3.rst``, release 2.3 run from an empty build folder,
+       layout and stamp at 55.7%
+     - 6db44aa
+     - sign-off OPEN on the ``tool:`` routing row alone, 42.45 mW; the
+       stamp's sign-off unfinished
+     - +0.490
+     - 0
+     - +0.099 (fast)
+     - 1
+     - 0 (router), 0 (kit)
+     - 1.555
    * - this table, clean-clone CI run
      - ed78d07
      - trial global route
@@ -327,4 +348,8 @@ counts gcell edges (5 tracks on 4 edges in the release run)
 
 Release 2.3's engine was laid out by the flow alone, at 54.7% and 55.0%
 utilization, before its release run; the timing columns are the flow's
-routed timing after the func repair round (``release_2_3.rst``).
+routed timing after the func repair round (``release_2_3.rst``). Its
+release run of b246c5e missed setup at routing and was stopped; the run of
+6db44aa has sign-off's timing columns and the routed standard-cell area
+without fill, and the overflow column counts gcell edges (2 tracks on 1
+edge).

@@ -1,18 +1,21 @@
 Release 2.3: configuration writes and empty entries no longer defeat the close flags
 =====================================================================================
 
-Release 2.3 is release 2.2's chip with the design faults of its close flags
-mended. Two were faults of release 2.2. The third was in the engine of the
-first release 2.3 RTL (c53202e), whose release run never finished, and
-release 2.2 shares its cause. The edge-case testbench has runs that fail on
-the RTL of each fault and pass on the new one (``write_adds_destination``,
+Release 2.3 is release 2.2's chip with the design faults of its close
+flags and of the schedule engine's configuration writes mended. Two were
+faults of release 2.2. The third was in the engine of the first release
+2.3 RTL (c53202e), whose release run never finished, and release 2.2
+shares its cause. Two more were in the insertion logic of c2fd601, whose
+layout missed setup. The edge-case testbench has runs that fail on the RTL
+of each fault and pass on the new one (``write_adds_destination``,
 ``empty_copy_repair`` and ``write_same_value`` on release 2.2,
-``write_one_copy`` on c53202e, verification plan, Edge-case testbench). The
-locked testbench, the clock-gating testbench, the pinout, the pad ring, the
-die and the flow are release 2.2's. The layout is built again from the RTL,
-and the revision stage stamps design revision 0x23 on its routed database.
-Both sign-off configurations keep the locked limits and the power goal of
-at most 50 mW.
+``write_one_copy`` on c53202e, ``write_full_ring_insert``,
+``write_full_ring_eight`` and ``write_pace_marks`` on c2fd601,
+verification plan, Edge-case testbench). The locked testbench, the
+clock-gating testbench, the pinout, the pad ring and the flow are release
+2.2's. The layout is built again from the RTL of 6db44aa, and the revision
+stage stamps design revision 0x23 on its routed database. Both sign-off
+configurations keep the locked limits and the power goal of at most 50 mW.
 
 The faults
 ----------
@@ -233,3 +236,137 @@ and capture, slow) with the least hold unchanged in every mode and corner
 but ``clocks`` failed on the leaf's slew (165 ps at the typical corner
 against 150), which the slew bar of the script now keeps out. The swap with
 inv_2 was not signed off.
+
+The insertion into a full ring and the pace of records
+------------------------------------------------------
+
+Two faults remained in the insertion logic of c2fd601, both seen at the
+pins with configuration writes and tables that the interface allows.
+
+An insertion into a full ring gave up the ring's last entry and went on
+reading from that entry's own address, so a written entry in the given-up
+entry's passed-over range was skipped. A tail mark that outlived the
+given-up entry then set the fetch to the written entry, past the entries in
+between. In ``write_full_ring_insert`` entries 1 and 4 of a nine-entry table
+are empty, and one frame gives entry 1 port 6 and entry 4 port 1 while the
+ring holds entry 8 and the next cycle. Entry 3 of the second cycle after the
+write never loaded, so the frame stored for it on port 6 never left port 0
+and was dropped by the ageing rule:
+
+::
+
+  BENCH FAIL at 3840.233 us: point 1 (records at S+21820 and S+21831), cycle 2 after the write: 0 whole frames of 71 bytes left port 0 in the window from S+7000, expected 1
+  BENCH FAIL at 3840.233 us: RX_DROPS[6] in the last reply is 4, expected 0
+
+Eight frames at once, each giving one of eight empty entries its port
+(``write_full_ring_eight``), lost the same entry in 9 of 24 write orders.
+The engine now reads again from the start of the given-up entry's
+passed-over range, or from just past the written entry when the inserted
+entry takes the last place itself, and the tail mark and the given-up
+entry's mark end with it (1bfb4d3).
+
+A write that marks one entry in each later cycle held needed one read once
+more for each, one at a time, 4 cycles apart, and the core held the next
+table write for all of them. In ``write_pace_marks`` the second record of a
+frame, due 11 cycles after the first and 15 before its entry opens, waited
+for the reads of the later cycles held and landed too late for its cycle:
+
+::
+
+  BENCH FAIL at 2178.533 us: point 1 (0 windows of port 7, records at S+2074 and S+2091): the second record reached the slot table 17 cycles after the first, not 11
+  BENCH FAIL at 2178.533 us: point 1 (0 windows of port 7, records at S+2074 and S+2091): 0 whole frames of 90 bytes left port 4 in the window from S+2100, expected 1
+
+The reads of such a write now go out in consecutive cycles while stream
+reads wait, each return takes the earliest entry still marked, and a read
+left on its way once nothing is left to do, or after a later write, is
+dropped by a generation bit. A write that marks one entry holds the next
+for 4 cycles as before, and each further entry adds one. Since each
+insertion into a full ring gives up a marked entry, the second record
+landed exactly 11 cycles after the first at every ring content tried (0 to
+11 later cycles holding the written entry passed over).
+
+The three runs fail on c2fd601 and pass on the new RTL in the short and
+full sweeps (``make edge-cases-release-fault`` holds them to c2fd601). On
+the new RTL the points above read
+
+::
+
+  BENCH point 1 (records at S+21820 and S+21831), cycle 2 after the write: ... entry 3 port 0: TX_EN from S+7022 to S+7749, 22.0 core cycles after the load at S+7001, +0.0 against the reference; ...
+  BENCH point 1 (0 windows of port 7, records at S+2074 and S+2085): ... entry 2 port 4: TX_EN from S+2121 to S+3022, 20.8 core cycles after the load at S+2101, +0.0 against the reference
+
+Every other edge-case run passes its full sweep on the new engine.
+
+Release run of 6db44aa
+----------------------
+
+A first release run at b246c5e, with the engine mended and the clock-leaf
+stage in the flow, ended routing with func setup -0.420 ns at the slow
+corner, from ``head_index`` to ``soon_wraps`` (65 cells). The leaf stage
+took it only to -0.42 from -0.48, so that run was stopped. The count of
+last entries among the flagged ones was kept in ``soon_wraps`` through
+every reshaping of the ring, so each insertion's position, its due age and
+the new flag count came before it. It is now read from the ring's flags
+each cycle, and both due ages of the candidate and of an inserted entry are
+formed at once, with the count only picking one (6db44aa). Behaviour is
+unchanged, and the synthesis estimate, which put that path 0.66 ns over
+the clock before, no longer names it.
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a clean clone of
+6db44aa from an empty build folder built the layout in 43 minutes: core
+2094.24 x 2094.12 um and die 2855 um (8.151 mm2) at the floorplan's 55.7%,
+global route with 2 tracks over capacity on 1 gcell edge, and 0 router
+markers. The routed repair rounds left func and capture setup at +0.490 ns
+and hold at +0.099 ns (shift, fast corner); the clock-leaf stage found no miss and swapped
+nothing. A layout made by the flow of 6eed729, which drops that stage
+again, wrote the same routed DEF (same checksum; the SPEF differs only in
+its date line). The revision stage added 29 cells and routed 36 nets.
+
+Its sign-off of the release's layout:
+
+::
+
+  PASS  slack        57 of 57 items passed, 1193 s
+        setup/func/slow_1p08V_125C 0.48953 ns, u_core.u_sched.head_index[2]$_SDFFE_PP0P_/Q to u_core.u_sched.soon_count[3]$_DFF_PN0_/D
+        hold/shift/fast_1p32V_m40C 0.098678 ns, u_core.u_slot_table.entry_data[40]$_DFFE_PP_/Q to u_core.u_slot_table.copy_q[1][30]$_DFF_P_/SCD
+  OPEN  routing      5 of 6 items passed, 2690 s
+  PASS  lvs          24 of 24 items passed, 3547 s
+  PASS  power        4 of 4 items passed, 4185 s
+  PASS  mutants      2 of 2 items passed, 6766 s
+  PASS  drc          3 of 3 items passed, 9558 s
+  figures: bench_tx_mbps=603 synth_cells=66433 die_area_um2=8.151e+06 ... power_mw=42.454 period_ns=8.7 setup_slack_ns=0.48953 hold_slack_ns=0.098678
+  SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The open row is the ``tool:`` routing row of release 2.2, which counts the
+64 bond pads on TopMetal2 as signal nets above Metal5. The mutants check of
+that configuration caught 26 of 30 and 18 of 20 in control. Its second
+control survivor, the read count of a write with several places inverted
+(``refresh_owed != 0`` in ``refresh_want``), is caught by
+``write_pace_marks``, which the configuration at 6db44aa did not list yet:
+the check on 94bb81f, in the test command, caught 26 of 30 and 19 of 20.
+The own checks passed (floorplan, signal layers, clock check, scan,
+capture and reset simulations on the routed netlist, TopMetal2 spacing,
+fill spacing, pads in the GDS) except the outline:
+
+::
+
+  cells and SRAMs over the core = (1537822 + 1088066) / 4385590 = 59.9%, the specification plans 56%
+  FAIL cells: cells and SRAMs fill 59.9% of the core, outside 56% -1/+4
+
+The band is 54.7% to 59.7% around the floorplan's 55.7%. The routed cells
+take 1,537,822 um2 against 1,356,474 um2 from synthesis (+13.4%), and the
+layout of 3b8d4d2 read 59.4%. Lowering the floorplan's utilization moves the
+band with it, so the gap of 4.2 points between the floorplan and the routed
+layout stays, and the miss stands until the area that the tree and the
+repair add is found and cut.
+
+The stamp's sign-off was first started by hand beside the release's, to
+finish in time; the machine ran out of memory 40 minutes in and ended it.
+The run of ``make signoff`` started it again at 06:51, and it had not
+finished when this record was written, so no figure of the stamped layout
+is stated and the stamped layout is not signed off.
+
+``runs/signoff.csv`` holds this run's figures of the release's layout; its
+``reims_tts_revision`` rows are still those of release 2.2's stamp. The
+pictures ``runs/layout.png``, ``runs/layout_revision.png`` and
+``runs/eco_revision_cells.png`` and the drop maps ``runs/ir_func.png`` and
+``runs/ir_shift.png`` are this run's, the maps of the release's layout.

@@ -7,23 +7,26 @@ SRAM ring, and it leaves only inside the transmit windows of a slot table that
 is kept in three voted SRAM copies. Configuration and status travel in-band,
 as frames to a reserved address. The chip has full scan with a staggered
 shift clock, eleven SRAMs and an 84-pad ring. Release 2.3, which the main
-line builds, is release 2.2's chip with two design faults of its close
-flags mended: a configuration write that gave a soon-due entry a
-destination let a waiting frame begin after its window had closed, and
-empty entries with a copy to repair, or read again after a write, held
-every transmitter. Release 2.2 had mended one fault of release 2.1, and
+line builds, is release 2.2's chip with the design faults of its close
+flags and of the schedule engine's configuration writes mended: a
+configuration write that gave a soon-due entry a destination let a waiting
+frame begin after its window had closed, empty entries with a copy to
+repair, or read again after a write, held every transmitter, and writes to
+entries read ahead could skip an entry of a later cycle or slow a frame's
+later records. Release 2.2 had mended one fault of release 2.1, and
 release 2.1 four of release 2.0.
 
-![Routed layout with seal ring, release 2.3 with its design revision (run of commit 2fc279a)](runs/layout_revision.png)
+![Routed layout with seal ring, release 2.3 with its design revision (release run of commit 6db44aa)](runs/layout_revision.png)
 
-The routed layout of release 2.2 before fill, the last layout that a
-release run finished, with the design revision stamped; the unstamped layout (`runs/layout.png`) looks the same at this
-scale. The chip is 2859 um square (8.17 mm2), with the SRAMs in rows along
-the core's edges and the logic between them.
+The routed layout of release 2.3 before fill, with the design revision
+stamped, from the release run of 6db44aa; the unstamped layout
+(`runs/layout.png`) looks the same at this scale. The chip is 2855 um
+square (8.15 mm2), with the SRAMs in rows along the core's edges and the
+logic between them.
 
 ## Release 2.3
 
-Release 2.3 is the main line: its RTL is that of commit c2fd601. It is
+Release 2.3 is the main line: its RTL is that of commit 6db44aa. It is
 release 2.2's chip with the design faults of its close flags mended
 (`runs/release_2_3.rst`):
 
@@ -51,45 +54,62 @@ release 2.2's chip with the design faults of its close flags mended
   its slot. The engine now reads the written entry alone once more and puts
   the new vote in its place, or inserts an entry passed over that the vote
   gives a destination. Every other entry keeps its place, its flag and its
-  load, and the next configuration write waits the 4 core cycles until that
-  read is back. Only a changed last flag drops what follows the entry.
+  load. Only a changed last flag drops what follows the entry.
+* An insertion into a full ring of entries read ahead gave up the last
+  entry and read on from that entry's own address, so a written entry in
+  the range passed over before it was skipped, and an entry of a later
+  cycle never loaded and its frame was dropped. A write that touched the
+  written entry in several later cycles had it read once for each, 4
+  cycles apart, and held the next configuration write meanwhile, so a
+  record at the stated pace of 11 cycles came too late for its entry. The
+  engine now reads again from the start of the given-up entry's
+  passed-over range, and makes the reads of a write with several places in
+  consecutive cycles. The next write waits 4 core cycles, and one more for
+  each further place, which ends before the next record.
 
 The edge-case runs `write_adds_destination`, `empty_copy_repair` and
 `write_same_value` fail on the release 2.2 RTL, `write_one_copy` fails on
-the first release 2.3 RTL (commit c53202e), and all pass now, with
-`write_inserts_entry` for the insertion (`tb/edge_cases_tb.sv`). The
+the first release 2.3 RTL (commit c53202e), `write_full_ring_insert`,
+`write_full_ring_eight` and `write_pace_marks` fail on the release 2.3 RTL
+of commit c2fd601, and all pass now, with `write_inserts_entry` and
+`write_ring_inserts` for the insertion (`tb/edge_cases_tb.sv`). The
 interface (`doc/interface.rst`) states what is now true of writes to
 entries read ahead, of repairs and of the closes ahead of the transmitter,
 and the specification the design. The locked testbench and the
 clock-gating testbench pass unchanged. The layout is built again from the
 RTL by the same flow, with the floorplan's utilization raised from 54.1% to
-55.7% so that the 6,200 more cells keep the core, die and pad ring of
-releases 2.0 to 2.2, and the revision stage stamps design revision 0x23 on
-its routed database.
+55.7% so that the 6,000 more cells keep the pad ring and a die within the
+8.18 mm2 goal, and the revision stage stamps design revision 0x23 on its
+routed database.
 
-The release run of release 2.3, `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of 3b8d4d2 from an empty build folder, built the layout and the
-stamp and signed off the release's own layout. It did not sign it off:
+The release run of release 2.3, `make signoff SIGNOFF_ARGS=--record
+THREADS=8` in a clean clone of 6db44aa from an empty build folder, built
+the layout in 43 minutes (core 2094.24 x 2094.12 um, die 2855 um square,
+8.151 mm2), stamped it and signed off the release's own layout:
 
-    SIGNOFF FAIL reims_tts (not signed off): 26 passed; failed: slack; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN reims_tts (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-One endpoint misses setup by 0.0056 ns at the slow corner in the func and
-capture modes, from `u_core.u_sched.head_index[1]` to
-`u_core.u_sched.soon_wraps[1]`, a deep path of the new insertion logic
-launched behind the fetch clock gate; the routed repair could not close it
-by sizing. Every other check passed, among them DRC 3 of 3, LVS 24 of 24,
-power 40.56 mW against the goal of 50 mW, hold +0.097 ns, mutants, goals,
-clocks and the own checks (outline 59.4% within its band of 55.7% -1/+4,
-clock check, scan, capture and reset simulations). The stamp's sign-off run
-started at 06:35 and had not finished when this was written, so the stamped
-layout is not signed off. A trial of a clock-leaf ECO on that routed layout
-(`flow/eco_clock_leaf.tcl`, `flow/eco_clock_leaf_route.tcl`, not yet part of
-`make signoff`) weakens one leaf inverter and gives +0.087 ns there, with
-hold unchanged (`runs/release_2_3.rst`). The last layout that a release run
-signed off as OPEN with only the `tool:` row is release 2.2's, at commit
-2fc279a, whose figures follow.
+The one open check is the sign-off command's `routing` row, which begins
+with `tool:` in `signoff/pending` (below). Setup is +0.490 ns at the slow
+corner (func and capture), hold +0.099 ns (shift, fast corner), power
+42.45 mW against the goal of 50 mW; DRC 3 of 3, LVS 24 of 24, mutants 26
+of 30 and 18 of 20 in control, and the clocks, scan, capture and reset
+checks pass. The own outline check fails: cells and SRAMs fill 59.9% of
+the core, 0.2 points over its band of 55.7% -1/+4. The stamp's sign-off
+run (`reims_tts_revision`) had not finished when this was written, so the
+stamped layout is not signed off; a first start of it beside the release's
+run was ended by the machine running out of memory. The last stamped
+layout that a release run signed off as OPEN with only the `tool:` row is
+release 2.2's, at commit 2fc279a. The run, its figures and the runs before
+it are in `runs/release_2_3.rst`.
 
-![Routed layout of release 2.3 before fill (release run of commit 3b8d4d2)](runs/layout.png)
+The clock-leaf scripts (`flow/eco_clock_leaf.tcl`,
+`flow/eco_clock_leaf_route.tcl`) are not needed by this layout, which
+meets setup without them, and stay in the tree outside the build and CI.
+They run by hand on a routed build of commit da26d4b, where their trial
+is recorded.
+
+![Routed layout of release 2.3 before fill (release run of commit 6db44aa)](runs/layout.png)
 
 ## Release 2.2
 
@@ -184,41 +204,41 @@ whose survivors are tried by that proof.
 
 ## Targets and results
 
-Every figure in this table is release 2.2's, from its release run at
-2fc279a (`runs/release_2_2.rst`), unless the row names another commit;
-release 2.3's release run did not finish. The
-square core at 52% is missed: the core keeps 2098.1 x 2097.9 um at 54.1%,
-so that the die stays within its goal of 8.18 mm2 (`runs/release_2_2.rst`,
-Runs to the release).
+Every figure in this table is release 2.3's, from its release run at
+6db44aa (`runs/release_2_3.rst`), unless the row names another commit.
+The stamp's sign-off run did not finish there, so the figures of the
+stamped chip are release 2.2's (2fc279a). The square core at 52% is missed:
+the core keeps 2094.2 x 2094.1 um at 55.7%, so that the die stays within
+its goal of 8.18 mm2 (`runs/release_2_2.rst`, Runs to the release).
 
 | Target (specification) | Measured | Commit, record |
 |---|---|---|
-| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | setup WNS +0.818 ns (func), +0.777 ns (capture, from `ref_rst_n`), +1.365 ns (shift) at the slow corner; least hold +0.064 ns (func and capture, fast corner, slot-table rewrite into an SRAM); the same on the stamped chip; no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`, `runs/timing_summary_revision.rst`) | 2fc279a |
-| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 2fc279a |
-| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +9.005 ns, hold +0.632 ns (slow); +9.592 / +1.321 ns (fast), flow timing | 2fc279a |
-| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.734 ns (slow), hold +2.585 ns (fast), flow timing and sign-off `slack`, which passes every port item | 2fc279a |
-| Scan pads: 16 ns input and output delay | scan-out setup +14.36 ns (slow), flow timing and sign-off; scan-in and hold within sign-off `slack` 57 of 57 | 2fc279a |
-| Core clock insertion at most 3.5 ns from its pad | 3.087 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 2fc279a |
-| Skew at most 0.7 ns in each domain and within each shift group | 0.619 ns core, 0.270 ns RMII, 0.619 ns worst shift group (slow corner, `make clock-check`) | 2fc279a |
-| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 2fc279a |
-| Chains within 5% of each other | 1,668 to 1,689 registers a chain, 1,669 to 1,690 with the scan-out stage (1.3%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 2fc279a |
-| Stagger group edges at least 2 ns apart, at both corners | 2.525 ns least (fast), 5.905 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 11.994 ns (slow) | 2fc279a |
-| No shift group over 30% of the scan flops | groups of 3,342 to 3,377 clock sinks, 25.1% of the 13,436 scan registers at most | 2fc279a |
-| Square core at 52% utilization | missed: core 2098.1 x 2097.9 um at 54.1% (floorplan); cells and SRAMs fill 55.6% of it after placement repair (`make check-floorplan`) and 58.0% routed (`make check-outline`) | 2fc279a |
-| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side); the views check reads the same pad table back from the LEF abstract, and `make pads-gds` from the GDS | 2fc279a |
-| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row, tried again with version 1.6d) | 2fc279a |
-| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.295% VDD and 0.343% VSS at 41.07 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.360% VDD and 0.306% VSS at the measured power (0.449% and 0.382% at 1.25 times), shift 0.341% VDD and 0.256% VSS (`make ir-drop`; maps `runs/ir_func.png` and `runs/ir_shift.png`, of the stamped layout) | 2fc279a |
-| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 41.07 mW (release 2.1: 40.47 mW), 41.07 mW stamped | 2fc279a |
+| Core clock 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, setup uncertainty 0.26 ns, hold uncertainty 50 ps, hold also at the fast corner | sign-off setup WNS +0.490 ns (func and capture, `head_index` to `soon_count` in the schedule engine), shift +2.759 ns (routed timing) at the slow corner; least hold +0.099 ns (shift, fast corner, slot-table read into a scan input); no failing endpoint in any mode at any of the three corners (`runs/timing_summary.rst`) | 6db44aa |
+| RMII reference clock 50 MHz, asynchronous to the core clock; shift clock 25 MHz, shift mode only | `ref_clk` at 20 ns in `func` and `scan_clk` at 40 ns in `shift`, each the only clock of its domain in those modes; sign-off `clocks` 12 of 12 and `crossings` 12 of 12 | 6db44aa |
+| RMII inputs: 10 ns input delay, 2 ns input hold, from `ref_clk` at its pad | setup +9.232 ns, hold +0.863 ns (slow); +9.632 / +1.408 ns (fast), flow timing | 6db44aa |
+| RMII outputs valid 12 ns after `ref_clk` at the pad, into 10 pF | setup +1.454 ns (slow), hold +2.575 ns (fast), flow timing and sign-off `slack`, which passes every port item | 6db44aa |
+| Scan pads: 16 ns input and output delay | scan-out setup +13.83 ns (slow), sign-off; scan-in and hold within sign-off `slack` 57 of 57 | 6db44aa |
+| Core clock insertion at most 3.5 ns from its pad | 3.006 ns with derates from the pad's input pin, slow corner (`make clock-check`) | 6db44aa |
+| Skew at most 0.7 ns in each domain and within each shift group | 0.506 ns core, 0.237 ns RMII, 0.506 ns worst shift group (slow corner, `make clock-check`) | 6db44aa |
+| Modes: functional, scan shift, scan capture on the core clock | `func`, `shift` and `capture` constraints, each timed at three corners; sign-off `sdc` 31 of 31, `constrained` 26 of 26 | 6db44aa |
+| Chains within 5% of each other | 1,689 to 1,698 registers a chain, 1,690 to 1,699 with the scan-out stage (0.5%); every chain flushes at its length on the routed netlist (`make scan-sim`), and load, capture and unload pass (`make capture-sim`) | 6db44aa |
+| Stagger group edges at least 2 ns apart, at both corners | 2.524 ns least (fast), 6.145 ns least (slow), with 5% derates on the unshared paths; lock-up latches pass with at least 12.233 ns (slow) | 6db44aa |
+| No shift group over 30% of the scan flops | groups of 3,372 to 3,416 clock sinks, 25.2% of the 13,555 scan registers at most | 6db44aa |
+| Square core at 52% utilization | missed: core 2094.2 x 2094.1 um at 55.7% (floorplan); cells and SRAMs fill 57.5% of it after placement repair (`make check-floorplan`) and 59.9% routed, 0.2 points over the outline check's band of 55.7% -1/+4 (`make check-outline` fails) | 6db44aa |
+| Ports 0-1 west, 2-3 north, 4-5 east, 6-7 south; reference clock mid-north; reset and alarm pads east, test pads west; core clock pad in the south-west corner | `make check-outline` holds the 84 pads of the routed layout to `doc/pads.csv` (21 slots a side) and passes that part; `make pads-gds` reads the same pad table from the GDS | 6db44aa |
+| Metal1 to Metal5 for signals; TopMetal1 and TopMetal2 for power, with Metal5 beside the SRAM strips | no signal wire above Metal5 (`make check-signal-layers`); Metal5 power only in the SRAM macro grids. Sign-off `routing` stays open on the bond pads (`tool:` row, tried again with version 1.6d) | 6db44aa |
+| Static IR drop at most 2% per rail at 1.25 times peak functional power, and in shift | sign-off 0.311% VDD and 0.307% VSS at 42.45 mW (typical, measured power; its bar 1.6%); own analysis from the twelve core supply pads: functional 0.385% VDD and 0.321% VSS at the measured power (0.481% and 0.401% at 1.25 times), shift 0.358% VDD and 0.251% VSS (`make ir-drop`; maps `runs/ir_func.png` and `runs/ir_shift.png`) | 6db44aa |
+| Sign-off power of the sustained run at most 50 mW (release 2.0 goal) | 42.45 mW (release 2.2: 41.07 mW) | 6db44aa |
 | First word in the transmit FIFO at most 10 core cycles after the slot's load without contention | 8 cycles at most (RTL assertion and bound monitor, `make bench-assert`, every test); 9 at most over all first words; 8 at every point of the edge case `empty_mask_run` (probe outside the repository) | 7bed7df (assertion runs) |
-| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 2fc279a |
-| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2859 x 2859 um, 8.174 mm2, the same as releases 2.0 and 2.1 | 2fc279a |
-| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 60,366 standard cells from synthesis (sign-off count; 58,237 without buffers and ties against the 60,000 planned, 13,422 registers); 76,615 placed after scan, trees and repair (sign-off `placed_cells`) | 2fc279a |
-| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`), on both layouts | 2fc279a |
-| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24 on both layouts; strict antenna count 0 markers on both layouts; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`) | 2fc279a |
-| Fill density one point clear of every limit | missed on GatPoly by 0.04 point: 15.96% against its 15% minimum; Activ 37.07%, Metal2 windows from 27.92%, Metal3 from 29.80%, Metal4 from 29.17%, Metal5 from 27.31%; sign-off density passes | 2fc279a |
-| Global route without overflow; detailed route clean | missed at global route: 5 tracks over the adjusted capacity on 4 gcell edges, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 2fc279a |
-| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%); 25 of 30 by the locked testbench alone | 2fc279a |
-| Coverage 90% of lines and branches | 99.0% lines, 97.1% branches | 2fc279a |
+| Sustained throughput at least 600 Mb/s (goal) | 603 Mb/s on back-to-back 64-byte frames on all eight ports through 128 slots | 6db44aa |
+| Die area at most 8.18 mm2 (goal of the frozen RTL's outline) | die 2855 x 2855 um, 8.151 mm2 | 6db44aa |
+| Planned size: about 56,000 cells (the kickoff estimated 30,000) | 66,433 standard cells from synthesis (sign-off count; 64,207 without buffers and ties against the 60,000 planned, 13,541 registers); 82,504 after scan, trees and repair in the routed layout, fill aside (`make check-outline`) | 6db44aa |
+| No control output unknown after reset (four-state) | none of the 25 outputs unknown after both resets (`make reset-sim`) | 6db44aa |
+| GDS with seal ring and fill; DRC and LVS | sign-off `drc` 3 of 3 (main and extra rules, density) and `lvs` 24 of 24; TopMetal2 spacing 0 violations; fill spacing 0 markers (`make fill-space`); strict antenna count 0 markers on the stamped layout (the release layout's count had not finished) | 6db44aa |
+| Fill density one point clear of every limit | missed on GatPoly by 0.25 point: 15.75% against its 15% minimum; Activ 37.26%, Metal2 windows from 28.22%, Metal3 from 30.29%, Metal4 from 29.28%, Metal5 from 26.29%; sign-off density passes | 6db44aa |
+| Global route without overflow; detailed route clean | missed at global route: 2 tracks over the adjusted capacity on 1 gcell edge, which detailed routing resolved without a marker; detailed route 0 router and 0 antenna markers | 6db44aa |
+| Mutants: 85% of 30 and 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%) in the release run; 26 of 30 and 19 of 20 on 94bb81f, whose edge-case runs include the three added after 6db44aa | 6db44aa, 94bb81f |
+| Coverage 90% of lines and branches | 97.7% lines, 95.4% branches | 6db44aa |
 
 ## What is closed and what is open
 
@@ -243,16 +263,17 @@ Open, and listed with their figures in `signoff/pending` or the records:
 * The square core at 52% utilization: release 2.2 keeps release 2.0's core
   at 54.1% and release 2.3 at 55.7%, because 52% would need a die over the
   die-area goal.
-* Global route ends with 5 tracks over capacity on 4 gcell edges, which
+* The outline check fails on release 2.3's routed layout: cells and SRAMs
+  fill 59.9% of the core, 0.2 points over its band of 55.7% -1/+4 (the
+  layout of 3b8d4d2 read 59.4%). The tree and the routed repair add 4.2
+  points to the floorplan's 55.7%, more than the band's 4, and a lower
+  floorplan utilization moves the band with it.
+* The stamp's sign-off run did not finish in the release run of 6db44aa,
+  so release 2.3's stamped layout is not signed off (`runs/release_2_3.rst`).
+* Global route ends with 2 tracks over capacity on 1 gcell edge, which
   detailed routing resolves without a marker.
-* GatPoly fill density is 15.96%, 0.96 points over the kit's 15% minimum,
+* GatPoly fill density is 15.75%, 0.75 points over the kit's 15% minimum,
   against the project's margin of one point.
-* Least hold is +0.064 ns at the fast corner, on a slot-table rewrite into
-  an SRAM (release 2.1: +0.093 ns).
-* Release 2.3's layout misses setup by 0.0056 ns on one endpoint (sign-off
-  `slack` 55 of 57), and its stamp's sign-off run did not finish in the
-  release run of 3b8d4d2; the clock-leaf ECO that closes it in a trial is
-  not yet part of the flow (`runs/release_2_3.rst`).
 * Where more entries fall due than core cycles pass, the schedule engine
   can read an entry less than 12 cycles before it falls due, and that entry
   loads up to 11 core cycles late. A configuration write that lands less
@@ -279,8 +300,11 @@ Open, and listed with their figures in `signoff/pending` or the records:
   testbenches (`make gate-mutants` at ead538f; `runs/release_2_0.rst`,
   Gate-enable mutants). Each needs a run that meets its case.
 * The sign-off mutants check catches 26 of 30, one above its bar, and 19
-  of 20 in control (at 03a79a8; one survivor of the write handling cannot
-  be shown at the pins, `doc/verification.rst`, Known gaps); the
+  of 20 in control (on 94bb81f; one survivor of the write handling cannot
+  be shown at the pins, `doc/verification.rst`, Known gaps; the release
+  run's configuration at 6db44aa, without the three runs added after it,
+  caught 18 of 20, and its second survivor, a refresh read made without a
+  place left for it, is caught by `write_pace_marks`); the
   locked testbench alone catches all 26, three of them in the engine's
   handling of configuration writes. Other mutants of that logic rest on
   the edge-case runs, since the locked testbench never writes an entry
