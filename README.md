@@ -101,7 +101,11 @@ stamped layout is not signed off; a first start of it beside the release's
 run was ended by the machine running out of memory. The last stamped
 layout that a release run signed off as OPEN with only the `tool:` row is
 release 2.2's, at commit 2fc279a. The run, its figures and the runs before
-it are in `runs/release_2_3.rst`.
+it are in `runs/release_2_3.rst`. The power by group and by unit is
+`runs/power_release_2_3.rst`, which `scripts/power_budget.py` wrote from
+the run's instance table (flops ungated 13.09 mW, behind a gate 1.02,
+clock tree 14.73, clock gates 0.54, pads 11.77, SRAMs 0.10, other cells
+1.19).
 
 The clock-leaf scripts (`flow/eco_clock_leaf.tcl`,
 `flow/eco_clock_leaf_route.tcl`) are not needed by this layout, which
