@@ -370,3 +370,11 @@ is stated and the stamped layout is not signed off.
 pictures ``runs/layout.png``, ``runs/layout_revision.png`` and
 ``runs/eco_revision_cells.png`` and the drop maps ``runs/ir_func.png`` and
 ``runs/ir_shift.png`` are this run's, the maps of the release's layout.
+
+The test command through the CI script on a clean clone of 94bb81f, with
+an empty home folder, passed 39 of 39 steps (about two hours beside the
+release run), among them every edge-case run with its full sweep, the
+three new runs failing on c2fd601, the edge-case faults, the assertion
+runs and the placed netlist's proof against the RTL; the sign-off mutants
+check there caught 26 of 30 and 19 of 20. The placed netlist of the release
+run also proves equal to the RTL (``make equivalence`` in its clone).
